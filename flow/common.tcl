@@ -10,11 +10,14 @@ proc read_libraries {} {
   }
 }
 
-proc load_stage {odb} {
+# After the tree, the SDC counts port budgets from the registers' mean clock arrival
+proc load_stage {odb {tree_built 0}} {
   global platform_dir
   read_libraries
   read_db $odb
+  set ::clock_tree_built $tree_built
   read_sdc $::env(FLOW_SDC)
+  if {$tree_built} { set_propagated_clock [all_clocks] }
   source $platform_dir/setRC.tcl
 }
 

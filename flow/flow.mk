@@ -24,7 +24,8 @@ define hash
 endef
 
 # SYNTHESIS
-$(BUILD)/synth.hash: $(VERILOG_FILES) flow/config.mk design.json FORCE
+# The bench section of design.json does not touch synthesis, so only the sources count
+$(BUILD)/synth.hash: $(VERILOG_FILES) flow/config.mk FORCE
 	$(hash)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.hash flow/count_cells.py

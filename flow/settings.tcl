@@ -71,3 +71,18 @@ set scan_roots {u_core_clock_mux.u_mux u_line_clock_mux.u_test_mux} ;# the two t
 set place_density 0.62
 set setup_margin 0.0
 set hold_margin 0.05
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8           ;# Liberty's fanout limit of 8 binds the leaves
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set forwarded_buffer sg13g2_buf_4
+set forwarded_window 0.10        ;# line_clk_out against the line sinks' mean, slow corner
+
+# ROUTING
+set route_threads 8
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
