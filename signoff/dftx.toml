@@ -52,3 +52,64 @@ uncertainty_ns = [0.05, 0.489]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the core tree to the line tree"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["line_a", "line_b"]
+reason = "rst_n asserts asynchronously and each domain leaves reset through its own two-flop reset synchronizer, while the line multiplexer's side synchronizers take the raw pin so that both sides close at once (DFTX interface, Reset, and DFTX block specification, Crossings)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_mode_control.clear_a", "u_mode_control.clear_b"]
+modes = ["line_a", "line_b"]
+reason = "A side whose reference has stopped while the other side is selected is held closed by a clear from the core, which resets both flops of that side's synchronizer together (DFTX interface, Line clock and mode switch, and Design review, R2.5)"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode only changes with the clocks stopped and is held by case analysis in every mode (DFTX integration notes, Test, and DFTX block specification, Clocks and modes)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_channel[*].u_fifo.write_gray", "gen_channel[*].u_fifo.read_gray_line", "gen_channel[*].u_fifo.read_pointer[9]"]
+reason = "FIFO write and read pointers cross in Gray code through two-flop synchronizers (DFTX block specification, Crossings). Synthesis merges the top bit of the read Gray pointer with the equal bit read_pointer[9]"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_channel[*].u_fifo.overflow", "u_framer.overflow_clear"]
+reason = "Each overflow flag is a level that the line side clears by a toggle after a status word has carried it, and both cross through two-flop synchronizers (DFTX block specification, Crossings, and Design review, DR6)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.set_request", "u_framer.set_acknowledge"]
+reason = "Request and acknowledge toggles of the settings handshake cross through two-flop synchronizers (DFTX block specification, Crossings, and Design review, DR8)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.set_symbols", "u_registers.set_threshold", "u_registers.set_mode"]
+reason = "N_c, T_c and the mode bit are held while the request toggle crosses, and the framer takes them on the synchronized toggle (DFTX block specification, Crossings, and DFTX integration notes, Mode switch)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.slot_error"]
+reason = "The slot-error flag is a sticky level that crosses into the line domain through a two-flop synchronizer (DFTX block specification, Crossings, and Design review, R2.3)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_clock_mux.ref_a_toggle", "u_line_clock_mux.ref_b_toggle"]
+reason = "Each reference toggles a flop that the core clock watches through a two-flop synchronizer to detect a stopped reference (DFTX block specification, Crossings, and Design review, R2.5)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mode_control.select_b"]
+gated_by = ["u_line_clock_mux.u_sync_a2", "u_line_clock_mux.u_sync_b2", "u_mode_control.clear_a", "u_mode_control.clear_b"]
+reason = "The line-mode select enters each side's two-flop synchronizer on the falling edge of that side's reference, gated by the other side's enable in the cross-coupled form and cleared from the core while that side's reference is stopped and not selected (DFTX block specification, Clocks and modes, and Design review, DR1 and R2.5)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_clock_mux.u_sync_a2", "u_line_clock_mux.u_sync_b2"]
+gated_by = ["u_mode_control.select_b"]
+reason = "Each side's enable enters the other side's first stage in the cross-coupled form, so one side opens only after the other has closed on its own falling edge (DFTX block specification, Clocks and modes, and Design review, DR1)"
