@@ -41,3 +41,6 @@ early: $(BUILD)/3_2_place.odb
 # CONTINUOUS INTEGRATION
 ci:
 	bash .ci/steps.sh
+
+# PHYSICAL CHECKS
+include checks/physical.mk

@@ -1,0 +1,59 @@
+# PHYSICAL CHECKS ON THE FINAL DATABASE
+# CHECK_ESTIMATE=1 with an empty SPEF variable estimates parasitics from
+# placement, for a database that has not been routed yet.
+FINAL_ODB ?= build/flow/6_final.odb
+FINAL_SPEF_SLOW ?= build/flow/6_final_slow.spef
+FINAL_SPEF_FAST ?= build/flow/6_final_fast.spef
+CHECK_ESTIMATE ?=
+CHECK_LOGS := build/checks
+CHECK_OPENROAD := openroad -no_init -threads 4 -exit
+CHECK_INPUTS := CHECK_ODB=$(FINAL_ODB) CHECK_ESTIMATE=$(CHECK_ESTIMATE)
+
+.PHONY: check-physical check-clock-tree check-clock-gating check-outline check-physical-bad
+
+check-physical: check-clock-tree check-clock-gating check-outline
+
+check-clock-tree:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(CHECK_INPUTS) CHECK_SPEF=$(FINAL_SPEF_SLOW) \
+	  $(CHECK_OPENROAD) checks/clock_tree.tcl 2>&1 | tee $(CHECK_LOGS)/clock_tree.log | grep -v '^\[INFO'
+
+check-clock-gating:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(CHECK_INPUTS) CHECK_SPEF_SLOW=$(FINAL_SPEF_SLOW) CHECK_SPEF_FAST=$(FINAL_SPEF_FAST) \
+	  $(CHECK_OPENROAD) checks/clock_gating.tcl 2>&1 | tee $(CHECK_LOGS)/clock_gating.log | sed -n '/^SUMMARY/,$$p'
+
+check-outline:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; CHECK_ODB=$(FINAL_ODB) CHECK_SETTINGS=flow/settings.tcl \
+	  $(CHECK_OPENROAD) checks/outline.tcl 2>&1 | tee $(CHECK_LOGS)/outline.log | grep -v '^\[INFO'
+
+# Each check on a bad input, which must fail for the reason the case sets up:
+# a register hung on the clock root shows up as the earliest sink, a free
+# test_mode leaves both test muxes without a check in shift, and a square
+# target rejects the 2:1 core.
+check-physical-bad:
+	@mkdir -p $(CHECK_LOGS)
+	@if $(CHECK_INPUTS) CHECK_SPEF=$(FINAL_SPEF_SLOW) CHECK_EDIT=tests/cases/flow_clock_pin_on_root.tcl \
+	    $(CHECK_OPENROAD) checks/clock_tree.tcl > $(CHECK_LOGS)/clock_tree_bad.log 2>&1; then \
+	  echo "clock tree check passed on tests/cases/flow_clock_pin_on_root.tcl"; exit 1; fi; \
+	moved=$$(sed -n 's/^CLK of \(.*\) moved onto .*/\1/p' $(CHECK_LOGS)/clock_tree_bad.log | head -1); \
+	if [ -z "$$moved" ] || ! grep -A1 '^core_clk earliest sinks' $(CHECK_LOGS)/clock_tree_bad.log | grep -qF "$$moved/CLK"; then \
+	  echo "clock tree check failed, but not on the moved register"; exit 1; fi; \
+	grep -A1 '^core_clk earliest sinks' $(CHECK_LOGS)/clock_tree_bad.log | tail -1; \
+	tail -1 $(CHECK_LOGS)/clock_tree_bad.log
+	@if $(CHECK_INPUTS) CHECK_SPEF_SLOW=$(FINAL_SPEF_SLOW) CHECK_MODES=shift CHECK_CORNERS=slow \
+	    CHECK_SDC_shift=tests/cases/flow_shift_test_mode_free.sdc \
+	    $(CHECK_OPENROAD) checks/clock_gating.tcl > $(CHECK_LOGS)/clock_gating_bad.log 2>&1; then \
+	  echo "clock gating check passed on tests/cases/flow_shift_test_mode_free.sdc"; exit 1; fi; \
+	if ! grep -q '^shift .*u_line_clock_mux.u_test_mux .*FAIL *S changes' $(CHECK_LOGS)/clock_gating_bad.log; then \
+	  echo "clock gating check failed, but not on the line test mux select"; exit 1; fi; \
+	grep '^shift .* FAIL ' $(CHECK_LOGS)/clock_gating_bad.log; \
+	tail -1 $(CHECK_LOGS)/clock_gating_bad.log
+	@if CHECK_ODB=$(FINAL_ODB) CHECK_SETTINGS=tests/cases/flow_square_outline.tcl \
+	    $(CHECK_OPENROAD) checks/outline.tcl > $(CHECK_LOGS)/outline_bad.log 2>&1; then \
+	  echo "outline check passed on tests/cases/flow_square_outline.tcl"; exit 1; fi; \
+	if ! tail -1 $(CHECK_LOGS)/outline_bad.log | grep -q 'FAIL: aspect'; then \
+	  echo "outline check failed, but not on the aspect"; exit 1; fi; \
+	tail -1 $(CHECK_LOGS)/outline_bad.log
+	@echo "every physical check failed on its bad input"
