@@ -18,6 +18,7 @@ The file starts one edge after the first edge that takes words after ``rst_n`` r
 - replace a slot's word by a configuration packet, as the channelizer would (``smp_slot`` stays the slot's channel),
 - present a word with a wrong ``smp_slot``,
 - hold a channel idle (``smp_valid`` low in its slots) and resume its samples where they stopped,
+- replace a channel's samples by a weak constant, 80 LSB on both axes,
 - restart the channelizer's round robin a few words further on,
 - stop either reference, held low or high, and start it again.
 
@@ -59,6 +60,8 @@ Symbols. Each channel's delivered symbols are compared with its transmitted sequ
 - Any other mismatch fails. After 8 in a row the channel searches for a new alignment, and that search also fails the run.
 - At the end every channel must be aligned, with at least 256 symbols checked after its acquisition window. A channel whose case data ends too soon for that is reported and not failed.
 
+Weak channel. With 80 LSB on both axes the interpolant is about 79 LSB, and the gain loop wants more than 4.0 in acquisition and in tracking alike. The gain must therefore stay at its limit, where ``z`` is about 315 LSB and every decision is level 9 on both axes (0xDD). From reset on, the channel's first 0xDD must come within 100 delivered symbols, every later symbol must be 0xDD, and at least 64 of them must be delivered. A gain that wraps at 4.0 instead of holding falls back to about 0 and delivers 0xCC. With ``kg_acquire`` 3 the ramp from 2.0 takes about 25 symbols. With the reset value 6 it takes about 200, so the 100-symbol bound also shows that the ``CARRIER_GAIN`` write reached the channel. The symbol stream check still runs beside this, inside the channel's acquisition window.
+
 Line clock. Every high and low phase of ``line_clk_out`` whose start and end lie outside reset must be at least 6.0 ns. While the selected reference is stopped, ``line_clk_out`` must rest at the level where the reference stopped, because it is the forwarded reference and a held-closed side would pull it low. From 2.5 us after a ``LINE_MODE`` write, a reset or a restart of the selected reference, every period must be that reference's (within 1%). The clock must not stop while its reference runs. Only a frame whose line clock had an irregular period inside that 2.5 us window may be lost.
 
 Runs
@@ -94,17 +97,17 @@ A run that needs settled channels first waits until every channel has 32 correct
      - Line clock back on A, frames complete and contiguous after a selected reference returns, line clock at rest at the stopped level, line clock on B after A stops
      - Stopped reference detection and the held-closed side
    * - ``reset +seed=1``, ``reset +seed=2``
-     - Three ``rst_n`` pulses in traffic, each released at a slot phase drawn from the seed, one of them from mode B. Packets at the first edge that takes words and one edge earlier
-     - Relock of every channel, defaults after reset, first header edge, only the later packet used
-     - Reset in mid-traffic, first access after reset (DR2)
+     - Three ``rst_n`` pulses in traffic, each released at a slot phase drawn from the seed, one of them from mode B. Packets at the first edge that takes words and one edge earlier. Between the first two pulses channel 6 gets the weak constant and ``CARRIER_GAIN`` 0x3383
+     - Relock of every channel, defaults after reset, first header edge, only the later packet used, weak channel decisions at the gain limit
+     - Reset in mid-traffic, first access after reset (DR2), gain limit of 4.0, ``kg_acquire``
    * - ``line_reset``
      - Both references stopped across a reset for 17,500 core cycles, then started
      - Frame bus low, first status word carries every overflow flag, first frame whole, dropped pairs and relock in the delivered symbols
      - Line domain in reset alone (DR6)
    * - ``config``
-     - ``N_c`` and ``T_c`` changes, packets in channel 4's slots, unknown targets and indices, ``STATUS`` write, two writes in consecutive cycles, constellation changes on idle channel 3, then on every other channel in turn
-     - New count used from its toggle on, threshold through the fill check, no slip, unknown packets ignored, later write wins, 64-QAM symbols after the change and 256-QAM symbols after the change back, on every channel
-     - Configuration crossing (DR8), register decoding
+     - ``N_c`` and ``T_c`` changes, packets in channel 4's slots, unknown targets and indices, ``STATUS`` write, two writes in consecutive cycles, constellation changes on idle channel 3, then on every other channel in turn, and at the end ``TIMING_GAIN`` and ``CARRIER_GAIN`` of idle channel 3 at zero shifts for 1,500 cycles and back to their reset values
+     - New count used from its toggle on, threshold through the fill check, no slip, unknown packets ignored, later write wins, 64-QAM symbols after the change and 256-QAM symbols after the change back, on every channel, every other channel correct while channel 3 has zero shifts, channel 3 correct after the gains are restored
+     - Configuration crossing (DR8), register decoding, one bank per channel
    * - ``slot_error``
      - A channelizer restart three words on, then after acquisition one wrong ``smp_slot`` and ``STATUS`` writes 12 cycles before and after a mismatch
      - Flag set, cleared and kept as the order of the words says, realignment and relock of all channels
@@ -128,7 +131,22 @@ Limits
 - ``RECIPROCAL`` is not visible at the ports, so a write is seen only through the decisions in ``mixed``. In the reference model with every ``RECIPROCAL`` write ignored, channel 4 (256-QAM at 5.5 Msym/s) makes wrong decisions to the end of the case, while the other channels still lock within their windows. A lost write on any channel but 4 is therefore not seen.
 - Both parities of the A edge count are tried in ``stopped_ref`` because the reference monitor in the core sees a divided reference, which stops at either level.
 - A channel sliced for 64-QAM with 256-QAM input is outside the conditions of the interface note. In ``config`` each channel therefore goes back to 256-QAM as soon as its first 64-QAM symbols are delivered, about 60 symbols later.
+- Zero shifts in both loops break a running channel within the 1,500 cycles of the ``config`` phase, so a gain write that reaches another bank is seen. The gain packets for channel 3 go in channel 0's slots, because one in channel 3's own slot would run its loops with those shifts. Other gain values are written only as the reset values and ``kg_acquire`` 3, so a field that is decoded into the wrong bit positions is seen only where it changes the ramp or breaks a loop.
 - Neither case has a symbol-rate offset, so the integral path of the timing loop is hardly needed. The mutant that holds the integrator is caught only by one wrong symbol of channel 5 while it is sliced for 64-QAM in ``config``, and that catch has little margin.
+
+Coverage
+--------
+
+The twelve runs together reach every line of the RTL and all branches but one. The points below cannot be reached from the ports in functional mode, and the sign-off configuration leaves them out of the count with these reasons:
+
+- the bank and held-set clock gates of the channel registers, which open without a write only through their test enable (``scan_en``),
+- the default item of the channel bank decode, because the configuration parser passes on only indices 0 to 6,
+- the CRC clear branch, which is dead (see the mutant table below),
+- a negative cosine in the derotator, which needs a carrier phase beyond 90 degrees,
+- the low clamp of the timing loop's ``w``, because the proportional limit keeps ``INCREMENT`` plus that term at or above twice ``INCREMENT`` less 1.0,
+- interpolant saturation in the timing recovery, which needs interpolants beyond the sample range.
+
+The one branch left is the low clamp of the gain (below 0). A step larger than the gain needs ``|y|`` above 2^(k+12) for a shift ``k``, which 12-bit samples cannot give for any shift of 1 or more. It is not left out, because the same line holds the high clamp, which the weak channel in the ``reset`` runs reaches and checks.
 
 Mutants not caught
 ------------------
@@ -155,7 +173,7 @@ The sign-off draws mutants from the RTL. The following survive the bench. We tak
    * - Interpolator output and Gardner operand saturation
      - They act only on interpolants beyond the 12-bit sample range. With peaks inside that range and symbol centres near 1,000 LSB, such interpolants are rare and lie away from the symbol centres, where they move the timing loop too little to change a decision.
    * - Carrier ``kp`` taken from channel ``c`` XOR 2, and channel 6's ``CARRIER_GAIN`` bit 6 inverted
-     - Every channel has the same gains in both cases. A locked channel without frequency offset kept correct decisions with ``kp`` 0 (for 1,000 cycles) and 15 (for 4,000 cycles) taken from its idle neighbour, and ``ki`` 8 or 12 differ less than that. Loop gains are not otherwise visible.
+     - Every channel has the same gains in both cases, apart from channel 3's zero shifts in ``config``, under which a locked channel 1 kept correct decisions with ``kp`` 0 taken from channel 3 for 1,500 cycles. A locked channel without frequency offset kept correct decisions with ``kp`` 0 (for 1,000 cycles) and 15 (for 4,000 cycles) taken from its idle neighbour, and ``ki`` 8 or 12 differ less than that. Loop gains are not otherwise visible.
    * - Settings capture inverted for the pending mode
      - It differs only when a second set reaches the line side in the two or three line cycles between its data and its request, just before a frame start. The bench cannot place a write that precisely from the ports.
 

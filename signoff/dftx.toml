@@ -113,3 +113,35 @@ scheme = "synchroniser"
 from = ["u_line_clock_mux.u_sync_a2", "u_line_clock_mux.u_sync_b2"]
 gated_by = ["u_mode_control.select_b"]
 reason = "Each side's enable enters the other side's first stage in the cross-coupled form, so one side opens only after the other has closed on its own falling edge (DFTX block specification, Clocks and modes, and Design review, DR1)"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "channel_registers"
+text = ["end else if (bank_write) begin", "end else if (set_start) begin"]
+reason = "the bank and held-set clock gates open without a write only through their test enable (scan_en), which functional mode holds low"
+
+[[coverage.exclude]]
+module = "channel_registers"
+text = ["default: ;"]
+reason = "the configuration parser raises wr_en for channel targets only with indices 0 to 6, so no write reaches the default item"
+
+[[coverage.exclude]]
+module = "crc32"
+text = ["end else if (clear) begin"]
+reason = "the framer clears only in the first cycle of the header word, when the word counter already points at word 1 and enable is high, and the enabled update then starts from 0xFFFFFFFF"
+
+[[coverage.exclude]]
+module = "derotator"
+text = ["rows[ROWS-2] = c_negative"]
+reason = "the cosine is negative only for a carrier phase beyond 90 degrees, while the phase resets to 0 and follows input within about 5 degrees and 100 Hz of the block's"
+
+[[coverage.exclude]]
+module = "loop_filter"
+text = ["end else if (clamp_low) begin"]
+reason = "the proportional term is limited so that INCREMENT plus it stays at or above twice INCREMENT less 1.0, which is positive for every INCREMENT above 0x8000, so w falls below 0 only with an integral term below that floor, far outside the timing loop's range"
+
+[[coverage.exclude]]
+module = "timing_recovery"
+text = ["assign saturated[r] = (unbiased > HIGH)"]
+reason = "only interpolants beyond the sample range saturate, which needs peaks near full scale. Input at the interface note's level (symbol centres near 1,000 LSB of |I| + |Q|) does not produce them, and larger input has no specified decisions to check"

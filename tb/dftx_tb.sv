@@ -29,6 +29,11 @@ module dftx_tb;
   localparam int PENDING_SIZE = 1024;
   localparam real FILL_SLACK = 3.0;
   localparam real UNBOUNDED = 1.0e9;
+  localparam int WEAK_LEVEL = 80;
+  localparam byte unsigned WEAK_SYMBOL = 8'hDD;
+  localparam int WEAK_CHANNEL = 6;
+  localparam int WEAK_RAMP_SYMBOLS = 100;
+  localparam int WEAK_HELD_SYMBOLS = 64;
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -264,6 +269,7 @@ module dftx_tb;
   int      file_offset = 0;
   int      channel_lag [8];
   bit      channel_hold [8];
+  bit      channel_weak [8];             // samples replaced by WEAK_LEVEL on both axes
   logic [23:0] overlay_packet [longint];
   logic [2:0]  overlay_slot [longint];
   longint  overlay_next = 0;
@@ -295,6 +301,7 @@ module dftx_tb;
         word = sample_memory[position - 8 * longint'(channel_lag[slot])];
       end
     end
+    if (channel_weak[slot] && word[28] && !word[27]) word[23:0] = {12'(WEAK_LEVEL), 12'(WEAK_LEVEL)};
 
     // A packet replaces the slot's word, so the channel's time advances on a repeated sample
     if (overlay_packet.exists(edge_index)) begin
@@ -822,7 +829,10 @@ module dftx_tb;
         overflow_reach[c] = processed[c] + longint'(pending_count[c]) + OVERFLOW_REACH;
         restart_fill(c);
       end
-      for (int s = 0; s < count; s++) push_symbol(c, field_byte(c, s));
+      for (int s = 0; s < count; s++) begin
+        push_symbol(c, field_byte(c, s));
+        if (weak_watch[c]) note_weak_symbol(c, field_byte(c, s));
+      end
       consumed[c] += count;
       frame_symbols += count;
       check_stream(c, 1'b0);
@@ -915,6 +925,47 @@ module dftx_tb;
                      c, stuff, underflow, symbols, threshold));
       restart_fill(c);
     end
+  endfunction
+
+  // WEAK CHANNEL
+  // With both axes at WEAK_LEVEL the gain loop wants more than 4.0 after acquisition too, so it must stay
+  // at its limit, where z is about 315 LSB and every decision is level 9 on both axes.
+  bit      weak_watch [8];
+  int      weak_delivered [8];
+  int      weak_first [8];             // delivered symbols before the first WEAK_SYMBOL, -1 while none
+  int      weak_after [8];             // WEAK_SYMBOL decisions from the first one on
+  int      weak_other [8];             // other decisions after the first WEAK_SYMBOL
+
+  function automatic void watch_weak(int c);
+    weak_watch[c] = 1'b1;
+    weak_delivered[c] = 0;
+    weak_first[c] = -1;
+    weak_after[c] = 0;
+    weak_other[c] = 0;
+  endfunction
+
+  function automatic void note_weak_symbol(int c, byte unsigned symbol);
+    if (weak_first[c] < 0 && symbol == WEAK_SYMBOL) weak_first[c] = weak_delivered[c];
+    if (weak_first[c] >= 0) begin
+      if (symbol == WEAK_SYMBOL) weak_after[c]++;
+      else begin
+        if (weak_other[c] < 4)
+          fail($sformatf("weak channel %0d delivered %h after %0d symbols at the gain limit", c, symbol, weak_after[c]));
+        weak_other[c]++;
+      end
+    end
+    weak_delivered[c]++;
+  endfunction
+
+  function automatic void check_weak(int c, int ramp_limit, int needed);
+    weak_watch[c] = 1'b0;
+    $display("[%0.3f ns] weak channel %0d: %0d symbols delivered, first %h after %0d, then %0d of them and %0d others",
+             $realtime, c, weak_delivered[c], WEAK_SYMBOL, weak_first[c], weak_after[c], weak_other[c]);
+    if (weak_first[c] < 0 || weak_first[c] > ramp_limit)
+      fail($sformatf("weak channel %0d took more than %0d symbols to reach %h", c, ramp_limit, WEAK_SYMBOL));
+    else if (weak_after[c] < needed)
+      fail($sformatf("weak channel %0d delivered only %0d symbols at the gain limit, expected %0d", c, weak_after[c],
+                     needed));
   endfunction
 
   // SYMBOL STREAMS
@@ -1548,11 +1599,19 @@ module dftx_tb;
   task automatic test_reset();
     start_traffic("workload", random_range(0, 7));
     wait_cycles(1500);
+    channel_weak[WEAK_CHANNEL] = 1'b1;
     pulse_reset(random_range(3, 40), random_range(0, 7), 1'b1);
+
+    // Weak channel with a faster blind gain step (kg_acquire 3) until the next reset
+    // The packet is not waited for, so the later resets keep their times.
+    watch_weak(WEAK_CHANNEL);
+    void'(schedule_packet(0, packet(WEAK_CHANNEL, 2, 16'h3383)));
     wait_cycles(2000);
     check_probe();
     configure_line(1, 31, 33);
     wait_cycles(random_range(1000, 1500));
+    check_weak(WEAK_CHANNEL, WEAK_RAMP_SYMBOLS, WEAK_HELD_SYMBOLS);
+    channel_weak[WEAK_CHANNEL] = 1'b0;
     pulse_reset(random_range(3, 40), random_range(0, 7), 1'b0);
     wait_cycles(random_range(800, 1200));
     pulse_reset(random_range(3, 40), random_range(0, 7), 1'b0);
@@ -1665,6 +1724,19 @@ module dftx_tb;
     wait_cycles(2000);
     for (int c = 0; c < 8; c++)
       if (view[c] != 0) fail($sformatf("channel %0d never returned to 256-QAM symbols", c));
+
+    // Loop gains of idle channel 3 at zero shift, then back to their reset values
+    // The packets go in channel 0's slots, because one in channel 3's slot would run its loops.
+    channel_hold[3] = 1'b1;
+    wait_cycles(40);
+    send_config_in_slot(0, 3, 1, 16'h0000);
+    send_config_in_slot(0, 3, 2, 16'h0000);
+    wait_cycles(1500);
+    send_config_in_slot(0, 3, 1, 16'h0093);
+    send_config_in_slot(0, 3, 2, 16'h6383);
+    wait_cycles(40);
+    channel_hold[3] = 1'b0;
+    wait_cycles(2000);
   endtask
 
   // The channelizer restart comes early, so the run still sees every channel through a whole new acquisition.
@@ -1770,6 +1842,8 @@ module dftx_tb;
     for (int c = 0; c < 8; c++) begin
       channel_lag[c] = 0;
       channel_hold[c] = 1'b0;
+      channel_weak[c] = 1'b0;
+      weak_watch[c] = 1'b0;
       matched[c] = 0;
       channel_words[c] = 0;
       acquisition_errors[c] = 0;
