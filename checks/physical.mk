@@ -2,10 +2,9 @@
 # CHECK_ESTIMATE=1 with an empty SPEF variable estimates parasitics from
 # placement, for a database that has not been routed yet.
 FINAL_ODB ?= build/flow/6_final.odb
-# The platform's extraction rules hold one RC model, so both corners read one SPEF
-FINAL_SPEF ?= build/flow/6_final.spef
-FINAL_SPEF_SLOW ?= $(FINAL_SPEF)
-FINAL_SPEF_FAST ?= $(FINAL_SPEF)
+# Maximum RC at the slow corner and minimum at the fast one, as the sign-off extracts them
+FINAL_SPEF_SLOW ?= build/flow/6_final_slow.spef
+FINAL_SPEF_FAST ?= build/flow/6_final_fast.spef
 CHECK_ESTIMATE ?=
 CHECK_LOGS := build/checks
 CHECK_OPENROAD := openroad -no_init -threads 4 -exit

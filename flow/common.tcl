@@ -71,7 +71,10 @@ proc tree_registers {{roots {}}} {
       }
     }
   }
-  return [lsort -unique $registers]
+  # Sorted by name, since the handles' order changes from run to run
+  set unique {}
+  foreach inst $registers { dict set unique [$inst getName] $inst }
+  return [lmap name [lsort [dict keys $unique]] { dict get $unique $name }]
 }
 
 # Ports of a pin group in placement order, each bus MSB first

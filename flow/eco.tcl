@@ -10,22 +10,6 @@ proc report_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Extraction drops the router's patches from the database in memory, so the wires
-# are extracted in a session of their own and the SPEF read here.
-proc extract_routed {odb spef} {
-  global platform_dir
-  set script [file rootname $spef].tcl
-  set handle [open $script w]
-  puts $handle "read_db $odb"
-  puts $handle "define_process_corner -ext_model_index 0 X"
-  puts $handle "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-  puts $handle "write_spef $spef"
-  close $handle
-  exec openroad -no_init -threads 4 -exit $script >@ stdout 2>@ stderr
-  file delete $script dftx.totCap
-  read_spef $spef
-}
-
 # Cell, place and signal nets of every instance, to find what the repair touched
 proc snapshot {} {
   set cells {}
@@ -41,7 +25,14 @@ proc snapshot {} {
 }
 
 # ROUTED DATABASE, EXTRACTED
-extract_routed $build_dir/5_2_route.odb $build_dir/5_3_eco.spef
+# The wires come from the sign-off's own extraction of this database, with maximum
+# RC at the slow corner, minimum at the fast one and via resistance. Our nominal
+# extraction had read paths at -0.04 ns that the sign-off then failed by 0.56 ns.
+set parasitics $::env(ECO_PARASITICS)
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  if {![file exists $parasitics/$name.spef]} { error "no sign-off parasitics for $name in $parasitics" }
+  read_spef -corner $corner $parasitics/$name.spef
+}
 report_slack "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -124,6 +115,43 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers added: $port_buffers"
 
+# SLOW AND HEAVY NETS
+# repair_design judges a net that it changes without wires (EST-0027), so it left
+# a 440 um net at 3.6 ns of slew. Nets whose extracted wires give a load more than
+# 1.5 ns of slew, or load their driver beyond 80% of its limit, get a strong buffer
+# beside the driver here, which then drives the whole wire.
+set slow_slew 1.5                ;# ns, against the 2.5 ns limit of the cells
+set heavy_load 0.24e-12          ;# F, against the cells' 300 fF
+set sram_heavy_load 0.05e-12     ;# F, against the SRAM outputs' 64 fF
+set scene [sta::cmd_scene]
+set slow_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $slow_slew} continue
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set slow_nets [$net getName] $net }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $slow_nets [$net getName]]} continue
+  set limit $heavy_load
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set limit $sram_heavy_load }
+  }
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net ne "" && [$sta_net capacitance $scene max] > $limit} { dict set slow_nets [$net getName] $net }
+}
+set strong_buffer sg13g2_buf_8
+set strong_buffers 0
+dict for {name net} $slow_nets {
+  set driver NULL
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found x y
+  incr strong_buffers
+  insert_buffer -buffer_cell $strong_buffer -net [get_nets $name] -location [list [microns $x] [microns $y]] \
+    -buffer_name strong_buffer_$strong_buffers -net_name strong_net_$strong_buffers
+}
+puts "slow or heavy nets buffered at their driver: $strong_buffers"
+
 # REPAIR
 # Slew, load and setup are repaired on the extracted wires of the routed database,
 # then the touched nets lose their wires and are routed again.
@@ -180,9 +208,24 @@ proc isolate_far_loads {distance} {
 }
 puts "far loads isolated: [isolate_far_loads $far_load_distance] buffers"
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# The rerouted nets come out a little longer than their estimates, so setup is
+# repaired with a margin here.
+set eco_setup_margin 0.1
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells may move, so that no untouched net is routed again.
+# A reroute in the crowded SRAM channel had tripled one wire's load.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 set after [snapshot]
 
 set touched {}
@@ -220,4 +263,3 @@ check_placement -verbose
 if {![design_is_routed]} { error "unrouted nets remain" }
 
 write_db $build_dir/5_3_eco.odb
-file delete $build_dir/5_3_eco.spef

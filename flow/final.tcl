@@ -14,16 +14,6 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v -remove_cells $fill_cells
 
-# EXTRACTION
-# The platform's extraction rules hold one RC model, so the slow and fast
-# corners read the same parasitics here.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-file delete dftx.totCap
-read_spef $build_dir/6_final.spef
-report_slack "final, extracted"
-report_clock_skew -setup
-report_clock_skew -hold
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# CHECKS ON PLACEMENT
+report_check_types -max_fanout -violators
 report_design_area

@@ -92,7 +92,14 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash $(BUILD)/5_1_grt.odb
 # ECO ON THE ROUTED DATABASE
 $(BUILD)/eco.hash: $(BUILD)/route.hash flow/eco.tcl $(COMMON) FORCE
 	$(hash)
+# The repair reads the sign-off's extraction of the routed database, which is
+# judged from a folder of its own that holds only that database.
+ECO_INPUT := $(BUILD)/eco_input
+export ECO_PARASITICS := build/signoff/eco_parasitics/parasitics
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash $(BUILD)/5_2_route.odb
+	rm -rf $(ECO_INPUT) && mkdir -p $(ECO_INPUT) && ln -s ../5_2_route.odb $(ECO_INPUT)/6_final.odb
+	signoff run signoff/dftx.toml --only parasitics -D flow=$(ECO_INPUT) --out build/signoff/eco_parasitics \
+	  > $(LOGS)/5_3_parasitics.log 2>&1 || { tail -5 $(LOGS)/5_3_parasitics.log; exit 1; }
 	$(ROUTE_OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1
 
 grt: $(BUILD)/5_1_grt.odb
@@ -100,10 +107,17 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 
 # FINAL DATABASE, NETLIST, PARASITICS, DELAYS AND GDS
+# The hand-off parasitics are the sign-off's own extraction of the final database,
+# one SPEF a corner.
 $(BUILD)/final.hash: $(BUILD)/eco.hash flow/final.tcl flow/sdf.tcl $(COMMON) FORCE
 	$(hash)
 $(BUILD)/6_final.odb: $(BUILD)/final.hash $(BUILD)/5_3_eco.odb
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1
+	signoff run signoff/dftx.toml --only parasitics --out build/signoff/final_parasitics \
+	  > $(LOGS)/6_parasitics.log 2>&1 || { tail -5 $(LOGS)/6_parasitics.log; exit 1; }
+	for corner in slow fast typ; do \
+	  cp build/signoff/final_parasitics/parasitics/$${corner}_*.spef $(BUILD)/6_final_$${corner}.spef || exit 1; \
+	done
 	for corner in slow fast; do \
 	  CORNER=$$corner $(OPENROAD) flow/sdf.tcl > $(LOGS)/6_sdf_$$corner.log 2>&1 || exit 1; \
 	done

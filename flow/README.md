@@ -14,7 +14,7 @@ DFTX is built as one flat level in IHP SG13G2, with eight two-port SRAMs (RM_IHP
 | SRAM antenna diodes, global route, repair, antennas | `flow/global_route.tcl` | `5_1_grt.odb` |
 | Detailed route (8 threads), antennas, fill | `flow/route.tcl` | `5_2_route.odb` |
 | Repair on extracted wires, rerouting of the touched nets | `flow/eco.tcl` | `5_3_eco.odb` |
-| Final database, DEF, netlist, SPEF, SDF per corner | `flow/final.tcl`, `flow/sdf.tcl` | `6_final.odb`, `6_final.v`, `6_final.spef`, `6_final_slow.sdf`, `6_final_fast.sdf` |
+| Final database, DEF, netlist, SPEF and SDF per corner | `flow/final.tcl`, sign-off extraction, `flow/sdf.tcl` | `6_final.odb`, `6_final.v`, `6_final_slow.spef`, `6_final_fast.spef`, `6_final_typ.spef`, `6_final_slow.sdf`, `6_final_fast.sdf` |
 | GDS (KLayout, ORFS `def2stream.py`) | `flow/flow.mk` | `6_final.gds` |
 | Timing by mode, stages, picture | `flow/report.tcl`, `flow/image.tcl` | `reports/` |
 
@@ -77,7 +77,7 @@ The rails and the Metal5 straps run the same way, so both are joined through Top
 
 Every register clocked from the two test muxes (`u_core_clock_mux.u_mux` and `u_line_clock_mux.u_test_mux`, traced through buffers, inverters and clock gates) is replaced by its scan twin right after the floorplan, ahead of the power grid. The line clock mux's own flops and the reference-domain flops are on neither tree and stay plain.
 
-After global placement each tree is ordered in vertical strips, serpentine, and cut into eight pieces. Chain c runs from `scan_in[c]` through piece c of the core tree, a lockup latch (`scan_lockup_c`, sg13g2_dllrq_1 opened by the core clock), piece c of the line tree and on to `gen_scan[c].u_scan_out`. A synchronizer's two stages are kept together, so a first stage only ever feeds its own second stage.
+After global placement each tree is ordered in vertical strips, serpentine, and cut into eight pieces. Chain c runs from `scan_in[c]` through piece c of the core tree, a lockup latch (`scan_lockup_c`, sg13g2_dllrq_1 opened by the core clock), piece c of the line tree and on to `gen_scan[c].u_scan_out`. A synchronizer's two stages are kept together, so a first stage only ever feeds its own second stage. The registers of each tree are taken in name order. An earlier version sorted them by their database handles, which change from run to run, so the scan netlist and everything placed after it differed between two runs of the same commit.
 
 ## Constraints
 
@@ -109,14 +109,15 @@ Moving the core test mux below `core_clk` made the core tree slower (mean insert
 
 ## Routing
 
-Global routing uses Metal2 to Metal5 with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. The SRAM LEF has no antenna data, so an `sg13g2_antennanp` is placed beside every SRAM input and every gate that an SRAM output drives before global routing (1,584 diodes). Detailed routing then repairs antennas for up to three rounds, and plain fill cells (`sg13g2_fill_1`, `sg13g2_fill_2`) are placed last, since the kit's decap cells break M1.b.
+Global routing uses Metal2 to Metal5 with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. A few gcells over the SRAMs can keep one track of overflow after the router's extra iterations (16 in one placement, none in another). The detailed router clears such spots, so global routing goes on with up to 50 overflowing gcells, counted from its congestion reports, and stops beyond that. The SRAM LEF has no antenna data, so an `sg13g2_antennanp` is placed beside every SRAM input and every gate that an SRAM output drives before global routing (1,584 diodes). Detailed routing then repairs antennas for up to three rounds, and plain fill cells (`sg13g2_fill_1`, `sg13g2_fill_2`) are placed last, since the kit's decap cells break M1.b.
 
-The repair round in `flow/eco.tcl` reads the routed database and extracts it in a separate OpenROAD session, because extraction drops the router's patches from the database in memory. On those parasitics it then makes these changes, in order:
+The repair round in `flow/eco.tcl` reads the routed database with the sign-off's own extraction of it (`signoff run --only parasitics` on a folder that holds only `5_2_route.odb`), so the slow corner sees maximum RC and the fast corner minimum RC, with via resistance. A first version extracted nominal parasitics itself, and paths that it had repaired to -0.04 ns then failed sign-off by 0.56 ns (first full pass, run 4). On those parasitics the round makes these changes, in order:
 
 - Clock nets over the fanout limit of 8 are split by position behind new tree buffers. The tree builder had left the held-clock branch of the configuration registers driving 32 cluster buffers.
 - Every port that meets logic directly gets a buffer. The scan outputs leave from their test-mode gates.
+- Each net on which a load sees more than 1.5 ns of slew, or which loads its driver beyond 80% of the driver's limit, gets an `sg13g2_buf_8` beside the driver. repair_design judges a net that it has changed without wires (EST-0027), and it had left a 440 um net at 3.6 ns of slew.
 - Each SRAM input with more than 0.45 ns of slew gets a buffer beside it, against the SRAM's 0.6 ns limit.
 - On each failing path, loads more than 100 um from their driver and off the path get a buffer at the driver. This shortens the Gray-to-binary chains whose pointer flops stand in the SRAM pin channels.
-- Slew, load, setup and hold are repaired.
+- Slew, load, setup (with 0.1 ns of margin for the rerouted wires) and hold are repaired.
 
-Each net whose cells were added, moved or resized loses its wires and is routed again. The round works on nominal parasitics, and sign-off's maximum RC with derates still fails a few paths that it passes. The platform's extraction rules hold one RC model, so both corners read the same SPEF in the flow. Sign-off scales it to maximum and minimum RC itself.
+Cells that were neither added nor resized are locked while the new ones are legalized, so no untouched net is routed again. In the first version a 2 um shift of one gate had its 360 um net rerouted through the SRAM channel at three times the load, which cost 1.9 ns on an SRAM read path. Each net whose cells were added, moved or resized loses its wires and is routed again. The final database is extracted the same way, and the three SPEF files of that extraction are the hand-off parasitics, from which the SDF of each corner is written.
