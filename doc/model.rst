@@ -202,6 +202,9 @@ Test cases
    * - ``mixed``
      - 40,000
      - 256-QAM and 64-QAM, 4.0 to 7.15 Msym/s, channel 2 at 10 Msps and channel 5 at 8.625 Msps, ``INCREMENT``, ``RECIPROCAL`` and ``CONSTELLATION`` written at the start where they differ from reset
+   * - ``loop_gains``
+     - 64,000
+     - eight 256-QAM channels at 7.15 Msym/s and 14.375 Msps, each with its own ``TIMING_GAIN`` and ``CARRIER_GAIN`` written at the start, fast and slow carrier loops in channels whose numbers differ in bit 1
 
 Each case has its ``.samples.hex`` bus file, one ``.ch<c>.hex`` symbol file per channel and a ``.txt`` table with the parameters and the model results per channel. The eight channels at 7.15 Msym/s make 497.4 symbols per 1,000 core cycles (8 x 7.15 / 115 x 1,000), about 2,487 symbols per channel in a case.
 

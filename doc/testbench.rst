@@ -6,10 +6,11 @@ The top-level testbench (``tb/dftx_tb.sv``, module ``dftx_tb``) drives ``dftx`` 
 Stimulus
 --------
 
-The sample bus is driven from the reference model's cases in ``tests/cases``. ``<case>.samples.hex`` holds one bus word per core cycle and ``<case>.ch<c>.hex`` the symbol containers that channel ``c`` transmits. We use two cases:
+The sample bus is driven from the reference model's cases in ``tests/cases``. ``<case>.samples.hex`` holds one bus word per core cycle and ``<case>.ch<c>.hex`` the symbol containers that channel ``c`` transmits. We use three cases:
 
 - ``workload``: eight 256-QAM channels at 7.15 Msym/s and 14.375 Msps, every slot valid, 64,000 core cycles (the run uses the first 40,000).
 - ``mixed``: 64- and 256-QAM channels at several symbol rates, some at lower sample rates, with their configuration words at the start, 64,000 core cycles.
+- ``loop_gains``: eight 256-QAM channels at 7.15 Msym/s as in ``workload``, each with its own ``TIMING_GAIN`` and ``CARRIER_GAIN`` written by configuration words at the start, 64,000 core cycles. Channels whose numbers differ only in bit 1 get carrier loops of very different speed. Channels 0 and 6 have a fast loop (``kp`` 3 and 2, ``ki`` 5) and carrier offsets of 60 Hz, and channels 2 and 4 a slow one (``kp`` 7 and 6, ``ki`` 15) and almost no carrier offset. In the reference model every channel locks within 1,189 symbols, while channels 0 and 6 never lock with the ``kp`` of their partner, and channel 6 never locks with bit 6 of its ``CARRIER_GAIN`` inverted (``ki`` 1).
 
 The clocks run at their nominal periods, each from a random start phase drawn from the seed. Inputs change 2 ns after the rising edge of ``core_clk`` and the frame bus is sampled on the falling edge of ``line_clk_out``. ``scan_clk``, ``scan_en``, ``test_mode`` and ``scan_in`` are held low, because scan is tested elsewhere. The only exception is the end of every run, where ``test_mode`` is raised (see below).
 
@@ -19,6 +20,7 @@ The file starts one edge after the first edge that takes words after ``rst_n`` r
 - present a word with a wrong ``smp_slot``,
 - hold a channel idle (``smp_valid`` low in its slots) and resume its samples where they stopped,
 - replace a channel's samples by a weak constant, 80 LSB on both axes,
+- replace a channel's samples by a tone at a sixth of the sample rate (see Tone channels below),
 - restart the channelizer's round robin a few words further on,
 - stop either reference, held low or high, and start it again.
 
@@ -62,7 +64,35 @@ Symbols. Each channel's delivered symbols are compared with its transmitted sequ
 
 Weak channel. With 80 LSB on both axes the interpolant is about 79 LSB, and the gain loop wants more than 4.0 in acquisition and in tracking alike. The gain must therefore stay at its limit, where ``z`` is about 315 LSB and every decision is level 9 on both axes (0xDD). From reset on, the channel's first 0xDD must come within 100 delivered symbols, every later symbol must be 0xDD, and at least 64 of them must be delivered. A gain that wraps at 4.0 instead of holding falls back to about 0 and delivers 0xCC. With ``kg_acquire`` 3 the ramp from 2.0 takes about 25 symbols. With the reset value 6 it takes about 200, so the 100-symbol bound also shows that the ``CARRIER_GAIN`` write reached the channel. The symbol stream check still runs beside this, inside the channel's acquisition window.
 
-Line clock. Every high and low phase of ``line_clk_out`` whose start and end lie outside reset must be at least 6.0 ns. While the selected reference is stopped, ``line_clk_out`` must rest at the level where the reference stopped, because it is the forwarded reference and a held-closed side would pull it low. From 2.5 us after a ``LINE_MODE`` write, a reset or a restart of the selected reference, every period must be that reference's (within 1%). The clock must not stop while its reference runs. Only a frame whose line clock had an irregular period inside that 2.5 us window may be lost.
+Tone channels. The interface note gives the interpolant by its formula and states that internal word lengths are not visible at the ports (section Demodulator), so an interpolant that lies beyond the sample range must give the decisions of that formula. We replace a channel's samples by a tone at a sixth of the sample rate whose samples lie 30 degrees off its peaks, and write ``INCREMENT`` 0xAAAB (three samples a symbol), ``RECIPROCAL`` 0xBFFF and ``CARRIER_GAIN`` 0x3383. The symbol interpolants then sit on the peaks and the mid-points on the zero crossings, and the peaks lie beyond the 12-bit range while every sample is inside it. The gain loop scales the channel so that the mean of ``|z_I| + |z_Q|`` is 2048, so the decisions on the tone axis alternate between two levels. The levels are the same with the formula evaluated without a limit and with the interpolant saturated, because the gain absorbs the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - I (LSB)
+     - Q (LSB)
+     - Peak interpolants (LSB)
+     - Decisions
+   * - 1
+     - tone of 2300
+     - 480
+     - +/-2272 on I
+     - 0x9D and 0x1D
+   * - 2
+     - 480
+     - tone of 2300
+     - +/-2272 on Q
+     - 0xD9 and 0xD1
+   * - 3
+     - 586
+     - tone of 1000 about -1180
+     - -173 and -2149 on Q
+     - 0xF4 and 0xF0
+
+In kind 3 only the lower peaks lie beyond the range and the upper peaks lie just below zero, so the Gardner difference between two symbols keeps its sign only if the lower operand saturates. Every tone channel must reach an alternating pair of its two decisions within 100 delivered symbols, and from there on every symbol must be the other one of the pair than the symbol before it, with at least 32 of them delivered. A symbol that breaks the alternation is allowed under the packet rule of the symbol check (at most 6 within 24 symbols of a packet in the channel's slot), and after the fields of a lost frame the alternation starts again. The tone channels run inside their acquisition windows, where the symbol stream check still runs beside them.
+
+Line clock. Every high and low phase of ``line_clk_out`` whose start and end lie outside reset must be at least 6.0 ns. While the selected reference is stopped, ``line_clk_out`` must rest at the level where the reference stopped, because it is the forwarded reference and a held-closed side would pull it low. From 2.5 us after a ``LINE_MODE`` write, a reset or a restart of the selected reference, every period must be that reference's (within 1%). The clock must not stop while its reference runs. Only a frame whose line clock had an irregular period inside that 2.5 us window may be lost. When the selected reference stops high as a packet selects the other one, ``line_clk_out`` must stay high for at least 16 core cycles after that reference's last rising edge. Until then the reference does not count as stopped, so its side can close only on a falling edge of its own (interface note, section Line clock and mode switch).
 
 Runs
 ----
@@ -81,9 +111,9 @@ A run that needs settled channels first waits until every channel has 32 correct
      - ``FIGURE samples_per_cycle`` and ``FIGURE symbols_per_kcycle`` over the frames after every FIFO has made a field without stuffing
      - Throughput of one sample per cycle and 497 symbols per 1,000 cycles, stuffing at 7.15 Msym/s, power activity (DR7)
    * - ``mode_b``
-     - Line mode B with ``N_c`` 31 and ``T_c`` 33 after 300 cycles
-     - Header mode bit reaches B, frames on reference B
-     - Mode B frame timing and stuffing
+     - Loop-gains case, line mode B with ``N_c`` 31 and ``T_c`` 33 after 300 cycles
+     - Header mode bit reaches B, frames on reference B, every channel correct with its own loop gains
+     - Mode B frame timing and stuffing, per-channel ``TIMING_GAIN`` and ``CARRIER_GAIN``
    * - ``switch +seed=1``
      - Six switches between A (24, 26) and B (31, 33) at random times
      - Phases of at least 6.0 ns, only spanning frames lost, count toggles with each switch
@@ -93,13 +123,13 @@ A run that needs settled channels first waits until every channel has 32 correct
      - Clock keeps running and returns to the configured reference, frames resume
      - Select hold of 16 core cycles
    * - ``stopped_ref``
-     - B stopped low, then high, while selected, and a packet selects A. A stopped low and high while selected, then restarted. A stopped while selected and a packet selects B, once after an even and once after an odd count of A edges
-     - Line clock back on A, frames complete and contiguous after a selected reference returns, line clock at rest at the stopped level, line clock on B after A stops
-     - Stopped reference detection and the held-closed side
+     - B stopped low, then high, while selected, and a packet selects A. A stopped low and high while selected, then restarted. A stopped while selected and a packet selects B, once after an even and once after an odd count of A edges. At the end B and then A stopped high at a rising edge, with a packet selecting the other reference about three cycles later
+     - Line clock back on A, frames complete and contiguous after a selected reference returns, line clock at rest at the stopped level, line clock on B after A stops, line clock held high for 16 core cycles after the last rising edge of a reference that stops as it is deselected
+     - Stopped reference detection and its 16-cycle threshold, the held-closed side
    * - ``reset +seed=1``, ``reset +seed=2``
-     - Three ``rst_n`` pulses in traffic, each released at a slot phase drawn from the seed, one of them from mode B. Packets at the first edge that takes words and one edge earlier. Between the first two pulses channel 6 gets the weak constant and ``CARRIER_GAIN`` 0x3383
-     - Relock of every channel, defaults after reset, first header edge, only the later packet used, weak channel decisions at the gain limit
-     - Reset in mid-traffic, first access after reset (DR2), gain limit of 4.0, ``kg_acquire``
+     - Three ``rst_n`` pulses in traffic, each released at a slot phase drawn from the seed, one of them from mode B. Packets at the first edge that takes words and one edge earlier. Between the first two pulses channel 6 gets the weak constant and ``CARRIER_GAIN`` 0x3383, and channels 2, 5 and 3 get tones of kinds 1, 2 and 3
+     - Relock of every channel, defaults after reset, first header edge, only the later packet used, weak channel decisions at the gain limit, alternating tone decisions
+     - Reset in mid-traffic, first access after reset (DR2), gain limit of 4.0, ``kg_acquire``, interpolants and Gardner operands beyond the sample range
    * - ``line_reset``
      - Both references stopped across a reset for 17,500 core cycles, then started
      - Frame bus low, first status word carries every overflow flag, first frame whole, dropped pairs and relock in the delivered symbols
@@ -151,8 +181,11 @@ Limits
 - ``RECIPROCAL`` is not visible at the ports, so a write is seen only through the decisions in ``mixed``. In the reference model with every ``RECIPROCAL`` write ignored, channel 4 (256-QAM at 5.5 Msym/s) makes wrong decisions to the end of the case, while the other channels still lock within their windows. A lost write on any channel but 4 is therefore not seen.
 - Both parities of the A edge count are tried in ``stopped_ref`` because the reference monitor in the core sees a divided reference, which stops at either level.
 - A channel sliced for 64-QAM with 256-QAM input is outside the conditions of the interface note. In ``config`` each channel therefore goes back to 256-QAM as soon as its first 64-QAM symbols are delivered, about 60 symbols later.
-- Zero shifts in both loops break a running channel within the 1,500 cycles of the ``config`` phase, so a gain write that reaches another bank is seen. The gain packets for channel 3 go in channel 0's slots, because one in channel 3's own slot would run its loops with those shifts. Other gain values are written only as the reset values and ``kg_acquire`` 3, so a field that is decoded into the wrong bit positions is seen only where it changes the ramp or breaks a loop.
-- Neither case has a symbol-rate offset, so the integral path of the timing loop is hardly needed. The mutant that holds the integrator is caught only by one wrong symbol of channel 5 while it is sliced for 64-QAM in ``config``, and that catch has little margin.
+- Zero shifts in both loops break a running channel within the 1,500 cycles of the ``config`` phase, so a gain write that reaches another bank is seen. The gain packets for channel 3 go in channel 0's slots, because one in channel 3's own slot would run its loops with those shifts.
+- Loop gains are not visible at the ports, so a gain is seen only where it breaks a loop. In ``loop_gains`` that holds for the carrier ``kp`` of channels 0 and 6 when it comes from their partners 2 and 4, and for the carrier ``ki`` of channel 6 when it is four times too strong. The timing gains of that case differ between channels only in ``ki`` (8 to 10), and ``kg`` and ``kg_acquire`` only by one step, so a swap of those fields between channels is not seen. Each gain is written once, at the start.
+- The tone channels lie outside the signal levels that the interface note is designed for, as the weak channel does, and are judged only against the decisions that the loop equations give for them. In kind 3 the upper Q decision lies about 40 LSB inside its region in the reference model at ``DSP_WIDTH`` 10 (``z_Q`` about -215 against the edge at -256), against 128 LSB in kinds 1 and 2. A Gardner operand that loses its sign moves the timing only until the lower peaks stop saturating, and it is seen through that narrower margin, by 5 to 7 wrong symbols per run.
+- The stop of a reference as it is deselected is placed about three core cycles after its last rising edge. A threshold that is too short is seen only when the select reaches the multiplexer before the early detection, and a threshold that is too long only as a later switch, which the 2.5 us window covers.
+- No case has a symbol-rate offset, so the integral path of the timing loop is hardly needed. The mutant that holds the integrator is caught only by one wrong symbol of channel 5 while it is sliced for 64-QAM in ``config``, and that catch has little margin.
 
 Coverage
 --------
@@ -163,15 +196,16 @@ The twelve runs together reach every line of the RTL and all branches but one. T
 - the default item of the channel bank decode, because the configuration parser passes on only indices 0 to 6,
 - the CRC clear branch, which is dead (see the mutant table below),
 - a negative cosine in the derotator, which needs a carrier phase beyond 90 degrees,
-- the low clamp of the timing loop's ``w``, because the proportional limit keeps ``INCREMENT`` plus that term at or above twice ``INCREMENT`` less 1.0,
-- interpolant saturation in the timing recovery, which needs interpolants beyond the sample range.
+- the low clamp of the timing loop's ``w``, because the proportional limit keeps ``INCREMENT`` plus that term at or above twice ``INCREMENT`` less 1.0.
+
+The tone channels in the ``reset`` runs reach the interpolant saturation in the timing recovery on both sides.
 
 The one branch left is the low clamp of the gain (below 0). A step larger than the gain needs ``|y|`` above 2^(k+12) for a shift ``k``, which 12-bit samples cannot give for any shift of 1 or more. It is not left out, because the same line holds the high clamp, which the weak channel in the ``reset`` runs reaches and checks.
 
 Mutants not caught
 ------------------
 
-The sign-off draws mutants from the RTL. The following survive the bench. We take them as not observable at the ports within the interface note, or not observable with the two cases that we have.
+The sign-off draws mutants from the RTL. The following survive the bench. We take them as not observable at the ports within the interface note, or not observable with the cases that we have.
 
 .. list-table::
    :header-rows: 1
@@ -184,16 +218,9 @@ The sign-off draws mutants from the RTL. The following survive the bench. We tak
      - The clear comes with the header, when the CRC is always enabled, and the enabled update already starts from 0xFFFFFFFF. The branch is dead.
    * - Select hold counter not reset, or a hold that restarts every 16 cycles with no change
      - Both move the time at which a new ``LINE_MODE`` reaches the multiplexer by at most 16 core cycles and keep the 16-cycle hold. The switch latency is not specified, and the 2.5 us window of the period check covers it.
-   * - Reference B idle counter reaching the stopped state after 8 cycles
-     - A side of the multiplexer is held closed only while it is not selected, so the earlier detection only closes a side that is closing anyway. A reference that pauses for 9 to 15 cycles is not a condition of the interface note.
    * - FIFO drop-age guard of 8 or 15 cycles instead of 16
      - The time of a drop is known at the ports only to within about a symbol (16 core cycles) from the delivered stream, which is too coarse to place a drop inside the guard.
    * - Timing ring loaded flag not reset
-     - Only the first ring revolution after a reset differs, inside the acquisition window that the bench does not judge.
-   * - Interpolator output and Gardner operand saturation
-     - They act only on interpolants beyond the 12-bit sample range. With peaks inside that range and symbol centres near 1,000 LSB, such interpolants are rare and lie away from the symbol centres, where they move the timing loop too little to change a decision.
-   * - Carrier ``kp`` taken from channel ``c`` XOR 2, and channel 6's ``CARRIER_GAIN`` bit 6 inverted
-     - Every channel has the same gains in both cases, apart from channel 3's zero shifts in ``config``, under which a locked channel 1 kept correct decisions with ``kp`` 0 taken from channel 3 for 1,500 cycles. A locked channel without frequency offset kept correct decisions with ``kp`` 0 (for 1,000 cycles) and 15 (for 4,000 cycles) taken from its idle neighbour, and ``ki`` 8 or 12 differ less than that. Loop gains are not otherwise visible.
+     - After a reset the first ring revolution then steps the channels whose words it carries by channel 0's ``INCREMENT`` instead of their own, for one sample each. Both hold the reset value unless a packet at the first edges writes ``INCREMENT``, and even then only the timing phase at the start of acquisition moves, inside the window that the bench does not judge.
    * - Settings capture inverted for the pending mode
      - It differs only when a second set reaches the line side in the two or three line cycles between its data and its request, just before a frame start. The bench cannot place a write that precisely from the ports.
-

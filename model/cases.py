@@ -2,7 +2,7 @@ import numpy as np
 
 from channelizer import (FULL_SAMPLE_RATE, SAMPLE_LIMIT, SLOTS, assemble_bus, channel_waveform,
                          config_word, random_symbols, valid_pattern)
-from demodulator import INCREMENT_RESET, RECIPROCAL_RESET, reciprocal
+from demodulator import CARRIER_GAIN_RESET, INCREMENT_RESET, RECIPROCAL_RESET, TIMING_GAIN_RESET, reciprocal
 
 CYCLES = 64000
 ROLL_OFF = 0.5
@@ -14,7 +14,8 @@ SPAN = 24
 
 class ChannelSpec:
     def __init__(self, qam256, symbol_rate, mean_abs, phase_deg, offset_hz, timing_phase,
-                 rate_numerator=1, rate_denominator=1):
+                 rate_numerator=1, rate_denominator=1, timing_gain=TIMING_GAIN_RESET,
+                 carrier_gain=CARRIER_GAIN_RESET):
         self.qam256 = qam256
         self.symbol_rate = symbol_rate
         self.mean_abs = mean_abs
@@ -23,6 +24,8 @@ class ChannelSpec:
         self.timing_phase = timing_phase
         self.rate_numerator = rate_numerator
         self.rate_denominator = rate_denominator
+        self.timing_gain = timing_gain
+        self.carrier_gain = carrier_gain
 
     @property
     def sample_rate(self):
@@ -44,6 +47,10 @@ class ChannelSpec:
             words.append(config_word(channel, 6, self.reciprocal))
         if not self.qam256:
             words.append(config_word(channel, 3, 0))
+        if self.timing_gain != TIMING_GAIN_RESET:
+            words.append(config_word(channel, 1, self.timing_gain))
+        if self.carrier_gain != CARRIER_GAIN_RESET:
+            words.append(config_word(channel, 2, self.carrier_gain))
         return words
 
 
@@ -89,7 +96,35 @@ def mixed(rng):
     return specs
 
 
-CASES = {"workload": (workload, 11), "mixed": (mixed, 23)}
+def loop_gains(rng):
+    # Pairs of channels whose numbers differ in bit 1 get a fast and a slow carrier loop. The slow
+    # loops (channels 2 and 4) get almost no carrier offset, because they pull in little of it.
+    rows = [
+        # mean |I|+|Q|, phase deg, offset Hz, TIMING_GAIN, CARRIER_GAIN
+        (1000, 2.0, 60.0, 0x93, 0x6353),
+        (1060, -4.0, -90.0, 0xA3, 0x5384),
+        (980, 0.3, 0.0, 0x93, 0x63F7),
+        (1110, 2.5, 50.0, 0xA3, 0x6373),
+        (940, -0.3, 0.0, 0x93, 0x63F6),
+        (1030, -2.0, 30.0, 0xA3, 0x63A3),
+        (1080, -3.0, -60.0, 0x93, 0x6352),
+        (960, 1.0, -100.0, 0x83, 0x6283),
+    ]
+    specs = []
+    for level, phase, offset, timing_gain, carrier_gain in rows:
+        specs.append(ChannelSpec(
+            qam256=1,
+            symbol_rate=7.15e6,
+            mean_abs=level,
+            phase_deg=phase,
+            offset_hz=offset,
+            timing_phase=round(rng.uniform(0, 1), 4),
+            timing_gain=timing_gain,
+            carrier_gain=carrier_gain))
+    return specs
+
+
+CASES = {"workload": (workload, 11), "mixed": (mixed, 23), "loop_gains": (loop_gains, 31)}
 
 
 # WAVEFORMS

@@ -54,6 +54,8 @@ def describe(case, results, timing_gain, carrier_gain):
         lines.append("Configuration words sit in the first valid slots of the channel they program:")
         for c, words in configured:
             lines.append(f"  ch{c}: " + ", ".join(f"0x{word:06X}" for word in words))
+        if any((word >> 16) & 0xF in (1, 2) for _, words in configured for word in words):
+            lines.append("The reference model runs each channel with the TIMING_GAIN and CARRIER_GAIN written there.")
     return "\n".join(lines) + "\n"
 
 

@@ -239,7 +239,7 @@ def describe(name, c, part, result, ok):
 
 def main():
     parser = argparse.ArgumentParser(description="Run the reference demodulator on generated cases")
-    parser.add_argument("cases", nargs="*", default=["workload", "mixed"])
+    parser.add_argument("cases", nargs="*", default=["workload", "mixed", "loop_gains"])
     parser.add_argument("--folder", default=str(CASE_FOLDER))
     parser.add_argument("--timing-gain", type=lambda text: int(text, 0), default=TIMING_GAIN)
     parser.add_argument("--carrier-gain", type=lambda text: int(text, 0), default=CARRIER_GAIN)

@@ -143,8 +143,3 @@ reason = "the cosine is negative only for a carrier phase beyond 90 degrees, whi
 module = "loop_filter"
 text = ["end else if (clamp_low) begin"]
 reason = "the proportional term is limited so that INCREMENT plus it stays at or above twice INCREMENT less 1.0, which is positive for every INCREMENT above 0x8000, so w falls below 0 only with an integral term below that floor, far outside the timing loop's range"
-
-[[coverage.exclude]]
-module = "timing_recovery"
-text = ["assign saturated[r] = (unbiased > HIGH)"]
-reason = "only interpolants beyond the sample range saturate, which needs peaks near full scale. Input at the interface note's level (symbol centres near 1,000 LSB of |I| + |Q|) does not produce them, and larger input has no specified decisions to check"

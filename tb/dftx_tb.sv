@@ -34,6 +34,10 @@ module dftx_tb;
   localparam int WEAK_CHANNEL = 6;
   localparam int WEAK_RAMP_SYMBOLS = 100;
   localparam int WEAK_HELD_SYMBOLS = 64;
+  localparam logic [15:0] TONE_INCREMENT = 16'hAAAB;   // three samples a symbol
+  localparam logic [15:0] TONE_RECIPROCAL = 16'hBFFF;
+  localparam int TONE_RAMP_SYMBOLS = 100;
+  localparam int TONE_HELD_SYMBOLS = 32;
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -270,6 +274,8 @@ module dftx_tb;
   int      channel_lag [8];
   bit      channel_hold [8];
   bit      channel_weak [8];             // samples replaced by WEAK_LEVEL on both axes
+  int      channel_tone [8];             // kind of tone that replaces the samples, 0 for none
+  int      tone_step [8];
   logic [23:0] overlay_packet [longint];
   logic [2:0]  overlay_slot [longint];
   longint  overlay_next = 0;
@@ -302,6 +308,10 @@ module dftx_tb;
       end
     end
     if (channel_weak[slot] && word[28] && !word[27]) word[23:0] = {12'(WEAK_LEVEL), 12'(WEAK_LEVEL)};
+    if (channel_tone[slot] != 0 && word[28]) begin
+      if (!word[27]) word[23:0] = tone_word(channel_tone[slot], tone_step[slot]);
+      tone_step[slot]++;
+    end
 
     // A packet replaces the slot's word, so the channel's time advances on a repeated sample
     if (overlay_packet.exists(edge_index)) begin
@@ -832,6 +842,7 @@ module dftx_tb;
       for (int s = 0; s < count; s++) begin
         push_symbol(c, field_byte(c, s));
         if (weak_watch[c]) note_weak_symbol(c, field_byte(c, s));
+        if (tone_watch[c]) note_tone_symbol(c, field_byte(c, s));
       end
       consumed[c] += count;
       frame_symbols += count;
@@ -968,6 +979,94 @@ module dftx_tb;
                      needed));
   endfunction
 
+  // TONE CHANNELS
+  // A tone at a sixth of the sample rate, sampled 30 degrees off its peaks, with three samples a symbol puts
+  // the symbol interpolants on its peaks and the mid-points on its zero crossings. The peaks lie beyond the
+  // sample range although every sample is inside it. The gain loop scales the channel so that the mean of
+  // |z_I| + |z_Q| is 2048, and the decisions on the tone axis alternate between two levels. The levels hold
+  // with the interpolants of the interface note evaluated without a limit and with them saturated, because
+  // the gain absorbs the difference. An interpolant or operand that wraps or loses its sign does not.
+  //
+  // Kind 1 puts a 2300 LSB tone on I and TONE_LEVEL on Q: I alternates between levels 14 and 1 (Gray 9 and 1),
+  // Q stays at level 9 (Gray 13). Kind 2 swaps the axes. Kind 3 puts a 1000 LSB tone 1180 LSB below zero on Q
+  // and 586 LSB on I. Only its lower peaks (-2149 LSB) lie beyond the range, and its upper peaks (-173 LSB)
+  // lie just below zero, so the Gardner difference between two symbols keeps its sign only if the lower operand
+  // saturates. Q alternates between levels 7 and 0 (Gray 4 and 0), I stays at level 10 (Gray 15).
+  localparam int TONE_PEAK = 1992;
+  localparam int TONE_LEVEL = 480;
+  localparam int OFFSET_TONE_PEAK = 866;
+  localparam int OFFSET_TONE_CENTRE = -1180;
+  localparam int OFFSET_TONE_LEVEL = 586;
+
+  bit      tone_watch [8];
+  byte unsigned tone_symbol [8][2];
+  int      tone_delivered [8];
+  int      tone_first [8];             // delivered symbols before the first tone decision, -1 while none
+  int      tone_after [8];             // alternating tone decisions from the first one on
+  int      tone_other [8];             // other decisions after the first tone decision
+  int      tone_disturbed [8];
+  byte unsigned tone_last [8];
+  bit      tone_gap [8];               // symbols lost with a frame, so the next one may repeat the last
+
+  function automatic logic [23:0] tone_word(int kind, int step);
+    int shape [6] = '{1, 0, -1, -1, 0, 1};
+    case (kind)
+      1: return {12'(shape[step % 6] * TONE_PEAK), 12'(TONE_LEVEL)};
+      2: return {12'(TONE_LEVEL), 12'(shape[step % 6] * TONE_PEAK)};
+      default: return {12'(OFFSET_TONE_LEVEL), 12'(OFFSET_TONE_CENTRE + shape[step % 6] * OFFSET_TONE_PEAK)};
+    endcase
+  endfunction
+
+  function automatic void watch_tone(int c, int kind);
+    tone_watch[c] = 1'b1;
+    case (kind)
+      1: tone_symbol[c] = '{8'h9D, 8'h1D};
+      2: tone_symbol[c] = '{8'hD9, 8'hD1};
+      default: tone_symbol[c] = '{8'hF4, 8'hF0};
+    endcase
+    tone_delivered[c] = 0;
+    tone_first[c] = -1;
+    tone_after[c] = 0;
+    tone_other[c] = 0;
+    tone_disturbed[c] = 0;
+    tone_gap[c] = 1'b0;
+  endfunction
+
+  // The check starts at the first pair of alternating tone decisions, because while the gain ramps up
+  // one of the two can come alone.
+  function automatic void note_tone_symbol(int c, byte unsigned symbol);
+    bit tone = symbol == tone_symbol[c][0] || symbol == tone_symbol[c][1];
+    bit last_tone = tone_delivered[c] > 0 && (tone_last[c] == tone_symbol[c][0] || tone_last[c] == tone_symbol[c][1]);
+    if (tone_first[c] < 0 && tone && last_tone && symbol != tone_last[c]) begin
+      tone_first[c] = tone_delivered[c] - 1;
+      tone_after[c] = 2;
+    end else if (tone_first[c] >= 0) begin
+      if (tone && (symbol != tone_last[c] || tone_gap[c])) tone_after[c]++;
+      else if (disturbance_explains(c, tone_delivered[c])) tone_disturbed[c]++;
+      else begin
+        if (tone_other[c] < 4)
+          fail($sformatf("tone channel %0d delivered %h after %h, %0d symbols after its first tone decision", c,
+                         symbol, tone_last[c], tone_after[c]));
+        tone_other[c]++;
+      end
+    end
+    tone_last[c] = symbol;
+    tone_gap[c] = 1'b0;
+    tone_delivered[c]++;
+  endfunction
+
+  function automatic void check_tone(int c, int ramp_limit, int needed);
+    tone_watch[c] = 1'b0;
+    $display("[%0.3f ns] tone channel %0d: %0d symbols delivered, first %h or %h after %0d, then %0d alternating, %0d next to a packet and %0d others",
+             $realtime, c, tone_delivered[c], tone_symbol[c][0], tone_symbol[c][1], tone_first[c], tone_after[c],
+             tone_disturbed[c], tone_other[c]);
+    if (tone_first[c] < 0 || tone_first[c] > ramp_limit)
+      fail($sformatf("tone channel %0d took more than %0d symbols to reach %h or %h", c, ramp_limit, tone_symbol[c][0],
+                     tone_symbol[c][1]));
+    else if (tone_after[c] < needed)
+      fail($sformatf("tone channel %0d delivered only %0d alternating symbols, expected %0d", c, tone_after[c], needed));
+  endfunction
+
   // SYMBOL STREAMS
   byte unsigned pending [8][PENDING_SIZE];
   int      pending_head [8];
@@ -981,6 +1080,7 @@ module dftx_tb;
 
   function automatic void note_lost_symbols(int c);
     longint point = processed[c] + longint'(pending_count[c]);
+    tone_gap[c] = 1'b1;
     if (skip_point[c] == point) begin
       skip_frames[c]++;
     end else begin
@@ -1489,7 +1589,7 @@ module dftx_tb;
   endtask
 
   task automatic test_mode_b();
-    start_traffic("workload", 0);
+    start_traffic("loop_gains", 0);
     wait_cycles(300);
     configure_line(1, 31, 33);
     wait_for_lock(256, 40000);
@@ -1586,6 +1686,48 @@ module dftx_tb;
       configure_line(0, 24, 26);
       wait_cycles(1200);
     end
+
+    // The selected reference stops high as a packet selects the other one, first B, then A
+    configure_line(1, 31, 33);
+    wait_cycles(1200);
+    check_switch_from_stopped(1);
+    check_switch_from_stopped(0);
+  endtask
+
+  // Until the old reference counts as stopped, 16 core cycles after its last rising edge, its side closes
+  // only on a falling edge of its own, so the line clock must stay high that long. The packet is taken about
+  // three cycles after that edge, so the select reaches the multiplexer well before the 16 cycles are out.
+  task automatic check_switch_from_stopped(int which);
+    realtime last_rise;
+    realtime limit;
+    string name = (which == 1) ? "B" : "A";
+
+    if (which == 1) @(posedge line_ref_b);
+    else @(posedge line_ref_a);
+    last_rise = $realtime;
+    stop_reference(which, 1'b1);
+    send_config(15, 0, 1 - which);
+    limit = last_rise + 64.0 * core_period;
+    while (line_clk_out !== 1'b0 && $realtime < limit) #0.1;
+    if (line_clk_out !== 1'b0)
+      fail($sformatf("line clock still high %0.1f ns after reference %s stopped high and was deselected",
+                     $realtime - last_rise, name));
+    else if ($realtime - last_rise < 16.0 * core_period)
+      fail($sformatf("line clock left reference %s %0.1f ns after its last rising edge, before it counts as stopped",
+                     name, $realtime - last_rise));
+    else
+      $display("[%0.3f ns] line clock left stopped reference %s %0.1f ns after its last rising edge", $realtime, name,
+               $realtime - last_rise);
+
+    if (which == 1) configure_line(0, 24, 26);
+    else configure_line(1, 31, 33);
+    wait_cycles(1200);
+    start_reference(which);
+    wait_cycles(300);
+    if (which == 0) begin
+      configure_line(0, 24, 26);
+      wait_cycles(1200);
+    end
   endtask
 
   // The line clock is the selected reference, so it stops at the level where the reference stopped.
@@ -1606,12 +1748,27 @@ module dftx_tb;
     // The packet is not waited for, so the later resets keep their times.
     watch_weak(WEAK_CHANNEL);
     void'(schedule_packet(0, packet(WEAK_CHANNEL, 2, 16'h3383)));
+
+    // Tone channels at three samples a symbol, kind 1 in channel 2, kind 2 in channel 5 and kind 3 in channel 3
+    for (int kind = 1; kind <= 3; kind++) begin
+      int c = (kind == 1) ? 2 : (kind == 2) ? 5 : 3;
+      channel_tone[c] = kind;
+      watch_tone(c, kind);
+      void'(schedule_packet(0, packet(c, 0, TONE_INCREMENT)));
+      void'(schedule_packet(0, packet(c, 6, TONE_RECIPROCAL)));
+      void'(schedule_packet(0, packet(c, 2, 16'h3383)));
+    end
     wait_cycles(2000);
     check_probe();
     configure_line(1, 31, 33);
     wait_cycles(random_range(1000, 1500));
     check_weak(WEAK_CHANNEL, WEAK_RAMP_SYMBOLS, WEAK_HELD_SYMBOLS);
     channel_weak[WEAK_CHANNEL] = 1'b0;
+    for (int c = 0; c < 8; c++)
+      if (channel_tone[c] != 0) begin
+        check_tone(c, TONE_RAMP_SYMBOLS, TONE_HELD_SYMBOLS);
+        channel_tone[c] = 0;
+      end
     pulse_reset(random_range(3, 40), random_range(0, 7), 1'b0);
     wait_cycles(random_range(800, 1200));
     pulse_reset(random_range(3, 40), random_range(0, 7), 1'b0);
@@ -1844,6 +2001,9 @@ module dftx_tb;
       channel_hold[c] = 1'b0;
       channel_weak[c] = 1'b0;
       weak_watch[c] = 1'b0;
+      channel_tone[c] = 0;
+      tone_step[c] = 0;
+      tone_watch[c] = 1'b0;
       matched[c] = 0;
       channel_words[c] = 0;
       acquisition_errors[c] = 0;

@@ -4,7 +4,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 ![Routed layout: cell density in grey, demodulator in the west half, SRAM cluster in the north-east](runs/images/final_2026-12-22.png)
 
-The block has been taken through clock trees, routing and a repair round on the routed database to GDS, and the whole sign-off has run on the result in line_a, line_b and shift. It is **not signed off**: the last sign-off run ended in SIGNOFF FAIL on the slack and electrical checks, with 26 checks passing. Both misses now stand in `signoff/pending`, with the mutant check, and each is described below. The picture above is drawn by `flow/image.tcl` from the final database of that run.
+The block has been taken through clock trees, routing and a repair round on the routed database to GDS, and the whole sign-off has run on the result in line_a, line_b and shift. It is **not signed off**: the last sign-off run ended in SIGNOFF FAIL on the slack and electrical checks, with 26 checks passing. Both misses now stand in `signoff/pending`, and each is described below. The picture above is drawn by `flow/image.tcl` from the final database of that run.
 
 RTL freeze is declared at commit a0da56f, whose RTL is unchanged up to this pass. Later RTL changes need a reason from a report, a review or a failing test. The first such reason is already open: six of the 24 seeded runs of `make bench-seeds` fail (see below).
 
@@ -33,8 +33,8 @@ Routed figures come from the final sign-off run of the first full pass (run 4 in
 | Samples per core cycle | 1.0 | 1.0000 | testbench workload on the RTL, sign-off bench check |
 | Symbols per 1,000 core cycles | 495 | 497.30 | testbench workload on the RTL, sign-off bench check |
 | Logic cells | about 32,000 planned, 64,000 ceiling | 43,038 at `DSP_WIDTH` 10 | synthesis |
-| Coverage | 90% of lines and branches | 100% of lines, 99.682% of branches, with 7 reasoned exclusions | sign-off coverage check |
-| Mutants caught | 26 of 30, 14 of 20 | 21 of 30, 16 of 20 | sign-off mutant check |
+| Coverage | 90% of lines and branches | 100% of lines, 99.686% of branches, with 6 reasoned exclusions | sign-off coverage check |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off mutant check |
 
 The own checks read the platform's single RC model for both corners, so their corner figures are estimates. Sign-off scales that model to maximum and minimum RC itself. Each run is recorded in `runs/`.
 
@@ -42,7 +42,7 @@ The own checks read the platform's single RC model for both corners, so their co
 
 - Setup in line_a misses by 0.557 ns on seven SRAM read paths into the framer, and five SRAM inputs and three repair buffers break their slew and load limits at the slow corner. The repair round on the routed database acts on nominal parasitics, while sign-off judges maximum RC with 5% derates. These stand in `signoff/pending`.
 - The seeded bench runs (`make bench-seeds`) fail at 6 of 24 runs. `reset` at seeds 6, 10 and 11 leaves one channel unaligned 1,533 symbols after the last reset, which breaks the interface's 1,500-symbol lock rule. The reference model shows the same at some reset phases, so the cause is the acquisition scheme (512 blind symbols, then the decision-directed carrier loop starting from zero phase), not an RTL fault. `config` at seeds 2, 9 and 12 delivers one wrong symbol while tracking. The committed bench runs use seeds where both pass. This is the first reason for an RTL change after the freeze.
-- The mutant check catches 21 of 30 in its general draw (bar 26). The DFTX testbench note gives the reason for each survivor.
+- The mutant check catches 26 of 30 in its general draw, exactly at its bar, so one more survivor in a changed draw fails it. The DFTX testbench note gives the reason for each survivor.
 - `make signoff` has not yet been run in one piece from a clean checkout. In this pass its parts ran one by one from committed scripts (the flow stages, `signoff run`, the own checks). A rerun of the tree stage at the same thread count repeated its figures exactly.
 - Not run yet: the switchover simulation with fast-corner delays, the kit's stricter antenna deck on the GDS, and the density rules.
 - The logic cell count at the chosen width of 10 is 34% above the planned 32,000, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one.
