@@ -41,12 +41,16 @@ early: $(BUILD)/3_2_place.odb
 # SIGN-OFF
 # The whole flow to GDS, then the sign-off command and the project's own checks.
 # Every step runs, and the target fails at the end if any of them failed.
+# The sign-off command runs beside the own checks, which read only the flow's results.
+# The own checks go one target at a time, each with up to four jobs.
 signoff: $(BUILD)/6_final.gds
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	@failed=""; mkdir -p build; rm -f build/signoff.status; \
+	( signoff run $(SIGNOFF_CONFIG) > build/signoff.log 2>&1; echo $$? > build/signoff.status ) & \
 	for target in check-physical check-physical-bad sims sim-bad bench-bad bench-seeds; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory -j4 $$target || failed="$$failed $$target"; \
 	done; \
+	wait; cat build/signoff.log; \
+	[ "$$(cat build/signoff.status 2>/dev/null)" = 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -3,12 +3,13 @@
 PYTHON ?= python3
 FINAL_NETLIST ?= build/flow/6_final.v
 FINAL_SDF ?= build/flow/6_final_slow.sdf
+FINAL_SDF_FAST ?= build/flow/6_final_fast.sdf
 NETSIM := build/netsim
 NETSIM_RUN = $(PYTHON) sim/run_netsim.py
 
-.PHONY: sim-scan sim-reset sim-switchover sim-bad sims
+.PHONY: sim-scan sim-reset sim-switchover sim-switchover-fast sim-bad sims
 
-sims: sim-scan sim-reset sim-switchover
+sims: sim-scan sim-reset sim-switchover sim-switchover-fast
 
 sim-scan:
 	$(NETSIM_RUN) scan_shift --netlist $(FINAL_NETLIST) --sdf $(FINAL_SDF) --out $(NETSIM)/scan --timeout 1800
@@ -18,6 +19,11 @@ sim-reset:
 
 sim-switchover:
 	$(NETSIM_RUN) switchover --netlist $(FINAL_NETLIST) --sdf $(FINAL_SDF) --out $(NETSIM)/switchover --timeout 7200
+
+# The shortest line clock phase comes from the gap between the two sides of the
+# multiplexer, which shrinks with faster cells, so the run is repeated on fast delays.
+sim-switchover-fast:
+	$(NETSIM_RUN) switchover --netlist $(FINAL_NETLIST) --sdf $(FINAL_SDF_FAST) --out $(NETSIM)/switchover_fast --timeout 7200
 
 # BAD INPUTS
 # Each run must fail, and for the reason that its bad input plants.

@@ -171,6 +171,13 @@ Seeded runs
 
 The reference model, restarted at the same stream positions, also fails to lock for some reset phases, so the ``reset`` failures come from the acquisition scheme and not from state that a reset leaves behind. The committed runs in ``design.json`` use seeds at which both runs pass. The failures stay listed until the acquisition is changed.
 
+The ``config`` failures were traced by feeding the bus words of each failing run to the reference model:
+
+- At seed 9 the model makes the same wrong decision as the RTL (channel 6, symbol 2015). The symbol comes 33 symbols after a packet in that channel's slot, beyond the bench's allowance of 24, and without the packet the model decides it with 36 LSB to spare. The cause is thin tracking margin after a packet, not an RTL fault.
+- At seeds 2 and 12 channel 5 is sliced for 64-QAM while its input is still 256-QAM, which is outside the interface note's conditions, and the model has 0 to 7 LSB of margin on the same symbols (2691 to 2701) and errs itself at 2702. The bench judges these symbols as tracking, which it should not.
+
+An acquisition change that passes all 24 runs (a half-symbol slip check in the first 384 symbols, corner steering of the carrier phase in the last 255 acquisition symbols, and narrower loops from symbol 1,025) has been tried on the model and the RTL. It breaks the tone check of ``reset`` on channel 3, which judges decisions inside acquisition, and lowers the mutant count, so it is not part of this RTL.
+
 Limits
 ------
 

@@ -66,6 +66,28 @@ report_clock_skew -setup
 report_slack "after the tree"
 write_db $build_dir/4_0_tree.odb
 
+# ROOT DRIVERS
+# The core clock port and the two test muxes drove the roots' long wires
+# themselves: a port buffer_4 into 150 fF and each mux2_2 into 110 to 170 fF, up
+# to 0.59 ns a stage at the slow corner with maximum RC, which put the core tree
+# 0.21 ns over its insertion limit. Each gets an sg13g2_buf_16 beside it once the
+# trees stand, since the tree builder skips a net that already has a buffer.
+set core_clock_net [[$block findBTerm core_clk] getNet]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
+insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$core_clock_net getName]] \
+  -location [list [microns $pin_x] [microns $pin_y]] -buffer_name port_buffer_core_clk -net_name core_clk_buffered
+foreach mux_name $scan_roots {
+  set mux [$block findInst $mux_name]
+  set output [[$mux findITerm X] getNet]
+  lassign [$mux getLocation] mux_x mux_y
+  set name [string map {. _} $mux_name]_root
+  insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$output getName]] \
+    -location [list [microns $mux_x] [microns $mux_y]] -buffer_name $name -net_name ${name}_net
+}
+detailed_placement
+estimate_parasitics -placement
+report_slack "with root drivers"
+
 # FORWARDED CLOCK
 # line_clk_out leaves from the root of the line tree. A chain of buffers ahead of
 # its port buffer delays it to the mean arrival at the line registers, so that the

@@ -90,6 +90,37 @@ foreach net [$block getNets] {
   puts "clock net [$net getName]: [llength [clock_loads $net]] loads now, $buffers buffers added"
 }
 
+# CLOCK PIN SLEW
+# The tree builder can hang a register straight on a trunk net, and one such flop
+# stood 520 um from its buf_16 across the SRAM cluster, with 283 ps of clock slew
+# at the typical corner against 150 ps. Registers whose clock pin sees more than
+# 0.15 ns at the slow corner get a buf_16 beside them.
+set clock_slew_limit 0.15
+set clock_pin_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set slow_pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend slow_pins $pin
+  }
+  if {![llength $slow_pins]} continue
+  incr clock_pin_buffers
+  set count [llength $slow_pins]
+  insert_buffer -buffer_cell $cts_root_buffer -load_pins $slow_pins \
+    -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
+    -buffer_name clock_pin_buffer_$clock_pin_buffers -net_name clock_pin_net_$clock_pin_buffers
+  [$block findNet [get_full_name [get_nets -of_objects [lindex $slow_pins 0]]]] setSigType CLOCK
+}
+puts "slow register clock pins buffered: $clock_pin_buffers buffers"
+
 # PORT BUFFERS
 # Every port that switches must meet a buffer. The scan outputs leave from their
 # test_mode gates, and scan_clk reaches the test muxes, unless repair happened to
@@ -212,7 +243,10 @@ puts "far loads isolated: [isolate_far_loads $far_load_distance] buffers"
 # repaired with a margin here.
 set eco_setup_margin 0.1
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# Rerouting moved one SRAM address path from +0.02 ns of hold to -0.003 ns at the fast
+# corner, so hold is repaired here with a wider margin than in the earlier stages.
+set eco_hold_margin 0.1
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells may move, so that no untouched net is routed again.
 # A reroute in the crowded SRAM channel had tripled one wire's load.

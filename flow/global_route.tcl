@@ -94,8 +94,9 @@ estimate_parasitics -global_routing
 report_slack "after timing repair"
 
 # ANTENNAS
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
-check_placement -verbose
+# Antennas are repaired after detailed routing only. Here, repair_antennas on one
+# placement spent over 25 minutes rerouting the nets of its 51 new diodes in the
+# global router's maze stage, where another placement took seconds.
 check_antennas -report_file $build_dir/reports/grt_antennas.rpt
 
 estimate_parasitics -global_routing

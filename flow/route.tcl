@@ -11,7 +11,7 @@ detailed_route {*}$route_arguments
 
 # Each round of antenna repair reroutes the nets that got diodes
 set round 0
-while {[check_antennas] && [incr round] <= 3} {
+while {[check_antennas] && [incr round] <= 4} {
   repair_antennas $antenna_diode -iterations 3
   detailed_route {*}$route_arguments
 }

@@ -105,19 +105,20 @@ The trees are built below the two test muxes with `sg13g2_buf_4`, `_8` and `_16`
 - The line test mux is moved beside the merge gate of the line multiplexer and fixed there. Global placement had pulled it to the middle of its 900 sinks, and the merge gate (an `or2_1`) then drove about 0.15 pF of bare wire, which cost 0.7 ns of line insertion.
 - `scan_clk` is deleted for the tree build. It reaches both trees through the test muxes, and the builder would otherwise balance the core and line trees against each other with about 150 delay buffers. The chains cross between the trees only at lockup latches. The SDC read after the tree brings `scan_clk` back for repair.
 
-Moving the core test mux below `core_clk` made the core tree slower (mean insertion 2.80 against 2.65 ns on the placement estimate), because the builder roots the tree at the sink centroid in any case, so the placer's position is kept. After the tree, a chain of `sg13g2_buf_4` ahead of the `line_clk_out` port buffer is added until the forwarded clock reaches the line registers' mean arrival within 0.10 ns at the slow corner. The SDC is then read again with `clock_tree_built` set and setup and hold are repaired.
+Moving the core test mux below `core_clk` made the core tree slower (mean insertion 2.80 against 2.65 ns on the placement estimate), because the builder roots the tree at the sink centroid in any case, so the placer's position is kept. Once the trees stand, the `core_clk` port and both test muxes get an `sg13g2_buf_16` beside them. The mux2_2 cells and a `buf_4` port buffer had driven the roots' long wires themselves, up to 0.59 ns a stage with maximum RC, and the core tree was then 0.21 ns over its insertion limit (2.910 ns, skew 0.620 ns). With the buffers it came to 2.405 ns and 0.571 ns. The builder skips a net that already has a buffer, so they cannot go in before it. After that, a chain of `sg13g2_buf_4` ahead of the `line_clk_out` port buffer is added until the forwarded clock reaches the line registers' mean arrival within 0.10 ns at the slow corner. The SDC is then read again with `clock_tree_built` set and setup and hold are repaired.
 
 ## Routing
 
-Global routing uses Metal2 to Metal5 with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. A few gcells over the SRAMs can keep one track of overflow after the router's extra iterations (16 in one placement, none in another). The detailed router clears such spots, so global routing goes on with up to 50 overflowing gcells, counted from its congestion reports, and stops beyond that. The SRAM LEF has no antenna data, so an `sg13g2_antennanp` is placed beside every SRAM input and every gate that an SRAM output drives before global routing (1,584 diodes). Detailed routing then repairs antennas for up to three rounds, and plain fill cells (`sg13g2_fill_1`, `sg13g2_fill_2`) are placed last, since the kit's decap cells break M1.b.
+Global routing uses Metal2 to Metal5 with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. A few gcells over the SRAMs can keep one track of overflow after the router's extra iterations (16 in one placement, none in another). The detailed router clears such spots, so global routing goes on with up to 50 overflowing gcells, counted from its congestion reports, and stops beyond that. The SRAM LEF has no antenna data, so an `sg13g2_antennanp` is placed beside every SRAM input and every gate that an SRAM output drives before global routing (1,584 diodes). Antennas are repaired only after detailed routing, for up to four rounds. On one placement `repair_antennas` after global routing spent over 25 minutes in the global router's maze stage rerouting the nets of its 51 new diodes, where another placement had taken seconds. Plain fill cells (`sg13g2_fill_1`, `sg13g2_fill_2`) are placed last, since the kit's decap cells break M1.b.
 
 The repair round in `flow/eco.tcl` reads the routed database with the sign-off's own extraction of it (`signoff run --only parasitics` on a folder that holds only `5_2_route.odb`), so the slow corner sees maximum RC and the fast corner minimum RC, with via resistance. A first version extracted nominal parasitics itself, and paths that it had repaired to -0.04 ns then failed sign-off by 0.56 ns (first full pass, run 4). On those parasitics the round makes these changes, in order:
 
 - Clock nets over the fanout limit of 8 are split by position behind new tree buffers. The tree builder had left the held-clock branch of the configuration registers driving 32 cluster buffers.
+- A register whose clock pin sees more than 0.15 ns of slew at the slow corner gets an `sg13g2_buf_16` beside it. The tree builder had hung one FIFO flop straight on a trunk net 520 um away across the SRAMs, at 283 ps of clock slew at the typical corner against 150 ps.
 - Every port that meets logic directly gets a buffer. The scan outputs leave from their test-mode gates.
 - Each net on which a load sees more than 1.5 ns of slew, or which loads its driver beyond 80% of the driver's limit, gets an `sg13g2_buf_8` beside the driver. repair_design judges a net that it has changed without wires (EST-0027), and it had left a 440 um net at 3.6 ns of slew.
 - Each SRAM input with more than 0.45 ns of slew gets a buffer beside it, against the SRAM's 0.6 ns limit.
 - On each failing path, loads more than 100 um from their driver and off the path get a buffer at the driver. This shortens the Gray-to-binary chains whose pointer flops stand in the SRAM pin channels.
-- Slew, load, setup (with 0.1 ns of margin for the rerouted wires) and hold are repaired.
+- Slew, load, setup and hold are repaired, setup with 0.1 ns of margin and hold with 0.1 ns, for the rerouted wires.
 
 Cells that were neither added nor resized are locked while the new ones are legalized, so no untouched net is routed again. In the first version a 2 um shift of one gate had its 360 um net rerouted through the SRAM channel at three times the load, which cost 1.9 ns on an SRAM read path. Each net whose cells were added, moved or resized loses its wires and is routed again. The final database is extracted the same way, and the three SPEF files of that extraction are the hand-off parasitics, from which the SDF of each corner is written.
