@@ -88,7 +88,62 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 868,932
      - First full pass to GDS, 2026-12-22
-``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 4, against which the sign-off's record check compares later runs.
+   * - repair on the sign-off's parasitics (run 5, on run 4's routed database)
+     - GDS, slack and electrical only
+     - -1.759
+     - -6.981
+     - +0.060
+     - 0
+     - not run
+     - 
+     - Timing closure and the first one-piece sign-off, 2026-12-23
+   * - untouched cells locked, slow nets buffered (run 6, on run 4's routed database)
+     - GDS, slack and electrical only
+     - +0.452
+     - 0
+     - +0.054
+     - 0
+     - not run
+     - 
+     - Timing closure and the first one-piece sign-off, 2026-12-23
+   * - clock root buffers, repeatable scan order (run 7)
+     - GDS, slack, electrical, antenna and clocks
+     - +0.588
+     - 0
+     - +0.007
+     - 0
+     - not run
+     - 
+     - Timing closure and the first one-piece sign-off, 2026-12-23
+   * - clock pin buffers (run 8)
+     - GDS, slack, electrical and clocks
+     - +0.588
+     - 0
+     - -0.003
+     - 0
+     - not run
+     - 
+     - Timing closure and the first one-piece sign-off, 2026-12-23
+   * - hold margin 0.1 ns in the repair round (run 9)
+     - GDS, slack, electrical and clocks
+     - +0.582
+     - 0
+     - +0.008
+     - 0
+     - not run
+     - 
+     - Timing closure and the first one-piece sign-off, 2026-12-23
+   * - ``make signoff`` from a clean clone (run 10)
+     - GDS, full sign-off and own checks
+     - +0.582
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 872,979
+     - Timing closure and the first one-piece sign-off, 2026-12-23
+
+``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 4, renewed for setup slack and wire length from run 10 by ``--only slack,routing --record``, against which the sign-off's record check compares later runs.
 
 RTL freeze is declared at commit a0da56f. The RTL of every run from the placement on is that commit's.
 

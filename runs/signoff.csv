@@ -9,11 +9,11 @@ dftx,core_area_um2,2.6585e+06
 dftx,die_area_um2,2.73449e+06
 dftx,excepted_endpoints,1961
 dftx,exceptions,22
-dftx,hold_slack_ns,0.01307
+dftx,hold_slack_ns,0.007764
 dftx,max_delays_ns,77.772
 dftx,period_ns,8.696
 dftx,power_mw,76.8431
-dftx,setup_slack_ns,-0.556963
+dftx,setup_slack_ns,0.582039
 dftx,synth_cells,87616
 dftx,timed_endpoints,49383
-dftx,wire_length_um,2.09281e+06
+dftx,wire_length_um,2.03897e+06
