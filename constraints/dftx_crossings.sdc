@@ -93,9 +93,11 @@ proc dftx_loads {pin} {
     set queue [lassign $queue pin]
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
       set cell [get_cells -of_objects $load]
-      if {[regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+      set master [get_property $cell ref_name]
+      # Antenna diodes from routing load the net but end no path
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         lappend queue [get_pins -of_objects $cell -filter "direction==output"]
-      } else {
+      } elseif {![regexp {^sg13g2_antenna} $master]} {
         lappend found $load
       }
     }

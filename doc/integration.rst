@@ -36,4 +36,100 @@ With ``test_mode`` high the frame bus is held low and ``scan_out`` carries the e
 Views
 -----
 
-The hand-off views are the routed database, GDS, LEF abstract, Liberty timing views, the netlist, SPEF and the three-mode constraint set (``line_a``, ``line_b``, ``shift``). They are built by the repository's Makefile. At this stage of the project the block is placed but not yet routed, so only the constraint set is final in form.
+The hand-off views are made from the final database of the flow's last run by ``make views``, which reads ``build/flow`` and writes ``build/views``. Every view comes from the same database, so the netlist, GDS, parasitics and timing views describe one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Built from
+   * - LEF abstract
+     - ``dftx.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - Liberty timing views
+     - ``dftx_<mode>_<corner>.lib``, nine files
+     - ``write_timing_model`` on the final database, with the corner's standard-cell and SRAM libraries, the corner's SPEF and the mode's constraints
+   * - Netlist
+     - ``dftx.v``
+     - the final netlist, without fill cells
+   * - GDS
+     - ``dftx.gds``
+     - the final layout, as streamed by the flow
+   * - Parasitics
+     - ``dftx_<corner>.spef``
+     - the sign-off extraction of the final database, with maximum RC at the slow corner, minimum RC at the fast corner and nominal RC at the typical corner
+   * - Constraints
+     - ``dftx_<mode>.sdc``
+     - the mode's constraint file with the common and crossing files it sources written in place
+
+The modes are ``line_a``, ``line_b`` and ``shift``. The corners are the kit's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply (V)
+     - Temperature (C)
+   * - ``slow``
+     - 1.08
+     - 125
+   * - ``fast``
+     - 1.32
+     - -40 (SRAM -55)
+   * - ``typ``
+     - 1.20
+     - 25
+
+LEF abstract
+~~~~~~~~~~~~
+
+Every layer that the block uses, Metal1 to TopMetal1, is one obstruction over the whole block, the SRAM cluster included. The chip therefore routes over the block on TopMetal2 only. Signal pins are on Metal2 (south and north edges) and Metal3 (west edge), and the supplies are the TopMetal1 straps. Note that the obstructions end 5.6 um short of the east edge, where the block has no shapes.
+
+Liberty timing views
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the nine views is written in an OpenROAD session of its own, in which only its corner is defined and only that corner's libraries and SPEF are loaded. With several corners loaded, the fast view could take the slow corner's clock-to-output and hide hold misses at the chip. The clocks are propagated, and the library in each file is named after its mode and corner (``dftx_line_a_slow``).
+
+- The constraints drive every input with ``sg13g2_buf_4``. Left in, its delay would be counted in every arc of the view and again by the chip's own driver. At the slow corner it is 0.03 ns on ``core_clk``, 0.09 ns on ``line_ref_a`` and 0.01 ns on a sample input. The views are written without the driving cell, and each input is given the slew that the buffer gives it in the flat analysis of the same corner.
+- The line registers are clocked by ``line_clock``, a generated clock on the line clock mux, and ``line_clk_out`` is a generated clock on its port. ``write_timing_model`` relates clock-to-output arcs to the port of the launching clock only, so both generated clocks are removed before the view is written. The frame bus and ``line_clk_out`` are then timed from ``line_ref_a`` in ``line_a``, from ``line_ref_b`` in ``line_b`` and from ``scan_clk`` in ``shift``. The frame bus is checked at the serializer against ``line_clk_out``, whose arc gives the forwarded clock's delay from the same reference.
+- The supply terminals are power and ground pins, and every view carries its corner's operating conditions.
+- The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are about 0.2 ns more optimistic than the flat analysis at the slow corner (see below).
+- The shift views hold only the scan arcs and the line clock mux's synchronizers on ``line_ref_a`` and ``line_ref_b``. The sample bus is a false path and the frame bus is held low in shift, so they have no arcs there, and ``core_clk`` has none because ``scan_clk`` replaces it.
+
+The main arcs of the ``line_a`` views are listed below, with a 1 fF load on the outputs. The ``line_b`` views agree with them within 3 ps, except for the reference's own insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (ns)
+     - slow
+     - typ
+     - fast
+   * - ``smp_*`` setup to ``core_clk``, worst
+     - 0.882
+     - 0.509
+     - 0.302
+   * - ``smp_*`` hold to ``core_clk``, worst
+     - -0.042
+     - 0.011
+     - 0.020
+   * - ``line_ref_a`` to ``frm_*``, earliest / latest
+     - 6.605 / 7.655
+     - 4.145 / 4.808
+     - 2.791 / 3.240
+   * - ``line_ref_a`` to ``line_clk_out``, rising
+     - 2.127
+     - 1.352
+     - 0.922
+   * - ``core_clk`` insertion, min / max
+     - 1.723 / 2.325
+     - 1.122 / 1.552
+     - 0.771 / 1.092
+
+At the slow corner in ``line_a``, the flat analysis of the same session gives ``smp_valid`` a hold slack of 0.305 ns against its 0.5 ns budget, and the view gives 0.5 + 0.042 - 0.05 = 0.492 ns. The worst sample setup slack is 3.434 ns flat and 3.653 ns from the view. The frame bus leaves the pins at most 7.655 - 2.127 = 5.53 ns after the forwarded clock edge, within the 7.30 ns that the specification allows. The flat analysis, with derates, gives it 1.323 ns of slack.
+
+Consistency check
+~~~~~~~~~~~~~~~~~
+
+``make views`` ends with a check on the written views. The port names and directions of the LEF, of each Liberty view and of the netlist's top module must agree exactly, and the GDS must hold a label for every LEF pin and no other. Each view must have its corner's nominal voltage, temperature and operating conditions, and the arcs of its mode: setup and hold of ``smp_*`` to ``core_clk`` and clock-to-output of ``frm_*`` and ``line_clk_out`` from the mode's reference in the line modes, and the scan ports against ``scan_clk`` in ``shift``. A missing file or a line that the check cannot read fails it. ``make views-bad`` runs the check with a LEF that lacks one frame bus pin and renames another, and passes only when the check fails on those two pins.

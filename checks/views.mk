@@ -1,0 +1,84 @@
+# HAND-OFF VIEWS
+# Read from the flow's results in VIEWS_FLOW, written to VIEWS_DIR. Every timing
+# view gets an OpenROAD session of its own, two sessions at a time. The views
+# target runs this file on its own, so that it takes the results as they are and
+# never starts a flow stage from an including Makefile.
+VIEWS_FLOW ?= build/flow
+VIEWS_DIR ?= build/views
+VIEWS_WORK ?= build/views_work
+VIEWS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+VIEWS_OPENROAD := /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -threads 4 -exit
+VIEWS_CORNERS := slow fast typ
+VIEWS_MODES := line_a line_b shift
+VIEWS_PYTHON ?= python3
+
+VIEWS_LIBS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dftx_$(mode)_$(corner).lib))
+VIEWS_FILES := $(VIEWS_DIR)/dftx.lef $(VIEWS_LIBS) $(VIEWS_DIR)/dftx.v $(VIEWS_DIR)/dftx.gds \
+  $(VIEWS_CORNERS:%=$(VIEWS_DIR)/dftx_%.spef) $(VIEWS_MODES:%=$(VIEWS_DIR)/dftx_%.sdc)
+VIEWS_CHECK = $(VIEWS_PYTHON) checks/views_check.py $(VIEWS_DIR) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
+
+.PHONY: views views-files views-bad
+
+views:
+	$(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) -j2 views-files
+	$(VIEWS_CHECK)
+
+views-files: $(VIEWS_FILES)
+
+# LEF ABSTRACT
+$(VIEWS_DIR)/dftx.lef: $(VIEWS_FLOW)/6_final.odb checks/views_lef.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEWS_FLOW=$(VIEWS_FLOW) VIEWS_LEF=$@.new $(VIEWS_OPENROAD) checks/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 \
+	  || { tail -5 $(VIEWS_WORK)/lef.log; exit 1; }
+	mv $@.new $@
+
+# LIBERTY
+# The input slews of each corner come from a flat analysis with the driving cell
+$(VIEWS_WORK)/slews_%.tcl: $(VIEWS_FLOW)/6_final.odb $(VIEWS_FLOW)/6_final_%.spef checks/views_slews.tcl \
+    constraints/dftx_line_a.sdc constraints/dftx_common.sdc constraints/dftx_crossings.sdc
+	@mkdir -p $(VIEWS_WORK)
+	VIEWS_FLOW=$(VIEWS_FLOW) VIEWS_CORNER=$* VIEWS_SLEWS=$@.new $(VIEWS_OPENROAD) checks/views_slews.tcl \
+	  > $(VIEWS_WORK)/slews_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/slews_$*.log; exit 1; }
+	mv $@.new $@
+
+define views_model
+$(VIEWS_WORK)/dftx_$(1)_$(2).lib: $(VIEWS_FLOW)/6_final.odb $(VIEWS_FLOW)/6_final_$(2).spef $(VIEWS_WORK)/slews_$(2).tcl \
+    checks/views_model.tcl constraints/dftx_$(1).sdc constraints/dftx_common.sdc constraints/dftx_crossings.sdc
+	VIEWS_FLOW=$(VIEWS_FLOW) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SLEWS=$(VIEWS_WORK)/slews_$(2).tcl VIEWS_LIB=$$@.new \
+	  $(VIEWS_OPENROAD) checks/views_model.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(VIEWS_WORK)/model_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+
+$(VIEWS_DIR)/dftx_$(1)_$(2).lib: $(VIEWS_WORK)/dftx_$(1)_$(2).lib checks/views_files.py
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEWS_PYTHON) checks/views_files.py liberty $$< $$@ --corner $(2)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
+
+# NETLIST, GDS, PARASITICS AND CONSTRAINTS
+$(VIEWS_DIR)/dftx.v: $(VIEWS_FLOW)/6_final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/dftx.gds: $(VIEWS_FLOW)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/dftx_%.spef: $(VIEWS_FLOW)/6_final_%.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/dftx_%.sdc: constraints/dftx_%.sdc constraints/dftx_common.sdc constraints/dftx_crossings.sdc checks/views_files.py
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEWS_PYTHON) checks/views_files.py sdc $< $@
+
+# The check on the real views with a LEF that lacks one frame bus bit and renames
+# another, which must fail on exactly those ports
+views-bad:
+	@mkdir -p $(VIEWS_WORK)
+	@if $(VIEWS_CHECK) --lef tests/cases/views_bad/dftx.lef > $(VIEWS_WORK)/views_bad.log 2>&1; then \
+	  cat $(VIEWS_WORK)/views_bad.log; echo "views check passed on tests/cases/views_bad/dftx.lef"; exit 1; fi; \
+	if ! grep -q 'frm_data\[7\]' $(VIEWS_WORK)/views_bad.log || ! grep -q 'frm_dat\[6\]' $(VIEWS_WORK)/views_bad.log; then \
+	  cat $(VIEWS_WORK)/views_bad.log; echo "views check failed, but not on the changed ports"; exit 1; fi
+	@grep FAIL $(VIEWS_WORK)/views_bad.log
+	@echo "views check failed as expected"
