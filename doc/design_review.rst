@@ -139,6 +139,31 @@ The reference model's first acquisition runs broke the demodulator algorithm of 
      - The carrier loop does not update frequency and phase on a symbol whose six-sample history holds a repeated sample
      - Testbench ``test=stopped_ref``, and model runs with bursts at 80 start cycles
 
+Seeded bench runs
+-----------------
+
+After the first full pass to GDS, the reset and configuration runs of the testbench were repeated at twelve seeds each (``make bench-seeds``). Two faults were found, and both led to changes of the demodulator algorithm in the reference model and the RTL together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4.1
+     - ``test=reset`` at seeds 6, 10 and 11 leaves one channel unaligned 1,533 symbols after the last reset, against the 1,500-symbol lock rule. The reference model restarted at the same stream positions fails the same way, at 20 of 64 restart positions from core cycle 6,000. At some reset phases the timing loop rests near its unstable point for most of acquisition, and the decision-directed carrier loop then settles on a false zero. At others the carrier phase left at the end of acquisition lies beyond the 5.25 degrees over which the decision-directed detector of 256-QAM keeps its sign.
+     - high
+     - A half-symbol slip in the first 384 symbols, taken when the mid-point interpolants are the larger ones, and corner steering of theta in the last 255 acquisition symbols, from the points with ``|z_I| + |z_Q|`` of at least 3456 against their quadrant's corner
+     - ``make bench-seeds`` (``test=reset`` at seeds 1 to 12), ``test=reset`` at seeds 13 to 40, and the model's restart sweeps (reference model note, Restart sweeps)
+   * - R4.2
+     - ``test=config`` at seeds 2, 9 and 12 delivers one wrong 256-QAM symbol of a tracking channel. The model fed with the same bus words has 0 to 7 LSB of margin or the same error there. The reset gains leave too much Gardner self-noise and decision noise in a settled channel, most visibly after a packet in the channel's slot and while a channel set to 64-QAM receives 256-QAM. With R4.1 alone the failures moved to seeds 1, 2 and 9, and the committed ``test=config`` run failed.
+     - medium
+     - From the 1,025th symbol after a reset or restart, the timing loop uses ``ki + 1`` and the carrier loop ``kp + 1`` and ``ki + 2``
+     - ``make bench-seeds`` (``test=config`` at seeds 1 to 12), ``test=config`` at seeds 13 to 40, and the committed ``test=config`` run
+
 Status of the covering tests
 ----------------------------
 
@@ -154,7 +179,7 @@ After the first full pass to GDS, the testbench's twelve runs pass on the RTL an
      - ``test=switch`` and ``test=fast_switch`` pass, shortest ``line_clk_out`` phase 6.400 ns on the RTL. The switchover simulation on the routed netlist with slow-corner delays passes (8 switches, shortest phase 6.320 ns at ``line_clk_out`` and 6.330 ns at a line flop, no frame corrupted outside a switch). The clock gating check finds a positive check at both side gates in line_a and line_b once ``line_clock`` is created on the merge gate
      - The switchover simulation with fast-corner delays
    * - DR2, R2.3
-     - ``test=reset`` (two seeds) and ``test=slot_error`` pass. At twelve seeds, ``test=reset`` fails at seeds 6, 10 and 11, where one channel is not aligned within 1,500 symbols of the last reset. The cause found so far is the acquisition scheme (listed in the README)
+     - ``test=reset`` (two seeds) and ``test=slot_error`` pass. At twelve seeds, ``test=reset`` failed at seeds 6, 10 and 11 until the change of R4.1
      - 
    * - DR3
      - On the routed database, insertion from the pins is at most 2.647 ns (core) and 2.528 ns (line, at ``line_clk_out``), skew 0.506 and 0.320 ns, slow corner, own clock tree check on extracted parasitics
@@ -180,3 +205,6 @@ After the first full pass to GDS, the testbench's twelve runs pass on the RTL an
    * - R2.5, R3.6
      - ``test=stopped_ref`` passes
      - 
+   * - R4.1, R4.2
+     - On the changed RTL, ``make bench-seeds`` passes 24 of 24, ``test=reset``, ``test=config``, ``test=switch`` and ``test=slot_error`` pass at seeds 13 to 40, and the twelve committed runs pass in the sign-off bench check. The model's restart sweeps find no late lock (reference model note). Synthesis gives 43,380 logic cells, 342 more than at freeze
+     - The flow to GDS and the netlist runs on the changed RTL

@@ -295,6 +295,8 @@ Timing recovery
   Every constant has at most three nonzero signed digits, so the coefficients take adds and shifts only. The DC gain is 252/256, which the gain loop absorbs.
 - Strobes alternate between symbol interpolants and mid-point interpolants. On each symbol interpolant ``y_k`` the Gardner error is ``e = Re{ y_mid · conj(y_k - y_(k-1)) }``, computed from operands rounded to 8 bits. It is positive when the interpolants are late.
 - The loop filter is proportional and integral: ``w = INCREMENT + p + s``, where ``p = e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` and ``s`` accumulates ``e·2^-ki``, both in units of 2^-16 of ``w`` (``s`` carries eight more fractional bits). ``w`` is clamped to 0 to 1.0, and ``s`` holds while ``w`` is clamped. The symmetric limit keeps the clamp from cutting off one side of the detector noise near the top symbol rate, which would bias the timing late.
+- Over the first 384 symbol interpolants after reset or restart, the channel checks whether its symbol strobes sit between the symbols. Each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol interpolant ``y`` and the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. This takes the loop off its unstable point, where it can otherwise rest for most of acquisition.
+- From the 1,025th symbol interpolant after reset or restart, ``s`` accumulates ``e·2^-(ki+1)`` (``ki + 1`` at most 15), which narrows the settled loop.
 - The whole loop closes within one revolution of the slot ring (8 core cycles), so the error of one symbol is applied before the channel's next sample.
 
 Carrier recovery
@@ -302,14 +304,15 @@ Carrier recovery
 
 Each symbol interpolant ``y`` becomes ``z = g · y · e^(-jθ)`` on the 12-bit scale of the samples, with the gain ``g`` (0 to 4, reset 2.0) and phase ``θ`` (reset 0) that the previous symbol left. A channel first acquires and then tracks.
 
-- Acquisition covers the first 512 symbol interpolants after reset and after every restart of the channel. The gain follows the blind error, ``g += (2048 - |z_I| - |z_Q|)·2^-(kg_acquire+12)``, and ``θ`` and ``f`` stay where they are.
-- Tracking follows for good, until the next reset or restart. The gain follows the decision-directed error, ``g += ((|d_I| + |d_Q|) - (|z_I| + |z_Q|))·2^-(kg+12)``, where ``d`` is the decided point. The phase follows ``e = z_Q d_I - z_I d_Q`` with ``f += e·2^-ki`` and ``θ += f + e·2^-kp``.
-- While tracking, ``f`` and ``θ`` are not updated on a symbol interpolant whose six-sample history holds a repeated sample (a configuration word or a dropped word in the channel's slot within its last six samples). Such symbols can lie far outside the constellation, and their phase errors would otherwise drive the frequency integrator away. The symbol is still decided and delivered, and the gain loop is updated as usual.
+- Acquisition covers the first 512 symbol interpolants after reset and after every restart of the channel. The gain follows the blind error, ``g += (2048 - |z_I| - |z_Q|)·2^-(kg_acquire+12)``, and ``f`` stays where it is. ``θ`` stays where it is for the first 257 symbols.
+- In the last 255 symbols of acquisition the corner points steer ``θ``. A symbol with ``|z_I| + |z_Q|`` of at least 3456 moves it by ``θ += e·2^-(kp+2)``, with ``e = z_Q c_I - z_I c_Q`` taken against the corner point ``c`` of the quadrant of ``z``, ``(±1920, ±1920)`` for 256-QAM and ``(±1792, ±1792)`` for 64-QAM. Other symbols leave ``θ`` as it is.
+- Tracking follows for good, until the next reset or restart. The gain follows the decision-directed error, ``g += ((|d_I| + |d_Q|) - (|z_I| + |z_Q|))·2^-(kg+12)``, where ``d`` is the decided point. The phase follows ``e = z_Q d_I - z_I d_Q`` with ``f += e·2^-ki`` and ``θ += f + e·2^-kp``. From the 1,025th symbol interpolant after reset or restart, ``kp + 1`` and ``ki + 2`` (each at most 15) take the place of ``kp`` and ``ki``.
+- A symbol interpolant whose six-sample history holds a repeated sample (a configuration word or a dropped word in the channel's slot within its last six samples) moves neither ``f`` nor ``θ``, in corner steering or in tracking. Such symbols can lie far outside the constellation, and their phase errors would otherwise drive the frequency integrator away. The symbol is still decided and delivered, and the gain loop is updated as usual.
 - Both loops close within one revolution of the slot ring. Writing a register does not restart acquisition.
 
-A channel is locked 1,500 symbols after reset or restart at the latest. Most channels lock within 800 symbols, and the slowest are those whose phase offset and frequency offset add up to about 7.6 degrees at the end of acquisition, where the decision-directed loop pulls in slowly. From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the few symbols next to a configuration word or dropped word in the channel's slot.
+A channel is locked 1,500 symbols after reset or restart at the latest. Most channels lock within 600 symbols, and the latest lock in the reference model's restart sweeps is 836 symbols. From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the few symbols next to a configuration word or dropped word in the channel's slot.
 
-Because the carrier loop stays still during acquisition, the channel's carrier phase must be within about 5 degrees and its frequency within about 100 Hz of the block's, which holds for channels from the headend's own modulators.
+``θ`` starts from 0, and the corner steering pulls it in. The channel's carrier phase at the end of acquisition must be within 12 degrees of the block's, and its frequency within about 100 Hz, because ``f`` only starts to move in tracking. Over ideal points the steering reaches about 18 degrees, but with noise some channels that ended acquisition 13 to 14.5 degrees off did not lock in the reference model (DFTX reference model, Open issues). A channel 100 Hz off drifts by 12 degrees in about 330 us, so the phase condition does not hold at every reset for every channel. The channel's symbol rate must lie within 100 ppm of the rate that its ``INCREMENT`` gives.
 
 Decisions and symbol containers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,7 +427,7 @@ Reset
 
 ``rst_n`` asserts asynchronously in every clock domain, and each domain leaves reset on its own clock.
 
-- Core domain. A word presented at the second or a later rising edge of ``core_clk`` after ``rst_n`` rises is taken. Words presented earlier are ignored. All registers return to their reset values, and all FIFOs are emptied.
+- Core domain. A word presented at the second or a later rising edge of ``core_clk`` after ``rst_n`` rises is taken. Words presented earlier are ignored. All registers return to their reset values, and all FIFOs are emptied. Every channel then acquires as after a restart (see Carrier recovery), whatever the slot phase of the release.
 - Line domain. Both sides of the multiplexer close as soon as ``rst_n`` falls, which can cut one phase of ``line_clk_out`` short while every line register is held in reset, and the selected side opens after ``rst_n`` rises. The line clock is stopped during reset. ``frm_strobe``, ``frm_start`` and ``frm_data`` are low during reset. The first frame starts with its header at the third rising edge of ``line_clk_out`` after ``rst_n`` rises, and it is a whole frame.
 - Settings written while the line domain is in reset cannot cross until it runs. The first frame after the line domain leaves reset uses the reset values of ``SYMBOLS_PER_FRAME``, ``STUFF_THRESHOLD`` and ``LINE_MODE``, and the written set takes effect at a later frame start within the bound given above.
 - If the selected reference is absent when ``rst_n`` rises, the line domain stays in reset alone. The core domain keeps demodulating, the FIFOs fill and then drop pairs with their overflow flags set, and the first status word after the line domain leaves reset carries those flags.

@@ -57,7 +57,7 @@ The timing loop runs from the phase accumulator through the interpolator, the de
    * - T3 to T5
      - Three Horner steps, one multiply and one add each, for I and Q, with the two lower coefficients formed alongside. T5 rounds the interpolant and its 8-bit Gardner operand, and multiplies the mid-point by the previous symbol's operand
    * - T6
-     - Gardner error: the mid-point times the new operand, less the stored product from T5
+     - Gardner error: the mid-point times the new operand, less the stored product from T5. The count of symbols since the restart. In the first 384 symbols, the half-symbol slip sum of mid-point less symbol operand magnitudes and, at the end of each block of 64 symbols, the parity clear
    * - T7
      - Proportional and integral terms
    * - T8
@@ -67,7 +67,14 @@ The plan first put the difference to the previous symbol into T5 as a second add
 
 The stage budget at the slow corner is the core period of 8.696 ns less 0.261 ns setup uncertainty, about 0.37 ns clock-to-output, 0.35 ns scan-flop setup and 0.6 ns of allowed skew, which leaves 7.11 ns, or 6.78 ns of logic after the 5% derate. A 12x12 multiply and an add take an estimated 5 to 6 ns there, and about 0.4 ns more at ``DSP_WIDTH`` 14. The plan must close at every width, because the width is chosen by cell count. A stage that misses is fixed in its multiplier structure, never by a ninth stage.
 
-The carrier loop and the gain loop close within one revolution in the same way. Each channel starts with 512 symbols of acquisition, in which the gain loop uses a blind error and the carrier loop is held, and then tracks with decision-directed errors. A channel yields at most one symbol per 16 core cycles because interpolants alternate between symbol and mid-point and at most one comes per input sample.
+The carrier loop and the gain loop close within one revolution in the same way. Each channel starts with 512 symbols of acquisition, in which the gain loop uses a blind error, and then tracks with decision-directed errors. The carrier loop is held for the first 257 acquisition symbols. In the last 255, a symbol whose ``|z_I| + |z_Q|`` reaches 3456 moves theta by a quarter of the proportional step, with its error taken against the corner point of its quadrant, and f stays at 0. From the 1,025th symbol on, the timing loop runs with ``ki + 1`` and the carrier loop with ``kp + 1`` and ``ki + 2``. A channel yields at most one symbol per 16 core cycles because interpolants alternate between symbol and mid-point and at most one comes per input sample.
+
+The slip and the corner steering keep lock within 1,500 symbols of a reset at every reset position of the restart sweeps in the reference model note. Without them the timing loop can rest near its unstable point for most of acquisition, and a carrier that starts 8 to 10 degrees off can stop at a false zero of the decision-directed detector. The narrower loops keep the settled 256-QAM decisions clear of the Gardner self-noise and of the decision noise, which cost single symbols with the reset gains. The timing ring keeps the one count per channel and tags each symbol on its way to the carrier ring as acquiring, corner or settled, so the carrier ring needs no count of its own. The cost is small, because the additions are sums and compares on values that the rings already hold:
+
+- timing ring, an 11-bit symbol count held at 1,024 and a 16-bit slip sum per stage (216 flops), two 9-bit magnitude sums, a 16-bit add and the slip compare at T6, the tag compares at the output register, and a saturating increment of ``ki`` in front of the integral shift register that T7 uses
+- carrier ring, the corner and settled tags through C1 to C4 and the steer tag to C6 (10 flops), the carrier shifts registered in C5 with the settled step (8 flops), a 14-bit compare at C5, two 4-bit level muxes in front of the phase detector, a 2-bit wider shift and a 32-bit select at C6, and a second enable on the theta register at C7. The 10-bit acquisition count per stage (80 flops) is gone
+
+Synthesis gives 43,380 logic cells (672,365 um2), 342 more than at freeze, of which 158 are flops.
 
 Throughput
 ~~~~~~~~~~

@@ -10,7 +10,7 @@ The sample bus is driven from the reference model's cases in ``tests/cases``. ``
 
 - ``workload``: eight 256-QAM channels at 7.15 Msym/s and 14.375 Msps, every slot valid, 64,000 core cycles (the run uses the first 40,000).
 - ``mixed``: 64- and 256-QAM channels at several symbol rates, some at lower sample rates, with their configuration words at the start, 64,000 core cycles.
-- ``loop_gains``: eight 256-QAM channels at 7.15 Msym/s as in ``workload``, each with its own ``TIMING_GAIN`` and ``CARRIER_GAIN`` written by configuration words at the start, 64,000 core cycles. Channels whose numbers differ only in bit 1 get carrier loops of very different speed. Channels 0 and 6 have a fast loop (``kp`` 3 and 2, ``ki`` 5) and carrier offsets of 60 Hz, and channels 2 and 4 a slow one (``kp`` 7 and 6, ``ki`` 15) and almost no carrier offset. In the reference model every channel locks within 1,189 symbols, while channels 0 and 6 never lock with the ``kp`` of their partner, and channel 6 never locks with bit 6 of its ``CARRIER_GAIN`` inverted (``ki`` 1).
+- ``loop_gains``: eight 256-QAM channels at 7.15 Msym/s as in ``workload``, each with its own ``TIMING_GAIN`` and ``CARRIER_GAIN`` written by configuration words at the start, 64,000 core cycles. Channels whose numbers differ only in bit 1 get carrier loops of very different speed. Channels 0 and 6 have a fast loop (``kp`` 3 and 2, ``ki`` 5) and carrier offsets of 60 Hz, and channels 2 and 4 a slow one (``kp`` 7 and 6, ``ki`` 15) and almost no carrier offset. Channels 0, 3, 5 and 7 run 100 ppm above or below the symbol rate that ``INCREMENT`` gives, and channels 3 and 5 have a timing ``kp`` of 5, so that only the timing integrator keeps their decisions correct. Channels 3, 5 and 7 start 12 to 15 degrees off in carrier phase. In the reference model every channel locks within 785 symbols at ``DSP_WIDTH`` 10 and 12, while channels 0 and 6 never lock with the ``kp`` of their partner, and channel 6 never locks with bit 6 of its ``CARRIER_GAIN`` inverted (``ki`` 1).
 
 The clocks run at their nominal periods, each from a random start phase drawn from the seed. Inputs change 2 ns after the rising edge of ``core_clk`` and the frame bus is sampled on the falling edge of ``line_clk_out``. ``scan_clk``, ``scan_en``, ``test_mode`` and ``scan_in`` are held low, because scan is tested elsewhere. The only exception is the end of every run, where ``test_mode`` is raised (see below).
 
@@ -85,12 +85,14 @@ Tone channels. The interface note gives the interpolant by its formula and state
      - +/-2272 on Q
      - 0xD9 and 0xD1
    * - 3
-     - 586
+     - 450, and 0 on the samples at the Q zero crossings
      - tone of 1000 about -1180
-     - -173 and -2149 on Q
+     - -173 and -2149 on Q, about 580 on I
      - 0xF4 and 0xF0
 
-In kind 3 only the lower peaks lie beyond the range and the upper peaks lie just below zero, so the Gardner difference between two symbols keeps its sign only if the lower operand saturates. Every tone channel must reach an alternating pair of its two decisions within 100 delivered symbols, and from there on every symbol must be the other one of the pair than the symbol before it, with at least 32 of them delivered. A symbol that breaks the alternation is allowed under the packet rule of the symbol check (at most 6 within 24 symbols of a packet in the channel's slot), and after the fields of a lost frame the alternation starts again. The tone channels run inside their acquisition windows, where the symbol stream check still runs beside them.
+In kind 3 only the lower peaks lie beyond the range and the upper peaks lie just below zero, so the Gardner difference between two symbols keeps its sign only if the lower operand saturates.
+
+The I samples of kind 3 are needed because of the half-symbol slip of the interface note (section Timing recovery). With I constant, the Q mid-points at the tone centre (-1180) are larger than the mean of the symbols, because the lower peak saturates, so every 64-symbol block of the slip sum ends above zero. The reference model then slips at symbols 64, 128 and so on, and the decisions leave the pair for about 30 symbols after each slip. With I at 0 on the mid-point samples the I symbols stay near 580 LSB and the I mid-points near 0. The model then gives block sums between -1,059 and -2,124 at every start phase we tried, and the same Q decisions and margins as before. A Q operand that reads the saturated lower peak as a small value raises the sum by about 4,000 a block, so it slips. The I symbols do not depend on the timing to first order, because they lie on the peaks of a component at a third of the sample rate, so the timing loop is still driven by Q alone. Every tone channel must reach an alternating pair of its two decisions within 100 delivered symbols, and from there on every symbol must be the other one of the pair than the symbol before it, with at least 32 of them delivered. A symbol that breaks the alternation is allowed under the packet rule of the symbol check (at most 6 within 24 symbols of a packet in the channel's slot), and after the fields of a lost frame the alternation starts again. The tone channels run inside their acquisition windows, where the symbol stream check still runs beside them.
 
 Line clock. Every high and low phase of ``line_clk_out`` whose start and end lie outside reset must be at least 6.0 ns. While the selected reference is stopped, ``line_clk_out`` must rest at the level where the reference stopped, because it is the forwarded reference and a held-closed side would pull it low. From 2.5 us after a ``LINE_MODE`` write, a reset or a restart of the selected reference, every period must be that reference's (within 1%). The clock must not stop while its reference runs. Only a frame whose line clock had an irregular period inside that 2.5 us window may be lost. When the selected reference stops high as a packet selects the other one, ``line_clk_out`` must stay high for at least 16 core cycles after that reference's last rising edge. Until then the reference does not count as stopped, so its side can close only on a falling edge of its own (interface note, section Line clock and mode switch).
 
@@ -113,7 +115,7 @@ A run that needs settled channels first waits until every channel has 32 correct
    * - ``mode_b``
      - Loop-gains case, line mode B with ``N_c`` 31 and ``T_c`` 33 after 300 cycles
      - Header mode bit reaches B, frames on reference B, every channel correct with its own loop gains
-     - Mode B frame timing and stuffing, per-channel ``TIMING_GAIN`` and ``CARRIER_GAIN``
+     - Mode B frame timing and stuffing, per-channel ``TIMING_GAIN`` and ``CARRIER_GAIN``, timing integrator against a symbol-rate offset, carrier pull-in from 12 to 15 degrees
    * - ``switch +seed=1``
      - Six switches between A (24, 26) and B (31, 33) at random times
      - Phases of at least 6.0 ns, only spanning frames lost, count toggles with each switch
@@ -154,29 +156,36 @@ A run that needs settled channels first waits until every channel has 32 correct
 Seeded runs
 -----------
 
-``make bench-seeds`` builds the testbench with Verilator and runs ``reset`` and ``config`` at seeds 1 to 12. The seeds move the reset phases against the slot counter and the reference phases. On the RTL at freeze, 6 of the 24 runs fail:
+``make bench-seeds`` builds the testbench with Verilator and runs ``reset`` and ``config`` at seeds 1 to 12. The seeds move the reset phases against the slot counter and the reference phases. On the RTL at freeze, 6 of the 24 runs failed. With the acquisition change and the narrower settled loops of the DFTX reference model note (Acquisition and tracking), all 24 pass:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Seeds that fail
-     - First error
+     - Seeds that failed at freeze
+     - First error at freeze
+     - Now
    * - ``reset``
      - 6, 10, 11
      - a channel (1, or 2 at seed 11) not aligned 1,533 symbols after its reset
+     - 12 of 12 pass
    * - ``config``
      - 2, 9, 12
      - one wrong symbol of channel 5 or 6 while it tracks
+     - 12 of 12 pass
 
-The reference model, restarted at the same stream positions, also fails to lock for some reset phases, so the ``reset`` failures come from the acquisition scheme and not from state that a reset leaves behind. The committed runs in ``design.json`` use seeds at which both runs pass. The failures stay listed until the acquisition is changed.
+The reference model, restarted at the same stream positions, also failed to lock for some reset phases, so the ``reset`` failures came from the acquisition scheme and not from state that a reset leaves behind.
+
+The ``config`` failures came from the tracking margin, not from the RTL. We fed the reference model with the bus words that the bench had driven. At seed 9 it made the same error as the RTL, a corner point of channel 6 decided one level in (symbol 2015), 33 symbols after a packet in the channel's slot and so outside the 24-symbol allowance. Without that packet the model decided the symbol with 36 LSB to spare, so the packet only moved the loops onto a path with less margin. At seeds 2 and 12 channel 5 was set to 64-QAM while its input was still 256-QAM. The decision-directed loops then take the mismatch as noise, and the model decided the symbols that failed in the RTL (2691, 2700 and 2701) with 0 to 7 LSB to spare and erred at symbol 2702. That input is outside the conditions of the interface note, but the run judges those symbols as tracked. The acquisition change alone moved these failures to seeds 1, 2 and 9 and failed the committed ``config`` run, because the channel's path through the constellation change differs by seed. The narrower settled loops raise the model's margins on those bus words to at least 52 LSB at seed 9 and at least 27 LSB on the 64-QAM symbols.
+
+With ``SEEDS`` set to 13 to 40 and ``SEED_TESTS`` to ``reset config switch slot_error``, 19 of the 112 runs failed at freeze and 9 with the acquisition change alone, and none fail now.
 
 The ``config`` failures were traced by feeding the bus words of each failing run to the reference model:
 
 - At seed 9 the model makes the same wrong decision as the RTL (channel 6, symbol 2015). The symbol comes 33 symbols after a packet in that channel's slot, beyond the bench's allowance of 24, and without the packet the model decides it with 36 LSB to spare. The cause is thin tracking margin after a packet, not an RTL fault.
 - At seeds 2 and 12 channel 5 is sliced for 64-QAM while its input is still 256-QAM, which is outside the interface note's conditions, and the model has 0 to 7 LSB of margin on the same symbols (2691 to 2701) and errs itself at 2702. The bench judges these symbols as tracking, which it should not.
 
-An acquisition change that passes all 24 runs (a half-symbol slip check in the first 384 symbols, corner steering of the carrier phase in the last 255 acquisition symbols, and narrower loops from symbol 1,025) has been tried on the model and the RTL. It breaks the tone check of ``reset`` on channel 3, which judges decisions inside acquisition, and lowers the mutant count, so it is not part of this RTL.
+The acquisition change first failed ``reset`` at every seed on the kind-3 tone channel. The reference model, fed with the same tone, fails in the same way, because the old stimulus makes the half-symbol slip fire at every 64-symbol block (see Tone channels). The tone channels end near symbol 100 of their acquisition, so the corner steering (from symbol 257) and the narrower loops do not act on them. The kind-3 stimulus was changed, and the check was not.
 
 Limits
 ------
@@ -189,15 +198,17 @@ Limits
 - Both parities of the A edge count are tried in ``stopped_ref`` because the reference monitor in the core sees a divided reference, which stops at either level.
 - A channel sliced for 64-QAM with 256-QAM input is outside the conditions of the interface note. In ``config`` each channel therefore goes back to 256-QAM as soon as its first 64-QAM symbols are delivered, about 60 symbols later.
 - Zero shifts in both loops break a running channel within the 1,500 cycles of the ``config`` phase, so a gain write that reaches another bank is seen. The gain packets for channel 3 go in channel 0's slots, because one in channel 3's own slot would run its loops with those shifts.
-- Loop gains are not visible at the ports, so a gain is seen only where it breaks a loop. In ``loop_gains`` that holds for the carrier ``kp`` of channels 0 and 6 when it comes from their partners 2 and 4, and for the carrier ``ki`` of channel 6 when it is four times too strong. The timing gains of that case differ between channels only in ``ki`` (8 to 10), and ``kg`` and ``kg_acquire`` only by one step, so a swap of those fields between channels is not seen. Each gain is written once, at the start.
-- The tone channels lie outside the signal levels that the interface note is designed for, as the weak channel does, and are judged only against the decisions that the loop equations give for them. In kind 3 the upper Q decision lies about 40 LSB inside its region in the reference model at ``DSP_WIDTH`` 10 (``z_Q`` about -215 against the edge at -256), against 128 LSB in kinds 1 and 2. A Gardner operand that loses its sign moves the timing only until the lower peaks stop saturating, and it is seen through that narrower margin, by 5 to 7 wrong symbols per run.
+- Loop gains are not visible at the ports, so a gain is seen only where it breaks a loop. In ``loop_gains`` that holds for the carrier ``kp`` of channels 0 and 6 when it comes from their partners 2 and 4, and for the carrier ``ki`` of channel 6 when it is four times too strong. The timing gains of that case differ between channels in ``ki`` (8 to 10) and in ``kp`` (3 or 5), and ``kg`` and ``kg_acquire`` only by one step, so a swap of those fields between channels is not seen. Each gain is written once, at the start.
+- The tone channels lie outside the signal levels that the interface note is designed for, as the weak channel does, and are judged only against the decisions that the loop equations give for them. In kind 3 the upper Q decision lies 20 to 48 LSB inside its region in the reference model at ``DSP_WIDTH`` 10 (``z_Q`` -208 to -236 against the edge at -256), against 128 LSB in kinds 1 and 2. A Q operand that reads the saturated lower peak as small makes the loop slip, which breaks the pair within the check. The check ends near symbol 100 after reset, so only the first slip block of the tone channels is judged, and the corner steering and the settled loops are never reached with a tone.
+- A derotator partial product with bit 5 inverted survives. It moves ``z_I`` by about 2 LSB, and with it modelled that way the reference model gives the same kind-3 decisions as without it, so the narrow kind-3 margin is not enough to see it. At freeze the ``workload`` run caught it, and ``mode_b`` caught a Gardner product with bit 4 stuck at 1. With the narrower settled loops neither run catches them, and the Gardner product is now caught through the symbol-rate offsets of ``loop_gains``.
 - The stop of a reference as it is deselected is placed about three core cycles after its last rising edge. A threshold that is too short is seen only when the select reaches the multiplexer before the early detection, and a threshold that is too long only as a later switch, which the 2.5 us window covers.
-- No case has a symbol-rate offset, so the integral path of the timing loop is hardly needed. The mutant that holds the integrator is caught only by one wrong symbol of channel 5 while it is sliced for 64-QAM in ``config``, and that catch has little margin.
+- Only ``loop_gains`` has symbol-rate offsets, and ``mode_b`` judges it for about 256 symbols after the acquisition windows. With the reset timing ``kp`` of 3 the proportional term alone holds a 100 ppm offset. In one draw of the case with all eight channels 100 ppm off and timing ``kp`` 3, the reference model with the integrator held still decided every symbol after acquisition correctly, so a held timing integrator is seen only on channels 3 and 5. In the reference model with the integrator held, channel 5 makes wrong decisions from symbol 1,525 at ``DSP_WIDTH`` 10 and 12, and channel 3 is wrong at almost every symbol after acquisition at 10 and from symbol 1,647 at 12.
+- The corner steering is not needed for the carrier phases of ``loop_gains``. With it removed, the reference model still locks channels 5 and 7 (within 829 symbols) and, at ``DSP_WIDTH`` 10, channel 3, because the decision-directed loop pulls in from 12 to 15 degrees in most draws. The case shows the pull-in range, not the need for the steering.
 
 Coverage
 --------
 
-The twelve runs together reach every line of the RTL and all branches but one. The points below cannot be reached from the ports in functional mode, and the sign-off configuration leaves them out of the count with these reasons:
+The twelve runs together reach every line of the RTL and all branches but three. The points below cannot be reached from the ports in functional mode, and the sign-off configuration leaves them out of the count with these reasons:
 
 - the bank and held-set clock gates of the channel registers, which open without a write only through their test enable (``scan_en``),
 - the default item of the channel bank decode, because the configuration parser passes on only indices 0 to 6,
@@ -207,12 +218,12 @@ The twelve runs together reach every line of the RTL and all branches but one. T
 
 The tone channels in the ``reset`` runs reach the interpolant saturation in the timing recovery on both sides.
 
-The one branch left is the low clamp of the gain (below 0). A step larger than the gain needs ``|y|`` above 2^(k+12) for a shift ``k``, which 12-bit samples cannot give for any shift of 1 or more. It is not left out, because the same line holds the high clamp, which the weak channel in the ``reset`` runs reaches and checks.
+Two of the branches left are the limits at 15 of the settled carrier loop's ``kp + 1`` and ``ki + 2``. They need a written carrier ``kp`` of 15 or ``ki`` of 13 or more, and the runs write only the reset gains, zero shifts and ``kg_acquire`` 3. The third is the low clamp of the gain (below 0). A step larger than the gain needs ``|y|`` above 2^(k+12) for a shift ``k``, which 12-bit samples cannot give for any shift of 1 or more. It is not left out, because the same line holds the high clamp, which the weak channel in the ``reset`` runs reaches and checks.
 
 Mutants not caught
 ------------------
 
-The sign-off draws mutants from the RTL. The following survive the bench. We take them as not observable at the ports within the interface note, or not observable with the cases that we have.
+The sign-off draws mutants from the RTL, so the draw changes with the RTL. The following survive the bench. We take them as not observable at the ports within the interface note, or not observable with the cases that we have.
 
 .. list-table::
    :header-rows: 1
@@ -229,5 +240,7 @@ The sign-off draws mutants from the RTL. The following survive the bench. We tak
      - The time of a drop is known at the ports only to within about a symbol (16 core cycles) from the delivered stream, which is too coarse to place a drop inside the guard.
    * - Timing ring loaded flag not reset
      - After a reset the first ring revolution then steps the channels whose words it carries by channel 0's ``INCREMENT`` instead of their own, for one sample each. Both hold the reset value unless a packet at the first edges writes ``INCREMENT``, and even then only the timing phase at the start of acquisition moves, inside the window that the bench does not judge.
+   * - Derotator partial product of ``z_I`` with bit 5 inverted
+     - It moves ``z_I`` by about 2 LSB, far less than the 20 LSB kind-3 margin (see Limits).
    * - Settings capture inverted for the pending mode
      - It differs only when a second set reaches the line side in the two or three line cycles between its data and its request, just before a frame start. The bench cannot place a write that precisely from the ports.

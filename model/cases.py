@@ -15,9 +15,10 @@ SPAN = 24
 class ChannelSpec:
     def __init__(self, qam256, symbol_rate, mean_abs, phase_deg, offset_hz, timing_phase,
                  rate_numerator=1, rate_denominator=1, timing_gain=TIMING_GAIN_RESET,
-                 carrier_gain=CARRIER_GAIN_RESET):
+                 carrier_gain=CARRIER_GAIN_RESET, rate_offset_ppm=0.0):
         self.qam256 = qam256
         self.symbol_rate = symbol_rate
+        self.rate_offset_ppm = rate_offset_ppm
         self.mean_abs = mean_abs
         self.phase_deg = phase_deg
         self.offset_hz = offset_hz
@@ -30,6 +31,10 @@ class ChannelSpec:
     @property
     def sample_rate(self):
         return FULL_SAMPLE_RATE * self.rate_numerator / self.rate_denominator
+
+    @property
+    def actual_symbol_rate(self):
+        return self.symbol_rate * (1 + self.rate_offset_ppm * 1e-6)
 
     @property
     def increment(self):
@@ -99,19 +104,23 @@ def mixed(rng):
 def loop_gains(rng):
     # Pairs of channels whose numbers differ in bit 1 get a fast and a slow carrier loop. The slow
     # loops (channels 2 and 4) get almost no carrier offset, because they pull in little of it.
+    # Channels 3 and 5 run a weak proportional timing term (kp 5) against a symbol-rate offset, so
+    # they decide correctly only with the timing integrator. Channels 3, 5 and 7 start 12 to 15
+    # degrees off, inside the corner steering's pull-in. The signs of the rate offsets leave the
+    # symbol counts of channels 0 to 6 as they were, which keeps their random draws.
     rows = [
-        # mean |I|+|Q|, phase deg, offset Hz, TIMING_GAIN, CARRIER_GAIN
-        (1000, 2.0, 60.0, 0x93, 0x6353),
-        (1060, -4.0, -90.0, 0xA3, 0x5384),
-        (980, 0.3, 0.0, 0x93, 0x63F7),
-        (1110, 2.5, 50.0, 0xA3, 0x6373),
-        (940, -0.3, 0.0, 0x93, 0x63F6),
-        (1030, -2.0, 30.0, 0xA3, 0x63A3),
-        (1080, -3.0, -60.0, 0x93, 0x6352),
-        (960, 1.0, -100.0, 0x83, 0x6283),
+        # mean |I|+|Q|, phase deg, offset Hz, symbol rate ppm, TIMING_GAIN, CARRIER_GAIN
+        (1000, 2.0, 60.0, 100.0, 0x93, 0x6353),
+        (1060, -4.0, -90.0, 0.0, 0xA3, 0x5384),
+        (980, 0.3, 0.0, 0.0, 0x93, 0x63F7),
+        (1110, 12.0, 50.0, -100.0, 0x85, 0x6373),
+        (940, -0.3, 0.0, 0.0, 0x93, 0x63F6),
+        (1030, -15.0, 30.0, 100.0, 0x85, 0x63A3),
+        (1080, -3.0, -60.0, 0.0, 0x93, 0x6352),
+        (960, -15.0, -100.0, -100.0, 0x83, 0x6283),
     ]
     specs = []
-    for level, phase, offset, timing_gain, carrier_gain in rows:
+    for level, phase, offset, rate_ppm, timing_gain, carrier_gain in rows:
         specs.append(ChannelSpec(
             qam256=1,
             symbol_rate=7.15e6,
@@ -120,7 +129,8 @@ def loop_gains(rng):
             offset_hz=offset,
             timing_phase=round(rng.uniform(0, 1), 4),
             timing_gain=timing_gain,
-            carrier_gain=carrier_gain))
+            carrier_gain=carrier_gain,
+            rate_offset_ppm=rate_ppm))
     return specs
 
 
@@ -139,10 +149,10 @@ def build(name, cycles=CYCLES, roll_off=ROLL_OFF, snr_db=SNR_DB):
     for channel, spec in enumerate(specs):
         pattern = valid_pattern(revolutions, spec.rate_numerator, spec.rate_denominator)
         sample_count = int(pattern.sum())
-        ratio = spec.sample_rate / spec.symbol_rate
+        ratio = spec.sample_rate / spec.actual_symbol_rate
         symbol_count = int(np.ceil(sample_count / ratio + spec.timing_phase)) + SPAN
         points, codes = random_symbols(rng, symbol_count, spec.qam256)
-        sample_i, sample_q = channel_waveform(points, spec.symbol_rate, spec.sample_rate, sample_count,
+        sample_i, sample_q = channel_waveform(points, spec.actual_symbol_rate, spec.sample_rate, sample_count,
                                               spec.timing_phase, roll_off, spec.phase_deg, spec.offset_hz,
                                               spec.mean_abs, snr_db, rng)
         peak = int(max(np.abs(sample_i).max(), np.abs(sample_q).max()))

@@ -5,6 +5,12 @@ RECIPROCAL_RESET = 0x80AC
 TIMING_GAIN_RESET = 0x0093
 CARRIER_GAIN_RESET = 0x6383
 ACQUISITION_SYMBOLS = 512
+SLIP_SYMBOLS = 384
+SLIP_BLOCK = 64
+CORNER_SYMBOLS = 256
+CORNER_LEVEL = 3456
+CORNER_SHIFT = 2
+SETTLED_SYMBOLS = 1024
 HISTORY_SAMPLES = 6
 GAIN_FRACTION = 24
 PHASE_FRACTION = 8
@@ -101,6 +107,8 @@ class Channel:
         self.phase = 0
         self.frequency = 0
         self.acquisition = ACQUISITION_SYMBOLS
+        self.count = 0
+        self.slip_sum = 0
         self.since_repeat = HISTORY_SAMPLES
         self.samples = 0
         self.restarts.append((cycle, len(self.trace)))
@@ -174,12 +182,18 @@ class Channel:
     def symbol(self, y, t):
         s = self.settings
         timing_error = self.gardner(y)
+        self.slip(y)
+
+        # narrower timing and carrier loops from symbol 1,025 on
+        settled = self.count >= SETTLED_SYMBOLS
+        self.count = min(self.count + 1, SETTLED_SYMBOLS)
 
         # loop filter
         # The proportional term is limited to the room left above INCREMENT in both directions.
         # Near 7.15 Msym/s the w clamp would otherwise cut only the positive half of its
         # self-noise and leave the timing late by up to 0.06 symbol.
-        candidate = self.integrator + shift_right(timing_error << INTEGRATOR_FRACTION, s.timing_ki)
+        timing_ki = min(s.timing_ki + 1, 15) if settled else s.timing_ki
+        candidate = self.integrator + shift_right(timing_error << INTEGRATOR_FRACTION, timing_ki)
         room = 0x10000 - s.increment
         proportional = clamp(shift_right(timing_error, s.timing_kp), -room, room)
         rate = s.increment + proportional + (candidate >> INTEGRATOR_FRACTION)
@@ -214,6 +228,7 @@ class Channel:
 
         # gain loop, blind while acquiring
         acquiring = self.acquisition > 0
+        corner = acquiring and self.acquisition < CORNER_SYMBOLS
         if acquiring:
             level_error = 2048 - abs(z_i) - abs(z_q)
             shift = s.acquire_shift
@@ -224,15 +239,27 @@ class Channel:
         self.gain = clamp(self.gain + shift_right(level_error << GAIN_FRACTION, shift + 12),
                           0, (4 << GAIN_FRACTION) - 1)
 
-        # carrier loop, frozen while acquiring
+        # carrier loop, frozen in early acquisition
         # A repeated sample in the history leaves a flat stretch that the interpolant can overshoot
         # far beyond the constellation. Its phase error would kick f, so f and theta hold for it.
         held = self.since_repeat < HISTORY_SAMPLES
         phase_error = z_q * d_i - z_i * d_q
+        carrier_kp = min(s.carrier_kp + 1, 15) if settled else s.carrier_kp
+        carrier_ki = min(s.carrier_ki + 2, 15) if settled else s.carrier_ki
         if not acquiring and not held:
-            self.frequency = clamp(self.frequency + shift_right(phase_error, s.carrier_ki),
+            self.frequency = clamp(self.frequency + shift_right(phase_error, carrier_ki),
                                    -(1 << 23), (1 << 23) - 1)
-            self.phase = (self.phase + self.frequency + shift_right(phase_error, s.carrier_kp)) & 0xFFFFFF
+            self.phase = (self.phase + self.frequency + shift_right(phase_error, carrier_kp)) & 0xFFFFFF
+
+        # Late in acquisition only the outermost points steer theta, each against its own
+        # quadrant's corner. Full decisions on the outer ring are wrong beyond about 3 degrees,
+        # and there the decision-directed error has false zeros.
+        if corner and not held and abs(z_i) + abs(z_q) >= CORNER_LEVEL:
+            outer = 1920 if s.qam256 else 1792
+            corner_i = outer if z_i >= 0 else -outer
+            corner_q = outer if z_q >= 0 else -outer
+            corner_error = z_q * corner_i - z_i * corner_q
+            self.phase = (self.phase + shift_right(corner_error, s.carrier_kp + CORNER_SHIFT)) & 0xFFFFFF
 
         entry = {
             "sample": self.samples - 1,
@@ -253,6 +280,22 @@ class Channel:
         }
         self.trace.append(entry)
         return entry
+
+    # HALF-SYMBOL SLIP
+    # The Gardner loop can rest for hundreds of symbols near its unstable point, with the symbol
+    # strobes between symbols. There the mid-points are larger than the symbols. Early in
+    # acquisition each block of symbols compares the two, and a block with larger mid-points
+    # takes the next mid-point as a symbol.
+
+    def slip(self, y):
+        if self.count >= SLIP_SYMBOLS:
+            return
+        self.slip_sum += (abs(self.operand(self.middle[0])) + abs(self.operand(self.middle[1]))
+                          - abs(self.operand(y[0])) - abs(self.operand(y[1])))
+        if self.count % SLIP_BLOCK == SLIP_BLOCK - 1:
+            if self.slip_sum > 0:
+                self.symbol_next = True
+            self.slip_sum = 0
 
     # GARDNER DETECTOR
 

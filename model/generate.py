@@ -23,6 +23,7 @@ def describe(case, results, timing_gain, carrier_gain):
         f"{case['cycles']} core cycles, raised-cosine roll-off {case['roll_off']}, SNR {case['snr_db']:.0f} dB.",
         f"Reference model gains: TIMING_GAIN 0x{timing_gain:04X}, CARRIER_GAIN 0x{carrier_gain:04X}, DSP_WIDTH 12.",
         "Timing phase is the first sample's position after the centre of symbol 0, in symbol periods.",
+        "Rate is the offset of the channel's symbol rate from the one that INCREMENT gives, in ppm.",
         "Level is the mean |I|+|Q| of the unrotated points at the symbol centres, in LSB.",
         "Lock is the first decision index from which every decision of the reference model is correct.",
         "Decision j of the reference model is symbol j + offset of the channel's symbol file.",
@@ -31,7 +32,7 @@ def describe(case, results, timing_gain, carrier_gain):
         f"{reference.SETTLED} decisions after lock on.",
         "",
     ]
-    header = ("ch  QAM  Msym/s  Msps    INCREMENT  RECIPROCAL  cfg  timing  phase deg  offset Hz  level  peak  "
+    header = ("ch  QAM  Msym/s  Msps    INCREMENT  RECIPROCAL  cfg  timing  rate ppm  phase deg  offset Hz  level  peak  "
               "symbols  decisions  offset  errors  lock  margin  settled")
     lines.append(header)
     for c, (entry, segments) in enumerate(zip(case["channels"], results)):
@@ -45,7 +46,7 @@ def describe(case, results, timing_gain, carrier_gain):
         lines.append(
             f"{c:<3} {256 if spec.qam256 else 64:<4} {spec.symbol_rate / 1e6:<7.3f} {spec.sample_rate / 1e6:<7.3f} "
             f"0x{spec.increment:04X}     0x{spec.reciprocal:04X}      {len(entry['config']):<4} "
-            f"{spec.timing_phase:<7.4f} {spec.phase_deg:<+10.2f} "
+            f"{spec.timing_phase:<7.4f} {spec.rate_offset_ppm:<+9.1f} {spec.phase_deg:<+10.2f} "
             f"{spec.offset_hz:<+10.1f} {spec.mean_abs:<6} {entry['peak']:<5} {len(entry['codes']):<8} "
             f"{result['decisions']:<10} {offset:<7} {result['errors']:<7} {lock:<5} {margin:<7} {settled}")
     configured = [(c, entry["config"]) for c, entry in enumerate(case["channels"]) if entry["config"]]

@@ -8,6 +8,9 @@ module carrier_recovery #(
     input  logic                        in_restart,
     input  logic                        in_valid,
     input  logic                        in_held,
+    input  logic                        in_acquiring,
+    input  logic                        in_corner,
+    input  logic                        in_narrow,
     input  logic signed [DSP_WIDTH-1:0] in_i,
     input  logic signed [DSP_WIDTH-1:0] in_q,
     input  logic [8*4-1:0]              carrier_kp,
@@ -21,13 +24,19 @@ module carrier_recovery #(
 );
 
     // STAGE TAGS
-    // Index k holds the register at the end of stage Ck.
+    // Index k holds the register at the end of stage Ck. The timing ring counts the symbols since
+    // the restart and tags each one. In the last 255 symbols of acquisition theta follows the
+    // corner points, those with |zI| + |zQ| of at least CORNER_LEVEL.
+    localparam logic [13:0] CORNER_LEVEL = 14'd3456;
+
     logic       stage_valid [1:7];
     logic       stage_acquiring [1:7];
     logic       stage_held [1:7];       // repeated sample in the interpolant's history
+    logic       stage_corner [1:4];     // last 255 symbols of acquisition
+    logic       stage_steer [5:6];      // corner symbol that moves theta
+    logic       stage_narrow [1:4];     // from symbol 1,025 on, kp + 1 and ki + 2
     logic [2:0] stage_channel [1:5];
     logic       stage_qam256;           // C4 register
-    logic [9:0] acquisition [1:8];      // symbols left in acquisition
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -39,10 +48,16 @@ module carrier_recovery #(
             for (int stage = 1; stage <= 5; stage++) begin
                 stage_channel[stage] <= '0;
             end
+            for (int stage = 1; stage <= 4; stage++) begin
+                stage_corner[stage] <= 1'b0;
+                stage_narrow[stage] <= 1'b0;
+            end
+            stage_steer[5] <= 1'b0;
+            stage_steer[6] <= 1'b0;
             stage_qam256 <= 1'b0;
         end else begin
             stage_valid[1] <= in_valid;
-            stage_acquiring[1] <= in_restart || acquisition[8] != '0;
+            stage_acquiring[1] <= in_acquiring;
             stage_held[1] <= in_held;
             stage_channel[1] <= in_slot;
             for (int stage = 2; stage <= 7; stage++) begin
@@ -53,28 +68,39 @@ module carrier_recovery #(
             for (int stage = 2; stage <= 5; stage++) begin
                 stage_channel[stage] <= stage_channel[stage-1];
             end
+            stage_corner[1] <= in_corner;
+            stage_narrow[1] <= in_narrow;
+            for (int stage = 2; stage <= 4; stage++) begin
+                stage_corner[stage] <= stage_corner[stage-1];
+                stage_narrow[stage] <= stage_narrow[stage-1];
+            end
+            stage_steer[5] <= stage_corner[4] && magnitude >= CORNER_LEVEL;
+            stage_steer[6] <= stage_steer[5];
             stage_qam256 <= qam256[stage_channel[3]];
         end
     end
 
-    // ACQUISITION COUNTER
-    // The count drops at C6, with the gain update. The stage_acquiring tags keep the value each
-    // symbol saw at C1, so the last acquisition symbol still holds the carrier loop at C7 and C8.
-    localparam logic [9:0] ACQUISITION = 10'd512;
+    // LOOP SHIFTS
+    // A settled channel runs the carrier loop at kp + 1 and ki + 2, at most 15. The shifts are
+    // registered in C5, so the C6 shifters start from flops.
+    logic [3:0] proportional_gain;
+    logic [3:0] integral_gain;
+    logic [3:0] proportional_shift;         // C5 register, 15 - kp
+    logic [3:0] integral_shift;             // C5 register, 15 - ki
+
+    assign proportional_gain = carrier_kp[stage_channel[4]*4 +: 4];
+    assign integral_gain = carrier_ki[stage_channel[4]*4 +: 4];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int stage = 1; stage <= 8; stage++) begin
-                acquisition[stage] <= ACQUISITION;
-            end
+            proportional_shift <= '0;
+            integral_shift <= '0;
+        end else if (stage_narrow[4]) begin
+            proportional_shift <= (proportional_gain == 4'd15) ? 4'd0 : ~proportional_gain - 4'd1;
+            integral_shift <= (integral_gain >= 4'd13) ? 4'd0 : ~integral_gain - 4'd2;
         end else begin
-            acquisition[1] <= in_restart ? ACQUISITION : acquisition[8];
-            for (int stage = 2; stage <= 8; stage++) begin
-                acquisition[stage] <= acquisition[stage-1];
-            end
-            if (stage_valid[5] && stage_acquiring[5]) begin
-                acquisition[6] <= acquisition[5] - 10'd1;
-            end
+            proportional_shift <= ~proportional_gain;
+            integral_shift <= ~integral_gain;
         end
     end
 
@@ -149,8 +175,9 @@ module carrier_recovery #(
         .in_q               (sliced_q),
         .level_i            (level_i),
         .level_q            (level_q),
-        .integral_shift     (~carrier_ki[stage_channel[5]*4 +: 4]),
-        .proportional_shift (~carrier_kp[stage_channel[5]*4 +: 4]),
+        .corner             (stage_corner[4]),
+        .integral_shift     (integral_shift),
+        .proportional_shift (proportional_shift),
         .integral           (integral),
         .proportional       (proportional)
     );
@@ -173,6 +200,7 @@ module carrier_recovery #(
     // to theta. Theta and f wrap at one turn, which leaves theta unchanged modulo a turn.
     // Both hold while the symbol is in acquisition, and for a symbol whose interpolant was formed
     // over a repeated sample, because such an interpolant can lie far outside the constellation.
+    // A corner symbol late in acquisition moves theta by its quarter-scale proportional step only.
     // Kogge-Stone adder, written out because the generic mapping gives a ripple carry.
     function automatic logic [31:0] add(input logic [31:0] a, input logic [31:0] b);
         logic [31:0] carry_generate;
@@ -202,6 +230,9 @@ module carrier_recovery #(
             if (stage_valid[6] && !stage_acquiring[6] && !stage_held[6]) begin
                 phase[7] <= add(phase[6], proportional);
                 frequency[7] <= add(frequency[6], integral);
+            end
+            if (stage_valid[6] && stage_steer[6] && !stage_held[6]) begin
+                phase[7] <= add(phase[6], proportional);
             end
             if (stage_valid[7] && !stage_acquiring[7] && !stage_held[7]) begin
                 phase[8] <= add(phase[7], frequency[7]);

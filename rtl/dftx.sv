@@ -187,6 +187,9 @@ module dftx #(
   logic                 timing_restart;
   logic                 timing_valid;
   logic                 timing_held;
+  logic                 timing_acquiring;
+  logic                 timing_corner;
+  logic                 timing_narrow;
   logic [DSP_WIDTH-1:0] timing_i;
   logic [DSP_WIDTH-1:0] timing_q;
 
@@ -213,6 +216,9 @@ module dftx #(
     .out_restart(timing_restart),
     .out_valid  (timing_valid),
     .out_held   (timing_held),
+    .out_acquiring(timing_acquiring),
+    .out_corner (timing_corner),
+    .out_narrow (timing_narrow),
     .out_i      (timing_i),
     .out_q      (timing_q)
   );
@@ -226,6 +232,9 @@ module dftx #(
     .in_restart (timing_restart),
     .in_valid   (timing_valid),
     .in_held    (timing_held),
+    .in_acquiring(timing_acquiring),
+    .in_corner  (timing_corner),
+    .in_narrow  (timing_narrow),
     .in_i       (timing_i),
     .in_q       (timing_q),
     .carrier_kp (carrier_kp),

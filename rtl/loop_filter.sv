@@ -6,6 +6,7 @@ module loop_filter (
   input  logic signed [17:0] error,               // T6
   input  logic               error_valid,
   input  logic               refresh,             // T6, reload the increment after a restart
+  input  logic               narrow,              // T5, settled channel, ki + 1
   input  logic signed [25:0] integrator,          // T6, LSB 2^-24
   input  logic [16:0]        step_held,           // T6, LSB 2^-16
   input  logic [8*16-1:0]    increment,
@@ -24,8 +25,10 @@ module loop_filter (
   logic [15:0] nominal_t7;
   logic [16:0] room_t7;
   logic [15:0] nominal;
+  logic [3:0]  integral_gain;
 
   assign nominal = increment[channel * 16 +: 16];
+  assign integral_gain = timing_ki[channel * 4 +: 4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -35,7 +38,7 @@ module loop_filter (
       room_t7 <= '0;
     end else begin
       shift_proportional <= timing_kp[channel * 4 +: 4];
-      shift_integral <= timing_ki[channel * 4 +: 4];
+      shift_integral <= (narrow && integral_gain != 4'd15) ? integral_gain + 4'd1 : integral_gain;
       nominal_t7 <= nominal;
       room_t7 <= 17'h10000 - {1'b0, nominal};
     end

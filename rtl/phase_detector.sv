@@ -7,10 +7,11 @@ module phase_detector (
     input  logic signed [13:0]  in_q,
     input  logic [3:0]          level_i,                // C5, decided level index k
     input  logic [3:0]          level_q,
+    input  logic                corner,                 // C5, decide on the quadrant's corner
     input  logic [3:0]          integral_shift,         // C6, 15 - ki
     input  logic [3:0]          proportional_shift,     // C6, 15 - kp
     output logic [31:0]         integral,               // C6, e 2^-ki in 2^-32 turn
-    output logic [31:0]         proportional            // C6, e 2^-kp in 2^-32 turn
+    output logic [31:0]         proportional            // C6, e 2^-kp (corner e 2^-(kp+2)) in 2^-32 turn
 );
 
     localparam int TERM_WIDTH = 18;
@@ -51,23 +52,38 @@ module phase_detector (
         return node[3*ROWS-5 -: 2];
     endfunction
 
+    // C5 CORNER LEVELS
+    logic [3:0] outer;
+    logic [3:0] steer_i;
+    logic [3:0] steer_q;
+
+    assign outer = qam256 ? 4'd15 : 4'd7;
+    assign steer_i = corner ? (in_i[13] ? 4'd0 : outer) : level_i;
+    assign steer_q = corner ? (in_q[13] ? 4'd0 : outer) : level_q;
+
     // C5 CROSS PRODUCT TREE
     // zQ dI - zI dQ in carry-save form. |z| stays below 5800 and |n| below 22, so 18 bits hold it.
     logic [1:0][TERM_WIDTH-1:0] tree;
+    logic                       corner_t6;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tree <= '0;
+            corner_t6 <= 1'b0;
         end else begin
-            tree <= compress(partial_products(in_q, point(level_i, qam256), in_i, negated_point(level_q, qam256)));
+            tree <= compress(partial_products(in_q, point(steer_i, qam256), in_i, negated_point(steer_q, qam256)));
+            corner_t6 <= corner;
         end
     end
 
     // C6 ERROR AND SCALING
     // The error is e 2^-7 with e in 2^-24 turn, so e 2^-k in 2^-32 turn is the error shifted left by 15 - k.
+    // A corner step keeps two more bits at the top, so its floor division by 4 matches the model.
     logic signed [TERM_WIDTH-1:0] error;
+    logic [33:0]                  scaled;
 
     assign error = tree[1] + tree[0];
+    assign scaled = 34'(error) << proportional_shift;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -75,7 +91,7 @@ module phase_detector (
             proportional <= '0;
         end else begin
             integral <= 32'(error) << integral_shift;
-            proportional <= 32'(error) << proportional_shift;
+            proportional <= corner_t6 ? scaled[33:2] : scaled[31:0];
         end
     end
 

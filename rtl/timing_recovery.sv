@@ -18,6 +18,9 @@ module timing_recovery #(
   output logic                        out_restart,
   output logic                        out_valid,
   output logic                        out_held,
+  output logic                        out_acquiring,
+  output logic                        out_corner,
+  output logic                        out_narrow,
   output logic signed [DSP_WIDTH-1:0] out_i,
   output logic signed [DSP_WIDTH-1:0] out_q
 );
@@ -33,7 +36,9 @@ module timing_recovery #(
   // started, because the loop filter picks the increment by ring_slot in T6
   // and the stage registers of a position left over from reset hold no
   // channel. Stale counts the samples still to come before the channel's
-  // six-sample history is free of a repeated sample.
+  // six-sample history is free of a repeated sample. Count holds the
+  // symbols since the restart, up to 1024, and the sum belongs to the
+  // half-symbol slip.
   localparam logic [2:0] HISTORY = 3'd6;
 
   logic [2:0]                    ring_slot [1:8];
@@ -47,6 +52,8 @@ module timing_recovery #(
   logic signed [1:0][5:0][11:0]  ring_history [1:8];
   logic signed [1:0][7:0]        ring_previous [1:8];
   logic signed [1:0][7:0]        ring_midpoint [1:8];
+  logic [10:0]                   ring_count [1:8];
+  logic signed [15:0]            ring_slip_sum [1:8];
   logic signed [25:0]            ring_integrator [1:6];
   logic [16:0]                   ring_step [1:6];
 
@@ -109,6 +116,8 @@ module timing_recovery #(
       ring_history[1] <= '0;
       ring_previous[1] <= '0;
       ring_midpoint[1] <= '0;
+      ring_count[1] <= '0;
+      ring_slip_sum[1] <= '0;
       ring_integrator[1] <= '0;
       ring_step[1] <= '0;
     end else begin
@@ -121,6 +130,8 @@ module timing_recovery #(
       ring_parity[1] <= parity_base ^ strobe;
       ring_previous[1] <= restart ? '0 : ring_previous[8];
       ring_midpoint[1] <= restart ? '0 : ring_midpoint[8];
+      ring_count[1] <= restart ? '0 : ring_count[8];
+      ring_slip_sum[1] <= restart ? '0 : ring_slip_sum[8];
       ring_integrator[1] <= restart ? '0 : integrator_next;
       if (advance) begin
         ring_stale[1] <= stale_next;
@@ -186,6 +197,33 @@ module timing_recovery #(
     .midpoint_next   (midpoint_next)
   );
 
+  // T6 HALF-SYMBOL SLIP
+  // The Gardner loop can rest for hundreds of symbols near its unstable
+  // point, where the symbol strobes fall between symbols and the mid-points
+  // are the larger interpolants. Over the first 384 symbols after a restart,
+  // each block of 64 symbols sums |mid-point| - |symbol| on the Gardner
+  // operands. A positive sum clears the parity, so the next mid-point
+  // strobe is taken as a symbol.
+  localparam logic [10:0] SLIP_SYMBOLS = 11'd384;
+
+  function automatic logic [8:0] magnitude(input logic signed [1:0][7:0] value);
+    logic [7:0] magnitude_i;
+    logic [7:0] magnitude_q;
+    magnitude_i = value[0][7] ? 8'(-value[0]) : 8'(value[0]);
+    magnitude_q = value[1][7] ? 8'(-value[1]) : 8'(value[1]);
+    return {1'b0, magnitude_i} + {1'b0, magnitude_q};
+  endfunction
+
+  logic               slip_active;
+  logic               slip_block_end;
+  logic signed [15:0] slip_sum_next;
+  logic               slip;
+
+  assign slip_active = ring_symbol[5] && ring_count[5] < SLIP_SYMBOLS;
+  assign slip_block_end = ring_count[5][5:0] == 6'd63;
+  assign slip_sum_next = ring_slip_sum[5] + 16'(magnitude(ring_midpoint[5])) - 16'(magnitude(operand));
+  assign slip = slip_active && slip_block_end && slip_sum_next > 0;
+
   // T7 AND T8 LOOP FILTER
   loop_filter u_filter (
     .clk               (clk),
@@ -194,6 +232,7 @@ module timing_recovery #(
     .error             (error),
     .error_valid       (error_valid),
     .refresh           (!ring_started[6]),
+    .narrow            (ring_count[5][10]),
     .integrator        (ring_integrator[6]),
     .step_held         (ring_step[6]),
     .increment         (increment),
@@ -218,6 +257,8 @@ module timing_recovery #(
         ring_history[k] <= '0;
         ring_previous[k] <= '0;
         ring_midpoint[k] <= '0;
+        ring_count[k] <= '0;
+        ring_slip_sum[k] <= '0;
       end
       for (int k = 2; k <= 5; k++) begin
         ring_restart[k] <= 1'b0;
@@ -240,6 +281,8 @@ module timing_recovery #(
       for (int k = 2; k <= 8; k++) begin
         ring_slot[k] <= ring_slot[k-1];
         ring_parity[k] <= ring_parity[k-1];
+        ring_count[k] <= ring_count[k-1];
+        ring_slip_sum[k] <= ring_slip_sum[k-1];
         ring_stale[k] <= ring_stale[k-1];
         ring_accumulator[k] <= ring_accumulator[k-1];
         ring_history[k] <= ring_history[k-1];
@@ -257,6 +300,15 @@ module timing_recovery #(
       end
       ring_previous[6] <= previous_next;
       ring_midpoint[6] <= midpoint_next;
+      if (ring_symbol[5] && !ring_count[5][10]) begin
+        ring_count[6] <= ring_count[5] + 11'd1;
+      end
+      if (slip_active) begin
+        ring_slip_sum[6] <= slip_block_end ? '0 : slip_sum_next;
+      end
+      if (slip) begin
+        ring_parity[6] <= 1'b0;
+      end
       for (int k = 7; k <= 8; k++) begin
         ring_previous[k] <= ring_previous[k-1];
         ring_midpoint[k] <= ring_midpoint[k-1];
@@ -287,6 +339,9 @@ module timing_recovery #(
       out_restart <= 1'b0;
       out_valid <= 1'b0;
       out_held <= 1'b0;
+      out_acquiring <= 1'b0;
+      out_corner <= 1'b0;
+      out_narrow <= 1'b0;
       out_i <= '0;
       out_q <= '0;
     end else begin
@@ -294,6 +349,9 @@ module timing_recovery #(
       out_restart <= ring_restart[5];
       out_valid <= ring_symbol[5];
       out_held <= ring_stale[5] != 3'd0;
+      out_acquiring <= ring_count[5] < 11'd512;
+      out_corner <= ring_count[5] > 11'd256 && ring_count[5] < 11'd512;
+      out_narrow <= ring_count[5][10];
       out_i <= saturated[0];
       out_q <= saturated[1];
     end

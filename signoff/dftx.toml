@@ -137,7 +137,7 @@ reason = "the framer clears only in the first cycle of the header word, when the
 [[coverage.exclude]]
 module = "derotator"
 text = ["rows[ROWS-2] = c_negative"]
-reason = "the cosine is negative only for a carrier phase beyond 90 degrees, while the phase resets to 0 and follows input within about 5 degrees and 100 Hz of the block's"
+reason = "the cosine is negative only for a carrier phase beyond 90 degrees, while the phase resets to 0 and follows input within about 12 degrees and 100 Hz of the block's"
 
 [[coverage.exclude]]
 module = "loop_filter"

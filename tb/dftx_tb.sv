@@ -988,15 +988,18 @@ module dftx_tb;
   // the gain absorbs the difference. An interpolant or operand that wraps or loses its sign does not.
   //
   // Kind 1 puts a 2300 LSB tone on I and TONE_LEVEL on Q: I alternates between levels 14 and 1 (Gray 9 and 1),
-  // Q stays at level 9 (Gray 13). Kind 2 swaps the axes. Kind 3 puts a 1000 LSB tone 1180 LSB below zero on Q
-  // and 586 LSB on I. Only its lower peaks (-2149 LSB) lie beyond the range, and its upper peaks (-173 LSB)
-  // lie just below zero, so the Gardner difference between two symbols keeps its sign only if the lower operand
-  // saturates. Q alternates between levels 7 and 0 (Gray 4 and 0), I stays at level 10 (Gray 15).
+  // Q stays at level 9 (Gray 13). Kind 2 swaps the axes. Kind 3 puts a 1000 LSB tone 1180 LSB below zero on Q.
+  // Only its lower peaks (-2149 LSB) lie beyond the range, and its upper peaks (-173 LSB) lie just below zero,
+  // so the Gardner difference between two symbols keeps its sign only if the lower operand saturates. Q
+  // alternates between levels 7 and 0 (Gray 4 and 0), I stays at level 10 (Gray 15).
+  //
+  // Kind 3 holds I at 0 on the samples at Q's zero crossings, so its I mid-points are about 0. With I
+  // constant the Q mid-points outweigh the saturated symbols in the half-symbol slip sum, and the loop slips.
   localparam int TONE_PEAK = 1992;
   localparam int TONE_LEVEL = 480;
   localparam int OFFSET_TONE_PEAK = 866;
   localparam int OFFSET_TONE_CENTRE = -1180;
-  localparam int OFFSET_TONE_LEVEL = 586;
+  localparam int OFFSET_TONE_LEVEL = 450;
 
   bit      tone_watch [8];
   byte unsigned tone_symbol [8][2];
@@ -1013,7 +1016,7 @@ module dftx_tb;
     case (kind)
       1: return {12'(shape[step % 6] * TONE_PEAK), 12'(TONE_LEVEL)};
       2: return {12'(TONE_LEVEL), 12'(shape[step % 6] * TONE_PEAK)};
-      default: return {12'(OFFSET_TONE_LEVEL), 12'(OFFSET_TONE_CENTRE + shape[step % 6] * OFFSET_TONE_PEAK)};
+      default: return {12'(shape[step % 6] == 0 ? 0 : OFFSET_TONE_LEVEL), 12'(OFFSET_TONE_CENTRE + shape[step % 6] * OFFSET_TONE_PEAK)};
     endcase
   endfunction
 
