@@ -52,12 +52,13 @@ foreach {layer adjustment} $layer_adjustment {
 }
 pin_access
 
-# A few gcells over the SRAMs can keep one track of overflow after the router's
-# extra iterations (16 in one run from a clean checkout, none in others). The
-# detailed router clears such spots, so up to 50 overflowing gcells go on, listed
-# in the congestion reports, and more stop the run.
-set overflow_limit 50
-proc check_overflow {report} {
+# The first route of a placement leaves gcells over the SRAMs and at the channel
+# mouths with a track of overflow (16 to 118 in the runs so far), mostly on long
+# nets that repair_design then buffers. Its incremental route has cleared them in
+# every run, so the first route stops only above 250 gcells. The routes after the
+# repairs feed detailed routing, and up to 50 gcells go on there, listed in the
+# congestion reports, since the detailed router clears such spots.
+proc check_overflow {report limit} {
   set overflow 0
   if {[file exists $report]} {
     set handle [open $report]
@@ -65,13 +66,13 @@ proc check_overflow {report} {
     close $handle
   }
   puts "global route: $overflow gcells over capacity ([file tail $report])"
-  if {$overflow > $::overflow_limit} { error "$overflow gcells over capacity after global route, limit $::overflow_limit" }
+  if {$overflow > $limit} { error "$overflow gcells over capacity after global route, limit $limit" }
 }
 foreach report {congestion congestion_repair_design congestion_repair_timing} {
   file delete $build_dir/reports/$report.rpt
 }
 global_route -allow_congestion -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-check_overflow $build_dir/reports/congestion.rpt
+check_overflow $build_dir/reports/congestion.rpt 250
 estimate_parasitics -global_routing
 report_slack "after global route"
 
@@ -80,7 +81,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
-check_overflow $build_dir/reports/congestion_repair_design.rpt
+check_overflow $build_dir/reports/congestion_repair_design.rpt 50
 estimate_parasitics -global_routing
 report_slack "after repair_design"
 
@@ -89,7 +90,7 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
-check_overflow $build_dir/reports/congestion_repair_timing.rpt
+check_overflow $build_dir/reports/congestion_repair_timing.rpt 50
 estimate_parasitics -global_routing
 report_slack "after timing repair"
 
