@@ -1,6 +1,11 @@
+# A repair round on a routed database, run twice: on 5_2_route.odb, writing
+# 5_3_eco, and on 5_3_eco.odb, writing 5_4_eco. ECO_INPUT_DB and ECO_OUTPUT name
+# the two, and ECO_PARASITICS holds the sign-off's extraction of the input.
 source flow/common.tcl
 set_thread_count $route_threads
-load_stage $build_dir/5_2_route.odb 1
+set eco_input $::env(ECO_INPUT_DB)
+set eco_output $::env(ECO_OUTPUT)
+load_stage $build_dir/$eco_input 1
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
@@ -248,6 +253,35 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 set eco_hold_margin 0.1
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# FAR NEW DRIVERS OF SRAM INPUTS
+# A net that this round gives a new or resized driver has no extracted wires, so
+# the repairs above judge it without them (EST-0027). In the second round on the
+# changed RTL, repair_design put an sg13g2_buf_1 336 um from an SRAM address pin
+# on the far side of its macro, and the rerouted net reached the pin at 0.69 ns
+# against 0.6. An SRAM input whose driver is new or resized, and farther than
+# far_load_distance from it, gets its own buffer beside the pin.
+set far_sram_buffers 0
+foreach sram [macros] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver NULL
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set name [$driver_inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$driver_inst getMaster] getName]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= [dbu $far_load_distance]} continue
+    incr far_sram_buffers
+    insert_buffer -buffer_cell $isolation_buffer -load_pins [get_pins "[$sram getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name far_sram_buffer_$far_sram_buffers -net_name far_sram_net_$far_sram_buffers
+  }
+}
+puts "SRAM inputs with a far new driver buffered: $far_sram_buffers"
+
 # Only new and resized cells may move, so that no untouched net is routed again.
 # A reroute in the crowded SRAM channel had tripled one wire's load.
 set locked {}
@@ -280,20 +314,22 @@ foreach name [dict keys $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
 }
 puts "ECO: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+# The rerouted nets can leave gcells over capacity over the SRAMs, as the first
+# global route does. The global router keeps its congestion as markers in the
+# database, and leaves the old ones in place when a route has none, so the old
+# ones are removed first. Up to 50 go on to the detailed router, which routes
+# round them, as in the first round on the changed RTL (35 such gcells).
+set old_markers [$block findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
+global_route -end_incremental -allow_congestion
+set overflow 0
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { set overflow [$markers getMarkerCount] }
+puts "ECO global route: $overflow gcells over capacity"
+if {$overflow > 50} { error "$overflow gcells over capacity after the ECO's global route, limit 50" }
 
-# ROUTE AGAIN
-set route_arguments [list -output_drc $build_dir/reports/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
-set round 0
-while {[check_antennas] && [incr round] <= 3} {
-  repair_antennas $antenna_diode -iterations 3
-  detailed_route {*}$route_arguments
-}
-check_antennas -report_file $build_dir/reports/eco_antennas.rpt
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-if {![design_is_routed]} { error "unrouted nets remain" }
-
-write_db $build_dir/5_3_eco.odb
+# In the session that built them, the detailed router refuses the guides of a
+# global route with congestion (DRT-0352) even with -allow_congestion. The guides
+# are written with the database, and flow/eco_route.tcl routes them in a session
+# of its own.
+write_db $build_dir/${eco_output}_grt.odb

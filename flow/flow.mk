@@ -90,28 +90,37 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash $(BUILD)/5_1_grt.odb
 	$(ROUTE_OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1
 
 # ECO ON THE ROUTED DATABASE
-$(BUILD)/eco.hash: $(BUILD)/route.hash flow/eco.tcl $(COMMON) FORCE
+# Two repair rounds. Each reads the sign-off's extraction of its input database,
+# which is judged from a folder of its own that holds only that database, and
+# routes the nets that it touched in a second session. The second round repairs
+# what the first one's reroute left: on the changed RTL, 13 SRAM inputs over
+# their slew limit on nets that the router had taken round congested gcells.
+$(BUILD)/eco.hash: $(BUILD)/route.hash flow/eco.tcl flow/eco_route.tcl $(COMMON) FORCE
 	$(hash)
-# The repair reads the sign-off's extraction of the routed database, which is
-# judged from a folder of its own that holds only that database.
-ECO_INPUT := $(BUILD)/eco_input
-export ECO_PARASITICS := build/signoff/eco_parasitics/parasitics
+# eco_round(input database, output name)
+define eco_round
+	rm -rf $(BUILD)/$(2)_input && mkdir -p $(BUILD)/$(2)_input && ln -s ../$(1) $(BUILD)/$(2)_input/6_final.odb
+	signoff run signoff/dftx.toml --only parasitics -D flow=$(BUILD)/$(2)_input --out build/signoff/$(2)_parasitics \
+	  > $(LOGS)/$(2)_parasitics.log 2>&1 || { tail -5 $(LOGS)/$(2)_parasitics.log; exit 1; }
+	ECO_INPUT_DB=$(1) ECO_OUTPUT=$(2) ECO_PARASITICS=build/signoff/$(2)_parasitics/parasitics \
+	  $(ROUTE_OPENROAD) flow/eco.tcl > $(LOGS)/$(2).log 2>&1
+	ECO_OUTPUT=$(2) $(ROUTE_OPENROAD) flow/eco_route.tcl > $(LOGS)/$(2)_route.log 2>&1
+endef
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash $(BUILD)/5_2_route.odb
-	rm -rf $(ECO_INPUT) && mkdir -p $(ECO_INPUT) && ln -s ../5_2_route.odb $(ECO_INPUT)/6_final.odb
-	signoff run signoff/dftx.toml --only parasitics -D flow=$(ECO_INPUT) --out build/signoff/eco_parasitics \
-	  > $(LOGS)/5_3_parasitics.log 2>&1 || { tail -5 $(LOGS)/5_3_parasitics.log; exit 1; }
-	$(ROUTE_OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1
+	$(call eco_round,5_2_route.odb,5_3_eco)
+$(BUILD)/5_4_eco.odb: $(BUILD)/eco.hash $(BUILD)/5_3_eco.odb
+	$(call eco_round,5_3_eco.odb,5_4_eco)
 
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco.odb
 
 # FINAL DATABASE, NETLIST, PARASITICS, DELAYS AND GDS
 # The hand-off parasitics are the sign-off's own extraction of the final database,
 # one SPEF a corner.
 $(BUILD)/final.hash: $(BUILD)/eco.hash flow/final.tcl flow/sdf.tcl $(COMMON) FORCE
 	$(hash)
-$(BUILD)/6_final.odb: $(BUILD)/final.hash $(BUILD)/5_3_eco.odb
+$(BUILD)/6_final.odb: $(BUILD)/final.hash $(BUILD)/5_4_eco.odb
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1
 	signoff run signoff/dftx.toml --only parasitics --out build/signoff/final_parasitics \
 	  > $(LOGS)/6_parasitics.log 2>&1 || { tail -5 $(LOGS)/6_parasitics.log; exit 1; }

@@ -56,23 +56,27 @@ pin_access
 # mouths with a track of overflow (16 to 118 in the runs so far), mostly on long
 # nets that repair_design then buffers. Its incremental route has cleared them in
 # every run, so the first route stops only above 250 gcells. The routes after the
-# repairs feed detailed routing, and up to 50 gcells go on there, listed in the
-# congestion reports, since the detailed router clears such spots.
-proc check_overflow {report limit} {
+# repairs feed detailed routing, and up to 50 gcells go on there, since the
+# detailed router clears such spots.
+# The router keeps each route's overflow as markers in the database, and writes
+# a congestion report only from a full route. An incremental route with overflow
+# writes no report, and a route without any leaves the old markers in place, so
+# the markers are removed before each route and counted after it.
+proc clear_overflow {} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+}
+proc check_overflow {label limit} {
   set overflow 0
-  if {[file exists $report]} {
-    set handle [open $report]
-    set overflow [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-  }
-  puts "global route: $overflow gcells over capacity ([file tail $report])"
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} { set overflow [$markers getMarkerCount] }
+  puts "global route: $overflow gcells over capacity ($label)"
   if {$overflow > $limit} { error "$overflow gcells over capacity after global route, limit $limit" }
 }
-foreach report {congestion congestion_repair_design congestion_repair_timing} {
-  file delete $build_dir/reports/$report.rpt
-}
+file delete $build_dir/reports/congestion.rpt
+clear_overflow
 global_route -allow_congestion -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-check_overflow $build_dir/reports/congestion.rpt 250
+check_overflow "first route, listed in congestion.rpt" 250
 estimate_parasitics -global_routing
 report_slack "after global route"
 
@@ -80,8 +84,9 @@ report_slack "after global route"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
-check_overflow $build_dir/reports/congestion_repair_design.rpt 50
+clear_overflow
+global_route -end_incremental -allow_congestion
+check_overflow "after repair_design" 50
 estimate_parasitics -global_routing
 report_slack "after repair_design"
 
@@ -89,8 +94,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
-check_overflow $build_dir/reports/congestion_repair_timing.rpt 50
+clear_overflow
+global_route -end_incremental -allow_congestion
+check_overflow "after timing repair" 50
 estimate_parasitics -global_routing
 report_slack "after timing repair"
 

@@ -13,7 +13,7 @@ DFTX is built as one flat level in IHP SG13G2, with eight two-port SRAMs (RM_IHP
 | Clock trees, forwarded clock, repair | `flow/cts.tcl` | `4_1_cts.odb` |
 | SRAM antenna diodes, global route, repair, antennas | `flow/global_route.tcl` | `5_1_grt.odb` |
 | Detailed route (8 threads), antennas, fill | `flow/route.tcl` | `5_2_route.odb` |
-| Repair on extracted wires, rerouting of the touched nets | `flow/eco.tcl` | `5_3_eco.odb` |
+| Two repair rounds on extracted wires, rerouting of the touched nets | `flow/eco.tcl`, `flow/eco_route.tcl` | `5_3_eco.odb`, `5_4_eco.odb` |
 | Final database, DEF, netlist, SPEF and SDF per corner | `flow/final.tcl`, sign-off extraction, `flow/sdf.tcl` | `6_final.odb`, `6_final.v`, `6_final_slow.spef`, `6_final_fast.spef`, `6_final_typ.spef`, `6_final_slow.sdf`, `6_final_fast.sdf` |
 | GDS (KLayout, ORFS `def2stream.py`) | `flow/flow.mk` | `6_final.gds` |
 | Timing by mode, stages, picture | `flow/report.tcl`, `flow/image.tcl` | `reports/` |
@@ -109,7 +109,7 @@ Moving the core test mux below `core_clk` made the core tree slower (mean insert
 
 ## Routing
 
-Global routing uses Metal2 to Metal5 with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. A few gcells over the SRAMs can keep one track of overflow after the router's extra iterations (16 in one placement, none in another). The detailed router clears such spots, so global routing goes on with up to 50 overflowing gcells, counted from its congestion reports, and stops beyond that. The SRAM LEF has no antenna data, so an `sg13g2_antennanp` is placed beside every SRAM input and every gate that an SRAM output drives before global routing (1,584 diodes). Antennas are repaired only after detailed routing, for up to four rounds. On one placement `repair_antennas` after global routing spent over 25 minutes in the global router's maze stage rerouting the nets of its 51 new diodes, where another placement had taken seconds. Plain fill cells (`sg13g2_fill_1`, `sg13g2_fill_2`) are placed last, since the kit's decap cells break M1.b.
+Global routing uses Metal2 to Metal5 with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. A few gcells over the SRAMs can keep one track of overflow after the router's extra iterations (16 to 28 on the frozen RTL, 118 on the changed RTL, none after the first repair in every run so far). The detailed router clears such spots, so global routing goes on with up to 50 overflowing gcells after a repair, and with up to 250 at the first route, which the repairs' incremental routes have cleared so far. The gcells are counted from the router's congestion markers in the database, which are cleared before each route: an incremental route writes no congestion report, and a route without overflow leaves the last route's markers in place. The SRAM LEF has no antenna data, so an `sg13g2_antennanp` is placed beside every SRAM input and every gate that an SRAM output drives before global routing (1,584 diodes). Antennas are repaired only after detailed routing, for up to four rounds. On one placement `repair_antennas` after global routing spent over 25 minutes in the global router's maze stage rerouting the nets of its 51 new diodes, where another placement had taken seconds. Plain fill cells (`sg13g2_fill_1`, `sg13g2_fill_2`) are placed last, since the kit's decap cells break M1.b.
 
 The repair round in `flow/eco.tcl` reads the routed database with the sign-off's own extraction of it (`signoff run --only parasitics` on a folder that holds only `5_2_route.odb`), so the slow corner sees maximum RC and the fast corner minimum RC, with via resistance. A first version extracted nominal parasitics itself, and paths that it had repaired to -0.04 ns then failed sign-off by 0.56 ns (first full pass, run 4). On those parasitics the round makes these changes, in order:
 
@@ -120,5 +120,10 @@ The repair round in `flow/eco.tcl` reads the routed database with the sign-off's
 - Each SRAM input with more than 0.45 ns of slew gets a buffer beside it, against the SRAM's 0.6 ns limit.
 - On each failing path, loads more than 100 um from their driver and off the path get a buffer at the driver. This shortens the Gray-to-binary chains whose pointer flops stand in the SRAM pin channels.
 - Slew, load, setup and hold are repaired, setup with 0.1 ns of margin and hold with 0.1 ns, for the rerouted wires.
+- Each SRAM input whose driver is new or resized in the round, and more than 100 um away, gets a buffer beside the pin. Such a net has no extracted wires, and in the second round on the changed RTL `repair_design` had put an `sg13g2_buf_1` 336 um from an SRAM address pin on the far side of its macro, which the rerouted net reached at 0.69 ns against the 0.6 ns limit.
 
-Cells that were neither added nor resized are locked while the new ones are legalized, so no untouched net is routed again. In the first version a 2 um shift of one gate had its 360 um net rerouted through the SRAM channel at three times the load, which cost 1.9 ns on an SRAM read path. Each net whose cells were added, moved or resized loses its wires and is routed again. The final database is extracted the same way, and the three SPEF files of that extraction are the hand-off parasitics, from which the SDF of each corner is written.
+Cells that were neither added nor resized are locked while the new ones are legalized, so no untouched net is routed again. In the first version a 2 um shift of one gate had its 360 um net rerouted through the SRAM channel at three times the load, which cost 1.9 ns on an SRAM read path. Each net whose cells were added, moved or resized loses its wires and is routed again. Each round ends with an incremental global route of the touched nets. On the changed RTL, the first round's 400 new cells (242 of them hold buffers) left 35 gcells over capacity over the SRAMs, where the macro grid leaves no track. Up to 50 go on, counted from the global router's congestion markers, which are cleared before the route because the router leaves old ones in place after a route without congestion. In the session that built them, the detailed router refuses such guides (DRT-0352, 'Input route guides are congested') even with `-allow_congestion`, so the guides are written with the database and `flow/eco_route.tcl` routes them in a session of its own, with up to three rounds of antenna repair, and places the fill again.
+
+The round runs twice, the second time on the first one's result with a new extraction. After the first round on the changed RTL, the router's detours round the congested gcells left 13 SRAM inputs over their 0.6 ns slew limit (up to 2.17 ns) and three scan hold paths 5 ps short, which the second round repaired with 72 more cells and no congestion (run 12 in `runs/`).
+
+The final database is extracted the same way, and the three SPEF files of that extraction are the hand-off parasitics, from which the SDF of each corner is written.
