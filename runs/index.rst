@@ -142,9 +142,54 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 872,979
      - Timing closure and the first one-piece sign-off, 2026-12-23
+   * - whole sign-off on run 10's database (run 11)
+     - full sign-off, SIGNOFF PASS
+     - +0.582
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 872,980
+     - Sign-off of the frozen RTL, the acquisition change and its layout, 2026-12-23
+   * - changed RTL, one repair round (run 12)
+     - GDS, slack and electrical only
+     - +0.134
+     - 0
+     - -0.005
+     - 0 (35 in the repair round's route)
+     - not run
+     - 
+     - Sign-off of the frozen RTL, the acquisition change and its layout, 2026-12-23
+   * - changed RTL, two repair rounds (run 12)
+     - fourth database, slack and electrical only
+     - +0.139
+     - 0
+     - +0.099
+     - 0
+     - not run
+     - 
+     - Sign-off of the frozen RTL, the acquisition change and its layout, 2026-12-23
+   * - ``make signoff`` from a clean clone (run 13)
+     - stopped in global routing (318 gcells after repair)
+     - 
+     - 
+     - 
+     - 318
+     - not routed
+     - 
+     - Sign-off of the frozen RTL, the acquisition change and its layout, 2026-12-23
+   * - ``make signoff`` from a clean clone (run 14)
+     - GDS, full sign-off and own checks, SIGNOFF OPEN
+     - +0.135
+     - 0
+     - +0.095
+     - 35 in the first repair round's route
+     - 0
+     - 900,269
+     - Sign-off of the frozen RTL, the acquisition change and its layout, 2026-12-23
 
-``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 4, renewed for setup slack and wire length from run 10 by ``--only slack,routing --record``, against which the sign-off's record check compares later runs.
+``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 12's final database, written by ``--record`` on every check but ``drc``, ``lvs`` and ``record``, against which the sign-off's record check compares later runs. Run 14 passed it.
 
-RTL freeze is declared at commit a0da56f. The RTL of every run from the placement on is that commit's.
+RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and is declared again at commit def73f2, whose RTL runs 12 and 13 use.
 
 Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22.

@@ -1,52 +1,56 @@
 # DFTX: 8-channel QAM demodulator and fiber framer
 
-DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s each) from a time-multiplexed sample bus and frames the decided symbols for the optical serializer of a cable headend's digital-forward chip. It is one flat block in IHP SG13G2 with a 115 MHz core, about 43,000 logic cells and eight two-port 512x16 SRAMs, and one layout serves line mode A (78.125 MHz line clock), line mode B (61.44 MHz) and scan shift.
+DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s each) from a time-multiplexed sample bus and frames the decided symbols for the optical serializer of a cable headend's digital-forward chip. It is one flat block in IHP SG13G2 with a 115 MHz core, about 43,400 logic cells and eight two-port 512x16 SRAMs, and one layout serves line mode A (78.125 MHz line clock), line mode B (61.44 MHz) and scan shift.
 
-![Routed layout: cell density in grey, demodulator in the west half, SRAM cluster in the north-east](runs/images/final_2026-12-23.png)
+![Routed layout: cell density in grey, demodulator in the west half, SRAM cluster in the north-east](runs/images/final_run14.png)
 
-The block has been taken from RTL to GDS by `make signoff` in one piece, from a clean clone of commit 8289c55 (run 10 in `runs/`), and the whole sign-off ran on the result in line_a, line_b and shift. Every check passed apart from `record`, whose recorded figures were still those of the first full pass: `SIGNOFF FAIL dftx (not signed off): 29 passed; failed: record`. The record was then renewed from run 10's database with `signoff run --only slack,routing --record`, which is how the sign-off notes say it is renewed, and a whole run after that has not been made, so the block is **not signed off** yet. Of the project's own checks, all passed and each failed on its bad input, except the seeded bench runs (6 of 24 fail, see below). The picture above is drawn by `flow/image.tcl` from run 9's final database, which is byte-identical to run 10's.
+The block is **not signed off**. The current RTL was taken from RTL to GDS by `make signoff` in one piece, from a clean clone of commit 61c2385 (run 14 in `runs/`), and the whole sign-off ran on the result in line_a, line_b and shift: `SIGNOFF OPEN dftx (not signed off): 29 passed; open: mutants`, the mutant check being listed in `signoff/pending`. Of the project's own checks, the clock tree check fails (core insertion 2.899 ns and line insertion 3.384 ns against 2.7 ns, see below) and stands in `signoff/pending`. Every other own check passed, and each failed on its bad input, so `make signoff` ended with `make signoff: failed: check-physical`. The picture above is drawn by `flow/image.tcl` from run 14's final database.
 
-RTL freeze is declared at commit a0da56f, and the RTL is unchanged since. Later RTL changes need a reason from a report, a review or a failing test. One such reason is open: six of the 24 seeded runs of `make bench-seeds` fail (see below).
+The RTL of the earlier freeze (commit a0da56f) was signed off on run 10's layout: `SIGNOFF PASS dftx: 30 passed` (run 11). On that RTL, 6 of the 24 seeded bench runs failed, and `reset` left a channel unaligned 1,533 symbols after reset, against the interface's 1,500-symbol lock rule.
+
+RTL freeze is declared at commit def73f2. The freeze at a0da56f was reopened for that failing test: the acquisition change of design review findings R4.1 and R4.2 (a half-symbol slip, corner steering of the carrier phase and narrower settled loops) passes all 24 seeded runs. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Routed figures come from run 10 in `runs/`, which is `make signoff` from a clean clone of commit 8289c55, on the sign-off's extracted parasitics (maximum RC at the slow corner, minimum RC at the fast one), unless the row names another run.
+Routed figures come from run 14 in `runs/`, which is `make signoff` from a clean clone of commit 61c2385, on the sign-off's extracted parasitics (maximum RC at the slow corner, minimum RC at the fast one).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.696 ns) | met in every mode at every corner | sign-off, run 10 |
-| Line clocks | 78.125 / 61.44 MHz | met in line_a and line_b | sign-off, run 10 |
-| Setup, worst | 0 | +0.582 ns (line_a and line_b, slow corner), shift +5.521 ns | sign-off, run 10 |
-| Hold, worst | 0 | +0.008 ns (fast corner, every mode) | sign-off, run 10 |
-| Frame bus and sample bus budgets | against the pin edge | met, the sdc check passes | sign-off, run 10 |
-| Clock insertion, core and line, from the pins | 2.7 ns | core 2.374 ns (mean 2.101), line 2.338 ns in line_a and 2.350 ns in line_b, slow corner, maximum RC | own clock tree check, run 10 |
-| Clock skew, core and line (line_clk_out included) | 0.6 ns | core 0.534 ns, line 0.320 ns | own clock tree check, run 10 |
-| Clock-gating checks at the mux and gate cells | positive in every mode | every gate cell has a check in every mode where its select or enable can change, all positive | own clock gating check, run 10 |
-| Utilization and outline | 52% at synthesis, 2:1 | 59.5% of the core routed (cells and SRAMs), width over height 2.000 | own outline check, run 10 |
-| Chain lengths | within 10% | 8 chains of 755 to 757 flops, one lockup latch each | own scan shift simulation, run 10 |
-| Scan shift | a pattern through every chain | passes on all 8 chains | own scan shift simulation, run 10 |
-| No unknown control output after reset | four-state, Icarus | passes: `line_clk_out`, `frm_*` and `scan_out` known from 50 ns into reset to 600 line cycles after it | own reset simulation, run 10 |
-| Switchover on the routed netlist with delays | 8 switches within 50,000 cycles, no phase under 6.0 ns, no frame corrupted outside a switch | passes at both corners: shortest phase 6.300 ns (slow SDF) and 6.330 ns (fast SDF), 37 frames, none corrupted | own switchover simulations, run 10 |
-| Static IR drop | 3% per rail | 0.20% (2.4 mV) | sign-off, run 10 |
-| Power | (reported) | 76.8 mW, 24.6 mW of it in the clock network | sign-off, run 10 (workload run) |
-| DRC and LVS | no marker | DRC passes with the kit's main and extra rules (density not checked), LVS passes | sign-off, run 10 |
-| Slew, load and fanout | Liberty and SDC limits | met | sign-off, run 10 |
+| Core clock | 115 MHz (8.696 ns) | met in every mode at every corner | sign-off, run 14 |
+| Line clocks | 78.125 / 61.44 MHz | met in line_a and line_b | sign-off, run 14 |
+| Setup, worst | 0 | +0.135 ns (slow corner) | sign-off, run 14 |
+| Hold, worst | 0 | +0.095 ns (fast corner) | sign-off, run 14 |
+| Frame bus and sample bus budgets | against the pin edge | met, the sdc check passes | sign-off, run 14 |
+| Clock insertion, core and line, from the pins | 2.7 ns | **missed**: core 2.899 ns (mean 2.179), line 3.384 ns in line_a and 3.380 ns in line_b, slow corner, maximum RC | own clock tree check, run 14 |
+| Clock skew, core and line (line_clk_out included) | 0.6 ns | **missed**: core 0.955 ns, line 1.360 ns | own clock tree check, run 14 |
+| Clock-gating checks at the mux and gate cells | positive in every mode | every gate cell has a check in every mode where its select or enable can change, all positive | own clock gating check, run 14 |
+| Utilization and outline | 52% at synthesis, 2:1 | 60.1% of the core routed (cells and SRAMs), width over height 2.000 | own outline check, run 14 |
+| Chain lengths | within 10% | 8 chains of 775 to 778 flops, one lockup latch each | own scan shift simulation, run 14 |
+| Scan shift | a pattern through every chain | passes on all 8 chains | own scan shift simulation, run 14 |
+| No unknown control output after reset | four-state, Icarus | passes | own reset simulation, run 14 |
+| Switchover on the routed netlist with delays | 8 switches within 50,000 cycles, no phase under 6.0 ns, no frame corrupted outside a switch | passes at both corners: shortest phase 6.260 ns (slow SDF) and 6.360 ns (fast SDF), 37 frames, none corrupted | own switchover simulations, run 14 |
+| Static IR drop | 3% per rail | passes | sign-off, run 14 |
+| Power | (reported) | 80.9 mW | sign-off, run 14 (workload run) |
+| DRC and LVS | no marker | DRC passes with the kit's main and extra rules (density not checked), LVS passes | sign-off, run 14 |
+| Slew, load and fanout | Liberty and SDC limits | met | sign-off, run 14 |
 | Samples per core cycle | 1.0 | 1.0000 | testbench workload on the RTL, sign-off bench check |
-| Symbols per 1,000 core cycles | 495 | 497.30 | testbench workload on the RTL, sign-off bench check |
-| Logic cells | about 32,000 planned, 64,000 ceiling | 43,038 at `DSP_WIDTH` 10 | synthesis |
-| Coverage | 90% of lines and branches | 100% of lines, 99.686% of branches, with 6 reasoned exclusions | sign-off coverage check, run 10 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off mutant check, run 10 |
-| Seeded bench runs | every run passes | 18 of 24 (`make bench-seeds`) | run 10 |
+| Symbols per 1,000 core cycles | 495 | 497.44 | testbench workload on the RTL, sign-off bench check |
+| Logic cells | about 32,000 planned, 64,000 ceiling | 43,380 at `DSP_WIDTH` 10 | synthesis |
+| Coverage | 90% of lines and branches | passes, with 6 reasoned exclusions | sign-off coverage check, run 14 |
+| Mutants caught | 26 of 30, 14 of 20 | **missed**: 25 of 30, 16 of 20 | sign-off mutant check, run 14 |
+| Seeded bench runs | every run passes | 24 of 24 (`make bench-seeds`) | run 14 |
+| Hand-off views | ports and arcs agree | passes | `make views`, run 14 |
 
 Each run is recorded in `runs/`.
 
 ## Open items
 
-- The seeded bench runs (`make bench-seeds`) fail at 6 of 24 runs, and stand in `signoff/pending` as an own row. `reset` at seeds 6, 10 and 11 leaves one channel unaligned 1,533 symbols after the last reset, which breaks the interface's 1,500-symbol lock rule. The reference model shows the same at some reset phases, so the cause is the acquisition scheme (512 blind symbols, then the decision-directed carrier loop starting from zero phase), not an RTL fault. Of the `config` failures, seed 9 is thin tracking margin after a packet, which the model shares, and seeds 2 and 12 judge symbols of a channel sliced for 64-QAM with 256-QAM input, which the bench should not judge. An acquisition change that passes all 24 runs was tried on the model and the RTL, but it breaks the `reset` run's tone check and lowers the mutant count, so it is not in this RTL (DFTX testbench, Seeded runs).
-- The mutant check catches 26 of 30 in its general draw, exactly at its bar, so one more survivor in a changed draw fails it. The DFTX testbench note gives the reason for each survivor.
-- The kit's antenna deck made stricter (a diode excuses only a net that it protects) found no marker on the final GDS, but it was not run on a bad input. The density rules were not run, since the block carries no metal fill.
-- The logic cell count at the chosen width of 10 is 34% above the planned 32,000, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one.
-- The flow lets global routing go on with up to 50 overflowing gcells over the SRAMs, which the detailed router then clears. The placements so far had 16 to 28 at the first route and none after the first repair.
+- The clock trees miss their limits on the changed RTL's placement (core 2.899 / 0.955 ns, line 3.384 / 1.360 ns, insertion / skew), which the frozen RTL's layout met (2.374 / 0.534 and 2.338 / 0.320). The tree builder moves buffers that fall on an SRAM column to the column's edge, and the router takes the long tree nets round the SRAMs: one line tree net is 2,827 um routed against 840 um estimated, and adds 0.6 ns. Three changes to the tree stage were tried on the placement estimate and none met both limits (run records). The row stands in `signoff/pending`, and the Liberty views carry a core insertion of 2.809 ns.
+- The mutant check catches 25 of 30 in its general draw, one under its bar, and stands in `signoff/pending`. The continuous integration's function step therefore fails. The DFTX testbench note gives the reason for each survivor, and no better test was found for them.
+- The global router's incremental routes after the repairs leave 318 to 333 overflowing gcells, almost all in zero-capacity gcells over the SRAMs, which the detailed router routes round. The flow lets up to 400 go on. Earlier runs counted them from congestion reports, which an incremental route does not write, so their counts after the repairs were wrong, the frozen RTL's included.
+- Channel 7 of `loop_gains` at +15 degrees, -100 Hz and -100 ppm did not align in the RTL where the model locked. The start lies beyond the 12 degrees that the interface note asks for, and the cause is not known, since the model is not bit-exact (DFTX reference model, Open issues).
+- The kit's antenna deck made stricter (a diode excuses only a net that it protects) flags a constructed bad input (`tests/cases/flow_antenna_bad.py`, 14 markers at a ratio of 547), and found no marker on the frozen RTL's final GDS. It was not run on run 14's GDS. The density rules were not run, since the block carries no metal fill.
+- The logic cell count at the chosen width of 10 is 36% above the planned 32,000, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one.
 
 ## Documents
 
@@ -80,16 +84,18 @@ Other targets:
 ```
 make bench         # signoff lock, design and bench checks
 make place report  # synthesis to placement, then timing per mode and the layout picture
-make final         # clock trees, routing, the routed repair round, final views and GDS
+make final         # clock trees, routing, the two repair rounds on the routed database, final netlist, parasitics and GDS
 make signoff       # the whole flow to GDS, signoff run signoff/dftx.toml and the own checks
 make check-physical check-physical-bad   # clock tree, clock gating and outline checks, and their failing cases
 make sims sim-bad  # scan shift, four-state reset and switchover (slow and fast SDF) simulations on the final netlist, and their failing cases
 make bench-seeds   # reset and configuration bench runs at seeds 1 to 12
+make views views-bad   # hand-off views (LEF, Liberty per mode and corner, netlist, GDS, SPEF, SDC) with their check, and its failing case
 make bench-bad     # the bench's weak-channel check on a gain that wraps, which must fail
 make check         # floorplan and scan targets on the placed database
 make early         # signoff --early on the placed database
 make cases         # regenerate tests/cases from the reference model
 make model-check   # run the reference demodulator on the cases
+python3 checks/views_arcs.py build/views line_a   # the main arcs of the Liberty views, as tabled in the integration notes
 ```
 
 `build/` holds all results. It can be a link to a cache folder.
