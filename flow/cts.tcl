@@ -14,6 +14,8 @@ proc clock_arrival {name corner} {
   set port [get_ports -quiet $name]
   if {[llength $port]} { set pin [sta::get_port_pin $port] } else { set pin [get_pins $name] }
   set vertex [lindex [$pin vertices] 0]
+  # The path iterator reads arrivals as they stand, so timing is brought up to date first
+  sta::worst_slack_cmd max
   set latest ""
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
@@ -44,6 +46,136 @@ $line_mux setLocation $merge_x [expr {$merge_y + [dbu $row_height]}]
 detailed_placement
 $line_mux setPlacementStatus FIRM
 puts "line test mux moved to [microns $merge_x] [microns [expr {$merge_y + [dbu $row_height]}]] um"
+
+# CLOCK GATES
+# A gate drives the root of its own tree from where global placement left it, and
+# the slowest gated branch sets the latency that every other branch is padded to.
+# Each gate is moved to the middle of the registers that it clocks.
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  lassign [centroid $sinks] x y
+  $inst setLocation $x $y
+  puts [format "%s moved to (%.1f, %.1f) um, %d sinks" [$inst getName] [microns $x] [microns $y] [llength $sinks]]
+}
+
+# REGION TAPS
+# The SRAM columns block Metal1 to Metal4, and the tree builder moves a buffer that
+# lands on one to the column's edge. A tree net could then join sinks on both sides
+# of a column, and the router took such nets round the cluster (2.8 mm for 0.8 mm
+# estimated). Each root's loads are therefore split by region before the tree is
+# built: west of the cluster, the band south of it, and each pin channel, so that
+# every tree stays inside its region.
+#
+# The tree builder skips a net that carries a buffer inserted for timing (CTS-0105).
+# The region taps are marked as netlist cells, so that a tree is built below each.
+# The tap that joins the band and the channels keeps its timing mark, so that the
+# root net and its own net stay as drawn here, unbuffered and clear of the columns.
+proc tap_loads {name iterms x y source} {
+  global cts_root_buffer
+  set pins {}
+  foreach iterm $iterms {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} { error "no single pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    lappend pins $pin
+  }
+  insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list [microns $x] [microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+  foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set tap [$iterm getInst] }
+  }
+  $tap setSourceType $source
+  puts [format "%s: %d loads at (%.1f, %.1f) um" [$tap getName] [llength $pins] [microns $x] [microns $y]]
+  return $tap
+}
+
+proc insert_region_taps {root_name keep} {
+  global sram_halo
+  set block [ord::get_db_block]
+  set columns {}
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    dict set columns [$box xMin] [$box xMax]
+  }
+  set columns [lmap x0 [lsort -integer [dict keys $columns]] { list $x0 [dict get $columns $x0] }]
+  set cluster_x0 [lindex $columns 0 0]
+  set cluster_y0 [tcl::mathfunc::min {*}[lmap inst [macros] { [$inst getBBox] yMin }]]
+  set halo [dbu $sram_halo]
+
+  # Channels are the gaps between columns that are wide enough for cells
+  set channels {}
+  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    if {[lindex $right 0] - [lindex $left 1] > 2 * $halo + [dbu 10]} {
+      lappend channels [list [lindex $left 1] [lindex $right 0]]
+    }
+  }
+
+  set root [$block findInst $root_name]
+  set loads [dict create]
+  foreach iterm [[[$root findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $keep} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    set region ""
+    if {$x < $cluster_x0} {
+      set region west
+    } elseif {$y < $cluster_y0} {
+      set region band
+    } else {
+      set index 0
+      foreach channel $channels {
+        if {$x >= [lindex $channel 0] - $halo && $x <= [lindex $channel 1] + $halo} { set region channel$index }
+        incr index
+      }
+    }
+    if {$region eq ""} { error "load [[$iterm getInst] getName] of $root_name at ([microns $x], [microns $y]) um lies in no region" }
+    dict lappend loads $region $iterm
+  }
+
+  # A channel's tap stands at its mouth, the band's at the middle of its loads
+  set prefix [string map {. _} $root_name]_tap
+  set mouth_y [expr {$cluster_y0 - $halo - [dbu 12]}]
+  set east {}
+  dict for {region iterms} $loads {
+    if {$region eq "west"} continue
+    if {$region eq "band"} {
+      lassign [centroid $iterms] x y
+    } else {
+      set channel [lindex $channels [string range $region 7 end]]
+      set x [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+      set y $mouth_y
+    }
+    lappend east [tap_loads ${prefix}_$region $iterms $x $y NETLIST]
+  }
+  if {[llength $east]} {
+    set iterms [lmap inst $east { $inst findITerm A }]
+    lassign [centroid $iterms] x y
+    tap_loads ${prefix}_east $iterms $x $y TIMING
+  }
+  if {[dict exists $loads west]} {
+    set iterms [dict get $loads west]
+    lassign [centroid $iterms] x y
+    tap_loads ${prefix}_west $iterms $x $y NETLIST
+  }
+}
+
+insert_region_taps u_core_clock_mux.u_mux {}
+insert_region_taps u_line_clock_mux.u_test_mux {u_line_clock_out.u_buf}
+detailed_placement
 
 # CLOCK TREES
 # The core tree is built below the core test mux and its clock gates, the line tree

@@ -100,12 +100,16 @@ Every crossing is bounded with `set_max_delay -ignore_clock_latency` of the samp
 
 ## Clock trees
 
-The trees are built below the two test muxes with `sg13g2_buf_4`, `_8` and `_16`, clusters of 8 sinks (the Liberty fanout limit of 8 binds the leaves too), a cluster diameter of 60 um and trunk buffers every 200 um. Trunk buffers every 100 um gave about 0.45 ns more insertion. Two steps come before tree synthesis:
+The trees are built below the two test muxes with `sg13g2_buf_4`, `_8` and `_16`, clusters of 8 sinks (the Liberty fanout limit of 8 binds the leaves too), a cluster diameter of 60 um and trunk buffers every 200 um. Trunk buffers every 100 um gave about 0.45 ns more insertion. Four steps come before tree synthesis:
 
 - The line test mux is moved beside the merge gate of the line multiplexer and fixed there. Global placement had pulled it to the middle of its 900 sinks, and the merge gate (an `or2_1`) then drove about 0.15 pF of bare wire, which cost 0.7 ns of line insertion.
+- Each clock gate is moved to the centroid of the registers that it clocks. A gate (`sg13g2_slgcp_1`) drives the root of its own tree, and the held-clock gate had stood 225 um from it, so the gated branch was the slowest, and the tree builder pads every other branch to the slowest.
+- The loads of each test mux are split by region, and each region gets its own tap, an `sg13g2_buf_16`: west of the SRAM cluster, the band south of it, and each of the two pin channels. A channel's tap stands at the channel's mouth. The band and channel taps hang on one more tap in the band, so that the root net runs to two taps only (three for the line mux, whose forwarded clock buffer stays on the root).
 - `scan_clk` is deleted for the tree build. It reaches both trees through the test muxes, and the builder would otherwise balance the core and line trees against each other with about 150 delay buffers. The chains cross between the trees only at lockup latches. The SDC read after the tree brings `scan_clk` back for repair.
 
-Moving the core test mux below `core_clk` made the core tree slower (mean insertion 2.80 against 2.65 ns on the placement estimate), because the builder roots the tree at the sink centroid in any case, so the placer's position is kept. Once the trees stand, the `core_clk` port and both test muxes get an `sg13g2_buf_16` beside them. The mux2_2 cells and a `buf_4` port buffer had driven the roots' long wires themselves, up to 0.59 ns a stage with maximum RC, and the core tree was then 0.21 ns over its insertion limit (2.910 ns, skew 0.620 ns). With the buffers it came to 2.405 ns and 0.571 ns. The builder skips a net that already has a buffer, so they cannot go in before it. After that, a chain of `sg13g2_buf_4` ahead of the `line_clk_out` port buffer is added until the forwarded clock reaches the line registers' mean arrival within 0.10 ns at the slow corner. The SDC is then read again with `clock_tree_built` set and setup and hold are repaired.
+The region taps answer the SRAM columns, which block Metal1 to Metal4. The tree builder moves a buffer that lands on a column to the column's edge, so without the taps one tree net could join sinks on both sides of a column, and the router took such nets round the cluster: a line tree net of 2,827 um routed against 840 um estimated added 0.6 ns, and run 14 missed both limits (core 2.899 ns and 0.955 ns of skew, line 3.384 ns and 1.360 ns). The builder skips a net that carries a buffer inserted for timing (CTS-0105). The region taps are therefore marked as netlist cells so that each gets a tree, while the tap that joins the band and the channels keeps its timing mark, so that the root net and that tap's own net are left as drawn, unbuffered and clear of the columns. The builder's latency balancing still pads the branches against each other. Clock tree synthesis moves the core test mux itself, from (597, 212) um after placement to (1,248, 412) um in run 15.
+
+Once the trees stand, the `core_clk` port and both test muxes get an `sg13g2_buf_16` beside them. The mux2_2 cells and a `buf_4` port buffer had driven the roots' long wires themselves, up to 0.59 ns a stage with maximum RC. After that, a chain of `sg13g2_buf_4` ahead of the `line_clk_out` port buffer is added until the forwarded clock reaches the line registers' mean arrival within 0.10 ns at the slow corner (eight buffers in run 15). The loop brings timing up to date before it reads each arrival, since the path iterator reads stale arrivals after an inserted buffer. Runs 12 to 14 needed no buffer there and never reached that case. The SDC is then read again with `clock_tree_built` set and setup and hold are repaired.
 
 ## Routing
 
