@@ -38,6 +38,11 @@ module dftx_tb;
   localparam logic [15:0] TONE_RECIPROCAL = 16'hBFFF;
   localparam int TONE_RAMP_SYMBOLS = 100;
   localparam int TONE_HELD_SYMBOLS = 32;
+  localparam real STATUS_LOAD_NS = 4.0 * 65.0 * REF_A_PERIOD;
+  localparam int GUARD_BURST = 8;
+  localparam int GUARD_SPACING = 3;
+  localparam real GUARD_BRACKET = 10.0;
+  localparam int GUARD_KEPT_BURSTS = 2;
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -281,6 +286,9 @@ module dftx_tb;
   longint  overlay_next = 0;
   bit      bus_replaced = 1'b0;
   longint  channel_words [8];            // valid words presented in each channel's slots
+  longint  zero_from = -1;               // zero samples in every slot from this edge, before the case data
+  longint  zero_until = -1;
+  bit      zero_edge [longint];          // single zero samples before the case data
   longint  cycles_out_of_reset = 0;
   longint  samples_offered = 0;
 
@@ -307,6 +315,9 @@ module dftx_tb;
         word = sample_memory[position - 8 * longint'(channel_lag[slot])];
       end
     end
+    if (position < 0 && ((edge_index >= zero_from && edge_index < zero_until) || zero_edge.exists(edge_index)))
+      word[28] = 1'b1;
+    if (zero_edge.exists(edge_index)) zero_edge.delete(edge_index);
     if (channel_weak[slot] && word[28] && !word[27]) word[23:0] = {12'(WEAK_LEVEL), 12'(WEAK_LEVEL)};
     if (channel_tone[slot] != 0 && word[28]) begin
       if (!word[27]) word[23:0] = tone_word(channel_tone[slot], tone_step[slot]);
@@ -339,12 +350,14 @@ module dftx_tb;
 
   // Tests wait on core_step rather than on the clock, so they never read core_edges before the driver has counted the edge.
   event core_step;
+  realtime core_edge_time = 0.0;
 
   initial begin : bus_driver
     wait (clocks_ready);
     forever begin
       @(posedge core_clk);
       core_edges++;
+      core_edge_time = $realtime;
       core_edge();
       -> core_step;
       #(DRIVE_DELAY);
@@ -661,6 +674,11 @@ module dftx_tb;
   logic [7:0]  underflow_seen = '0;
   logic [7:0]  overflow_allowed = '0;
   logic [31:0] first_status_after_reset = '0;
+  longint      headers_seen = 0;
+  longint      frame_number = 0;
+  bit          guard_active = 1'b0;
+  realtime     header_time [longint];
+  logic [7:0]  status_overflow [longint];
 
   always @(negedge line_clk_out) if (rst_n && !scan_entered) sample_frame_bus();
 
@@ -715,6 +733,9 @@ module dftx_tb;
   endfunction
 
   task automatic begin_frame();
+    headers_seen++;
+    frame_number = headers_seen;
+    if (guard_active) header_time[headers_seen] = line_last_rise;
     frame_active = 1'b1;
     word_index = 0;
     frame_word[0] = frm_data;
@@ -788,6 +809,7 @@ module dftx_tb;
       return;
     end
     frames_checked++;
+    if (guard_active) status_overflow[frame_number] = status[15:8];
 
     // Header
     if (header[7:0] !== 8'(expected_count))
@@ -1936,8 +1958,249 @@ module dftx_tb;
     wait_for_lock(256, 8000);
   endtask
 
+  // OVERFLOW GUARD
+  // With zero samples and INCREMENT 0xFFFF a channel strobes on every sample, so a burst of eight samples
+  // makes two pairs at fixed places. A full FIFO gives one symbol a frame to the stuff slot, so a channel
+  // bursts at most every third frame. Each burst then finds one free word and drops only its second pair.
+  // x runs from the edge that takes a burst's last sample to the edge that launches the status word.
+  typedef enum {GUARD_SEARCH, GUARD_NARROW, GUARD_KEPT, GUARD_CLEARED, GUARD_DONE} guard_step_t;
+
+  guard_step_t guard_step [8];
+  real         guard_target [8];
+  real         guard_not_carried [8];    // latest x whose drop the same frame's status word missed
+  real         guard_carried [8];        // earliest x whose drop it carried
+  longint      guard_last [8];
+  int          guard_kept [8];
+  real         trial_x [8][$];
+  longint      trial_frame [8][$];
+  int          trial_result [8][$];      // bit 0: carried, bit 1: in the next status word, -1 while open
+
+  // A drop that the status word misses lies at most two line cycles before its launch, and the clear acts
+  // two to three core cycles after the launch. Drops up to kept_limit() before the latest missed one are
+  // therefore within 16 core cycles of the clear, and drops cleared_limit() or more before the earliest
+  // carried one are outside them. Both limits stay 0.4 ns inside their bounds.
+  function automatic real kept_limit();
+    return 13.0 * core_period - 2.0 * REF_A_PERIOD - 0.4;
+  endfunction
+
+  function automatic real cleared_limit();
+    return 14.0 * core_period - 2.0 * REF_A_PERIOD + 0.4;
+  endfunction
+
+  function automatic real magnitude(real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  // Where a channel's next burst should fall, and how far from it a burst may land after a given wait
+  function automatic void guard_window(int c, longint wait_frames, output real target, output real low,
+                                       output real high);
+    real not_carried = guard_not_carried[c];
+    real carried = guard_carried[c];
+    real tolerance;
+    case (guard_step[c])
+      GUARD_SEARCH: begin
+        target = guard_target[c];
+        low = target - 35.0;
+        high = target + 35.0;
+      end
+      GUARD_NARROW: begin
+        target = (not_carried + carried) / 2.0;
+        tolerance = (wait_frames >= 6) ? (carried - not_carried) / 2.0 : (carried - not_carried) / 4.0;
+        low = target - tolerance;
+        high = target + tolerance;
+      end
+      GUARD_KEPT: begin
+        target = not_carried + kept_limit() - 2.0;
+        low = (wait_frames >= 6) ? not_carried + kept_limit() - 40.0 : target - 10.0;
+        high = not_carried + kept_limit();
+      end
+      default: begin
+        target = carried + cleared_limit() + 20.0;
+        low = carried + cleared_limit() + 5.0;
+        high = carried + cleared_limit() + 60.0;
+      end
+    endcase
+  endfunction
+
+  function automatic void guard_schedule(longint frame);
+    realtime launch = header_time[frame] + STATUS_LOAD_NS;
+    for (int c = 0; c < 8; c++) begin
+      real target;
+      real low;
+      real high;
+      real x;
+      longint edge_index;
+      int shift;
+      if (guard_step[c] == GUARD_DONE || frame - guard_last[c] < GUARD_SPACING) continue;
+      guard_window(c, frame - guard_last[c], target, low, high);
+
+      // Channel c's slot edge nearest to the target
+      edge_index = core_edges + longint'((launch - target - core_edge_time) / core_period + 0.5);
+      shift = (c - slot_of(edge_index) + 8) % 8;
+      if (shift >= 4) shift -= 8;
+      edge_index += longint'(shift);
+      x = launch - (core_edge_time + real'(edge_index - core_edges) * core_period);
+      if (x < low || x > high || edge_index - 8 * (GUARD_BURST - 1) < core_edges + 3) continue;
+
+      for (int k = 0; k < GUARD_BURST; k++) zero_edge[edge_index - 8 * k] = 1'b1;
+      trial_x[c].push_back(x);
+      trial_frame[c].push_back(frame);
+      trial_result[c].push_back(-1);
+      guard_last[c] = frame;
+    end
+  endfunction
+
+  // A burst is judged once the status words of its frame and the two after it are in.
+  function automatic void guard_evaluate();
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < trial_x[c].size(); k++) begin
+        longint frame = trial_frame[c][k];
+        bit carried;
+        bit repeated;
+        if (trial_result[c][k] >= 0 || !status_overflow.exists(frame + 2)) continue;
+        if (!status_overflow.exists(frame) || !status_overflow.exists(frame + 1)) begin
+          fail($sformatf("channel %0d: a status word after the burst at x %0.1f ns was lost", c, trial_x[c][k]));
+          trial_result[c][k] = 0;
+          continue;
+        end
+        carried = status_overflow[frame][c];
+        repeated = status_overflow[frame + 1][c];
+        trial_result[c][k] = {30'd0, repeated, carried};
+        if (!carried && !repeated)
+          fail($sformatf("channel %0d: the pair dropped by the burst at x %0.1f ns was never reported", c,
+                         trial_x[c][k]));
+        if (status_overflow[frame + 2][c])
+          fail($sformatf("channel %0d: overflow flag still set two status words after the burst at x %0.1f ns", c,
+                         trial_x[c][k]));
+
+        if (!carried && trial_x[c][k] > guard_not_carried[c]) guard_not_carried[c] = trial_x[c][k];
+        if (carried && trial_x[c][k] < guard_carried[c]) guard_carried[c] = trial_x[c][k];
+        case (guard_step[c])
+          GUARD_SEARCH:
+            if (guard_carried[c] < UNBOUNDED && guard_not_carried[c] > -UNBOUNDED) guard_step[c] = GUARD_NARROW;
+            else guard_target[c] += carried ? -60.0 : 60.0;
+          GUARD_KEPT:
+            if (++guard_kept[c] == GUARD_KEPT_BURSTS) guard_step[c] = GUARD_CLEARED;
+          GUARD_CLEARED: guard_step[c] = GUARD_DONE;
+          default: ;
+        endcase
+        if (guard_step[c] == GUARD_NARROW && guard_carried[c] - guard_not_carried[c] <= GUARD_BRACKET)
+          guard_step[c] = GUARD_KEPT;
+        if (guard_step[c] == GUARD_SEARCH && magnitude(guard_target[c]) > 1500.0) begin
+          fail($sformatf("channel %0d: no burst within 1.5 us of the status word gave a drop on each side of it", c));
+          guard_step[c] = GUARD_DONE;
+        end
+      end
+  endfunction
+
+  function automatic void guard_judge(int c);
+    real not_carried = guard_not_carried[c];
+    real carried_first = guard_carried[c];
+    int kept = 0;
+    int cleared = 0;
+    for (int k = 0; k < trial_x[c].size(); k++) begin
+      real x = trial_x[c][k];
+      int result = trial_result[c][k];
+      if (result < 0) continue;
+      if (result[0] && x <= not_carried)
+        fail($sformatf("channel %0d: a drop at x %0.1f ns was carried, one at %0.1f ns was not", c, x, not_carried));
+      if (result[0] && x - not_carried <= kept_limit()) begin
+        if (!result[1])
+          fail($sformatf("channel %0d: overflow flag cleared for a drop %0.1f ns before the latest one missed", c,
+                         x - not_carried));
+        else if (x - not_carried >= kept_limit() - 40.0) kept++;
+      end
+      if (result[0] && x - carried_first >= cleared_limit()) begin
+        if (result[1])
+          fail($sformatf("channel %0d: overflow flag kept for a drop %0.1f ns before the earliest one carried", c,
+                         x - carried_first));
+        else cleared++;
+      end
+    end
+    $display("channel %0d: drops carried from x %0.1f ns and missed at %0.1f ns, %0d bursts, %0d reported twice near the limit, %0d once beyond it",
+             c, carried_first, not_carried, trial_x[c].size(), kept, cleared);
+    if (kept < GUARD_KEPT_BURSTS || cleared < 1)
+      fail($sformatf("channel %0d: overflow guard not measured (%0d reported twice, %0d once)", c, kept, cleared));
+  endfunction
+
+  task automatic test_fifo_guard();
+    longint first;
+    longint frame;
+    longint limit;
+    bit done;
+    real latest_missed = -UNBOUNDED;
+    real earliest_carried = UNBOUNDED;
+
+    // Reset, then each channel's INCREMENT, N_c and T_c in its own first three slots and zeros from the fourth
+    // The first packet lands on the first edge that takes words, so one channel starts in the ring's first
+    // revolution and must behave as the others.
+    run_limit_cycles = core_edges + 70000;
+    rst_n = 1'b0;
+    wait_cycles(12);
+    @(core_step);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    first = core_edges + 2;
+    for (int k = 0; k < 24; k++) begin
+      int c = slot_of(first + longint'(k));
+      overlay_packet[first + longint'(k)] = (k < 8) ? packet(c, 0, 16'hFFFF) : (k < 16) ? packet(c, 4, 0) :
+                                                                                   packet(c, 5, 1024);
+    end
+    overlay_next = first + 24;
+    wait_edge(first + 22);
+    overflow_allowed = 8'hFF;
+    overflow_seen = '0;
+    guard_active = 1'b1;
+    for (int c = 0; c < 8; c++) fill_valid[c] = 1'b0;
+
+    // Fill every FIFO, ending on a whole revolution so that every channel gets the same samples
+    zero_from = first + 24;
+    zero_until = longint'(UNBOUNDED);
+    limit = core_edges + 24000;
+    while (overflow_seen != 8'hFF && core_edges < limit) wait_cycles(100);
+    zero_until = zero_from + 8 * ((core_edges + 3 - zero_from + 7) / 8);
+    if (overflow_seen != 8'hFF) fail($sformatf("overflow seen only on channels %b with zero samples", overflow_seen));
+
+    // Bursts
+    for (int c = 0; c < 8; c++) begin
+      guard_step[c] = GUARD_SEARCH;
+      guard_target[c] = 0.0;
+      guard_not_carried[c] = -UNBOUNDED;
+      guard_carried[c] = UNBOUNDED;
+      guard_last[c] = headers_seen;
+      guard_kept[c] = 0;
+    end
+    frame = headers_seen;
+    limit = core_edges + 40000;
+    do begin
+      wait (headers_seen > frame);
+      frame = headers_seen;
+      guard_evaluate();
+      guard_schedule(frame);
+      done = 1'b1;
+      for (int c = 0; c < 8; c++) if (guard_step[c] != GUARD_DONE) done = 1'b0;
+    end while (!done && core_edges < limit);
+    for (int c = 0; c < 8; c++) begin
+      guard_judge(c);
+      if (guard_not_carried[c] > latest_missed) latest_missed = guard_not_carried[c];
+      if (guard_carried[c] < earliest_carried) earliest_carried = guard_carried[c];
+    end
+
+    // Every channel had the same words in its own slots, so its drops lie at the same place after its bursts
+    if (latest_missed >= earliest_carried)
+      fail($sformatf("channels with the same samples differ in when their drops reach the status word (missed at %0.1f ns, carried at %0.1f ns)",
+                     latest_missed, earliest_carried));
+
+    // The zero samples are not case data, so the symbol estimates start again
+    zero_edge.delete();
+    for (int c = 0; c < 8; c++) channel_words[c] = 0;
+    guard_active = 1'b0;
+    overflow_allowed = '0;
+  endtask
+
   task automatic test_fifo();
     int first_gaps = 0;
+    test_fifo_guard();
     start_traffic("workload", random_range(0, 7));
     wait_for_lock(32, 32000);
 
