@@ -182,7 +182,7 @@ After the first full pass to GDS, the testbench's twelve runs pass on the RTL an
      - ``test=reset`` (two seeds) and ``test=slot_error`` pass. At twelve seeds, ``test=reset`` failed at seeds 6, 10 and 11 until the change of R4.1
      - 
    * - DR3
-     - On the routed database, insertion from the pins is at most 2.647 ns (core) and 2.528 ns (line, at ``line_clk_out``), skew 0.506 and 0.320 ns, slow corner, own clock tree check on extracted parasitics
+     - On run 15's routed database, insertion from the pins is at most 2.166 ns (core) and 2.246 ns (line), skew 0.221 and 0.185 ns, slow corner, own clock tree check on extracted parasitics. Run 14 had missed both limits (2.899 and 3.384 ns, skew 0.955 and 1.360 ns) until each tree was split by region
      - 
    * - DR4
      - Placed slow-corner slack per ring stage +0.60 ns or more, T6 +1.39 ns. In the routed sign-off, the seven failing setup paths are all SRAM reads into the framer, and no ring-stage path fails

@@ -97,7 +97,7 @@ Each of the nine views is written in an OpenROAD session of its own, in which on
 - The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are about 0.2 ns more optimistic than the flat analysis at the slow corner (see below).
 - The shift views hold only the scan arcs and the line clock mux's synchronizers on ``line_ref_a`` and ``line_ref_b``. The sample bus is a false path and the frame bus is held low in shift, so they have no arcs there, and ``core_clk`` has none because ``scan_clk`` replaces it.
 
-The main arcs of the ``line_a`` views of run 14 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 5 ps.
+The main arcs of the ``line_a`` views of run 15 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -107,27 +107,27 @@ The main arcs of the ``line_a`` views of run 14 are listed below, as ``checks/vi
      - typ
      - fast
    * - ``smp_*`` setup to ``core_clk``, worst
-     - 0.954
-     - 0.550
-     - 0.329
+     - 1.199
+     - 0.672
+     - 0.395
    * - ``smp_*`` hold to ``core_clk``, worst
-     - 0.044
-     - 0.086
-     - 0.082
+     - -0.546
+     - -0.312
+     - -0.208
    * - ``line_ref_a`` to ``frm_*``, earliest / latest
-     - 7.074 / 7.756
-     - 4.447 / 4.873
-     - 3.002 / 3.279
+     - 6.843 / 7.560
+     - 4.289 / 4.725
+     - 2.892 / 3.161
    * - ``line_ref_a`` to ``line_clk_out``, rising
-     - 2.354
-     - 1.536
-     - 1.073
+     - 2.049
+     - 1.277
+     - 0.860
    * - ``core_clk`` insertion, min / max
-     - 1.822 / 2.809
-     - 1.168 / 1.927
-     - 0.805 / 1.380
+     - 1.812 / 2.125
+     - 1.177 / 1.403
+     - 0.804 / 0.975
 
-At the slow corner in ``line_a``, the flat analysis of the same session gives the sample bus a worst hold slack of 0.208 ns (``smp_q[2]``) against its 0.5 ns budget, and the view gives 0.5 - 0.044 - 0.05 = 0.406 ns. The worst sample setup slack is 3.358 ns flat and 8.696 - 3.9 - 0.954 - 0.261 = 3.581 ns from the view, so the views are about 0.2 ns optimistic on both. The frame bus leaves the pins at most 7.756 - 2.354 = 5.40 ns after the forwarded clock edge, within the 7.30 ns that the specification allows. The flat analysis, with derates, gives it 1.464 ns of slack. The core insertion of 2.809 ns is above the block's own 2.7 ns limit (see the README's open items).
+At the slow corner in ``line_a``, the flat analysis of the same session gives the sample bus a worst hold slack of 0.779 ns (``smp_i[3]``) against its 0.5 ns budget, and the view gives 0.5 + 0.546 - 0.05 = 0.996 ns. The worst sample setup slack is 3.097 ns flat and 8.696 - 3.9 - 1.199 - 0.261 = 3.336 ns from the view, so the views are about 0.22 ns optimistic on both. The frame bus leaves the pins at most 7.560 - 2.049 = 5.51 ns after the forwarded clock edge, within the 7.30 ns that the specification allows. The flat analysis, with derates, gives it 1.389 ns of slack.
 
 Consistency check
 ~~~~~~~~~~~~~~~~~

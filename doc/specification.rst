@@ -212,7 +212,7 @@ The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical
 Clock trees
 ~~~~~~~~~~~
 
-Insertion is counted from the clock pins. The line tree is rooted at the line test multiplexer beside the references, and its farthest sink, a read clock pin of the north SRAM row in the east channel, is about 1.64 mm away. The core tree's longest path, from ``core_clk`` through its root to a write clock pin in the same place, is about 2.14 mm. With ``sg13g2_buf_16`` repeaters every 200 um (0.60 to 0.67 ns/mm at the slow corner), fanout-8 levels of about 0.15 ns and the fixed cells, we estimate 2.06 ns for the line clock and 2.22 ns for the core clock, against the 2.7 ns limit. Repeaters closer together cost about 1.1 ns/mm and would break the limit. The forwarded clock leaves the line tree through a buffer chain sized after tree synthesis to land within the skew window of the line sinks. The line tree and the forwarded chain use buffers with matched rise and fall rather than delay cells, because the duty-cycle distortion of the tree (an estimated 0.27 ns at the slow corner) eats into the 6.0 ns phase limit at a mode switch.
+Insertion is counted from the clock pins. The line tree is rooted at the line test multiplexer beside the references, and its farthest sink, a read clock pin of the north SRAM row in the east channel, is about 1.64 mm away. The core tree's longest path, from ``core_clk`` through its root to a write clock pin in the same place, is about 2.14 mm. With ``sg13g2_buf_16`` repeaters every 200 um (0.60 to 0.67 ns/mm at the slow corner), fanout-8 levels of about 0.15 ns and the fixed cells, we estimate 2.06 ns for the line clock and 2.22 ns for the core clock, against the 2.7 ns limit. Repeaters closer together cost about 1.1 ns/mm and would break the limit. Each tree is split by region below its root, west of the SRAM cluster, the band south of it and each pin channel, so that no tree net has to cross an SRAM column, because the router takes such a net round the cluster. The forwarded clock leaves the line tree through a buffer chain sized after tree synthesis to land within the skew window of the line sinks. The line tree and the forwarded chain use buffers with matched rise and fall rather than delay cells, because the duty-cycle distortion of the tree (an estimated 0.27 ns at the slow corner) eats into the 6.0 ns phase limit at a mode switch.
 
 Scan
 ----

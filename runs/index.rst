@@ -187,9 +187,18 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 900,269
      - Sign-off of the frozen RTL, the acquisition change and its layout, 2026-12-23
+   * - clock trees by region (run 15, from run 14's placement)
+     - GDS, all checks but drc, lvs and record
+     - +0.136
+     - 0
+     - +0.098
+     - 0
+     - not run
+     - 894,301
+     - Clock trees by region, 2026-12-23
 
-``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 12's final database, written by ``--record`` on every check but ``drc``, ``lvs`` and ``record``, against which the sign-off's record check compares later runs. Run 14 passed it.
+``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 15's final database, written by ``--record`` on every check but ``drc``, ``lvs`` and ``record``, against which the sign-off's record check compares later runs. Run 14 passed the record of run 12 that it replaced.
 
-RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and is declared again at commit def73f2, whose RTL runs 12 and 13 use.
+RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and is declared again at commit def73f2, whose RTL runs 12 to 16 use.
 
 Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22.
