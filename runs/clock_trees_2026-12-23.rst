@@ -82,7 +82,91 @@ Global routing no longer overflows. Run 14 had left 118 gcells over capacity aft
 
 The hand-off views of run 15 pass their check (``make views``), and the core insertion in the slow Liberty view fell from 2.809 to 2.125 ns.
 
+Run 16: make signoff from a clean clone
+---------------------------------------
+
+``make signoff`` ran from a clean clone of commit 7bf9b74 with an empty build folder, from 15:00 to 17:31. Its databases are byte-identical to run 15's from the tree to ``6_final.odb``, and its GDS differs only in the time stamps of the library and cell headers. The sign-off command ran beside the own checks:
+
+::
+
+   PASS  electrical   28 of 28 items passed, 157 s
+   PASS  slack        78 of 78 items passed, 166 s
+   OPEN  mutants      1 of 2 items passed, 405 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  lvs          10 of 10 items passed, 664 s
+   PASS  drc          3 of 3 items passed, 5260 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... cell_area_um2=8.943e+05 wire_length_um=2.3061e+06 power_mw=81.19 period_ns=8.696 setup_slack_ns=0.13625 hold_slack_ns=0.098372
+   SIGNOFF OPEN dftx (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock tree
+     - PASS. Core 1.945 / 2.117 / 2.166 ns, skew 0.221 ns. Line 2.061 / 2.122 / 2.246 ns in line_a and 2.045 / 2.106 / 2.230 ns in line_b, skew 0.185 ns
+   * - Clock gating, outline
+     - PASS. Utilization 59.9%, width over height 2.000
+   * - Their failing cases
+     - each failed as it must
+   * - Scan shift simulation
+     - PASS, chains of 775 to 778 flops
+   * - Four-state reset simulation
+     - PASS
+   * - Switchover simulation, slow SDF
+     - PASS. Shortest phase 6.290 ns at ``line_clk_out`` and at a line flop, 37 frames, none corrupted
+   * - Switchover simulation, fast SDF
+     - PASS. Shortest phase 6.370 ns at ``line_clk_out`` and 6.330 ns at a line flop, 37 frames, none corrupted
+   * - Failing cases of the simulations and of the bench
+     - each failed for its planted reason
+   * - Seeded bench runs
+     - PASS, 24 of 24
+   * - Views and their failing case
+     - PASS, and the bad LEF failed on its ports
+
+``make signoff`` ended with ``make signoff: every step passed``, the sign-off's verdict being OPEN for the mutant check that ``signoff/pending`` lists.
+
+Against run 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 16
+   * - Setup, slow (ns)
+     - +0.135
+     - +0.136
+   * - Hold, fast (ns)
+     - +0.095
+     - +0.098
+   * - Cell area (um2)
+     - 900,269
+     - 894,301
+   * - Wire length (mm)
+     - 2,361
+     - 2,306
+   * - Power (mW)
+     - 80.9
+     - 81.2
+   * - Core insertion max / skew (ns)
+     - 2.899 / 0.955
+     - 2.166 / 0.221
+   * - Line insertion max / skew (ns)
+     - 3.384 / 1.360
+     - 2.246 / 0.185
+   * - Global route overflow, first route / after repair
+     - 118 / 318
+     - 0 / 0
+
+The stricter antenna deck of the closing notes (a diode excuses only the net that it protects) ran on run 15's GDS in 817 s. It marks one net, an input of ``_154339_`` (``sg13g2_o21ai_1``) in the band at (1,834, 273) um, with a cumulative ratio of 200.6 against 200 and no diode, 195.7 of it on Metal3. The flow's antenna check and the sign-off's passed it. It is not repaired.
+
 What was not run
 ----------------
 
 - Trunks on Metal4 and Metal5 or with wider wires were not tried, since the limits are met without them.
+- The kit's density rules, since the block has no metal fill.
+- A repair of the antenna marker above.

@@ -196,8 +196,17 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - not run
      - 894,301
      - Clock trees by region, 2026-12-23
+   * - ``make signoff`` from a clean clone (run 16)
+     - GDS, full sign-off and own checks, SIGNOFF OPEN
+     - +0.136
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 894,301
+     - Clock trees by region, 2026-12-23
 
-``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 15's final database, written by ``--record`` on every check but ``drc``, ``lvs`` and ``record``, against which the sign-off's record check compares later runs. Run 14 passed the record of run 12 that it replaced.
+``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 15's final database, written by ``--record`` on every check but ``drc``, ``lvs`` and ``record``, against which the sign-off's record check compares later runs. Run 14 passed the record of run 12 that it replaced, and run 16 passed this one.
 
 RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and is declared again at commit def73f2, whose RTL runs 12 to 16 use.
 

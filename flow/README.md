@@ -113,7 +113,7 @@ Once the trees stand, the `core_clk` port and both test muxes get an `sg13g2_buf
 
 ## Routing
 
-Global routing uses Metal2 to Metal5 with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. The first route leaves gcells over the SRAMs and at the channel mouths with a track of overflow (16 to 28 on the frozen RTL, 118 on the changed RTL), and stops above 250. The incremental routes after the repairs leave more on the changed RTL: 318 after `repair_design`, and 333 after the last repair of run 12, 313 of them in gcells of zero capacity over the SRAMs. The detailed router routes round them, and ended with no violation in 17 minutes in run 12, so up to 400 go on after a repair. The gcells are counted from the router's congestion markers in the database, which are cleared before each route. An incremental route writes no congestion report, and an earlier count from the reports therefore saw none after a repair in every run, the frozen RTL's included, whose figures after the repairs are not known. The SRAM LEF has no antenna data, so an `sg13g2_antennanp` is placed beside every SRAM input and every gate that an SRAM output drives before global routing (1,584 diodes). Antennas are repaired only after detailed routing, for up to four rounds. On one placement `repair_antennas` after global routing spent over 25 minutes in the global router's maze stage rerouting the nets of its 51 new diodes, where another placement had taken seconds. Plain fill cells (`sg13g2_fill_1`, `sg13g2_fill_2`) are placed last, since the kit's decap cells break M1.b.
+Global routing uses Metal2 to Metal5 with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. The first route leaves gcells over the SRAMs and at the channel mouths with a track of overflow (16 to 28 on the frozen RTL, 118 on the changed RTL), and stops above 250. The incremental routes after the repairs leave more on the changed RTL: 318 after `repair_design`, and 333 after the last repair of run 12, 313 of them in gcells of zero capacity over the SRAMs. The detailed router routes round them, and ended with no violation in 17 minutes in run 12, so up to 400 go on after a repair. Since the trees are split by region (runs 15 and 16), no route has left a gcell over capacity. The gcells are counted from the router's congestion markers in the database, which are cleared before each route. An incremental route writes no congestion report, and an earlier count from the reports therefore saw none after a repair in every run, the frozen RTL's included, whose figures after the repairs are not known. The SRAM LEF has no antenna data, so an `sg13g2_antennanp` is placed beside every SRAM input and every gate that an SRAM output drives before global routing (1,584 diodes). Antennas are repaired only after detailed routing, for up to four rounds. On one placement `repair_antennas` after global routing spent over 25 minutes in the global router's maze stage rerouting the nets of its 51 new diodes, where another placement had taken seconds. Plain fill cells (`sg13g2_fill_1`, `sg13g2_fill_2`) are placed last, since the kit's decap cells break M1.b.
 
 The repair round in `flow/eco.tcl` reads the routed database with the sign-off's own extraction of it (`signoff run --only parasitics` on a folder that holds only `5_2_route.odb`), so the slow corner sees maximum RC and the fast corner minimum RC, with via resistance. A first version extracted nominal parasitics itself, and paths that it had repaired to -0.04 ns then failed sign-off by 0.56 ns (first full pass, run 4). On those parasitics the round makes these changes, in order:
 
