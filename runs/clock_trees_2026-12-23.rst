@@ -72,7 +72,7 @@ The own clock tree check (``checks/clock_tree.tcl``, slow corner) gave:
 
 Line mode B gave the same core figures and line 2.045 / 2.106 / 2.230 ns with 0.185 ns of skew. The first row is run 12's, whose databases are byte-identical to run 14's up to the route, and its record gave no mean.
 
-Global routing no longer overflows. Run 14 had left 118 gcells over capacity after the first route and 318 after ``repair_design``, nearly all over the SRAMs, and we take it that those were the tree nets that crossed the cluster on Metal5. Global routing read -0.358 ns of setup slack before its repair, against -5.223 ns in run 14, and the routed database's first extraction -1.560 ns against -1.961 ns. The detailed route took 18 minutes against 13 in run 14.
+Global routing no longer overflows. Run 14 had left 118 gcells over capacity after the first route and 318 after ``repair_design``, nearly all over the SRAMs. The tree nets that crossed the cluster are the likely cause, but this was not measured net by net. Global routing read -0.358 ns of setup slack before its repair, against -5.223 ns in run 14, and the routed database's first extraction -1.560 ns against -1.961 ns. The detailed route took 18 minutes against 13 in run 14.
 
 ``signoff run signoff/dftx.toml --record`` on every check but ``drc``, ``lvs`` and ``record``, on run 15's final database and the changed testbench (commit 64b1fe7), gave 26 passed, ``mutants`` open (25 of 30), and these figures, which are now the record in ``runs/signoff.csv``:
 
