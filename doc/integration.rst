@@ -9,6 +9,7 @@ Placement and pins
 - The block is a 2:1 rectangle with its long edge south. The sample bus, both line references, the forwarded line clock and the frame bus are on the south edge, in the channelizer's and the serializer's pin order from west to east. ``core_clk`` and ``rst_n`` are on the north edge at about x = 600 um, and the scan ports are on the west edge.
 - Signals use Metal1 to Metal5 inside the block. The supply pins are TopMetal1 straps running north and south. TopMetal2 is free for the chip, and the block's IR-drop budget assumes chip TopMetal2 straps crossing the block's straps every 200 um.
 - Over the SRAM cluster in the north-east only Metal5 is used by the block, so chip routing over the block belongs on TopMetal2.
+- The block carries no metal or Activ fill, so the chip's fill must cover it. We ran the kit's density deck by hand on the GDS of run 16. It reads Activ 32.1%, Metal1 27.2%, Metal2 15.0%, Metal3 19.8%, Metal4 14.0%, Metal5 12.2% and TopMetal1 27.5%, with TopMetal2 empty. Activ and Metal1 to Metal5 are under their global minimum of 35%, TopMetal1 meets its 25%, and no layer is over its maximum. The rules for 800 um windows fail on Metal1 to Metal5 for the same reason, and the slit rules pass.
 
 Clocks
 ------

@@ -337,7 +337,12 @@ A channel yields at most one symbol per 16 core cycles. The highest supported sy
 Symbol FIFOs
 ------------
 
-Each channel has a FIFO of 1,024 symbols, held as 512 words of two symbols, the earlier in bits 7:0. Symbols are written on the core clock and read by the framer on the line clock. When a channel's FIFO is full, the pair that does not fit is dropped and the channel's overflow flag is set. The flag stays set until a status word has carried it, and is cleared then unless another pair was dropped within the last 16 core cycles, so a drop just before a status word can be reported in two successive status words.
+Each channel has a FIFO of 1,024 symbols, held as 512 words of two symbols, the earlier in bits 7:0. Symbols are written on the core clock and read by the framer on the line clock. When a channel's FIFO is full, the pair that does not fit is dropped and the channel's overflow flag is set at that ``core_clk`` edge. The flag stays set until a status word has carried it, so that no drop goes unreported:
+
+- The flag reaches the line clock through a two-stage synchronizer. A status word carries a drop made before the rising line clock edge that lies two line cycles ahead of the word's launch, the rising edge at which ``frm_strobe`` rises with the word.
+- Each flag that a status word carries is cleared through a two-stage synchronizer into the core clock. The clear takes effect at the third rising ``core_clk`` edge after the launch, unless the channel dropped another pair at that edge or at one of the 16 ``core_clk`` edges before it. The flag then stays set for the next status word.
+
+A drop just before a status word can therefore be reported in two successive status words.
 
 Frame bus
 ---------

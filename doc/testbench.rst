@@ -95,14 +95,32 @@ In kind 3 only the lower peaks lie beyond the range and the upper peaks lie just
 
 The I samples of kind 3 are needed because of the half-symbol slip of the interface note (section Timing recovery). With I constant, the Q mid-points at the tone centre (-1180) are larger than the mean of the symbols, because the lower peak saturates, so every 64-symbol block of the slip sum ends above zero. The reference model then slips at symbols 64, 128 and so on, and the decisions leave the pair for about 30 symbols after each slip. With I at 0 on the mid-point samples the I symbols stay near 580 LSB and the I mid-points near 0. The model then gives block sums between -1,059 and -2,124 at every start phase we tried, and the same Q decisions and margins as before. A Q operand that reads the saturated lower peak as a small value raises the sum by about 4,000 a block, so it slips. The I symbols do not depend on the timing to first order, because they lie on the peaks of a component at a third of the sample rate, so the timing loop is still driven by Q alone. Every tone channel must reach an alternating pair of its two decisions within 100 delivered symbols, and from there on every symbol must be the other one of the pair than the symbol before it, with at least 32 of them delivered. A symbol that breaks the alternation is allowed under the packet rule of the symbol check (at most 6 within 24 symbols of a packet in the channel's slot), and after the fields of a lost frame the alternation starts again. The tone channels run inside their acquisition windows, where the symbol stream check still runs beside them.
 
-Overflow flag. The interface note clears a channel's overflow flag once a status word has carried it, unless another pair was dropped within the last 16 core cycles. The ``fifo`` run measures when drops reach the status word before its traffic starts. After a reset every channel gets ``INCREMENT`` 0xFFFF, ``N_c`` 0 and ``T_c`` 1024 in its first three slots and zero samples after them, until every FIFO has overflowed. With zero samples the loops stay still and the channel strobes on every sample, so a burst of eight samples makes two pairs at the same places within the burst. A full FIFO gives up one symbol a frame to the stuff slot. With one burst at most every third frame, each burst therefore finds one free word and drops only its second pair.
+Overflow flag. The interface note (section Symbol FIFOs) sets a channel's overflow flag at the ``core_clk`` edge of the drop. A status word carries a drop made before the rising line clock edge two line cycles ahead of its launch. The flag is cleared at the third rising ``core_clk`` edge after the launch, unless the channel dropped another pair at that edge or at one of the 16 edges before it. The ``fifo`` run measures when drops reach the status word before its traffic starts. After a reset every channel gets ``INCREMENT`` 0xFFFF, ``N_c`` 0 and ``T_c`` 1024 in its first three slots and zero samples after them, until every FIFO has overflowed. With zero samples the loops stay still and the channel strobes on every sample, so a burst of eight samples makes two pairs at the same places within the burst. A full FIFO gives up one symbol a frame to the stuff slot. With one burst at most every third frame, each burst therefore finds one free word and drops only its second pair.
 
-For each burst the bench takes x, the time from the edge that takes the burst's last sample to the edge that launches the status word, and reads the channel's flag there and in the next two status words. The delay from the sample to the drop is not known, but it is the same in every burst, so x orders the drops exactly. Each channel first searches for the x at which the status word starts to carry its drop, narrows it to 10 ns and then bursts near the two limits below. The limits use the mode A line cycle.
+For each burst the bench takes x, the time from the edge that takes the burst's last sample to the edge that launches the status word, and reads the channel's flag there and in the next two status words. The drop follows the burst's last sample by a number of core cycles L, which is not known but is the same in every burst. The status word therefore carries a drop exactly when x is larger than B, which is L core cycles plus two line cycles. The clear is counted in core edges from the launch, and the drop lies on the same core grid as the burst. The flag is kept for the next status word exactly when the drop comes no earlier than 14 core cycles before the first core edge after the launch, that is when x is below L plus 14 core cycles. A carried drop is therefore repeated exactly when x - B is below 14 core cycles less two line cycles, at every phase of the two clocks. The line cycle is that of mode A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guard
+     - Repeat boundary (x - B)
+     - Margin on the RTL
+   * - 15 core cycles
+     - 87.4 ns
+     - 3.05 ns below the kept burst
+   * - 16 core cycles
+     - 96.1 ns
+     - 2.90 ns above the kept burst, 3.44 ns below the cleared burst
+   * - 17 core cycles
+     - 104.8 ns
+     - 2.50 ns above the cleared burst
+
+B is only known to lie between the latest missed x and the earliest carried x, so each burst is judged from the side of this bracket that is least favourable. Each channel first searches for B and narrows the bracket (to 1 ns at most, or until its kept and cleared bursts are placed). It then needs one kept burst, whose x lies at least 89.4 ns after the earliest carried x and at most 94.1 ns after the latest missed one, and one cleared burst, at least 98.1 ns after the earliest carried x and at most 102.8 ns after the latest missed one. A frame lasts 394.48 core cycles, so the core edges come back to almost the same phase against the launch every second frame (0.34 ns apart), and a channel meets these windows only every few dozen frames. A bracket burst is therefore held back when a window comes within the next two frames, because it would block that window. On the RTL the bursts take 80 frames (31,509 core cycles), and the run reaches 108,135 core cycles.
 
 - Every drop shows in the status word or in the next one, and the flag is clear in the one after.
 - A burst that the status word carries never has a smaller x than one that it misses.
-- A carried drop at most 13 core cycles less two line cycles (87 ns) before the latest missed one shows in the next status word too. The latest missed drop lies at most two line cycles before the launch, behind the flag's two-flop synchronizer, and the clear takes effect at most three core cycles after the launch, behind its own synchronizer and the flag. Such a drop is therefore within 16 core cycles of the clear.
-- A drop at least 14 core cycles less two line cycles (96 ns) before the earliest carried one does not show in the next status word, because the clear takes effect at least two core cycles after the launch.
+- A carried drop at most 94.1 ns after the latest missed x shows in the next status word too, and one at least 98.1 ns after the earliest carried x does not. Both limits lie 2 ns inside the boundary of 16 cycles.
+- Every channel has a kept and a cleared burst as above. A guard of 15 cycles clears the kept burst and one of 17 keeps the cleared burst, each with at least 2 ns to spare.
 - Every channel had the same words in its own slots, so every channel's drops lie at the same x. The first of these words is the first that the block takes after reset, so this also holds the channel that starts in the ring's first revolution to the others (interface note, section Reset).
 
 Line clock. Every high and low phase of ``line_clk_out`` whose start and end lie outside reset must be at least 6.0 ns. While the selected reference is stopped, ``line_clk_out`` must rest at the level where the reference stopped, because it is the forwarded reference and a held-closed side would pull it low. From 2.5 us after a ``LINE_MODE`` write, a reset or a restart of the selected reference, every period must be that reference's (within 1%). The clock must not stop while its reference runs. Only a frame whose line clock had an irregular period inside that 2.5 us window may be lost. When the selected reference stops high as a packet selects the other one, ``line_clk_out`` must stay high for at least 16 core cycles after that reference's last rising edge. Until then the reference does not count as stopped, so its side can close only on a falling edge of its own (interface note, section Line clock and mode switch).
@@ -212,7 +230,7 @@ Limits
 - Loop gains are not visible at the ports, so a gain is seen only where it breaks a loop. In ``loop_gains`` that holds for the carrier ``kp`` of channels 0 and 6 when it comes from their partners 2 and 4, and for the carrier ``ki`` of channel 6 when it is four times too strong. The timing gains of that case differ between channels in ``ki`` (8 to 10) and in ``kp`` (3 or 5), and ``kg`` and ``kg_acquire`` only by one step, so a swap of those fields between channels is not seen. Each gain is written once, at the start.
 - The tone channels lie outside the signal levels that the interface note is designed for, as the weak channel does, and are judged only against the decisions that the loop equations give for them. In kind 3 the upper Q decision lies 20 to 48 LSB inside its region in the reference model at ``DSP_WIDTH`` 10 (``z_Q`` -208 to -236 against the edge at -256), against 128 LSB in kinds 1 and 2. A Q operand that reads the saturated lower peak as small makes the loop slip, which breaks the pair within the check. The check ends near symbol 100 after reset, so only the first slip block of the tone channels is judged, and the corner steering and the settled loops are never reached with a tone.
 - A derotator partial product with bit 5 inverted survives. It adds or subtracts 8 LSB on ``z_I``, with the sign taken from bit 5 of the gain-corrected Q, whenever the sine magnitude has bit 5 set, that is at carrier phases of about 3.6 to 7.2 and 10.8 to 14.4 degrees. The weak and tone channels are judged while theta is held at 0, where it does nothing, and the loops take up any steady part of it. Settled channels keep margins of 50 LSB and more, so it changes no decision in our cases. A check of single decisions within 8 LSB of their edges would depend on the rounding at ``DSP_WIDTH`` 10, which the interface note leaves open. At freeze the ``workload`` run caught it, and ``mode_b`` caught a Gardner product with bit 4 stuck at 1. With the narrower settled loops neither run catches them, and the Gardner product is now caught through the symbol-rate offsets of ``loop_gains``.
-- The overflow flag check cannot tell a guard of 15 core cycles from one of 16. The RTL repeats a drop up to 14 core cycles less two line cycles (96 ns) before the latest missed one, and a 15-cycle guard one core cycle less, both above the 87 ns that the check holds to. The interface note does not say whether a drop exactly 16 core cycles before the clear still counts, nor when the clear takes effect in the core domain. Taken with the status word as the moment of the clear, the note would ask for 16 core cycles less two line cycles, which the RTL misses by the two core cycles of the clear's synchronizer. With the check's limit at 95 ns the RTL still passes and a 15-cycle guard fails, so once the note fixes the count and the moment of the clear, that limit can follow it.
+- The overflow flag check measures B and does not judge it, because the interface note does not give the delay from a sample to its drop. Only the repeat boundary taken from B is judged, with 2 ns to spare on each side and in line mode A only. A guard or a synchronizer one cycle longer or shorter moves that boundary by a whole core or line cycle, so it fails. Of these, only guards of 15 and 17 cycles were simulated, and both fail.
 - After a reset, the channel whose first word is the eighth of the ring's first revolution (the slot before that of the first word taken) is stepped for that word with channel 0's ``INCREMENT``, not its own. The ring position that carries it left reset with no channel, and the loop filter has already loaded it with channel 0's increment. Only the channel's timing phase at the start of acquisition moves. In the overflow flag stimulus the two values are 0xFFFF and 0xFEAA, which give the same strobes on zero samples, so the check of equal drop timing does not see it.
 - The stop of a reference as it is deselected is placed about three core cycles after its last rising edge. A threshold that is too short is seen only when the select reaches the multiplexer before the early detection, and a threshold that is too long only as a later switch, which the 2.5 us window covers.
 - Only ``loop_gains`` has symbol-rate offsets, and ``mode_b`` judges it for about 256 symbols after the acquisition windows. With the reset timing ``kp`` of 3 the proportional term alone holds a 100 ppm offset. In one draw of the case with all eight channels 100 ppm off and timing ``kp`` 3, the reference model with the integrator held still decided every symbol after acquisition correctly, so a held timing integrator is seen only on channels 3 and 5. In the reference model with the integrator held, channel 5 makes wrong decisions from symbol 1,525 at ``DSP_WIDTH`` 10 and 12, and channel 3 is wrong at almost every symbol after acquisition at 10 and from symbol 1,647 at 12.
@@ -251,8 +269,6 @@ The sign-off draws mutants from the RTL, so the draw changes with the RTL. The f
      - Both move the time at which a new ``LINE_MODE`` reaches the multiplexer by at most 16 core cycles and keep the 16-cycle hold. The switch latency is not specified, and the 2.5 us window of the period check covers it.
    * - Drop-age count of a FIFO with bit 2 held at 1 while no drop is recent
      - The count holds only while it is 16 or more, and setting bit 2 keeps it there. Only the test for a count below 16 reads it, so the mutant is equivalent. The sign-off's proof does not settle it in its time.
-   * - FIFO drop-age guard of 15 cycles instead of 16
-     - The overflow flag check holds the guard to 87 ns after the latest missed drop, which a 15-cycle guard still meets (see Limits).
    * - One stage of the timing ring's loaded flag without reset
      - The stage takes the stage before it, which reset holds low, and the synchronized core reset stays low for at least one core edge after any ``rst_n`` pulse. The stage is therefore low when reset ends, and the mutant is equivalent.
    * - Derotator partial product of ``z_I`` with bit 5 inverted

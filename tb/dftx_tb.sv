@@ -38,11 +38,14 @@ module dftx_tb;
   localparam logic [15:0] TONE_RECIPROCAL = 16'hBFFF;
   localparam int TONE_RAMP_SYMBOLS = 100;
   localparam int TONE_HELD_SYMBOLS = 32;
+  localparam real FRAME_NS = 4.0 * real'(FRAME_WORDS) * REF_A_PERIOD;
   localparam real STATUS_LOAD_NS = 4.0 * 65.0 * REF_A_PERIOD;
+  localparam int GUARD_CYCLES = 16;
   localparam int GUARD_BURST = 8;
   localparam int GUARD_SPACING = 3;
-  localparam real GUARD_BRACKET = 10.0;
-  localparam int GUARD_KEPT_BURSTS = 2;
+  localparam real GUARD_BRACKET = 1.0;
+  localparam real GUARD_MARGIN = 2.0;
+  localparam int GUARD_KEPT_BURSTS = 1;
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -1963,7 +1966,12 @@ module dftx_tb;
   // makes two pairs at fixed places. A full FIFO gives one symbol a frame to the stuff slot, so a channel
   // bursts at most every third frame. Each burst then finds one free word and drops only its second pair.
   // x runs from the edge that takes a burst's last sample to the edge that launches the status word.
-  typedef enum {GUARD_SEARCH, GUARD_NARROW, GUARD_KEPT, GUARD_CLEARED, GUARD_DONE} guard_step_t;
+  // The drop follows that edge by a fixed number L of core cycles, so the status word carries it exactly
+  // when x exceeds B = L core cycles plus two line cycles. The clear counts three core edges from the launch
+  // and the drop lies on the same core grid, so at every phase the next status word repeats a carried drop
+  // exactly when x - B is below 14 core cycles less two line cycles (13 for a guard of 15 cycles).
+  typedef enum {GUARD_SEARCH, GUARD_MEASURE, GUARD_DONE} guard_step_t;
+  typedef enum {BURST_BRACKET, BURST_KEPT, BURST_CLEARED} burst_kind_t;
 
   guard_step_t guard_step [8];
   real         guard_target [8];
@@ -1971,93 +1979,138 @@ module dftx_tb;
   real         guard_carried [8];        // earliest x whose drop it carried
   longint      guard_last [8];
   int          guard_kept [8];
+  int          guard_cleared [8];
   real         trial_x [8][$];
   longint      trial_frame [8][$];
   int          trial_result [8][$];      // bit 0: carried, bit 1: in the next status word, -1 while open
 
-  // A drop that the status word misses lies at most two line cycles before its launch, and the clear acts
-  // two to three core cycles after the launch. Drops up to kept_limit() before the latest missed one are
-  // therefore within 16 core cycles of the clear, and drops cleared_limit() or more before the earliest
-  // carried one are outside them. Both limits stay 0.4 ns inside their bounds.
+  // x - B below which a guard of the given length repeats a carried drop
+  function automatic real repeat_boundary(int cycles);
+    return real'(cycles - 2) * core_period - 2.0 * REF_A_PERIOD;
+  endfunction
+
   function automatic real kept_limit();
-    return 13.0 * core_period - 2.0 * REF_A_PERIOD - 0.4;
+    return repeat_boundary(GUARD_CYCLES) - GUARD_MARGIN;
   endfunction
 
   function automatic real cleared_limit();
-    return 14.0 * core_period - 2.0 * REF_A_PERIOD + 0.4;
+    return repeat_boundary(GUARD_CYCLES) + GUARD_MARGIN;
   endfunction
 
   function automatic real magnitude(real value);
     return (value < 0.0) ? -value : value;
   endfunction
 
-  // Where a channel's next burst should fall, and how far from it a burst may land after a given wait
-  function automatic void guard_window(int c, longint wait_frames, output real target, output real low,
-                                       output real high);
+  // B lies between the latest missed and the earliest carried x, so a kept burst must also clear a guard
+  // one cycle shorter from the carried side, and a cleared one must be kept by a guard one cycle longer.
+  function automatic void guard_window(int c, burst_kind_t kind, output real low, output real high);
     real not_carried = guard_not_carried[c];
     real carried = guard_carried[c];
-    real tolerance;
-    case (guard_step[c])
-      GUARD_SEARCH: begin
-        target = guard_target[c];
-        low = target - 35.0;
-        high = target + 35.0;
-      end
-      GUARD_NARROW: begin
-        target = (not_carried + carried) / 2.0;
-        tolerance = (wait_frames >= 6) ? (carried - not_carried) / 2.0 : (carried - not_carried) / 4.0;
-        low = target - tolerance;
-        high = target + tolerance;
-      end
-      GUARD_KEPT: begin
-        target = not_carried + kept_limit() - 2.0;
-        low = (wait_frames >= 6) ? not_carried + kept_limit() - 40.0 : target - 10.0;
+    real middle = (not_carried + carried) / 2.0;
+    case (kind)
+      BURST_KEPT: begin
+        low = carried + repeat_boundary(GUARD_CYCLES - 1) + GUARD_MARGIN;
         high = not_carried + kept_limit();
       end
+      BURST_CLEARED: begin
+        low = carried + cleared_limit();
+        high = not_carried + repeat_boundary(GUARD_CYCLES + 1) - GUARD_MARGIN;
+      end
       default: begin
-        target = carried + cleared_limit() + 20.0;
-        low = carried + cleared_limit() + 5.0;
-        high = carried + cleared_limit() + 60.0;
+        low = middle - 0.375 * (carried - not_carried);
+        high = middle + 0.375 * (carried - not_carried);
       end
     endcase
+  endfunction
+
+  function automatic bit guard_wanted(int c, burst_kind_t kind);
+    bit kept_open = guard_kept[c] < GUARD_KEPT_BURSTS;
+    bit cleared_open = guard_cleared[c] < 1;
+    case (kind)
+      BURST_KEPT: return kept_open;
+      BURST_CLEARED: return cleared_open;
+      default: return (kept_open || cleared_open) && guard_carried[c] - guard_not_carried[c] > GUARD_BRACKET;
+    endcase
+  endfunction
+
+  // Channel c's slot edge nearest to the middle of a window, for a status word launched at a given time
+  function automatic bit guard_lands(int c, realtime launch, real low, real high, output longint edge_index,
+                                     output real x);
+    int shift;
+    edge_index = core_edges + longint'((launch - (low + high) / 2.0 - core_edge_time) / core_period + 0.5);
+    shift = (c - slot_of(edge_index) + 8) % 8;
+    if (shift >= 4) shift -= 8;
+    edge_index += longint'(shift);
+    x = launch - (core_edge_time + real'(edge_index - core_edges) * core_period);
+    return x >= low && x <= high && edge_index - 8 * (GUARD_BURST - 1) >= core_edges + 3;
+  endfunction
+
+  function automatic void guard_burst(int c, longint frame, longint edge_index, real x, burst_kind_t kind);
+    for (int k = 0; k < GUARD_BURST; k++) zero_edge[edge_index - 8 * k] = 1'b1;
+    trial_x[c].push_back(x);
+    trial_frame[c].push_back(frame);
+    trial_result[c].push_back(-1);
+    guard_last[c] = frame;
+    if (kind == BURST_KEPT) guard_kept[c]++;
+    if (kind == BURST_CLEARED) guard_cleared[c]++;
   endfunction
 
   function automatic void guard_schedule(longint frame);
     realtime launch = header_time[frame] + STATUS_LOAD_NS;
     for (int c = 0; c < 8; c++) begin
-      real target;
       real low;
       real high;
       real x;
       longint edge_index;
-      int shift;
+      bit placed = 1'b0;
+      bit coming = 1'b0;
       if (guard_step[c] == GUARD_DONE || frame - guard_last[c] < GUARD_SPACING) continue;
-      guard_window(c, frame - guard_last[c], target, low, high);
 
-      // Channel c's slot edge nearest to the target
-      edge_index = core_edges + longint'((launch - target - core_edge_time) / core_period + 0.5);
-      shift = (c - slot_of(edge_index) + 8) % 8;
-      if (shift >= 4) shift -= 8;
-      edge_index += longint'(shift);
-      x = launch - (core_edge_time + real'(edge_index - core_edges) * core_period);
-      if (x < low || x > high || edge_index - 8 * (GUARD_BURST - 1) < core_edges + 3) continue;
+      if (guard_step[c] == GUARD_SEARCH) begin
+        if (guard_lands(c, launch, guard_target[c] - 35.0, guard_target[c] + 35.0, edge_index, x))
+          guard_burst(c, frame, edge_index, x, BURST_BRACKET);
+        continue;
+      end
 
-      for (int k = 0; k < GUARD_BURST; k++) zero_edge[edge_index - 8 * k] = 1'b1;
-      trial_x[c].push_back(x);
-      trial_frame[c].push_back(frame);
-      trial_result[c].push_back(-1);
-      guard_last[c] = frame;
+      // Kept and cleared windows
+      // A frame is 394.48 core cycles, so the core edges return to almost the same phase against the launch
+      // every second frame and a channel meets each window only every few dozen frames. A bracket burst is
+      // held back when a window comes within the next two frames, because it would block that window.
+      for (int kind = BURST_KEPT; kind <= BURST_CLEARED && !placed; kind++) begin
+        if (!guard_wanted(c, burst_kind_t'(kind))) continue;
+        guard_window(c, burst_kind_t'(kind), low, high);
+        if (guard_lands(c, launch, low, high, edge_index, x)) begin
+          guard_burst(c, frame, edge_index, x, burst_kind_t'(kind));
+          placed = 1'b1;
+        end else begin
+          for (int ahead = 1; ahead < GUARD_SPACING; ahead++) begin
+            longint later_edge;
+            real later_x;
+            if (guard_lands(c, launch + real'(ahead) * FRAME_NS, low, high, later_edge, later_x)) coming = 1'b1;
+          end
+        end
+      end
+
+      // Narrower bracket
+      if (placed || coming || !guard_wanted(c, BURST_BRACKET)) continue;
+      guard_window(c, BURST_BRACKET, low, high);
+      if (guard_lands(c, launch, low, high, edge_index, x)) guard_burst(c, frame, edge_index, x, BURST_BRACKET);
     end
   endfunction
 
   // A burst is judged once the status words of its frame and the two after it are in.
   function automatic void guard_evaluate();
-    for (int c = 0; c < 8; c++)
+    for (int c = 0; c < 8; c++) begin
+      bit open = 1'b0;
       for (int k = 0; k < trial_x[c].size(); k++) begin
         longint frame = trial_frame[c][k];
         bit carried;
         bit repeated;
-        if (trial_result[c][k] >= 0 || !status_overflow.exists(frame + 2)) continue;
+        if (trial_result[c][k] >= 0) continue;
+        if (!status_overflow.exists(frame + 2)) begin
+          open = 1'b1;
+          continue;
+        end
         if (!status_overflow.exists(frame) || !status_overflow.exists(frame + 1)) begin
           fail($sformatf("channel %0d: a status word after the burst at x %0.1f ns was lost", c, trial_x[c][k]));
           trial_result[c][k] = 0;
@@ -2075,66 +2128,93 @@ module dftx_tb;
 
         if (!carried && trial_x[c][k] > guard_not_carried[c]) guard_not_carried[c] = trial_x[c][k];
         if (carried && trial_x[c][k] < guard_carried[c]) guard_carried[c] = trial_x[c][k];
-        case (guard_step[c])
-          GUARD_SEARCH:
-            if (guard_carried[c] < UNBOUNDED && guard_not_carried[c] > -UNBOUNDED) guard_step[c] = GUARD_NARROW;
-            else guard_target[c] += carried ? -60.0 : 60.0;
-          GUARD_KEPT:
-            if (++guard_kept[c] == GUARD_KEPT_BURSTS) guard_step[c] = GUARD_CLEARED;
-          GUARD_CLEARED: guard_step[c] = GUARD_DONE;
-          default: ;
-        endcase
-        if (guard_step[c] == GUARD_NARROW && guard_carried[c] - guard_not_carried[c] <= GUARD_BRACKET)
-          guard_step[c] = GUARD_KEPT;
+        if (guard_step[c] == GUARD_SEARCH) begin
+          if (guard_carried[c] < UNBOUNDED && guard_not_carried[c] > -UNBOUNDED) guard_step[c] = GUARD_MEASURE;
+          else guard_target[c] += carried ? -60.0 : 60.0;
+        end
         if (guard_step[c] == GUARD_SEARCH && magnitude(guard_target[c]) > 1500.0) begin
           fail($sformatf("channel %0d: no burst within 1.5 us of the status word gave a drop on each side of it", c));
           guard_step[c] = GUARD_DONE;
         end
       end
+      if (guard_step[c] == GUARD_MEASURE && !open && !guard_wanted(c, BURST_KEPT) && !guard_wanted(c, BURST_CLEARED))
+        guard_step[c] = GUARD_DONE;
+    end
   endfunction
 
-  function automatic void guard_judge(int c);
+  function automatic string span_text(real low, real high);
+    return (low > high) ? "nowhere in its window" : $sformatf("at %0.2f to %0.2f ns", low, high);
+  endfunction
+
+  // Each burst spans x - B from x less the earliest carried x to x less the latest missed x.
+  function automatic void guard_judge(int c, inout real kept_low, inout real kept_high, inout real cleared_low,
+                                      inout real cleared_high);
     real not_carried = guard_not_carried[c];
     real carried_first = guard_carried[c];
+    real near_low = UNBOUNDED;
+    real near_high = -UNBOUNDED;
+    real beyond_low = UNBOUNDED;
+    real beyond_high = -UNBOUNDED;
     int kept = 0;
     int cleared = 0;
     for (int k = 0; k < trial_x[c].size(); k++) begin
       real x = trial_x[c][k];
+      real earliest = x - carried_first;
+      real latest = x - not_carried;
       int result = trial_result[c][k];
       if (result < 0) continue;
       if (result[0] && x <= not_carried)
         fail($sformatf("channel %0d: a drop at x %0.1f ns was carried, one at %0.1f ns was not", c, x, not_carried));
-      if (result[0] && x - not_carried <= kept_limit()) begin
+      if (result[0] && latest <= kept_limit()) begin
         if (!result[1])
-          fail($sformatf("channel %0d: overflow flag cleared for a drop %0.1f ns before the latest one missed", c,
-                         x - not_carried));
-        else if (x - not_carried >= kept_limit() - 40.0) kept++;
+          fail($sformatf("channel %0d: overflow flag cleared for a drop %0.1f to %0.1f ns after the carry boundary", c,
+                         earliest, latest));
+        else if (earliest >= repeat_boundary(GUARD_CYCLES - 1) + GUARD_MARGIN) begin
+          kept++;
+          if (earliest < near_low) near_low = earliest;
+          if (latest > near_high) near_high = latest;
+        end
       end
-      if (result[0] && x - carried_first >= cleared_limit()) begin
+      if (result[0] && earliest >= cleared_limit()) begin
         if (result[1])
-          fail($sformatf("channel %0d: overflow flag kept for a drop %0.1f ns before the earliest one carried", c,
-                         x - carried_first));
-        else cleared++;
+          fail($sformatf("channel %0d: overflow flag kept for a drop %0.1f to %0.1f ns after the carry boundary", c,
+                         earliest, latest));
+        else if (latest <= repeat_boundary(GUARD_CYCLES + 1) - GUARD_MARGIN) begin
+          cleared++;
+          if (earliest < beyond_low) beyond_low = earliest;
+          if (latest > beyond_high) beyond_high = latest;
+        end
       end
     end
-    $display("channel %0d: drops carried from x %0.1f ns and missed at %0.1f ns, %0d bursts, %0d reported twice near the limit, %0d once beyond it",
-             c, carried_first, not_carried, trial_x[c].size(), kept, cleared);
+    $display("channel %0d: drops carried from x %0.2f ns and missed at %0.2f ns, %0d bursts, reported twice %s and once %s after the carry boundary",
+             c, carried_first, not_carried, trial_x[c].size(), span_text(near_low, near_high),
+             span_text(beyond_low, beyond_high));
     if (kept < GUARD_KEPT_BURSTS || cleared < 1)
       fail($sformatf("channel %0d: overflow guard not measured (%0d reported twice, %0d once)", c, kept, cleared));
+    if (near_low < kept_low) kept_low = near_low;
+    if (near_high > kept_high) kept_high = near_high;
+    if (beyond_low < cleared_low) cleared_low = beyond_low;
+    if (beyond_high > cleared_high) cleared_high = beyond_high;
   endfunction
 
   task automatic test_fifo_guard();
     longint first;
     longint frame;
     longint limit;
+    longint bursts_from;
+    longint frames_from;
     bit done;
     real latest_missed = -UNBOUNDED;
     real earliest_carried = UNBOUNDED;
+    real kept_low = UNBOUNDED;
+    real kept_high = -UNBOUNDED;
+    real cleared_low = UNBOUNDED;
+    real cleared_high = -UNBOUNDED;
 
     // Reset, then each channel's INCREMENT, N_c and T_c in its own first three slots and zeros from the fourth
     // The first packet lands on the first edge that takes words, so one channel starts in the ring's first
     // revolution and must behave as the others.
-    run_limit_cycles = core_edges + 70000;
+    run_limit_cycles = core_edges + 80000;
     rst_n = 1'b0;
     wait_cycles(12);
     @(core_step);
@@ -2169,9 +2249,12 @@ module dftx_tb;
       guard_carried[c] = UNBOUNDED;
       guard_last[c] = headers_seen;
       guard_kept[c] = 0;
+      guard_cleared[c] = 0;
     end
     frame = headers_seen;
-    limit = core_edges + 40000;
+    frames_from = frame;
+    bursts_from = core_edges;
+    limit = core_edges + 50000;
     do begin
       wait (headers_seen > frame);
       frame = headers_seen;
@@ -2181,10 +2264,16 @@ module dftx_tb;
       for (int c = 0; c < 8; c++) if (guard_step[c] != GUARD_DONE) done = 1'b0;
     end while (!done && core_edges < limit);
     for (int c = 0; c < 8; c++) begin
-      guard_judge(c);
+      guard_judge(c, kept_low, kept_high, cleared_low, cleared_high);
       if (guard_not_carried[c] > latest_missed) latest_missed = guard_not_carried[c];
       if (guard_carried[c] < earliest_carried) earliest_carried = guard_carried[c];
     end
+    $display("overflow guard measured in %0d frames, %0d core cycles", frame - frames_from, core_edges - bursts_from);
+    if (kept_low <= kept_high && cleared_low <= cleared_high)
+      $display("overflow guard margins: %0.2f and %0.2f ns to the %0d-cycle boundary (%0.2f ns), %0.2f ns to the %0d-cycle one and %0.2f ns to the %0d-cycle one",
+               repeat_boundary(GUARD_CYCLES) - kept_high, cleared_low - repeat_boundary(GUARD_CYCLES), GUARD_CYCLES,
+               repeat_boundary(GUARD_CYCLES), kept_low - repeat_boundary(GUARD_CYCLES - 1), GUARD_CYCLES - 1,
+               repeat_boundary(GUARD_CYCLES + 1) - cleared_high, GUARD_CYCLES + 1);
 
     // Every channel had the same words in its own slots, so its drops lie at the same place after its bursts
     if (latest_missed >= earliest_carried)
