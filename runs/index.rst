@@ -205,9 +205,18 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 894,301
      - Clock trees by region, 2026-12-23
+   * - ``make signoff`` from a clean clone (run 17, overflow guard check)
+     - GDS, full sign-off and own checks, SIGNOFF PASS
+     - +0.136
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 894,301
+     - Overflow guard check and run 17, 2026-12-23
 
-``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 15's final database, written by ``--record`` on every check but ``drc``, ``lvs`` and ``record``, against which the sign-off's record check compares later runs. Run 14 passed the record of run 12 that it replaced, and run 16 passed this one.
+``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 15's final database, written by ``--record`` on every check but ``drc``, ``lvs`` and ``record``, against which the sign-off's record check compares later runs. Run 14 passed the record of run 12 that it replaced, and runs 16 and 17 passed this one.
 
-RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and is declared again at commit def73f2, whose RTL runs 12 to 16 use.
+RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and is declared again at commit def73f2, whose RTL runs 12 to 17 use.
 
 Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22.
