@@ -42,16 +42,24 @@ early: $(BUILD)/3_2_place.odb
 # The whole flow to GDS, then the sign-off command and the project's own checks.
 # Every step runs, and the target fails at the end if any of them failed.
 # The sign-off command runs beside the own checks, which read only the flow's results.
-# The own checks go one target at a time, each with up to four jobs.
+# The own checks go in three lanes side by side, one target at a time in each lane,
+# each target with up to four jobs: the netlist simulations, their bad inputs, and
+# the rest. Only the first lane touches flow targets (the bad floorplans).
+OWN_LANES := "check-physical check-physical-bad paths bench-bad bench-seeds views views-bad" "sims" "sim-bad"
 signoff: $(BUILD)/6_final.gds
-	@failed=""; mkdir -p build; rm -f build/signoff.status; \
+	@failed=""; mkdir -p build; rm -f build/signoff.status build/lane_*.failed; \
 	( signoff run $(SIGNOFF_CONFIG) > build/signoff.log 2>&1; echo $$? > build/signoff.status ) & \
-	for target in check-physical check-physical-bad paths sims sim-bad bench-bad bench-seeds views views-bad; do \
-	  $(MAKE) --no-print-directory -j4 $$target || failed="$$failed $$target"; \
+	lane=0; for targets in $(OWN_LANES); do \
+	  lane=$$((lane + 1)); \
+	  ( for target in $$targets; do \
+	      $(MAKE) --no-print-directory -j4 $$target > build/lane_$$target.log 2>&1 || echo $$target >> build/lane_$$lane.failed; \
+	      cat build/lane_$$target.log; \
+	    done ) & \
 	done; \
 	wait; cat build/signoff.log; \
+	failed="$$(cat build/lane_*.failed 2>/dev/null | tr '\n' ' ')"; \
 	[ "$$(cat build/signoff.status 2>/dev/null)" = 0 ] || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 # CONTINUOUS INTEGRATION

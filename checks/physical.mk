@@ -32,7 +32,8 @@ check-outline:
 # Each check on a bad input, which must fail for the reason the case sets up:
 # a register hung on the clock root shows up as the earliest sink, a free
 # test_mode leaves both test muxes without a check in shift, and a square die and
-# a floorplan drawn at 60% are each rejected.
+# a floorplan drawn at 60% are each rejected, and the supply stage refuses rail
+# straps left at the lattice's first position, where pdngen adds one of its own.
 check-physical-bad: $(BAD_FLOORPLANS)
 	@mkdir -p $(CHECK_LOGS)
 	@if $(CHECK_INPUTS) CHECK_SPEF=$(FINAL_SPEF_SLOW) CHECK_EDIT=tests/cases/flow_clock_pin_on_root.tcl \
@@ -60,6 +61,13 @@ check-physical-bad: $(BAD_FLOORPLANS)
 	    echo "outline check failed on the $$name floorplan, but not on '$$reason'"; tail -1 $$log; exit 1; fi; \
 	  tail -1 $$log; \
 	done
+	@if SETTINGS_EDIT=tests/cases/flow_rail_shift_0.tcl PDN_ODB=build/flow/bad/rail_shift_0.odb \
+	    $(CHECK_OPENROAD) flow/pdn.tcl > $(CHECK_LOGS)/pdn_bad_rail_shift_0.log 2>&1; then \
+	  echo "supply stage passed with the rail straps unshifted"; exit 1; fi; \
+	if ! grep -q "FAIL .* off the straps' lattice" $(CHECK_LOGS)/pdn_bad_rail_shift_0.log; then \
+	  echo "supply stage failed with the rail straps unshifted, but not on the lattice"; \
+	  tail -3 $(CHECK_LOGS)/pdn_bad_rail_shift_0.log; exit 1; fi; \
+	grep "^off the lattice\|FAIL" $(CHECK_LOGS)/pdn_bad_rail_shift_0.log
 	@echo "every physical check failed on its bad input"
 
 # PATH REPORT
