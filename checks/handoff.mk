@@ -90,3 +90,8 @@ handoff-bad:
 # PIN TABLE OF THE INTEGRATION NOTES
 pin-table:
 	$(HANDOFF_OPENROAD) -python checks/pin_table.py $(VIEWS_FLOW)/6_final.odb $(HANDOFF_NOTES)
+
+# SCAN CHAIN TABLE OF THE INTEGRATION NOTES
+.PHONY: scan-table
+scan-table:
+	$(VIEWS_PYTHON) checks/scan_table.py $(VIEWS_FLOW)/6_final.v $(HANDOFF_NOTES)

@@ -79,13 +79,15 @@ $(VIEWS_DIR)/dftx_%.sdc: constraints/dftx_%.sdc constraints/dftx_common.sdc cons
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEWS_PYTHON) checks/views_files.py sdc $< $@
 
-# The check on the real views with a LEF that lacks one frame bus bit and renames
-# another, which must fail on exactly those ports
+# The check on the real views with a copy of their LEF that lacks one frame bus bit
+# and renames another, which must fail on exactly those ports
 views-bad:
 	@mkdir -p $(VIEWS_WORK)
-	@if $(VIEWS_CHECK) --lef tests/cases/views_bad/dftx.lef > $(VIEWS_WORK)/views_bad.log 2>&1; then \
-	  cat $(VIEWS_WORK)/views_bad.log; echo "views check passed on tests/cases/views_bad/dftx.lef"; exit 1; fi; \
-	if ! grep -q 'frm_data\[7\]' $(VIEWS_WORK)/views_bad.log || ! grep -q 'frm_dat\[6\]' $(VIEWS_WORK)/views_bad.log; then \
-	  cat $(VIEWS_WORK)/views_bad.log; echo "views check failed, but not on the changed ports"; exit 1; fi
+	@$(VIEWS_PYTHON) tests/cases/views_pins_changed.py $(VIEWS_DIR)/dftx.lef $(VIEWS_WORK)/pins_changed.lef
+	@if $(VIEWS_CHECK) --lef $(VIEWS_WORK)/pins_changed.lef > $(VIEWS_WORK)/views_bad.log 2>&1; then \
+	  cat $(VIEWS_WORK)/views_bad.log; echo "views check passed on a LEF with changed frame bus pins"; exit 1; fi; \
+	if ! grep -q 'frm_data\[7\]' $(VIEWS_WORK)/views_bad.log || ! grep -q 'frm_dat\[6\]' $(VIEWS_WORK)/views_bad.log || \
+	    grep '^FAIL' $(VIEWS_WORK)/views_bad.log | grep -v 'frm_data\[[67]\]\|frm_dat\[6\]'; then \
+	  cat $(VIEWS_WORK)/views_bad.log; echo "views check failed, but not only on the changed ports"; exit 1; fi
 	@grep FAIL $(VIEWS_WORK)/views_bad.log
 	@echo "views check failed as expected"

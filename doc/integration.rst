@@ -7,9 +7,7 @@ Placement and pins
 ------------------
 
 - The block is a 2:1 rectangle with its long edge south. The sample bus, both line references, the forwarded line clock and the frame bus are on the south edge, in the channelizer's and the serializer's pin order from west to east. ``core_clk`` and ``rst_n`` are on the north edge, and the scan ports are on the west edge. The pin table below gives every position.
-- Signals use Metal1 to Metal5 inside the block. The supply pins are TopMetal1 straps running north and south. TopMetal2 is free for the chip, and the block's IR-drop budget assumes chip TopMetal2 straps crossing the block's straps every 200 um.
-- Over the SRAM cluster in the north-east only Metal5 is used by the block, so chip routing over the block belongs on TopMetal2.
-- The block carries no metal or Activ fill, so the chip's fill must cover it. We ran the kit's density deck by hand on the GDS of run 16. It reads Activ 32.1%, Metal1 27.2%, Metal2 15.0%, Metal3 19.8%, Metal4 14.0%, Metal5 12.2% and TopMetal1 27.5%, with TopMetal2 empty. Activ and Metal1 to Metal5 are under their global minimum of 35%, TopMetal1 meets its 25%, and no layer is over its maximum. The rules for 800 um windows fail on Metal1 to Metal5 for the same reason, and the slit rules pass.
+- Signals use Metal2 to Metal5 inside the block, and the supplies use Metal1, Metal5 and TopMetal1. TopMetal2 is left free for the chip, and chip routing over the block belongs there.
 
 Pin table
 ~~~~~~~~~
@@ -123,6 +121,15 @@ Clocks
 - ``line_clk_out`` is the selected reference forwarded with the frame bus. The frame bus is launched on its rising edge and is valid from 40% of the period before the next rising edge until 0.4 ns after it, at the pins. The serializer should capture on ``line_clk_out`` rather than on its own reference, because the forwarded clock carries the block's insertion delay.
 - ``scan_clk`` is used only with ``test_mode`` high. Then it replaces every clock of the block, including ``line_clk_out``.
 
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's only supplies, at the core voltage of the kit's corners. Their pins are the TopMetal1 straps that run north and south over the whole core height, 2.2 um wide, one pair every 75.6 um with ``VDD`` and ``VSS`` 37.8 um apart. The pin table gives their count. Between them lie further TopMetal1 straps every 7.56 um, which belong to the block's own grid and are not pins. The chip joins the pins from TopMetal2 straps that run east and west.
+
+The requirements allow 3% static drop per rail, and the drops of the chip's grid and the block's add. The sign-off computes the block's share with ideal supplies at its TopMetal1 pin shapes. In run 19 it was 0.181% on ``VSS`` (2.17 mV) and 0.145% on ``VDD`` (1.74 mV), both next to the SRAM cluster, which leaves the chip about 2.8% per rail from its bumps to the block's pins. The block's grid was planned for chip TopMetal2 straps that cross the block's straps at least every 200 um, and the figures above hold only for such a feed.
+
+The block carries no metal or Activ fill, so the chip's fill must cover it. We ran the kit's density deck by hand on the GDS of run 16. It reads Activ 32.1%, Metal1 27.2%, Metal2 15.0%, Metal3 19.8%, Metal4 14.0%, Metal5 12.2% and TopMetal1 27.5%, with TopMetal2 empty. Activ and Metal1 to Metal5 are under their global minimum of 35%, TopMetal1 meets its 25%, and no layer is over its maximum. The rules for 800 um windows fail on Metal1 to Metal5 for the same reason, and the slit rules pass. The chip's fill must bring Activ and Metal1 to Metal5 to their minimum inside the block's outline, where the block's obstructions cover every layer up to TopMetal1, so the fill is placed in the chip's GDS after the block's abstract is replaced by its layout.
+
 Reset
 -----
 
@@ -138,7 +145,37 @@ A ``LINE_MODE`` write switches the line clock under traffic without a phase shor
 Test
 ----
 
-With ``test_mode`` high the frame bus is held low and ``scan_out`` carries the eight scan chains. Scan shift runs at 25 MHz with ``scan_en`` high. The chains start on the core clock tree and end on the line clock tree, with a lockup latch at the change.
+Every register on the core and line clock trees is a scan flop on one of eight chains, stitched by placement. A chain that passes from one tree to the other does so through a lockup latch (``sg13g2_dllrq_1``), because the two trees reach their flops with different insertion in shift. The flops of the line clock multiplexer and of the reference watchers run on ``line_ref_a`` and ``line_ref_b`` and are on no chain. The table is generated from the final netlist by ``make scan-table`` (``checks/scan_table.py``) and is regenerated from the release run.
+
+.. scan table start
+
+.. Written by make scan-table from the final netlist, so edit the script rather than these lines.
+
+.. csv-table::
+   :header: "Chain", "Input", "Output", "Flops", "Lockup latches", "Latch after flop"
+
+   "0", "``scan_in[0]``", "``scan_out[0]``", "779", "1", "664"
+   "1", "``scan_in[1]``", "``scan_out[1]``", "777", "1", "663"
+   "2", "``scan_in[2]``", "``scan_out[2]``", "778", "1", "664"
+   "3", "``scan_in[3]``", "``scan_out[3]``", "777", "1", "663"
+   "4", "``scan_in[4]``", "``scan_out[4]``", "779", "1", "664"
+   "5", "``scan_in[5]``", "``scan_out[5]``", "777", "1", "663"
+   "6", "``scan_in[6]``", "``scan_out[6]``", "778", "1", "664"
+   "7", "``scan_in[7]``", "``scan_out[7]``", "777", "1", "663"
+
+.. scan table end
+
+With ``test_mode`` high, ``scan_clk`` clocks every register in place of ``core_clk`` and the line clock, and also drives ``line_clk_out``. ``rst_n`` then reaches every register directly, because the reset synchronizers are bypassed. The frame bus is held low and ``scan_out`` carries the chains, which are held low while ``test_mode`` is low. The clock gates are open while ``scan_en`` is high.
+
+A stuck-at test runs as follows:
+
+#. Raise ``test_mode`` and hold it for the whole test. Keep ``rst_n`` high, since a low ``rst_n`` clears every register at once.
+#. With ``scan_en`` high, shift the chains for at least as many ``scan_clk`` cycles as the longest chain has flops, at up to 25 MHz. ``scan_in`` and ``scan_en`` are timed against the rising edge of ``scan_clk`` with up to 10 ns of input delay, and ``scan_out`` is valid 10 ns before the next rising edge.
+#. Lower ``scan_en`` and give one capture pulse on ``scan_clk``.
+#. Raise ``scan_en`` and shift the response out while the next pattern goes in.
+#. After the test, lower ``test_mode`` and then reset the block with ``rst_n``, since the registers hold the last pattern.
+
+``line_ref_a`` and ``line_ref_b`` need not run during the test. The shift mode of the constraints times the chains and every functional path at the scan period, with ``test_mode``, ``scan_en`` and ``rst_n`` held high.
 
 Views
 -----
@@ -294,3 +331,14 @@ The target reads ``build/flow`` and ``build/views`` (``VIEWS_FLOW``, ``VIEWS_DIR
 - the pin table check, under which the pin table of these notes must equal the table generated from the packaged database
 
 ``make handoff-bad`` runs the same checks on three bad inputs, and passes only when each fails on what its input changes: a copy of the package without ``dftx_fast.sdf`` and with an empty ``dftx_shift.sdc``, the package's LEF without the antenna statements of ``smp_valid``, and these notes with ``smp_valid`` moved 10 um in the pin table.
+
+Known limits and open items
+---------------------------
+
+The following affect the chip. The project's full list of open items is kept with the block's run records.
+
+- After each reset or restart a channel's decided constellation can be turned by 90, 180 or 270 degrees (see Reset).
+- In the reference model, 22 of 20,304 swept channels did not lock within the 1,500 symbols that the requirements allow. Eighteen of them are one draw (256-QAM at 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB).
+- A new ``INCREMENT`` reaches a running channel only from its next symbol, not from its next slot as the interface note states, so the change may take effect up to one symbol period later than written there.
+- The block has no fill (see Supplies).
+- The core clock's insertion is about 2.1 ns at the slow corner. The chip's tree must balance ``core_clk`` against the channelizer's registers with the latencies given above.

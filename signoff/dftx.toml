@@ -138,3 +138,57 @@ reason = "the framer clears only in the first cycle of the header word, when the
 module = "loop_filter"
 text = ["end else if (clamp_low) begin"]
 reason = "the proportional term is limited so that INCREMENT plus it stays at or above twice INCREMENT less 1.0, which is positive for every INCREMENT above 0x8000, so w falls below 0 only with an integral term below that floor, far outside the timing loop's range"
+
+# FAULTS
+# Hazards of this design that the bench must catch, each a patch of the RTL
+
+[[fault]]
+patch = "tests/cases/bench_gain_wrap.patch"
+fails = "bench:run/test=reset,seed=1"
+
+[[fault]]
+patch = "tests/cases/fault_first_revolution.patch"
+fails = "bench:run/test=reset,seed=1"
+
+[[fault]]
+patch = "tests/cases/fault_first_quadrant_corner.patch"
+fails = "bench:run/test=phases"
+
+[[fault]]
+patch = "tests/cases/fault_short_guard.patch"
+fails = "bench:run/test=fifo"
+
+# The bad inputs of the own checks on the layout and the routed netlist. The
+# netlist edits are those of make sim-bad, applied to the copy's netlist.
+
+[[fault]]
+name = "rail_straps_unshifted"
+patch = "tests/cases/fault_rail_shift_0.patch"
+command = "FLOW_SDC=constraints/dftx_flow.sdc PDN_ODB=build/fault_pdn.odb openroad -no_init -threads 4 -exit flow/pdn.tcl"
+says = "off the straps' lattice"
+needs = ["build/flow/2_2_scan.odb"]
+release = true
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/cases/netsim_scan_enable_tied.py build/flow/6_final.v build/fault.v && mv build/fault.v build/flow/6_final.v"
+command = "python3 sim/run_netsim.py scan_shift --netlist build/flow/6_final.v --sdf build/flow/6_final_slow.sdf --out build/netsim/fault_scan --timeout 1800"
+says = "chain 3 broken"
+needs = ["build/flow/6_final.v", "build/flow/6_final_slow.sdf"]
+release = true
+
+[[fault]]
+name = "reset_strobe_unreset"
+build = "python3 tests/cases/netsim_reset_strobe_unreset.py build/flow/6_final.v build/fault.v && mv build/fault.v build/flow/6_final.v"
+command = "python3 sim/run_netsim.py reset --netlist build/flow/6_final.v --sdf build/flow/6_final_slow.sdf --out build/netsim/fault_reset --timeout 1800"
+says = "frm_strobe is"
+needs = ["build/flow/6_final.v", "build/flow/6_final_slow.sdf"]
+release = true
+
+[[fault]]
+name = "fifo_word_skipped"
+build = "python3 tests/cases/netsim_fifo_word_skipped.py build/flow/6_final.v build/fault.v && mv build/fault.v build/flow/6_final.v"
+command = "python3 sim/run_netsim.py switchover --netlist build/flow/6_final.v --sdf build/flow/6_final_slow.sdf --out build/netsim/fault_switchover --timeout 7200"
+says = "channel 3 payload: 2 symbols lost"
+needs = ["build/flow/6_final.v", "build/flow/6_final_slow.sdf"]
+release = true
