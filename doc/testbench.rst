@@ -406,7 +406,7 @@ Limits
 - Only ``loop_gains`` has symbol-rate offsets, and ``mode_b`` judges it for about 256 symbols after the acquisition windows. With the reset timing ``kp`` of 3 the proportional term alone holds a 100 ppm offset. In one draw of the case with all eight channels 100 ppm off and timing ``kp`` 3, the reference model with the integrator held still decided every symbol after acquisition correctly, so a held timing integrator is seen only on channels 3 and 5. In the reference model with the integrator held, channel 5 makes wrong decisions from symbol 1,525 at ``DSP_WIDTH`` 10 and 12, and channel 3 is wrong at almost every symbol after acquisition at 10 and from symbol 1,647 at 12.
 - Theta is not observed. The quadrant counts and the crossing in ``phases`` show where theta must lie if every decision is correct, and the sign-off coverage check shows that the derotator's negative-cosine rows are reached.
 - ``phases`` judges one set of start phases at one seed, with four starts within 3 degrees of an odd multiple of 45 degrees, where either turn is allowed. The bench makes no sweep of the circle. Its generated channels have no symbol-rate offset and no configuration words after the start.
-- ``phases`` does not see steering that pulls toward no corner. With every steering point steered toward the corner of the first quadrant (``tests/cases/fault_first_quadrant_corner.patch``), the four quadrants' pulls cancel on average, yet every channel of the run still locked, at symbols 487 to 903 against 0 to 417 on the RTL, within the 1,500-symbol rule. Only a sweep over phases and offsets, as in the reference model, would show the loss. The patch is therefore not among the sign-off's faults.
+- ``phases`` does not see steering that pulls toward no corner. With every steering point steered toward the corner of the first quadrant (``tests/cases/fault_first_quadrant_corner.patch``), the four quadrants' pulls cancel on average, yet every channel of ``phases`` still locked, at symbols 487 to 903 against 0 to 417 on the RTL, within the 1,500-symbol rule. The ``workload`` run catches the fault (channel 0 not aligned 1,533 symbols after its reset), and the sign-off plants it with that run as the catch.
 - The corner steering is not needed for the carrier phases of ``loop_gains``. With it removed, the reference model still locks channels 5 and 7 (within 829 symbols) and, at ``DSP_WIDTH`` 10, channel 3, because the decision-directed loop pulls in from 12 to 15 degrees in most draws. The case shows the pull-in range, not the need for the steering.
 
 Coverage

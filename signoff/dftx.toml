@@ -152,7 +152,7 @@ fails = "bench:run/test=reset,seed=1"
 
 [[fault]]
 patch = "tests/cases/fault_first_quadrant_corner.patch"
-fails = "bench:run/test=phases"
+fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/cases/fault_short_guard.patch"
