@@ -72,3 +72,4 @@ include checks/sims.mk
 include checks/bench_seeds.mk
 include checks/views.mk
 include checks/handoff.mk
+include checks/boundary.mk

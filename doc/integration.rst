@@ -280,6 +280,79 @@ The main arcs of the ``line_a`` views of run 15 are listed below, as ``checks/vi
 
 At the slow corner in ``line_a``, the flat analysis of the same session gives the sample bus a worst hold slack of 0.779 ns (``smp_i[3]``) against its 0.5 ns budget, and the view gives 0.5 + 0.546 - 0.05 = 0.996 ns. The worst sample setup slack is 3.097 ns flat and 8.696 - 3.9 - 1.199 - 0.261 = 3.336 ns from the view, so the views are about 0.22 ns optimistic on both. The frame bus leaves the pins at most 7.560 - 2.049 = 5.51 ns after the forwarded clock edge, within the 7.30 ns that the specification allows. The flat analysis, with derates, gives it 1.389 ns of slack.
 
+Boundary timing
+~~~~~~~~~~~~~~~
+
+The two tables below come from the flat analysis of the routed database, with the sign-off SPEF and the constraints' 5% derates. ``make boundary-table`` (``checks/boundary.tcl``) runs one OpenROAD session for each mode and corner, with only that corner loaded, and rewrites the lines between the two boundary table comments of this file. ``make boundary-table-check`` compares them instead. The tables are regenerated from the release run.
+
+- Latency is the arrival of the rising edge at the clock pins of the edge-triggered registers and SRAMs, counted from the clock edge at the block's pin. The minimum is taken with the early derate and the maximum with the late one. Sinks are grouped by the clock that reaches them, so the ``line_clock`` row is the line tree counted from ``line_ref_a`` or ``line_ref_b``, through the line clock mux. The ``line_clk_out`` row is the forwarded clock at its own port.
+- The budget is the input or output delay that the mode's constraints set, maximum first, with its reference clock. ``rst_n`` has no input delay, and its release is bounded by a maximum delay of one period of each domain it enters.
+- A clock pin's row gives the worst slack of every path launched or captured on its clock or on a clock generated from it, so it includes paths inside the block.
+- Setup slack is taken at the slow corner and hold slack at the fast one, as the worst over the group. A group without a check says why. It is under a false path, held constant by case analysis, carries no clock in that mode, or has a clock that reaches no register.
+
+The script writes nothing and fails when a session fails, when a register clock pin carries no clock, or when a port has neither a timed path nor a false path or constant on it. ``make boundary-table-bad`` removes ``core_clk`` from ``line_a`` and passes only when the check fails there.
+
+.. boundary table start
+
+.. Written by make boundary-table from the routed database, so edit the script rather than these lines.
+
+.. csv-table:: Clock latency from the clock pins (ns)
+   :header: "Mode", "Pin", "Clock", "Sinks", "slow min", "slow max", "fast min", "fast max"
+
+   "line_a", "``core_clk``", "``core_clk``", "5316", "1.660", "2.118", "0.723", "0.952"
+   "line_a", "``line_ref_a``", "``line_ref_a``", "5", "0.413", "0.511", "0.176", "0.218"
+   "line_a", "``line_ref_a``", "``line_clock``", "922", "1.687", "2.120", "0.729", "0.912"
+   "line_a", "``line_ref_a``", "``line_clk_out``", "output port", "1.985", "2.204", "0.824", "0.914"
+   "line_a", "``line_ref_b``", "``line_ref_b``", "5", "0.419", "0.508", "0.177", "0.216"
+   "line_b", "``core_clk``", "``core_clk``", "5316", "1.660", "2.118", "0.723", "0.952"
+   "line_b", "``line_ref_a``", "``line_ref_a``", "5", "0.413", "0.511", "0.176", "0.218"
+   "line_b", "``line_ref_b``", "``line_ref_b``", "5", "0.419", "0.508", "0.177", "0.216"
+   "line_b", "``line_ref_b``", "``line_clock``", "922", "1.677", "2.108", "0.727", "0.910"
+   "line_b", "``line_ref_b``", "``line_clk_out``", "output port", "1.974", "2.193", "0.822", "0.912"
+   "shift", "``line_ref_a``", "``line_ref_a``", "5", "0.413", "0.511", "0.176", "0.218"
+   "shift", "``line_ref_b``", "``line_ref_b``", "5", "0.419", "0.508", "0.177", "0.216"
+   "shift", "``scan_clk``", "``scan_clk``", "6238", "1.739", "2.565", "0.744", "1.122"
+   "shift", "``scan_clk``", "``line_clk_out``", "output port", "2.037", "2.261", "0.839", "0.931"
+
+.. csv-table:: Port budgets and slacks (ns)
+   :header: "Mode", "Ports", "Budget, max / min", "Setup slack, slow", "Hold slack, fast"
+
+   "line_a", "``core_clk``", "clock, 8.696 period", "0.671", "0.101"
+   "line_a", "``line_ref_a``", "clock, 12.800 period", "0.860", "0.108"
+   "line_a", "``line_ref_b``", "clock, 16.276 period", "8.038", "0.106"
+   "line_a", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
+   "line_a", "``smp_*``", "3.900 / 0.500 on core_clk", "3.353", "0.406"
+   "line_a", "``rst_n``", "max delay 8.696 to 16.276", "7.782", "not timed: false path"
+   "line_a", "``test_mode``", "none", "not timed: constant", "not timed: constant"
+   "line_a", "``scan_en``", "none", "not timed: constant", "not timed: constant"
+   "line_a", "``scan_in*``", "0.000 on core_clk", "not timed: false path", "not timed: false path"
+   "line_a", "``frm_*``", "5.120 / -0.400 on line_clk_out", "1.400", "1.329"
+   "line_a", "``scan_out*``", "none", "not timed: constant", "not timed: constant"
+   "line_b", "``core_clk``", "clock, 8.696 period", "0.671", "0.101"
+   "line_b", "``line_ref_a``", "clock, 12.800 period", "8.032", "0.108"
+   "line_b", "``line_ref_b``", "clock, 16.276 period", "3.380", "0.106"
+   "line_b", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
+   "line_b", "``smp_*``", "3.900 / 0.500 on core_clk", "3.353", "0.406"
+   "line_b", "``rst_n``", "max delay 8.696 to 16.276", "7.782", "not timed: false path"
+   "line_b", "``test_mode``", "none", "not timed: constant", "not timed: constant"
+   "line_b", "``scan_en``", "none", "not timed: constant", "not timed: constant"
+   "line_b", "``scan_in*``", "0.000 on core_clk", "not timed: false path", "not timed: false path"
+   "line_b", "``frm_*``", "6.511 / -0.400 on line_clk_out", "3.380", "1.329"
+   "line_b", "``scan_out*``", "none", "not timed: constant", "not timed: constant"
+   "shift", "``core_clk``", "clock, 8.696 period", "not timed: no register", "not timed: no register"
+   "shift", "``line_ref_a``", "clock, 12.800 period", "5.501", "0.108"
+   "shift", "``line_ref_b``", "clock, 16.276 period", "7.164", "0.106"
+   "shift", "``scan_clk``", "clock, 40.000 period", "11.995", "0.101"
+   "shift", "``smp_*``", "0.000 on scan_clk", "not timed: false path", "not timed: false path"
+   "shift", "``rst_n``", "none", "not timed: constant", "not timed: constant"
+   "shift", "``test_mode``", "none", "not timed: constant", "not timed: constant"
+   "shift", "``scan_en``", "none", "not timed: constant", "not timed: constant"
+   "shift", "``scan_in*``", "10.000 / 0.000 on scan_clk", "25.969", "0.202"
+   "shift", "``frm_*``", "none", "not timed: constant", "not timed: constant"
+   "shift", "``scan_out*``", "10.000 / 0.000 on scan_clk", "24.960", "1.241"
+
+.. boundary table end
+
 Consistency check
 ~~~~~~~~~~~~~~~~~
 

@@ -1,5 +1,5 @@
-# Channel 3's FIFO read pointer steps one word further, once, shortly after its first
-# read, so one word is skipped while every frame stays well formed. The edit sits at
+# Channel 3's FIFO read pointer steps one word further, once, while the FIFO holds at
+# least four words, so one word is skipped while every frame stays well formed. The edit sits at
 # the pointer registers' data inputs, so it does not depend on how synthesis decoded
 # the read enable: whatever the next pointer was, it becomes one more.
 import re
@@ -44,26 +44,46 @@ clock = cells[registers[0]][1]['CLK']
 reset = cells[registers[0]][1]['RESET_B']
 
 # ONE-SHOT STEP
-# Registers on the falling line clock see the first read of the macro and raise the
-# extra step for one cycle two cycles later, across one rising edge.
+# A monitor on the falling line clock counts the macro's reads and, after 16 of
+# them, waits for the macro's write address to lead its read address by at least
+# four words. It then raises the extra step for one cycle, across one rising edge.
+# Stepping with fewer words in the FIFO would carry the read pointer past the
+# write pointer and read words never written, which is not one lost word.
+pins = cells[macro][1]
+for pin in ('A_ADDR', 'B_ADDR', 'B_REN'):
+    if not pins.get(pin):
+        sys.exit(f'the SRAM macro has no {pin} connection')
 added = [
     f'sg13g2_inv_1 netsim_clock_inverter (.A({net_text(clock)}), .Y(netsim_clock_n));',
-    f'sg13g2_or2_1 netsim_seen_or (.A({net_text(read_enable)}), .B(netsim_seen_0), .X(netsim_seen_next));',
-    f'sg13g2_dfrbpq_1 netsim_seen_reg_0 (.CLK(netsim_clock_n), .D(netsim_seen_next), .Q(netsim_seen_0), .RESET_B({net_text(reset)}));',
-    f'sg13g2_dfrbpq_1 netsim_seen_reg_1 (.CLK(netsim_clock_n), .D(netsim_seen_0), .Q(netsim_seen_1), .RESET_B({net_text(reset)}));',
-    f'sg13g2_dfrbpq_1 netsim_seen_reg_2 (.CLK(netsim_clock_n), .D(netsim_seen_1), .Q(netsim_seen_2), .RESET_B({net_text(reset)}));',
-    f'sg13g2_dfrbpq_1 netsim_seen_reg_3 (.CLK(netsim_clock_n), .D(netsim_seen_2), .Q(netsim_seen_3), .RESET_B({net_text(reset)}));',
-    'sg13g2_inv_1 netsim_seen_inverter (.A(netsim_seen_3), .Y(netsim_seen_3_n));',
-    'sg13g2_and2_1 netsim_extra_and (.A(netsim_seen_2), .B(netsim_seen_3_n), .X(netsim_extra_step));',
-    'netsim_pointer_step netsim_step (.extra(netsim_extra_step), .d({%s}), .d_out({%s}));' % (
+    'netsim_pointer_step netsim_step (.clock_n(netsim_clock_n), .reset_n(%s), .read_enable(%s), '
+    '.read_strobe(%s), .write_address(%s), .read_address(%s), .d({%s}), .d_out({%s}));' % (
+        net_text(reset), net_text(read_enable), net_text(pins['B_REN']), pins['A_ADDR'], pins['B_ADDR'],
         ', '.join(net_text(cells[registers[bit]][1]['D']) for bit in reversed(range(BITS))),
         ', '.join(f'netsim_pointer_d_{bit}' for bit in reversed(range(BITS)))),
 ]
-wires = ['netsim_clock_n', 'netsim_seen_next', 'netsim_extra_step', 'netsim_seen_3_n'] + \
-    [f'netsim_seen_{k}' for k in range(4)] + [f'netsim_pointer_d_{bit}' for bit in range(BITS)]
+wires = ['netsim_clock_n'] + [f'netsim_pointer_d_{bit}' for bit in range(BITS)]
 step_module = f'''
-// added by {sys.argv[0]}: the next read pointer plus one while extra is high
-module netsim_pointer_step (input extra, input [{BITS - 1}:0] d, output [{BITS - 1}:0] d_out);
+// added by {sys.argv[0]}: the next read pointer plus one in one line cycle
+module netsim_pointer_step (input clock_n, input reset_n, input read_enable, input read_strobe,
+                            input [{BITS - 1}:0] write_address, input [{BITS - 1}:0] read_address,
+                            input [{BITS - 1}:0] d, output [{BITS - 1}:0] d_out);
+  integer reads;
+  reg extra, done;
+  always @(posedge clock_n or negedge reset_n)
+    if (!reset_n) begin
+      reads <= 0;
+      extra <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      if (read_enable === 1'b1 && read_strobe === 1'b1) reads <= reads + 1;
+      extra <= 1'b0;
+      if (!done && reads >= 16 && ((write_address - read_address) & {BITS}'h{(1 << BITS) - 1:x}) >= 4) begin
+        extra <= 1'b1;
+        done <= 1'b1;
+        $display("[%0.3f ns] netsim: channel {CHANNEL} read pointer steps from %0d with the write address at %0d",
+                 $realtime, read_address, write_address);
+      end
+    end
   assign d_out = extra ? d + 1'b1 : d;
 endmodule
 '''
@@ -85,5 +105,5 @@ end = edited.index('endmodule', first)
 edited = edited[:first] + ''.join(f'  wire {w};\n' for w in wires) + edited[first:end] + \
     ''.join(f'  {cell}\n' for cell in added) + edited[end:] + step_module
 open(target, 'w').write(edited)
-print(f'channel {CHANNEL} read pointer steps once more two line cycles after its first read; '
+print(f'channel {CHANNEL} read pointer steps once more after 16 reads, with four words or more in the FIFO; '
       f'registers {registers[0]} to {registers[-1]}')
