@@ -1,5 +1,5 @@
-# Channel 3's FIFO read pointer steps one word further, once, while the FIFO holds at
-# least four words, so one word is skipped while every frame stays well formed. The edit sits at
+# Channel 3's FIFO read pointer steps one word further, once, at the first read of a
+# field, so one word is skipped while every frame stays well formed. The edit sits at
 # the pointer registers' data inputs, so it does not depend on how synthesis decoded
 # the read enable: whatever the next pointer was, it becomes one more.
 import re
@@ -26,9 +26,6 @@ for match in INSTANCE.finditer(text):
 macro = next((n for n in cells if re.search(rf'gen_channel\[{CHANNEL}\]\.u_fifo\.u_sram\.u_macro$', n)), None)
 if not macro:
     sys.exit(f'no SRAM macro of channel {CHANNEL}')
-read_enable = cells[macro][1].get('B_MEN')
-if not read_enable:
-    sys.exit('the SRAM macro has no B_MEN connection')
 
 # POINTER REGISTERS
 # The register whose Q output is the pointer bit's net, for each bit of the address
@@ -44,49 +41,52 @@ clock = cells[registers[0]][1]['CLK']
 reset = cells[registers[0]][1]['RESET_B']
 
 # ONE-SHOT STEP
-# A monitor on the falling line clock counts the macro's reads and, after 16 of
-# them, waits for the macro's write address to lead its read address by at least
-# four words. It then raises the extra step for one cycle, across one rising edge.
-# Stepping with fewer words in the FIFO would carry the read pointer past the
-# write pointer and read words never written, which is not one lost word.
-pins = cells[macro][1]
-for pin in ('A_ADDR', 'B_ADDR', 'B_REN'):
-    if not pins.get(pin):
-        sys.exit(f'the SRAM macro has no {pin} connection')
-added = [
-    f'sg13g2_inv_1 netsim_clock_inverter (.A({net_text(clock)}), .Y(netsim_clock_n));',
-    'netsim_pointer_step netsim_step (.clock_n(netsim_clock_n), .reset_n(%s), .read_enable(%s), '
-    '.read_strobe(%s), .write_address(%s), .read_address(%s), .d({%s}), .d_out({%s}));' % (
-        net_text(reset), net_text(read_enable), net_text(pins['B_REN']), pins['A_ADDR'], pins['B_ADDR'],
-        ', '.join(net_text(cells[registers[bit]][1]['D']) for bit in reversed(range(BITS))),
-        ', '.join(f'netsim_pointer_d_{bit}' for bit in reversed(range(BITS)))),
+# Registers on the falling line clock keep the macro's read enable of the last eight
+# cycles. A read after eight idle cycles is the first of a field, when the FIFO holds
+# at least the field's symbols. At the third such read the step is raised for one
+# cycle, across the rising edge that takes the read, so the pointer moves two words
+# and the word after the one read is skipped. A step with fewer than two words in the
+# FIFO would carry the read pointer past the write pointer instead. Only library
+# cells are added, because the simulation's netlist preparation keeps no others.
+read_strobe = cells[macro][1].get('B_REN')
+if not read_strobe:
+    sys.exit('the SRAM macro has no B_REN connection')
+flop = 'sg13g2_dfrbpq_1 netsim_{0}_reg (.CLK(netsim_clock_n), .D(netsim_{0}_next), .Q(netsim_{0}), .RESET_B(%s));' % net_text(reset)
+history = [f'netsim_history_{k}' for k in range(8)]
+added = [f'sg13g2_inv_1 netsim_clock_inverter (.A({net_text(clock)}), .Y(netsim_clock_n));',
+         f'sg13g2_buf_1 netsim_read_buffer (.A({net_text(read_strobe)}), .X(netsim_history_0_next));']
+for k in range(8):
+    if k:
+        added.append(f'sg13g2_buf_1 netsim_history_{k}_buffer (.A(netsim_history_{k - 1}), .X(netsim_history_{k}_next));')
+    added.append(flop.format(f'history_{k}'))
+added += [
+    'sg13g2_nor4_1 netsim_idle_low (.A(netsim_history_0), .B(netsim_history_1), .C(netsim_history_2), .D(netsim_history_3), .Y(netsim_idle_0));',
+    'sg13g2_nor4_1 netsim_idle_high (.A(netsim_history_4), .B(netsim_history_5), .C(netsim_history_6), .D(netsim_history_7), .Y(netsim_idle_1));',
+    f'sg13g2_and3_1 netsim_first_and (.A({net_text(read_strobe)}), .B(netsim_idle_0), .C(netsim_idle_1), .X(netsim_first));',
+    'sg13g2_or2_1 netsim_seen_1_or (.A(netsim_seen_1), .B(netsim_first), .X(netsim_seen_1_next));',
+    'sg13g2_and2_1 netsim_second_and (.A(netsim_first), .B(netsim_seen_1), .X(netsim_second));',
+    'sg13g2_or2_1 netsim_seen_2_or (.A(netsim_seen_2), .B(netsim_second), .X(netsim_seen_2_next));',
+    'sg13g2_and2_1 netsim_third_and (.A(netsim_first), .B(netsim_seen_2), .X(netsim_third));',
+    'sg13g2_or2_1 netsim_done_or (.A(netsim_done), .B(netsim_third), .X(netsim_done_next));',
+    'sg13g2_inv_1 netsim_done_inverter (.A(netsim_done), .Y(netsim_done_n));',
+    'sg13g2_and2_1 netsim_step_and (.A(netsim_third), .B(netsim_done_n), .X(netsim_step_next));',
 ]
-wires = ['netsim_clock_n'] + [f'netsim_pointer_d_{bit}' for bit in range(BITS)]
-step_module = f'''
-// added by {sys.argv[0]}: the next read pointer plus one in one line cycle
-module netsim_pointer_step (input clock_n, input reset_n, input read_enable, input read_strobe,
-                            input [{BITS - 1}:0] write_address, input [{BITS - 1}:0] read_address,
-                            input [{BITS - 1}:0] d, output [{BITS - 1}:0] d_out);
-  integer reads;
-  reg extra, done;
-  always @(posedge clock_n or negedge reset_n)
-    if (!reset_n) begin
-      reads <= 0;
-      extra <= 1'b0;
-      done <= 1'b0;
-    end else begin
-      if (read_enable === 1'b1 && read_strobe === 1'b1) reads <= reads + 1;
-      extra <= 1'b0;
-      if (!done && reads >= 16 && ((write_address - read_address) & {BITS}'h{(1 << BITS) - 1:x}) >= 4) begin
-        extra <= 1'b1;
-        done <= 1'b1;
-        $display("[%0.3f ns] netsim: channel {CHANNEL} read pointer steps from %0d with the write address at %0d",
-                 $realtime, read_address, write_address);
-      end
-    end
-  assign d_out = extra ? d + 1'b1 : d;
-endmodule
-'''
+for name in ('seen_1', 'seen_2', 'done', 'step'):
+    added.append(flop.format(name))
+wires = ['netsim_clock_n', 'netsim_idle_0', 'netsim_idle_1', 'netsim_first', 'netsim_second', 'netsim_third',
+         'netsim_done_n'] + [f'netsim_{n}{e}' for n in history + ['netsim_seen_1', 'netsim_seen_2', 'netsim_done', 'netsim_step']
+                             for e in ('', '_next')]
+wires = [w.replace('netsim_netsim_', 'netsim_') for w in wires]
+
+# INCREMENT
+# The pointer registers' next value plus the step, as a ripple of half adders
+carry = 'netsim_step'
+for bit in range(BITS):
+    d = net_text(cells[registers[bit]][1]['D'])
+    added.append(f'sg13g2_xor2_1 netsim_sum_gate_{bit} (.A({d}), .B({carry}), .X(netsim_pointer_d_{bit}));')
+    added.append(f'sg13g2_and2_1 netsim_carry_gate_{bit} (.A({d}), .B({carry}), .X(netsim_carry_{bit}));')
+    wires += [f'netsim_pointer_d_{bit}', f'netsim_carry_{bit}']
+    carry = f'netsim_carry_{bit}'
 
 # EDIT
 # Each pointer register's D pin moves to the stepped next pointer
@@ -103,7 +103,7 @@ for start, end, body in sorted(edits, reverse=True):
 first = INSTANCE.search(edited).start()
 end = edited.index('endmodule', first)
 edited = edited[:first] + ''.join(f'  wire {w};\n' for w in wires) + edited[first:end] + \
-    ''.join(f'  {cell}\n' for cell in added) + edited[end:] + step_module
+    ''.join(f'  {cell}\n' for cell in added) + edited[end:]
 open(target, 'w').write(edited)
-print(f'channel {CHANNEL} read pointer steps once more after 16 reads, with four words or more in the FIFO; '
+print(f'channel {CHANNEL} read pointer steps once more at the first read of its third field; '
       f'registers {registers[0]} to {registers[-1]}')
