@@ -376,7 +376,7 @@ Results on the routed netlist, seed 1:
 
 Each channel wrote 1,036 or 1,037 symbols. Those not compared were in the eight spanning frames, in the frame that the end of the run cut off, or still in the FIFO. Of the 64 fields of those frames, 61 followed the stream and 3 were underflow fields, so their count was taken from the next field. No frame was corrupted and no overflow flag was carried.
 
-The failing case ``tests/cases/netsim_fifo_word_skipped.py`` adds cells to the netlist that raise channel 3's FIFO read enable once more, two line cycles after its first read, in a cycle where the framer never reads. The read pointer skips one word, and every frame keeps its format and CRC. ``make sim-bad`` requires the run to fail with ``channel 3 payload: 2 symbols lost``. On the slow SDF it fails with exactly that error at stream symbol 4, in the first frame that carries channel 3's symbols, while all 37 frames still pass the format and CRC checks.
+The failing case ``tests/cases/netsim_fifo_word_skipped.py`` adds library cells to the netlist at the data inputs of channel 3's FIFO read pointer registers. At the first read of channel 3's first field, which it finds as a read of the SRAM after eight idle line cycles, they add one to the pointer's next value, so the word after the one read is skipped and every frame keeps its format and CRC. The edit does not depend on how synthesis decoded the read enable. ``make sim-bad`` requires the run to fail with ``channel 3 payload: 2 symbols lost``. On run 19's netlist with the slow SDF it fails with ``2 symbols lost at stream symbol 2, in the frame from 3607.699 ns``. The first version of the case raised the read enable through the decode gate instead, and on run 19's netlist that gate did not reach the pointer, so the run passed.
 
 Limits of the run:
 

@@ -43,11 +43,13 @@ reset = cells[registers[0]][1]['RESET_B']
 # ONE-SHOT STEP
 # Registers on the falling line clock keep the macro's read enable of the last eight
 # cycles. A read after eight idle cycles is the first of a field, when the FIFO holds
-# at least the field's symbols. At the third such read the step is raised for one
+# at least the field's symbols. At the first such read the step is raised for one
 # cycle, across the rising edge that takes the read, so the pointer moves two words
-# and the word after the one read is skipped. A step with fewer than two words in the
-# FIFO would carry the read pointer past the write pointer instead. Only library
-# cells are added, because the simulation's netlist preparation keeps no others.
+# and the word after the one read is skipped. This is in the first frame that carries
+# channel 3, before the first line mode switch, so the frames around it are judged.
+# A step with fewer than two words in the FIFO would carry the read pointer past the
+# write pointer instead. Only library cells are added, because the simulation's
+# netlist preparation keeps no others.
 read_strobe = cells[macro][1].get('B_REN')
 if not read_strobe:
     sys.exit('the SRAM macro has no B_REN connection')
@@ -63,18 +65,14 @@ added += [
     'sg13g2_nor4_1 netsim_idle_low (.A(netsim_history_0), .B(netsim_history_1), .C(netsim_history_2), .D(netsim_history_3), .Y(netsim_idle_0));',
     'sg13g2_nor4_1 netsim_idle_high (.A(netsim_history_4), .B(netsim_history_5), .C(netsim_history_6), .D(netsim_history_7), .Y(netsim_idle_1));',
     f'sg13g2_and3_1 netsim_first_and (.A({net_text(read_strobe)}), .B(netsim_idle_0), .C(netsim_idle_1), .X(netsim_first));',
-    'sg13g2_or2_1 netsim_seen_1_or (.A(netsim_seen_1), .B(netsim_first), .X(netsim_seen_1_next));',
-    'sg13g2_and2_1 netsim_second_and (.A(netsim_first), .B(netsim_seen_1), .X(netsim_second));',
-    'sg13g2_or2_1 netsim_seen_2_or (.A(netsim_seen_2), .B(netsim_second), .X(netsim_seen_2_next));',
-    'sg13g2_and2_1 netsim_third_and (.A(netsim_first), .B(netsim_seen_2), .X(netsim_third));',
-    'sg13g2_or2_1 netsim_done_or (.A(netsim_done), .B(netsim_third), .X(netsim_done_next));',
+    'sg13g2_or2_1 netsim_done_or (.A(netsim_done), .B(netsim_first), .X(netsim_done_next));',
     'sg13g2_inv_1 netsim_done_inverter (.A(netsim_done), .Y(netsim_done_n));',
-    'sg13g2_and2_1 netsim_step_and (.A(netsim_third), .B(netsim_done_n), .X(netsim_step_next));',
+    'sg13g2_and2_1 netsim_step_and (.A(netsim_first), .B(netsim_done_n), .X(netsim_step_next));',
 ]
-for name in ('seen_1', 'seen_2', 'done', 'step'):
+for name in ('done', 'step'):
     added.append(flop.format(name))
-wires = ['netsim_clock_n', 'netsim_idle_0', 'netsim_idle_1', 'netsim_first', 'netsim_second', 'netsim_third',
-         'netsim_done_n'] + [f'netsim_{n}{e}' for n in history + ['netsim_seen_1', 'netsim_seen_2', 'netsim_done', 'netsim_step']
+wires = ['netsim_clock_n', 'netsim_idle_0', 'netsim_idle_1', 'netsim_first',
+         'netsim_done_n'] + [f'netsim_{n}{e}' for n in history + ['netsim_done', 'netsim_step']
                              for e in ('', '_next')]
 wires = [w.replace('netsim_netsim_', 'netsim_') for w in wires]
 
@@ -105,5 +103,5 @@ end = edited.index('endmodule', first)
 edited = edited[:first] + ''.join(f'  wire {w};\n' for w in wires) + edited[first:end] + \
     ''.join(f'  {cell}\n' for cell in added) + edited[end:]
 open(target, 'w').write(edited)
-print(f'channel {CHANNEL} read pointer steps once more at the first read of its third field; '
+print(f'channel {CHANNEL} read pointer steps once more at the first read of its first field; '
       f'registers {registers[0]} to {registers[-1]}')
