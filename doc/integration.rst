@@ -18,7 +18,7 @@ The table is generated from the routed database by ``make pin-table`` (``checks/
 
 .. Written by make pin-table from the routed database, so edit the script rather than these lines.
 
-The die is 2,343.600 x 1,171.800 um, with the origin at its south-west corner. Each signal pin is one rectangle at the die edge, 0.30 um wide and 0.60 um high on Metal2 and Metal3, and the table gives its centre. The supply pins, which the table leaves out, are VDD with 32 shapes on TopMetal1 and VSS with 31 shapes on TopMetal1.
+The die is 2,343.600 x 1,171.800 um, with the origin at its south-west corner. Each signal pin is one rectangle at the die edge, 0.30 um wide and 0.60 um high on Metal2 and Metal3, and the table gives its centre. The supply pins, which the table leaves out, are VDD with 31 shapes on TopMetal1 and VSS with 30 shapes on TopMetal1.
 
 .. csv-table::
    :header: "Pin", "Direction", "Edge", "Layer", "x (um)", "y (um)"
@@ -126,7 +126,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the block's only supplies, at the core voltage of the kit's corners. Their pins are the TopMetal1 straps that run north and south over the whole core height, 2.2 um wide, one pair every 75.6 um with ``VDD`` and ``VSS`` 37.8 um apart. The pin table gives their count. Between them lie further TopMetal1 straps every 7.56 um, which belong to the block's own grid and are not pins. The chip joins the pins from TopMetal2 straps that run east and west.
 
-The requirements allow 3% static drop per rail, and the drops of the chip's grid and the block's add. The sign-off computes the block's share with ideal supplies at its TopMetal1 pin shapes. In run 19 it was 0.181% on ``VSS`` (2.17 mV) and 0.145% on ``VDD`` (1.74 mV), both next to the SRAM cluster, which leaves the chip about 2.8% per rail from its bumps to the block's pins. The block's grid was planned for chip TopMetal2 straps that cross the block's straps at least every 200 um, and the figures above hold only for such a feed.
+The requirements allow 3% static drop per rail, and the drops of the chip's grid and the block's add. The sign-off computes the block's share with ideal supplies at its TopMetal1 pin shapes. In run 20 it was 0.187% on ``VSS`` (2.24 mV) and 0.144% on ``VDD`` (1.73 mV), both at the SRAM cluster, which leaves the chip about 2.8% per rail from its bumps to the block's pins. The block's grid was planned for chip TopMetal2 straps that cross the block's straps at least every 200 um, and the figures above hold only for such a feed.
 
 The block carries no metal or Activ fill, so the chip's fill must cover it. We ran the kit's density deck by hand on the GDS of run 16. It reads Activ 32.1%, Metal1 27.2%, Metal2 15.0%, Metal3 19.8%, Metal4 14.0%, Metal5 12.2% and TopMetal1 27.5%, with TopMetal2 empty. Activ and Metal1 to Metal5 are under their global minimum of 35%, TopMetal1 meets its 25%, and no layer is over its maximum. The rules for 800 um windows fail on Metal1 to Metal5 for the same reason, and the slit rules pass. The chip's fill must bring Activ and Metal1 to Metal5 to their minimum inside the block's outline, where the block's obstructions cover every layer up to TopMetal1, so the fill is placed in the chip's GDS after the block's abstract is replaced by its layout.
 
@@ -299,57 +299,57 @@ The script writes nothing and fails when a session fails, when a register clock 
 .. csv-table:: Clock latency from the clock pins (ns)
    :header: "Mode", "Pin", "Clock", "Sinks", "slow min", "slow max", "fast min", "fast max"
 
-   "line_a", "``core_clk``", "``core_clk``", "5316", "1.660", "2.118", "0.723", "0.952"
-   "line_a", "``line_ref_a``", "``line_ref_a``", "5", "0.413", "0.511", "0.176", "0.218"
-   "line_a", "``line_ref_a``", "``line_clock``", "922", "1.687", "2.120", "0.729", "0.912"
-   "line_a", "``line_ref_a``", "``line_clk_out``", "output port", "1.985", "2.204", "0.824", "0.914"
-   "line_a", "``line_ref_b``", "``line_ref_b``", "5", "0.419", "0.508", "0.177", "0.216"
-   "line_b", "``core_clk``", "``core_clk``", "5316", "1.660", "2.118", "0.723", "0.952"
-   "line_b", "``line_ref_a``", "``line_ref_a``", "5", "0.413", "0.511", "0.176", "0.218"
-   "line_b", "``line_ref_b``", "``line_ref_b``", "5", "0.419", "0.508", "0.177", "0.216"
-   "line_b", "``line_ref_b``", "``line_clock``", "922", "1.677", "2.108", "0.727", "0.910"
-   "line_b", "``line_ref_b``", "``line_clk_out``", "output port", "1.974", "2.193", "0.822", "0.912"
-   "shift", "``line_ref_a``", "``line_ref_a``", "5", "0.413", "0.511", "0.176", "0.218"
-   "shift", "``line_ref_b``", "``line_ref_b``", "5", "0.419", "0.508", "0.177", "0.216"
-   "shift", "``scan_clk``", "``scan_clk``", "6238", "1.739", "2.565", "0.744", "1.122"
-   "shift", "``scan_clk``", "``line_clk_out``", "output port", "2.037", "2.261", "0.839", "0.931"
+   "line_a", "``core_clk``", "``core_clk``", "5316", "1.665", "2.168", "0.729", "0.992"
+   "line_a", "``line_ref_a``", "``line_ref_a``", "5", "0.399", "0.497", "0.171", "0.213"
+   "line_a", "``line_ref_a``", "``line_clock``", "922", "1.681", "2.127", "0.732", "0.913"
+   "line_a", "``line_ref_a``", "``line_clk_out``", "output port", "1.974", "2.192", "0.820", "0.910"
+   "line_a", "``line_ref_b``", "``line_ref_b``", "5", "0.404", "0.494", "0.172", "0.212"
+   "line_b", "``core_clk``", "``core_clk``", "5316", "1.665", "2.168", "0.729", "0.992"
+   "line_b", "``line_ref_a``", "``line_ref_a``", "5", "0.399", "0.497", "0.171", "0.213"
+   "line_b", "``line_ref_b``", "``line_ref_b``", "5", "0.404", "0.494", "0.172", "0.212"
+   "line_b", "``line_ref_b``", "``line_clock``", "922", "1.672", "2.117", "0.731", "0.911"
+   "line_b", "``line_ref_b``", "``line_clk_out``", "output port", "1.966", "2.183", "0.819", "0.908"
+   "shift", "``line_ref_a``", "``line_ref_a``", "5", "0.399", "0.497", "0.171", "0.213"
+   "shift", "``line_ref_b``", "``line_ref_b``", "5", "0.404", "0.494", "0.172", "0.212"
+   "shift", "``scan_clk``", "``scan_clk``", "6238", "1.723", "2.545", "0.740", "1.119"
+   "shift", "``scan_clk``", "``line_clk_out``", "output port", "2.016", "2.238", "0.827", "0.918"
 
 .. csv-table:: Port budgets and slacks (ns)
    :header: "Mode", "Ports", "Budget, max / min", "Setup slack, slow", "Hold slack, fast"
 
-   "line_a", "``core_clk``", "clock, 8.696 period", "0.671", "0.101"
-   "line_a", "``line_ref_a``", "clock, 12.800 period", "0.860", "0.108"
-   "line_a", "``line_ref_b``", "clock, 16.276 period", "8.038", "0.106"
+   "line_a", "``core_clk``", "clock, 8.696 period", "0.631", "0.101"
+   "line_a", "``line_ref_a``", "clock, 12.800 period", "0.693", "0.107"
+   "line_a", "``line_ref_b``", "clock, 16.276 period", "8.039", "0.106"
    "line_a", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
-   "line_a", "``smp_*``", "3.900 / 0.500 on core_clk", "3.353", "0.406"
-   "line_a", "``rst_n``", "max delay 8.696 to 16.276", "7.782", "not timed: false path"
+   "line_a", "``smp_*``", "3.900 / 0.500 on core_clk", "3.371", "0.382"
+   "line_a", "``rst_n``", "max delay 8.696 to 16.276", "7.785", "not timed: false path"
    "line_a", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "line_a", "``scan_en``", "none", "not timed: constant", "not timed: constant"
    "line_a", "``scan_in*``", "0.000 on core_clk", "not timed: false path", "not timed: false path"
-   "line_a", "``frm_*``", "5.120 / -0.400 on line_clk_out", "1.400", "1.329"
+   "line_a", "``frm_*``", "5.120 / -0.400 on line_clk_out", "1.374", "1.341"
    "line_a", "``scan_out*``", "none", "not timed: constant", "not timed: constant"
-   "line_b", "``core_clk``", "clock, 8.696 period", "0.671", "0.101"
-   "line_b", "``line_ref_a``", "clock, 12.800 period", "8.032", "0.108"
-   "line_b", "``line_ref_b``", "clock, 16.276 period", "3.380", "0.106"
+   "line_b", "``core_clk``", "clock, 8.696 period", "0.631", "0.101"
+   "line_b", "``line_ref_a``", "clock, 12.800 period", "8.028", "0.110"
+   "line_b", "``line_ref_b``", "clock, 16.276 period", "3.354", "0.106"
    "line_b", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
-   "line_b", "``smp_*``", "3.900 / 0.500 on core_clk", "3.353", "0.406"
-   "line_b", "``rst_n``", "max delay 8.696 to 16.276", "7.782", "not timed: false path"
+   "line_b", "``smp_*``", "3.900 / 0.500 on core_clk", "3.371", "0.382"
+   "line_b", "``rst_n``", "max delay 8.696 to 16.276", "7.785", "not timed: false path"
    "line_b", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "line_b", "``scan_en``", "none", "not timed: constant", "not timed: constant"
    "line_b", "``scan_in*``", "0.000 on core_clk", "not timed: false path", "not timed: false path"
-   "line_b", "``frm_*``", "6.511 / -0.400 on line_clk_out", "3.380", "1.329"
+   "line_b", "``frm_*``", "6.511 / -0.400 on line_clk_out", "3.354", "1.341"
    "line_b", "``scan_out*``", "none", "not timed: constant", "not timed: constant"
    "shift", "``core_clk``", "clock, 8.696 period", "not timed: no register", "not timed: no register"
-   "shift", "``line_ref_a``", "clock, 12.800 period", "5.501", "0.108"
+   "shift", "``line_ref_a``", "clock, 12.800 period", "5.506", "0.110"
    "shift", "``line_ref_b``", "clock, 16.276 period", "7.164", "0.106"
-   "shift", "``scan_clk``", "clock, 40.000 period", "11.995", "0.101"
+   "shift", "``scan_clk``", "clock, 40.000 period", "11.983", "0.101"
    "shift", "``smp_*``", "0.000 on scan_clk", "not timed: false path", "not timed: false path"
    "shift", "``rst_n``", "none", "not timed: constant", "not timed: constant"
    "shift", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "shift", "``scan_en``", "none", "not timed: constant", "not timed: constant"
-   "shift", "``scan_in*``", "10.000 / 0.000 on scan_clk", "25.969", "0.202"
+   "shift", "``scan_in*``", "10.000 / 0.000 on scan_clk", "25.961", "0.248"
    "shift", "``frm_*``", "none", "not timed: constant", "not timed: constant"
-   "shift", "``scan_out*``", "10.000 / 0.000 on scan_clk", "24.960", "1.241"
+   "shift", "``scan_out*``", "10.000 / 0.000 on scan_clk", "24.732", "1.229"
 
 .. boundary table end
 
@@ -414,4 +414,4 @@ The following affect the chip. The project's full list of open items is kept wit
 - In the reference model, 22 of 20,304 swept channels did not lock within the 1,500 symbols that the requirements allow. Eighteen of them are one draw (256-QAM at 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB).
 - A new ``INCREMENT`` reaches a running channel only from its next symbol, not from its next slot as the interface note states, so the change may take effect up to one symbol period later than written there.
 - The block has no fill (see Supplies).
-- The core clock's insertion is about 2.1 ns at the slow corner. The chip's tree must balance ``core_clk`` against the channelizer's registers with the latencies given above.
+- The core clock's insertion is up to 2.17 ns at the slow corner (Boundary timing). The chip's tree must balance ``core_clk`` against the channelizer's registers with those latencies.
