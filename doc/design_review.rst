@@ -202,7 +202,7 @@ After run 17 gave SIGNOFF PASS, the layout, the run records, the constraints, th
      - The switchover simulation judged frame format and CRC only. A glitch that disturbs a FIFO read pointer, an SRAM read or the stuffing state gives a well-formed frame over the wrong symbols, and the run passed.
      - medium
      - The run compares each channel's symbols in the frames with the expected stream, in order
-     - ``make sims`` (slow and fast SDF), and ``make sim-bad`` with one FIFO word dropped
+     - ``make sims`` (slow and fast SDF), and ``make sim-bad`` with channel 3's read pointer stepped once at its registers' inputs, which skips one FIFO word
    * - R5.6
      - Each crossing was bounded by the period of the sampling clock, so the core-to-line Gray write pointers got 12.8 or 16.276 ns, longer than the 8.696 ns in which they can change.
      - low
@@ -212,7 +212,7 @@ After run 17 gave SIGNOFF PASS, the layout, the run records, the constraints, th
      - The kit's antenna deck made stricter marked one band net at 200.6 against 200, with no diode.
      - low
      - Antenna repair starts 10% under the kit's ratio, and its first round always runs
-     - The stricter deck on the final GDS
+     - The stricter deck on the final GDS. It found nothing on run 18's GDS, but on run 20's it marks three nets: the clock tree leaf into SRAM 0's write clock pin at a ratio of 249.2, which has no diode, and two logic nets at 200.6 and 200.7, so the finding is open again
    * - R5.8
      - The ``fifo`` run judged its repeat boundary in line mode A only.
      - low

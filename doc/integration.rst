@@ -245,10 +245,10 @@ Each of the nine views is written in an OpenROAD session of its own, in which on
 - The constraints drive every input with ``sg13g2_buf_4``. Left in, its delay would be counted in every arc of the view and again by the chip's own driver. At the slow corner it is 0.03 ns on ``core_clk``, 0.09 ns on ``line_ref_a`` and 0.01 ns on a sample input. The views are written without the driving cell, and each input is given the slew that the buffer gives it in the flat analysis of the same corner.
 - The line registers are clocked by ``line_clock``, a generated clock on the line clock mux, and ``line_clk_out`` is a generated clock on its port. ``write_timing_model`` relates clock-to-output arcs to the port of the launching clock only, so both generated clocks are removed before the view is written. The frame bus and ``line_clk_out`` are then timed from ``line_ref_a`` in ``line_a``, from ``line_ref_b`` in ``line_b`` and from ``scan_clk`` in ``shift``. The frame bus is checked at the serializer against ``line_clk_out``, whose arc gives the forwarded clock's delay from the same reference.
 - The supply terminals are power and ground pins, and every view carries its corner's operating conditions.
-- The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are about 0.2 ns more optimistic than the flat analysis at the slow corner (see below).
+- The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are up to about 0.2 ns more optimistic than the flat analysis (see below).
 - The shift views hold only the scan arcs and the line clock mux's synchronizers on ``line_ref_a`` and ``line_ref_b``. The sample bus is a false path and the frame bus is held low in shift, so they have no arcs there, and ``core_clk`` has none because ``scan_clk`` replaces it.
 
-The main arcs of the ``line_a`` views of run 15 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 5 ps.
+The main arcs of the ``line_a`` views of run 20 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -258,27 +258,27 @@ The main arcs of the ``line_a`` views of run 15 are listed below, as ``checks/vi
      - typ
      - fast
    * - ``smp_*`` setup to ``core_clk``, worst
-     - 1.199
-     - 0.672
-     - 0.395
+     - 0.956
+     - 0.543
+     - 0.326
    * - ``smp_*`` hold to ``core_clk``, worst
-     - -0.546
-     - -0.312
-     - -0.208
+     - -0.161
+     - -0.056
+     - -0.021
    * - ``line_ref_a`` to ``frm_*``, earliest / latest
-     - 6.843 / 7.560
-     - 4.289 / 4.725
-     - 2.892 / 3.161
+     - 6.492 / 7.490
+     - 4.045 / 4.688
+     - 2.707 / 3.141
    * - ``line_ref_a`` to ``line_clk_out``, rising
-     - 2.049
-     - 1.277
-     - 0.860
+     - 2.019
+     - 1.255
+     - 0.842
    * - ``core_clk`` insertion, min / max
-     - 1.812 / 2.125
-     - 1.177 / 1.403
-     - 0.804 / 0.975
+     - 1.729 / 2.127
+     - 1.116 / 1.401
+     - 0.757 / 0.978
 
-At the slow corner in ``line_a``, the flat analysis of the same session gives the sample bus a worst hold slack of 0.779 ns (``smp_i[3]``) against its 0.5 ns budget, and the view gives 0.5 + 0.546 - 0.05 = 0.996 ns. The worst sample setup slack is 3.097 ns flat and 8.696 - 3.9 - 1.199 - 0.261 = 3.336 ns from the view, so the views are about 0.22 ns optimistic on both. The frame bus leaves the pins at most 7.560 - 2.049 = 5.51 ns after the forwarded clock edge, within the 7.30 ns that the specification allows. The flat analysis, with derates, gives it 1.389 ns of slack.
+From the slow view, the sample bus has 8.696 - 3.9 - 0.956 - 0.261 = 3.579 ns of setup slack, where the flat analysis with derates gives 3.371 ns (see Boundary timing below). From the fast view its hold slack is 0.5 + 0.021 - 0.05 = 0.471 ns, against 0.382 ns flat. The views are therefore about 0.1 to 0.2 ns optimistic on the sample bus, because they carry no derate. The frame bus leaves the pins at most 7.490 - 2.019 = 5.47 ns after the forwarded clock edge, within the 7.30 ns that the specification allows, and the flat analysis gives it 1.374 ns of setup slack in ``line_a``.
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -414,4 +414,5 @@ The following affect the chip. The project's full list of open items is kept wit
 - In the reference model, 22 of 20,304 swept channels did not lock within the 1,500 symbols that the requirements allow. Eighteen of them are one draw (256-QAM at 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB).
 - A new ``INCREMENT`` reaches a running channel only from its next symbol, not from its next slot as the interface note states, so the change may take effect up to one symbol period later than written there.
 - The block has no fill (see Supplies).
+- The kit's antenna deck passes on the GDS. A stricter reading of it, in which a diode excuses only the net it sits on, marks three nets of run 20's layout: the core clock tree leaf that reaches the write clock pin (A_CLK) of SRAM 0, at a ratio of 249.2 against 200 on the SRAM's gates near (1,453, 973) um, and two logic nets at 200.6 and 200.7. The flow puts antenna diodes on the SRAMs' signal pins but not on their clock pins.
 - The core clock's insertion is up to 2.17 ns at the slow corner (Boundary timing). The chip's tree must balance ``core_clk`` against the channelizer's registers with those latencies.
