@@ -207,7 +207,7 @@ The outline is a 2:1 rectangle with its long edge south, sized for 52% utilizati
 Power and routing
 ~~~~~~~~~~~~~~~~~
 
-The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps, with the block's supply pins on TopMetal1. TopMetal2 belongs to the chip. The turned SRAMs' Metal4 supply bars are joined by TopMetal1 straps through via stacks where they cross, each bar at least twice. For the drop analysis the chip is assumed to feed the block from TopMetal2 straps crossing ours every 200 um, and the 3% limit per rail is the block's share. Signals route on Metal2 to Metal5, and over the SRAMs only Metal5, running east and west, is free.
+The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps, with the block's supply pins on TopMetal1. TopMetal2 belongs to the chip. The turned SRAMs' Metal4 supply bars are joined by TopMetal1 straps through via stacks where they cross, each bar at least twice. For the drop analysis the chip is assumed to feed the block from TopMetal2 straps crossing ours every 200 um. The 3% limit per rail covers the whole path from the chip's bumps, so the block's own drop, computed with ideal supplies at its pins, is its share, and the chip keeps the rest (DFTX integration notes, Supplies). All TopMetal1 straps stand on one lattice of 7.56 um, the pin straps on every fifth position. The pin straps are shifted along the lattice so that every row stretch between the SRAMs is crossed by a strap of each net, because pdngen otherwise inserts a strap of its own off the lattice, beside a trimmed strap of the other net. Signals route on Metal2 to Metal5, and over the SRAMs only Metal5, running east and west, is free.
 
 Clock trees
 ~~~~~~~~~~~

@@ -232,9 +232,27 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 1
      - 888,260
      - Review of the signed-off layout, runs 18 and 19, 2026-12-24
+   * - ``make signoff`` from a clean clone (run 20, supply straps on the lattice)
+     - GDS, full sign-off and own checks, SIGNOFF PASS
+     - +0.631
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 888,038
+     - Release 1.0, runs 20 and 21, 2026-12-24
+   * - ``signoff run --release`` on run 20's build (run 21)
+     - release sign-off with all eight faults, SIGNOFF PASS
+     - +0.631
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 888,038
+     - Release 1.0, runs 20 and 21, 2026-12-24
 
-``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 15's final database, written by ``--record`` on every check but ``drc``, ``lvs`` and ``record``, against which the sign-off's record check compares later runs. Run 14 passed the record of run 12 that it replaced, and runs 16 and 17 passed this one.
+``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases.
 
-RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and declared again at commit def73f2, whose RTL runs 12 to 17 use. It was reopened for design review findings R5.1 to R5.3 and is declared again at commit 9263373, whose RTL run 19 uses.
+RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and declared again at commit def73f2, whose RTL runs 12 to 17 use. It was reopened for design review findings R5.1 to R5.3 and is declared again at commit 9263373, whose RTL runs 19 to 21 use.
 
 Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22.
