@@ -73,3 +73,4 @@ include checks/bench_seeds.mk
 include checks/views.mk
 include checks/handoff.mk
 include checks/boundary.mk
+include eco/eco.mk

@@ -4,8 +4,9 @@ PYTHON ?= python3
 FINAL_NETLIST ?= build/flow/6_final.v
 FINAL_SDF ?= build/flow/6_final_slow.sdf
 FINAL_SDF_FAST ?= build/flow/6_final_fast.sdf
-NETSIM := build/netsim
-NETSIM_RUN = $(PYTHON) sim/run_netsim.py
+FINAL_DESIGN ?= design.json
+NETSIM ?= build/netsim
+NETSIM_RUN = $(PYTHON) sim/run_netsim.py --design $(FINAL_DESIGN)
 
 .PHONY: sim-scan sim-reset sim-switchover sim-switchover-fast sim-bad sims
 

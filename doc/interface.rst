@@ -203,7 +203,21 @@ A configuration packet is one word of 24 bits, ``{smp_i, smp_q}``. It writes one
      - ``value``
      - Register value. Bits that the register does not hold are ignored
 
-Writes take effect in the order in which they were taken. Two writes to one register leave the later value. A write is seen by the channel's loops from its next slot on, at most 9 cycles after it is taken.
+Writes take effect in the order in which they were taken. Two writes to one register leave the later value. A write is seen by the channel's loops from its next slot on, at most 9 cycles after it is taken. ``INCREMENT`` is the exception.
+
+``INCREMENT`` is a term of the timing loop's ``w`` (see Timing recovery), and the channel's accumulator steps with ``w``. ``w`` is formed only at these points:
+
+- at each symbol interpolant of the channel, as ``INCREMENT + p + s``,
+- after reset, in the channel's slot among the eight cycles that begin with the first word taken, and at a realignment, in the slot in which the channel restarts. ``w`` is then ``INCREMENT``, because ``s`` has been cleared.
+
+At either point ``INCREMENT`` is read with every write taken up to four cycles after the slot, and the new ``w`` steps the accumulator from the channel's next slot on. A word in the slot of a reset or restart is itself stepped with ``INCREMENT`` as written before that slot. Between these points ``w`` holds. A later ``INCREMENT``, written to a running or an idle channel, is therefore first used in the slot after the channel's next symbol interpolant. ``RECIPROCAL`` and every other register are used from the channel's next slot on.
+
+We keep ``INCREMENT`` at the symbol rate of the loop, and do not use it from the next slot, for these reasons:
+
+- The two strobes of a symbol are stepped with the same ``w``, so the mid-point lies halfway between the symbol strobes, as the Gardner error assumes. The proportional term is limited by the room ``0x10000 - INCREMENT`` of the ``INCREMENT`` it is added to, so ``INCREMENT + p`` stays within 1.0. Forming ``w`` at every slot would put that sum and its limit in front of the accumulator, in the stage that closes the loop within one revolution.
+- On a running channel the new value comes at most one symbol of the channel's time later. For a trim of 100 ppm that moves the timing by less than 10^-3 of a symbol. A large rate change moves it by a fraction of a symbol, which the timing loop must pull in anyway, because the samples do not change rate at the word that writes the register.
+- ``INCREMENT`` and ``RECIPROCAL`` are written by two words, so with either rule some strobes are stepped with one value and placed by ``a·r`` with the other. With both words in the channel's own slots they lie in the slots from the second word up to the channel's first symbol interpolant at or after the first word, and each interpolant is placed wrong by at most about the relative change of the rate, as a fraction of a sample. For ``w`` above one half these strobes lie within six samples of the words, where the decisions are excused and ``f`` and ``θ`` do not move (see Carrier recovery).
+- A channel that is idle after reset and gets its ``INCREMENT`` after its first slot steps its first symbol with the earlier value, 0xFEAA after reset. This changes only its starting timing phase, which is arbitrary in any case, and acquisition covers it. A channel that must step with its own value from its first word needs ``INCREMENT`` written no later than four cycles after that first slot, for example by the first words after reset.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -294,7 +308,7 @@ Timing recovery
 
   Every constant has at most three nonzero signed digits, so the coefficients take adds and shifts only. The DC gain is 252/256, which the gain loop absorbs.
 - Strobes alternate between symbol interpolants and mid-point interpolants. On each symbol interpolant ``y_k`` the Gardner error is ``e = Re{ y_mid · conj(y_k - y_(k-1)) }``, computed from operands rounded to 8 bits. It is positive when the interpolants are late.
-- The loop filter is proportional and integral: ``w = INCREMENT + p + s``, where ``p = e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` and ``s`` accumulates ``e·2^-ki``, both in units of 2^-16 of ``w`` (``s`` carries eight more fractional bits). ``w`` is clamped to 0 to 1.0, and ``s`` holds while ``w`` is clamped. The symmetric limit keeps the clamp from cutting off one side of the detector noise near the top symbol rate, which would bias the timing late.
+- The loop filter is proportional and integral: ``w = INCREMENT + p + s``, where ``p = e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` and ``s`` accumulates ``e·2^-ki``, both in units of 2^-16 of ``w`` (``s`` carries eight more fractional bits). ``w`` is clamped to 0 to 1.0, and ``s`` holds while ``w`` is clamped. ``w`` is formed at each symbol interpolant and holds between them (see Configuration words for when ``INCREMENT`` enters it). The symmetric limit keeps the clamp from cutting off one side of the detector noise near the top symbol rate, which would bias the timing late.
 - Over the first 384 symbol interpolants after reset or restart, the channel checks whether its symbol strobes sit between the symbols. Each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol interpolant ``y`` and the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. This takes the loop off its unstable point, where it can otherwise rest for most of acquisition.
 - From the 1,025th symbol interpolant after reset or restart, ``s`` accumulates ``e·2^-(ki+1)`` (``ki + 1`` at most 15), which narrows the settled loop.
 - The whole loop closes within one revolution of the slot ring (8 core cycles), so the error of one symbol is applied before the channel's next sample.

@@ -125,6 +125,17 @@ On the RTL before the timing ring fix (commit 88db87d) both ``reset`` runs faile
 
 At seeds 1 to 12, which release at all four slots, every run failed in the same way and with no other error. On the fixed RTL (commit 5853491) all 12 pass.
 
+Increment on an idle channel. The interface note (section Configuration words) lets a new ``INCREMENT`` into ``w`` only in the channel's first slot after reset and at its symbol interpolants, with every write taken up to four cycles after that slot. The ``increment`` run holds six channels idle after a reset, released at a slot drawn from the seed, and gives them the same random samples (up to 704 LSB on each axis) from 64 cycles after the first word taken. The two packets at the first two words write ``INCREMENT`` 0xD000 to the first pair, two packets 48 cycles later write it to the second pair, and two packets 2 cycles after their first words write it to the third pair. Every packet goes in the two slots that carry the workload, so the six channels see the same words. With 0xFEAA the accumulator carries at the second word, so the second and third pairs must both step two words with 0xFEAA and use 0xD000 from the third. The first 48 symbols of the two channels in each pair must be equal, and those of the second pair must equal those of the third.
+
+The first form of the run judged the note as it was, with every write seen from the next slot, and required the second pair to equal the first. On the release 1.0 RTL it failed at seeds 1 to 12, each time on the second pair only, for example at seed 1:
+
+::
+
+   ERROR channel 4 (written 48 cycles later) delivered cc as symbol 0 after the reset, channel 2 c4, with the same INCREMENT and samples
+   ERROR channel 5 (written 48 cycles later) delivered cc as symbol 0 after the reset, channel 2 c4, with the same INCREMENT and samples
+
+In every one of those runs the second and third pairs delivered the same symbols. The present form passes at seeds 1 to 12. A copy of the RTL outside the repository that forms ``w`` again whenever ``INCREMENT`` changes, as the former note asked, fails it at seeds 1 to 3, with the second pair equal to the first and the third pair apart (``channel 4 (written 48 cycles later) delivered a2 as symbol 1 after the reset, channel 6 e2`` at seed 1).
+
 Overflow flag. The interface note (section Symbol FIFOs) sets a channel's overflow flag at the ``core_clk`` edge of the drop. A status word carries a drop made before the rising line clock edge two line cycles ahead of its launch. The flag is cleared at the third rising ``core_clk`` edge after the launch, unless the channel dropped another pair at that edge or at one of the 16 edges before it. The ``fifo`` run measures when drops reach the status word before its traffic starts. After a reset every channel gets ``INCREMENT`` 0xFFFF, ``N_c`` 0 and ``T_c`` 1024 in its first three slots and zero samples after them, until every FIFO has overflowed. With zero samples the loops stay still and the channel strobes on every sample, so a burst of eight samples makes two pairs at the same places within the burst. A full FIFO gives up one symbol a frame to the stuff slot. With one burst at most every third frame, each burst therefore finds one free word and drops only its second pair. The run does this twice, first in line mode A and then, after another reset, in line mode B. In mode B every channel also writes ``LINE_MODE`` 1 in its fourth slot, so that all eight still get the same words.
 
 For each burst the bench takes x, the time from the edge that takes the burst's last sample to the edge that launches the status word, and reads the channel's flag there and in the next two status words. The drop follows the burst's last sample by a number of core cycles L, which is not known but is the same in every burst. The status word therefore carries a drop exactly when x is larger than B, which is L core cycles plus two line cycles. The clear is counted in core edges from the launch, and the drop lies on the same core grid as the burst. The flag is kept for the next status word exactly when the drop comes no earlier than 14 core cycles before the first core edge after the launch, that is when x is below L plus 14 core cycles. A carried drop is therefore repeated exactly when x - B is below 14 core cycles less two line cycles, at every phase of the two clocks. The line cycle is that of the mode in use, so every boundary lies 6.95 ns lower in mode B.
@@ -286,6 +297,10 @@ A run that needs settled channels first waits until every channel has 32 correct
      - Generated channels from reset for 285,000 core cycles, at start phases round the circle, 256- and 64-QAM, offsets up to 100 Hz, and the fixed probe sample in channel 6
      - Every channel locked by symbol 1,500 and correct from then on with its turn held, every quadrant of theta judged, theta judged across 90 and 270 degrees, the probe's decisions all 0x7C
      - Any start phase (R5.1), every derotator quadrant and a crossing while tracking (R5.2)
+   * - ``increment``
+     - A reset with six channels idle, ``INCREMENT`` 0xD000 written to two of them at the first two words, to two 48 cycles later and to two between their first two words, then the same samples on all six. Another reset and the workload case
+     - The same first 48 symbols within each pair, and on the pair written 48 cycles later and the pair written between its first words
+     - When a new ``INCREMENT`` enters ``w`` on a channel that is idle after reset
 
 Seeded runs
 -----------
@@ -401,7 +416,7 @@ Limits
 - The derotator probe catches the partial product with bit 5 inverted only at ``DSP_WIDTH`` 10. Its expected decision comes from the interface note with 12 LSB to spare, while the RTL's rounding at ``DSP_WIDTH`` 10 leaves 5 LSB, less than the 8 LSB that the mutant adds. At ``DSP_WIDTH`` 12 the interpolant rounds to -134 LSB, z_I lies near -526 and the mutant changes no decision. The probe holds theta at 11.3 degrees with Q at 0. The same mutant at phases of 3.6 to 7.2 degrees, or with bit 5 of the gain-corrected Q set, is not judged. Settled channels on random data keep margins of 50 LSB and more, so it changes none of their decisions.
 - The overflow flag check measures B and does not judge it, because the interface note does not give the delay from a sample to its drop. Only the repeat boundary taken from B is judged, with 2 ns to spare on each side, in both line modes. A guard or a synchronizer one cycle longer or shorter moves that boundary by a whole core or line cycle, so it fails. Of these, only guards of 15 and 17 cycles were simulated, and both fail in both modes.
 - The first-step check compares four channels with each other, so a fault that gives all four the same wrong first step is not seen. Every release it makes takes a word at the first edge that can take one. With idle slots after the release, more ring positions pass the first stage before the first word, and the RTL before the fix stepped up to seven channels with another's ``INCREMENT`` (Design review, R5.3). Those releases are not made, and with three or more idle cycles all four compared channels would be affected alike. In the overflow flag stimulus every channel writes 0xFFFF, so the check of equal drop timing there does not see a wrong first step either.
-- A channel's timing loop takes a new ``INCREMENT`` only at its next symbol, not from its next slot on as the interface note says (section Configuration words). This shows on a channel that is idle after reset and gets its ``INCREMENT`` after its ring position's first revolution: its first words are stepped with the old value. In a copy of the bench, not committed, we held four channels idle after the second reset of ``reset +seed=1``, wrote 0xD000 to two of them with the first words taken and to the other two 48 cycles later, and then gave all four the same samples. On the RTL of commit 5853491 the two written late delivered 0xCC as their first symbol where the two written early delivered 0x4C. No committed run checks this, because whether the note or the RTL should change is open.
+- ``increment`` judges when ``INCREMENT`` enters ``w`` only on idle channels after reset, with one value, and with the packets in other channels' slots. A write to a running channel, the bound of four cycles after the slot, the first slot after a realignment and the mismatch of ``INCREMENT`` and ``RECIPROCAL`` are not judged. The pairs are compared with each other, so a fault that moves all six alike is not seen.
 - The stop of a reference as it is deselected is placed about three core cycles after its last rising edge. A threshold that is too short is seen only when the select reaches the multiplexer before the early detection, and a threshold that is too long only as a later switch, which the 2.5 us window covers.
 - Only ``loop_gains`` has symbol-rate offsets, and ``mode_b`` judges it for about 256 symbols after the acquisition windows. With the reset timing ``kp`` of 3 the proportional term alone holds a 100 ppm offset. In one draw of the case with all eight channels 100 ppm off and timing ``kp`` 3, the reference model with the integrator held still decided every symbol after acquisition correctly, so a held timing integrator is seen only on channels 3 and 5. In the reference model with the integrator held, channel 5 makes wrong decisions from symbol 1,525 at ``DSP_WIDTH`` 10 and 12, and channel 3 is wrong at almost every symbol after acquisition at 10 and from symbol 1,647 at 12.
 - Theta is not observed. The quadrant counts and the crossing in ``phases`` show where theta must lie if every decision is correct, and the sign-off coverage check shows that the derotator's negative-cosine rows are reached.

@@ -43,6 +43,7 @@ def main():
     parser.add_argument('--edit', help='script that edits the netlist first (a bad input)')
     parser.add_argument('--plusargs', default='')
     parser.add_argument('--timeout', type=int, default=1800)
+    parser.add_argument('--design', default='design.json', help='design whose RTL gives the switchover record')
     args = parser.parse_args()
     check = args.check
 
@@ -56,7 +57,7 @@ def main():
             fail(check, f'{tool} not found')
 
     if check == 'switchover':
-        expected = rtl_reference(check, args.out, args.plusargs.split())
+        expected = rtl_reference(check, args.out, args.plusargs.split(), args.design)
 
     netlist = args.netlist
     if args.edit:
@@ -133,13 +134,13 @@ def main():
 # cells of tb/kit_cells.sv, as the bench targets are. Only its record of each channel's
 # symbols is used. Its own verdict is printed without its messages, because the bad
 # cases are judged by the netlist run's reasons.
-def rtl_reference(check, out, plusargs):
+def rtl_reference(check, out, plusargs, design_file):
     folder = os.path.join(out, 'reference')
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     if not shutil.which('verilator'):
         fail(check, 'verilator not found for the RTL reference')
-    design = json.load(open('design.json'))
+    design = json.load(open(design_file))
     top = f'{check}_tb'
     command = ['verilator', '--binary', '--timing', '--threads', '1', '-j', '2', '-O2',
                '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', top,

@@ -1,0 +1,97 @@
+# FUNCTIONAL ECO 1 ON RELEASE 1.0'S ROUTED DATABASE
+# The frozen rtl/, tb/ and design.json stay as release 1.0 has them. The patches
+# in eco/ are applied to a copy in build/eco1/src, which is synthesized and
+# compared with the frozen netlist. Only the logic that differs goes into the
+# routed database of build/flow, together with the SRAM clock pin diodes.
+
+ECO := build/eco1
+ECO_SOURCE := $(ECO)/src
+ECO_BEFORE := $(ECO)/before
+ECO_TEST_PATCHES := eco/tests.patch
+ECO_RTL_PATCHES := $(filter-out $(ECO_TEST_PATCHES),$(sort $(wildcard eco/*.patch)))
+ECO_PATCHES := $(ECO_TEST_PATCHES) $(ECO_RTL_PATCHES)
+ECO_OPENROAD = SETTINGS_EDIT=eco/settings.tcl /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -threads 4 -exit
+ECO_ROUTE_OPENROAD = SETTINGS_EDIT=eco/settings.tcl /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -threads 8 -exit
+ECO_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: eco1-source eco1-before eco1-synth eco1 eco1-final
+
+# PATCHED COPIES
+# eco1/src holds every patch, eco1/before only the test patch on the frozen RTL,
+# for the failing cases on release 1.0. Each copy has its own design.json, whose
+# paths lead into the copy.
+define eco_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl tb design.json $(1)/
+	for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	$(PYTHON) eco/design_copy.py $(1)/design.json
+endef
+
+$(ECO)/source.hash: $(ECO_PATCHES) $(ECO_FILES) design.json eco/design_copy.py FORCE
+	$(hash)
+$(ECO_SOURCE)/design.json: $(ECO)/source.hash
+	$(call eco_copy,$(ECO_SOURCE),$(ECO_PATCHES))
+$(ECO_BEFORE)/design.json: $(ECO)/source.hash
+	$(call eco_copy,$(ECO_BEFORE),$(ECO_TEST_PATCHES))
+
+eco1-source: $(ECO_SOURCE)/design.json
+eco1-before: $(ECO_BEFORE)/design.json
+
+# SYNTHESIS OF THE PATCHED COPY
+# The flow's synthesis settings, with the copy's sources and a work folder of its own
+$(ECO)/synth.hash: $(ECO)/source.hash flow/config.mk FORCE
+	$(hash)
+$(ECO)/1_synth.v: $(ECO)/synth.hash $(ECO_SOURCE)/design.json
+	rm -rf $(ECO)/orfs && mkdir -p $(ECO)/logs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(PROJECT_DIR)/$(ECO)/orfs \
+	  VERILOG_FILES="$$($(PYTHON) -c 'import json, os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" \
+	  synth > $(ECO)/logs/1_synth.log 2>&1 || { tail -5 $(ECO)/logs/1_synth.log; exit 1; }
+	cp $(ECO)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v $@
+	$(PYTHON_EXE) flow/count_cells.py $@ $(SLOW_LIBS) > $(ECO)/synth_cells.txt
+	cat $(ECO)/synth_cells.txt
+
+eco1-synth: $(ECO)/1_synth.v
+
+# CHANGED LOGIC
+$(ECO)/changes.tcl: $(ECO)/1_synth.v $(BUILD)/1_synth.v eco/compare_netlists.py
+	$(PYTHON) eco/compare_netlists.py $(BUILD)/1_synth.v $(ECO)/1_synth.v --out $(ECO)/changes.json --tcl $@.new \
+	  | tee $(ECO)/changes.txt
+	mv $@.new $@
+
+# ECO ON THE ROUTED DATABASE
+$(ECO)/eco.hash: $(ECO)/synth.hash eco/compare_netlists.py eco/functional.tcl eco/route.tcl eco/settings.tcl $(COMMON) FORCE
+	$(hash)
+$(ECO)/5_1_eco_grt.odb: $(ECO)/eco.hash $(ECO)/changes.tcl $(BUILD)/6_final.gds
+	@mkdir -p $(ECO)/logs
+	ECO_START=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final ECO_CHANGES=$(ECO)/changes.tcl \
+	  $(ECO_ROUTE_OPENROAD) eco/functional.tcl > $(ECO)/logs/5_1_eco.log 2>&1 || { tail -5 $(ECO)/logs/5_1_eco.log; exit 1; }
+	@grep -E '^(ECO|SRAM clock|start|ECO cells)' $(ECO)/logs/5_1_eco.log
+$(ECO)/6_final.odb: $(ECO)/5_1_eco_grt.odb
+	$(ECO_ROUTE_OPENROAD) eco/route.tcl > $(ECO)/logs/5_2_eco_route.log 2>&1 || { tail -5 $(ECO)/logs/5_2_eco_route.log; exit 1; }
+	signoff run signoff/dftx_eco1.toml --only parasitics --out build/signoff/eco1_final_parasitics \
+	  > $(ECO)/logs/6_parasitics.log 2>&1 || { tail -5 $(ECO)/logs/6_parasitics.log; exit 1; }
+	for corner in slow fast typ; do \
+	  cp build/signoff/eco1_final_parasitics/parasitics/$${corner}_*.spef $(ECO)/6_final_$${corner}.spef || exit 1; \
+	done
+	for corner in slow fast; do \
+	  CORNER=$$corner $(ECO_OPENROAD) flow/sdf.tcl > $(ECO)/logs/6_sdf_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(ECO)/klayout.lyt --reference-dir $(ECO) --use-relative-paths \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=dftx -rd in_def=$(ECO)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds" \
+	  -rd seal_file="" -rd out_file=$(ECO)/6_final.new.gds -rd tech_file=$(ECO)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/logs/6_gds.log 2>&1
+	@if grep -i "error\|warn.*via" $(ECO)/logs/6_gds.log; then echo "GDS streaming reported the lines above"; exit 1; fi
+	mv $(ECO)/6_final.new.gds $@
+
+$(ECO)/reports/final.png: $(ECO)/6_final.odb flow/image.tcl
+	@mkdir -p $(ECO)/reports
+	IMAGE_STAGE=final $(ECO_OPENROAD) flow/image.tcl > $(ECO)/logs/6_image.log 2>&1
+
+eco1: $(ECO)/6_final.gds
+eco1-final: $(ECO)/6_final.gds $(ECO)/reports/final.png

@@ -1,0 +1,315 @@
+# Functional ECO on release 1.0's routed database, first session: the changed logic
+# and the SRAM clock pin diodes go in, are placed in free sites beside the logic
+# they join and repaired, and their nets are routed globally. ECO_START names the
+# routed database, ECO_CHANGES the commands that eco/compare_netlists.py wrote.
+source flow/common.tcl
+set_thread_count $route_threads
+load_stage $::env(ECO_START) 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+proc report_slack {label} {
+  puts [format "%s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# START, EXTRACTED
+# The unchanged wires keep the sign-off's extraction of the start database.
+foreach corner {slow fast} {
+  set spef $::env(ECO_START_SPEF)_$corner.spef
+  if {![file exists $spef]} { error "no sign-off parasitics $spef" }
+  read_spef -corner $corner $spef
+}
+report_slack "start, extracted"
+
+# Fill is placed again at the end, so it does not count among the start cells
+remove_fillers
+set start_cells {}
+foreach inst [$block getInsts] { dict set start_cells [$inst getName] [[$inst getMaster] getName] }
+global_route -start_incremental
+
+# NETLIST EDITS
+set new_insts {}
+set touched {}
+set tie_count 0
+
+proc touch {net} {
+  if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+}
+
+proc signal_net {reference} {
+  global block tie_count
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+      return $net
+    }
+    state {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "no state element $name in the start database" }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} { error "$name/$pin drives no net" }
+      return $net
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} { error "no port $name" }
+      set net [$bterm getNet]
+      # The port's own buffer drives the logic behind it
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match port_buffer_* [[$iterm getInst] getName]]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal]} { return [$out getNet] }
+          }
+        }
+      }
+      return $net
+    }
+    const {
+      set master [expr {$name eq "1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      set pin [expr {$name eq "1" ? "L_HI" : "L_LO"}]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco1_tie_[incr tie_count]]
+      set net [odb::dbNet_create $block eco1_tie_net_$tie_count]
+      [$inst findITerm $pin] connect $net
+      lappend ::new_insts $inst
+      return $net
+    }
+  }
+  error "unknown reference $reference"
+}
+
+proc eco_gate {name master pins} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} { error "cannot create $name of $master" }
+  dict for {pin reference} $pins {
+    set net [signal_net $reference]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend ::new_insts $inst
+}
+
+proc eco_sink {name pin reference} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no state element $name in the start database" }
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [signal_net $reference]
+  $iterm connect $net
+  touch $net
+}
+
+proc eco_port {name reference} {
+  error "the patched netlist changes the output port $name, which this ECO does not do"
+}
+
+# A removed gate of the frozen netlist may be absent here, since the flow drops
+# synthesis buffers at the floorplan.
+set removed 0
+proc eco_remove {name} {
+  global block removed
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} return
+  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+
+source $::env(ECO_CHANGES)
+puts "ECO netlist: [llength $new_insts] cells added, $removed cells removed"
+
+# DEAD REPAIR CELLS
+# Buffers that the flow put behind a removed gate now drive nothing. They go too,
+# and so does whatever only they loaded.
+proc is_dead {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^sg13g2_(s?df|dl|s?lgcp|fill|decap)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach load [$net getITerms] { if {$load ne $iterm && [$load isInputSignal]} { return 0 } }
+  }
+  return 1
+}
+set swept 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [dict exists $::start_cells [$inst getName]] == 0} continue
+      if {![is_dead $inst]} continue
+      foreach other [$inst getITerms] { touch [$other getNet] }
+      odb::dbInst_destroy $inst
+      incr swept
+      set changed 1
+      break
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+  }
+}
+puts "ECO netlist: $swept cells swept that drove nothing"
+
+# SRAM CLOCK PIN DIODES
+# The flow put a diode beside every SRAM signal input, but none on the clock pins,
+# and the SRAM LEF carries no antenna values. SRAM 0's write clock leaf reached a
+# ratio of 249 in the kit's deck made stricter.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach sram [macros] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "CLOCK"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "no place for the pin [$sram getName]/[[$iterm getMTerm] getName]" }
+    set inst [odb::dbInst_create $block $diode_master eco1_clock_diode_[incr diodes]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    touch $net
+  }
+}
+puts "SRAM clock pin diodes: $diodes"
+
+# PLACEMENT
+# Each new cell starts at the mean of the placed cells that share its nets, then
+# legalization moves only the new cells into free sites.
+proc neighbour_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+      lassign [$other getAvgXY] found x y
+      if {!$found} { lassign [$neighbour getLocation] x y }
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {!$count} { return {} }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set unplaced $new_insts
+for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
+  set waiting {}
+  foreach inst $unplaced {
+    set centre [neighbour_centre $inst]
+    if {![llength $centre]} { lappend waiting $inst; continue }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+if {[llength $unplaced]} { error "[llength $unplaced] new cells have no placed neighbour" }
+
+proc place_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::start_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+place_new_cells
+set moved 0
+foreach inst $new_insts {
+  set centre [neighbour_centre $inst]
+  lassign [$inst getLocation] x y
+  set moved [expr {max($moved, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+}
+puts [format "ECO placement: largest distance of a new cell from its neighbours' centre %.1f um" [microns $moved]]
+
+# REPAIR
+# Only the new cells, the cells on nets that the ECO touched, and those nets may
+# change. Every other start cell and net is held, so that the logic outside the
+# change keeps its sizes and wires. A held cell on a touched net would stop the
+# repair from buffering in front of it (RSZ-3006).
+estimate_parasitics -placement
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} { set_dont_touch [get_nets [$net getName]] }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} continue
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $touched [$net getName]]} { set free 1 }
+  }
+  if {!$free} { set_dont_touch [get_cells [$inst getName]] }
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Pin swaps, clones and buffer removal are left out: they disconnect pins of held
+# nets, which stops the repair (ODB-0372) instead of skipping the move.
+set repair_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap}
+set eco_setup_margin 0.1
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$repair_moves
+set eco_hold_margin 0.1
+repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_moves
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne [[$inst getMaster] getName]} { lappend resized $name }
+}
+puts "ECO repair: [llength $resized] start cells resized: [lrange $resized 0 19]"
+place_new_cells
+report_slack "ECO cells placed, new wires estimated"
+
+# NETS TO ROUTE AGAIN
+set added_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} continue
+  incr added_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { touch $net }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+}
+set start_count [dict size $start_cells]
+set kept 0
+foreach inst [$block getInsts] { if {[dict exists $start_cells [$inst getName]]} { incr kept } }
+puts "ECO: $added_cells cells added, [expr {$start_count - $kept}] start cells removed, [dict size $touched] nets touched, $destroyed wires removed"
+
+set old_markers [$block findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
+global_route -end_incremental -allow_congestion
+set overflow 0
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { set overflow [$markers getMarkerCount] }
+puts "ECO global route: $overflow gcells over capacity"
+if {$overflow > 50} { error "$overflow gcells over capacity after the ECO's global route, limit 50" }
+
+write_db $build_dir/5_1_eco_grt.odb

@@ -52,7 +52,7 @@ Each run is recorded in `runs/`.
 - Carrier acquisition from any start phase: the reference model locked 20,282 of 20,304 swept channels within 1,500 symbols. The 22 others are scattered over the circle, 18 of them one draw (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB) that the decision-directed loop loses in early tracking, for a reason not found (DFTX reference model, Open issues). Two findings of the case review were not changed: symbols over repeated samples still move the gain in acquisition, and an input that needs a gain near 3 may not have settled when steering starts (Design review, R5.1d and R5.1e).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
 - While the bench was being changed, `test=reset` at seed 3 lost channel 1 after the third reset and found it again only after 2,780 symbols. The final bench moves the later resets and the run passes, so the cause is hidden, not known (DFTX testbench, Seeded runs).
-- A new `INCREMENT` reaches a running channel's step only at its next symbol, where the interface note says from its next slot on, at most 9 cycles after the write. It was found by a scratch bench run, and the RTL and the note are unchanged (DFTX testbench, Limits).
+- A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
