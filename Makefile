@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/dftx.toml
 
 include flow/flow.mk
 
-.PHONY: all bench mutants early ci cases cases-check model-check lint signoff
+.PHONY: all bench mutants early ci cases cases-check model-check model-repeats model-low-level lint signoff
 
 all: place report
 
@@ -33,6 +33,16 @@ cases-check:
 
 model-check:
 	$(PYTHON) model/reference.py
+
+# Design review R5.1d and R5.1e over the circle
+REVIEW_PHASES := 0 15 30 40 45 50 60 75 90 105 120 135 150 165 180 195 210 225 240 255 270 285 300 315 330 345
+model-repeats:
+	$(PYTHON) model/acquisition_sweep.py --out build/model/repeats --seeds 1 2 3 --phases $(REVIEW_PHASES) \
+	  --config-every 64 --processes 2
+
+model-low-level:
+	$(PYTHON) model/acquisition_sweep.py --out build/model/low_level --seeds 1 2 3 --phases $(REVIEW_PHASES) \
+	  --levels 694 --processes 2
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 early: $(BUILD)/3_2_place.odb

@@ -311,7 +311,7 @@ Test cases
 
 Each case has its ``.samples.hex`` bus file, one ``.ch<c>.hex`` symbol file per channel and a ``.txt`` table with the parameters and the model results per channel. The eight channels at 7.15 Msym/s make 497.4 symbols per 1,000 core cycles (8 x 7.15 / 115 x 1,000), about 2,487 symbols per channel in a case.
 
-The files are written by ``python3 model/generate.py``, which is deterministic. ``python3 model/reference.py`` reads them back and prints the lock index and worst decision margin per channel. It finds each channel's alignment and its turn by a multiple of 90 degrees once, on the last 200 decisions of each stretch between restarts, and judges every decision against the sent symbols turned by it. It exits with 0 only when every channel locks within 1,500 symbols and every decision after that is correct. ``--restart-cycle`` restarts all channels at a given core cycle and judges each stretch separately. ``--config-every`` replaces one sample of every channel by a rewrite of its ``CONSTELLATION`` every so many symbols, and then a channel passes when it has 100 correct decisions in a row within 1,500 symbols and no burst of more than 8 errors after that. ``reference.symbol_trace(case, channel)`` returns the per-symbol record of one channel (``t``, ``y``, the mid-point interpolant, the Gardner error, ``w``, ``g``, ``theta``, ``z``, the decided point, its container, whether the channel was acquiring and whether the symbol steered ``theta``) for comparison with an RTL unit test.
+The files are written by ``python3 model/generate.py``, which is deterministic. ``python3 model/reference.py`` reads them back and prints the lock index and worst decision margin per channel. It finds each channel's alignment and its turn by a multiple of 90 degrees once, on the last 200 decisions of each stretch between restarts, and judges every decision against the sent symbols turned by it. It exits with 0 only when every channel locks within 1,500 symbols and every decision after that is correct. ``--restart-cycle`` restarts all channels at a given core cycle and judges each stretch separately. ``--config-every`` replaces one sample of every channel by a rewrite of its ``CONSTELLATION`` every so many symbols, and then a channel passes when it has 100 correct decisions in a row within 1,500 symbols and no burst of more than 8 errors after that. ``reference.symbol_trace(case, channel)`` returns the per-symbol record of one channel (``t``, ``y``, the mid-point interpolant, the Gardner error, ``w``, the timing integrator ``s``, ``g``, ``theta``, ``f``, ``z``, the decided point, its container, whether the channel was acquiring, whether the symbol steered ``theta`` and whether its slip block ended in a slip) for comparison with an RTL unit test, with an optional ``restart_cycle``. ``--set NAME=VALUE`` sets a constant of the demodulator for a trial, in ``reference.py`` and in both sweeps.
 
 Loop gains and results
 ----------------------
@@ -428,7 +428,7 @@ Results with these gains (``python3 model/reference.py``). Lock is the decision 
 
 Every channel locks within 583 symbols with its constellation upright and stays correct. Most lock while ``theta`` is still steered, before tracking starts. The worst margins below 10 LSB are decisions made before symbol 513, while the steering still moves ``theta``, except the 6 LSB of ``mixed`` channel 2 at symbol 641. From symbol 513 on, every other channel keeps at least 28 LSB. The same runs at ``DSP_WIDTH`` 10 and 14 lock within 583 symbols as well, and ``loop_gains`` locks within 524 symbols.
 
-A restart of every channel at core cycle 20,000 (``--restart-cycle 20000``) is followed by a new lock 29 to 510 symbols later in ``workload`` and ``mixed``. In ``loop_gains`` the channels lock again within 479 symbols, except channels 3 and 5 (timing ``kp`` 5, 100 ppm off), which do not lock again within 1,500 symbols. The corner steering used before fails on the same two channels.
+A restart of every channel at core cycle 20,000 (``--restart-cycle 20000``) is followed by a new lock 29 to 510 symbols later in ``workload`` and ``mixed``. In ``loop_gains`` the channels lock again within 479 symbols, except channels 3 and 5 (timing ``kp`` 5, 100 ppm off), which do not lock again within 1,500 symbols (see Restart at a timing kp of 5). The corner steering used before fails on the same two channels.
 
 With a configuration word in every channel's slot every 200 symbols (``--config-every 200``, 6 to 12 words per channel), no channel slips. In ``workload`` and ``mixed`` between 3 and 21 symbols per channel are decided wrongly from symbol 513 on, about one per word, and the longest burst is 2 symbols. Every channel has 100 correct decisions in a row within 527 symbols.
 
@@ -522,7 +522,7 @@ The testbench's ``config`` runs showed the same. On the bus words that the testb
 Acquisition sweeps
 ~~~~~~~~~~~~~~~~~~
 
-``python3 model/acquisition_sweep.py --out <folder> --seeds <n>`` runs single channels without the bus over a grid of start phases and judges each as ``reference.py`` does. The grid has 94 start phases (every 5 degrees, every degree from 40 to 50, and 0.5 and 1 degree either side of 45, 135, 225 and 315 degrees), 256-QAM and 64-QAM, 7.15 Msym/s at 14.375 Msps and 4.0 Msym/s at 8.625 Msps, carrier offsets of -100, 0 and +100 Hz, symbol-rate offsets of -100, 0 and +100 ppm and levels of 920 and 1130 LSB. That makes 6,768 channels of 2,500 symbols per seed, at 40 dB SNR and the reset gains. The data, noise and timing phase of a grid point do not depend on the start phase, so a weakness of one draw shows at many phases. The script also reports how far ``theta`` is from the carrier at the end of acquisition, modulo 90 degrees. No sample of these sweeps reached the 12-bit limit.
+``python3 model/acquisition_sweep.py --out <folder> --seeds <n>`` runs single channels without the bus over a grid of start phases and judges each as ``reference.py`` does. The grid has 94 start phases (every 5 degrees, every degree from 40 to 50, and 0.5 and 1 degree either side of 45, 135, 225 and 315 degrees), 256-QAM and 64-QAM, 7.15 Msym/s at 14.375 Msps and 4.0 Msym/s at 8.625 Msps, carrier offsets of -100, 0 and +100 Hz, symbol-rate offsets of -100, 0 and +100 ppm and levels of 920 and 1130 LSB. That makes 6,768 channels of 2,500 symbols per seed, at 40 dB SNR and the reset gains. The data, noise and timing phase of a grid point do not depend on the start phase, so a weakness of one draw shows at many phases. The script also reports how far ``theta`` is from the carrier at the end of acquisition, modulo 90 degrees, the gain against its settled value at symbols 257 and 512, and the steering symbols of each stage. No sample of these sweeps reached the 12-bit limit.
 
 .. list-table::
    :header-rows: 1
@@ -549,19 +549,395 @@ Acquisition sweeps
      - 5,979 of 6,768
      - 6,764 of 6,768
 
-Of the 22 channels that did not lock at ``DSP_WIDTH`` 12, 18 are one draw (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB, seed 2) at 18 of its 94 start phases. Its ``theta`` ends acquisition 0.5 to 5 degrees behind the carrier, and the decision-directed loop loses the channel within the first 100 tracking symbols. The corner steering loses the same draw at 2 of the 20 start phases within 10 degrees of a quarter turn, where little steering is needed, so we place this weakness in tracking at the reset gains rather than in the steering. Two more are a draw at 7.15 Msym/s, -100 Hz, +100 ppm and 1130 LSB that locks by symbol 380 and then loses lock in tracking at the start phases 85 and 90 degrees, as it does with the corner steering. The last two start 190 and 215 degrees off with -100 Hz and -100 ppm and end acquisition 3.5 degrees off, from where the decision-directed loop did not pull in. At ``DSP_WIDTH`` 10 the four that did not lock are the 90-degree start of the draw that loses lock in tracking, one 90-degree start with a single wrong decision at symbol 1,631, and starts of 185 and 200 degrees that end acquisition 3.6 degrees off.
+Of the 22 channels that did not lock at ``DSP_WIDTH`` 12, 18 are one draw (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB, seed 2) at 18 of its 94 start phases. Its ``theta`` ends acquisition 0.5 to 5 degrees behind the carrier, and the decision-directed loop loses the channel within the first 100 tracking symbols. The corner steering loses the same draw at 2 of the 20 start phases within 10 degrees of a quarter turn, where little steering is needed. The cause lies in the timing loop (see Weak draw below). Two more are a draw at 7.15 Msym/s, -100 Hz, +100 ppm and 1130 LSB that locks by symbol 380 and then loses lock in tracking at the start phases 85 and 90 degrees, as it does with the corner steering. The last two start 190 and 215 degrees off with -100 Hz and -100 ppm and end acquisition 3.5 degrees off, from where the decision-directed loop did not pull in. At ``DSP_WIDTH`` 10 the four that did not lock are the 90-degree start of the draw that loses lock in tracking, one 90-degree start with a single wrong decision at symbol 1,631, and starts of 185 and 200 degrees that end acquisition 3.6 degrees off.
 
 With ``CARRIER_GAIN`` 0x6382, 0x6384 and 0x6385 (carrier ``kp`` 2, 4 and 5, start phases 0 to 85 degrees, seed 1), 1, 2 and 4 of 1,872 channels each did not lock, and ``theta`` ended acquisition within 4.5 degrees in every run. With steps of ``e >> kp`` and ``e >> (kp + 2)`` instead of the fixed ones, ``kp`` 5 left 67 of 1,872 channels unlocked.
+
+Reset at seed 3
+~~~~~~~~~~~~~~~
+
+The testbench's ``reset_early +seed=3`` run loses channel 1 of ``workload`` (256-QAM, 1130 LSB, -70.4 Hz) after its third reset on the RTL (DFTX testbench, Seeded runs). We replayed the run's bus words with its resets (``--bus-record``, ``DSP_WIDTH`` 10) and traced theta, ``g`` and the steering events symbol by symbol, in the model and in the RTL through hierarchical references. Theta is given against the carrier phase of the case at the sent symbol, and ``g`` against 2048 / (1130 x 252/256) = 1.842.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol after the reset
+     - Theta off, RTL (degrees)
+     - ``g`` off, RTL
+     - Theta off, model (degrees)
+     - ``g`` off, model
+   * - 257, end of the coarse stage
+     - -5.7
+     - +5.4 %
+     - -5.6
+     - +5.1 %
+   * - 511, end of acquisition
+     - -4.0
+     - +3.6 %
+     - -4.0
+     - +3.4 %
+   * - 575
+     - -9.4
+     - +1.3 %
+     - -9.4
+     - +0.9 %
+   * - 700
+     - -9.5
+     - -2.6 %
+     - -0.2
+     - +0.2 %
+   * - 1,000
+     - -14.0
+     - -5.5 %
+     - +0.2
+     - +0.1 %
+
+The two agree within 0.1 degree and 0.5 % until symbol 588. Both hand over to tracking 4 degrees beyond the carrier with the gain 3.5 % high, and the decision-directed loops then carry theta to 9.4 degrees, near the false zero of the 256-QAM detector (see Loop gains and results). At symbol 589 the model's theta turns back, and it locks at symbol 597. The RTL stays near -16 degrees while its gain falls to 1.72, and it is not locked 2,500 symbols after the reset. The model is not bit-exact, so which side of this point a channel takes differs between the two, but the channel is lost the same way. With the third reset moved in steps of 8 core cycles over 0 to 392 cycles, the model locked channel 1 later than 1,500 symbols at 1 of 50 positions (200 cycles, symbol 1,803) and after symbol 880 at 10 others, and the RTL lost it at 3 positions (16, 48 and 168 cycles). The acquisition scheme is therefore at fault.
+
+The errors at the hand-over come from two sources:
+
+- The blind gain error carries the self-noise of the data, and on the symbols of this stretch it holds ``g`` 2 to 3.6 % high. It is not the start value of 2.0. With ``g`` started at 1.842, the model still ended acquisition 2.1 to 2.4 % high at the late positions.
+- Theta ends the coarse stage where its last few steps leave it. While ``g`` is 5 to 8 % high and the timing is still settling, the power test also takes inner-ring points and points raised by intersymbol interference, 17 to 72 degrees from their quadrant's diagonal, and each moves theta by 4 to 9 degrees. In the fine stage, about 20 points at 0.35 degree of pull each, against about 0.8 degree of noise each, brought theta only from -5.6 to -4.0 degrees.
+
+Either error alone is tolerated. At the three late positions of the model (0, 168 and 200 cycles), setting theta to the carrier at the first tracking symbol gave locks at symbols 533, 512 and 511. Setting only ``g`` to 1.842 there gave locks at 595, 518 and 525.
+
+We tried one change of the scheme in the model, the decision-directed gain error in the fine stage instead of the blind one. Over the same 50 positions no channel locked later than 1,500 symbols (2 positions before, channel 1 at 200 cycles and channel 2 at 32), but channel 1 still locked after symbol 880 at 9 positions, its theta at the hand-over was still -2.7 to -4.5 degrees there, with the gain 2.3 to 4.6 % high. It does not remove the cause, and it was not run on the restart or acquisition sweeps. The fix must bring theta closer to the carrier by the end of acquisition, for instance with fine-stage steering that points far from their quadrant's diagonal cannot move. No such change has been run yet.
+
+Restart at a timing kp of 5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channels 3 and 5 of ``loop_gains`` run 100 ppm off with ``TIMING_GAIN`` 0x0085 (``kp`` 5, ``ki`` 8). From reset they lock at symbols 340 and 447, but after the restart at core cycle 20,000 channel 3 never locks again and channel 5 only at symbol 2,187. We traced both with ``reference.symbol_trace("loop_gains", c, restart_cycle=20000)`` and compared them with their first acquisition and with channel 7, which runs 100 ppm off at ``kp`` 3 and locks again at symbol 254. The timing error is the position of the symbol strobe against the centre of the nearest sent symbol, in symbols, taken from the channel's timing phase and rate in the case table. ``s`` is in LSB of ``w`` (2^-16), where a 100 ppm offset needs about 6.5. Each cell gives the timing error and ``s`` at ``DSP_WIDTH`` 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Channel 3, from reset
+     - Channel 3, after the restart
+     - Channel 5, after the restart
+     - Channel 7, after the restart
+   * - 0
+     - +0.480, 0
+     - -0.166, 0
+     - -0.350, 0
+     - -0.462, 0
+   * - 62
+     - +0.457, +23
+     - -0.084, -148
+     - -0.239, -193
+     - -0.412, -70
+   * - 66
+     - -0.042, +11
+     - -0.074, -146
+     - +0.272, -201
+     - +0.095, -75
+   * - 95
+     - -0.044, -9
+     - -0.005, -168
+     - +0.332, -112
+     - +0.113, -38
+   * - 195
+     - +0.012, -48
+     - +0.142, -7
+     - -0.000, -153
+     - +0.041, +48
+   * - 295
+     - +0.032, +15
+     - -0.002, +124
+     - +0.159, -26
+     - -0.010, +12
+   * - 445
+     - -0.028, +9
+     - -0.028, -133
+     - -0.030, +141
+     - +0.004, -17
+   * - 512
+     - -0.020, -18
+     - +0.093, -99
+     - -0.123, +62
+     - +0.006, -4
+   * - 770
+     - -0.006, +16
+     - -0.098, 0
+     - +0.124, -1
+     - +0.017, 0
+   * - 1,020
+     - +0.019, +1
+     - +0.064, +23
+     - -0.088, -40
+     - +0.003, +2
+
+With ``kp`` 5 and ``ki`` 8 the timing loop is lightly damped. After the restart the integrator of channel 3 rings with a period of about 375 symbols and loses about a fifth of its swing every half period. A detector gain fitted to that period gives a damping factor of about 0.07 and a decay time of about 900 symbols, against 0.27 and about 220 symbols at ``kp`` 3 and ``ki`` 8 (estimates, linear loop). A channel therefore still carries about half its start error when tracking begins at symbol 513. From reset, channel 5 started 0.05 symbol off, and channel 3 started at 0.48, near the unstable point, where the integrator stays still until the slip at symbol 64 takes it to 0.04. Both rings stayed within 0.05 symbol. After the restart channel 3 starts 0.17 symbol off and channel 5 0.35. Channel 5 slips at symbols 64 and 128 with its integrator near -200, which still pushes the strobes the same way, so each slip leaves it on the other side of the symbol centre. Channel 7 slips once from -0.41 and is within 0.02 symbol by symbol 250.
+
+The two channels enter tracking 0.09 and 0.12 symbol off, and the decision-directed carrier loop starts on wrong decisions. ``f`` of channel 3 (``CARRIER_GAIN`` 0x6373, ``ki`` 7) reaches -16,567 at symbol 645 and -42,700 at symbol 770, about 0.9 degree a symbol, and ``theta`` turns for good. ``theta`` of channel 5 wanders up to 11 degrees from the carrier by symbol 1,500 while its timing still rings by 0.07 to 0.12 symbol.
+
+The restart itself is not at fault. In the model a restart and a reset run the same code. In the RTL, a copy of the ``restart`` bench run with hierarchical probes (not committed) showed every ring position passing T1 at the restart with the accumulator at ``INCREMENT`` after the first word, the integrator, symbol count, slip sum, parity, hold count and stored operands at 0 and a history holding only the new sample, and the first symbol of every channel after it entering the carrier loop with theta 0, f 0 and g 2.0. The RTL integrator of channel 3 (``DSP_WIDTH`` 10) then swung to -165, +132, -142, +114 and -94 at symbols 93, 293, 468, 693 and 868, against -168, +124, -133, +124 and -97 at about the same symbols in the model, and its theta turned away in tracking as well.
+
+The failure follows the start phase, not the restart. ``python3 model/restart_sweep.py loop_gains 20000 200 --step 8`` restarts every channel at 200 positions 8 core cycles apart. Each step moves a channel's first sample by one sample, so the start phases cover the symbol in steps of about 0.005 symbol. The table counts the positions where a channel is late or never locks, grouped by its start error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start error (symbol)
+     - Channel 3, ``DSP_WIDTH`` 12
+     - Channel 5, ``DSP_WIDTH`` 12
+     - Channel 3, ``DSP_WIDTH`` 10
+     - Channel 5, ``DSP_WIDTH`` 10
+   * - 0 to 0.1
+     - 0 of 38
+     - 0 of 39
+     - 0 of 38
+     - 0 of 39
+   * - 0.1 to 0.2
+     - 26 of 44
+     - 25 of 41
+     - 30 of 44
+     - 26 of 41
+   * - 0.2 to 0.3
+     - 37 of 38
+     - 39 of 39
+     - 36 of 38
+     - 39 of 39
+   * - 0.3 to 0.4
+     - 42 of 43
+     - 40 of 42
+     - 43 of 43
+     - 41 of 42
+   * - 0.4 to 0.5
+     - 20 of 37
+     - 23 of 39
+     - 20 of 37
+     - 25 of 39
+
+The other channels, all at ``kp`` 3, fail at 6 of the 1,200 channel restarts at ``DSP_WIDTH`` 12 (channel 0 at 3, channel 6 at 2, channel 1 at 1) and at 2 at ``DSP_WIDTH`` 10 (channel 0). We did not trace those.
+
+Proposed change. The timing loop should acquire with a proportional shift of at most 3, the reset ``kp``, and take the written ``kp`` from the 513th symbol on. ``ki`` stays as written. The steering of ``theta`` already takes fixed steps so that a channel set to a narrow tracking loop still pulls in (see Ring steering), and the change does the same for the timing loop, which then acquires with the damping for which acquisition was designed and swept. A channel written with ``kp`` 3 or less runs exactly as before, so ``workload``, ``mixed``, the other channels of ``loop_gains``, the restart sweeps above and the acquisition sweeps, which all run at ``kp`` 3, are unchanged. The model holds the limit as ``ACQUISITION_TIMING_KP``, 15 as in release 1.0, and the trial sets it with ``--set ACQUISITION_TIMING_KP=3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0
+     - Proposed
+   * - ``loop_gains`` from reset, channels 3 and 5, lock (settled margin)
+     - 340 (15 LSB), 447 (32 LSB)
+     - 382 (31 LSB), 472 (22 LSB)
+   * - ``loop_gains`` restart at 20,000, channels 3 and 5, lock, ``DSP_WIDTH`` 12
+     - never, 2,187
+     - 279, 530
+   * - ``loop_gains`` restart at 20,000, channels 3 and 5, lock, ``DSP_WIDTH`` 10
+     - never, 2,140
+     - 279, 530
+   * - ``loop_gains`` restart sweep, 200 positions every 8 cycles, ``DSP_WIDTH`` 12
+     - 178 positions late or never (258 channels), smallest margin from symbol 1,500 on 1 LSB
+     - 4 positions (6 channels, none of them 3 or 5), latest lock of channels 3 and 5 509 and 1,491, smallest margin 20 LSB
+   * - The same at ``DSP_WIDTH`` 10
+     - 180 positions (262 channels), smallest margin 4 LSB
+     - 2 positions (2 channels, both channel 0), latest lock of channels 3 and 5 491 and 1,460, smallest margin 22 LSB
+
+With the change channel 3 is within 0.01 symbol of the centre from symbol 400 to the end of acquisition after the restart at 20,000, and channel 5 within 0.05. Channel 5 still slips twice with its integrator near -200, as before. We tried clearing ``s`` at a slip alone, and channels 3 and 5 still did not lock after the restart at 20,000 (never and 2,622), so that is not proposed.
+
+The change leaves a weakness at channel 5. At ``kp`` 3 both channels end acquisition 0.02 to 0.05 symbol late, with ``w`` at its clamp of 1.0 now and then, where ``s`` holds. From reset, over symbols 300 to 512, channels 3 and 5 average +0.023 and +0.034 symbol with 5 and 9 clamped symbols, against -0.008 and +0.019 symbol and none clamped at ``kp`` 5. From symbol 513 the ``kp`` 5 loop removes that error with its decay time of about 900 symbols, and its ring of up to 0.05 symbol costs channel 5 a wrong decision now and then. Over the 200 positions channel 5 locks after symbol 1,000 at 56 of them at ``DSP_WIDTH`` 12 and at 59 at 10 (median 758 and 756). At the 73 and 69 positions where release 1.0 relocks it as well, the median lock moves from 624 to 758 and from 641 to 756, and the latest from 1,497 to 1,261 and from 1,495 to 1,216. Channel 3 locks by symbol 509 at every position, with a median of 290 (``DSP_WIDTH`` 12). From reset the settled margin of channel 5 falls from 32 to 22 LSB (``DSP_WIDTH`` 12) and from 33 to 23 LSB (10), while that of channel 3 rises from 15 to 31 and from 26 to 38 LSB. The late timing at ``kp`` 3 near the clamp was not traced further.
+
+Weak draw
+~~~~~~~~~
+
+``python3 model/weak_draw.py`` runs the draw that the sweep lost most often (256-QAM, 4.0 Msym/s at 8.625 Msps, +100 Hz, -100 ppm, 920 LSB, seed 2) at the 18 start phases where it failed, and exits with 1 unless every one locks within 1,500 symbols. On the release model it returns 1 with 18 of 18 not locked. ``--trace PHASE`` prints the symbol trace of one start phase: ``theta`` less the carrier phase it should follow (turn and alignment found at the end of acquisition), ``f`` in millidegrees a symbol, ``g``, ``w``, ``s``, the distance of the symbol interpolant from the symbol centre, ``z``, the decision and its margin, and whether the symbol steered or slipped. ``--set NAME=VALUE`` changes a constant of the demodulator, as in the sweep.
+
+The channel is lost through the timing loop. Its first symbol interpolant lies 0.32 symbol late. At 920 LSB the Gardner detector has its smallest slope, and at 8.625 Msps ``w`` has 4,749 LSB of room above ``INCREMENT`` 0xED73, so the clamp that holds ``s`` during a pull-in at 7.15 Msym/s never acts. ``s`` therefore winds up during the pull-in, in one of two ways. The start phase chooses between them only through the slip test, whose ``|I| + |Q|`` sums change with the turn:
+
+- Without a slip (10 of the 18 phases) the timing swings through -0.15 symbol at symbol 300, and ``s`` ends acquisition near -13,900, where the draw settles near -1,400.
+- With slips (8 phases) the slip fires at symbols 64, 128 and 192, and at most of these phases at 256, 320 and 384 too. At 0.25 symbol the symbol and mid-point interpolants are equally large, so a block that spans the pull-in through 0.25 symbol can slip, and the slip puts the timing 0.25 to 0.3 symbol off on the other side. The charge in ``s`` then pushes the wrong way and the pull-in starts again. ``s`` ends acquisition between +15,000 and +18,500.
+
+The excess of ``s`` holds ``w`` 40 to 55 LSB (about 700 ppm) away from the draw's rate, and the proportional term cancels only part of it, so the timing runs off after acquisition: 0.019 symbol at symbol 512 and 0.072 at symbol 613 without a slip, 0.11 symbol with slips. The margins shrink, the first wrong 256-QAM decisions come, and the decision-directed carrier loop, which has just started from ``f`` = 0, takes their phase errors into ``f``. ``f`` runs to -165 millidegrees a symbol against the carrier's +9, and ``theta`` leaves the 5.25 degrees over which the detector keeps its sign. The trace at 135 degrees (``--trace 135``, turn 180 degrees):
+
+::
+
+    symbol  state  theta-carrier  f mdeg/sym  g       w      s       timing  z            decided      right margin
+       512  A--      -0.43         +0.00  2.2164  60789  -13944  +0.019   -642,+1896   -640,+1920  ok    +104
+       513  T--      -0.44         +2.47  2.2161  60572  -14576  +0.019  -1138, -152  -1152, -128  ok    +104
+       540  T--      +1.19        +38.99  2.2405  60782  -13826  +0.040   +929,+1106   +896,+1152  ok     +82
+       560  T--      +1.03        +22.94  2.2501  60890  -12840  +0.055  +1427,-1222  +1408,-1152  ok     +58
+       575  T--      -0.43        -20.96  2.2512  60674  -11926  +0.057  +1239, -501  +1152, -384  ok     +11
+       576  T--      -0.73        -31.18  2.2438  60794  -11714  +0.059  +1531, -504  +1408, -384  XX      -9
+       584  T--      -1.55        -47.66  2.2352  60778  -11620  +0.062   +761,+1181   +640,+1152  XX      -7
+       590  T--      -2.33        -55.47  2.2365  60829  -11264  +0.065  +1291, +546  +1408, +640  XX     -35
+       600  T--      -6.09       -133.51  2.2259  60734  -10113  +0.066  +1500, +707  +1408, +640  ok     +35
+       610  T--      -8.59       -165.25  2.2249  60850   -9852  +0.071   +143,-1452   +128,-1408  XX    -144
+       620  T--      -9.31       -136.36  2.2188  60971   -8662  +0.070  -1190,-1208  -1152,-1152  XX     -91
+
+``theta`` is within 0.5 degrees of the carrier at the end of acquisition, and ``g`` is 2 % below its settled 2.26 at symbol 513 and within 0.5 % of it from symbol 560 on, so neither the steering nor the gain is the cause. The narrowing at symbol 1,025 comes after the channel is lost.
+
+Two trials on copies of the model show that ``s`` is the cause. With ``s`` set to -1,425, the draw's settled value, at symbol 512 and nothing else changed, all 18 start phases lock, at symbols 444 to 809. With the same excess (about -12,600) added to ``s`` at symbol 512 of neighbouring draws, they lock about 200 symbols later at 12 start phases, and seed 3 of the weak draw's condition does not lock at 3 of them. The neighbouring draws end acquisition with ``s`` near its settled value (start phase 135 degrees, seed 2 unless given):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ``s`` at symbol 512
+     - ``s`` settled
+     - Largest timing offset, symbols 513 to 900
+     - Lock
+   * - +100 Hz, -100 ppm, 920 LSB (weak draw)
+     - -13,944
+     - about -1,400
+     - +0.072
+     - never
+   * - +100 Hz, +100 ppm, 920 LSB
+     - +220
+     - +953
+     - +0.016
+     - 500
+   * - +100 Hz, 0 ppm, 920 LSB
+     - -2,157
+     - +333
+     - -0.039
+     - 515
+   * - +100 Hz, -100 ppm, 1130 LSB
+     - -3,042
+     - -1,120
+     - +0.023
+     - 291
+   * - +100 Hz, -100 ppm, 920 LSB, seed 1
+     - +3,256
+     - -1,278
+     - -0.022
+     - 447
+
+The same condition also locks late where it locks (median 952 symbols over its 94 start phases at seed 2), because the swing is there at every phase.
+
+``TIMING_HOLD_SYMBOLS`` (0 in the release model) holds ``s`` over the first so many symbols after reset or restart. With ``--set TIMING_HOLD_SYMBOLS=384``, the slip window, only the proportional term pulls in, and ``s`` starts to learn the rate offset with the timing near the centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release model
+     - ``s`` held over 384 symbols
+   * - ``weak_draw.py``, 18 start phases
+     - 0 of 18 locked
+     - 18 of 18, symbols 444 to 502
+   * - The weak draw's condition, 94 start phases, seeds 1 to 3
+     - 264 of 282, latest 1,400
+     - 282 of 282, latest 505
+   * - Whole sweep, ``DSP_WIDTH`` 12, seeds 1 to 3
+     - 20,282 of 20,304, median 354, latest 1,400
+     - 20,301 of 20,304, median 253, latest 1,066
+   * - ``reference.py``, three cases
+     - every channel, latest 583
+     - every channel, latest 585
+
+The hold is not yet the fix, because it loses two channels that the release model locks: 4.0 Msym/s, -100 Hz, -100 ppm, 1130 LSB, seed 2 at 175 and 180 degrees (the release model locks all 94 phases of that draw by symbol 506). With the proportional term alone the pull-in from 0.3 symbol is slower, the slip fires in five blocks, and ``s`` winds up from symbol 385 to -24,000 at symbol 512, which is the same mechanism later. The third channel left is the 7.15 Msym/s draw that loses lock in tracking, now at 85 degrees only. Clearing ``s`` at each slip instead locks the 8 slipping phases of the weak draw and none of the 10 others (272 of 282 over the three seeds). A slip rule that does not fire while the pull-in passes 0.25 symbol, together with the hold, was not tried. ``DSP_WIDTH`` 10 and the restart sweeps were not run with the hold.
+
+Repeated samples in acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration word in a channel's slot repeats the newest sample. The symbols with that sample in their history do not steer ``theta``, but they still move the blind gain. With a floating-point model the case review of the carrier change found that they drag the gain down by about 1.5 %, so that corners fall under the ring thresholds (Design review, R5.1d). ``make model-repeats`` runs the acquisition sweep with a word every 64 symbols up to symbol 512 (``--config-every 64``), which puts 14 to 21 symbols over a repeated sample into every acquisition. The grid is that of Acquisition sweeps with 26 start phases round the circle (every 15 degrees, and 40 and 50), at seeds 1 to 3. The run exits with 1, because 7 channels do not lock, but the same grid without words loses 7 as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result, 5,616 channels
+     - No words
+     - Word every 64 symbols
+   * - Not locked within 1,500 symbols
+     - 7
+     - 7
+   * - Of these, starts of the weak draw listed above (seed 2)
+     - 6
+     - 4
+   * - Gain at symbol 512 against its settled value, mean and lowest
+     - 1.005, 0.956
+     - 1.007, 0.959
+   * - Steering symbols per acquisition, mean
+     - 49.8
+     - 48.3
+   * - Median and latest lock (symbols)
+     - 354, 1,088
+     - 466, 1,253
+
+The gain is not dragged down in the fixed-point model. In the first 512 symbols of ``workload`` and ``mixed`` with a word every 64 symbols (``reference.symbol_trace(case, channel, config_every=64)``), the 340 symbols over a repeated sample have a mean blind error of +106 LSB, against +17 for the other symbols, so they read low and raise the gain a little. Per grid point the words change the gain at symbol 512 by +0.16 % on average and by -2.0 % to +3.2 % at most, well within the ranges of the ring table. Of the six channels that fail only with words, three are other starts of the weak draw. The other three end acquisition 2.7 to 4.0 degrees off and are lost in early tracking, like the failures listed above, and without words they lock at symbols 546 to 826. The median lock is later mainly because symbols next to the words, the last of them near symbol 450, are decided wrongly.
+
+We therefore keep the gain loop running on these symbols. A hold, as in the steering, would only remove a small upward bias that the ring thresholds allow for. The floating-point model of the review is not kept, so we do not know why it found a downward drag.
+
+Input level
+~~~~~~~~~~~
+
+The blind gain settles where the mean ``|z_I| + |z_Q|`` is 2048. With the interpolator's DC gain of 252/256 that makes ``g`` about 2,080/L at a level of L LSB (2.26 at 920 LSB, 1.84 at 1,130), and the time constant of the blind loop at ``kg_acquire`` 6 is 128·``g`` symbols. A gain of 3.0 (Design review, R5.1e) therefore needs 694 LSB. ``make model-low-level`` runs the grid of ``make model-repeats`` at that level without words and exits with 1: 737 of 2,808 channels do not lock, 698 of the 1,404 at 256-QAM and 39 of the 1,404 at 64-QAM.
+
+The traces show three loops away from their design point:
+
+- The gain starts a third low and settles with a time constant of 384 symbols (289 at 920 LSB). At symbols 257 and 512 it is 0.851 and 0.936 of its settled value on average, against 0.967 and 0.989 at 920 LSB.
+- With the gain that low, few points reach the ring thresholds. A channel steers on 0.7 symbols in the coarse stage and 4.6 in the fine one, against 15.8 and 14.6 at 920 LSB, so ``theta`` ends acquisition 16.0 degrees rms off (1.5 degrees at 920 LSB).
+- The Gardner detector works on ``y`` before the gain, so its slope falls with the square of the level, to 0.57 of that at 920 LSB. Measured in the traces against the sent symbol centres, with the 108 draws of the grid at start phase 0, the median timing error over symbols 385 to 512 is 0.071 symbol rms, against 0.020 at 920 LSB, and 0.034 against 0.013 over symbols 513 to 768.
+
+The decision-directed loops of 256-QAM then lose half of the channels even from starts within 10 degrees of a quarter turn (110 of 216), where no steering is needed. In a trial on a copy of the model with ``g`` reset to 3.0 (``--demodulator``), 62 of the 936 channels of seed 1 did not lock instead of 287, and ``theta`` ended acquisition 1.55 degrees rms off. The slow timing loop is the likely cause of the rest, which we did not show.
+
+The table gives the same grid at seed 1 over a range of levels (``--levels 800 860 1250 1400``, 936 channels each, and 920 and 1,130 LSB from the run without words above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (LSB)
+     - Settled ``g``
+     - Not locked, 256-QAM
+     - Not locked, 64-QAM
+     - Gain at symbol 512
+     - Steering symbols
+   * - 694
+     - 3.00
+     - 269 of 468
+     - 18 of 468
+     - 0.933
+     - 5.5
+   * - 800
+     - 2.60
+     - 45 of 468
+     - 2 of 468
+     - 0.962
+     - 17.3
+   * - 860
+     - 2.42
+     - 1 of 468
+     - 0 of 468
+     - 0.976
+     - 23.7
+   * - 920
+     - 2.26
+     - 0 of 468
+     - 0 of 468
+     - 0.989
+     - 29.4
+   * - 1,130
+     - 1.84
+     - 1 of 468
+     - 0 of 468
+     - 1.026
+     - 67.8
+   * - 1,250
+     - 1.66
+     - 35 of 468
+     - 0 of 468
+     - 1.028
+     - 92.2
+   * - 1,400
+     - 1.49
+     - 51 of 468
+     - 0 of 468
+     - 1.030
+     - 119.3
+
+A level that needs a gain near 3.0 is outside the conditions of the interface note (DFTX interface, Sample bus), so R5.1e needs no change of the demodulator, and the lock bound holds only within 920 to 1,130 LSB. The range has little margin on either side. At 1,250 LSB all 35 failures are at 7.15 Msym/s, 24 of them one draw (+100 Hz, +100 ppm) at most start phases, and ``theta`` ends acquisition 0.7 degrees off on average, so they are lost in tracking. At 1,400 LSB samples reach the 12-bit limit in 519 of the 936 runs.
 
 Open issues
 -----------
 
-The restart sweeps cover four windows of 64 positions at ``DSP_WIDTH`` 10 and two of 32 at 12, and the acquisition sweeps single channels at the lowest and highest symbol rates of the cases, two levels and three seeds. A channel whose level is far outside the cases' 920 to 1130 LSB is not covered. The ring thresholds hold while the gain lies within the ranges of the table in Ring steering.
+The restart sweeps cover four windows of 64 positions at ``DSP_WIDTH`` 10 and two of 32 at 12, and the acquisition sweeps single channels at the lowest and highest symbol rates of the cases, two levels and three seeds. Outside the cases' 920 to 1130 LSB, 256-QAM channels fail from 800 and from 1,250 LSB on (see Input level), and we did not find why the draws at 1,250 LSB are lost in tracking. The ring thresholds hold while the gain lies within the ranges of the table in Ring steering.
 
 The decisions of a channel can come out turned by a multiple of 90 degrees until its next reset or restart. Every comparison of decisions with sent symbols must find that turn once, as ``reference.py`` does. The DFTX interface note (Carrier recovery) and the RTL must use the thresholds and steps of Ring steering.
 
-The remaining failures of the acquisition sweeps (22 of 20,304 channels at ``DSP_WIDTH`` 12, 4 of 6,768 at 10) are listed under Acquisition sweeps. 18 of them are one draw that the decision-directed loop loses in early tracking. We did not find why that draw is weak. The steering is proportional only, so a carrier offset of 100 Hz leaves ``theta`` up to about 1.7 degrees behind the carrier on average at the end of acquisition, and the two starts that ended 3.5 degrees off combined that lag with the steering noise.
+The remaining failures of the acquisition sweeps (22 of 20,304 channels at ``DSP_WIDTH`` 12, 4 of 6,768 at 10) are listed under Acquisition sweeps. 18 of them are one draw that the decision-directed loop loses in early tracking, because the timing integrator ends acquisition wound up and the timing runs off by 0.07 to 0.11 symbol (see Weak draw). A hold of ``s`` over the slip window locks it and leaves two other channels unlocked, so the fix is still open. The steering is proportional only, so a carrier offset of 100 Hz leaves ``theta`` up to about 1.7 degrees behind the carrier on average at the end of acquisition, and the two starts that ended 3.5 degrees off combined that lag with the steering noise.
 
 Every case runs at 40 dB SNR, and the margins at lower SNR are not measured.
 
-On trial draws of ``loop_gains`` with the corner steering, we varied the carrier phases of channels 0, 3, 5 and 7 between 10 and 18 degrees of either sign, and 5 of 94 channel runs did not lock. These draws were not repeated with the ring steering. In one more draw, channel 7 at +15 degrees, -100 Hz and -100 ppm locked at symbol 665 in the model at ``DSP_WIDTH`` 10, but the RTL with the corner steering in ``mode_b`` was not aligned 1,533 symbols after reset. The case now starts channel 7 at -15 degrees. With the ring steering the model locks that draw at symbol 308 at ``DSP_WIDTH`` 10 and 512 at 12. Why the RTL failed where the model locked is not known, since the model is not bit-exact with the RTL. In one draw with every channel of ``loop_gains`` 100 ppm off and timing ``kp`` 3, channel 1 (``CARRIER_GAIN`` 0x5384, -4 degrees, -90 Hz) did not lock at ``DSP_WIDTH`` 12 with the corner steering, while the same draw at its nominal rate locked at symbol 667. This draw was not repeated either. Channels 3 and 5 of ``loop_gains`` do not lock again after a restart at core cycle 20,000 (see Loop gains and results).
+On trial draws of ``loop_gains`` with the corner steering, we varied the carrier phases of channels 0, 3, 5 and 7 between 10 and 18 degrees of either sign, and 5 of 94 channel runs did not lock. These draws were not repeated with the ring steering. In one more draw, channel 7 at +15 degrees, -100 Hz and -100 ppm locked at symbol 665 in the model at ``DSP_WIDTH`` 10, but the RTL with the corner steering in ``mode_b`` was not aligned 1,533 symbols after reset. The case now starts channel 7 at -15 degrees. With the ring steering the model locks that draw at symbol 308 at ``DSP_WIDTH`` 10 and 512 at 12. Why the RTL failed where the model locked is not known, since the model is not bit-exact with the RTL. In one draw with every channel of ``loop_gains`` 100 ppm off and timing ``kp`` 3, channel 1 (``CARRIER_GAIN`` 0x5384, -4 degrees, -90 Hz) did not lock at ``DSP_WIDTH`` 12 with the corner steering, while the same draw at its nominal rate locked at symbol 667. This draw was not repeated either. Channels 3 and 5 of ``loop_gains`` do not lock again after a restart at core cycle 20,000, because their timing loop at ``kp`` 5 is too lightly damped to settle within acquisition from most start phases. The change proposed under Restart at a timing kp of 5 is not in the release 1.0 RTL, whose ``restart`` bench run fails on those two channels.

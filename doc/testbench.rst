@@ -241,6 +241,70 @@ Every decision after the acquisition window must therefore be 0x7C. The carrier 
 
 At ``DSP_WIDTH`` 10 the RTL rounds the sample to -34 steps of 4 LSB and the interpolant to -33 steps, so its z_I lies near -517, 5 LSB inside the edge. At 11.3 degrees the sine magnitude is 100, which has bit 5 set, and the gain-corrected Q is 0, so the derotator partial product with bit 5 inverted adds 8 LSB to z_I and the channel decides level 6 on I. A copy of the RTL outside the repository with that partial product inverted failed the run on channel 6 (not aligned 1,533 symbols after reset, and not locked at the end), and the sign-off's mutant check catches it in ``phases`` (see Mutants not caught).
 
+Restart of every channel. The ``restart`` run drives the ``loop_gains`` case in line mode A and restarts every channel as the block does after a realignment (interface note, section Slot alignment). Before case word 19,991 is presented, the channelizer moves one word on. Words 19,992 to 19,999 then carry the slot after the counter's, the eighth of them realigns the counter, and every channel restarts ahead of word 20,000. Each channel thus restarts on the same samples as in the reference model restarted at core cycle 20,000 (DFTX reference model, Loop gains and results), and the model fed with the run's bus words decides exactly as with that restart. Every channel must be aligned before the restart. After it the alignment search tries the four turns, as in ``phases``, and the common rules apply: aligned within 1,500 symbols of the restart, and every decision correct after the window.
+
+The run fails on the release 1.0 RTL, on channels 3 and 5 only, and is kept as a listed miss outside the sign-off's bench list (``BENCH FAIL: 66 errors``, seven ERROR lines, 60,384 core cycles, 2.1 s of Verilator time after a build of about 2.5 minutes):
+
+::
+
+   ERROR channel 3 not aligned 1533 symbols after its reset or restart
+   ERROR channel 5 symbol 2760: delivered 71, expected 70
+   ERROR channels 3 not locked with 256 symbols checked within 40000 core cycles
+   ERROR channel 3 is not locked at the end of the run
+
+The other six channels align again 103 to 310 delivered symbols after the restart, unturned, and are correct after their windows. Channel 0 loses its first alignment inside the window and finds it again 45 symbols later. Channel 3 aligns three times inside its window and loses the alignment each time. Channel 5 finds its last alignment at symbol 2,634, 125 symbols before its window ends, and then decides 63 symbols wrongly, of which the first four are printed. The reference model gives the cause (DFTX reference model, Restart at a timing kp of 5).
+
+Weak draw. The ``weak_draw`` run drives the case of that name from reset in line mode A and judges every channel by the lock rule, with the turn searched as in ``phases``. Each channel is a draw of the reference model's acquisition sweep at 4.0 Msym/s and 8.625 Msps, with the sweep's data, noise and timing phase (DFTX reference model, Weak draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Offset (Hz)
+     - Rate (ppm)
+     - Level (LSB)
+     - Sweep seed
+     - Start phase (degrees)
+   * - 0, 3
+     - +100
+     - -100
+     - 920
+     - 2 (the weak draw)
+     - 135, 250
+   * - 1, 2
+     - +100
+     - -100
+     - 920
+     - 3, 7
+     - 15, 250
+   * - 4, 5
+     - +100
+     - +100, 0
+     - 920
+     - 2
+     - 135
+   * - 6
+     - +100
+     - -100
+     - 1130
+     - 2
+     - 135
+   * - 7
+     - +100
+     - -100
+     - 920
+     - 1
+     - 135
+
+In the sweep the weak draw starts with its own ``INCREMENT``. On the bus its two configuration words take its first two samples, and its first step uses the reset ``INCREMENT``, so its timing starts elsewhere, and the model locks it at symbols 703 and 676 here. The model loses channel 1 (seed 3), whose timing integrator ends acquisition at -14,051 as the weak draw's does in the sweep, and locks the others by symbol 703. The release RTL locks channel 1 at symbol 237, and it aligns channel 2 (seed 7) at symbol 234 and loses it again, where the model locks channel 2 at symbol 518. The model is not bit-exact with the RTL, so each loses a different draw of the same condition. On the release RTL the run fails with:
+
+::
+
+   ERROR channel 2 not aligned 1533 symbols after its reset or restart
+   ERROR channel 2 is not locked at the end of the run
+
+It is kept as a failing run and is not in the sign-off's list. That the RTL loses channel 2 through its timing integrator was not checked on internal RTL signals.
+
 Runs
 ----
 
@@ -273,6 +337,10 @@ A run that needs settled channels first waits until every channel has 32 correct
      - Three ``rst_n`` pulses in traffic, each released at a slot phase drawn from the seed, one of them from mode B. Packets at the first edge that takes words and one edge earlier. Between the first two pulses channel 6 gets the weak constant and ``CARRIER_GAIN`` 0x3383, and channels 2, 5 and 3 get tones of kinds 1, 2 and 3. The second pulse's first four words write ``INCREMENT`` 0xD000 to the next four channels, which then get the same samples
      - Relock of every channel, defaults after reset, first header edge, only the later packet used, weak channel decisions at the gain limit, alternating tone decisions, the same first 48 symbols on the four channels with the same samples
      - Reset in mid-traffic, first access after reset (DR2), gain limit of 4.0, ``kg_acquire``, interpolants and Gardner operands beyond the sample range, each channel's first step with its own ``INCREMENT`` (R5.3)
+   * - ``reset_early +seed=3``
+     - As ``reset``, but the tones are judged near symbol 100 as in an earlier form of the run, so the second and third pulses come about 19 us earlier, and the third pulse is held back one more symbol (16 core cycles)
+     - As ``reset``
+     - Relock of a 256-QAM channel at the top of the level range after a reset. Fails on the release 1.0 RTL (channel 1), not in ``design.json``
    * - ``line_reset``
      - Both references stopped across a reset for 17,500 core cycles, then started
      - Frame bus low, first status word carries every overflow flag, first frame whole, dropped pairs and relock in the delivered symbols
@@ -285,6 +353,10 @@ A run that needs settled channels first waits until every channel has 32 correct
      - A channelizer restart three words on, then after acquisition one wrong ``smp_slot`` and ``STATUS`` writes 12 cycles before and after a mismatch
      - Flag set, cleared and kept as the order of the words says, realignment and relock of all channels
      - Slot alignment (DR2)
+   * - ``restart``
+     - Loop-gains case in line mode A. The channelizer moves one word on before case word 20,000, so eight words mismatch and the eighth realigns the counter
+     - Every channel aligned before the restart, aligned again within 1,500 symbols of it with its turn found again, and correct from then on
+     - Restart of every channel at a realignment with the loop gains kept, relock of channels 100 ppm off at a timing ``kp`` of 5. Fails on the release 1.0 RTL (channels 3 and 5)
    * - ``fifo``
      - Zero samples with ``INCREMENT`` 0xFFFF, ``N_c`` 0 and ``T_c`` 1024 until every FIFO overflows, then bursts of eight samples near status words, once in line mode A and once in mode B. After a third reset the workload case, and after acquisition ``N_c`` 31 in mode A, then ``N_c`` 0 with ``T_c`` 1024 until every channel overflows, then 31 until the dropped pairs come out, then 24 and 26
      - Overflow flag carried, repeated and cleared as in Overflow flag above in both modes, the same drop timing on every channel. Underflow and overflow on every channel, flags clear while draining, only whole pairs dropped, symbols contiguous otherwise
@@ -301,6 +373,10 @@ A run that needs settled channels first waits until every channel has 32 correct
      - A reset with six channels idle, ``INCREMENT`` 0xD000 written to two of them at the first two words, to two 48 cycles later and to two between their first two words, then the same samples on all six. Another reset and the workload case
      - The same first 48 symbols within each pair, and on the pair written 48 cycles later and the pair written between its first words
      - When a new ``INCREMENT`` enters ``w`` on a channel that is idle after reset
+   * - ``weak_draw``
+     - Weak-draw case in line mode A, eight 4.0 Msym/s channels from the model's acquisition sweep, no packets added
+     - Every channel locked by symbol 1,500 and correct from then on, turn searched. Fails on the release RTL (channel 2)
+     - Timing integrator wound up at the end of acquisition, the acquisition sweep's weak draw
 
 Seeded runs
 -----------
@@ -345,7 +421,20 @@ On the RTL with steering from the first symbol and the present bench, all 24 see
    ERROR channel 1 not aligned 1533 symbols after its reset or restart
    ERROR channel 1 found its alignment at symbol 2780, after its acquisition ended at 1919
 
-The channel aligned at symbol 583, lost the alignment before its window ended and found it again, unturned, at symbol 2,780. Channel 1 of the workload case runs 70 Hz off with the thinnest margin of the case in the reference model (2 LSB at lock). We have not fed that run's bus words to the reference model, so it is open whether the RTL or the acquisition scheme is at fault.
+The channel aligned at symbol 583, lost the alignment before its window ended and found it again, unturned, at symbol 2,780. Channel 1 of the workload case runs 70 Hz off with the thinnest margin of the case in the reference model (2 LSB at lock).
+
+``reset_early`` brings that case back. It is ``reset`` with the tones judged near symbol 100, as in the earlier form, so the second and third pulses come 19.1 us earlier (first-step check at 56,527 ns against 75,658 ns). At seed 3 that form alone passes on the release 1.0 RTL, and so does the ``reset`` run of commit 18c0e7a at the same reset times, but channel 1 behaves as recorded up to its loss: it aligns at symbol 583, loses the alignment and aligns again at symbol 985, inside its window. We do not know what else differed in the recorded run. Holding the third pulse back by one symbol (16 core cycles) gives the recorded failure on the release 1.0 RTL, and the run keeps that delay:
+
+::
+
+   [276467.030 ns] ERROR channel 1 not aligned 1533 symbols after its reset or restart
+   [404750.141 ns] ERROR channels 1 not locked with 256 symbols checked within 40000 core cycles
+   [406941.533 ns] ERROR channel 1 is not locked at the end of the run
+   BENCH FAIL: 3 errors
+
+The channel aligns at symbol 583 and is not aligned again before the end of the run, at about symbol 2,900 (46,797 core cycles, 2.1 s with the Verilator build of ``make bench-seeds``). ``reset_early`` passes at seeds 1 and 2, and ``reset +seed=3`` still passes. With the third pulse moved in steps of 8 core cycles from 0 to 392 cycles later (a scratch plusarg, not committed), the RTL lost channel 1 at 3 of the 50 positions (16, 48 and 168 cycles).
+
+The cause lies in the acquisition scheme, not in the RTL (DFTX reference model, Reset at seed 3). ``+bus_record=<file>`` writes ``rst_n`` and the bus word of every core edge, and ``python3 model/reference.py workload --bus-record <file> --dsp-width 10`` replays them with the resets. On the bus words of the failing run the model and the RTL end acquisition in the same state and both carry theta 9.4 degrees beyond the carrier by symbol 575. The model then escapes at symbol 589 and locks at symbol 597, while the RTL stays on the false rest point.
 
 Switchover on the routed netlist
 --------------------------------
@@ -422,6 +511,7 @@ Limits
 - Theta is not observed. The quadrant counts and the crossing in ``phases`` show where theta must lie if every decision is correct, and the sign-off coverage check shows that the derotator's negative-cosine rows are reached.
 - ``phases`` judges one set of start phases at one seed, with four starts within 3 degrees of an odd multiple of 45 degrees, where either turn is allowed. The bench makes no sweep of the circle. Its generated channels have no symbol-rate offset and no configuration words after the start.
 - ``phases`` does not see steering that pulls toward no corner. With every steering point steered toward the corner of the first quadrant (``tests/cases/fault_first_quadrant_corner.patch``), the four quadrants' pulls cancel on average, yet every channel of ``phases`` still locked, at symbols 487 to 903 against 0 to 417 on the RTL, within the 1,500-symbol rule. The ``workload`` run catches the fault (channel 0 not aligned 1,533 symbols after its reset), and the sign-off plants it with that run as the catch.
+- ``restart`` restarts the channels at one position of the case. In the reference model channels 3 and 5 fail at 125 and 127 of 200 restart positions and relock wherever they start within 0.1 symbol of a symbol centre (DFTX reference model, Restart at a timing kp of 5), so the same RTL can pass the run with the restart moved.
 - The corner steering is not needed for the carrier phases of ``loop_gains``. With it removed, the reference model still locks channels 5 and 7 (within 829 symbols) and, at ``DSP_WIDTH`` 10, channel 3, because the decision-directed loop pulls in from 12 to 15 degrees in most draws. The case shows the pull-in range, not the need for the steering.
 
 Coverage

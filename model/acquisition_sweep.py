@@ -9,8 +9,8 @@ from pathlib import Path
 import numpy as np
 
 import reference
-from channelizer import FULL_SAMPLE_RATE, SAMPLE_LIMIT, channel_waveform, random_symbols
-from cases import ROLL_OFF, SNR_DB
+from channelizer import FULL_SAMPLE_RATE, SAMPLE_LIMIT
+from cases import SWEEP_SYMBOLS, sweep_draw
 from demodulator import CARRIER_GAIN_RESET
 
 RATES = {
@@ -18,8 +18,10 @@ RATES = {
     "4.0": (4.0e6, 3, 5),
 }
 LEVELS = (920, 1130)
-SYMBOLS = 2500
+SETTLED_GAIN = 2048 * 256 / 252
+SYMBOLS = SWEEP_SYMBOLS
 DEMODULATOR = None
+REPEATS = (0, 0)
 
 
 def default_phases():
@@ -43,9 +45,10 @@ def load_demodulator(path, settings):
     return module
 
 
-def start(path, settings):
-    global DEMODULATOR
+def start(path, settings, repeats=(0, 0)):
+    global DEMODULATOR, REPEATS
     DEMODULATOR = load_demodulator(path, settings)
+    REPEATS = repeats
 
 
 # ONE CHANNEL
@@ -54,17 +57,8 @@ def simulate(point):
     qam256, rate, phase, offset_hz, ppm, level, seed, dsp_width, carrier_gain = point
     symbol_rate, numerator, denominator = RATES[rate]
     sample_rate = FULL_SAMPLE_RATE * numerator / denominator
-    actual_rate = symbol_rate * (1 + ppm * 1e-6)
-
-    # The start phase is left out of the draw, so every phase of a grid point sees the same data,
-    # noise and timing phase, and a failure that follows the timing shows at every phase.
-    rng = np.random.default_rng([seed, qam256, int(symbol_rate), int(offset_hz) + 1000, int(ppm) + 1000, level])
-
-    timing_phase = rng.uniform(0, 1)
-    samples = int(SYMBOLS * sample_rate / symbol_rate) + 8
-    points, codes = random_symbols(rng, int(samples / sample_rate * actual_rate + timing_phase) + 30, qam256)
-    sample_i, sample_q = channel_waveform(points, actual_rate, sample_rate, samples, timing_phase, ROLL_OFF,
-                                          phase, offset_hz, level, SNR_DB, rng)
+    sample_i, sample_q, codes, timing_phase = sweep_draw(qam256, symbol_rate, sample_rate, phase, offset_hz, ppm,
+                                                         level, seed, SYMBOLS)
 
     # A turned constellation at the top level can exceed the 12-bit range, which the bus saturates.
     clipped = int(np.sum(np.abs(sample_i) > SAMPLE_LIMIT) + np.sum(np.abs(sample_q) > SAMPLE_LIMIT))
@@ -75,13 +69,21 @@ def simulate(point):
     settings = DEMODULATOR.Settings(increment=increment, reciprocal=DEMODULATOR.reciprocal(increment),
                                     qam256=qam256, carrier_gain=carrier_gain)
     channel = DEMODULATOR.Channel(settings, dsp_width)
-    for i, q in zip(sample_i.tolist(), sample_q.tolist()):
-        channel.advance((i, q))
-    return channel, codes.tolist(), clipped
+
+    # configuration words in the channel's slot, each in place of a sample
+    every, until = REPEATS
+    period = round(every * 2 * 65536 / increment) if every else 0
+    last = until * 2 * 65536 / increment
+    for k, (i, q) in enumerate(zip(sample_i.tolist(), sample_q.tolist())):
+        if period and k and k % period == 0 and k < last:
+            channel.advance(None)
+        else:
+            channel.advance((i, q))
+    return channel, codes.tolist(), clipped, timing_phase
 
 
 def run(point):
-    channel, codes, clipped = simulate(point)
+    channel, codes, clipped, _ = simulate(point)
     result = reference.assess_segment(channel.trace, codes)
     locked = result["locked_symbols"] > 0 and result["lock"] <= reference.LOCK_LIMIT
 
@@ -90,8 +92,16 @@ def run(point):
     first = DEMODULATOR.ACQUISITION_SYMBOLS
     carrier = phase + 360 * offset_hz * first / (RATES[rate][0] * (1 + ppm * 1e-6))
     residual = (channel.trace[first]["theta"] * 360 / 65536 - carrier + 45) % 90 - 45
+
+    # gain against the level's settled gain, steering symbols and symbols over a repeated sample
+    settled = SETTLED_GAIN / point[5]
+    coarse = first - DEMODULATOR.FINE_STEERING_SYMBOLS + 1
+    acquiring = channel.trace[:first]
+    gain = (channel.trace[coarse - 1]["g"] / settled, channel.trace[first - 1]["g"] / settled)
+    steered = (sum(e["steered"] for e in acquiring[:coarse]), sum(e["steered"] for e in acquiring[coarse:]))
+    held = sum(e["held"] for e in acquiring)
     return (point, result["lock"], result["turn"], result["errors"], result["decisions"], locked, clipped,
-            result["acquired"], result["disturbed"], residual)
+            result["acquired"], result["disturbed"], residual, gain, steered, held)
 
 
 # REPORT
@@ -122,6 +132,13 @@ def summarize(results, band):
     lines.append(f"theta at the end of acquisition: {np.sqrt(np.mean(residuals ** 2)):.2f} deg rms, "
                  f"{np.sum(np.abs(residuals) > 3)} runs beyond 3 deg, {np.sum(np.abs(residuals) > 5)} beyond 5 deg, "
                  f"worst {np.abs(residuals).max():.1f} deg")
+    gains = np.array([r[10] for r in results])
+    steered = np.array([r[11] for r in results])
+    lines.append(f"gain against its settled value at symbols 257 and 512: mean {gains[:, 0].mean():.3f} and "
+                 f"{gains[:, 1].mean():.3f}, lowest {gains[:, 0].min():.3f} and {gains[:, 1].min():.3f}")
+    lines.append(f"steering symbols per run, coarse and fine: mean {steered[:, 0].mean():.1f} and "
+                 f"{steered[:, 1].mean():.1f}, fewest {steered[:, 0].min()} and {steered[:, 1].min()}")
+    lines.append(f"symbols over a repeated sample in acquisition: {np.mean([r[12] for r in results]):.1f} per run")
     turns = {}
     for r in results:
         if r[5]:
@@ -153,7 +170,8 @@ def summarize(results, band):
     for r in sorted(failed, key=lambda r: r[0][2]):
         lock = "never" if r[1] >= r[4] else f"lock {r[1]}"
         lines.append(f"  {describe(r[0])}: {lock}, turn {r[2]}, errors {r[3]}, 100 correct from {r[7]}, "
-                     f"{r[8]} wrong after that, theta {r[9]:+.1f} deg off at symbol {first_tracking}")
+                     f"{r[8]} wrong after that, theta {r[9]:+.1f} deg off at symbol {first_tracking}, "
+                     f"gain {r[10][1]:.3f}, steered {r[11][0]}+{r[11][1]}")
     return lines
 
 
@@ -179,26 +197,35 @@ def main():
     parser.add_argument("--demodulator", help="demodulator.py to run instead of the model's own")
     parser.add_argument("--set", type=parse_setting, action="append", default=[],
                         help="NAME=VALUE, a constant of the demodulator module for a trial")
+    parser.add_argument("--config-every", type=int, default=0,
+                        help="put a configuration word in the channel's slot every so many symbols")
+    parser.add_argument("--config-until", type=int, default=512,
+                        help="last symbol before which configuration words are put")
     args = parser.parse_args()
 
     grid = list(itertools.product([1 if q == 256 else 0 for q in args.qam], args.rates, args.phases, args.offsets,
                                   args.ppm, args.levels, args.seeds, [args.dsp_width], args.carrier_gain))
-    start(args.demodulator, args.set)
+    repeats = (args.config_every, args.config_until)
+    start(args.demodulator, args.set, repeats)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     began = time.time()
-    with multiprocessing.Pool(args.processes, initializer=start, initargs=(args.demodulator, args.set)) as pool:
+    with multiprocessing.Pool(args.processes, initializer=start,
+                              initargs=(args.demodulator, args.set, repeats)) as pool:
         results = pool.map(run, grid, chunksize=4)
     elapsed = time.time() - began
 
     with open(out / "runs.csv", "w") as handle:
         handle.write("qam,msym,phase_deg,offset_hz,rate_ppm,level,seed,dsp_width,carrier_gain,lock,turn_deg,errors,"
-                     "decisions,locked,clipped,acquired,disturbed,residual_deg\n")
-        for point, lock, turn, errors, decisions, locked, clipped, acquired, disturbed, residual in results:
+                     "decisions,locked,clipped,acquired,disturbed,residual_deg,gain_257,gain_512,steered_coarse,"
+                     "steered_fine,held\n")
+        for (point, lock, turn, errors, decisions, locked, clipped, acquired, disturbed, residual, gain, steered,
+             held) in results:
             qam256, rate, phase, offset_hz, ppm, level, seed, dsp_width, carrier_gain = point
             handle.write(f"{256 if qam256 else 64},{rate},{phase:g},{offset_hz:g},{ppm:g},{level},{seed},"
                          f"{dsp_width},0x{carrier_gain:04X},{lock},{turn},{errors},{decisions},{int(locked)},{clipped},"
-                         f"{acquired},{disturbed},{residual:.2f}\n")
+                         f"{acquired},{disturbed},{residual:.2f},{gain[0]:.4f},{gain[1]:.4f},{steered[0]},{steered[1]},"
+                         f"{held}\n")
 
     lines = [" ".join(sys.argv[1:]), f"{len(grid)} runs in {elapsed:.0f} s with {args.processes} processes"]
     lines += summarize(results, args.band)

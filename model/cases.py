@@ -10,12 +10,13 @@ SNR_DB = 40.0
 PHASE_LIMIT_DEG = 5.0
 OFFSET_LIMIT_HZ = 100.0
 SPAN = 24
+SWEEP_SYMBOLS = 2500
 
 
 class ChannelSpec:
     def __init__(self, qam256, symbol_rate, mean_abs, phase_deg, offset_hz, timing_phase,
                  rate_numerator=1, rate_denominator=1, timing_gain=TIMING_GAIN_RESET,
-                 carrier_gain=CARRIER_GAIN_RESET, rate_offset_ppm=0.0):
+                 carrier_gain=CARRIER_GAIN_RESET, rate_offset_ppm=0.0, draw_seed=None):
         self.qam256 = qam256
         self.symbol_rate = symbol_rate
         self.rate_offset_ppm = rate_offset_ppm
@@ -27,6 +28,7 @@ class ChannelSpec:
         self.rate_denominator = rate_denominator
         self.timing_gain = timing_gain
         self.carrier_gain = carrier_gain
+        self.draw_seed = draw_seed
 
     @property
     def sample_rate(self):
@@ -134,10 +136,51 @@ def loop_gains(rng):
     return specs
 
 
-CASES = {"workload": (workload, 11), "mixed": (mixed, 23), "loop_gains": (loop_gains, 31)}
+def weak_draw(rng):
+    # Every channel is a draw of the acquisition sweeps, taken over with its data, noise and timing phase.
+    # Channels 0 and 3 carry the sweep's weak draw (+100 Hz, -100 ppm, 920 LSB, seed 2) at start phases
+    # where the sweep lost it. On the bus its two configuration words and the first step at the reset
+    # INCREMENT move its timing start, and the model then locks it late. Channels 1 and 2 carry seeds 3
+    # and 7 of the same condition, which the model (channel 1) and the release RTL (channel 2) lose on
+    # the bus. Channels 4 to 7 carry neighbouring draws that lock.
+    rows = [
+        # phase deg, offset Hz, symbol rate ppm, mean |I|+|Q|, sweep seed
+        (135.0, 100.0, -100.0, 920, 2),
+        (15.0, 100.0, -100.0, 920, 3),
+        (250.0, 100.0, -100.0, 920, 7),
+        (250.0, 100.0, -100.0, 920, 2),
+        (135.0, 100.0, 100.0, 920, 2),
+        (135.0, 100.0, 0.0, 920, 2),
+        (135.0, 100.0, -100.0, 1130, 2),
+        (135.0, 100.0, -100.0, 920, 1),
+    ]
+    return [ChannelSpec(qam256=1, symbol_rate=4.0e6, mean_abs=level, phase_deg=phase, offset_hz=offset,
+                        timing_phase=None, rate_numerator=3, rate_denominator=5, rate_offset_ppm=rate_ppm,
+                        draw_seed=seed)
+            for phase, offset, rate_ppm, level, seed in rows]
+
+
+CASES = {"workload": (workload, 11), "mixed": (mixed, 23), "loop_gains": (loop_gains, 31),
+         "weak_draw": (weak_draw, 41)}
 
 
 # WAVEFORMS
+
+def sweep_draw(qam256, symbol_rate, sample_rate, phase_deg, offset_hz, rate_offset_ppm, mean_abs, seed,
+               symbols=SWEEP_SYMBOLS):
+    """Samples, sent containers and timing phase of one channel of the acquisition sweeps."""
+    # The start phase is left out of the draw, so every phase of a grid point sees the same data,
+    # noise and timing phase, and a failure that follows the timing shows at every phase.
+    rng = np.random.default_rng([seed, qam256, int(symbol_rate), int(offset_hz) + 1000, int(rate_offset_ppm) + 1000,
+                                 mean_abs])
+    actual_rate = symbol_rate * (1 + rate_offset_ppm * 1e-6)
+    timing_phase = rng.uniform(0, 1)
+    samples = int(symbols * sample_rate / symbol_rate) + 8
+    points, codes = random_symbols(rng, int(samples / sample_rate * actual_rate + timing_phase) + 30, qam256)
+    sample_i, sample_q = channel_waveform(points, actual_rate, sample_rate, samples, timing_phase, ROLL_OFF,
+                                          phase_deg, offset_hz, mean_abs, SNR_DB, rng)
+    return sample_i, sample_q, codes, timing_phase
+
 
 def build(name, cycles=CYCLES, roll_off=ROLL_OFF, snr_db=SNR_DB):
     table, seed = CASES[name]
@@ -149,12 +192,22 @@ def build(name, cycles=CYCLES, roll_off=ROLL_OFF, snr_db=SNR_DB):
     for channel, spec in enumerate(specs):
         pattern = valid_pattern(revolutions, spec.rate_numerator, spec.rate_denominator)
         sample_count = int(pattern.sum())
-        ratio = spec.sample_rate / spec.actual_symbol_rate
-        symbol_count = int(np.ceil(sample_count / ratio + spec.timing_phase)) + SPAN
-        points, codes = random_symbols(rng, symbol_count, spec.qam256)
-        sample_i, sample_q = channel_waveform(points, spec.actual_symbol_rate, spec.sample_rate, sample_count,
-                                              spec.timing_phase, roll_off, spec.phase_deg, spec.offset_hz,
-                                              spec.mean_abs, snr_db, rng)
+        if spec.draw_seed is None:
+            ratio = spec.sample_rate / spec.actual_symbol_rate
+            symbol_count = int(np.ceil(sample_count / ratio + spec.timing_phase)) + SPAN
+            points, codes = random_symbols(rng, symbol_count, spec.qam256)
+            sample_i, sample_q = channel_waveform(points, spec.actual_symbol_rate, spec.sample_rate, sample_count,
+                                                  spec.timing_phase, roll_off, spec.phase_deg, spec.offset_hz,
+                                                  spec.mean_abs, snr_db, rng)
+        else:
+            # The sweep's samples beyond the case are drawn and dropped, so the noise level is the sweep's.
+            sample_i, sample_q, codes, timing_phase = sweep_draw(spec.qam256, spec.symbol_rate, spec.sample_rate,
+                                                                 spec.phase_deg, spec.offset_hz, spec.rate_offset_ppm,
+                                                                 spec.mean_abs, spec.draw_seed)
+            if len(sample_i) < sample_count:
+                raise ValueError(f"{name} channel {channel}: the sweep draw has only {len(sample_i)} samples")
+            sample_i, sample_q = sample_i[:sample_count], sample_q[:sample_count]
+            spec.timing_phase = round(timing_phase, 4)
         peak = int(max(np.abs(sample_i).max(), np.abs(sample_q).max()))
         if peak > SAMPLE_LIMIT:
             raise ValueError(f"{name} channel {channel} clips (peak {peak})")
@@ -165,7 +218,6 @@ def build(name, cycles=CYCLES, roll_off=ROLL_OFF, snr_db=SNR_DB):
             "i": sample_i,
             "q": sample_q,
             "codes": codes,
-            "points": points,
             "peak": peak,
         })
 

@@ -16,6 +16,8 @@ FINE_STEERING_POWER_256 = 21760
 FINE_STEERING_POWER_64 = 20736
 FINE_STEERING_SHIFT = 5
 SETTLED_SYMBOLS = 1024
+ACQUISITION_TIMING_KP = 15    # largest timing kp while acquiring, 15 as in release 1.0
+TIMING_HOLD_SYMBOLS = 0
 HISTORY_SAMPLES = 6
 GAIN_FRACTION = 24
 PHASE_FRACTION = 8
@@ -187,7 +189,7 @@ class Channel:
     def symbol(self, y, t):
         s = self.settings
         timing_error = self.gardner(y)
-        self.slip(y)
+        slipped = self.slip(y)
 
         # narrower timing and carrier loops from symbol 1,025 on
         settled = self.count >= SETTLED_SYMBOLS
@@ -198,9 +200,12 @@ class Channel:
         # Near 7.15 Msym/s the w clamp would otherwise cut only the positive half of its
         # self-noise and leave the timing late by up to 0.06 symbol.
         timing_ki = min(s.timing_ki + 1, 15) if settled else s.timing_ki
-        candidate = self.integrator + shift_right(timing_error << INTEGRATOR_FRACTION, timing_ki)
+        timing_kp = min(s.timing_kp, ACQUISITION_TIMING_KP) if self.acquisition > 0 else s.timing_kp
+        candidate = self.integrator
+        if self.count > TIMING_HOLD_SYMBOLS:
+            candidate += shift_right(timing_error << INTEGRATOR_FRACTION, timing_ki)
         room = 0x10000 - s.increment
-        proportional = clamp(shift_right(timing_error, s.timing_kp), -room, room)
+        proportional = clamp(shift_right(timing_error, timing_kp), -room, room)
         rate = s.increment + proportional + (candidate >> INTEGRATOR_FRACTION)
         if 0 <= rate <= 0x10000:
             self.integrator = candidate
@@ -289,8 +294,11 @@ class Channel:
             "middle": self.middle,
             "timing_error": timing_error,
             "w": self.rate,
+            "s": self.integrator,
+            "slipped": self.slipped,
             "g": self.gain / (1 << GAIN_FRACTION),
             "theta": angle,
+            "f": self.frequency,
             "z": (z_i, z_q),
             "decision": (d_i, d_q),
             "code": code,
@@ -305,14 +313,17 @@ class Channel:
     # takes the next mid-point as a symbol.
 
     def slip(self, y):
+        self.slipped = False
         if self.count >= SLIP_SYMBOLS:
-            return
+            return False
         self.slip_sum += (abs(self.operand(self.middle[0])) + abs(self.operand(self.middle[1]))
                           - abs(self.operand(y[0])) - abs(self.operand(y[1])))
         if self.count % SLIP_BLOCK == SLIP_BLOCK - 1:
             if self.slip_sum > 0:
                 self.symbol_next = True
+                self.slipped = True
             self.slip_sum = 0
+        return self.slipped
 
     # GARDNER DETECTOR
 

@@ -4,6 +4,7 @@ from pathlib import Path
 
 import numpy as np
 
+import demodulator
 from channelizer import SLOTS, bus_word, config_word, parse_bus
 from demodulator import (ACQUISITION_SYMBOLS, CARRIER_GAIN_RESET, INCREMENT_RESET, TIMING_GAIN_RESET, Channel,
                          Settings)
@@ -39,6 +40,18 @@ def read_case(name, folder=CASE_FOLDER):
     return np.array(words, dtype=np.int64), codes
 
 
+def read_bus_record(path):
+    """Bus words of a testbench run and whether the block takes each one.
+
+    The record has rst_n and the bus word at every rising core_clk edge. The block takes a word
+    from the second edge after rst_n rises, as in the DFTX interface note (Reset).
+    """
+    values = np.array(read_hex(path, 9), dtype=np.int64)
+    rst_n = (values >> 32) & 1
+    active = (rst_n == 1) & (np.concatenate(([0], rst_n[:-1])) == 1)
+    return values & 0xFFFFFFFF, active
+
+
 # BUS-LEVEL DEMODULATOR
 
 def split_config(word):
@@ -47,15 +60,33 @@ def split_config(word):
 
 class Block:
     def __init__(self, timing_gain=TIMING_GAIN, carrier_gain=CARRIER_GAIN, dsp_width=12):
+        self.timing_gain = timing_gain
+        self.carrier_gain = carrier_gain
         self.channels = [Channel(Settings(timing_gain, carrier_gain), dsp_width) for _ in range(SLOTS)]
         self.counter = None
         self.mismatches = 0
         self.slot_error = False
         self.writes = []
 
-    def run(self, words, restart_cycle=None):
+    def reset(self, cycle):
+        self.counter = None
+        self.mismatches = 0
+        self.slot_error = False
+        for channel in self.channels:
+            channel.settings = Settings(self.timing_gain, self.carrier_gain)
+            channel.restart(cycle)
+
+    def run(self, words, restart_cycle=None, active=None):
         valid, cfg, slot, data_i, data_q = parse_bus(words)
+        taking = False
         for cycle in range(len(words)):
+            if active is not None:
+                if not active[cycle]:
+                    if taking:
+                        self.reset(cycle)
+                    taking = False
+                    continue
+                taking = True
             if cycle == restart_cycle:
                 for channel in self.channels:
                     channel.restart(cycle)
@@ -245,14 +276,36 @@ def run_case(name, folder=CASE_FOLDER, timing_gain=TIMING_GAIN, carrier_gain=CAR
     return block, results
 
 
+def run_record(path, name, folder=CASE_FOLDER, timing_gain=TIMING_GAIN, carrier_gain=CARRIER_GAIN, dsp_width=12):
+    """Replay a testbench bus record, with its resets, and judge each stretch against the case's symbols."""
+    words, active = read_bus_record(path)
+    _, codes = read_case(name, folder)
+    block = Block(timing_gain, carrier_gain, dsp_width).run(words, active=active)
+    results = [assess(block.channels[c], codes[c]) for c in range(SLOTS)]
+    return block, results
+
+
 def symbol_trace(name, channel, folder=CASE_FOLDER, timing_gain=TIMING_GAIN, carrier_gain=CARRIER_GAIN,
-                 dsp_width=12):
+                 dsp_width=12, restart_cycle=None, config_every=None):
     """Per-symbol trace of one channel: list of dicts, one per symbol interpolant."""
-    block, _ = run_case(name, folder, timing_gain, carrier_gain, dsp_width)
+    block, _ = run_case(name, folder, timing_gain, carrier_gain, dsp_width, restart_cycle, config_every=config_every)
     return block.channels[channel].trace
 
 
 # COMMAND LINE
+
+def parse_setting(text):
+    name, _, value = text.partition("=")
+    return name, int(value, 0)
+
+
+def apply_settings(settings):
+    """Set constants of the demodulator module for a trial."""
+    for name, value in settings:
+        if not hasattr(demodulator, name):
+            raise SystemExit(f"demodulator has no {name}")
+        setattr(demodulator, name, value)
+
 
 def judge(result, limit, stressed):
     if stressed:
@@ -280,7 +333,15 @@ def main():
     parser.add_argument("--restart-cycle", type=int, help="restart every channel at this core cycle")
     parser.add_argument("--config-every", type=int, help="put a configuration word in every channel's slot "
                                                          "every so many symbols")
+    parser.add_argument("--bus-record", help="replay the bus words and resets of a testbench run (+bus_record), "
+                                             "judged against the one case given")
+    parser.add_argument("--set", type=parse_setting, action="append", default=[],
+                        help="NAME=VALUE, a constant of the demodulator module for a trial")
     args = parser.parse_args()
+    apply_settings(args.set)
+
+    if args.bus_record:
+        return replay(args)
 
     failures = 0
     for name in args.cases:
@@ -298,6 +359,27 @@ def main():
                 part = " after restart" if number else ""
                 print(describe(name, c, part, result, ok))
     print(f"{failures} channel(s) failed")
+    return 1 if failures else 0
+
+
+def replay(args):
+    # A stretch that carried the bench's own stimulus (weak, tone or twin samples) fails against the case, so
+    # every stretch is printed and only the last one, after the final reset, decides the exit status.
+    if len(args.cases) != 1:
+        print("--bus-record needs exactly one case")
+        return 2
+    name = args.cases[0]
+    block, results = run_record(args.bus_record, name, args.folder, args.timing_gain, args.carrier_gain,
+                                args.dsp_width)
+    failures = 0
+    for c, segments in enumerate(results):
+        starts = [cycle for cycle, _ in block.channels[c].restarts]
+        for number, result in enumerate(segments):
+            ok = judge(result, args.lock_limit, False)
+            last = number == len(segments) - 1
+            failures += last and not ok
+            print(describe(name, c, f" from cycle {starts[number] or 0}", result, ok))
+    print(f"{failures} channel(s) failed after the last reset")
     return 1 if failures else 0
 
 

@@ -49,9 +49,9 @@ Each run is recorded in `runs/`.
 
 - The kit's antenna deck made stricter, in which a diode excuses only the net that it sits on, marks three nets of run 20's layout: the core clock tree leaf into SRAM 0's write clock pin at a ratio of 249.2 against 200, which has no diode because the flow puts diodes only on the SRAMs' signal pins, and two logic nets at 200.6 and 200.7. The kit's deck and the sign-off's antenna check pass. It was found after run 20 was built, and it is not repaired (Design review, R5.7).
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
-- Carrier acquisition from any start phase: the reference model locked 20,282 of 20,304 swept channels within 1,500 symbols. The 22 others are scattered over the circle, 18 of them one draw (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB) that the decision-directed loop loses in early tracking, for a reason not found (DFTX reference model, Open issues). Two findings of the case review were not changed: symbols over repeated samples still move the gain in acquisition, and an input that needs a gain near 3 may not have settled when steering starts (Design review, R5.1d and R5.1e).
+- Carrier acquisition from any start phase: the reference model locked 20,282 of 20,304 swept channels within 1,500 symbols. The 22 others are scattered over the circle, 18 of them one draw (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB) that the decision-directed loop loses in early tracking. The timing integrator ends acquisition wound up and the timing then runs 0.07 to 0.11 symbol off. Holding it over the slip window locks the draw but loses two other channels, so no fix is chosen, and the bench's `weak_draw` run fails on the release RTL (DFTX reference model, Weak draw). Two findings of the case review were not changed: symbols over repeated samples still move the gain in acquisition, and an input that needs a gain near 3 may not have settled when steering starts (Design review, R5.1d and R5.1e).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
-- While the bench was being changed, `test=reset` at seed 3 lost channel 1 after the third reset and found it again only after 2,780 symbols. The final bench moves the later resets and the run passes, so the cause is hidden, not known (DFTX testbench, Seeded runs).
+- `test=reset_early +seed=3` loses channel 1 after its third reset on the release 1.0 RTL (channel 1 not aligned 1,533 symbols after the reset). It is the reset run with the later resets where an earlier form of the bench put them, the third one symbol later. The reference model, fed the same bus words, hands over to tracking in the same state (theta 4 degrees beyond the carrier, the gain 3.5 % high) and loses the channel the same way for 75 symbols, so the acquisition scheme is at fault. The fix is not found (DFTX reference model, Reset at seed 3).
 - A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
