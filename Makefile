@@ -49,16 +49,22 @@ early: $(BUILD)/3_2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# The whole flow to GDS, then the sign-off command and the project's own checks.
+# The whole flow to GDS and the functional ECO on its routed database, then the
+# sign-off command on both configurations and the project's own checks on both.
 # Every step runs, and the target fails at the end if any of them failed.
-# The sign-off command runs beside the own checks, which read only the flow's results.
-# The own checks go in three lanes side by side, one target at a time in each lane,
-# each target with up to four jobs: the netlist simulations, their bad inputs, and
-# the rest. Only the first lane touches flow targets (the bad floorplans).
-OWN_LANES := "check-physical check-physical-bad paths bench-bad bench-seeds views views-bad" "sims" "sim-bad"
-signoff: $(BUILD)/6_final.gds
-	@failed=""; mkdir -p build; rm -f build/signoff.status build/lane_*.failed; \
-	( signoff run $(SIGNOFF_CONFIG) > build/signoff.log 2>&1; echo $$? > build/signoff.status ) & \
+# The sign-off runs go beside the own checks, which read only the flow's results.
+# The own checks go in lanes side by side, one target at a time in each lane,
+# each target with up to four jobs. Only the first lane touches flow targets
+# (the bad floorplans).
+SIGNOFF_CONFIGS := dftx dftx_eco1
+OWN_LANES := "check-physical check-physical-bad paths bench-bad bench-seeds views views-bad" "sims" "sim-bad" \
+  "eco1-check-physical eco1-paths eco1-bench-seeds eco1-views eco1-views-bad eco1-antenna eco1-antenna-bad" \
+  "eco1-sims" "eco1-sim-bad"
+signoff: $(BUILD)/6_final.gds $(ECO)/6_final.gds
+	@mkdir -p build; rm -f build/signoff_*.status build/lane_*.failed; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  ( signoff run signoff/$$config.toml > build/signoff_$$config.log 2>&1; echo $$? > build/signoff_$$config.status ) & \
+	done; \
 	lane=0; for targets in $(OWN_LANES); do \
 	  lane=$$((lane + 1)); \
 	  ( for target in $$targets; do \
@@ -66,9 +72,12 @@ signoff: $(BUILD)/6_final.gds
 	      cat build/lane_$$target.log; \
 	    done ) & \
 	done; \
-	wait; cat build/signoff.log; \
+	wait; \
 	failed="$$(cat build/lane_*.failed 2>/dev/null | tr '\n' ' ')"; \
-	[ "$$(cat build/signoff.status 2>/dev/null)" = 0 ] || failed="$$failed signoff"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  cat build/signoff_$$config.log; \
+	  [ "$$(cat build/signoff_$$config.status 2>/dev/null)" = 0 ] || failed="$$failed signoff:$$config"; \
+	done; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -2,14 +2,15 @@
 
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
-SEEDS_DIR := build/bench_seeds
+SEEDS_DIR ?= build/bench_seeds
+SEEDS_DESIGN ?= design.json
 SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12
 SEED_TESTS := reset config
 SEEDS_JOBS := 4
 SEEDS_TIMEOUT := 600
-SEEDS_RTL = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-SEEDS_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-SEEDS_TIMESCALE = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+SEEDS_RTL = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(SEEDS_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+SEEDS_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SEEDS_DESIGN)"))["bench"]["top"])')
+SEEDS_TIMESCALE = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SEEDS_DESIGN)"))["bench"]["timescale"])')
 SEEDS_SRAM := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_2P_512x16_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 

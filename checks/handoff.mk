@@ -4,7 +4,7 @@
 # than the final database, or views that make would rebuild, stop the target.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
-HANDOFF_SIGNOFF_LOG ?= build/signoff.log
+HANDOFF_SIGNOFF_LOG ?= build/signoff_dftx.log
 HANDOFF_NOTES := doc/integration.rst
 HANDOFF_SDF_CORNERS := slow fast
 HANDOFF_OPENROAD := openroad -no_init -threads 4 -exit

@@ -14,7 +14,7 @@ ECO_OPENROAD = SETTINGS_EDIT=eco/settings.tcl /usr/bin/time -f "elapsed %e s, pe
 ECO_ROUTE_OPENROAD = SETTINGS_EDIT=eco/settings.tcl /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -threads 8 -exit
 ECO_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: eco1-source eco1-before eco1-synth eco1 eco1-final
+.PHONY: eco1-source eco1-before eco1-synth eco1 eco1-final eco1-antenna eco1-antenna-bad
 
 # PATCHED COPIES
 # eco1/src holds every patch, eco1/before only the test patch on the frozen RTL,
@@ -58,12 +58,46 @@ $(ECO)/changes.tcl: $(ECO)/1_synth.v $(BUILD)/1_synth.v eco/compare_netlists.py
 	  | tee $(ECO)/changes.txt
 	mv $@.new $@
 
+# STRICTER ANTENNA READING
+# The kit's antenna deck credits a net with a diode that only a higher metal joins.
+# The copy made here excuses a net only by a diode on that net. It is written into
+# the build folder from the kit's deck at run time.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_DECK := $(ECO)/strict_antenna.drc
+$(STRICT_DECK): $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(ECO)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.new
+	@if cmp -s $< $@.new; then echo "the stricter antenna deck is the kit's deck unchanged"; exit 1; fi
+	mv $@.new $@
+# strict_antenna(GDS, report). The deck takes a relative report path from the GDS's folder.
+define strict_antenna
+	klayout -b -r $(STRICT_DECK) -rd input=$(1) -rd topcell=dftx -rd report=$(abspath $(2)).new > $(2).log 2>&1 \
+	  || { tail -5 $(2).log; exit 1; }
+	mv $(2).new $(2)
+endef
+$(ECO)/start_antenna.lyrdb: $(BUILD)/6_final.gds $(STRICT_DECK)
+	$(call strict_antenna,$(BUILD)/6_final.gds,$@)
+$(ECO)/antenna_boxes.tcl: $(ECO)/start_antenna.lyrdb eco/antenna_markers.py
+	$(PYTHON) eco/antenna_markers.py $< --tcl $@
+$(ECO)/final_antenna.lyrdb: $(ECO)/6_final.gds $(STRICT_DECK)
+	$(call strict_antenna,$(ECO)/6_final.gds,$@)
+
+# The ECO's layout must carry no marker of the stricter reading. Its failing case
+# is release 1.0's layout, which carries three.
+eco1-antenna: $(ECO)/final_antenna.lyrdb
+	$(PYTHON) eco/antenna_markers.py $< --none
+eco1-antenna-bad: $(ECO)/start_antenna.lyrdb
+	@if $(PYTHON) eco/antenna_markers.py $< --none > $(ECO)/antenna_bad.log 2>&1; then \
+	  cat $(ECO)/antenna_bad.log; echo "eco1-antenna-bad: release 1.0's layout passed"; exit 1; fi
+	@cat $(ECO)/antenna_bad.log; echo "eco1-antenna-bad: failed on release 1.0's layout, as it must"
+
 # ECO ON THE ROUTED DATABASE
-$(ECO)/eco.hash: $(ECO)/synth.hash eco/compare_netlists.py eco/functional.tcl eco/route.tcl eco/settings.tcl $(COMMON) FORCE
+$(ECO)/eco.hash: $(ECO)/synth.hash eco/compare_netlists.py eco/antenna_markers.py eco/functional.tcl eco/route.tcl eco/settings.tcl $(COMMON) FORCE
 	$(hash)
-$(ECO)/5_1_eco_grt.odb: $(ECO)/eco.hash $(ECO)/changes.tcl $(BUILD)/6_final.gds
+$(ECO)/5_1_eco_grt.odb: $(ECO)/eco.hash $(ECO)/changes.tcl $(ECO)/antenna_boxes.tcl $(BUILD)/6_final.gds
 	@mkdir -p $(ECO)/logs
-	ECO_START=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final ECO_CHANGES=$(ECO)/changes.tcl \
+	ECO_START=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final ECO_CHANGES=$(ECO)/changes.tcl ECO_ANTENNA=$(ECO)/antenna_boxes.tcl \
 	  $(ECO_ROUTE_OPENROAD) eco/functional.tcl > $(ECO)/logs/5_1_eco.log 2>&1 || { tail -5 $(ECO)/logs/5_1_eco.log; exit 1; }
 	@grep -E '^(ECO|SRAM clock|start|ECO cells)' $(ECO)/logs/5_1_eco.log
 $(ECO)/6_final.odb: $(ECO)/5_1_eco_grt.odb
@@ -95,3 +129,16 @@ $(ECO)/reports/final.png: $(ECO)/6_final.odb flow/image.tcl
 
 eco1: $(ECO)/6_final.gds
 eco1-final: $(ECO)/6_final.gds $(ECO)/reports/final.png
+
+# OWN CHECKS ON THE ECO
+# The release's own checks, pointed at the ECO's results and the patched RTL
+ECO_CHECK_VARS := FINAL_ODB=$(ECO)/6_final.odb FINAL_SPEF_SLOW=$(ECO)/6_final_slow.spef \
+  FINAL_SPEF_FAST=$(ECO)/6_final_fast.spef FINAL_NETLIST=$(ECO)/6_final.v FINAL_SDF=$(ECO)/6_final_slow.sdf \
+  FINAL_SDF_FAST=$(ECO)/6_final_fast.sdf FINAL_DESIGN=$(ECO_SOURCE)/design.json NETSIM=build/netsim_eco1 \
+  CHECK_LOGS=build/checks_eco1 SEEDS_DESIGN=$(ECO_SOURCE)/design.json SEEDS_DIR=build/bench_seeds_eco1 \
+  VIEWS_FLOW=$(ECO) VIEWS_DIR=build/views_eco1 VIEWS_WORK=build/views_eco1_work
+ECO_CHECKS := check-physical paths sims sim-bad bench-seeds views views-bad
+
+.PHONY: $(ECO_CHECKS:%=eco1-%)
+$(ECO_CHECKS:%=eco1-%): eco1-%: $(ECO)/6_final.gds $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)

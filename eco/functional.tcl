@@ -191,6 +191,54 @@ foreach sram [macros] {
 }
 puts "SRAM clock pin diodes: $diodes"
 
+# DIODES ON MARKED LOGIC NETS
+# The kit's deck made stricter, in which a diode excuses only the net that it sits
+# on, marks gates of two logic nets just over the ratio of 200 in the start GDS.
+# In each marked box the input pin of each cell nearest to the box gets a diode on
+# its net, beside the pin. Boxes inside an SRAM belong to its clock pin above.
+proc box_distance {box rect} {
+  lassign $box x0 y0 x1 y1
+  set dx [expr {max(0, max($x0 - [microns [$rect xMax]], [microns [$rect xMin]] - $x1))}]
+  set dy [expr {max(0, max($y0 - [microns [$rect yMax]], [microns [$rect yMin]] - $y1))}]
+  return [expr {$dx + $dy}]
+}
+set antenna_nets {}
+proc eco_antenna_box {x0 y0 x1 y1} {
+  global block antenna_nets
+  set box [list $x0 $y0 $x1 $y1]
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[box_distance $box [$inst getBBox]] > 0} continue
+    set best {}
+    set best_distance 1e9
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set distance [box_distance $box [$iterm getBBox]]
+      if {$distance < $best_distance} { set best $iterm; set best_distance $distance }
+    }
+    if {$best eq ""} continue
+    dict set antenna_nets [[$best getNet] getName] $best
+    set found 1
+  }
+  if {!$found} {
+    foreach sram [macros] { if {[box_distance $box [$sram getBBox]] == 0} { set found 1 } }
+  }
+  if {!$found} { error "no gate under the antenna marker at $box" }
+}
+source $::env(ECO_ANTENNA)
+dict for {name iterm} $antenna_nets {
+  set inst [odb::dbInst_create $block $diode_master eco1_antenna_diode_[incr diodes]]
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$iterm getNet]
+  touch [$iterm getNet]
+  puts "antenna diode on $name at [$inst getName], for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+puts "diodes on marked logic nets: [dict size $antenna_nets]"
+
 # PLACEMENT
 # Each new cell starts at the mean of the placed cells that share its nets, then
 # legalization moves only the new cells into free sites.
@@ -291,17 +339,21 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { touch $net }
   }
 }
-set destroyed 0
+# repair_design has already taken the wires off the touched nets that it may change
+set unrouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr unrouted
 }
+set routed 0
+foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { incr routed } }
 set start_count [dict size $start_cells]
 set kept 0
 foreach inst [$block getInsts] { if {[dict exists $start_cells [$inst getName]]} { incr kept } }
-puts "ECO: $added_cells cells added, [expr {$start_count - $kept}] start cells removed, [dict size $touched] nets touched, $destroyed wires removed"
+puts "ECO: $added_cells cells added, [expr {$start_count - $kept}] start cells removed, $unrouted nets to route again, $routed nets keep their wires"
 
 set old_markers [$block findMarkerCategory "Global route"]
 if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
