@@ -222,12 +222,20 @@ The coarse stage takes the full step of the reset ``kp`` to cover up to 45 degre
 Half-symbol slip
 ~~~~~~~~~~~~~~~~
 
-The Gardner loop can rest for several hundred symbols near its unstable point, with the symbol strobes between the symbols. There the mid-point interpolants are larger than the symbol interpolants, and the blind gain settles on the wrong level. Over the first 384 symbols after reset or restart, each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol ``y`` and of the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. The decisions then start one symbol earlier or later in the transmitted sequence, which the alignment of the checks absorbs.
+The Gardner loop can rest for several hundred symbols near its unstable point, with the symbol strobes between the symbols. There the mid-point interpolants are larger than the symbol interpolants, and the blind gain settles on the wrong level. Over the first 384 symbols after reset or restart, each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol ``y`` and of the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. The decisions then start one symbol earlier or later in the transmitted sequence, which the alignment of the checks absorbs. Only the first such block slips. After it the timing lies within about 0.3 symbol of a centre, and with ``s`` held over the window (see Timing loop) the proportional term pulls it in without help, while a second slip would only undo that pull-in.
 
 Timing loop
 ~~~~~~~~~~~
 
 The Gardner detector, its 8-bit operands, the PI filter, the clamp of ``w`` to 0 to 1.0 and the integrator hold are as in the interface note. The proportional term ``e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` before the sum. At ``INCREMENT`` 0xFEAA only 342 LSB are left above ``w``, and without the limit the clamp of ``w`` cuts off the positive half of the Gardner self-noise and leaves the timing late. With ``kp`` = 3 that bias reached 0.06 symbol at 1130 LSB, which costs most of the 256-QAM margin. ``kp`` = 4 is unbiased without the limit but acquires too slowly for 512 symbols.
+
+The timing loop acquires as follows:
+
+- Over the first 384 symbols after reset or restart, the slip window, ``s`` is held at 0 and only the proportional term pulls in.
+- Over the first 512 symbols the proportional shift is ``min(kp, 3)``. The written ``kp`` is used from the 513th symbol on, and ``ki`` as written from the 385th.
+- ``s`` keeps its old value only when ``INCREMENT + s``, built from the candidate, lies outside 0 to 1.0. A ``w`` clamped at 1.0 because of the proportional term no longer holds ``s``.
+
+The PI loop at the reset gains has a damping of about 0.3, and at ``kp`` 5 and ``ki`` 8 about 0.07 (estimates, linear loop). From a start error of 0.3 symbol the integrator charges during the pull-in and then swings the timing past the centre, so ``s`` can end acquisition far from the rate offset (see Weak draw and Restart at a timing kp of 5). With ``s`` held, the pull-in has no overshoot, and ``s`` learns the rate offset from symbol 385 with the timing near the centre. The limit of ``kp`` gives every channel the pull-in speed that acquisition was designed for, as the fixed steering steps do for ``theta``. The hold test on ``INCREMENT + s`` removes a late bias at 7.15 Msym/s. There ``p`` at ``kp`` 3 often reaches its limit of 342 LSB, and the integral step on the same symbol then takes ``w`` over 1.0. The release 1.0 test held ``s`` on exactly those symbols, which carry the largest positive errors, so ``s`` missed them and the loop settled late until the mean error made up for them.
 
 Fixed point
 ~~~~~~~~~~~
@@ -286,7 +294,7 @@ The widths below are for ``DSP_WIDTH`` = 12 and scale with it.
      - 17 bits unsigned
      - exact
 
-The timing loop takes ``s + e·2^-ki`` as the candidate integrator. When ``w`` built from the candidate lies outside 0 to 1.0, ``w`` is clamped and ``s`` keeps its old value. The carrier loop updates ``f`` first and adds the new ``f`` to ``theta``. ``z``, the gain and the phase of a symbol are computed with the gain and phase left by the previous symbol. The first strobe after reset is a symbol interpolant. A configuration word, or a word with a wrong slot, advances the channel with the newest sample repeated. A slot without a word leaves the channel untouched.
+The timing loop takes ``s + e·2^-ki`` as the candidate integrator, or ``s`` over the first 384 symbols. ``w`` built from the candidate is clamped to 0 to 1.0, and ``s`` keeps its old value when ``INCREMENT`` plus the candidate lies outside that range. The carrier loop updates ``f`` first and adds the new ``f`` to ``theta``. ``z``, the gain and the phase of a symbol are computed with the gain and phase left by the previous symbol. The first strobe after reset is a symbol interpolant. A configuration word, or a word with a wrong slot, advances the channel with the newest sample repeated. A slot without a word leaves the channel untouched.
 
 ``reference.Block`` runs the eight channels over a bus file, including slot alignment, the slot-error rule and the configuration parser. The model is not bit-exact with the RTL, and the tests judge decisions only.
 
@@ -829,6 +837,50 @@ The same condition also locks late where it locks (median 952 symbols over its 9
 
 The hold is not yet the fix, because it loses two channels that the release model locks: 4.0 Msym/s, -100 Hz, -100 ppm, 1130 LSB, seed 2 at 175 and 180 degrees (the release model locks all 94 phases of that draw by symbol 506). With the proportional term alone the pull-in from 0.3 symbol is slower, the slip fires in five blocks, and ``s`` winds up from symbol 385 to -24,000 at symbol 512, which is the same mechanism later. The third channel left is the 7.15 Msym/s draw that loses lock in tracking, now at 85 degrees only. Clearing ``s`` at each slip instead locks the 8 slipping phases of the weak draw and none of the 10 others (272 of 282 over the three seeds). A slip rule that does not fire while the pull-in passes 0.25 symbol, together with the hold, was not tried. ``DSP_WIDTH`` 10 and the restart sweeps were not run with the hold.
 
+Release 1.1 timing acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model now acquires as given under Timing loop. The restart case and the weak draw had one cause, the integrator of a lightly damped PI loop charging during a pull-in from up to 0.35 symbol, and a second cause made the ``kp`` limit of the proposed change leave channel 5 late.
+
+We traced that late timing in ``loop_gains`` from reset with ``--set ACQUISITION_TIMING_KP=3``. Over symbols 300 to 512, ``w`` of channel 5 reached its clamp at 9 symbols and that of channel 3 at 5, and the Gardner error on those symbols averaged +3,460 and +3,645. At ``ki`` 8 each such symbol withholds about 13 LSB of ``w`` from ``s``, about 150 LSB·2^-8 a symbol on average, and the mean error over the same symbols was +133 (channel 5), which makes up for it with the timing about 0.03 symbol late. At ``kp`` 5 ``p`` stays below 150 LSB and ``w`` never reaches the clamp. A limit of ``p`` to the room left above ``INCREMENT + s`` did not help (channel 5 then locked after the restart at 20,000 never), because the integral step itself takes ``w`` over 1.0.
+
+We first tried the hold and the ``kp`` limit together, which left the two channels of the hold trial that slip in five blocks unlocked (never at 175 and 180 degrees). The slip fired on a proportional pull-in that crossed 0.25 symbol within the block (0.295 to 0.178 symbol in the first block) and set the timing 0.33 symbol off on the other side, five times over. With one slip per acquisition both lock at symbol 485. Last, the hold test on ``INCREMENT + s`` removed the late timing. All figures below are at ``DSP_WIDTH`` 12 unless stated, and the release 1.0 figures are those of the sections above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0
+     - Release 1.1
+   * - ``weak_draw.py``, 18 start phases
+     - 0 of 18 locked
+     - 18 of 18, symbols 444 to 502
+   * - The weak draw's condition, 94 start phases, seeds 1 to 3
+     - 264 of 282, latest 1,400
+     - 282 of 282, median 466, latest 505
+   * - Acquisition sweep, seeds 1 to 3
+     - 20,282 of 20,304, median 354, latest 1,400
+     - 20,304 of 20,304, median 253, latest 713
+   * - ``theta`` at the end of acquisition, seeds 1 to 3
+     - (seed 1) 1.57 degrees rms, at most 4.5
+     - 1.41 degrees rms, at most 5.0
+   * - ``loop_gains`` restart at 20,000, channels 3 and 5, lock, ``DSP_WIDTH`` 12 and 10
+     - never and 2,187, never and 2,140
+     - 258 and 430, 258 and 468
+   * - ``loop_gains`` restart sweep, 200 positions, ``DSP_WIDTH`` 12
+     - 178 positions late or never
+     - 0, latest lock of channels 3 and 5 557 and 829, smallest margin from symbol 1,500 on 49 LSB
+   * - The same at ``DSP_WIDTH`` 10
+     - 180 positions
+     - 0, latest 557 and 835, smallest margin 51 LSB
+   * - ``reference.py``, three cases, ``DSP_WIDTH`` 12 and 10
+     - every channel, latest 583
+     - every channel, latest 480 and 477
+
+The workload restart sweeps of Restart sweeps give no position late or never in any window. The latest locks are 487, 504, 528 and 517 in the four windows at ``DSP_WIDTH`` 10 and 448 and 528 in the two at 12, and the smallest margins from symbol 1,500 on are 67 to 74 LSB, with the 0.1 % quantile at 82.0 to 85.6 LSB (55 to 61 and 72.1 to 73.4 LSB narrowed in release 1.0, see Settled loops). The acquisition sweep at ``DSP_WIDTH`` 10, the ``reset_early`` bus record and the sweeps with configuration words and low levels were not run with the change.
+
+The change costs margin from reset in ``loop_gains``. Channel 5 settles with 13 LSB instead of 32, and channel 6 (``kp`` 3) with 13 instead of 26. We did not trace these.
+
 Repeated samples in acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -936,8 +988,8 @@ The restart sweeps cover four windows of 64 positions at ``DSP_WIDTH`` 10 and tw
 
 The decisions of a channel can come out turned by a multiple of 90 degrees until its next reset or restart. Every comparison of decisions with sent symbols must find that turn once, as ``reference.py`` does. The DFTX interface note (Carrier recovery) and the RTL must use the thresholds and steps of Ring steering.
 
-The remaining failures of the acquisition sweeps (22 of 20,304 channels at ``DSP_WIDTH`` 12, 4 of 6,768 at 10) are listed under Acquisition sweeps. 18 of them are one draw that the decision-directed loop loses in early tracking, because the timing integrator ends acquisition wound up and the timing runs off by 0.07 to 0.11 symbol (see Weak draw). A hold of ``s`` over the slip window locks it and leaves two other channels unlocked, so the fix is still open. The steering is proportional only, so a carrier offset of 100 Hz leaves ``theta`` up to about 1.7 degrees behind the carrier on average at the end of acquisition, and the two starts that ended 3.5 degrees off combined that lag with the steering noise.
+The remaining failures of the acquisition sweeps (22 of 20,304 channels at ``DSP_WIDTH`` 12, 4 of 6,768 at 10) are listed under Acquisition sweeps. 18 of them are one draw that the decision-directed loop loses in early tracking, because the timing integrator ends acquisition wound up and the timing runs off by 0.07 to 0.11 symbol (see Weak draw). The release 1.1 timing acquisition locks every channel of the sweep (see Release 1.1 timing acquisition). The steering is proportional only, so a carrier offset of 100 Hz leaves ``theta`` up to about 1.7 degrees behind the carrier on average at the end of acquisition, and the two starts that ended 3.5 degrees off combined that lag with the steering noise.
 
 Every case runs at 40 dB SNR, and the margins at lower SNR are not measured.
 
-On trial draws of ``loop_gains`` with the corner steering, we varied the carrier phases of channels 0, 3, 5 and 7 between 10 and 18 degrees of either sign, and 5 of 94 channel runs did not lock. These draws were not repeated with the ring steering. In one more draw, channel 7 at +15 degrees, -100 Hz and -100 ppm locked at symbol 665 in the model at ``DSP_WIDTH`` 10, but the RTL with the corner steering in ``mode_b`` was not aligned 1,533 symbols after reset. The case now starts channel 7 at -15 degrees. With the ring steering the model locks that draw at symbol 308 at ``DSP_WIDTH`` 10 and 512 at 12. Why the RTL failed where the model locked is not known, since the model is not bit-exact with the RTL. In one draw with every channel of ``loop_gains`` 100 ppm off and timing ``kp`` 3, channel 1 (``CARRIER_GAIN`` 0x5384, -4 degrees, -90 Hz) did not lock at ``DSP_WIDTH`` 12 with the corner steering, while the same draw at its nominal rate locked at symbol 667. This draw was not repeated either. Channels 3 and 5 of ``loop_gains`` do not lock again after a restart at core cycle 20,000, because their timing loop at ``kp`` 5 is too lightly damped to settle within acquisition from most start phases. The change proposed under Restart at a timing kp of 5 is not in the release 1.0 RTL, whose ``restart`` bench run fails on those two channels.
+On trial draws of ``loop_gains`` with the corner steering, we varied the carrier phases of channels 0, 3, 5 and 7 between 10 and 18 degrees of either sign, and 5 of 94 channel runs did not lock. These draws were not repeated with the ring steering. In one more draw, channel 7 at +15 degrees, -100 Hz and -100 ppm locked at symbol 665 in the model at ``DSP_WIDTH`` 10, but the RTL with the corner steering in ``mode_b`` was not aligned 1,533 symbols after reset. The case now starts channel 7 at -15 degrees. With the ring steering the model locks that draw at symbol 308 at ``DSP_WIDTH`` 10 and 512 at 12. Why the RTL failed where the model locked is not known, since the model is not bit-exact with the RTL. In one draw with every channel of ``loop_gains`` 100 ppm off and timing ``kp`` 3, channel 1 (``CARRIER_GAIN`` 0x5384, -4 degrees, -90 Hz) did not lock at ``DSP_WIDTH`` 12 with the corner steering, while the same draw at its nominal rate locked at symbol 667. This draw was not repeated either. Channels 3 and 5 of ``loop_gains`` do not lock again after a restart at core cycle 20,000, because their timing loop at ``kp`` 5 is too lightly damped to settle within acquisition from most start phases. The release 1.0 RTL, whose ``restart`` bench run fails on those two channels, does not have the release 1.1 timing acquisition.

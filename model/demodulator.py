@@ -16,8 +16,12 @@ FINE_STEERING_POWER_256 = 21760
 FINE_STEERING_POWER_64 = 20736
 FINE_STEERING_SHIFT = 5
 SETTLED_SYMBOLS = 1024
-ACQUISITION_TIMING_KP = 15    # largest timing kp while acquiring, 15 as in release 1.0
-TIMING_HOLD_SYMBOLS = 0
+# Release 1.1 acquisition of the timing loop. Release 1.0 is ACQUISITION_TIMING_KP 15,
+# TIMING_HOLD_SYMBOLS 0, SLIPS_PER_ACQUISITION 6 and INTEGRATOR_HOLD_ALONE 0.
+ACQUISITION_TIMING_KP = 3     # largest timing kp while acquiring
+TIMING_HOLD_SYMBOLS = 384     # s held over the slip window
+SLIPS_PER_ACQUISITION = 1
+INTEGRATOR_HOLD_ALONE = 1     # s held only when INCREMENT + s leaves 0 to 1.0
 HISTORY_SAMPLES = 6
 GAIN_FRACTION = 24
 PHASE_FRACTION = 8
@@ -116,6 +120,7 @@ class Channel:
         self.acquisition = ACQUISITION_SYMBOLS
         self.count = 0
         self.slip_sum = 0
+        self.slips = 0
         self.since_repeat = HISTORY_SAMPLES
         self.samples = 0
         self.restarts.append((cycle, len(self.trace)))
@@ -207,7 +212,8 @@ class Channel:
         room = 0x10000 - s.increment
         proportional = clamp(shift_right(timing_error, timing_kp), -room, room)
         rate = s.increment + proportional + (candidate >> INTEGRATOR_FRACTION)
-        if 0 <= rate <= 0x10000:
+        alone = s.increment + (candidate >> INTEGRATOR_FRACTION) if INTEGRATOR_HOLD_ALONE else rate
+        if 0 <= alone <= 0x10000:
             self.integrator = candidate
         self.rate = clamp(rate, 0, 0x10000)
         self.previous = y
@@ -319,9 +325,10 @@ class Channel:
         self.slip_sum += (abs(self.operand(self.middle[0])) + abs(self.operand(self.middle[1]))
                           - abs(self.operand(y[0])) - abs(self.operand(y[1])))
         if self.count % SLIP_BLOCK == SLIP_BLOCK - 1:
-            if self.slip_sum > 0:
+            if self.slip_sum > 0 and self.slips < SLIPS_PER_ACQUISITION:
                 self.symbol_next = True
                 self.slipped = True
+                self.slips += 1
             self.slip_sum = 0
         return self.slipped
 
