@@ -94,6 +94,40 @@ proc eco_gate {name master pins} {
   lappend ::new_insts $inst
 }
 
+# New registers take the scan twin of their master, the clock net of the start
+# register named in the change list, and the place after it in its scan chain.
+# Their outputs are connected at once, their inputs once every new cell exists.
+set new_flops {}
+proc eco_flop {name master sibling_name pins} {
+  global block scan_masters new_flops
+  set scan_master [dict get $scan_masters $master]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] $name]
+  if {$inst eq "NULL"} { error "cannot create $name of $scan_master" }
+  set sibling [$block findInst $sibling_name]
+  if {$sibling eq "NULL"} { error "no start register $sibling_name" }
+  [$inst findITerm CLK] connect [[$sibling findITerm CLK] getNet]
+  dict for {pin reference} $pins {
+    if {[[$inst findITerm $pin] isOutputSignal]} {
+      set net [signal_net $reference]
+      [$inst findITerm $pin] connect $net
+      touch $net
+    }
+  }
+  set successor NULL
+  set sibling_q [[$sibling findITerm Q] getNet]
+  foreach iterm [$sibling_q getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { set successor $iterm }
+  }
+  if {$successor eq "NULL"} { error "$sibling_name ends a scan chain piece, so $name has no place after it" }
+  $successor disconnect
+  $successor connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCD] connect $sibling_q
+  [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
+  touch $sibling_q
+  lappend new_flops [list $inst $pins]
+  lappend ::new_insts $inst
+}
+
 proc eco_sink {name pin reference} {
   global block
   set inst [$block findInst $name]
@@ -117,12 +151,33 @@ proc eco_remove {name} {
   global block removed
   set inst [$block findInst $name]
   if {$inst eq "NULL"} return
+  # A removed register leaves its scan chain joined round it
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in ne "NULL"} {
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SCD"} continue
+      $iterm disconnect
+      $iterm connect [$scan_in getNet]
+      touch [$scan_in getNet]
+    }
+  }
   foreach iterm [$inst getITerms] { touch [$iterm getNet] }
   odb::dbInst_destroy $inst
   incr removed
 }
 
 source $::env(ECO_CHANGES)
+foreach flop $new_flops {
+  lassign $flop inst pins
+  dict for {pin reference} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm isOutputSignal]} continue
+    set net [signal_net $reference]
+    $iterm connect $net
+    touch $net
+  }
+}
+puts "ECO netlist: [llength $new_flops] registers added and stitched into scan chains"
 puts "ECO netlist: [llength $new_insts] cells added, $removed cells removed"
 
 # DEAD REPAIR CELLS

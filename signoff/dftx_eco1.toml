@@ -147,8 +147,7 @@ reason = "the proportional term is limited so that INCREMENT plus it stays at or
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "a functional ECO on the signed-off layout of release 1.0: cells outside the changed logic keep their places, the clock trees and the pins stay as they are. Fill is taken out and placed again around the new cells, so fill cells where a new cell now stands are gone"
+reason = "a functional ECO on the signed-off layout of release 1.0: cells outside the changed logic keep their places, the clock trees and the pins stay as they are."
 
 # FAULTS
 # Hazards of this design that the bench must catch, each a patch of the patched
