@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/dftx.toml
 
 include flow/flow.mk
 
-.PHONY: all bench mutants early ci cases cases-check model-check model-repeats model-low-level lint signoff
+.PHONY: all bench mutants early ci cases cases-check model-check model-repeats model-low-level model-timing-phase lint signoff
 
 all: place report
 
@@ -43,6 +43,10 @@ model-repeats:
 model-low-level:
 	$(PYTHON) model/acquisition_sweep.py --out build/model/low_level --seeds 1 2 3 --phases $(REVIEW_PHASES) \
 	  --levels 694 --processes 2
+
+# 32 timing start phases a draw, preset in the accumulator instead of taken from the draw
+model-timing-phase:
+	$(PYTHON) model/timing_phase_sweep.py --out build/model/timing_phase --seeds 1 2 3 4 5 6 7 8 9 --processes 3
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 early: $(BUILD)/3_2_place.odb
@@ -92,4 +96,5 @@ include checks/bench_seeds.mk
 include checks/views.mk
 include checks/handoff.mk
 include checks/boundary.mk
+include checks/bench_record.mk
 include eco/eco.mk

@@ -284,6 +284,86 @@ Before the RTL of R5.1 was written, the requirements, the interface note's carri
      - The note states that a restart clears theta and the turn can change there
      - ``test=slot_error`` (restart of all channels)
 
+Open items of release 1.0
+-------------------------
+
+After release 1.0, each open item that can lose a channel in normal operation got a failing case on the release RTL or the release model first, and its cause was then traced symbol by symbol in the model and, where the bench fails, in the RTL. The fixes go into release 1.1 as a functional ECO on release 1.0's routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case and cause
+     - Severity
+     - Fix
+     - Covered by
+   * - R7.1
+     - ``test=reset_early +seed=3`` loses channel 1 after its third reset. Fed the same bus words, the model hands over to tracking in the same state (theta 4 degrees beyond the carrier, the gain 3.5 % high) and loses the channel the same way, so the acquisition scheme is at fault and not the RTL. The failure hangs on one placement of the reset (3 of 50 nearby placements fail).
+     - medium
+     - Not found. A decision-directed gain error in the fine steering stage removed the late locks of the failing placements but left theta 2.7 to 4.5 degrees off elsewhere, so it was not taken
+     - The ``reset_early +seed=3`` run, kept as a failing run (DFTX testbench, Seeded runs), and the model's bus-record replay (reference model note, Reset at seed 3)
+   * - R7.2
+     - The weak draw of the acquisition sweep (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB) locks at 0 of 18 start phases. The timing integrator winds up during the pull-in and the slips, and ``w`` ends acquisition about 700 ppm off, so the timing runs off in early tracking.
+     - high
+     - Release 1.1 timing acquisition (DFTX interface, Timing recovery): ``s`` held over the slip window, one slip per acquisition, ``s`` held only when ``INCREMENT + s`` leaves 0 to 1.0
+     - ``model/weak_draw.py`` and the ``weak_draw`` run
+   * - R7.3
+     - After a restart at core cycle 20,000, channels 3 and 5 of ``loop_gains`` (timing ``kp`` 5, ``ki`` 8) do not lock again. The loop is too lightly damped to settle within acquisition from most start phases (178 of 200 restart positions late or never).
+     - high
+     - Release 1.1 timing acquisition: the proportional shift is at most 3 over the first 512 symbols
+     - The ``restart`` run and the 200-position restart sweep of ``loop_gains``
+   * - R7.4
+     - A new ``INCREMENT`` enters ``w`` at the next symbol interpolant, where the note said from the next slot.
+     - low
+     - The note now states the RTL's rule and its reasons. No silicon change
+     - The ``increment`` run (failed at every seed when it judged the old note)
+   * - R7.5
+     - R5.1d does not fail in the fixed-point model: configuration words every 64 symbols through acquisition raise the gain by 0.16 % on average. R5.1e fails (737 of 2,808 channels at 694 LSB, which needs a gain of 3.0), but that level lies outside the 920 to 1,130 LSB that the channelizer holds.
+     - low
+     - R5.1d needs none. R5.1e: the interface note makes the level range a condition from the first sample after a reset or restart
+     - ``make model-repeats`` and ``make model-low-level``
+   * - R7.6
+     - R5.7 on release 1.0's layout: the SRAM 0 write clock leaf at 249.2 (the flow puts no diode on SRAM clock pins) and two buffer inputs at 200.6 and 200.7 (``scan_in[4]`` and net ``_052435_``), whose cell LEF gate areas let the flow's own antenna check pass them.
+     - low
+     - The ECO puts a diode on every SRAM clock pin and on the nets of the gates that the stricter reading of the start GDS marks
+     - ``make eco1-antenna`` on the ECO's GDS, with release 1.0's GDS as its failing case
+
+Case review of the timing acquisition change
+--------------------------------------------
+
+Before the RTL of R7.2 and R7.3 was written, the requirements, the interface note's Timing recovery section and the proposed rules alone were worked through with the reference model, one channel at a time, with the timing start phase set by presetting the accumulator at a restart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6.1
+     - ``TIMING_GAIN`` 0x85, 256-QAM, 7.15 Msym/s, +100 ppm, 920 LSB, +50 Hz, timing start 0.268 symbol: the timing is still 0.09 symbol off when ``s`` is released at symbol 385, ``s`` integrates that as a rate (55.5 LSB at symbol 512 against 6.5 needed), and at symbol 513 the written ``kp`` of 5 leaves a loop that rings, so lock comes at symbol 1,858. Over 40 draws 1 fails at 0x85, 3 at 0x86 and 12 at 0x87. Release 1.0 fails 35 to 38 of the 40.
+     - high
+     - Not changed in release 1.1, which is far better than release 1.0 here. Integrating at ``ki + 2`` over symbols 385 to 512 and stepping ``kp`` up to the written value over several blocks is the direction proposed, not yet tried. Listed as open
+     - ``make model-timing-phase`` (start phases set directly)
+   * - R6.2
+     - At the reset gains the same draw ends acquisition with ``s`` 47 LSB where 6.5 is needed (620 ppm), and still locks (latest 685).
+     - medium
+     - As R6.1. The note does not claim that the rate error at the end of acquisition is removed
+     - ``make model-timing-phase``
+   * - R6.3
+     - The acquisition sweep takes its timing start phase from the draw, and the restart sweeps restart the accumulator at 0, so neither covers timing start phases. Neither reached R6.1.
+     - medium
+     - A sweep over timing start phases
+     - ``make model-timing-phase``
+   * - R6.4
+     - A configuration word in the channel's slot every 2 symbols through acquisition makes the first block slip falsely, and with one slip allowed 13 of 50 draws never lock (24 of 50 with six, as in release 1.0). Every 5 symbols, 1 of 50.
+     - low
+     - Not changed. Such a word rate is far above any configuration use; leaving symbols over repeated samples out of the slip sum is the fix if needed
+     - ``model/acquisition_sweep.py --config-every 2`` and ``--config-every 5``
+
 Status of the covering tests
 ----------------------------
 

@@ -173,7 +173,7 @@ The channelizer sends one word per ``core_clk`` cycle in eight fixed round-robin
      - 1
      - A configuration word. The channel's time advances by one sample period and its previous sample is used again
 
-Samples are signed 12-bit values. The demodulator is designed for an average of ``|I| + |Q|`` at symbol centres between 920 and 1130 LSB, held there by the channelizer's own gain control, and peaks must stay within the 12-bit range.
+Samples are signed 12-bit values. The average of ``|I| + |Q|`` at symbol centres must lie between 920 and 1130 LSB from the first sample after a reset or restart, held there by the channelizer's own gain control, and peaks must stay within the 12-bit range. The lock bound of Carrier recovery holds only within that range. At 694 LSB, which needs a gain of 3.0, about half the 256-QAM starts do not lock (Design review, R7.5).
 
 Slot alignment
 ~~~~~~~~~~~~~~
@@ -308,10 +308,13 @@ Timing recovery
 
   Every constant has at most three nonzero signed digits, so the coefficients take adds and shifts only. The DC gain is 252/256, which the gain loop absorbs.
 - Strobes alternate between symbol interpolants and mid-point interpolants. On each symbol interpolant ``y_k`` the Gardner error is ``e = Re{ y_mid · conj(y_k - y_(k-1)) }``, computed from operands rounded to 8 bits. It is positive when the interpolants are late.
-- The loop filter is proportional and integral: ``w = INCREMENT + p + s``, where ``p = e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` and ``s`` accumulates ``e·2^-ki``, both in units of 2^-16 of ``w`` (``s`` carries eight more fractional bits). ``w`` is clamped to 0 to 1.0, and ``s`` holds while ``w`` is clamped. ``w`` is formed at each symbol interpolant and holds between them (see Configuration words for when ``INCREMENT`` enters it). The symmetric limit keeps the clamp from cutting off one side of the detector noise near the top symbol rate, which would bias the timing late.
-- Over the first 384 symbol interpolants after reset or restart, the channel checks whether its symbol strobes sit between the symbols. Each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol interpolant ``y`` and the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. This takes the loop off its unstable point, where it can otherwise rest for most of acquisition.
+- The loop filter is proportional and integral: ``w = INCREMENT + p + s``, where ``p = e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` and ``s`` accumulates ``e·2^-ki``, both in units of 2^-16 of ``w`` (``s`` carries eight more fractional bits). ``w`` is clamped to 0 to 1.0. ``s`` keeps its old value only when ``INCREMENT + s`` with the new ``s`` lies outside 0 to 1.0, so a clamp that the proportional term causes does not hold ``s``. ``w`` is formed at each symbol interpolant and holds between them (see Configuration words for when ``INCREMENT`` enters it). The symmetric limit keeps the clamp from cutting off one side of the detector noise near the top symbol rate, which would bias the timing late.
+- Over the first 384 symbol interpolants after reset or restart, the channel checks whether its symbol strobes sit between the symbols. Each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol interpolant ``y`` and the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. Only the first block whose sum is above 0 slips, and later blocks of the same acquisition do not. This takes the loop off its unstable point, where it can otherwise rest for most of acquisition.
+- Acquisition of the timing loop. Over the first 384 symbol interpolants after reset or restart, ``s`` stays at 0. Over the first 512, the proportional shift is ``min(kp, 3)``, and the written ``kp`` is used from the 513th on. ``TIMING_GAIN`` is read at every symbol, as at every other point.
 - From the 1,025th symbol interpolant after reset or restart, ``s`` accumulates ``e·2^-(ki+1)`` (``ki + 1`` at most 15), which narrows the settled loop.
 - The whole loop closes within one revolution of the slot ring (8 core cycles), so the error of one symbol is applied before the channel's next sample.
+
+The acquisition rules above, the single slip and the hold of ``s`` on ``INCREMENT + s`` came with release 1.1. Release 1.0 integrates from the first symbol, uses the written ``kp`` throughout, may slip in every block of the window, and holds ``s`` whenever ``w`` is clamped (Design review, R7.2 and R7.3).
 
 Carrier recovery
 ~~~~~~~~~~~~~~~~
@@ -324,7 +327,7 @@ Each symbol interpolant ``y`` becomes ``z = g · y · e^(-jθ)`` on the 12-bit s
 - A symbol interpolant whose six-sample history holds a repeated sample (a configuration word or a dropped word in the channel's slot within its last six samples) moves neither ``f`` nor ``θ``, in steering or in tracking. Such symbols can lie far outside the constellation, and their phase errors would otherwise drive the frequency integrator away. The symbol is still decided and delivered, and the gain loop is updated as usual.
 - Both loops close within one revolution of the slot ring. Writing a register does not restart acquisition.
 
-A channel is locked 1,500 symbols after reset or restart at the latest. Most channels lock within 600 symbols, and the latest lock in the reference model's restart sweeps is 865 symbols. Over start phases round the whole circle the model locked 20,282 of 20,304 channels, the latest at symbol 1,400. The 22 that did not are scattered over the circle and are listed in the reference model note (Open issues). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the few symbols next to a configuration word or dropped word in the channel's slot.
+A channel is locked 1,500 symbols after reset or restart at the latest. Most channels lock within 600 symbols, and the latest lock in the reference model's restart sweeps is 835 symbols. Over start phases round the whole circle the model locked all 20,304 channels, the latest at symbol 713 (release 1.0: 20,282, the latest at 1,400). Timing start phases are not covered by that sweep, and at a written timing ``kp`` of 5 or more some starts lock late (reference model note, Timing start phases, and Design review, R6.1). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the few symbols next to a configuration word or dropped word in the channel's slot.
 
 ``θ`` starts from 0 at reset and at every restart. The carrier phase of a channel against the block's can be anywhere on the circle, and the steering brings ``θ`` within a few degrees of the nearest multiple of 90 degrees from it, so the decided constellation can come out turned by 0, 90, 180 or 270 degrees. The turn is fixed from lock to the next reset or restart, and can differ after it. With ``m = L/2`` and the Gray-coded level indices ``g_I`` and ``g_Q`` of the channel's own constellation, the containers are then these:
 

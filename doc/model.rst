@@ -881,6 +881,73 @@ The workload restart sweeps of Restart sweeps give no position late or never in 
 
 The change costs margin from reset in ``loop_gains``. Channel 5 settles with 13 LSB instead of 32, and channel 6 (``kp`` 3) with 13 instead of 26. We did not trace these.
 
+Timing start phases
+~~~~~~~~~~~~~~~~~~~
+
+The acquisition sweeps take the timing phase from the draw, and a restart always starts the accumulator at 0, so neither covers the timing start phase on purpose. ``make model-timing-phase`` runs ``model/timing_phase_sweep.py``, which sets the start phase of every channel directly. For start phase k (0 to 31) the accumulator is preset to ``0x10000 - 0x1000·(k mod 16 + 1)`` when the channel is built, and for k of 16 or more the first strobe is taken as a mid-point. The first symbol strobe then lies (k + 1)/32 symbol later than after a plain restart, which is start phase 15. The grid is:
+
+- 32 start phases, seeds 1 to 9
+- 256-QAM at 7.15 and 4.0 Msym/s, +100 and -100 ppm, 920 and 1130 LSB
+- ``TIMING_GAIN`` 0x85, 0x86, 0x87 and 0x93
+- carrier at 20 degrees and +50 Hz, 40 dB SNR
+
+That makes 1,152 channels per gain and rate, and the run takes about 9 minutes with 3 processes. For each gain and rate it prints the channels not locked within 1,500 symbols, the latest lock and the largest distance of ``s`` at symbol 512 from the rate offset, in LSB of ``w``. The rate offset is ``2·f_sym·(1 + ppm·10^-6)/f_s·65536 - INCREMENT``, which is +6.6 and -6.4 LSB at 7.15 Msym/s and ±6.1 LSB at 4.0 Msym/s. The run exits with 1 if any channel does not lock. Release 1.0 was run with ``--set ACQUISITION_TIMING_KP=15 --set TIMING_HOLD_SYMBOLS=0 --set SLIPS_PER_ACQUISITION=6 --set INTEGRATOR_HOLD_ALONE=0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TIMING_GAIN``, Msym/s
+     - Not locked, release 1.1
+     - Not locked, release 1.0
+     - Latest lock, release 1.1 and 1.0
+     - Largest ``s`` error at symbol 512 (LSB), release 1.1 and 1.0
+   * - 0x85, 7.15
+     - 11
+     - 743
+     - 1,495 and 1,493
+     - 65.1 and 236.9
+   * - 0x85, 4.0
+     - 0
+     - 693
+     - 1,148 and 1,499
+     - 46.4 and 246.4
+   * - 0x86, 7.15
+     - 54
+     - 967
+     - 1,495 and 1,500
+     - 65.1 and 300.4
+   * - 0x86, 4.0
+     - 7
+     - 956
+     - 1,438 and 1,489
+     - 46.4 and 302.9
+   * - 0x87, 7.15
+     - 122
+     - 1,027
+     - 1,495 and 1,456
+     - 65.1 and 301.5
+   * - 0x87, 4.0
+     - 55
+     - 1,027
+     - 1,422 and 1,435
+     - 46.4 and 313.6
+   * - 0x93, 7.15
+     - 0
+     - 13
+     - 928 and 1,220
+     - 41.1 and 61.7
+   * - 0x93, 4.0
+     - 0
+     - 2
+     - 515 and 1,454
+     - 32.5 and 95.3
+
+Both runs exit with 1. Release 1.1 loses 249 of the 6,912 channels written with ``kp`` 5 to 7 and none at the reset gains. At the plain restart's start phase alone it loses 1, 3 and 9 of 144 channels at 0x85, 0x86 and 0x87.
+
+0x85, 0x86 and 0x87 all have ``ki`` 8 and acquire at ``kp`` 3, so they run identically through symbol 512 and differ only in the ``kp`` written for tracking. The 187 failures at 7.15 Msym/s all start 0.15 to 0.44 symbol off. The timing is then still up to 0.10 symbol off when ``s`` is released at symbol 385, ``s`` takes that error as a rate and ends acquisition 25 to 65 LSB off (148 of the 187), and with the written ``kp`` the channel locks after symbol 1,500 or never (see Restart at a timing kp of 5 for the damping). The draw at 7.15 Msym/s, +100 ppm, 920 LSB and seed 9 at 0x85 is not locked from 3 of its 32 start phases (locks at 1,745 to 1,888). From the plain restart it starts 0.275 symbol off, is 0.080 symbol off at symbol 384 and ends acquisition with ``s`` at 55.5 LSB against 6.6, and it locks at 1,858. One draw at 4.0 Msym/s (+100 ppm, 1130 LSB, seed 5) is not locked at 0x87 from 25 of its 32 start phases with ``s`` within 14 LSB of the rate offset, so its loss is not the wind-up of ``s``. We did not trace it.
+
+At the reset gains every channel locks, by symbol 928, but ``s`` still ends acquisition up to 41 LSB from the rate offset (47.7 LSB against 6.6 at 7.15 Msym/s, +100 ppm, 1130 LSB, seed 2, start phase 20), about 630 ppm. Release 1.1 is far better than release 1.0 over start phases, but it does not lock every channel written with ``kp`` 5 to 7, and no change of the acquisition has been run against this grid yet.
+
 Repeated samples in acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

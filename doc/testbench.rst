@@ -1,7 +1,7 @@
 DFTX testbench
 ==============
 
-The top-level testbench (``tb/dftx_tb.sv``, module ``dftx_tb``) drives ``dftx`` at its ports and judges every frame on the frame bus against the DFTX interface note. Only the ports are used, so the same bench runs on the RTL and on the netlists. Each run is chosen by ``+test=<name>``, takes an optional ``+seed=<n>`` and reads the core period from ``+period_ns``. A run ends with ``BENCH PASS`` only when no check has failed.
+The top-level testbench (``tb/dftx_tb.sv``, module ``dftx_tb``) drives ``dftx`` at its ports and judges every frame on the frame bus against the DFTX interface note. Only the ports are used, so the same bench runs on the RTL and on the netlists. Each run is chosen by ``+test=<name>``, takes an optional ``+seed=<n>`` and reads the core period from ``+period_ns``. A run executes one test or several tests one after another (see Runs). It ends with ``BENCH PASS`` only when no check has failed.
 
 Stimulus
 --------
@@ -243,7 +243,7 @@ At ``DSP_WIDTH`` 10 the RTL rounds the sample to -34 steps of 4 LSB and the inte
 
 Restart of every channel. The ``restart`` run drives the ``loop_gains`` case in line mode A and restarts every channel as the block does after a realignment (interface note, section Slot alignment). Before case word 19,991 is presented, the channelizer moves one word on. Words 19,992 to 19,999 then carry the slot after the counter's, the eighth of them realigns the counter, and every channel restarts ahead of word 20,000. Each channel thus restarts on the same samples as in the reference model restarted at core cycle 20,000 (DFTX reference model, Loop gains and results), and the model fed with the run's bus words decides exactly as with that restart. Every channel must be aligned before the restart. After it the alignment search tries the four turns, as in ``phases``, and the common rules apply: aligned within 1,500 symbols of the restart, and every decision correct after the window.
 
-The run fails on the release 1.0 RTL, on channels 3 and 5 only, and is kept as a listed miss outside the sign-off's bench list (``BENCH FAIL: 66 errors``, seven ERROR lines, 60,384 core cycles, 2.1 s of Verilator time after a build of about 2.5 minutes):
+The test fails on the release 1.0 RTL, on channels 3 and 5 only, and is kept as a listed miss in the ``acquisition`` run (see Runs). Run on its own (``+test=restart``) it gives ``BENCH FAIL: 66 errors`` with seven ERROR lines in 60,384 core cycles, 2.1 s of Verilator time after a build of about 2.5 minutes:
 
 ::
 
@@ -303,17 +303,123 @@ In the sweep the weak draw starts with its own ``INCREMENT``. On the bus its two
    ERROR channel 2 not aligned 1533 symbols after its reset or restart
    ERROR channel 2 is not locked at the end of the run
 
-It is kept as a failing run and is not in the sign-off's list. That the RTL loses channel 2 through its timing integrator was not checked on internal RTL signals.
+It is kept as a failing test, the last of the ``acquisition`` run. That the RTL loses channel 2 through its timing integrator was not checked on internal RTL signals.
 
 Runs
 ----
 
 A run that needs settled channels first waits until every channel has 32 correct symbols after its acquisition window, for at most 32,000 core cycles. With acquisition taking up to 1,500 symbols, that is about 25,000 core cycles into the run. After a reset or realignment a run waits for 256 correct symbols after the new window, until the end of the case data at the latest. A channel not settled when a wait ends fails the run. The resets and the channelizer restart therefore come early in their runs, and the other events come after acquisition. The runs get shorter when acquisition gets faster.
 
+The sign-off allows twelve runs at most. Release 1.0 lists twelve, and the four tests of the ECO would make sixteen, so three runs execute several tests one after another:
+
+- ``stopped_references`` runs ``stopped_ref`` and then ``line_reset``. Both stop the line references, while selected and across a reset.
+- ``rates`` runs ``increment`` and then ``mixed``. Both judge the rate registers, ``INCREMENT`` on idle channels and ``INCREMENT`` with ``RECIPROCAL`` on running ones.
+- ``acquisition`` runs ``reset_early``, ``restart`` and ``weak_draw``. These are the failing cases of the open acquisition items, so they share one run that fails on the release 1.0 RTL and must pass on the fixed one.
+
+Each test starts with its own reset and from the bench state that the start of a run gives. Before a later test the checker state of every channel, pending packets and slot overlays, overflow permissions, the realignment and frame counts and the generated stimulus are cleared, and the bus stays idle until the new case is placed. The random sequence starts again from the seed. The end checks of a run (every channel aligned with 256 symbols checked after its window, at least one frame checked) close each test before the next one starts. Only the test-mode check comes once, after the last test. Every ERROR line of a combined run names its test, and the run ends with a line per test that gives its error count, so the run fails when any of its tests fails.
+
+The first test of a run gets exactly the stimulus of a run of its own, so ``reset_early`` at seed 3 and ``increment`` at seed 1 run as before. A later test draws the same random sequence, but a run of its own takes the clock start phases out of it after the first draw, so its values differ. ``restart``, ``weak_draw`` and ``mixed`` draw none. Every test can still be run on its own by its name, which is how the failing cases are traced.
+
+We ran the list on the release 1.0 RTL, built with Verilator as ``make bench-seeds`` builds it (one thread), one run at a time on a shared machine. The times are Verilator's wall times, the median of five passes:
+
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Tests
+     - Result
+     - Core cycles
+     - Time (s)
+   * - ``workload``
+     - ``workload``
+     - pass
+     - 40,265
+     - 1.3
+   * - ``mode_b``
+     - ``mode_b``
+     - pass
+     - 29,540
+     - 1.0
+   * - ``switch +seed=1``
+     - ``switch``, ``fast_switch``
+     - pass
+     - 71,571
+     - 2.3
+   * - ``stopped_references``
+     - ``stopped_ref``, ``line_reset``
+     - pass
+     - 92,308
+     - 2.0
+   * - ``reset +seed=1``
+     - ``reset``
+     - pass
+     - 37,923
+     - 1.1
+   * - ``reset +seed=2``
+     - ``reset``
+     - pass
+     - 37,931
+     - 1.8
+   * - ``config``
+     - ``config``
+     - pass
+     - 51,310
+     - 1.7
+   * - ``slot_error``
+     - ``slot_error``
+     - pass
+     - 32,375
+     - 1.1
+   * - ``fifo``
+     - ``fifo``
+     - pass
+     - 197,938
+     - 4.9
+   * - ``rates +seed=1``
+     - ``increment``, ``mixed``
+     - pass
+     - 95,470
+     - 2.7
+   * - ``phases``
+     - ``phases``
+     - pass
+     - 284,843
+     - 6.0
+   * - ``acquisition +seed=3``
+     - ``reset_early``, ``restart``, ``weak_draw``
+     - fails (3, 66 and 2 errors)
+     - 170,979
+     - 5.5
+
+The twelve runs take 1,142,453 core cycles, 621 fewer than the sixteen tests run alone, because the test-mode check after a test that another one follows is dropped. The medians add up to 31.3 s, and the five passes took 22.1 to 36.3 s in total, within the sign-off's 40 s. ``phases``, ``acquisition`` and ``fifo`` take half of it. The other nine runs, and each test of the combined runs run on its own by its name, print the same as before the change. ``acquisition`` fails with the ERROR lines of its three tests run alone, each with its test's name:
+
+::
+
+   [276467.030 ns] ERROR reset_early: channel 1 not aligned 1533 symbols after its reset or restart
+   [404750.141 ns] ERROR reset_early: channels 1 not locked with 256 symbols checked within 40000 core cycles
+   [404750.141 ns] ERROR reset_early: channel 1 is not locked at the end of the run
+   [792511.830 ns] ERROR restart: channel 3 not aligned 1533 symbols after its reset or restart
+   [795942.230 ns] ERROR restart: channel 5 symbol 2760: delivered 71, expected 70
+   [795942.230 ns] ERROR restart: channel 5 symbol 2761: delivered b6, expected b7
+   [795942.230 ns] ERROR restart: channel 5 symbol 2766: delivered 38, expected 28
+   [795942.230 ns] ERROR restart: channel 5 symbol 2767: delivered 96, expected 92
+   [927431.917 ns] ERROR restart: channels 3 not locked with 256 symbols checked within 40000 core cycles
+   [927431.917 ns] ERROR restart: channel 3 is not locked at the end of the run
+   [1318617.430 ns] ERROR weak_draw: channel 2 not aligned 1533 symbols after its reset or restart
+   [1486828.205 ns] ERROR weak_draw: channel 2 is not locked at the end of the run
+   test reset_early: 3 errors
+   test restart: 66 errors
+   test weak_draw: 2 errors
+   BENCH FAIL: 71 errors
+
+The sign-off requires every run to pass with no mutant on, so its bench check fails on the release 1.0 RTL and its coverage and mutant checks can be judged only on the fixed RTL. ``reset`` and ``config`` still pass at seeds 1 to 12 (see Seeded runs).
+
+The tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
      - Stimulus
      - Checks beyond the common ones
      - Rule or risk covered
@@ -340,7 +446,7 @@ A run that needs settled channels first waits until every channel has 32 correct
    * - ``reset_early +seed=3``
      - As ``reset``, but the tones are judged near symbol 100 as in an earlier form of the run, so the second and third pulses come about 19 us earlier, and the third pulse is held back one more symbol (16 core cycles)
      - As ``reset``
-     - Relock of a 256-QAM channel at the top of the level range after a reset. Fails on the release 1.0 RTL (channel 1), not in ``design.json``
+     - Relock of a 256-QAM channel at the top of the level range after a reset. Fails on the release 1.0 RTL (channel 1)
    * - ``line_reset``
      - Both references stopped across a reset for 17,500 core cycles, then started
      - Frame bus low, first status word carries every overflow flag, first frame whole, dropped pairs and relock in the delivered symbols
@@ -434,7 +540,7 @@ The channel aligned at symbol 583, lost the alignment before its window ended an
 
 The channel aligns at symbol 583 and is not aligned again before the end of the run, at about symbol 2,900 (46,797 core cycles, 2.1 s with the Verilator build of ``make bench-seeds``). ``reset_early`` passes at seeds 1 and 2, and ``reset +seed=3`` still passes. With the third pulse moved in steps of 8 core cycles from 0 to 392 cycles later (a scratch plusarg, not committed), the RTL lost channel 1 at 3 of the 50 positions (16, 48 and 168 cycles).
 
-The cause lies in the acquisition scheme, not in the RTL (DFTX reference model, Reset at seed 3). ``+bus_record=<file>`` writes ``rst_n`` and the bus word of every core edge, and ``python3 model/reference.py workload --bus-record <file> --dsp-width 10`` replays them with the resets. On the bus words of the failing run the model and the RTL end acquisition in the same state and both carry theta 9.4 degrees beyond the carrier by symbol 575. The model then escapes at symbol 589 and locks at symbol 597, while the RTL stays on the false rest point.
+The cause lies in the acquisition scheme, not in the RTL (DFTX reference model, Reset at seed 3). The bus record of a run holds ``rst_n`` and the bus word of every core edge. The sign-off's bench must not write files, so the record is made by ``tb/bus_record.sv``, which is bound into the testbench only by ``make bench-record``. That target builds the testbench with it and runs ``reset_early +seed=3``, or the plusargs given in ``RECORD_RUN``, with ``+bus_record=build/bench_record/bus.hex``. ``python3 model/reference.py workload --bus-record build/bench_record/bus.hex --dsp-width 10`` then replays the words with the resets. The record is taken from a run of one test, because the replay reads one case. On the bus words of the failing run the model and the RTL end acquisition in the same state and both carry theta 9.4 degrees beyond the carrier by symbol 575. The model then escapes at symbol 589 and locks at symbol 597, while the RTL stays on the false rest point.
 
 Switchover on the routed netlist
 --------------------------------
@@ -517,7 +623,7 @@ Limits
 Coverage
 --------
 
-The twelve runs together reach every line of the RTL and all branches but two. The points below cannot be reached from the ports in functional mode, and the sign-off configuration leaves them out of the count with these reasons:
+The twelve runs of release 1.0 together reach every line of the RTL and all branches but two. The points below cannot be reached from the ports in functional mode, and the sign-off configuration leaves them out of the count with these reasons:
 
 - the bank and held-set clock gates of the channel registers, which open without a write only through their test enable (``scan_en``),
 - the default item of the channel bank decode, because the configuration parser passes on only indices 0 to 6,
