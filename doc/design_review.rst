@@ -301,23 +301,23 @@ After release 1.0, each open item that can lose a channel in normal operation go
    * - R7.1
      - ``test=reset_early +seed=3`` loses channel 1 after its third reset. Fed the same bus words, the model hands over to tracking in the same state (theta 4 degrees beyond the carrier, the gain 3.5 % high) and loses the channel the same way, so the acquisition scheme is at fault and not the RTL. The failure hangs on one placement of the reset (3 of 50 nearby placements fail).
      - medium
-     - Not found. A decision-directed gain error in the fine steering stage removed the late locks of the failing placements but left theta 2.7 to 4.5 degrees off elsewhere, so it was not taken
-     - The ``reset_early +seed=3`` run, kept as a failing run (DFTX testbench, Seeded runs), and the model's bus-record replay (reference model note, Reset at seed 3)
+     - No fix of the hand-over was found. A decision-directed gain error in the fine steering stage removed the late locks of the failing placements but left theta 2.7 to 4.5 degrees off elsewhere, so it was not taken. On the release 1.1 RTL the run passes (channel 1 locks at symbol 731), because the new timing acquisition changes the stretch of data at the hand-over, not because the hand-over state was mended. Listed as open
+     - The ``reset_early`` part of ``acquisition +seed=3`` (DFTX testbench), and the model's bus-record replay (reference model note, Reset at seed 3)
    * - R7.2
      - The weak draw of the acquisition sweep (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB) locks at 0 of 18 start phases. The timing integrator winds up during the pull-in and the slips, and ``w`` ends acquisition about 700 ppm off, so the timing runs off in early tracking.
      - high
      - Release 1.1 timing acquisition (DFTX interface, Timing recovery): ``s`` held over the slip window, one slip per acquisition, ``s`` held only when ``INCREMENT + s`` leaves 0 to 1.0
-     - ``model/weak_draw.py`` and the ``weak_draw`` run
+     - ``model/weak_draw.py`` and the ``weak_draw`` part of ``acquisition +seed=3``
    * - R7.3
      - After a restart at core cycle 20,000, channels 3 and 5 of ``loop_gains`` (timing ``kp`` 5, ``ki`` 8) do not lock again. The loop is too lightly damped to settle within acquisition from most start phases (178 of 200 restart positions late or never).
      - high
      - Release 1.1 timing acquisition: the proportional shift is at most 3 over the first 512 symbols
-     - The ``restart`` run and the 200-position restart sweep of ``loop_gains``
+     - The ``restart`` part of ``acquisition +seed=3`` and the 200-position restart sweep of ``loop_gains``
    * - R7.4
      - A new ``INCREMENT`` enters ``w`` at the next symbol interpolant, where the note said from the next slot.
      - low
      - The note now states the RTL's rule and its reasons. No silicon change
-     - The ``increment`` run (failed at every seed when it judged the old note)
+     - The ``increment`` part of ``rates +seed=1`` (it failed at every seed when it judged the old note)
    * - R7.5
      - R5.1d does not fail in the fixed-point model: configuration words every 64 symbols through acquisition raise the gain by 0.16 % on average. R5.1e fails (737 of 2,808 channels at 694 LSB, which needs a gain of 3.0), but that level lies outside the 920 to 1,130 LSB that the channelizer holds.
      - low

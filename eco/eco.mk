@@ -14,7 +14,7 @@ ECO_OPENROAD = SETTINGS_EDIT=eco/settings.tcl /usr/bin/time -f "elapsed %e s, pe
 ECO_ROUTE_OPENROAD = SETTINGS_EDIT=eco/settings.tcl /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -threads 8 -exit
 ECO_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: eco1-source eco1-before eco1-synth eco1 eco1-final eco1-antenna eco1-antenna-bad
+.PHONY: eco1-source eco1-before eco1-synth eco1 eco1-final eco1-antenna eco1-antenna-bad eco1-cases-before eco1-cases-after
 
 # PATCHED COPIES
 # eco1/src holds every patch, eco1/before only the test patch on the frozen RTL,
@@ -142,3 +142,45 @@ ECO_CHECKS := check-physical paths sims sim-bad bench-seeds views views-bad
 .PHONY: $(ECO_CHECKS:%=eco1-%)
 $(ECO_CHECKS:%=eco1-%): eco1-%: $(ECO)/6_final.gds $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+# FAILING CASES BEFORE AND AFTER
+# The ECO bench's new runs on release 1.0's RTL, where acquisition must fail in each
+# of its three parts, and on the patched RTL, where every new run must pass.
+ECO_CASE_RUNS := "+test=acquisition +seed=3" "+test=rates +seed=1"
+ECO_CASE_SRAM := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_2P_512x16_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+# eco_cases(copy, folder)
+define eco_cases
+	rm -rf $(2) && mkdir -p $(2)
+	verilator --binary --timing --threads 1 -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module dftx_tb \
+	  --timescale 1ns/1ps -Mdir $(2)/obj \
+	  $$($(PYTHON) -c 'import json; d = json.load(open("$(1)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	  tb/kit_cells.sv $(ECO_CASE_SRAM) > $(2)/build.log 2>&1 || { echo "build failed, see $(2)/build.log"; exit 1; }
+	for run in $(ECO_CASE_RUNS); do \
+	  log=$(2)/$$(echo $$run | tr -d '+' | tr ' =' '__').log; \
+	  timeout 600 $(2)/obj/Vdftx_tb $$run > $$log 2>&1; \
+	  echo "$$run: $$(grep '^BENCH' $$log || echo 'no BENCH line')"; \
+	done
+endef
+
+eco1-cases-before: $(ECO_BEFORE)/design.json
+	@$(call eco_cases,$(ECO_BEFORE),build/eco1_cases_before)
+	@log=build/eco1_cases_before/test_acquisition_seed_3.log; failed=0; \
+	grep "ERROR\|^test " $$log; \
+	for part in reset_early restart weak_draw; do \
+	  grep -q "ERROR $$part:" $$log || { echo "eco1-cases-before: $$part did not fail on release 1.0"; failed=1; }; \
+	done; \
+	grep -q '^BENCH PASS' build/eco1_cases_before/test_rates_seed_1.log || { echo "eco1-cases-before: rates failed"; failed=1; }; \
+	exit $$failed
+
+eco1-cases-after: $(ECO_SOURCE)/design.json
+	@$(call eco_cases,$(ECO_SOURCE),build/eco1_cases_after)
+	@for log in build/eco1_cases_after/*.log; do \
+	  [ $$log = build/eco1_cases_after/build.log ] && continue; \
+	  grep -q '^BENCH PASS' $$log || { echo "eco1-cases-after: $$log did not pass"; exit 1; }; \
+	done
+
+# The removed start cells, as the ECO configuration's [frozen] exceptions
+eco1-frozen-except: $(ECO)/6_final.odb
+	ECO_START=$(BUILD)/6_final.odb ECO_FINAL=$(ECO)/6_final.odb ECO_EXCEPT=signoff/dftx_eco1.frozen.toml \
+	  openroad -no_init -exit eco/frozen_except.tcl

@@ -330,10 +330,13 @@ for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
 }
 if {[llength $unplaced]} { error "[llength $unplaced] new cells have no placed neighbour" }
 
+# A start cell that the repair resized may move too, since it can overlap its neighbours
 proc place_new_cells {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $::start_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $::start_cells $name] ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -419,4 +422,8 @@ if {$markers ne "NULL"} { set overflow [$markers getMarkerCount] }
 puts "ECO global route: $overflow gcells over capacity"
 if {$overflow > 50} { error "$overflow gcells over capacity after the ECO's global route, limit 50" }
 
+# The holds are kept in the database, and the antenna repair of the next session
+# must be free to put a diode on any net (ODB-0373)
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 write_db $build_dir/5_1_eco_grt.odb
