@@ -114,8 +114,16 @@ class Simulation:
             elif item == ('const', '1'):
                 self.leaves[item] = self.mask
             else:
+                # Rounds after the first bias each leaf towards 0 or 1, by ANDing or ORing up to
+                # five words, so that wide compares and rare counts are reached as well.
                 generator = random.Random(f'{self.seed}/{item}')
-                self.leaves[item] = generator.getrandbits(self.width)
+                word = generator.getrandbits(self.width)
+                depth = generator.randrange(6) if self.seed else 0
+                towards_one = generator.random() < 0.5
+                for _ in range(depth):
+                    other = generator.getrandbits(self.width)
+                    word = word | other if towards_one else word & other
+                self.leaves[item] = word
         return self.leaves[item]
 
     def run(self, netlist):
@@ -179,6 +187,8 @@ def tcl_reference(ref):
         return f'state {{{database_name(name)}}} {pin}'
     if 'port' in ref:
         return f'port {{{ref["port"]}}}'
+    if 'pin' in ref:
+        return f'pin {{{database_name(ref["pin"][0])}}} {ref["pin"][1]}'
     return f'const {ref["const"]}'
 
 
@@ -211,7 +221,7 @@ def main():
     parser.add_argument('--out', required=True, help='change list (JSON)')
     parser.add_argument('--tcl', required=True, help='the same changes as commands for eco/functional.tcl')
     parser.add_argument('--prefix', default='eco1_', help='prefix of new instance and net names')
-    parser.add_argument('--rounds', type=int, default=8, help='rounds of 4,096 random patterns')
+    parser.add_argument('--rounds', type=int, default=32, help='rounds of 4,096 random patterns')
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as folder:
@@ -325,6 +335,9 @@ def main():
                 continue
             if cell['port_directions'][pin] == 'output':
                 pins[pin] = {'new': nets.setdefault(bits[0], f'{args.prefix}net_{len(nets)}')}
+            elif bits[0] == new.cells[sibling]['connections'].get(pin, [None])[0]:
+                # the same net as the sibling's pin, such as its reset
+                pins[pin] = {'pin': [sibling, pin]}
             else:
                 pins[pin] = reference(bits[0])
         flops.append({'name': name, 'master': cell['type'], 'sibling': sibling, 'pins': pins})

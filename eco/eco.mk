@@ -102,6 +102,9 @@ $(ECO)/5_1_eco_grt.odb: $(ECO)/eco.hash $(ECO)/changes.tcl $(ECO)/antenna_boxes.
 	@grep -E '^(ECO|SRAM clock|start|ECO cells)' $(ECO)/logs/5_1_eco.log
 $(ECO)/6_final.odb: $(ECO)/5_1_eco_grt.odb
 	$(ECO_ROUTE_OPENROAD) eco/route.tcl > $(ECO)/logs/5_2_eco_route.log 2>&1 || { tail -5 $(ECO)/logs/5_2_eco_route.log; exit 1; }
+
+# The sign-off's extraction, one SPEF a corner, then the delays
+$(ECO)/6_final_slow.sdf: $(ECO)/6_final.odb signoff/dftx_eco1.toml signoff/dftx_eco1.frozen.toml
 	signoff run signoff/dftx_eco1.toml --only parasitics --out build/signoff/eco1_final_parasitics \
 	  > $(ECO)/logs/6_parasitics.log 2>&1 || { tail -5 $(ECO)/logs/6_parasitics.log; exit 1; }
 	for corner in slow fast typ; do \
@@ -111,7 +114,7 @@ $(ECO)/6_final.odb: $(ECO)/5_1_eco_grt.odb
 	  CORNER=$$corner $(ECO_OPENROAD) flow/sdf.tcl > $(ECO)/logs/6_sdf_$$corner.log 2>&1 || exit 1; \
 	done
 
-$(ECO)/6_final.gds: $(ECO)/6_final.odb
+$(ECO)/6_final.gds: $(ECO)/6_final.odb $(ECO)/6_final_slow.sdf
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(ECO)/klayout.lyt --reference-dir $(ECO) --use-relative-paths \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
@@ -140,7 +143,7 @@ ECO_CHECK_VARS := FINAL_ODB=$(ECO)/6_final.odb FINAL_SPEF_SLOW=$(ECO)/6_final_sl
 ECO_CHECKS := check-physical paths sims sim-bad bench-seeds views views-bad
 
 .PHONY: $(ECO_CHECKS:%=eco1-%)
-$(ECO_CHECKS:%=eco1-%): eco1-%: $(ECO)/6_final.gds $(ECO_SOURCE)/design.json
+$(ECO_CHECKS:%=eco1-%): eco1-%: $(ECO)/6_final.gds $(ECO)/6_final_slow.sdf $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
 
 # FAILING CASES BEFORE AND AFTER

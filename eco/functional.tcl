@@ -15,15 +15,6 @@ proc report_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# START, EXTRACTED
-# The unchanged wires keep the sign-off's extraction of the start database.
-foreach corner {slow fast} {
-  set spef $::env(ECO_START_SPEF)_$corner.spef
-  if {![file exists $spef]} { error "no sign-off parasitics $spef" }
-  read_spef -corner $corner $spef
-}
-report_slack "start, extracted"
-
 # Fill is placed again at the end, so it does not count among the start cells
 remove_fillers
 set start_cells {}
@@ -47,6 +38,11 @@ proc signal_net {reference} {
       set net [$block findNet $name]
       if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
       return $net
+    }
+    pin {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "no start cell $name" }
+      return [[$inst findITerm $pin] getNet]
     }
     state {
       set inst [$block findInst $name]
@@ -98,6 +94,7 @@ proc eco_gate {name master pins} {
 # register named in the change list, and the place after it in its scan chain.
 # Their outputs are connected at once, their inputs once every new cell exists.
 set new_flops {}
+set flop_siblings {}
 proc eco_flop {name master sibling_name pins} {
   global block scan_masters new_flops
   set scan_master [dict get $scan_masters $master]
@@ -106,6 +103,7 @@ proc eco_flop {name master sibling_name pins} {
   set sibling [$block findInst $sibling_name]
   if {$sibling eq "NULL"} { error "no start register $sibling_name" }
   [$inst findITerm CLK] connect [[$sibling findITerm CLK] getNet]
+  lappend ::flop_siblings [list $inst $sibling]
   dict for {pin reference} $pins {
     if {[[$inst findITerm $pin] isOutputSignal]} {
       set net [signal_net $reference]
@@ -331,6 +329,46 @@ for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
 if {[llength $unplaced]} { error "[llength $unplaced] new cells have no placed neighbour" }
 
 # A start cell that the repair resized may move too, since it can overlap its neighbours
+# CLOCKS OF NEW REGISTERS
+# Once placed, a new register moves to the nearest leaf of its sibling's tree that
+# still has room under the fanout limit, and its old leaf loses it.
+proc clock_root {name} { return [regsub {^clknet_leaf_[0-9]+_} $name {}] }
+proc clock_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+  return $count
+}
+proc move_clocks {} {
+  global block cts_cluster_size
+  foreach pair $::flop_siblings {
+    lassign $pair inst sibling
+    set clock [$inst findITerm CLK]
+    set root [clock_root [[$clock getNet] getName]]
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_distance 1e12
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [clock_root [$net getName]] ne $root} continue
+      if {[$net getName] eq $root} continue
+      set loads [clock_loads $net]
+      if {$net eq [$clock getNet]} { incr loads -1 }
+      if {$loads >= $cts_cluster_size} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} { set best $net; set best_distance $distance }
+      }
+    }
+    if {$best eq "NULL"} { error "no leaf of [$sibling getName]'s tree has room for [$inst getName]" }
+    touch [$clock getNet]
+    $clock disconnect
+    $clock connect $best
+    touch $best
+    puts "clock of [$inst getName]: [$best getName], [format %.1f [microns $best_distance]] um from its driver"
+  }
+}
+
 proc place_new_cells {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -351,6 +389,19 @@ foreach inst $new_insts {
   set moved [expr {max($moved, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
 }
 puts [format "ECO placement: largest distance of a new cell from its neighbours' centre %.1f um" [microns $moved]]
+move_clocks
+
+# EXTRACTED WIRES
+# The unchanged wires keep the sign-off's extraction of the start database. It is
+# read only now, after the edits, so that the timing graph is built from the edited
+# netlist. Built before them, it left the repair below with stale loads, and a
+# fanout buffer took a load of another net.
+foreach corner {slow fast} {
+  set spef $::env(ECO_START_SPEF)_$corner.spef
+  if {![file exists $spef]} { error "no sign-off parasitics $spef" }
+  read_spef -corner $corner $spef
+}
+report_slack "ECO cells placed, extracted wires of the start"
 
 # REPAIR
 # Only the new cells, the cells on nets that the ECO touched, and those nets may

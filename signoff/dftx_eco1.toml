@@ -1,4 +1,4 @@
-include = "signoff/dftx.limits.toml"
+include = ["signoff/dftx.limits.toml", "signoff/dftx_eco1.frozen.toml"]
 design = "build/eco1/src/design.json"
 patience = 4
 

@@ -8,6 +8,17 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10, the TopMetal1 marker of run 19 (the supply straps now stay on one lattice), the renewed sign-off record, and the bad inputs of the netlist simulations, which now plant their faults in any netlist. R5.9 is done as asked (the pin is placed from the core sinks and the insertion is recorded before and after), but the insertion did not fall. Open: the stricter antenna reading of R5.7 marks three nets of run 20's layout, and the items below.
 
+**Release 1.1, in progress.** Release 1.1 is a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. It is not signed off: in run 24 (runs/, Functional ECO 1) the timing change missed setup by 1.03 ns on its new integrator hold test, and a repair on a stale timing graph broke the equivalence of one register. The fixes of both are in hand and run 25 repeats the ECO (see Open items). Each item of release 1.0's open list stands as follows:
+
+| Item | Failing case on release 1.0 | Status in release 1.1 |
+|---|---|---|
+| Reset at seed 3 | `acquisition +seed=3`, part `reset_early` (channel 1 lost after the third reset) | passes on the patched RTL, but the hand-over state that caused it (theta 4 degrees off, gain 3.5% high) is not mended, so listed open (Design review, R7.1) |
+| Weak draw of the acquisition sweep | `model/weak_draw.py` (0 of 18 phases), part `weak_draw` of `acquisition +seed=3` | fixed by the timing acquisition: 18 of 18 in the model, the bench part passes (R7.2) |
+| No relock after a restart | part `restart` of `acquisition +seed=3`, the `loop_gains` restart sweep | fixed by the timing acquisition: channels 3 and 5 relock, no late restart position (R7.3) |
+| `INCREMENT` at the next symbol | the `increment` test of `rates +seed=1`, judged by the old note | the note now gives the RTL's rule and reasons, no silicon change (R7.4) |
+| R5.1d and R5.1e | `make model-repeats`, `make model-low-level` | R5.1d does not fail. R5.1e is outside the level range, which the note now makes a condition (R7.5) |
+| R5.7 antennas | `make eco1-antenna-bad` (release 1.0's GDS, 3 nets) | two logic nets fixed by diodes; SRAM 0's write clock is still marked, its marked Metal2 lying inside the macro (R7.6) |
+
 RTL freeze stands at commit 9263373, whose RTL runs 19 to 21 use. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
@@ -47,11 +58,11 @@ Each run is recorded in `runs/`.
 
 ## Open items
 
-- The kit's antenna deck made stricter, in which a diode excuses only the net that it sits on, marks three nets of run 20's layout: the core clock tree leaf into SRAM 0's write clock pin at a ratio of 249.2 against 200, which has no diode because the flow puts diodes only on the SRAMs' signal pins, and two logic nets at 200.6 and 200.7. The kit's deck and the sign-off's antenna check pass. It was found after run 20 was built, and it is not repaired (Design review, R5.7).
+- The kit's antenna deck made stricter, in which a diode excuses only the net that it sits on, marks three nets of release 1.0's layout. The ECO's diodes clear the two logic nets (`scan_in[4]` and net `_052435_`). SRAM 0's write clock stays marked at a Metal2 ratio of 248.3, because the marked Metal2 is the macro's own wiring and a short stub, and the new diode joins the net only through Metal3 (Design review, R7.6). The kit's deck and the sign-off's antenna check pass.
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
-- Carrier acquisition from any start phase: the reference model locked 20,282 of 20,304 swept channels within 1,500 symbols. The 22 others are scattered over the circle, 18 of them one draw (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB) that the decision-directed loop loses in early tracking. The timing integrator ends acquisition wound up and the timing then runs 0.07 to 0.11 symbol off. Holding it over the slip window locks the draw but loses two other channels, so no fix is chosen, and the bench's `weak_draw` run fails on the release RTL (DFTX reference model, Weak draw). Two findings of the case review were not changed: symbols over repeated samples still move the gain in acquisition, and an input that needs a gain near 3 may not have settled when steering starts (Design review, R5.1d and R5.1e).
+- Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
-- `test=reset_early +seed=3` loses channel 1 after its third reset on the release 1.0 RTL (channel 1 not aligned 1,533 symbols after the reset). It is the reset run with the later resets where an earlier form of the bench put them, the third one symbol later. The reference model, fed the same bus words, hands over to tracking in the same state (theta 4 degrees beyond the carrier, the gain 3.5 % high) and loses the channel the same way for 75 symbols, so the acquisition scheme is at fault. The fix is not found (DFTX reference model, Reset at seed 3).
+- The hand-over from acquisition to tracking can leave theta 4 degrees beyond the carrier with the gain 3.5% high, from which the decision-directed loops lose a channel (release 1.0, `reset_early` part of `acquisition +seed=3`). The case passes on the release 1.1 RTL only because the new timing acquisition changes the data at the hand-over (Design review, R7.1).
 - A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
@@ -91,7 +102,14 @@ Other targets:
 make bench         # signoff lock, design and bench checks
 make place report  # synthesis to placement, then timing per mode and the layout picture
 make final         # clock trees, routing, the two repair rounds on the routed database, final netlist, parasitics and GDS
-make signoff       # the whole flow to GDS, signoff run signoff/dftx.toml and the own checks
+make signoff       # the flow to GDS and the ECO on it, signoff run on signoff/dftx.toml and signoff/dftx_eco1.toml, and the own checks on both
+make eco1          # the functional ECO of release 1.1 on the routed database, to its GDS
+make eco1-cases-before eco1-cases-after   # the ECO's new bench runs on release 1.0's RTL (must fail) and on the patched RTL (must pass)
+make eco1-antenna eco1-antenna-bad   # the stricter antenna reading on the ECO's GDS, and on release 1.0's GDS, which must fail
+make eco1-frozen-except   # the removed, moved and added cells of the ECO, as the frozen check's exceptions
+make eco1-sims eco1-check-physical eco1-paths eco1-bench-seeds eco1-views   # the own checks on the ECO's results
+make model-timing-phase model-repeats model-low-level   # model sweeps of timing start phases and of design review R5.1d and R5.1e
+make bench-record  # the ECO's testbench with the bus record bound in, for replaying a run in the reference model
 make check-physical check-physical-bad   # clock tree, clock gating and outline checks, and their failing cases (with the supply stage on unshifted rail straps)
 make sims sim-bad  # scan shift, four-state reset and switchover (slow and fast SDF) simulations on the final netlist, and their failing cases
 make bench-seeds   # reset and configuration bench runs at seeds 1 to 12

@@ -131,3 +131,13 @@ Cells that were neither added nor resized are locked while the new ones are lega
 The round runs twice, the second time on the first one's result with a new extraction. After the first round on the changed RTL, the router's detours round the congested gcells left 13 SRAM inputs over their 0.6 ns slew limit (up to 2.17 ns) and three scan hold paths 5 ps short, which the second round repaired with 72 more cells and no congestion (run 12 in `runs/`).
 
 The final database is extracted the same way, and the three SPEF files of that extraction are the hand-off parasitics, from which the SDF of each corner is written.
+
+## Functional ECO
+
+Release 1.0's RTL, constraints and flow stay as they are, so `make final` rebuilds its routed database. Release 1.1 is a functional ECO on that database, driven by `eco/eco.mk`:
+
+- `eco/tests.patch` (the ECO's testbench in twelve runs) and `eco/rtl.patch` (the timing acquisition of release 1.1) are applied to a copy in `build/eco1/src`. `build/eco1/before` carries the test patch alone, for the failing cases on release 1.0's RTL (`make eco1-cases-before`, `make eco1-cases-after`).
+- The copy is synthesized with the flow's settings, and `eco/compare_netlists.py` compares it with the frozen netlist. Flat ABC maps unchanged logic differently from run to run, so a gate-by-gate comparison finds almost everything changed. The script therefore simulates both netlists with the same random words at every register, port and macro output, takes the register inputs whose responses differ, and lists their new fan-in cones down to registers and ports, with the old gates that only they used. The sign-off's equivalence check then proves the ECO netlist against the patched synthesis.
+- `eco/functional.tcl` puts the cones into release 1.0's routed database, places each new cell at the mean of the cells it joins and legalizes only new and resized cells, repairs with every untouched cell and net held, and routes the touched nets globally. A new register takes the scan twin of its master and the place after its nearest-named register in that register's chain. The same session puts a diode on every SRAM clock pin and on the nets of the gates that the stricter antenna reading of the start GDS marks (`eco/antenna_markers.py`).
+- `eco/route.tcl` routes in a session of its own, repairs antennas, fills and writes the final database. The sign-off's extraction gives the SPEF, and the flow's own scripts the SDF and GDS.
+- `make eco1-frozen-except` writes the removed and moved start cells into `signoff/dftx_eco1.frozen.toml` for the sign-off's frozen check.
