@@ -1,5 +1,5 @@
 diff --git a/rtl/loop_filter.sv b/rtl/loop_filter.sv
-index 8cfc708..2d92770 100644
+index 8cfc708..775f223 100644
 --- a/rtl/loop_filter.sv
 +++ b/rtl/loop_filter.sv
 @@ -6,7 +6,9 @@ module loop_filter (
@@ -40,24 +40,8 @@ index 8cfc708..2d92770 100644
        shift_integral <= (narrow && integral_gain != 4'd15) ? integral_gain + 4'd1 : integral_gain;
        nominal_t7 <= nominal;
        room_t7 <= 17'h10000 - {1'b0, nominal};
-@@ -49,6 +55,10 @@ module loop_filter (
-   // increment plus the integrator. Limiting the proportional term to the
-   // room is the same as limiting increment plus term to 2*INCREMENT - 1.0
-   // and 1.0, so the limit tests run beside the one add.
-+  // The integrator is held when increment plus the new integrator, without
-+  // the proportional term, lies outside 0 to 1.0. The test compares the
-+  // integrator with -INCREMENT and the room rather than adding, to keep a
-+  // second adder off the integrator path.
-   logic signed [17:0] proportional_term;
-   logic signed [26:0] integral_term;
-   logic signed [26:0] integrator_sum;
-@@ -58,9 +68,12 @@ module loop_filter (
-   logic signed [18:0] nominal_limited;
-   logic               limit_high;
+@@ -60,7 +66,7 @@ module loop_filter (
    logic               limit_low;
-+  logic signed [18:0] integrator_whole;
-+  logic               hold_low;
-+  logic               hold_high;
  
    assign proportional_term = error_valid ? error >>> shift_proportional : 18'sd0;
 -  assign integral_term = error_valid ? (27'(error) <<< 8) >>> shift_integral : 27'sd0;
@@ -65,35 +49,29 @@ index 8cfc708..2d92770 100644
    assign integrator_sum = 27'(integrator) + integral_term;
    assign nominal_sum = $signed({3'b000, nominal_t7}) + 19'(proportional_term);
    assign room_sum = $signed({2'b00, room_t7}) + 19'(proportional_term);
-@@ -69,11 +82,16 @@ module loop_filter (
-   assign limit_low = room_sum < 0;
-   assign nominal_limited = limit_high ? 19'sh10000 : limit_low ? nominal_floor : nominal_sum;
- 
-+  assign integrator_whole = integrator_sum[26:8];
-+  assign hold_low = integrator_whole <= $signed(~{3'b000, nominal_t7});
-+  assign hold_high = integrator_whole > $signed({2'b00, room_t7});
-+
-   logic signed [18:0] nominal_sum_t8;
-   logic signed [26:0] integrator_t8;
+@@ -74,6 +80,8 @@ module loop_filter (
    logic signed [25:0] integrator_held_t8;
    logic [16:0]        step_held_t8;
    logic               update_t8;
-+  logic               hold_t8;
++  logic [15:0]        nominal_t8;
++  logic [16:0]        room_t8;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -82,19 +100,20 @@ module loop_filter (
+@@ -82,27 +90,40 @@ module loop_filter (
        integrator_held_t8 <= '0;
        step_held_t8 <= '0;
        update_t8 <= 1'b0;
-+      hold_t8 <= 1'b0;
++      nominal_t8 <= '0;
++      room_t8 <= '0;
      end else begin
        nominal_sum_t8 <= nominal_limited;
        integrator_t8 <= integrator_sum;
        integrator_held_t8 <= integrator;
        step_held_t8 <= step_held;
        update_t8 <= error_valid || refresh;
-+      hold_t8 <= hold_low || hold_high;
++      nominal_t8 <= nominal_t7;
++      room_t8 <= room_t7;
      end
    end
  
@@ -101,16 +79,34 @@ index 8cfc708..2d92770 100644
    // The increment changes only on a symbol or a refresh and is held between
 -  // them. The integrator keeps its old value whenever the sum is clamped, so
 -  // it cannot wind up against the 1.0 limit.
-+  // them.
++  // them. The integrator is held when increment plus the new integrator,
++  // without the proportional term, lies outside 0 to 1.0. Its test compares
++  // the registered sum with -INCREMENT and the room here in T8, beside the
++  // step add, because after the T7 add it would not meet setup.
    logic signed [19:0] step_sum;
    logic               clamp_low;
    logic               clamp_high;
-@@ -117,7 +136,7 @@ module loop_filter (
++  logic signed [18:0] integrator_whole;
++  logic               hold_low;
++  logic               hold_high;
+ 
+   assign step_sum = 20'(nominal_sum_t8) + 20'(integrator_t8 >>> 8);
+   assign clamp_low = step_sum < 0;
+   assign clamp_high = step_sum > 20'sh10000;
+ 
++  assign integrator_whole = integrator_t8[26:8];
++  assign hold_low = integrator_whole <= $signed(~{3'b000, nominal_t8});
++  assign hold_high = integrator_whole > $signed({2'b00, room_t8});
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       step <= '0;
+@@ -117,7 +138,7 @@ module loop_filter (
        end else begin
          step <= step_sum[16:0];
        end
 -      integrator_next <= (clamp_low || clamp_high) ? integrator_held_t8 : integrator_t8[25:0];
-+      integrator_next <= hold_t8 ? integrator_held_t8 : integrator_t8[25:0];
++      integrator_next <= (hold_low || hold_high) ? integrator_held_t8 : integrator_t8[25:0];
      end
    end
  
