@@ -61,16 +61,16 @@ The patched copy synthesizes to 43,777 logic cells (242 more). ``eco/compare_net
 
 Causes, each read from the netlists and reports:
 
-- Equivalence and gatesim: the repair's fanout buffer ``fanout16611`` took the net ``u_timing.ring_slip_sum[58]`` but drove two loads that belong to ``u_timing.ring_midpoint[63]``. The timing graph had been built before the netlist edits, for the slack report of the start database, and the repair worked on stale loads. The extracted wires are now read after the edits, so the graph is built from the edited netlist.
-- Slack: the RTL's new integrator hold test compares the sum of the T7 integrator add, so it runs after the add, not beside it. The RTL is being changed to compare the shifted integral term with margins taken a stage earlier.
 - Frozen clock tree: an added register is a new sink. ``eco/frozen_except.tcl`` now lists added registers with the removed and moved start cells.
 - Fanout: the new register took its sibling's clock leaf, which already had 8 loads. It now moves to the nearest leaf of the same tree with room.
-- ``rst_n``: the new register's reset was rebuilt from the port through a new gate. It now takes its sibling's reset net.
+- Slack: the RTL's new integrator hold test compares the sum of the T7 integrator add, so it runs after the add, not beside it. ``eco/rtl.patch`` now compares the registered sum in T8 against copies of the increment and its room (32 more flip-flops). A Yosys miter with induction proves the two forms equal, and every bench run passes.
+- Equivalence and gatesim: first read as a repair on a stale timing graph, because a fanout buffer on ``u_timing.ring_slip_sum[58]`` appeared in the failing cone. Run 25 read the extracted wires after the edits and failed the same way, and a probe of the load in question showed it on the right net before and after the repair, so that reading was wrong. Reading the patched RTL gives the cause instead. The register that the synthesized netlist names ``u_timing.ring_parity[2]`` is the ring position that the slip clears, and its next state does change: once a channel has slipped, the patched RTL parks the slip sum at -32768, where an input of the old slip test wraps the 16-bit sum above 0 and would clear the parity again. The random words of ``eco/compare_netlists.py`` reach that sum with a chance that we estimate far below one in 130,000 patterns, so the register was taken as unchanged and kept its old cone. A register that random words call unchanged must therefore also be proved unchanged, for example by a SAT proof of its cone, before the ECO keeps its old logic. That is not written yet.
+- ``rst_n``: the new register's reset is the test-mode reset multiplexer of the patched netlist, which synthesis duplicated, so the sibling's reset net was not taken and the multiplexer was copied next to the port. The sibling's net must be taken whenever its function is equal, not only when the bit is the same.
 
 Run 25
 ------
 
-Run 25 repeats the ECO with these fixes on the same RTL patch. Its figures are in the table below where it reached them.
+Run 25 repeated the ECO with the first three fixes on the first RTL patch. ``signoff run signoff/dftx_eco1.toml`` (every check but coverage, mutants, size, drc, lvs and faults): 20 passed. The frozen check now passes (458 exceptions: removed and moved start cells and the added register), and so does the fanout limit. Setup still fails at -0.765 ns on the first RTL form of the hold test, the equivalence of ``u_timing.ring_parity[2]`` and the six gatesim runs that follow from it fail, and ``rst_n`` still meets logic without a buffer. Hold +0.100 ns, power 79.8 mW, wire 2,130 mm.
 
 Before and after
 ----------------
