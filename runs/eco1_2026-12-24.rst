@@ -1,4 +1,4 @@
-Functional ECO 1 toward release 1.1, runs 22 to 25, 2026-12-24
+Functional ECO 1 toward release 1.1, runs 22 to 26, 2026-12-24
 ================================================================
 
 Release 1.0 stays as its commit has it. The open items that lose a channel in normal operation got failing cases first, then causes from the model's and the RTL's traces, then a fix of the timing acquisition, which goes into release 1.0's routed database as a functional ECO (flow README, Functional ECO). Release 1.1 is not declared: the ECO's sign-off has not passed yet, and no clean clone has run ``make signoff`` on both configurations.
@@ -72,6 +72,20 @@ Run 25
 
 Run 25 repeated the ECO with the first three fixes on the first RTL patch. ``signoff run signoff/dftx_eco1.toml`` (every check but coverage, mutants, size, drc, lvs and faults): 20 passed. The frozen check now passes (458 exceptions: removed and moved start cells and the added register), and so does the fanout limit. Setup still fails at -0.765 ns on the first RTL form of the hold test, the equivalence of ``u_timing.ring_parity[2]`` and the six gatesim runs that follow from it fail, and ``rst_n`` still meets logic without a buffer. Hold +0.100 ns, power 79.8 mW, wire 2,130 mm.
 
+Run 26
+------
+
+Run 26 is the ECO with ``eco/rtl.patch`` as committed, the hold test in T8, built in a second checkout from the same release database. 979 gates and 32 registers went in (the copies of the increment and its room, each stitched into a scan chain and moved to a clock leaf with room), 1,127 cells in all with repair buffers and diodes, 456 start cells out. ``signoff run signoff/dftx_eco1.toml`` on the same checks as run 25: 20 passed, with frozen (489 exceptions), fanout and routing clean.
+
+::
+
+   FAIL  slack        setup/line_a/slow_1p08V_125C: -0.51974 ns, u_timing.u_filter.shift_integral[1]$_DFF_PN0_/Q to u_timing.u_filter.integrator_t8[25]$_DFF_PN0_/D; 5 of 12827 endpoints miss, by 1.742 ns in all
+   FAIL  equiv        registers: 1 of 6264 registers' next states differ from the synthesised netlist: u_timing.ring_parity[2]
+   FAIL  electrical   port_buffers: rst_n
+   figures: setup_slack_ns=-0.51974 hold_slack_ns=0.096475 cell_area_um2=8.9534e+05 wire_length_um=2.1395e+06 power_mw=80.041
+
+The hold test is off the critical path now. The worst path is the T7 integrator add itself, which release 1.0 met: the ECO copies the register's whole input cone as synthesis mapped it, places each gate at the mean of its neighbours and repairs it with pin swaps, cloning and buffer removal left out. The next ECO round has to give the copied cones the flow's own timing repair on their nets.
+
 Before and after
 ----------------
 
@@ -82,28 +96,40 @@ Before and after
      - Release 1.0 (run 22 database)
      - Run 23 (diodes)
      - Run 24 (timing change)
+     - Run 26 (hold test in T8)
    * - Cells changed
      - 
      - 18 diodes added
      - 1,107 added, 456 removed
+     - 1,127 added, 456 removed
    * - Setup, worst
      - +0.631 ns
      - +0.631 ns
      - -1.030 ns (new hold test path)
+     - -0.520 ns (T7 integrator add)
    * - Hold, worst
      - +0.101 ns
      - +0.101 ns
      - +0.100 ns
+     - +0.096 ns
    * - Stricter antenna reading
      - 3 nets
      - 1 net (SRAM 0 write clock, inside the macro)
+     - not run
      - not run
    * - Failing bench cases (``acquisition +seed=3``)
      - 3 of 3 parts fail
      - 
      - 0 of 3 on the patched RTL
+     - 0 of 3 on the patched RTL
+   * - Equivalence with the patched synthesis
+     - 
+     - pass
+     - fails on u_timing.ring_parity[2]
+     - fails on u_timing.ring_parity[2]
    * - DRC, LVS
      - pass (run 20)
+     - not run
      - not run
      - not run
 

@@ -250,6 +250,42 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 888,038
      - Release 1.0, runs 20 and 21, 2026-12-24
+   * - release 1.0 rebuilt with ``make final`` at 663b5d3 (run 22)
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 888,038
+     - Functional ECO 1, runs 22 to 26, 2026-12-24
+   * - ECO with diodes only (run 23)
+     - ECO routed, sign-off without bench, DRC, LVS and faults
+     - +0.631
+     - 0
+     - +0.101
+     - 0
+     - not run
+     - 888,136
+     - Functional ECO 1, runs 22 to 26, 2026-12-24
+   * - ECO with the timing change, hold test in T7 (runs 24 and 25)
+     - ECO routed, sign-off without DRC, LVS and faults, FAIL
+     - -0.765 (run 25)
+     - 
+     - +0.100
+     - 0
+     - not run
+     - 893,730
+     - Functional ECO 1, runs 22 to 26, 2026-12-24
+   * - ECO with the hold test in T8 (run 26)
+     - ECO routed, sign-off without DRC, LVS and faults, FAIL
+     - -0.520
+     - -1.742
+     - +0.096
+     - 0
+     - not run
+     - 895,340
+     - Functional ECO 1, runs 22 to 26, 2026-12-24
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases.
 

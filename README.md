@@ -8,7 +8,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10, the TopMetal1 marker of run 19 (the supply straps now stay on one lattice), the renewed sign-off record, and the bad inputs of the netlist simulations, which now plant their faults in any netlist. R5.9 is done as asked (the pin is placed from the core sinks and the insertion is recorded before and after), but the insertion did not fall. Open: the stricter antenna reading of R5.7 marks three nets of run 20's layout, and the items below.
 
-**Release 1.1, in progress.** Release 1.1 is a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. It is not signed off. In runs 24 and 25 (runs/, Functional ECO 1) the ECO routed clean and passed the frozen, routing, antenna, placement, power and IR checks, but the first form of the new integrator hold test missed setup by 1.03 and 0.77 ns, and `eco/compare_netlists.py` kept the old logic of one register whose next state the patch does change (the slip-cleared timing parity), which the sign-off's equivalence and gatesim checks caught. `eco/rtl.patch` now carries the hold test in T8, proved equal to the first form. The netlist comparison must prove every register it keeps, not only simulate it, and the new register's reset must come from its sibling's net. Each item of release 1.0's open list stands as follows:
+**Release 1.1, in progress.** Release 1.1 is a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. It is not signed off. In runs 24 to 26 (runs/, Functional ECO 1) the ECO routed clean and passed the frozen, routing, antenna, placement, power and IR checks, but the first form of the new integrator hold test missed setup by 1.03 and 0.77 ns, and `eco/compare_netlists.py` kept the old logic of one register whose next state the patch does change (the slip-cleared timing parity), which the sign-off's equivalence and gatesim checks caught. `eco/rtl.patch` now carries the hold test in T8, proved equal to the first form, and with it run 26 misses setup by 0.52 ns on the T7 integrator add, which the copied cone reaches without the flow's full timing repair. The netlist comparison must prove every register it keeps, not only simulate it, and the new register's reset must come from its sibling's net. Each item of release 1.0's open list stands as follows:
 
 | Item | Failing case on release 1.0 | Status in release 1.1 |
 |---|---|---|
