@@ -59,10 +59,12 @@ early: $(BUILD)/3_2_place.odb
 # The sign-off runs go beside the own checks, which read only the flow's results.
 # The own checks go in lanes side by side, one target at a time in each lane,
 # each target with up to four jobs. Only the first lane touches flow targets
-# (the bad floorplans).
+# (the bad floorplans), and only the first builds views, since the ECO's list of
+# changes reads release 1.0's views.
 SIGNOFF_CONFIGS := dftx dftx_eco1
-OWN_LANES := "check-physical check-physical-bad paths bench-bad bench-seeds views views-bad" "sims" "sim-bad" \
-  "eco1-check-physical eco1-paths eco1-bench-seeds eco1-views eco1-views-bad eco1-antenna eco1-antenna-bad" \
+OWN_LANES := "check-physical check-physical-bad paths bench-bad bench-seeds views views-bad \
+   eco1-views eco1-views-bad eco1-view-changes eco1-view-changes-bad" "sims" "sim-bad" \
+  "eco1-cases-before eco1-cases-after eco1-check-physical eco1-paths eco1-bench-seeds eco1-antenna eco1-antenna-bad" \
   "eco1-sims" "eco1-sim-bad"
 signoff: $(BUILD)/6_final.gds $(ECO)/6_final.gds
 	@mkdir -p build; rm -f build/signoff_*.status build/lane_*.failed; \

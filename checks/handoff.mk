@@ -8,7 +8,10 @@ HANDOFF_SIGNOFF_LOG ?= build/signoff_dftx.log
 HANDOFF_NOTES := doc/integration.rst
 HANDOFF_SDF_CORNERS := slow fast
 HANDOFF_OPENROAD := openroad -no_init -threads 4 -exit
-HANDOFF_ARGUMENTS := --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) --sdf-corners $(HANDOFF_SDF_CORNERS)
+# Further files for the package, such as a release's list of changes for integration
+HANDOFF_EXTRA ?=
+HANDOFF_ARGUMENTS = --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) --sdf-corners $(HANDOFF_SDF_CORNERS) \
+  $(if $(strip $(HANDOFF_EXTRA)),--extra $(notdir $(HANDOFF_EXTRA)))
 RUN ?=
 
 # handoff_check(folder, log): the views' check and the package check, then the
@@ -43,6 +46,7 @@ handoff:
 # VIEWS, DELAYS AND CONSTRAINTS
 	cp $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_FILES))) $(HANDOFF_DIR)/
 	for corner in $(HANDOFF_SDF_CORNERS); do cp $(VIEWS_FLOW)/6_final_$$corner.sdf $(HANDOFF_DIR)/dftx_$$corner.sdf; done
+	$(if $(strip $(HANDOFF_EXTRA)),cp $(HANDOFF_EXTRA) $(HANDOFF_DIR)/)
 
 # MANIFEST AND CHECKS
 	$(VIEWS_PYTHON) checks/handoff_manifest.py write $(HANDOFF_DIR) $(HANDOFF_ARGUMENTS) --run "$(RUN)" \

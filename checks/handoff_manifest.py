@@ -16,7 +16,7 @@ def required(arguments):
             *(f"dftx_{mode}_{corner}.lib" for mode in arguments.modes for corner in arguments.corners),
             *(f"dftx_{corner}.spef" for corner in arguments.corners),
             *(f"dftx_{corner}.sdf" for corner in arguments.sdf_corners),
-            *(f"dftx_{mode}.sdc" for mode in arguments.modes)]
+            *(f"dftx_{mode}.sdc" for mode in arguments.modes), *arguments.extra]
 
 
 def digest(path):
@@ -145,6 +145,7 @@ for name, action in (("write", write), ("check", check)):
     command.add_argument("--modes", nargs="+", required=True)
     command.add_argument("--corners", nargs="+", required=True)
     command.add_argument("--sdf-corners", nargs="+", required=True)
+    command.add_argument("--extra", nargs="*", default=[], help="further files that the package must hold")
     command.set_defaults(action=action)
     if name == "write":
         command.add_argument("--database", type=Path, required=True, help="the routed database that was packaged")

@@ -5,7 +5,9 @@ import json
 import os
 import subprocess
 import sys
+import itertools
 import random
+import re
 import tempfile
 
 KIT = os.path.join(os.environ.get('PDK_ROOT', '/nonexistent'), 'ihp-sg13g2', 'libs.ref')
@@ -173,6 +175,152 @@ class Simulation:
         return values
 
 
+def structure_signer(netlist, table):
+    """A number for each bit that is equal for two bits only where their logic is the same
+    gates on the same leaves (ports, state element outputs, constants), buffers skipped."""
+    memo = {}
+
+    def sign(bit):
+        if isinstance(bit, str):
+            return table.setdefault(('const', bit), len(table))
+        if bit in memo:
+            return memo[bit]
+        stack = [bit]
+        while stack:
+            top = stack[-1]
+            if top in memo:
+                stack.pop()
+                continue
+            source = netlist.driver.get(top)
+            if source is None:
+                memo[top] = table.setdefault(('undriven', id(netlist), top), len(table))
+            elif source[0] == 'port':
+                memo[top] = table.setdefault(('port', source[1]), len(table))
+            else:
+                _, name, pin, index = source
+                cell = netlist.cells[name]
+                if netlist.holds_state(name):
+                    memo[top] = table.setdefault(('state', name, pin, index), len(table))
+                else:
+                    inputs = netlist.inputs(name)
+                    if cell['type'].startswith(BUFFER_PREFIXES):
+                        inputs = [i for i in inputs if i[0] == 'A']
+                    pending = [b for _, _, b in inputs if isinstance(b, int) and b not in memo]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    keys = tuple((p, i, b if isinstance(b, str) else memo[b]) for p, i, b in inputs)
+                    if cell['type'].startswith(BUFFER_PREFIXES):
+                        memo[top] = keys[0][2] if isinstance(keys[0][2], int) else table.setdefault(('const', keys[0][2]), len(table))
+                    else:
+                        memo[top] = table.setdefault((cell['type'], pin, index, keys), len(table))
+            stack.pop()
+        return memo[bit]
+    return sign
+
+
+class Prover:
+    """Proves the kept sinks equal with ABC's combinational equivalence check. Both
+    netlists are cut at their state elements: each state element output is a shared
+    input, matched by name, and each sink pin an output. Sinks that ABC finds different
+    join the changed ones and the check runs again, until the rest is proved equal.
+    A time-out, an unparsed answer or a crash stops the comparison."""
+
+    def __init__(self, old, new, functions, folder, seconds):
+        self.old, self.new = old, new
+        self.functions = functions
+        self.folder = folder
+        self.seconds = seconds
+        self.names = {}
+        self.tables = {}
+
+    def name(self, key):
+        return self.names.setdefault(key, f'w{len(self.names)}')
+
+    def table(self, cell_type, pin, pins):
+        key = (cell_type, pin)
+        if key not in self.tables:
+            expression = self.functions.get(cell_type, {}).get(pin)
+            if expression is None:
+                fail(f'no function for {cell_type}/{pin}')
+            rows = []
+            for values in itertools.product((0, 1), repeat=len(pins)):
+                if eval(expression, {}, dict(zip(pins, values))) & 1:
+                    rows.append(''.join(map(str, values)) + ' 1')
+            self.tables[key] = rows
+        return self.tables[key]
+
+    def body(self, netlist, tag, outputs):
+        text = []
+        queue = []
+        seen = set()
+
+        def net(bit):
+            if isinstance(bit, str):
+                if bit not in '01':
+                    fail(f'a sink reads the undefined constant {bit}')
+                return f'const{bit}'
+            source = netlist.driver.get(bit)
+            if source is None:
+                return self.name(('undriven', tag, bit))
+            if source[0] == 'port':
+                return self.name(('port', source[1]))
+            _, name, pin, index = source
+            if netlist.holds_state(name):
+                return self.name(('state', name, pin, index))
+            if bit not in seen:
+                seen.add(bit)
+                queue.append(bit)
+            return f'{tag}{bit}'
+
+        for sink, bit in outputs:
+            text.append(f'.names {net(bit)} {self.name(("sink",) + tuple(sink))}\n1 1\n')
+        while queue:
+            bit = queue.pop()
+            _, name, pin, index = netlist.driver[bit]
+            inputs = netlist.inputs(name)
+            rows = self.table(netlist.cells[name]['type'], pin, [p for p, _, _ in inputs])
+            text.append(f'.names {" ".join(net(b) for _, _, b in inputs)} {tag}{bit}\n' + ''.join(r + '\n' for r in rows))
+        return text
+
+    def check(self, kept):
+        """Returns the kept sinks that ABC finds different, or an empty list once all are proved."""
+        bodies = [self.body(self.old, 'a', [(sink, old_bit) for sink, _, old_bit in kept]),
+                  self.body(self.new, 'b', [(sink, new_bit) for sink, new_bit, _ in kept])]
+        leaves = sorted((value for key, value in self.names.items() if key[0] != 'sink'), key=lambda w: int(w[1:]))
+        outputs = [self.name(('sink',) + tuple(sink)) for sink, _, _ in kept]
+        paths = []
+        for index, body in enumerate(bodies):
+            path = os.path.join(self.folder, f'cut{index}.blif')
+            with open(path, 'w') as out:
+                out.write(f'.model cut\n.inputs {" ".join(leaves)}\n.outputs {" ".join(outputs)}\n')
+                out.write('.names const0\n.names const1\n1\n')
+                out.writelines(body)
+                out.write('.end\n')
+            paths.append(path)
+        command = f'cec -T {self.seconds} -C 100000 {paths[0]} {paths[1]}'
+        try:
+            result = subprocess.run(['yosys-abc', '-c', command], capture_output=True, text=True,
+                                    timeout=self.seconds + 300)
+        except FileNotFoundError:
+            fail('yosys-abc is not installed')
+        except subprocess.TimeoutExpired:
+            fail('the equivalence check of the kept sinks did not end')
+        answer = result.stdout
+        if result.returncode != 0:
+            fail(f'yosys-abc stopped: {(result.stderr or answer).strip()[-400:]}')
+        if 'Networks are equivalent' in answer:
+            return []
+        failed = re.search(r'Verification failed for at least \d+ outputs?:\s*([^\n]*)', answer)
+        if 'NOT EQUIVALENT' not in answer or not failed:
+            fail(f'the equivalence check of the kept sinks is undecided or unparsed: {answer.strip()[-400:]}')
+        sinks = {self.name(('sink',) + tuple(sink)): sink for sink, _, _ in kept}
+        found = [sinks[name] for name in failed.group(1).split() if name in sinks]
+        if not found:
+            fail(f'the equivalence check names no kept sink: {failed.group(0)}')
+        return found
+
+
 def database_name(name):
     return name.replace('[', '\\[').replace(']', '\\]')
 
@@ -222,6 +370,8 @@ def main():
     parser.add_argument('--tcl', required=True, help='the same changes as commands for eco/functional.tcl')
     parser.add_argument('--prefix', default='eco1_', help='prefix of new instance and net names')
     parser.add_argument('--rounds', type=int, default=32, help='rounds of 4,096 random patterns')
+    parser.add_argument('--proof-seconds', type=int, default=900, help='time limit of each equivalence check')
+    parser.add_argument('--proof-rounds', type=int, default=50, help='equivalence checks at most')
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as folder:
@@ -268,6 +418,24 @@ def main():
         for sink, new_bit, old_bit in sinks:
             if value(new_values, new_bit) != value(old_values, old_bit):
                 changed.add(sink)
+
+    # KEPT SINKS, PROVED
+    # Equal responses to random words do not prove equal logic (a register whose next
+    # state differs only at one value of a wide sum passed 32 rounds), so every sink that
+    # keeps its old cone is proved equal by ABC, and each one found different is changed.
+    with tempfile.TemporaryDirectory() as folder:
+        prover = Prover(old, new, functions, folder, args.proof_seconds)
+        for attempt in range(args.proof_rounds):
+            found = prover.check([s for s in sinks if s[0] not in changed])
+            if not found:
+                break
+            for sink in found:
+                print(f'compare_netlists: proof finds {sink[0]}{"/" + sink[1] if sink[0] != "port" else ""} changed, '
+                      f'which the random words did not')
+                changed.add(tuple(sink))
+        else:
+            fail(f'the kept sinks were not proved equal in {args.proof_rounds} rounds')
+    print(f'compare_netlists: {len(sinks) - len(changed)} kept sink pins proved equal by ABC cec')
 
     # NEW GATES
     # The fan-in cones of the changed sinks in the patched netlist, down to state elements and ports.
@@ -320,6 +488,17 @@ def main():
     # Each takes its clock from the start register of the same clock net whose name
     # shares the longest prefix with its own, which lies in the same unit.
     flops = []
+    new_sign = structure_signer(new, {})
+
+    def sibling_pin_equal(sibling, pin, bit):
+        other = new.cells[sibling]['connections'].get(pin, [None])[0]
+        if other is None:
+            return False
+        # the sibling's pin keeps its start net only where that net's logic is unchanged
+        if (sibling, pin, 0) in changed:
+            return False
+        return new_sign(bit) == new_sign(other)
+
     for name in added_state:
         cell = new.cells[name]
         clock = cell['connections']['CLK'][0]
@@ -335,8 +514,9 @@ def main():
                 continue
             if cell['port_directions'][pin] == 'output':
                 pins[pin] = {'new': nets.setdefault(bits[0], f'{args.prefix}net_{len(nets)}')}
-            elif bits[0] == new.cells[sibling]['connections'].get(pin, [None])[0]:
-                # the same net as the sibling's pin, such as its reset
+            elif sibling_pin_equal(sibling, pin, bits[0]):
+                # the same logic as the sibling's pin, such as its reset, even where
+                # synthesis duplicated it
                 pins[pin] = {'pin': [sibling, pin]}
             else:
                 pins[pin] = reference(bits[0])

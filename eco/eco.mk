@@ -93,25 +93,52 @@ eco1-antenna-bad: $(ECO)/start_antenna.lyrdb
 	@cat $(ECO)/antenna_bad.log; echo "eco1-antenna-bad: failed on release 1.0's layout, as it must"
 
 # ECO ON THE ROUTED DATABASE
+# The changed logic goes in and is routed globally (functional.tcl), then detailed
+# routing (route.tcl), then two rounds of timing repair of the ECO's cells on the
+# sign-off's extraction of the routed database (repair.tcl), each routed again.
 $(ECO)/eco.hash: $(ECO)/synth.hash eco/compare_netlists.py eco/antenna_markers.py eco/functional.tcl eco/route.tcl eco/settings.tcl $(COMMON) FORCE
+	$(hash)
+$(ECO)/repair.hash: $(ECO)/eco.hash eco/repair.tcl FORCE
 	$(hash)
 $(ECO)/5_1_eco_grt.odb: $(ECO)/eco.hash $(ECO)/changes.tcl $(ECO)/antenna_boxes.tcl $(BUILD)/6_final.gds
 	@mkdir -p $(ECO)/logs
 	ECO_START=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final ECO_CHANGES=$(ECO)/changes.tcl ECO_ANTENNA=$(ECO)/antenna_boxes.tcl \
 	  $(ECO_ROUTE_OPENROAD) eco/functional.tcl > $(ECO)/logs/5_1_eco.log 2>&1 || { tail -5 $(ECO)/logs/5_1_eco.log; exit 1; }
 	@grep -E '^(ECO|SRAM clock|start|ECO cells)' $(ECO)/logs/5_1_eco.log
-$(ECO)/6_final.odb: $(ECO)/5_1_eco_grt.odb
-	$(ECO_ROUTE_OPENROAD) eco/route.tcl > $(ECO)/logs/5_2_eco_route.log 2>&1 || { tail -5 $(ECO)/logs/5_2_eco_route.log; exit 1; }
+$(ECO)/5_2_eco_route.odb: $(ECO)/5_1_eco_grt.odb
+	ECO_ROUTE_INPUT=5_1_eco_grt ECO_ROUTE_OUTPUT=5_2_eco_route $(ECO_ROUTE_OPENROAD) eco/route.tcl \
+	  > $(ECO)/logs/5_2_eco_route.log 2>&1 || { tail -5 $(ECO)/logs/5_2_eco_route.log; exit 1; }
+# REPAIR ROUNDS ON THE ROUTED ECO
+# Each round has the sign-off extract its input from a folder that holds only that
+# database, repairs the ECO's cells on that extraction and routes what it touched.
+# In run 27 one round took setup from -0.590 to -0.025 ns by its own reading, and the
+# routing after it left -0.183 ns, so a second round repairs what the first left.
+# eco_repair(input database, round name, routed output, final)
+define eco_repair
+	rm -rf $(ECO)/$(2)_input && mkdir -p $(ECO)/$(2)_input && ln -s ../$(1).odb $(ECO)/$(2)_input/6_final.odb
+	signoff run signoff/dftx_eco1.toml --only parasitics -D flow=$(ECO)/$(2)_input --out build/signoff/eco1_$(2)_parasitics \
+	  > $(ECO)/logs/$(2)_parasitics.log 2>&1 || { tail -5 $(ECO)/logs/$(2)_parasitics.log; exit 1; }
+	ECO_REPAIR_INPUT=$(1) ECO_REPAIR_OUTPUT=$(2)_grt ECO_START_CELLS=$(ECO)/start_cells.txt \
+	  ECO_PARASITICS=build/signoff/eco1_$(2)_parasitics/parasitics \
+	  $(ECO_ROUTE_OPENROAD) eco/repair.tcl > $(ECO)/logs/$(2)_repair.log 2>&1 || { tail -5 $(ECO)/logs/$(2)_repair.log; exit 1; }
+	@grep -E '^(ECO repair|routed ECO|repaired)' $(ECO)/logs/$(2)_repair.log
+	ECO_ROUTE_INPUT=$(2)_grt ECO_ROUTE_OUTPUT=$(3) ECO_FINAL=$(4) $(ECO_ROUTE_OPENROAD) eco/route.tcl \
+	  > $(ECO)/logs/$(3).log 2>&1 || { tail -5 $(ECO)/logs/$(3).log; exit 1; }
+endef
+$(ECO)/5_4_eco_route.odb: $(ECO)/repair.hash $(ECO)/5_2_eco_route.odb
+	$(call eco_repair,5_2_eco_route,5_3_eco,5_4_eco_route,0)
+$(ECO)/6_final.odb: $(ECO)/5_4_eco_route.odb
+	$(call eco_repair,5_4_eco_route,5_5_eco,5_6_eco_route,1)
 
 # The sign-off's extraction, one SPEF a corner, then the delays
-$(ECO)/6_final_slow.sdf: $(ECO)/6_final.odb signoff/dftx_eco1.toml signoff/dftx_eco1.frozen.toml
+$(ECO)/6_final_slow.sdf: $(ECO)/6_final.odb signoff/dftx_eco1.toml eco/flow_step.tcl
 	signoff run signoff/dftx_eco1.toml --only parasitics --out build/signoff/eco1_final_parasitics \
 	  > $(ECO)/logs/6_parasitics.log 2>&1 || { tail -5 $(ECO)/logs/6_parasitics.log; exit 1; }
 	for corner in slow fast typ; do \
 	  cp build/signoff/eco1_final_parasitics/parasitics/$${corner}_*.spef $(ECO)/6_final_$${corner}.spef || exit 1; \
 	done
 	for corner in slow fast; do \
-	  CORNER=$$corner $(ECO_OPENROAD) flow/sdf.tcl > $(ECO)/logs/6_sdf_$$corner.log 2>&1 || exit 1; \
+	  CORNER=$$corner ECO_FLOW_SCRIPT=flow/sdf.tcl $(ECO_OPENROAD) eco/flow_step.tcl > $(ECO)/logs/6_sdf_$$corner.log 2>&1 || exit 1; \
 	done
 
 $(ECO)/6_final.gds: $(ECO)/6_final.odb $(ECO)/6_final_slow.sdf
@@ -126,9 +153,9 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb $(ECO)/6_final_slow.sdf
 	@if grep -i "error\|warn.*via" $(ECO)/logs/6_gds.log; then echo "GDS streaming reported the lines above"; exit 1; fi
 	mv $(ECO)/6_final.new.gds $@
 
-$(ECO)/reports/final.png: $(ECO)/6_final.odb flow/image.tcl
+$(ECO)/reports/final.png: $(ECO)/6_final.odb flow/image.tcl eco/flow_step.tcl
 	@mkdir -p $(ECO)/reports
-	IMAGE_STAGE=final $(ECO_OPENROAD) flow/image.tcl > $(ECO)/logs/6_image.log 2>&1
+	IMAGE_STAGE=final ECO_FLOW_SCRIPT=flow/image.tcl $(ECO_OPENROAD) eco/flow_step.tcl > $(ECO)/logs/6_image.log 2>&1
 
 eco1: $(ECO)/6_final.gds
 eco1-final: $(ECO)/6_final.gds $(ECO)/reports/final.png
@@ -187,3 +214,30 @@ eco1-cases-after: $(ECO_SOURCE)/design.json
 eco1-frozen-except: $(ECO)/6_final.odb
 	ECO_START=$(BUILD)/6_final.odb ECO_FINAL=$(ECO)/6_final.odb ECO_EXCEPT=signoff/dftx_eco1.frozen.toml \
 	  openroad -no_init -exit eco/frozen_except.tcl
+
+# CHANGES FOR CHIP INTEGRATION
+# Release 1.0's views against the ECO's: ports, constraints and timing arcs. The
+# list goes into the ECO's hand-off package. Its failing case compares release
+# 1.0's views with a copy whose LEF lost the antenna areas of smp_valid, with
+# port changes not allowed.
+ECO_VIEW_CHANGES := $(ECO)/view_changes.rst
+ECO_VIEW_ARGUMENTS = --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
+.PHONY: eco1-view-changes eco1-view-changes-bad
+eco1-view-changes: $(ECO)/6_final.gds $(ECO)/6_final_slow.sdf
+	$(MAKE) --no-print-directory -f checks/views.mk -j2 views-files
+	$(MAKE) --no-print-directory -f checks/views.mk -j2 views-files VIEWS_FLOW=$(ECO) VIEWS_DIR=build/views_eco1 \
+	  VIEWS_WORK=build/views_eco1_work
+	$(VIEWS_PYTHON) checks/view_changes.py build/views build/views_eco1 $(ECO_VIEW_ARGUMENTS) \
+	  --names "release 1.0" "release 1.1" --title "Release 1.1 against release 1.0, for chip integration" \
+	  --out $(ECO_VIEW_CHANGES)
+eco1-view-changes-bad:
+	$(MAKE) --no-print-directory -f checks/views.mk -j2 views-files
+	@rm -rf $(ECO)/bad_views && mkdir -p $(ECO)/bad_views && cp build/views/* $(ECO)/bad_views/
+	@$(VIEWS_PYTHON) tests/cases/handoff_antenna_removed.py build/views/dftx.lef $(ECO)/bad_views/dftx.lef
+	@if $(VIEWS_PYTHON) checks/view_changes.py build/views $(ECO)/bad_views $(ECO_VIEW_ARGUMENTS) --no-port-changes \
+	    --out $(ECO)/bad_views/changes.rst > $(ECO)/bad_views/changes.log 2>&1; then \
+	  cat $(ECO)/bad_views/changes.log; echo "eco1-view-changes-bad: passed on a LEF without the antenna areas of smp_valid"; exit 1; fi
+	@if ! grep -q 'FAIL ``smp_valid`` ANTENNAGATEAREA' $(ECO)/bad_views/changes.log || \
+	    grep FAIL $(ECO)/bad_views/changes.log | grep -v smp_valid; then \
+	  cat $(ECO)/bad_views/changes.log; echo "eco1-view-changes-bad: failed, but not only on smp_valid"; exit 1; fi
+	@grep FAIL $(ECO)/bad_views/changes.log; echo "eco1-view-changes-bad: failed on the changed LEF, as it must"

@@ -19,6 +19,10 @@ proc report_slack {label} {
 remove_fillers
 set start_cells {}
 foreach inst [$block getInsts] { dict set start_cells [$inst getName] [[$inst getMaster] getName] }
+# The repair session on the routed ECO tells the ECO's cells from the start's by this list
+set handle [open $build_dir/start_cells.txt w]
+dict for {name master} $start_cells { puts $handle [list $name $master] }
+close $handle
 global_route -start_incremental
 
 # NETLIST EDITS
@@ -55,14 +59,21 @@ proc signal_net {reference} {
       set bterm [$block findBTerm $name]
       if {$bterm eq "NULL"} { error "no port $name" }
       set net [$bterm getNet]
-      # The port's own buffer drives the logic behind it
+      # The port's own buffer drives the logic behind it. Where the flow put fanout
+      # buffers on the port instead (rst_n), the first of them by name serves.
+      set buffers {}
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match port_buffer_* [[$iterm getInst] getName]]} {
-          foreach out [[$iterm getInst] getITerms] {
-            if {[$out isOutputSignal]} { return [$out getNet] }
-          }
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set rank [expr {[string match port_buffer_* [$inst getName]] ? 0 : 1}]
+        lappend buffers [list $rank [$inst getName] $inst]
+      }
+      foreach entry [lsort -integer -index 0 [lsort -index 1 $buffers]] {
+        foreach out [[lindex $entry 2] getITerms] {
+          if {[$out isOutputSignal]} { return [$out getNet] }
         }
       }
+      error "port $name drives no buffer, and new logic must not load it directly"
       return $net
     }
     const {
@@ -403,6 +414,22 @@ foreach corner {slow fast} {
 }
 report_slack "ECO cells placed, extracted wires of the start"
 
+# Release 1.0's hold buffers keep their size. With setup repaired at a wide margin,
+# the resizer upsized some of them on paths that release 1.0 met, and the routed ECO
+# then missed hold at frm_start by 0.20 ns in the flow's constraints.
+proc restore_hold_buffers {start_cells} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || ![dict exists $start_cells $name]} continue
+    set master [dict get $start_cells $name]
+    if {[[$inst getMaster] getName] eq $master} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+  return $restored
+}
+
 # REPAIR
 # Only the new cells, the cells on nets that the ECO touched, and those nets may
 # change. Every other start cell and net is held, so that the logic outside the
@@ -425,8 +452,13 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Pin swaps, clones and buffer removal are left out: they disconnect pins of held
 # nets, which stops the repair (ODB-0372) instead of skipping the move.
 set repair_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap}
-set eco_setup_margin 0.1
+# Placement estimates read the copied cones far better than the sign-off's
+# extraction of their routed wires: run 26's database read the integrator add at
+# +0.059 ns on estimates and -0.520 ns on its extraction. Setup is repaired here
+# with that much margin, and the repair rounds on the routed ECO take the rest.
+set eco_setup_margin 0.6
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$repair_moves
+puts "ECO repair: [restore_hold_buffers $start_cells] of release 1.0's hold buffers restored to their size"
 set eco_hold_margin 0.1
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_moves
 set resized {}

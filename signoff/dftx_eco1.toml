@@ -172,3 +172,30 @@ fails = "bench:run/test=workload"
 name = "eco_short_guard"
 build = "patch -s -p1 -d build/eco1/src < tests/cases/fault_short_guard.patch"
 fails = "bench:run/test=fifo"
+
+# The bad inputs of the own netlist simulations, planted in the ECO's routed
+# netlist, as make eco1-sim-bad plants them
+
+[[fault]]
+name = "eco_scan_enable_tied"
+build = "python3 tests/cases/netsim_scan_enable_tied.py build/eco1/6_final.v build/fault.v && mv build/fault.v build/eco1/6_final.v"
+command = "python3 sim/run_netsim.py scan_shift --design build/eco1/src/design.json --netlist build/eco1/6_final.v --sdf build/eco1/6_final_slow.sdf --out build/netsim_eco1/fault_scan --timeout 1800"
+says = "chain 3 broken"
+needs = ["build/eco1/6_final.v", "build/eco1/6_final_slow.sdf", "build/eco1/src/design.json"]
+release = true
+
+[[fault]]
+name = "eco_reset_strobe_unreset"
+build = "python3 tests/cases/netsim_reset_strobe_unreset.py build/eco1/6_final.v build/fault.v && mv build/fault.v build/eco1/6_final.v"
+command = "python3 sim/run_netsim.py reset --design build/eco1/src/design.json --netlist build/eco1/6_final.v --sdf build/eco1/6_final_slow.sdf --out build/netsim_eco1/fault_reset --timeout 1800"
+says = "frm_strobe is"
+needs = ["build/eco1/6_final.v", "build/eco1/6_final_slow.sdf", "build/eco1/src/design.json"]
+release = true
+
+[[fault]]
+name = "eco_fifo_word_skipped"
+build = "python3 tests/cases/netsim_fifo_word_skipped.py build/eco1/6_final.v build/fault.v && mv build/fault.v build/eco1/6_final.v"
+command = "python3 sim/run_netsim.py switchover --design build/eco1/src/design.json --netlist build/eco1/6_final.v --sdf build/eco1/6_final_slow.sdf --out build/netsim_eco1/fault_switchover --timeout 7200"
+says = "channel 3 payload: 2 symbols lost"
+needs = ["build/eco1/6_final.v", "build/eco1/6_final_slow.sdf", "build/eco1/src/design.json"]
+release = true
