@@ -15,7 +15,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from views_check import Unparsed, read_liberty  # noqa: E402
 
-TIME_STEP_NS = 0.001      # arcs that moved by less than 1 ps are not listed
+TIME_STEP_NS = 0.010      # arcs that moved by 10 ps or more are listed one by one
+SMALL_STEP_NS = 0.001     # those that moved by 1 to 10 ps are counted
 CAP_STEP = 0.0001         # pin capacitance below 0.1 fF of change is not listed
 
 
@@ -181,7 +182,8 @@ def main():
     # PIN CAPACITANCE AND TIMING
     lines += ["Timing", "------", "",
               f"Pin capacitances that moved by 0.1 fF or more, and timing arcs whose largest table value moved by "
-              f"1 ps or more, in each mode and corner's Liberty view (ns, pF). Positive means larger in {new_name}.", ""]
+              f"10 ps or more, in each mode and corner's Liberty view (ns, pF). Positive means larger in {new_name}.", ""]
+    small = {}
     rows = []
     unmatched = []
     for (mode, corner), ((old_caps, old_arcs), (new_caps, new_arcs)) in figures.items():
@@ -197,11 +199,25 @@ def main():
                 unmatched.append(f"{mode} {corner}: arc {' / '.join(key)} only in one view")
                 continue
             delta = new_arcs[key] - old_arcs[key]
+            if SMALL_STEP_NS <= abs(delta) < TIME_STEP_NS:
+                count, largest = small.get((mode, corner), (0, 0.0))
+                small[(mode, corner)] = (count + 1, max(largest, abs(delta)))
             if abs(delta) >= TIME_STEP_NS:
                 pin, related, kind, table = key
                 rows.append((mode, corner, pin, f"{kind} from {related}", table, old_arcs[key], new_arcs[key], delta))
     arcs_compared = sum(len(old_arcs) for (_, old_arcs), _ in figures.values())
     if rows:
+        largest = {}
+        for row in rows:
+            pin = row[2]
+            if pin not in largest or abs(row[7]) > abs(largest[pin][7]):
+                largest[pin] = row
+        lines += ["By pin, the largest change of each pin that moved:", ""]
+        for pin, (mode, corner, _, arc, table, old, new, delta) in sorted(largest.items()):
+            count = sum(1 for row in rows if row[2] == pin)
+            lines.append(f"- ``{pin}``: {arc} ({table}), {mode} {corner}, {old:.4f} to {new:.4f} ({delta:+.4f}); "
+                         f"{count} tables listed below")
+        lines += ["", "Each table that moved by 10 ps or more:", ""]
         lines += [".. list-table::", "   :header-rows: 1", "",
                   "   * - mode", "     - corner", "     - pin", "     - arc", "     - table",
                   f"     - {old_name}", f"     - {new_name}", "     - change"]
@@ -209,13 +225,18 @@ def main():
             lines += [f"   * - {mode}", f"     - {corner}", f"     - ``{pin}``", f"     - {arc}", f"     - {table}",
                       f"     - {old:.4f}", f"     - {new:.4f}", f"     - {delta:+.4f}"]
     else:
-        lines.append(f"None of the {arcs_compared} arc tables moved by 1 ps or more.")
+        lines.append(f"None of the {arcs_compared} arc tables moved by 10 ps or more.")
     lines.append("")
+    if small:
+        lines += [f"Arc tables that moved by 1 to 10 ps, of {arcs_compared} in all:", ""]
+        lines += [f"- {mode} {corner}: {count}, the largest by {largest * 1000:.1f} ps"
+                  for (mode, corner), (count, largest) in sorted(small.items())]
+        lines.append("")
     if unmatched:
         lines += ["Arcs or pins in only one release:", ""] + [f"- {item}" for item in unmatched] + [""]
     args.out.write_text("\n".join(lines))
     print(f"view_changes: {len(port_changes)} port changes, {len(changed_sdc)} constraint files changed, "
-          f"{len(rows)} timing figures moved, {len(unmatched)} unmatched, of {arcs_compared} arc tables; written to {args.out}")
+          f"{len(rows)} timing figures moved by 10 ps or more, {sum(c for c, _ in small.values())} by 1 to 10 ps, {len(unmatched)} unmatched, of {arcs_compared} arc tables; written to {args.out}")
     if args.no_port_changes and (port_changes or unmatched):
         for change in port_changes + unmatched:
             print(f"view_changes: FAIL {change}")

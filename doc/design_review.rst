@@ -326,8 +326,8 @@ After release 1.0, each open item that can lose a channel in normal operation go
    * - R7.6
      - R5.7 on release 1.0's layout: the SRAM 0 write clock leaf at 249.2 (the flow puts no diode on SRAM clock pins) and two buffer inputs at 200.6 and 200.7 (``scan_in[4]`` and net ``_052435_``), whose cell LEF gate areas let the flow's own antenna check pass them.
      - low
-     - The ECO puts a diode on every SRAM clock pin and on the nets of the gates that the stricter reading of the start GDS marks
-     - ``make eco1-antenna`` on the ECO's GDS, with release 1.0's GDS as its failing case
+     - The ECO puts a diode on every SRAM clock pin and on the nets of the gates that the stricter reading of the start GDS marks. On run 29's layout this clears the two logic nets. SRAM 0's write clock stays marked at 248.3: its pin lies on the macro's edge on Metal2, the diode stands beyond the 10 um halo and joins on Metal3, so at the Metal2 level the gate has no diode. The other fifteen SRAM clock pins are wired the same way and are not marked, so the cause is not found. Open
+     - ``make eco1-antenna`` on the ECO's GDS (fails on that pin alone, run 29), with release 1.0's GDS as its failing case
 
 Case review of the timing acquisition change
 --------------------------------------------

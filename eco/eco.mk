@@ -241,3 +241,13 @@ eco1-view-changes-bad:
 	    grep FAIL $(ECO)/bad_views/changes.log | grep -v smp_valid; then \
 	  cat $(ECO)/bad_views/changes.log; echo "eco1-view-changes-bad: failed, but not only on smp_valid"; exit 1; fi
 	@grep FAIL $(ECO)/bad_views/changes.log; echo "eco1-view-changes-bad: failed on the changed LEF, as it must"
+
+# HAND-OFF PACKAGE OF RELEASE 1.1
+# The hand-off target on the ECO's results and views, with the list of changes
+# against release 1.0 in the package and the ECO configuration's sign-off log.
+ECO_SIGNOFF_LOG ?= build/signoff_dftx_eco1.log
+.PHONY: eco1-handoff
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff VIEWS_FLOW=$(ECO) VIEWS_DIR=build/views_eco1 VIEWS_WORK=build/views_eco1_work \
+	  HANDOFF_DIR=build/handoff_eco1 HANDOFF_WORK=build/handoff_eco1_work HANDOFF_SIGNOFF_LOG=$(ECO_SIGNOFF_LOG) \
+	  HANDOFF_EXTRA=$(ECO_VIEW_CHANGES) RUN="$(RUN)"

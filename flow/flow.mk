@@ -19,10 +19,11 @@ FORCE:
 
 # Each stage depends on a hash of its inputs' content. The hash file is only
 # rewritten when the content changes, so a touched but unchanged file redoes nothing.
+# Each make has a file of its own for the new hash, since the sign-off target's
+# lanes run makes side by side that compute the same hashes
 define hash
 	@mkdir -p $(BUILD) $(LOGS)
-	@cat $(filter-out FORCE,$^) | sha1sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; cat $(filter-out FORCE,$^) | sha1sum > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 endef
 
 # SYNTHESIS

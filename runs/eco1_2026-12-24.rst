@@ -1,4 +1,4 @@
-Functional ECO 1 toward release 1.1, runs 22 to 26, 2026-12-24
+Functional ECO 1 toward release 1.1, runs 22 to 30, 2026-12-24
 ================================================================
 
 Release 1.0 stays as its commit has it. The open items that lose a channel in normal operation got failing cases first, then causes from the model's and the RTL's traces, then a fix of the timing acquisition, which goes into release 1.0's routed database as a functional ECO (flow README, Functional ECO). Release 1.1 is not declared: the ECO's sign-off has not passed yet, and no clean clone has run ``make signoff`` on both configurations.
@@ -133,4 +133,183 @@ Before and after
      - not run
      - not run
 
-Not run in this session: the ECO's DRC and LVS, its faults, its own netlist simulations (scan shift, reset, switchover at both corners), a clean-clone ``make signoff`` and ``signoff run --release`` on the ECO configuration, and the hand-off package of 1.1.
+After run 26, not run in that session: the ECO's DRC and LVS, its faults, its own netlist simulations (scan shift, reset, switchover at both corners), a clean-clone ``make signoff`` and ``signoff run --release`` on the ECO configuration, and the hand-off package of 1.1.
+
+
+Run 27, kept registers proved
+-----------------------------
+
+Three fixes went into the ECO scripts before run 27:
+
+- ``eco/compare_netlists.py`` now proves every register input and port that the random words leave unchanged, with ABC's combinational equivalence check on both netlists cut at their registers. On the committed patches it found the one that run 26 missed and proved the rest: ``proof finds u_timing.ring_parity[2]$_DFF_PN0_/D changed, which the random words did not``, ``20164 kept sink pins proved equal by ABC cec``, 74 sink pins changed, 980 gates and 32 registers added. The check ran twice: once to find that register, once to prove the rest.
+- A port's logic is taken behind any buffer on the port (``rst_n`` carries fanout buffers and no port buffer, so run 26 fell back to the port itself), and a new register takes its sibling's reset net wherever both pins' logic is the same gates on the same leaves.
+- One repair round on the routed ECO (``eco/repair.tcl``): the sign-off extracts the routed database, the ECO's cells are repaired on that extraction with every other cell and net held, and the touched nets are routed again.
+
+Placement estimates and the sign-off's extraction had read run 26's routed database 0.58 ns apart on the integrator add (+0.059 against -0.520 ns, the same database read both ways), so the repair in the first session had been judged on figures that were too good. On run 27 the first round read -0.590 ns on the extraction, sized 24 cells to -0.025 ns by its own reading, and the routed result gave -0.183 ns. ``signoff run signoff/dftx_eco1.toml`` on every check but coverage, mutants, size, drc, lvs and faults:
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   28 of 28 items passed
+   FAIL  slack        setup/line_a/slow_1p08V_125C: -0.1833 ns (at least 0), u_timing.u_interpolator.operand[1]$_DFF_PN0_/Q to u_timing.ring_slip_sum[47]$_DFF_PN0_/D; 2 of 12827 endpoints miss, by 0.364 ns in all
+   PASS  frozen       7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF FAIL dftx_eco1 (not signed off): 23 passed; failed: slack, record
+
+Equivalence, gatesim and the port buffers pass from here on. The worst path is the copied slip-sum add and its compare (35 gates, most of drive 1), which release 1.0 met with the flow's whole repair.
+
+Run 28, stopped twice
+---------------------
+
+A second repair round stopped in ``repair_timing`` with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'eco1_842/Y'``: buffering builds its trees from the global routes, which the rerouted nets lack (the first round had logged RSZ-0075, ``makeBufferedNet failed``, on every net it tried). Placement estimates loaded before the extraction, so that a net that the repair changes would keep an estimated wire, stopped ``repair_design`` with ``[ERROR EST-0104] inconsistent parasitics state``. The rounds now size only. A first session with setup repaired at a margin of 0.6 ns, the gap measured above, routed at -0.202 ns, but its setup repair had upsized 27 of release 1.0's hold buffers, and the flow's constraints read hold at -0.204 ns on ``frm_start``. Release 1.0's hold buffers now keep their size in every repair.
+
+Run 29, the ECO of release 1.1
+------------------------------
+
+``make eco1-final`` with the committed scripts. The first session put in 1,145 cells (980 gates, 32 registers, 18 diodes, the rest repair buffers) and took out 728 of the 53,305 start cells, in 81 s; 1,473 nets were routed again and 50,761 kept their wires. The routing sessions took 499, 251 and 248 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup, worst (ns)
+     - Hold, worst (ns)
+     - Changes
+   * - First session, placement estimates
+     - +0.078
+     - +0.018
+     - 1,145 cells in, 728 out, 7 start cells resized, 27 hold buffers restored
+   * - Routed, sign-off's extraction (first round's reading)
+     - -0.177
+     - +0.021
+     - 
+   * - First round, after sizing (its own reading)
+     - +0.103
+     - +0.021
+     - 6 cells in, 17 resized, 56 nets routed again
+   * - Routed, sign-off's extraction (second round's reading)
+     - +0.077
+     - +0.021
+     - 
+   * - Second round, after sizing
+     - +0.103
+     - +0.021
+     - 3 resized, 8 nets routed again
+   * - Final database, flow's SDF step (slow setup, fast hold)
+     - +0.113
+     - +0.100
+     - 
+
+The ECO changes 1,151 cells against the 53,305 of the start database (2.2%), and routes 1,473 nets again while 50,761 keep their wires: an ECO, not an RTL revision. ``make eco1-frozen-except`` lists 766 removed or moved start cells and added registers.
+
+The flow's ``sdf.tcl`` and ``image.tcl`` source the flow's settings themselves, so the ECO's SDF step had read and rewritten release 1.0's SDF files from release 1.0's own database and SPEF, and never written the ECO's. ``eco/flow_step.tcl`` now runs them on ``build/eco1``. The make lanes of ``make signoff`` shared the hash files' temporary names, and three lanes started side by side failed on them (``mv: cannot stat 'build/flow/synth.hash.new'``); each make now writes its own.
+
+The figures were recorded by ``signoff run signoff/dftx_eco1.toml --only lock,design,bench,slack,power,placement,routing,goals,exceptions,constrained --record`` and ``--only size --record``, since a release run compares with the record and may not write it:
+
+::
+
+   figures: cell_area_um2=8.9283e+05 wire_length_um=2.1334e+06 power_mw=79.715 period_ns=8.696 setup_slack_ns=0.11339 hold_slack_ns=0.10015 timed_endpoints=51014
+   figures: synth_cells=89414
+
+Own checks on run 29
+--------------------
+
+Run in lanes beside the release sign-off below (``make eco1-…``):
+
+::
+
+   eco1-cases-before   acquisition +seed=3 fails in all three parts on release 1.0 (reset_early 3, restart 66, weak_draw 2 errors)
+   eco1-cases-after    +test=acquisition +seed=3: BENCH PASS, +test=rates +seed=1: BENCH PASS
+   eco1-check-physical CHECK clock_tree, clock_gating and outline PASS; core insertion 2.170 ns, skew 0.313 ns; line 2.192 / 0.324 ns (line_a)
+   eco1-paths          CHECK paths PASS (worst hold 0.100 ns)
+   eco1-bench-seeds    bench-seeds: PASS (24 of 24)
+   eco1-sims           scan shift PASS (6,262 flops and latches, all on the chains), reset PASS, switchover PASS at both
+                       corners: shortest phase 6.290 ns (slow SDF) and 6.310 ns (fast SDF), 37 frames, none corrupted
+   eco1-sim-bad        each bad netlist fails as it must (last: switchover FAIL, channel 3 payload)
+   eco1-views          views check: PASS, 9 Liberty views, LEF, netlist and GDS agree
+   eco1-views-bad      views check failed as expected
+   eco1-view-changes   1 port change, 0 constraint files changed, 181 arc tables moved by 10 ps or more, 923 by 1 to 10 ps
+   eco1-view-changes-bad  fails on the LEF without smp_valid's antenna areas, as it must
+   eco1-antenna        FAIL: 12 markers, all on SRAM 0's write clock pin (Ant.b Metal2 to TopMetal2)
+   eco1-antenna-bad    fails on release 1.0's layout, as it must
+
+The stricter antenna reading clears the two logic nets of release 1.0 (``scan_in[4]`` and ``_052435_``). SRAM 0's write clock pin stays marked. Its pin sits on the macro's east edge on Metal2; the new diode stands 20.7 um east of it, beyond the macro's 10 um halo, and the only way to it runs on Metal3, the horizontal layer, so at the Metal2 level the gate has no diode and the macro's own Metal2 with the pin's stub keeps the ratio at 248.3. The other fifteen SRAM clock pins are reached the same way, by a Metal2 stub of 0.4 to 11 um from Metal3 with no cell on it (read from the ECO's DEF), and none of them is marked, so why this one pin passes 200 is not found. The kit's antenna deck and the sign-off's antenna check pass. This item stays open (Design review, R7.6), and ``make eco1-antenna`` fails on it.
+
+The list of changes (``build/eco1/view_changes.rst``, into the hand-off package) shows no change at the ports but ``scan_in[4]``'s new diffusion area (its diode), the same SDC files, ``rst_n``'s setup against the line references up by 0.44 ns at the slow corner (the new registers' resets load its buffers), and frame bus arcs within 0.12 ns. The shift mode's ``line_clk_out`` arc from ``scan_clk`` moves by 2.3 ns at the slow corner and by -1.4 ns at the typical one; in release 1.0's views its typical value (2.09 ns) already lay above its slow one (1.13 ns), so that arc of the abstract is not stable from one build of the views to the next. It is listed, and not judged.
+
+Run 30, the release sign-off of the ECO configuration
+-----------------------------------------------------
+
+``signoff run signoff/dftx_eco1.toml --release`` ran from 23:29 to 01:06 on run 29's build in the working checkout (commit 428996e and the record's figures), beside the own checks above. It plants the four bench faults in the patched RTL and the three netlist faults in the ECO's routed netlist, each command fault also run once on a clean copy, where it passed:
+
+::
+
+   PASS  frozen       7 of 7 items passed (clock_tree: 32 changes allowed; placement: 734)
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        78 of 78 items passed
+   PASS  mutants      2 of 2 items passed (27 of 30 and 16 of 20 caught)
+   PASS  lvs          10 of 10 items passed, 848 s
+   PASS  drc          3 of 3 items passed, 884 s
+   PASS  faults       7 of 7 items passed, 5024 s
+   PASS  record       20 of 20 items passed
+   figures: synth_cells=89414 cell_area_um2=8.9283e+05 wire_length_um=2.1334e+06 power_mw=79.715 setup_slack_ns=0.11339 hold_slack_ns=0.10015
+   SIGNOFF PASS dftx_eco1: 32 passed; not applicable: rebuilt, levels
+
+The netlist faults' own lines on the planted copies:
+
+::
+
+   eco_scan_enable_tied       CHECK scan_shift FAIL: 1 chains wrong
+   eco_reset_strobe_unreset   CHECK reset FAIL: 4 unknown or wrong output values
+   eco_fifo_word_skipped      CHECK switchover FAIL: 1 errors
+
+What the release left open, from its notes: as for release 1.0, the kit's extra DRC rules are not run at this size, the SRAM is a black box to DRC and LVS, and equivalence is checked in functional mode only. The stricter antenna reading is not the sign-off's and still marks SRAM 0's write clock pin.
+
+Before and after, runs 27 to 30
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 20)
+     - Run 26
+     - Run 27
+     - Runs 29 and 30
+   * - Cells changed
+     - 
+     - 1,127 added, 456 removed
+     - 1,120 added, 728 removed
+     - 1,151 added, 728 removed (2.2% of 53,305)
+   * - Setup, worst
+     - +0.631 ns
+     - -0.520 ns
+     - -0.183 ns
+     - +0.113 ns
+   * - Hold, worst
+     - +0.101 ns
+     - +0.096 ns
+     - +0.101 ns
+     - +0.100 ns
+   * - Equivalence with the patched synthesis
+     - 
+     - fails (ring_parity[2])
+     - passes
+     - passes
+   * - DRC, LVS
+     - pass
+     - not run
+     - not run
+     - pass
+   * - Stricter antenna reading
+     - 3 nets
+     - not run
+     - 1 net (SRAM 0 write clock)
+     - 1 net (SRAM 0 write clock)
+   * - Failing cases (``acquisition +seed=3``)
+     - 3 of 3 parts fail
+     - 
+     - 
+     - pass (``make eco1-cases-after``)
+
+Release 1.1 is not declared: ``make eco1-antenna`` fails on SRAM 0's write clock pin, so ``make signoff`` cannot pass, and no clean clone has run it on both configurations. The hand-off package of run 29 was collected for the record only (below).

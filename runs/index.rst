@@ -258,7 +258,7 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 
      - 888,038
-     - Functional ECO 1, runs 22 to 26, 2026-12-24
+     - Functional ECO 1, runs 22 to 30, 2026-12-24
    * - ECO with diodes only (run 23)
      - ECO routed, sign-off without bench, DRC, LVS and faults
      - +0.631
@@ -267,7 +267,7 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - not run
      - 888,136
-     - Functional ECO 1, runs 22 to 26, 2026-12-24
+     - Functional ECO 1, runs 22 to 30, 2026-12-24
    * - ECO with the timing change, hold test in T7 (runs 24 and 25)
      - ECO routed, sign-off without DRC, LVS and faults, FAIL
      - -0.765 (run 25)
@@ -276,7 +276,7 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - not run
      - 893,730
-     - Functional ECO 1, runs 22 to 26, 2026-12-24
+     - Functional ECO 1, runs 22 to 30, 2026-12-24
    * - ECO with the hold test in T8 (run 26)
      - ECO routed, sign-off without DRC, LVS and faults, FAIL
      - -0.520
@@ -285,7 +285,34 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - not run
      - 895,340
-     - Functional ECO 1, runs 22 to 26, 2026-12-24
+     - Functional ECO 1, runs 22 to 30, 2026-12-24
+   * - ECO with kept logic proved, one repair round (run 27)
+     - ECO routed, sign-off without coverage, mutants, size, DRC, LVS and faults, FAIL (slack)
+     - -0.183
+     - -0.364
+     - +0.101
+     - 0
+     - not run
+     - 892,510
+     - Functional ECO 1, runs 22 to 30, 2026-12-24
+   * - ECO with two sizing rounds on the routed ECO (run 29)
+     - ECO routed, figures recorded by the sign-off
+     - +0.113
+     - 0
+     - +0.100
+     - 0
+     - 
+     - 892,834
+     - Functional ECO 1, runs 22 to 30, 2026-12-24
+   * - ``signoff run signoff/dftx_eco1.toml --release`` on run 29's build (run 30)
+     - release sign-off of the ECO configuration
+     - +0.113
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 892,834
+     - Functional ECO 1, runs 22 to 30, 2026-12-24
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases.
 

@@ -8,7 +8,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10, the TopMetal1 marker of run 19 (the supply straps now stay on one lattice), the renewed sign-off record, and the bad inputs of the netlist simulations, which now plant their faults in any netlist. R5.9 is done as asked (the pin is placed from the core sinks and the insertion is recorded before and after), but the insertion did not fall. Open: the stricter antenna reading of R5.7 marks three nets of run 20's layout, and the items below.
 
-**Release 1.1, in progress.** Release 1.1 is a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. It is not signed off. In runs 24 to 26 (runs/, Functional ECO 1) the ECO routed clean and passed the frozen, routing, antenna, placement, power and IR checks, but the first form of the new integrator hold test missed setup by 1.03 and 0.77 ns, and `eco/compare_netlists.py` kept the old logic of one register whose next state the patch does change (the slip-cleared timing parity), which the sign-off's equivalence and gatesim checks caught. `eco/rtl.patch` now carries the hold test in T8, proved equal to the first form, and with it run 26 misses setup by 0.52 ns on the T7 integrator add, which the copied cone reaches without the flow's full timing repair. The netlist comparison must prove every register it keeps, not only simulate it, and the new register's reset must come from its sibling's net. Each item of release 1.0's open list stands as follows:
+**Release 1.1, not declared.** Release 1.1 is a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. The ECO of run 29 changes 1,151 cells of the start database's 53,305 (2.2%) and passes `signoff run signoff/dftx_eco1.toml --release` on the working build (run 30): setup +0.113 ns, hold +0.100 ns, DRC and LVS clean, every fault caught (runs/, Functional ECO 1). Its own checks pass but one: the stricter antenna reading still marks SRAM 0's write clock pin, so `make signoff` fails on `eco1-antenna`, and no clean clone has yet run `make signoff` on both configurations. Release 1.1 is declared only once both have passed. Each item of release 1.0's open list stands as follows:
 
 | Item | Failing case on release 1.0 | Status in release 1.1 |
 |---|---|---|
@@ -17,7 +17,25 @@ Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10,
 | No relock after a restart | part `restart` of `acquisition +seed=3`, the `loop_gains` restart sweep | fixed by the timing acquisition: channels 3 and 5 relock, no late restart position (R7.3) |
 | `INCREMENT` at the next symbol | the `increment` test of `rates +seed=1`, judged by the old note | the note now gives the RTL's rule and reasons, no silicon change (R7.4) |
 | R5.1d and R5.1e | `make model-repeats`, `make model-low-level` | R5.1d does not fail. R5.1e is outside the level range, which the note now makes a condition (R7.5) |
-| R5.7 antennas | `make eco1-antenna-bad` (release 1.0's GDS, 3 nets) | two logic nets fixed by diodes; SRAM 0's write clock is still marked, its marked Metal2 lying inside the macro (R7.6) |
+| R5.7 antennas | `make eco1-antenna-bad` (release 1.0's GDS, 3 nets) | two logic nets fixed by diodes (run 29); SRAM 0's write clock pin is still marked at 248.3: the new diode beyond the macro's halo joins on Metal3, so the Metal2 level has none. Open, and `make eco1-antenna` fails on it (R7.6) |
+
+Release 1.1's ECO against release 1.0, on the working build (run 29 built by `make eco1-final`, run 30 the release sign-off on it, own checks by `make eco1-…`):
+
+| Target | Limit | Release 1.0 (run 20) | Release 1.1 ECO (runs 29 and 30) |
+|---|---|---|---|
+| Setup, worst | 0 | +0.631 ns | +0.113 ns (sign-off) |
+| Hold, worst | 0 | +0.101 ns | +0.100 ns (sign-off) |
+| Cells changed | an ECO | | 1,151 added, 728 removed, of 53,305; 766 frozen exceptions |
+| Equivalence with the patched synthesis | proved | | passes (sign-off equiv and rtl), kept logic proved by ABC before the ECO |
+| DRC and LVS | no marker | pass | pass (run 30) |
+| Antennas, kit deck made stricter | no marker | 3 nets | 1 net (SRAM 0 write clock pin), open |
+| Failing cases (`acquisition +seed=3`) | pass on 1.1 | 3 of 3 parts fail | pass; `rates +seed=1` passes |
+| Clock insertion / skew, core | 2.7 / 0.6 ns | 2.168 / 0.317 ns | 2.170 / 0.313 ns |
+| Switchover, shortest phase | 6.0 ns | 6.290 / 6.310 ns | 6.290 / 6.310 ns (slow / fast SDF) |
+| Scan shift, reset | pass | pass | pass, 6,262 flops and latches on the chains |
+| Seeded bench runs | every run | 24 of 24 | 24 of 24 on the patched RTL |
+| Power | (reported) | 79.1 mW | 79.7 mW |
+| Ports and constraints for integration | none changed | | `scan_in[4]` gains its diode's diffusion area; SDC unchanged; `rst_n` setup against the line references +0.44 ns at the slow corner (`make eco1-view-changes`) |
 
 RTL freeze stands at commit 9263373, whose RTL runs 19 to 21 use. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -84,7 +102,7 @@ The physical flow and its floorplan are described beside the flow scripts, and e
 
 ## Tools
 
-The project needs the installed `signoff` command, which is the sign-off: `signoff run signoff/dftx.toml` judges every check, and only `SIGNOFF PASS` is signed off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 PDK (`$PDK_ROOT`), and Python 3 with numpy for the reference model.
+The project needs the installed `signoff` command, which is the sign-off: `signoff run signoff/dftx.toml` judges every check, and only `SIGNOFF PASS` is signed off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys (with its ABC, `yosys-abc`, which proves the ECO's kept logic), Verilator, Icarus Verilog, KLayout, the IHP SG13G2 PDK (`$PDK_ROOT`), and Python 3 with numpy for the reference model.
 
 ## Running
 
@@ -107,7 +125,9 @@ make eco1          # the functional ECO of release 1.1 on the routed database, t
 make eco1-cases-before eco1-cases-after   # the ECO's new bench runs on release 1.0's RTL (must fail) and on the patched RTL (must pass)
 make eco1-antenna eco1-antenna-bad   # the stricter antenna reading on the ECO's GDS, and on release 1.0's GDS, which must fail
 make eco1-frozen-except   # the removed, moved and added cells of the ECO, as the frozen check's exceptions
-make eco1-sims eco1-check-physical eco1-paths eco1-bench-seeds eco1-views   # the own checks on the ECO's results
+make eco1-sims eco1-sim-bad eco1-check-physical eco1-paths eco1-bench-seeds eco1-views eco1-views-bad   # the own checks on the ECO's results
+make eco1-view-changes eco1-view-changes-bad   # release 1.1's views against release 1.0's for chip integration, and the list's failing case
+make eco1-handoff RUN=...   # the hand-off package of release 1.1, with that list
 make model-timing-phase model-repeats model-low-level   # model sweeps of timing start phases and of design review R5.1d and R5.1e
 make bench-record  # the ECO's testbench with the bus record bound in, for replaying a run in the reference model
 make check-physical check-physical-bad   # clock tree, clock gating and outline checks, and their failing cases (with the supply stage on unshifted rail straps)
