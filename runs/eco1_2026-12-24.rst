@@ -211,6 +211,9 @@ The figures were recorded by ``signoff run signoff/dftx_eco1.toml --only lock,de
    figures: cell_area_um2=8.9283e+05 wire_length_um=2.1334e+06 power_mw=79.715 period_ns=8.696 setup_slack_ns=0.11339 hold_slack_ns=0.10015 timed_endpoints=51014
    figures: synth_cells=89414
 
+.. image:: images/final_run29.png
+   :alt: Routed layout of run 29, the ECO of release 1.1 on release 1.0's layout, drawn by flow/image.tcl through eco/flow_step.tcl
+
 Own checks on run 29
 --------------------
 
@@ -312,4 +315,13 @@ Before and after, runs 27 to 30
      - 
      - pass (``make eco1-cases-after``)
 
-Release 1.1 is not declared: ``make eco1-antenna`` fails on SRAM 0's write clock pin, so ``make signoff`` cannot pass, and no clean clone has run it on both configurations. The hand-off package of run 29 was collected for the record only (below).
+Release 1.1 is not declared: ``make eco1-antenna`` fails on SRAM 0's write clock pin, so ``make signoff`` cannot pass, and no clean clone has run it on both configurations. ``make eco1-handoff RUN=run29 ECO_SIGNOFF_LOG=build/signoff_eco1_release.log`` then collected run 29's package in the working checkout at commit 6a18ee6, for the record only:
+
+::
+
+   handoff_manifest: 23 files, 513.7 MB, commit 6a18ee6d3339, tree clean
+   views check: PASS, 9 Liberty views, LEF, netlist and GDS agree, and the LEF's antenna areas match the netlist
+   handoff check: PASS, 23 files in build/handoff_eco1 present, not empty and as MANIFEST.txt gives them
+   pin table check: PASS, 87 signal pins of build/handoff_eco1/dftx.odb as in doc/integration.rst
+
+Not run in this session: ``make signoff`` from a clean clone on both configurations, and a release package from such a clone.
