@@ -85,6 +85,7 @@ Each run is recorded in `runs/`.
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
+- The shift mode's `line_clk_out` arc from `scan_clk` in the Liberty views is not stable from one build of the views to the next: release 1.0's typical value (2.09 ns) lies above its slow one (1.13 ns), and release 1.1's views move it by +2.3 ns (slow) and -1.4 ns (typical). It is listed in release 1.1's change list and not judged; its cause in the timing model writer was not looked into (runs/, Functional ECO 1, Own checks on run 29).
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
 
 ## Documents
