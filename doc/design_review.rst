@@ -324,10 +324,10 @@ After release 1.0, each open item that can lose a channel in normal operation go
      - R5.1d needs none. R5.1e: the interface note makes the level range a condition from the first sample after a reset or restart
      - ``make model-repeats`` and ``make model-low-level``
    * - R7.6
-     - R5.7 on release 1.0's layout: the SRAM 0 write clock leaf at 249.2 (the flow puts no diode on SRAM clock pins) and two buffer inputs at 200.6 and 200.7 (``scan_in[4]`` and net ``_052435_``), whose cell LEF gate areas let the flow's own antenna check pass them.
+     - R5.7 on release 1.0's layout: the SRAM 0 write clock leaf at 249.2 as read from the marker's position (the flow puts no diode on SRAM clock pins; run 29's trace puts the marker on ``A_ADDR[1]``) and two buffer inputs at 200.6 and 200.7 (``scan_in[4]`` and net ``_052435_``), whose cell LEF gate areas let the flow's own antenna check pass them.
      - low
-     - The ECO puts a diode on every SRAM clock pin and on the nets of the gates that the stricter reading of the start GDS marks. On run 29's layout this clears the two logic nets. SRAM 0's write clock stays marked at 248.3: its pin lies on the macro's edge on Metal2, the diode stands beyond the 10 um halo and joins on Metal3, so at the Metal2 level the gate has no diode. The other fifteen SRAM clock pins are wired the same way and are not marked, so the cause is not found. Open
-     - ``make eco1-antenna`` on the ECO's GDS (fails on that pin alone, run 29), with release 1.0's GDS as its failing case
+     - The ECO puts a diode on every SRAM clock pin and on the nets of the gates that the stricter reading of the start GDS marks. On run 29's layout this clears the two logic nets. The third marker stays at 248.3. It was read from its position as SRAM 0's write clock, but a trace of the marked gates through Metal1 and Metal2 in run 29's GDS reaches SRAM 0's ``A_ADDR[1]`` (net16203), driven from 230 um away, whose 97 um Metal2 run along the macro's halo has no diffusion below Metal3 (the flow's diode on that pin joins through Metal3). The clock pin diodes therefore do not serve it. Fix to come: a diode or driver joined to that run below Metal3, or the run moved to Metal3. Open
+     - ``make eco1-antenna`` on the ECO's GDS (fails on that net alone, run 29), with release 1.0's GDS as its failing case
 
 Case review of the timing acquisition change
 --------------------------------------------

@@ -423,5 +423,5 @@ The following affect the chip. The project's full list of open items is kept wit
 - In the reference model, 22 of 20,304 swept channels did not lock within the 1,500 symbols that the requirements allow. Eighteen of them are one draw (256-QAM at 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB).
 - A new ``INCREMENT`` reaches a running channel only from its next symbol, not from its next slot as the interface note states, so the change may take effect up to one symbol period later than written there.
 - The block has no fill (see Supplies).
-- The kit's antenna deck passes on the GDS. A stricter reading of it, in which a diode excuses only the net it sits on, marks three nets of run 20's layout: the core clock tree leaf that reaches the write clock pin (A_CLK) of SRAM 0, at a ratio of 249.2 against 200 on the SRAM's gates near (1,453, 973) um, and two logic nets at 200.6 and 200.7. The flow puts antenna diodes on the SRAMs' signal pins but not on their clock pins.
+- The kit's antenna deck passes on the GDS. A stricter reading of it, in which a diode excuses only the net it sits on, marks three nets of run 20's layout: the core clock tree leaf that reaches the write clock pin (A_CLK) of SRAM 0, at a ratio of 249.2 against 200 on the SRAM's gates near (1,453, 973) um, and two logic nets at 200.6 and 200.7. The flow puts antenna diodes on the SRAMs' signal pins but not on their clock pins. In release 1.1's layout (run 29) the two logic nets are cleared; a trace of the third marker's gates shows that it lies on SRAM 0's ``A_ADDR[1]``, not on its write clock, and it is still marked.
 - The core clock's insertion is up to 2.17 ns at the slow corner (Boundary timing). The chip's tree must balance ``core_clk`` against the channelizer's registers with those latencies.

@@ -233,10 +233,10 @@ Run in lanes beside the release sign-off below (``make eco1-…``):
    eco1-views-bad      views check failed as expected
    eco1-view-changes   1 port change, 0 constraint files changed, 181 arc tables moved by 10 ps or more, 923 by 1 to 10 ps
    eco1-view-changes-bad  fails on the LEF without smp_valid's antenna areas, as it must
-   eco1-antenna        FAIL: 12 markers, all on SRAM 0's write clock pin (Ant.b Metal2 to TopMetal2)
+   eco1-antenna        FAIL: 12 markers, all on two gates inside SRAM 0 near (1,453 to 1,455, 973.4) um (Ant.b Metal2 to TopMetal2)
    eco1-antenna-bad    fails on release 1.0's layout, as it must
 
-The stricter antenna reading clears the two logic nets of release 1.0 (``scan_in[4]`` and ``_052435_``). SRAM 0's write clock pin stays marked. Its pin sits on the macro's east edge on Metal2; the new diode stands 20.7 um east of it, beyond the macro's 10 um halo, and the only way to it runs on Metal3, the horizontal layer, so at the Metal2 level the gate has no diode and the macro's own Metal2 with the pin's stub keeps the ratio at 248.3. The other fifteen SRAM clock pins are reached the same way, by a Metal2 stub of 0.4 to 11 um from Metal3 with no cell on it (read from the ECO's DEF), and none of them is marked, so why this one pin passes 200 is not found. The kit's antenna deck and the sign-off's antenna check pass. This item stays open (Design review, R7.6), and ``make eco1-antenna`` fails on it.
+The stricter antenna reading clears the two logic nets of release 1.0 (``scan_in[4]`` and ``_052435_``). The third marker stays, at 248.3 from Metal2 up. Since run 18 it had been taken from its position for SRAM 0's write clock pin, and the ECO put diodes on every SRAM clock pin for it. A trace of the marked gates in run 29's GDS (KLayout, Metal1, Via1 and Metal2 merged in a window round the macro's east edge) shows otherwise: the gates' Metal1 and Metal2 leave the macro at the pin at y = 975.885 um and join a Metal2 wire that runs from (1,497.6, 974.0) north to y = 1,072.8 um, 17.1 um2 of Metal2 inside the window alone, with no diffusion contact on it. In the DEF that wire is net16203, SRAM 0's ``A_ADDR[1]``, driven by ``wire16205`` at (1,261.5, 1,158.7) um; the flow's diode on that pin, ``sram_diode_148``, joins it through Metal3. The clock pin diodes therefore do not serve it, and the other fifteen clock pins were never marked. Repairing it needs a diode or a driver joined to that run below Metal3, or the run moved to Metal3; not done in this session. The kit's antenna deck and the sign-off's antenna check pass. This item stays open (Design review, R7.6), and ``make eco1-antenna`` fails on it.
 
 The list of changes (``build/eco1/view_changes.rst``, into the hand-off package) shows no change at the ports but ``scan_in[4]``'s new diffusion area (its diode), the same SDC files, ``rst_n``'s setup against the line references up by 0.44 ns at the slow corner (the new registers' resets load its buffers), and frame bus arcs within 0.12 ns. The shift mode's ``line_clk_out`` arc from ``scan_clk`` moves by 2.3 ns at the slow corner and by -1.4 ns at the typical one; in release 1.0's views its typical value (2.09 ns) already lay above its slow one (1.13 ns), so that arc of the abstract is not stable from one build of the views to the next. It is listed, and not judged.
 
@@ -307,15 +307,15 @@ Before and after, runs 27 to 30
    * - Stricter antenna reading
      - 3 nets
      - not run
-     - 1 net (SRAM 0 write clock)
-     - 1 net (SRAM 0 write clock)
+     - 1 net (SRAM 0 ``A_ADDR[1]``)
+     - 1 net (SRAM 0 ``A_ADDR[1]``)
    * - Failing cases (``acquisition +seed=3``)
      - 3 of 3 parts fail
      - 
      - 
      - pass (``make eco1-cases-after``)
 
-Release 1.1 is not declared: ``make eco1-antenna`` fails on SRAM 0's write clock pin, so ``make signoff`` cannot pass, and no clean clone has run it on both configurations. ``make eco1-handoff RUN=run29 ECO_SIGNOFF_LOG=build/signoff_eco1_release.log`` then collected run 29's package in the working checkout at commit 6a18ee6, for the record only:
+Release 1.1 is not declared: ``make eco1-antenna`` fails on SRAM 0's ``A_ADDR[1]``, so ``make signoff`` cannot pass, and no clean clone has run it on both configurations. ``make eco1-handoff RUN=run29 ECO_SIGNOFF_LOG=build/signoff_eco1_release.log`` then collected run 29's package in the working checkout at commit 6a18ee6, for the record only:
 
 ::
 

@@ -8,7 +8,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10, the TopMetal1 marker of run 19 (the supply straps now stay on one lattice), the renewed sign-off record, and the bad inputs of the netlist simulations, which now plant their faults in any netlist. R5.9 is done as asked (the pin is placed from the core sinks and the insertion is recorded before and after), but the insertion did not fall. Open: the stricter antenna reading of R5.7 marks three nets of run 20's layout, and the items below.
 
-**Release 1.1, not declared.** Release 1.1 is a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. The ECO of run 29 changes 1,151 cells of the start database's 53,305 (2.2%) and passes `signoff run signoff/dftx_eco1.toml --release` on the working build (run 30): setup +0.113 ns, hold +0.100 ns, DRC and LVS clean, every fault caught (runs/, Functional ECO 1). Its own checks pass but one: the stricter antenna reading still marks SRAM 0's write clock pin, so `make signoff` fails on `eco1-antenna`, and no clean clone has yet run `make signoff` on both configurations. Release 1.1 is declared only once both have passed. Each item of release 1.0's open list stands as follows:
+**Release 1.1, not declared.** Release 1.1 is a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. The ECO of run 29 changes 1,151 cells of the start database's 53,305 (2.2%) and passes `signoff run signoff/dftx_eco1.toml --release` on the working build (run 30): setup +0.113 ns, hold +0.100 ns, DRC and LVS clean, every fault caught (runs/, Functional ECO 1). Its own checks pass but one: the stricter antenna reading still marks one SRAM 0 input (`A_ADDR[1]`, first taken for its write clock), so `make signoff` fails on `eco1-antenna`, and no clean clone has yet run `make signoff` on both configurations. Release 1.1 is declared only once both have passed. Each item of release 1.0's open list stands as follows:
 
 | Item | Failing case on release 1.0 | Status in release 1.1 |
 |---|---|---|
@@ -17,7 +17,7 @@ Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10,
 | No relock after a restart | part `restart` of `acquisition +seed=3`, the `loop_gains` restart sweep | fixed by the timing acquisition: channels 3 and 5 relock, no late restart position (R7.3) |
 | `INCREMENT` at the next symbol | the `increment` test of `rates +seed=1`, judged by the old note | the note now gives the RTL's rule and reasons, no silicon change (R7.4) |
 | R5.1d and R5.1e | `make model-repeats`, `make model-low-level` | R5.1d does not fail. R5.1e is outside the level range, which the note now makes a condition (R7.5) |
-| R5.7 antennas | `make eco1-antenna-bad` (release 1.0's GDS, 3 nets) | two logic nets fixed by diodes (run 29); SRAM 0's write clock pin is still marked at 248.3: the new diode beyond the macro's halo joins on Metal3, so the Metal2 level has none. Open, and `make eco1-antenna` fails on it (R7.6) |
+| R5.7 antennas | `make eco1-antenna-bad` (release 1.0's GDS, 3 nets) | two logic nets fixed by diodes (run 29). The third net was taken for SRAM 0's write clock; a trace of the marked gates' Metal1 and Metal2 in run 29's GDS shows that they belong to SRAM 0's `A_ADDR[1]` (net16203), whose 97 um Metal2 run down the macro's halo reaches no diode below Metal3. Not repaired yet, so `make eco1-antenna` fails on it (R7.6) |
 
 Release 1.1's ECO against release 1.0, on the working build (run 29 built by `make eco1-final`, run 30 the release sign-off on it, own checks by `make eco1-…`):
 
@@ -28,7 +28,7 @@ Release 1.1's ECO against release 1.0, on the working build (run 29 built by `ma
 | Cells changed | an ECO | | 1,151 added, 728 removed, of 53,305; 766 frozen exceptions |
 | Equivalence with the patched synthesis | proved | | passes (sign-off equiv and rtl), kept logic proved by ABC before the ECO |
 | DRC and LVS | no marker | pass | pass (run 30) |
-| Antennas, kit deck made stricter | no marker | 3 nets | 1 net (SRAM 0 write clock pin), open |
+| Antennas, kit deck made stricter | no marker | 3 nets | 1 net (SRAM 0 `A_ADDR[1]`), open |
 | Failing cases (`acquisition +seed=3`) | pass on 1.1 | 3 of 3 parts fail | pass; `rates +seed=1` passes |
 | Clock insertion / skew, core | 2.7 / 0.6 ns | 2.168 / 0.317 ns | 2.170 / 0.313 ns |
 | Switchover, shortest phase | 6.0 ns | 6.290 / 6.310 ns | 6.290 / 6.310 ns (slow / fast SDF) |
@@ -61,7 +61,7 @@ Routed figures come from run 20 in `runs/`, `make signoff` from a clean clone at
 | Static IR drop | 3% per rail | 0.187% on VSS, 0.144% on VDD, with ideal supplies at the TopMetal1 pins | sign-off, run 20 |
 | Power | (reported) | 79.1 mW | sign-off, run 20 (workload run) |
 | DRC and LVS | no marker | none, with the kit's main and extra rules, and LVS passes. The kit's density deck, which the sign-off does not run, fails for want of fill (run by hand on run 16's GDS, see Open items) | sign-off, run 20 |
-| Antennas, kit deck made stricter | no marker | three nets marked (SRAM 0 write clock leaf at 249.2, two logic nets at 200.6 and 200.7), see Open items | by hand, run 20 |
+| Antennas, kit deck made stricter | no marker | three nets marked (SRAM 0 write clock leaf at 249.2, as read from the marker's position; run 29's trace puts it on SRAM 0's `A_ADDR[1]`, two logic nets at 200.6 and 200.7), see Open items | by hand, run 20 |
 | Slew, load and fanout | Liberty and SDC limits | met | sign-off, run 20 |
 | Samples per core cycle | 1.0 | 1.0000 | testbench workload on the RTL, sign-off bench check, run 20 |
 | Symbols per 1,000 core cycles | 495 | 497.44 | testbench workload on the RTL, sign-off bench check, run 20 |
@@ -76,7 +76,7 @@ Each run is recorded in `runs/`.
 
 ## Open items
 
-- The kit's antenna deck made stricter, in which a diode excuses only the net that it sits on, marks three nets of release 1.0's layout. The ECO's diodes clear the two logic nets (`scan_in[4]` and net `_052435_`). SRAM 0's write clock stays marked at a Metal2 ratio of 248.3, because the marked Metal2 is the macro's own wiring and a short stub, and the new diode joins the net only through Metal3 (Design review, R7.6). The kit's deck and the sign-off's antenna check pass.
+- The kit's antenna deck made stricter, in which a diode excuses only the net that it sits on, marks three nets of release 1.0's layout. The ECO's diodes clear the two logic nets (`scan_in[4]` and net `_052435_`). The third marked net is SRAM 0's `A_ADDR[1]` (net16203), not its write clock as first read from the marker's position: a trace of the marked gates through Metal1 and Metal2 in run 29's GDS reaches that pin and its 97 um Metal2 run north along the macro's halo, with no diffusion on it below Metal3 (its diode, `sram_diode_148`, joins through Metal3). It stays at a ratio of 248.3 and is not repaired yet (Design review, R7.6). The kit's deck and the sign-off's antenna check pass.
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
 - Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
