@@ -78,8 +78,9 @@ define strict_antenna
 endef
 $(ECO)/start_antenna.lyrdb: $(BUILD)/6_final.gds $(STRICT_DECK)
 	$(call strict_antenna,$(BUILD)/6_final.gds,$@)
-$(ECO)/antenna_boxes.tcl: $(ECO)/start_antenna.lyrdb eco/antenna_markers.py
-	$(PYTHON) eco/antenna_markers.py $< --tcl $@
+$(ECO)/antenna_boxes.tcl: $(ECO)/start_antenna.lyrdb $(BUILD)/6_final.gds eco/antenna_markers.py
+	$(PYTHON_EXE) eco/antenna_markers.py $< --gds $(BUILD)/6_final.gds --tcl $@.new
+	mv $@.new $@
 $(ECO)/final_antenna.lyrdb: $(ECO)/6_final.gds $(STRICT_DECK)
 	$(call strict_antenna,$(ECO)/6_final.gds,$@)
 
@@ -104,7 +105,7 @@ $(ECO)/5_1_eco_grt.odb: $(ECO)/eco.hash $(ECO)/changes.tcl $(ECO)/antenna_boxes.
 	@mkdir -p $(ECO)/logs
 	ECO_START=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final ECO_CHANGES=$(ECO)/changes.tcl ECO_ANTENNA=$(ECO)/antenna_boxes.tcl \
 	  $(ECO_ROUTE_OPENROAD) eco/functional.tcl > $(ECO)/logs/5_1_eco.log 2>&1 || { tail -5 $(ECO)/logs/5_1_eco.log; exit 1; }
-	@grep -E '^(ECO|SRAM clock|start|ECO cells)' $(ECO)/logs/5_1_eco.log
+	@grep -E '^(ECO|antenna|buffers|diodes|start)' $(ECO)/logs/5_1_eco.log
 $(ECO)/5_2_eco_route.odb: $(ECO)/5_1_eco_grt.odb
 	ECO_ROUTE_INPUT=5_1_eco_grt ECO_ROUTE_OUTPUT=5_2_eco_route $(ECO_ROUTE_OPENROAD) eco/route.tcl \
 	  > $(ECO)/logs/5_2_eco_route.log 2>&1 || { tail -5 $(ECO)/logs/5_2_eco_route.log; exit 1; }

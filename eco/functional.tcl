@@ -1,5 +1,5 @@
 # Functional ECO on release 1.0's routed database, first session: the changed logic
-# and the SRAM clock pin diodes go in, are placed in free sites beside the logic
+# and the repairs of the stricter antenna reading go in, are placed in free sites beside the logic
 # they join and repaired, and their nets are routed globally. ECO_START names the
 # routed database, ECO_CHANGES the commands that eco/compare_netlists.py wrote.
 source flow/common.tcl
@@ -234,32 +234,23 @@ foreach name [dict keys $touched] {
 }
 puts "ECO netlist: $swept cells swept that drove nothing"
 
-# SRAM CLOCK PIN DIODES
-# The flow put a diode beside every SRAM signal input, but none on the clock pins,
-# and the SRAM LEF carries no antenna values. SRAM 0's write clock leaf reached a
-# ratio of 249 in the kit's deck made stricter.
+# REPAIRS OF THE STRICTER ANTENNA READING
+# The kit's deck made stricter, in which a diode excuses only the net that it sits
+# on, marks gates of three nets of release 1.0 over the ratio of 200 (design review
+# R5.7). eco/antenna_markers.py writes a marked gate of a standard cell as a box,
+# and traces a marked gate inside an SRAM through the macro's layout to the pin that
+# it hangs on.
+# - Logic nets: the input pin of each cell nearest to a marked box gets a diode on
+#   its net, beside the pin.
+# - SRAM pins: the flow's diode on the SRAM pin's net joins it only through Metal3,
+#   while the route reaches the pin along the halo in Metal2 (A_ADDR[1] of SRAM 0:
+#   97 um). A buffer beside the pin, just outside the halo, now drives the pin alone,
+#   so that the pin's Metal1 and Metal2 join the buffer's output diffusion over a
+#   short hop, and the long route ends at the buffer's input, whose gate is 3.6
+#   times the SRAM pin's (0.7254 against 0.20085 um2 in the LEF views).
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
-foreach sram [macros] {
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "CLOCK"} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { error "no place for the pin [$sram getName]/[[$iterm getMTerm] getName]" }
-    set inst [odb::dbInst_create $block $diode_master eco1_clock_diode_[incr diodes]]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    touch $net
-  }
-}
-puts "SRAM clock pin diodes: $diodes"
-
-# DIODES ON MARKED LOGIC NETS
-# The kit's deck made stricter, in which a diode excuses only the net that it sits
-# on, marks gates of two logic nets just over the ratio of 200 in the start GDS.
-# In each marked box the input pin of each cell nearest to the box gets a diode on
-# its net, beside the pin. Boxes inside an SRAM belong to its clock pin above.
+set antenna_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 proc box_distance {box rect} {
   lassign $box x0 y0 x1 y1
   set dx [expr {max(0, max($x0 - [microns [$rect xMax]], [microns [$rect xMin]] - $x1))}]
@@ -286,10 +277,22 @@ proc eco_antenna_box {x0 y0 x1 y1} {
     dict set antenna_nets [[$best getNet] getName] $best
     set found 1
   }
-  if {!$found} {
-    foreach sram [macros] { if {[box_distance $box [$sram getBBox]] == 0} { set found 1 } }
+  if {!$found} { error "no gate of a standard cell under the antenna marker at $box" }
+}
+set antenna_pins {}
+proc eco_antenna_pin {pin x y} {
+  global block antenna_pins
+  set point [list $x $y $x $y]
+  foreach sram [macros] {
+    if {[box_distance $point [$sram getBBox]] > 0} continue
+    set iterm [$sram findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      error "[$sram getName] has no connected input pin $pin for the antenna marker at $x $y"
+    }
+    dict set antenna_pins "[$sram getName]/$pin" $iterm
+    return
   }
-  if {!$found} { error "no gate under the antenna marker at $box" }
+  error "no SRAM under the antenna marker at $x $y"
 }
 source $::env(ECO_ANTENNA)
 dict for {name iterm} $antenna_nets {
@@ -302,6 +305,33 @@ dict for {name iterm} $antenna_nets {
   puts "antenna diode on $name at [$inst getName], for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 puts "diodes on marked logic nets: [dict size $antenna_nets]"
+set buffers 0
+dict for {name iterm} $antenna_pins {
+  set sram [$iterm getInst]
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block $antenna_buffer_master eco1_antenna_buffer_[incr buffers]]
+  set out [odb::dbNet_create $block eco1_antenna_net_$buffers]
+  $iterm disconnect
+  $iterm connect $out
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  touch $net
+  touch $out
+  # Beside the pin, outside the halo on the side of the macro nearest to the pin
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "no place for the pin $name" }
+  set bbox [$sram getBBox]
+  set halo [expr {round(($sram_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  set sides [list [list [expr {$x - [$bbox xMin]}] [expr {[$bbox xMin] - $halo - [[$inst getMaster] getWidth]}] $y] \
+                  [list [expr {[$bbox xMax] - $x}] [expr {[$bbox xMax] + $halo}] $y] \
+                  [list [expr {$y - [$bbox yMin]}] $x [expr {[$bbox yMin] - $halo - [[$inst getMaster] getHeight]}]] \
+                  [list [expr {[$bbox yMax] - $y}] $x [expr {[$bbox yMax] + $halo}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance bx by
+  $inst setLocation $bx $by
+  $inst setPlacementStatus PLACED
+  puts "antenna buffer [$inst getName] on $name ([$net getName]), placed at [format "%.1f %.1f" [microns $bx] [microns $by]] um"
+}
+puts "buffers on marked SRAM pins: $buffers"
 
 # PLACEMENT
 # Each new cell starts at the mean of the placed cells that share its nets, then

@@ -109,6 +109,65 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 {*}$repair_moves
 puts "ECO repair: [restore_hold_buffers $start_cells] of release 1.0's hold buffers restored to their size"
 report_slack "repaired on extracted wires"
 
+# BUFFERS BEHIND WEAK DRIVERS
+# Sizing cannot strengthen a gate that the library has in one size only, and the
+# resizer's buffering needs global routes that the rerouted nets lack (above). The
+# copied cones are spread between start cells up to 200 um apart, so some of their
+# gates drive long nets. In run 31 the sg13g2_o21ai_1 eco1_780 drove 0.053 pF of a
+# 202 um net at 0.82 ns of slew at the slow corner, and the path through it missed
+# setup by 0.127 ns after two sizing rounds. Here every combinational cell of the
+# ECO whose output is under the setup margin of this round and slower than 0.4 ns
+# gets an sg13g2_buf_4 beside it that takes over all its loads. The next round
+# reads the buffered nets on the sign-off's extraction and sizes them.
+set weak_slew 0.4
+set weak_margin 0.15
+set weak_master [[ord::get_db] findMaster sg13g2_buf_4]
+# Named after the round: eco1_repair_5_3_buffer_1 is the first of the round that writes 5_3_eco_grt
+set round eco1_repair_[regsub {_eco_grt$} $::env(ECO_REPAIR_OUTPUT) {}]
+set weak_drivers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [[$inst getMaster] getName]} continue
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} { error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]" }
+    set slack [get_property $pin slack_max]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slack] || ![string is double -strict $slew]} {
+      error "no slack or slew on [$inst getName]: '$slack' '$slew'"
+    }
+    if {$slack < $weak_margin && $slew > $weak_slew} { lappend weak_drivers [list $iterm $slack $slew] }
+  }
+}
+set weak 0
+foreach entry $weak_drivers {
+  lassign $entry iterm slack slew
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $weak_master ${round}_buffer_[incr weak]]
+  set out [odb::dbNet_create $block ${round}_net_$weak]
+  set loads {}
+  foreach load [$net getITerms] { if {$load ne $iterm} { lappend loads $load } }
+  foreach load $loads {
+    [$load getInst] setDoNotTouch 0
+    $load disconnect
+    $load connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "ECO repair: %s behind %s (%s), slack %.3f ns, slew %.3f ns, %d loads" [$buffer getName] \
+    [$inst getName] [[$inst getMaster] getName] $slack $slew [llength $loads]]
+}
+puts "ECO repair: $weak buffers behind weak drivers"
+
 # Only cells that this session added or resized may move
 set locked {}
 foreach inst [$block getInsts] {

@@ -22,16 +22,16 @@ dftx_eco1,bench_samples_per_cycle,1
 dftx_eco1,bench_symbols_per_kcycle,497.44
 dftx_eco1,bench_window_end_ns,343206
 dftx_eco1,bench_window_start_ns,137382
-dftx_eco1,cell_area_um2,892834
+dftx_eco1,cell_area_um2,892864
 dftx_eco1,core_area_um2,2.66964e+06
 dftx_eco1,die_area_um2,2.74623e+06
 dftx_eco1,excepted_endpoints,1953
 dftx_eco1,exceptions,22
-dftx_eco1,hold_slack_ns,0.100149
+dftx_eco1,hold_slack_ns,0.099056
 dftx_eco1,max_delays_ns,77.772
 dftx_eco1,period_ns,8.696
-dftx_eco1,power_mw,79.7154
-dftx_eco1,setup_slack_ns,0.11339
+dftx_eco1,power_mw,79.727
+dftx_eco1,setup_slack_ns,0.026352
 dftx_eco1,synth_cells,89414
 dftx_eco1,timed_endpoints,51014
-dftx_eco1,wire_length_um,2.13342e+06
+dftx_eco1,wire_length_um,2.1337e+06
