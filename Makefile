@@ -66,7 +66,7 @@ OWN_LANES := "check-physical check-physical-bad paths bench-bad bench-seeds view
    eco1-views eco1-views-bad eco1-view-changes eco1-view-changes-bad" "sims" "sim-bad" \
   "eco1-cases-before eco1-cases-after eco1-check-physical eco1-paths eco1-bench-seeds eco1-antenna eco1-antenna-bad" \
   "eco1-sims" "eco1-sim-bad"
-signoff: $(BUILD)/6_final.gds $(ECO)/6_final.gds
+signoff: $(BUILD)/6_final.gds
 	@mkdir -p build; rm -f build/signoff_*.status build/lane_*.failed; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  ( signoff run signoff/$$config.toml > build/signoff_$$config.log 2>&1; echo $$? > build/signoff_$$config.status ) & \
@@ -100,3 +100,7 @@ include checks/handoff.mk
 include checks/boundary.mk
 include checks/bench_record.mk
 include eco/eco.mk
+
+# The ECO's GDS is a prerequisite of make signoff too. It is named here, after
+# eco/eco.mk has set ECO, since make expands prerequisites as it reads them.
+signoff: $(ECO)/6_final.gds
