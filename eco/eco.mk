@@ -2,7 +2,8 @@
 # The frozen rtl/, tb/ and design.json stay as release 1.0 has them. The patches
 # in eco/ are applied to a copy in build/eco1/src, which is synthesized and
 # compared with the frozen netlist. Only the logic that differs goes into the
-# routed database of build/flow, together with the SRAM clock pin diodes.
+# routed database of build/flow, together with the repairs of the stricter
+# antenna reading (design review R5.7).
 
 ECO := build/eco1
 ECO_SOURCE := $(ECO)/src

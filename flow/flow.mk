@@ -22,7 +22,7 @@ FORCE:
 # Each make has a file of its own for the new hash, since the sign-off target's
 # lanes run makes side by side that compute the same hashes
 define hash
-	@mkdir -p $(BUILD) $(LOGS)
+	@mkdir -p $(BUILD) $(LOGS) $(@D)
 	@new=$@.new.$$$$; cat $(filter-out FORCE,$^) | sha1sum > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 endef
 
