@@ -212,7 +212,7 @@ After run 17 gave SIGNOFF PASS, the layout, the run records, the constraints, th
      - The kit's antenna deck made stricter marked one band net at 200.6 against 200, with no diode.
      - low
      - Antenna repair starts 10% under the kit's ratio, and its first round always runs
-     - The stricter deck on the final GDS. It found nothing on run 18's GDS, but on run 20's it marks three nets: the clock tree leaf into SRAM 0's write clock pin at a ratio of 249.2, which has no diode, and two logic nets at 200.6 and 200.7, so the finding is open again
+     - The stricter deck on the final GDS. It found nothing on run 18's GDS, but on run 20's it marks three nets: the clock tree leaf into SRAM 0's write clock pin at a ratio of 249.2, which has no diode, and two logic nets at 200.6 and 200.7, so the finding is open again for release 1.0. The trace of R7.6 puts the first of them on SRAM 0's ``A_ADDR[1]``; release 1.1's ECO clears all three (R7.6, run 31)
    * - R5.8
      - The ``fifo`` run judged its repeat boundary in line mode A only.
      - low
@@ -324,10 +324,10 @@ After release 1.0, each open item that can lose a channel in normal operation go
      - R5.1d needs none. R5.1e: the interface note makes the level range a condition from the first sample after a reset or restart
      - ``make model-repeats`` and ``make model-low-level``
    * - R7.6
-     - R5.7 on release 1.0's layout: the SRAM 0 write clock leaf at 249.2 as read from the marker's position (the flow puts no diode on SRAM clock pins; run 29's trace puts the marker on ``A_ADDR[1]``) and two buffer inputs at 200.6 and 200.7 (``scan_in[4]`` and net ``_052435_``), whose cell LEF gate areas let the flow's own antenna check pass them.
+     - R5.7 on release 1.0's layout: a marker at 249.2 inside SRAM 0, first read from its position as the write clock leaf (the flow puts no diode on SRAM clock pins), which the trace puts on ``A_ADDR[1]``, and two buffer inputs at 200.6 and 200.7 (``scan_in[4]`` and net ``_052435_``), whose cell LEF gate areas let the flow's own antenna check pass them.
      - low
-     - The ECO puts a diode on every SRAM clock pin and on the nets of the gates that the stricter reading of the start GDS marks. On run 29's layout this clears the two logic nets. The third marker stays at 248.3. It was read from its position as SRAM 0's write clock, but a trace of the marked gates through Metal1 and Metal2 in run 29's GDS reaches SRAM 0's ``A_ADDR[1]`` (net16203), driven from 230 um away, whose 97 um Metal2 run along the macro's halo has no diffusion below Metal3 (the flow's diode on that pin joins through Metal3). The clock pin diodes therefore do not serve it. Fix to come: a diode or driver joined to that run below Metal3, or the run moved to Metal3. Open
-     - ``make eco1-antenna`` on the ECO's GDS (fails on that net alone, run 29), with release 1.0's GDS as its failing case
+     - Run 29's ECO put a diode on every SRAM clock pin and on the nets of the marked logic gates; it cleared the two logic nets, and the third marker stayed at 248.3. A trace of the marked gates through the SRAM's polysilicon, Metal1 and Metal2 to its pin labels, now done by ``eco/antenna_markers.py`` on release 1.0's GDS, puts them on SRAM 0's ``A_ADDR[1]`` (net16203), not on its write clock: the net reaches the pin down a 97 um Metal2 run in the macro's halo, and the flow's diode on it joins through Metal3 only. Run 31 leaves the clock pin diodes out and drives that pin from an ``sg13g2_buf_8`` beside it, outside the halo, so that the pin's Metal1 and Metal2 join the buffer's output diffusion over a short hop. Run 31's GDS carries no marker of the stricter reading. Closed
+     - ``make eco1-antenna`` on the ECO's GDS (0 markers, run 31; failed on that net alone in run 29), with release 1.0's GDS as its failing case
 
 Case review of the timing acquisition change
 --------------------------------------------

@@ -408,7 +408,7 @@ The target reads ``build/flow`` and ``build/views`` (``VIEWS_FLOW``, ``VIEWS_DIR
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO on release 1.0's layout (timing acquisition, antenna diodes), built by ``make eco1-final`` into ``build/eco1``. It is not declared yet. Its package is collected by ``make eco1-handoff RUN=NAME`` from ``build/eco1`` and ``build/views_eco1`` into ``build/handoff_eco1``, with the same files and checks as above and one more file, ``view_changes.rst``: the list of what changed for integration against release 1.0, which ``checks/view_changes.py`` writes from the two releases' views (``make eco1-view-changes``). On run 29's layout that list gives:
+Release 1.1 is a functional ECO on release 1.0's layout (timing acquisition, antenna repairs), built by ``make eco1-final`` into ``build/eco1``. It is not declared yet. Its package is collected by ``make eco1-handoff RUN=NAME`` from ``build/eco1`` and ``build/views_eco1`` into ``build/handoff_eco1``, with the same files and checks as above and one more file, ``view_changes.rst``: the list of what changed for integration against release 1.0, which ``checks/view_changes.py`` writes from the two releases' views (``make eco1-view-changes``). On run 29's layout that list gives:
 
 - Ports: the same pins, shapes and directions. ``scan_in[4]`` gains a diffusion area of 2.0154 um2 (the antenna diode on its net).
 - Constraints: the three SDC files are unchanged.
@@ -423,5 +423,5 @@ The following affect the chip. The project's full list of open items is kept wit
 - In the reference model, 22 of 20,304 swept channels did not lock within the 1,500 symbols that the requirements allow. Eighteen of them are one draw (256-QAM at 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB).
 - A new ``INCREMENT`` reaches a running channel only from its next symbol, not from its next slot as the interface note states, so the change may take effect up to one symbol period later than written there.
 - The block has no fill (see Supplies).
-- The kit's antenna deck passes on the GDS. A stricter reading of it, in which a diode excuses only the net it sits on, marks three nets of run 20's layout: the core clock tree leaf that reaches the write clock pin (A_CLK) of SRAM 0, at a ratio of 249.2 against 200 on the SRAM's gates near (1,453, 973) um, and two logic nets at 200.6 and 200.7. The flow puts antenna diodes on the SRAMs' signal pins but not on their clock pins. In release 1.1's layout (run 29) the two logic nets are cleared; a trace of the third marker's gates shows that it lies on SRAM 0's ``A_ADDR[1]``, not on its write clock, and it is still marked.
+- The kit's antenna deck passes on the GDS. A stricter reading of it, in which a diode excuses only the net it sits on, marks three nets of run 20's layout: the core clock tree leaf that reaches the write clock pin (A_CLK) of SRAM 0, at a ratio of 249.2 against 200 on the SRAM's gates near (1,453, 973) um, and two logic nets at 200.6 and 200.7. The flow puts antenna diodes on the SRAMs' signal pins but not on their clock pins. In release 1.1's layout (run 31) none is marked: the two logic nets have diodes beside the marked pins, and the third marker, which a trace of its gates through the SRAM's layout puts on SRAM 0's ``A_ADDR[1]`` and not on its write clock, is cleared by a buffer beside that pin that now drives it alone.
 - The core clock's insertion is up to 2.17 ns at the slow corner (Boundary timing). The chip's tree must balance ``core_clk`` against the channelizer's registers with those latencies.

@@ -138,6 +138,6 @@ Release 1.0's RTL, constraints and flow stay as they are, so `make final` rebuil
 
 - `eco/tests.patch` (the ECO's testbench in twelve runs) and `eco/rtl.patch` (the timing acquisition of release 1.1) are applied to a copy in `build/eco1/src`. `build/eco1/before` carries the test patch alone, for the failing cases on release 1.0's RTL (`make eco1-cases-before`, `make eco1-cases-after`).
 - The copy is synthesized with the flow's settings, and `eco/compare_netlists.py` compares it with the frozen netlist. Flat ABC maps unchanged logic differently from run to run, so a gate-by-gate comparison finds almost everything changed. The script first simulates both netlists with the same random words at every register, port and macro output and takes the register inputs whose responses differ. It then proves every other register input and output port equal with ABC's combinational equivalence check (`cec`), both netlists cut at their registers, which are matched by name. A sink that the check finds different joins the changed ones and the check runs again until the rest is proved; a time-out or an unparsed answer stops the script. The changed sinks take their new fan-in cones down to registers and ports, and the old gates that only they used go. A new register takes the net of its sibling's pin wherever the two pins' logic is the same gates on the same leaves, as for the reset. The sign-off's equivalence check then proves the ECO netlist against the patched synthesis.
-- `eco/functional.tcl` puts the cones into release 1.0's routed database, places each new cell at the mean of the cells it joins and legalizes only new and resized cells, repairs with every untouched cell and net held (setup with a margin of 0.6 ns, since placement estimates read the copied cones about that much better than the sign-off's extraction of their routed wires; release 1.0's hold buffers keep their size), and routes the touched nets globally. A new register takes the scan twin of its master and the place after its nearest-named register in that register's chain. The same session puts a diode on every SRAM clock pin and on the nets of the gates that the stricter antenna reading of the start GDS marks (`eco/antenna_markers.py`).
-- `eco/route.tcl` routes in a session of its own and repairs antennas. Two repair rounds follow (`eco/repair.tcl`): each has the sign-off extract the routed ECO, sizes the ECO's cells on that extraction with every other cell and net held, and routes what it touched; the second round writes the final database. Buffering is left out of these rounds, since it builds its trees from global routes that the rerouted nets lack (RSZ-0075, RSZ-0074). The sign-off's extraction of the final database gives the SPEF, and the flow's own scripts the SDF and GDS.
+- `eco/functional.tcl` puts the cones into release 1.0's routed database, places each new cell at the mean of the cells it joins and legalizes only new and resized cells, repairs with every untouched cell and net held (setup with a margin of 0.6 ns, since placement estimates read the copied cones about that much better than the sign-off's extraction of their routed wires; release 1.0's hold buffers keep their size), and routes the touched nets globally. A new register takes the scan twin of its master and the place after its nearest-named register in that register's chain. The same session repairs what the stricter antenna reading of the start GDS marks (`eco/antenna_markers.py`): a marked gate of a standard cell gets a diode on its net beside its pin, and a marked gate inside an SRAM, traced through the macro's layout to the pin that it hangs on, gets a buffer beside that pin outside the halo that drives the pin alone.
+- `eco/route.tcl` routes in a session of its own and repairs antennas. Two repair rounds follow (`eco/repair.tcl`): each has the sign-off extract the routed ECO, sizes the ECO's cells on that extraction with every other cell and net held, and routes what it touched; the second round writes the final database. The resizer's buffering is left out of these rounds, since it builds its trees from global routes that the rerouted nets lack (RSZ-0075, RSZ-0074). Instead, a combinational ECO gate whose output is under the round's setup margin (0.15 ns) and slower than 0.4 ns at the slow corner gets an `sg13g2_buf_4` beside it that takes all its loads, for gates that the library has in one size only (run 31). The sign-off's extraction of the final database gives the SPEF, and the flow's own scripts the SDF and GDS.
 - `make eco1-frozen-except` writes the removed and moved start cells into `signoff/dftx_eco1.frozen.toml` for the sign-off's frozen check.
