@@ -408,11 +408,11 @@ The target reads ``build/flow`` and ``build/views`` (``VIEWS_FLOW``, ``VIEWS_DIR
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO on release 1.0's layout (timing acquisition, antenna repairs), built by ``make eco1-final`` into ``build/eco1``. It is not declared yet. Its package is collected by ``make eco1-handoff RUN=NAME`` from ``build/eco1`` and ``build/views_eco1`` into ``build/handoff_eco1``, with the same files and checks as above and one more file, ``view_changes.rst``: the list of what changed for integration against release 1.0, which ``checks/view_changes.py`` writes from the two releases' views (``make eco1-view-changes``). On run 29's layout that list gives:
+Release 1.1 is a functional ECO on release 1.0's layout (timing acquisition, antenna repairs), built by ``make eco1-final`` into ``build/eco1``, and declared at commit b5ac7e5 (run 33). Its package is collected by ``make eco1-handoff RUN=NAME`` from ``build/eco1`` and ``build/views_eco1`` into ``build/handoff_eco1``, with the same files and checks as above and one more file, ``view_changes.rst``: the list of what changed for integration against release 1.0, which ``checks/view_changes.py`` writes from the two releases' views (``make eco1-view-changes``). On run 31's layout, as built again by the clean clone's ``make signoff`` of run 33, that list gives:
 
 - Ports: the same pins, shapes and directions. ``scan_in[4]`` gains a diffusion area of 2.0154 um2 (the antenna diode on its net).
 - Constraints: the three SDC files are unchanged.
-- Timing: ``rst_n``'s setup against the line references rises by 0.44 ns at the slow corner, since the new registers' resets load its buffers; frame bus output arcs move by up to 0.12 ns either way; scan inputs and ``scan_en`` by up to 0.06 ns and 11 fF. The shift mode's ``line_clk_out`` arc from ``scan_clk`` is not stable between two builds of the views (in release 1.0 its typical value lies above its slow one), so do not take it from either release.
+- Timing: ``rst_n``'s setup against the line references rises by 0.43 ns at the slow corner, since the new registers' resets load its buffers; frame bus output arcs move by up to 0.12 ns either way; scan input setup by up to 0.11 ns (``scan_in[6]``) and ``scan_en`` by 11 fF. The shift mode's ``line_clk_out`` arc from ``scan_clk`` is not stable between two builds of the views (in release 1.0 its typical value lies above its slow one), so do not take it from either release.
 
 Known limits and open items
 ---------------------------

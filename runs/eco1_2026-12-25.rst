@@ -109,3 +109,126 @@ The figures were recorded again by ``signoff run signoff/dftx_eco1.toml --only l
    :alt: Routed layout of run 31, the ECO of release 1.1 on release 1.0's layout, drawn by flow/image.tcl through eco/flow_step.tcl
 
 Two faults of the make files showed only in a clean clone and are fixed: ``make signoff`` named the ECO's GDS before ``eco/eco.mk`` set its folder, so its prerequisite read ``/6_final.gds`` and the target stopped at once; and the hash files did not make their own folder, so ``build/eco1/source.hash`` could not be written in an empty build folder. Neither had been seen because every earlier ``make signoff`` on both configurations ran in a checkout whose build folder already held the ECO.
+
+Run 32, the release sign-off of the ECO configuration on run 31
+---------------------------------------------------------------
+
+``signoff run signoff/dftx_eco1.toml --release --out build/signoff/eco1_release31`` ran from 03:10 to 05:09 on run 31's build in the working checkout, at commit b5ac7e5, beside run 33 below. Its database, netlist and parasitics are byte for byte those that run 33's clean clone built (``build/eco1/5_1_eco_grt.odb``, ``5_2``, ``5_4``, ``6_final.odb`` and ``6_final.v`` compared by checksum). It plants the four bench faults in the patched RTL and the three netlist faults in the ECO's routed netlist:
+
+::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        78 of 78 items passed
+   PASS  frozen       7 of 7 items passed (clock_tree: 32 changes allowed; placement: 733)
+   PASS  mutants      2 of 2 items passed (27 of 30 and 16 of 20 caught)
+   PASS  lvs          10 of 10 items passed, 649 s
+   PASS  drc          3 of 3 items passed, 688 s
+   PASS  faults       7 of 7 items passed, 6393 s
+   PASS  record       20 of 20 items passed
+   figures: synth_cells=89414 cell_area_um2=8.9286e+05 wire_length_um=2.1337e+06 power_mw=79.727 setup_slack_ns=0.026352 hold_slack_ns=0.099056
+   SIGNOFF PASS dftx_eco1: 32 passed; not applicable: rebuilt, levels
+
+The faults' own lines:
+
+::
+
+   eco_first_revolution       caught by the reset run at seed 1: channel 6 delivered cc as symbol 0 after the reset
+   eco_gain_wrap              caught by the reset run at seed 1: weak channel 6 delivered cc after 17 symbols at the gain limit
+   eco_short_guard            caught by the fifo run: overflow flag cleared for a drop 90.5 to 93.2 ns after the carry boundary
+   eco_first_quadrant_corner  caught by the workload run: channel 0 not aligned 1533 symbols after its reset or restart
+   eco_reset_strobe_unreset   the reset simulation printed 'frm_strobe is'
+   eco_scan_enable_tied       the scan shift simulation printed 'chain 3 broken'
+   eco_fifo_word_skipped      the switchover simulation printed 'channel 3 payload: 2 symbols lost'
+
+What the release left open, from its notes: as for release 1.0, the kit's extra DRC rules are not run at a release of over 10,000 cells (the full runs of run 33 run them), the SRAM is a black box to DRC and LVS, density is not checked, and equivalence is checked in functional mode only.
+
+Run 33, make signoff from a clean clone on both configurations
+--------------------------------------------------------------
+
+A clone of the repository was made at 01:51 at commit 31f87e2 into ``/work/clean`` with an empty build folder, and built release 1.0's flow there (``make build/flow/6_final.gds``, 01:51 to 02:47), since release 1.0's RTL, constraints and flow scripts are the same at every later commit. The clone was then moved to commit 19b90f7 (run 31's scripts), where ``make signoff`` stopped at once on the first make file fault above, to 5d057c6, where it stopped on the second before building anything, and to b5ac7e5, where ``make signoff`` ran from 03:09 to 05:53. It found release 1.0's stages current by their content hashes and built the ECO and every other result. Release 1.0's ``6_final.odb``, ``6_final.v`` and ``1_synth.v`` are byte for byte those of the working build; its GDS and SPEF differ only in their date stamps. The ECO's databases and netlist are byte for byte those of run 31. No clone of b5ac7e5 was built from an empty folder in a single ``make signoff``.
+
+::
+
+   SIGNOFF PASS dftx: 31 passed; not applicable: frozen, rebuilt, levels
+     setup_slack_ns=0.63139 hold_slack_ns=0.10088 power_mw=79.137 synth_cells=88561 (run 20's figures; record 20 of 20)
+     drc 3 of 3 items passed, 6764 s, with the kit's extra rules; lvs 10 of 10; faults 4 of 4; mutants 27 of 30 and 16 of 20
+   SIGNOFF PASS dftx_eco1: 32 passed; not applicable: rebuilt, levels
+     setup_slack_ns=0.026352 hold_slack_ns=0.099056 power_mw=79.727 synth_cells=89414 (run 31's figures; record 20 of 20)
+     drc 3 of 3 items passed, 6918 s, with the kit's extra rules; lvs 10 of 10; frozen 7 of 7; faults 4 of 4
+   make signoff: every step passed
+
+The own checks, in the lanes of ``make signoff``:
+
+::
+
+   check-physical        clock_tree, clock_gating, outline PASS; core 2.168 / 0.317 ns, line 2.192 / 0.324 ns (release 1.0)
+   check-physical-bad    every physical check failed on its bad input
+   paths                 CHECK paths PASS, worst hold 0.101 ns
+   bench-bad             the reset run failed as it must
+   bench-seeds           PASS (24 of 24)
+   views, views-bad      PASS; the bad views failed as expected
+   sims, sim-bad         scan shift, reset and switchover PASS (shortest phase 6.290 ns slow, 6.310 ns fast); each bad netlist failed
+   eco1-cases-before     acquisition +seed=3 fails on release 1.0 (reset_early 3, restart 66, weak_draw 2 errors)
+   eco1-cases-after      acquisition +seed=3 and rates +seed=1: BENCH PASS on the patched RTL
+   eco1-check-physical   PASS; core 2.169 / 0.314 ns, line 2.192 / 0.324 ns (line_a) and 2.183 / 0.324 ns (line_b)
+   eco1-paths            CHECK paths PASS, worst hold 0.099 ns
+   eco1-bench-seeds      PASS (24 of 24)
+   eco1-antenna          0 markers in the ECO's GDS
+   eco1-antenna-bad      failed on release 1.0's layout, as it must
+   eco1-sims, -sim-bad   scan shift, reset and switchover PASS (shortest phase 6.290 ns slow, 6.310 ns fast, 37 frames, none corrupted); each bad netlist failed
+   eco1-views, -bad      PASS; the bad views failed as expected
+   eco1-view-changes     1 port change, 0 constraint files changed, 151 timing figures moved by 10 ps or more, 911 by 1 to 10 ps, of 1,914 arc tables
+   eco1-view-changes-bad failed on the changed LEF, as it must
+
+The kit's extra DRC rules took 6,764 and 6,918 s here, side by side with each other and with run 32's faults, against 884 s for the main rules alone in run 30.
+
+Then ``make eco1-handoff RUN=run33 ECO_SIGNOFF_LOG=build/signoff_dftx_eco1.log`` in the same clone collected release 1.1's package:
+
+::
+
+   handoff_manifest: 23 files, 513.7 MB, commit b5ac7e5ea69f, tree clean
+   views check: PASS, 9 Liberty views, LEF, netlist and GDS agree, and the LEF's antenna areas match the netlist
+   handoff check: PASS, 23 files in build/handoff_eco1 present, not empty and as MANIFEST.txt gives them
+   pin table check: PASS, 87 signal pins of build/handoff_eco1/dftx.odb as in doc/integration.rst
+
+Before and after, release 1.0 to release 1.1
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 20)
+     - Run 29
+     - Runs 31 to 33
+   * - Cells changed
+     - 
+     - 1,151 added, 728 removed
+     - 1,143 added, 728 removed (2.1% of 53,305 added)
+   * - Setup, worst
+     - +0.631 ns
+     - +0.113 ns
+     - +0.026 ns
+   * - Hold, worst
+     - +0.101 ns
+     - +0.100 ns
+     - +0.099 ns
+   * - DRC, LVS
+     - pass
+     - pass
+     - pass, with the kit's extra rules (run 33)
+   * - Stricter antenna reading
+     - 3 nets
+     - 1 net (SRAM 0 ``A_ADDR[1]``)
+     - none
+   * - Failing cases (``acquisition +seed=3``)
+     - 3 of 3 parts fail
+     - pass
+     - pass
+   * - Sign-off on both configurations from a clean clone
+     - run 20 (release 1.0 alone)
+     - not run
+     - SIGNOFF PASS dftx and dftx_eco1, every own check passing (run 33)
+
+Release 1.1 is declared at commit b5ac7e5.

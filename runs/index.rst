@@ -313,8 +313,35 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 892,834
      - Functional ECO 1, runs 22 to 30, 2026-12-24
+   * - ``make eco1-final`` with the pin buffer and the weak-driver buffers (run 31)
+     - ECO of release 1.1 on release 1.0's routed database
+     - +0.026
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 892,864
+     - Functional ECO 1, release 1.1, runs 31 to 33, 2026-12-25
+   * - ``signoff run signoff/dftx_eco1.toml --release`` on run 31's build (run 32)
+     - release sign-off of the ECO configuration
+     - +0.026
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 892,864
+     - Functional ECO 1, release 1.1, runs 31 to 33, 2026-12-25
+   * - ``make signoff`` in a clean clone, both configurations (run 33)
+     - release 1.1 declared at b5ac7e5
+     - +0.026
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 892,864
+     - Functional ECO 1, release 1.1, runs 31 to 33, 2026-12-25
 
-``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases.
+``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases. Its ``dftx_eco1`` rows hold run 31's ECO database, written by ``signoff run signoff/dftx_eco1.toml --record`` on the same checks (and ``--only size --record``); runs 32 and 33 passed them.
 
 RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and declared again at commit def73f2, whose RTL runs 12 to 17 use. It was reopened for design review findings R5.1 to R5.3 and is declared again at commit 9263373, whose RTL runs 19 to 21 use.
 

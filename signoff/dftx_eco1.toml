@@ -141,8 +141,9 @@ reason = "the proportional term is limited so that INCREMENT plus it stays at or
 
 # FROZEN LAYOUT
 # The ECO starts from release 1.0's routed database. Only the changed logic, its
-# repair buffers and the SRAM clock pin diodes are new, and only the gates that
-# the change left without loads are removed. Fill is placed again around them.
+# repair buffers and the repairs of the stricter antenna reading (two diodes and
+# the buffer on SRAM 0's A_ADDR[1]) are new, and only the gates that the change
+# left without loads are removed. Fill is placed again around them.
 
 [frozen]
 start = "build/flow/6_final.odb"

@@ -6,9 +6,9 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
-Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10, the TopMetal1 marker of run 19 (the supply straps now stay on one lattice), the renewed sign-off record, and the bad inputs of the netlist simulations, which now plant their faults in any netlist. R5.9 is done as asked (the pin is placed from the core sinks and the insertion is recorded before and after), but the insertion did not fall. Open: the stricter antenna reading of R5.7 marks three nets of run 20's layout, and the items below.
+Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10, the TopMetal1 marker of run 19 (the supply straps now stay on one lattice), the renewed sign-off record, and the bad inputs of the netlist simulations, which now plant their faults in any netlist. R5.9 is done as asked (the pin is placed from the core sinks and the insertion is recorded before and after), but the insertion did not fall. Open in release 1.0: the stricter antenna reading of R5.7 marks three nets of run 20's layout (cleared in release 1.1), and the items below.
 
-**Release 1.1, not declared.** Release 1.1 is a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. The ECO of run 29 changes 1,151 cells of the start database's 53,305 (2.2%) and passes `signoff run signoff/dftx_eco1.toml --release` on the working build (run 30): setup +0.113 ns, hold +0.100 ns, DRC and LVS clean, every fault caught (runs/, Functional ECO 1). Its own checks pass but one: the stricter antenna reading still marks one SRAM 0 input (`A_ADDR[1]`, first taken for its write clock), so `make signoff` fails on `eco1-antenna`, and no clean clone has yet run `make signoff` on both configurations. Release 1.1 is declared only once both have passed. Each item of release 1.0's open list stands as follows:
+**Release 1.1.** This is release 1.1 of the DFTX block, at commit b5ac7e5: a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. In a clone with an empty build folder, release 1.0's flow was built at commit 31f87e2, whose release 1.0 inputs are those of b5ac7e5, and the clone was then moved to b5ac7e5, where `make signoff` found those stages current by their content hashes, built the ECO and everything else, and gave `SIGNOFF PASS dftx: 31 passed` and `SIGNOFF PASS dftx_eco1: 32 passed` with every own check passing on both (run 33). `signoff run signoff/dftx_eco1.toml --release` on the same ECO database, built byte for byte as in run 33, gave `SIGNOFF PASS dftx_eco1: 32 passed` with all seven faults planted and caught (run 32). The ECO adds 1,143 cells and removes 728 of the start database's 53,305: setup +0.026 ns, hold +0.099 ns. Release 1.1's hand-off package was collected from run 33's results by `make eco1-handoff RUN=run33` in the same clone, and its checks pass (23 files with the change list for integration, 513.7 MB, commit b5ac7e5, tree clean). The commits after b5ac7e5 change only the documents, the run records, this file and one comment in `signoff/dftx_eco1.toml` (runs/, Functional ECO 1, release 1.1). Each item of release 1.0's open list stands as follows:
 
 | Item | Failing case on release 1.0 | Status in release 1.1 |
 |---|---|---|
@@ -17,25 +17,30 @@ Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10,
 | No relock after a restart | part `restart` of `acquisition +seed=3`, the `loop_gains` restart sweep | fixed by the timing acquisition: channels 3 and 5 relock, no late restart position (R7.3) |
 | `INCREMENT` at the next symbol | the `increment` test of `rates +seed=1`, judged by the old note | the note now gives the RTL's rule and reasons, no silicon change (R7.4) |
 | R5.1d and R5.1e | `make model-repeats`, `make model-low-level` | R5.1d does not fail. R5.1e is outside the level range, which the note now makes a condition (R7.5) |
-| R5.7 antennas | `make eco1-antenna-bad` (release 1.0's GDS, 3 nets) | two logic nets fixed by diodes (run 29). The third net was taken for SRAM 0's write clock; a trace of the marked gates' Metal1 and Metal2 in run 29's GDS shows that they belong to SRAM 0's `A_ADDR[1]` (net16203), whose 97 um Metal2 run down the macro's halo reaches no diode below Metal3. Not repaired yet, so `make eco1-antenna` fails on it (R7.6) |
+| R5.7 antennas | `make eco1-antenna-bad` (release 1.0's GDS, 3 nets) | fixed: diodes on the two logic nets, and the third marker, traced through the SRAM's layout to SRAM 0's `A_ADDR[1]` (not its write clock, as first read from its position), cleared by a buffer beside that pin that drives it alone; `make eco1-antenna` finds no marker on the ECO's GDS (runs 31 and 33, R7.6) |
 
-Release 1.1's ECO against release 1.0, on the working build (run 29 built by `make eco1-final`, run 30 the release sign-off on it, own checks by `make eco1-…`):
+![Routed layout of run 31, release 1.1's ECO on release 1.0's layout, drawn by flow/image.tcl through eco/flow_step.tcl](runs/images/final_run31.png)
 
-| Target | Limit | Release 1.0 (run 20) | Release 1.1 ECO (runs 29 and 30) |
+Release 1.1 against release 1.0 (run 31 built by `make eco1-final`, run 32 the release sign-off on it, run 33 the clean clone's `make signoff` with the own checks):
+
+| Target | Limit | Release 1.0 (run 20) | Release 1.1 (runs 31 to 33) |
 |---|---|---|---|
-| Setup, worst | 0 | +0.631 ns | +0.113 ns (sign-off) |
-| Hold, worst | 0 | +0.101 ns | +0.100 ns (sign-off) |
-| Cells changed | an ECO | | 1,151 added, 728 removed, of 53,305; 766 frozen exceptions |
+| Setup, worst | 0 | +0.631 ns | +0.026 ns (sign-off) |
+| Hold, worst | 0 | +0.101 ns | +0.099 ns (sign-off) |
+| Cells changed | an ECO | | 1,143 added, 728 removed, of 53,305; 765 frozen exceptions |
 | Equivalence with the patched synthesis | proved | | passes (sign-off equiv and rtl), kept logic proved by ABC before the ECO |
-| DRC and LVS | no marker | pass | pass (run 30) |
-| Antennas, kit deck made stricter | no marker | 3 nets | 1 net (SRAM 0 `A_ADDR[1]`), open |
+| DRC and LVS | no marker | pass | pass, with the kit's extra rules in run 33 |
+| Antennas, kit deck made stricter | no marker | 3 nets | none (`make eco1-antenna`) |
 | Failing cases (`acquisition +seed=3`) | pass on 1.1 | 3 of 3 parts fail | pass; `rates +seed=1` passes |
-| Clock insertion / skew, core | 2.7 / 0.6 ns | 2.168 / 0.317 ns | 2.170 / 0.313 ns |
-| Switchover, shortest phase | 6.0 ns | 6.290 / 6.310 ns | 6.290 / 6.310 ns (slow / fast SDF) |
-| Scan shift, reset | pass | pass | pass, 6,262 flops and latches on the chains |
+| Clock insertion / skew, core | 2.7 / 0.6 ns | 2.168 / 0.317 ns | 2.169 / 0.314 ns |
+| Clock insertion / skew, line | 2.7 / 0.6 ns | 2.192 / 0.324 ns | 2.192 / 0.324 ns (line_a), 2.183 / 0.324 ns (line_b) |
+| Switchover, shortest phase | 6.0 ns | 6.290 / 6.310 ns | 6.290 / 6.310 ns (slow / fast SDF), 37 frames, none corrupted |
+| Scan shift, reset | pass | pass | pass |
 | Seeded bench runs | every run | 24 of 24 | 24 of 24 on the patched RTL |
+| Mutants, faults | 26 of 30 and 14 of 20; each fault caught | 27 of 30, 16 of 20; 8 of 8 | 27 of 30, 16 of 20; 7 of 7 at the release |
 | Power | (reported) | 79.1 mW | 79.7 mW |
-| Ports and constraints for integration | none changed | | `scan_in[4]` gains its diode's diffusion area; SDC unchanged; `rst_n` setup against the line references +0.44 ns at the slow corner (`make eco1-view-changes`) |
+| Ports and constraints for integration | none changed | | `scan_in[4]` gains its diode's diffusion area; SDC unchanged; `rst_n` setup against the line references +0.43 ns at the slow corner (`make eco1-view-changes`) |
+| Hand-off package | every file as its manifest gives it | 22 files, 508.8 MB | 23 files with `view_changes.rst`, 513.7 MB, checks pass (`make eco1-handoff`, run 33) |
 
 RTL freeze stands at commit 9263373, whose RTL runs 19 to 21 use. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -61,7 +66,7 @@ Routed figures come from run 20 in `runs/`, `make signoff` from a clean clone at
 | Static IR drop | 3% per rail | 0.187% on VSS, 0.144% on VDD, with ideal supplies at the TopMetal1 pins | sign-off, run 20 |
 | Power | (reported) | 79.1 mW | sign-off, run 20 (workload run) |
 | DRC and LVS | no marker | none, with the kit's main and extra rules, and LVS passes. The kit's density deck, which the sign-off does not run, fails for want of fill (run by hand on run 16's GDS, see Open items) | sign-off, run 20 |
-| Antennas, kit deck made stricter | no marker | three nets marked (SRAM 0 write clock leaf at 249.2, as read from the marker's position; run 29's trace puts it on SRAM 0's `A_ADDR[1]`, two logic nets at 200.6 and 200.7), see Open items | by hand, run 20 |
+| Antennas, kit deck made stricter | no marker | three nets marked (SRAM 0 write clock leaf at 249.2, as read from the marker's position; run 29's trace puts it on SRAM 0's `A_ADDR[1]`, two logic nets at 200.6 and 200.7); none in release 1.1 | by hand, run 20 |
 | Slew, load and fanout | Liberty and SDC limits | met | sign-off, run 20 |
 | Samples per core cycle | 1.0 | 1.0000 | testbench workload on the RTL, sign-off bench check, run 20 |
 | Symbols per 1,000 core cycles | 495 | 497.44 | testbench workload on the RTL, sign-off bench check, run 20 |
@@ -76,7 +81,8 @@ Each run is recorded in `runs/`.
 
 ## Open items
 
-- The kit's antenna deck made stricter, in which a diode excuses only the net that it sits on, marks three nets of release 1.0's layout. The ECO's diodes clear the two logic nets (`scan_in[4]` and net `_052435_`). The third marked net is SRAM 0's `A_ADDR[1]` (net16203), not its write clock as first read from the marker's position: a trace of the marked gates through Metal1 and Metal2 in run 29's GDS reaches that pin and its 97 um Metal2 run north along the macro's halo, with no diffusion on it below Metal3 (its diode, `sram_diode_148`, joins through Metal3). It stays at a ratio of 248.3 and is not repaired yet (Design review, R7.6). The kit's deck and the sign-off's antenna check pass.
+- Release 1.1's worst setup slack is +0.026 ns at the slow corner, on a path through the copied timing cone from `u_timing.u_interpolator.operand[0]` to `u_timing.ring_parity[2]`. The cones lie between start cells up to 200 um apart, and the repair rounds reach it only by buffering weak single-size drivers and by sizing (runs/, Functional ECO 1, release 1.1, run 31).
+- Run 33's clone built release 1.0's flow at commit 31f87e2 and was then moved to b5ac7e5, whose release 1.0 inputs are the same; a single `make signoff` from an empty build folder at b5ac7e5 was not run. Both `make signoff` faults that it found (the ECO's GDS prerequisite and the hash files' folder) showed only because its build folder started empty.
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
 - Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
@@ -85,7 +91,7 @@ Each run is recorded in `runs/`.
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
-- The shift mode's `line_clk_out` arc from `scan_clk` in the Liberty views is not stable from one build of the views to the next: release 1.0's typical value (2.09 ns) lies above its slow one (1.13 ns), and release 1.1's views move it by +2.3 ns (slow) and -1.4 ns (typical). It is listed in release 1.1's change list and not judged; its cause in the timing model writer was not looked into (runs/, Functional ECO 1, Own checks on run 29).
+- The shift mode's `line_clk_out` arc from `scan_clk` in the Liberty views is not stable from one build of the views to the next: release 1.0's typical value (2.09 ns) lies above its slow one (1.13 ns), run 29's views moved it by +2.3 ns (slow) and -1.4 ns (typical), and release 1.1's views, built in run 33, by -0.91 ns (fast) and -1.41 ns (typical) with the slow value within 10 ps. It is listed in release 1.1's change list and not judged; its cause in the timing model writer was not looked into (runs/, Functional ECO 1).
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
 
 ## Documents
