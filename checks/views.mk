@@ -19,12 +19,20 @@ VIEWS_FILES := $(VIEWS_DIR)/dftx.lef $(VIEWS_LIBS) $(VIEWS_DIR)/dftx.v $(VIEWS_D
   $(VIEWS_CORNERS:%=$(VIEWS_DIR)/dftx_%.spef) $(VIEWS_MODES:%=$(VIEWS_DIR)/dftx_%.sdc)
 VIEWS_CHECK = $(VIEWS_PYTHON) checks/views_check.py $(VIEWS_DIR) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
   --cell-lefs $(VIEWS_CELL_LEFS)
+VIEWS_EDGES_CHECK = $(VIEWS_PYTHON) checks/views_edges.py $(VIEWS_DIR) --flat $(VIEWS_WORK) \
+  --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
 
-.PHONY: views views-files views-bad
+.PHONY: views views-files views-bad views-edges views-edges-bad
 
 views:
 	$(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) -j2 views-files
 	$(VIEWS_CHECK)
+	$(VIEWS_EDGES_CHECK)
+
+# Each clock-to-output delay table of the built views against the flat timing of
+# its session
+views-edges:
+	$(VIEWS_EDGES_CHECK)
 
 views-files: $(VIEWS_FILES)
 
@@ -52,13 +60,15 @@ define views_model
 $(VIEWS_WORK)/dftx_$(1)_$(2).lib: $(VIEWS_FLOW)/6_final.odb $(VIEWS_FLOW)/6_final_$(2).spef $(VIEWS_WORK)/slews_$(2).tcl \
     checks/views_model.tcl constraints/dftx_$(1).sdc constraints/dftx_common.sdc constraints/dftx_crossings.sdc
 	VIEWS_FLOW=$(VIEWS_FLOW) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SLEWS=$(VIEWS_WORK)/slews_$(2).tcl VIEWS_LIB=$$@.new \
+	  VIEWS_EDGES=$(VIEWS_WORK)/edges_$(1)_$(2).txt.new \
 	  $(VIEWS_OPENROAD) checks/views_model.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(VIEWS_WORK)/model_$(1)_$(2).log; exit 1; }
+	mv $(VIEWS_WORK)/edges_$(1)_$(2).txt.new $(VIEWS_WORK)/edges_$(1)_$(2).txt
 	mv $$@.new $$@
 
 $(VIEWS_DIR)/dftx_$(1)_$(2).lib: $(VIEWS_WORK)/dftx_$(1)_$(2).lib checks/views_files.py
 	@mkdir -p $(VIEWS_DIR)
-	$(VIEWS_PYTHON) checks/views_files.py liberty $$< $$@ --corner $(2)
+	$(VIEWS_PYTHON) checks/views_files.py liberty $$< $$@ --corner $(2) --edges $(VIEWS_WORK)/edges_$(1)_$(2).txt
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
 
@@ -81,7 +91,7 @@ $(VIEWS_DIR)/dftx_%.sdc: constraints/dftx_%.sdc constraints/dftx_common.sdc cons
 
 # The check on the real views with a copy of their LEF that lacks one frame bus bit
 # and renames another, which must fail on exactly those ports
-views-bad:
+views-bad: views-edges-bad
 	@mkdir -p $(VIEWS_WORK)
 	@$(VIEWS_PYTHON) tests/cases/views_pins_changed.py $(VIEWS_DIR)/dftx.lef $(VIEWS_WORK)/pins_changed.lef
 	@if $(VIEWS_CHECK) --lef $(VIEWS_WORK)/pins_changed.lef > $(VIEWS_WORK)/views_bad.log 2>&1; then \
@@ -91,3 +101,17 @@ views-bad:
 	  cat $(VIEWS_WORK)/views_bad.log; echo "views check failed, but not only on the changed ports"; exit 1; fi
 	@grep FAIL $(VIEWS_WORK)/views_bad.log
 	@echo "views check failed as expected"
+
+# The edge check with a copy of the shift mode's typical view whose line_clk_out
+# rising_edge arc has a cell_fall table again, which must fail on exactly that table
+VIEWS_EDGES_BAD := line_clk_out rising_edge from scan_clk, cell_fall has a table
+views-edges-bad:
+	@mkdir -p $(VIEWS_WORK)
+	@$(VIEWS_PYTHON) tests/cases/views_edge_unreached.py $(VIEWS_DIR)/dftx_shift_typ.lib $(VIEWS_WORK)/edge_unreached.lib
+	@if $(VIEWS_EDGES_CHECK) --liberty shift typ $(VIEWS_WORK)/edge_unreached.lib > $(VIEWS_WORK)/views_edges_bad.log 2>&1; then \
+	  cat $(VIEWS_WORK)/views_edges_bad.log; echo "edge check passed on a view with a table that no path reaches"; exit 1; fi; \
+	if ! grep -q '$(VIEWS_EDGES_BAD)' $(VIEWS_WORK)/views_edges_bad.log || \
+	    grep '^FAIL' $(VIEWS_WORK)/views_edges_bad.log | grep -v '$(VIEWS_EDGES_BAD)'; then \
+	  cat $(VIEWS_WORK)/views_edges_bad.log; echo "edge check failed, but not only on that table"; exit 1; fi
+	@grep '^FAIL' $(VIEWS_WORK)/views_edges_bad.log
+	@echo "edge check failed as expected"

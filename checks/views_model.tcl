@@ -41,4 +41,36 @@ foreach clock {line_clock line_clk_out} {
   if {[llength [get_clocks -quiet $clock]]} { delete_clock [get_clocks $clock] }
 }
 
+# CLOCK TO OUTPUT EDGES
+# write_timing_model gives each clock-to-output arc a table for both output edges,
+# also for an edge that no path reaches, and fills that table from a value it never
+# set. line_clk_out follows each clock edge with the same edge only, so its
+# rising_edge cell_fall and falling_edge cell_rise changed from build to build. The
+# edges that paths reach are listed here with their delay, at the mode's output
+# load and without derates as the writer times them, and views_files.py keeps only
+# their tables.
+unset_timing_derate
+foreach output_edge {rise fall} {
+  report_checks -${output_edge}_to [get_ports line_clk_out] -unconstrained -path_delay max -digits 3
+}
+set edges [open $::env(VIEWS_EDGES) w]
+foreach port [lsort [lmap port [all_outputs] { get_full_name $port }]] {
+  foreach clock [all_clocks] {
+    set sources [lmap source [get_property $clock sources] { get_full_name $source }]
+    foreach clock_edge {rise fall} edge_time [$clock waveform] {
+      foreach output_edge {rise fall} {
+        foreach end [find_timing_paths -${clock_edge}_from $clock -${output_edge}_to [get_ports $port] \
+            -unconstrained -path_delay max] {
+          set arrival [get_property [lindex [get_property $end points] end] arrival]
+          foreach source $sources {
+            puts $edges [format "%s %s %s %s %.4f" $port $source $clock_edge $output_edge \
+              [expr {$arrival - $edge_time * 1e9}]]
+          }
+        }
+      }
+    }
+  }
+}
+close $edges
+
 write_timing_model -library_name dftx_${mode}_$corner $::env(VIEWS_LIB)

@@ -244,6 +244,7 @@ Each of the nine views is written in an OpenROAD session of its own, in which on
 
 - The constraints drive every input with ``sg13g2_buf_4``. Left in, its delay would be counted in every arc of the view and again by the chip's own driver. At the slow corner it is 0.03 ns on ``core_clk``, 0.09 ns on ``line_ref_a`` and 0.01 ns on a sample input. The views are written without the driving cell, and each input is given the slew that the buffer gives it in the flat analysis of the same corner.
 - The line registers are clocked by ``line_clock``, a generated clock on the line clock mux, and ``line_clk_out`` is a generated clock on its port. ``write_timing_model`` relates clock-to-output arcs to the port of the launching clock only, so both generated clocks are removed before the view is written. The frame bus and ``line_clk_out`` are then timed from ``line_ref_a`` in ``line_a``, from ``line_ref_b`` in ``line_b`` and from ``scan_clk`` in ``shift``. The frame bus is checked at the serializer against ``line_clk_out``, whose arc gives the forwarded clock's delay from the same reference.
+- ``write_timing_model`` gives every clock-to-output arc a table for both output edges, and fills the table of an edge that no path reaches with a value it never set. ``line_clk_out`` never falls after a rising reference edge, and in ``shift`` it never rises after a falling ``scan_clk`` edge, so those tables took a new value in each build (in release 1.0's shift views the typical one lay above the slow one). Each session lists the edges that the flat analysis reaches at each output, and only their tables are kept. The ``rising_edge`` arc of ``line_clk_out`` therefore has a rise table only, and in ``shift`` its ``falling_edge`` arc a fall table only.
 - The supply terminals are power and ground pins, and every view carries its corner's operating conditions.
 - The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are up to about 0.2 ns more optimistic than the flat analysis (see below).
 - The shift views hold only the scan arcs and the line clock mux's synchronizers on ``line_ref_a`` and ``line_ref_b``. The sample bus is a false path and the frame bus is held low in shift, so they have no arcs there, and ``core_clk`` has none because ``scan_clk`` replaces it.
@@ -360,6 +361,8 @@ Consistency check
 
 A missing or empty file, or a line that the check cannot read, fails it. ``make views-bad`` runs the check with a LEF that lacks one frame bus pin and renames another, and passes only when the check fails on those two pins.
 
+A second check, ``checks/views_edges.py``, compares each clock-to-output delay table of the nine views with the flat analysis of the session that wrote it. A table must exist exactly for the clock and output edges that a path reaches, and every table must fall from the slow view to the typical one and on to the fast one. For ``line_clk_out`` in every mode and ``scan_out`` in ``shift``, the first point of the table must lie within 10 ps of the flat delay without derates. The writer times an arc with the constraints' 20 fF output load in place and then adds the driver's delay along the load axis from the net's own wire, so the first point stands for that load. The check runs at the end of ``make views`` and alone as ``make views-edges``. ``make views-bad`` also runs it on a copy of the typical shift view whose ``line_clk_out`` ``rising_edge`` arc has a fall table again, and passes only when it fails on that table.
+
 Hand-off package
 ----------------
 
@@ -412,7 +415,7 @@ Release 1.1 is a functional ECO on release 1.0's layout (timing acquisition, ant
 
 - Ports: the same pins, shapes and directions. ``scan_in[4]`` gains a diffusion area of 2.0154 um2 (the antenna diode on its net).
 - Constraints: the three SDC files are unchanged.
-- Timing: ``rst_n``'s setup against the line references rises by 0.43 ns at the slow corner, since the new registers' resets load its buffers; frame bus output arcs move by up to 0.12 ns either way; scan input setup by up to 0.11 ns (``scan_in[6]``) and ``scan_en`` by 11 fF. The shift mode's ``line_clk_out`` arc from ``scan_clk`` is not stable between two builds of the views (in release 1.0 its typical value lies above its slow one), so do not take it from either release.
+- Timing: ``rst_n``'s setup against the line references rises by 0.43 ns at the slow corner, since the new registers' resets load its buffers; frame bus output arcs move by up to 0.12 ns either way; scan input setup by up to 0.11 ns (``scan_in[6]``) and ``scan_en`` by 11 fF. The shift mode's ``line_clk_out`` arc from ``scan_clk`` moves because its fall table is one that no path reaches (see Liberty timing views). In both released packages, ignore that table and the ``line_clk_out`` rise table of every ``falling_edge`` arc from ``scan_clk``. Views built by the current ``make views`` no longer have them.
 
 Known limits and open items
 ---------------------------

@@ -91,7 +91,9 @@ Each run is recorded in `runs/`.
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
-- The shift mode's `line_clk_out` arc from `scan_clk` in the Liberty views is not stable from one build of the views to the next: release 1.0's typical value (2.09 ns) lies above its slow one (1.13 ns), run 29's views moved it by +2.3 ns (slow) and -1.4 ns (typical), and release 1.1's views, built in run 33, by -0.91 ns (fast) and -1.41 ns (typical) with the slow value within 10 ps. It is listed in release 1.1's change list and not judged; its cause in the timing model writer was not looked into (runs/, Functional ECO 1).
+- The hand-off views of releases 1.0 and 1.1 carry `line_clk_out` tables for edges that no path reaches: the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc. `write_timing_model` fills them with a value it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. `make views` now keeps only the tables of edges that the flat analysis reaches and checks every clock-to-output table against it (DFTX integration notes, Consistency check). Neither package was rebuilt (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
+- `write_timing_model` times each output arc with the constraints' 20 fF load in place and then adds the chip's load along the table, so the views count that 20 fF twice: about 10 ps on `line_clk_out` and 24 ps on `scan_out` at the slow corner.
+- The line modes' frame bus tables start below the flat delay without derates at the same load, by up to 0.30 ns at the slow corner, 0.17 ns at the typical one and 0.10 ns at the fast one (release 1.0), so those views are optimistic by as much. `line_clk_out` and `scan_out` agree within 2 ps. The cause was not looked into, and the edge check holds the frame bus tables to their edges and corner order only.
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
 
 ## Documents
@@ -140,7 +142,8 @@ make bench-record  # the ECO's testbench with the bus record bound in, for repla
 make check-physical check-physical-bad   # clock tree, clock gating and outline checks, and their failing cases (with the supply stage on unshifted rail straps)
 make sims sim-bad  # scan shift, four-state reset and switchover (slow and fast SDF) simulations on the final netlist, and their failing cases
 make bench-seeds   # reset and configuration bench runs at seeds 1 to 12
-make views views-bad   # hand-off views (LEF, Liberty per mode and corner, netlist, GDS, SPEF, SDC) with their check, and its failing case
+make views views-bad   # hand-off views (LEF, Liberty per mode and corner, netlist, GDS, SPEF, SDC) with their checks, and the checks' failing cases
+make views-edges   # each clock-to-output table of the built views against the flat analysis of its session
 make handoff handoff-bad   # the hand-off package with its manifest and check, and the check's failing cases
 make pin-table     # regenerate the pin table of the integration notes from the routed database
 make scan-table    # regenerate the scan chain table of the integration notes from the final netlist
