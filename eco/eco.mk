@@ -157,7 +157,9 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb $(ECO)/6_final_slow.sdf
 
 $(ECO)/reports/final.png: $(ECO)/6_final.odb flow/image.tcl eco/flow_step.tcl
 	@mkdir -p $(ECO)/reports
-	IMAGE_STAGE=final ECO_FLOW_SCRIPT=flow/image.tcl $(ECO_OPENROAD) eco/flow_step.tcl > $(ECO)/logs/6_image.log 2>&1
+	IMAGE_STAGE=final IMAGE_START_CELLS=$(ECO)/start_cells.txt ECO_FLOW_SCRIPT=flow/image.tcl $(ECO_OPENROAD) eco/flow_step.tcl \
+	  > $(ECO)/logs/6_image.log 2>&1 || { tail -5 $(ECO)/logs/6_image.log; exit 1; }
+	@grep "^image:" $(ECO)/logs/6_image.log
 
 eco1: $(ECO)/6_final.gds
 eco1-final: $(ECO)/6_final.gds $(ECO)/reports/final.png

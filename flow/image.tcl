@@ -20,7 +20,8 @@ proc pixel_span {low high limit} {
   return [list [expr {max(0, int($low / $scale))}] [expr {min($limit - 1, int(($high - 1) / $scale))}]]
 }
 
-# Palette: 0 black, 1 core outline, 2 to 9 cell density, 10 SRAM, 11 keep-out, 12 pin
+# Palette: 0 black, 1 core outline, 2 to 9 cell density, 10 SRAM, 11 keep-out, 12 pin,
+# 13 ECO cell and 14 spare when marked
 set palette [list {0 0 0} {90 90 90}]
 for {set level 1} {$level <= 8} {incr level} {
   set shade [expr {50 + 25 * $level}]
@@ -69,6 +70,44 @@ for {set y 0} {$y < $height} {incr y} {
       lset colour $index [expr {2 + min(7, int($fill * 8))}]
     }
   }
+}
+
+# ECO cells and spares
+# With IMAGE_START_CELLS, the cells not in that list and the spare_* cells are
+# marked 3 x 3 pixels over the greys, as a cell is under a pixel wide.
+if {[info exists ::env(IMAGE_START_CELLS)]} {
+  set start_cells {}
+  set handle [open $::env(IMAGE_START_CELLS)]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} { dict set start_cells {*}$line }
+  }
+  close $handle
+  if {[dict size $start_cells] < 10000} { error "only [dict size $start_cells] start cells in $::env(IMAGE_START_CELLS)" }
+  lappend palette {255 130 0} {20 60 255}
+  set marked {eco {} spare {}}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $fill_cells || [$master isBlock]} continue
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+      dict lappend marked spare $inst
+    } elseif {![dict exists $start_cells $name]} {
+      dict lappend marked eco $inst
+    }
+  }
+  foreach {kind mark} {eco 13 spare 14} {
+    foreach inst [dict get $marked $kind] {
+      set box [$inst getBBox]
+      set x [expr {min($width - 1, int(([$box xMin] + [$box xMax]) / 2 / $scale))}]
+      set y [expr {min($height - 1, int(([$box yMin] + [$box yMax]) / 2 / $scale))}]
+      for {set py [expr {max(0, $y - 1)}]} {$py <= min($height - 1, $y + 1)} {incr py} {
+        for {set px [expr {max(0, $x - 1)}]} {$px <= min($width - 1, $x + 1)} {incr px} {
+          lset colour [expr {($height - 1 - $py) * $width + $px}] $mark
+        }
+      }
+    }
+  }
+  puts "image: [llength [dict get $marked eco]] ECO cells, [llength [dict get $marked spare]] spares drawn"
 }
 
 set core [$block getCoreArea]
