@@ -208,7 +208,19 @@ def shifted(value, wire):
 # and then looks every pin up by a linear search (hours at this size), so each wire's
 # delay is added to the IOPATHs that start at its load pin. Wires into pins that start
 # no IOPATH (D, SCD, SCE, SRAM inputs) lose their delay, and timing checks are dropped.
-def convert_sdf(source, target, mapping, instances, placement, report):
+#
+# Icarus joins input ports of one cell that sit on one net (the tied inputs of a
+# spare cell) and can then annotate only the first IOPATH from that net. The later
+# ones are left out and counted, since their delay is the first one's input.
+def input_nets(path):
+    nets = {}
+    for match in INSTANCE.finditer(open(path).read()):
+        for pin, expression in CONNECTION.findall(match.group(3)):
+            nets[(match.group(2), pin)] = expression.strip()
+    return nets
+
+
+def convert_sdf(source, target, mapping, instances, placement, report, nets):
     tree = parse(open(source).read())
     divider = '/'
     for item in tree:
@@ -284,7 +296,12 @@ def convert_sdf(source, target, mapping, instances, placement, report):
         out.write('(DELAYFILE\n (SDFVERSION "3.0")\n (DESIGN "dftx")\n (DIVIDER .)\n (TIMESCALE 1ns)\n')
         for celltype, name, paths in cells:
             out.write(f' (CELL (CELLTYPE "{celltype}") (INSTANCE {placement.get(name, name)})\n  (DELAY (ABSOLUTE\n')
+            first_pin = {}
             for (edge, start, end), (rise, fall) in paths.items():
+                net = nets.get((name, start))
+                if net and first_pin.setdefault(net, start) != start:
+                    counts['IOPATH from an input that shares its net with an earlier one'] += 1
+                    continue
                 wire = wires.get((name, start))
                 if wire is not None:
                     folded.add((name, start))
@@ -306,7 +323,8 @@ def convert_sdf(source, target, mapping, instances, placement, report):
         for key, value in dropped.most_common(20):
             out.write(f'  {key}: {value}\n')
     print(f'SDF: {len(cells)} cells, {counts["IOPATH"]} IOPATH, {counts["COND merged"]} conditional merged, '
-          f'{len(folded)} of {len(wires)} wires folded, {counts["timing check"]} timing checks dropped')
+          f'{len(folded)} of {len(wires)} wires folded, {counts["timing check"]} timing checks dropped, '
+          f'{counts["IOPATH from an input that shares its net with an earlier one"]} IOPATH from inputs on a shared net left out')
 
 
 def main():
@@ -323,6 +341,7 @@ def main():
 
     mapping, instances = rename_netlist(args.netlist, args.output, args.names)
     print(f'{len(instances)} cells, {len(mapping)} escaped names renamed')
+    nets = input_nets(args.output) if args.sdf else {}
     placement = {}
     if args.part_size:
         placement = split_parts(args.output, args.part_size, output_pins(args.models))
@@ -331,7 +350,7 @@ def main():
             for name, path in sorted(placement.items()):
                 out.write(f'{name} {path}\n')
     if args.sdf:
-        convert_sdf(args.sdf, args.sdf_output, mapping, instances, placement, args.sdf_report)
+        convert_sdf(args.sdf, args.sdf_output, mapping, instances, placement, args.sdf_report, nets)
 
 
 if __name__ == '__main__':
