@@ -47,6 +47,17 @@ CONNECTION = re.compile(r'\.(\w+)\(([^()]*)\)')
 NET = re.compile(r"(?<![\w$'])[A-Za-z_][\w$]*(?:\[\d+\])?")
 
 
+def input_order(models):
+    order = {}
+    for path in models:
+        for name, body in re.findall(r'^\s*module\s+(\w+)\s*\((.*?)^\s*endmodule', open(path).read(), re.M | re.S):
+            pins = []
+            for declared in re.findall(r'^\s*input\s+(?:\[[^]]*\]\s*)?([^;]+);', body, re.M):
+                pins.extend(p.strip() for p in declared.split(','))
+            order[name] = pins
+    return order
+
+
 def output_pins(models):
     outputs = {}
     for path in models:
@@ -210,8 +221,9 @@ def shifted(value, wire):
 # no IOPATH (D, SCD, SCE, SRAM inputs) lose their delay, and timing checks are dropped.
 #
 # Icarus joins input ports of one cell that sit on one net (the tied inputs of a
-# spare cell) and can then annotate only the first IOPATH from that net. The later
-# ones are left out and counted, since their delay is the first one's input.
+# spare cell) and can then annotate only the IOPATH from the port that the cell's
+# model declares first. The others are left out and counted, since their delay is
+# that port's input.
 def input_nets(path):
     nets = {}
     for match in INSTANCE.finditer(open(path).read()):
@@ -220,7 +232,7 @@ def input_nets(path):
     return nets
 
 
-def convert_sdf(source, target, mapping, instances, placement, report, nets):
+def convert_sdf(source, target, mapping, instances, placement, report, nets, order):
     tree = parse(open(source).read())
     divider = '/'
     for item in tree:
@@ -297,9 +309,14 @@ def convert_sdf(source, target, mapping, instances, placement, report, nets):
         for celltype, name, paths in cells:
             out.write(f' (CELL (CELLTYPE "{celltype}") (INSTANCE {placement.get(name, name)})\n  (DELAY (ABSOLUTE\n')
             first_pin = {}
+            pins = order.get(celltype, [])
+            for pin in pins:
+                net = nets.get((name, pin))
+                if net:
+                    first_pin.setdefault(net, pin)
             for (edge, start, end), (rise, fall) in paths.items():
                 net = nets.get((name, start))
-                if net and first_pin.setdefault(net, start) != start:
+                if net and first_pin.get(net, start) != start:
                     counts['IOPATH from an input that shares its net with an earlier one'] += 1
                     continue
                 wire = wires.get((name, start))
@@ -350,7 +367,8 @@ def main():
             for name, path in sorted(placement.items()):
                 out.write(f'{name} {path}\n')
     if args.sdf:
-        convert_sdf(args.sdf, args.sdf_output, mapping, instances, placement, args.sdf_report, nets)
+        convert_sdf(args.sdf, args.sdf_output, mapping, instances, placement, args.sdf_report, nets,
+                    input_order(args.models))
 
 
 if __name__ == '__main__':

@@ -108,6 +108,12 @@ def main():
     # Every scan flop and lockup latch must sit on exactly one chain
     on_chains = [name for order in orders for name in order]
     stitched = {name for name, (master, _) in cells.items() if re.match(r'sg13g2_(sdf|dllrq)', master)}
+    # A scan flop whose clock and scan enable come from a tie cell (a spare) is on no chain
+    tied = {pins['L_LO'] for master, pins in cells.values() if master == 'sg13g2_tielo' and 'L_LO' in pins}
+    spares = {name for name in stitched if cells[name][1].get('CLK') in tied and cells[name][1].get('SCE') in tied}
+    stitched -= spares
+    if spares:
+        print(f'{len(spares)} scan flops with a tied clock and scan enable left out')
     doubled = len(on_chains) - len(set(on_chains))
     left = sorted(stitched - set(on_chains))
     print(f'{len(stitched)} scan flops and lockup latches, {len(set(on_chains))} on the chains')
