@@ -22,6 +22,12 @@ ACQUISITION_TIMING_KP = 3     # largest timing kp while acquiring
 TIMING_HOLD_SYMBOLS = 384     # s held over the slip window
 SLIPS_PER_ACQUISITION = 1
 INTEGRATOR_HOLD_ALONE = 1     # s held only when INCREMENT + s leaves 0 to 1.0
+# Trial timing acquisition, off in release 1.1: ki + TIMING_KI_EXTRA from symbol 385 to
+# TIMING_KI_EXTRA_LAST, and from symbol 513 the kp limit rises by 1 every TIMING_KP_STEP_SYMBOLS
+# until symbol 1,024.
+TIMING_KI_EXTRA = 0
+TIMING_KI_EXTRA_LAST = 512
+TIMING_KP_STEP_SYMBOLS = 0
 HISTORY_SAMPLES = 6
 GAIN_FRACTION = 24
 PHASE_FRACTION = 8
@@ -206,6 +212,11 @@ class Channel:
         # self-noise and leave the timing late by up to 0.06 symbol.
         timing_ki = min(s.timing_ki + 1, 15) if settled else s.timing_ki
         timing_kp = min(s.timing_kp, ACQUISITION_TIMING_KP) if self.acquisition > 0 else s.timing_kp
+        if TIMING_HOLD_SYMBOLS < self.count <= TIMING_KI_EXTRA_LAST and not settled:
+            timing_ki = min(s.timing_ki + TIMING_KI_EXTRA, 15)
+        if TIMING_KP_STEP_SYMBOLS and self.acquisition == 0 and not settled:
+            steps = (self.count - 1 - ACQUISITION_SYMBOLS) // TIMING_KP_STEP_SYMBOLS
+            timing_kp = min(s.timing_kp, ACQUISITION_TIMING_KP + 1 + steps)
         candidate = self.integrator
         if self.count > TIMING_HOLD_SYMBOLS:
             candidate += shift_right(timing_error << INTEGRATOR_FRACTION, timing_ki)
