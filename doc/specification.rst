@@ -219,6 +219,52 @@ Scan
 
 Every flop on the core and line trees is a scan flop. The line multiplexer's own flops and the reference-domain flops that watch the references run on the references and are left out. Eight chains are stitched by placement, with lengths within 10% of each other. A chain that passes from one tree to the other gets a lockup latch (``sg13g2_dllrq_1``) at the change, because in shift the two trees reach their flops with different insertion. No chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, and the reset synchronizers are bypassed while ``test_mode`` is high.
 
+Spare cells
+-----------
+
+From release 1.2 the layout holds spare cells, so that a later fix of the control logic can be made in the metal layers alone. They stand in clusters, and each cluster of the grid holds the gates that a small fix of this design's logic most often needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Why
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - the two-input gates that the synthesized logic uses most
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted term, a constant 1, or an inverter pair as a delay
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a parity or compare bit (with an inverter, XNOR)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold term
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - the and-or forms that synthesis uses for enables and next-state terms
+   * - ``sg13g2_buf_4``
+     - 1
+     - drives 200 um of wire (release 1.1 put this buffer behind single-size gates on nets of that length)
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register of the design's own kind, with asynchronous reset and scan input
+   * - ``sg13g2_tielo``
+     - 1
+     - holds every input of the cluster low
+
+A grid cluster is 42.72 um of cell width (161.5 um2). The clusters stand on a staggered grid over the core, with rows 143.6 um apart and points 178.7 um apart along a row, every other row shifted by half a point. Points inside an SRAM or its halo are left out, and a cluster is added at each logic cell that is still more than 103 um from every point, the furthest first. This covers the SRAM channels and the north and south edges of the core. Every logic cell then lies within about 100 um of a cluster (the cells' placed centres are checked against 110 um).
+
+One more cluster stands at the centre of the timing loop filter's eight shift registers. It is sized against the one change that is known to be coming: the timing acquisition of design review R6.1, which the reference model trial found to work when ``ki + 2`` is held to symbol 1,024 while ``kp`` steps up every 128 symbols. A module-level synthesis puts that change at about 18 more cells of the filter's settings logic and no register. Written in the clusters' gates it takes about 36, among them 11 NAND2, 8 NOR2 and 11 inverters, where the grid's clusters within 200 um of the filter hold 5, 5 and 11. The filter cluster adds 6 NAND2, 4 NOR2, 2 inverters and its tie cell.
+
+In all there are 99 clusters with 992 spare gates and 99 tie cells, 1,091 cells and 15,916 um2. That is 2.1% of the 52,074 logic cells and 1.8% of their area.
+
+Every input of a spare is tied to its cluster's tie cell, including the flip-flop's clock, reset, scan input and scan enable, so the flip-flop is held in reset. Every output is open. Spares are ``dont_touch``, so that no repair sizes, buffers or removes them. They are named by cluster and type, so that a change can find them by query. For example, ``spare_c03r05_nand2_1`` is the first NAND2 of cluster ``c03r05`` (column 3, row 5 of the grid), and ``spare_filter_nor2_4`` is the fourth NOR2 of the filter cluster.
+
+The spares give logic, not connections. A spare flip-flop is on no scan chain and no clock tree until a change connects it. Its clock must then come from a leaf of the tree beside it, where it adds an unbalanced sink, and it stays out of scan unless the change also splices it into a chain. The tie cell gives only a 0, so a spare that needs a constant 1 takes it from a spare inverter. A change larger than a few clusters, or one that needs many gates of one type in one place, still needs the base layers.
+
 Sign-off and own checks
 -----------------------
 

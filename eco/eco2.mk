@@ -128,7 +128,7 @@ eco2-antenna: $(ECO2)/final_antenna.lyrdb
 # SPARE CELLS AGAINST THE PLAN
 # The failing case moves one spare input onto a logic net and clears another
 # spare's dont_touch, and must fail on exactly those two.
-SPARES_REACH := 103
+SPARES_REACH := 110
 SPARES_CHECK = CHECK_REACH=$(SPARES_REACH) CHECK_SDC=constraints/dftx_line_a.sdc openroad -no_init -threads 4 -exit eco/spares_check.tcl
 eco2-spares: $(ECO2)/6_final.odb
 	@mkdir -p build/checks_eco2

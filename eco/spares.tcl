@@ -111,6 +111,36 @@ while 1 {
 puts [format "spares: %d clusters, %d of the grid and %d added; every cell within %.1f um of a cluster, %.1f um on average" \
   [llength $clusters] $grid_clusters [expr {[llength $clusters] - $grid_clusters}] $worst_distance $mean_distance]
 
+# CLUSTER AT THE TIMING LOOP FILTER
+# Sized for the timing acquisition change that the model trial of design review
+# R6.1 found to work (runs, Model trial of R6.1): written in the clusters' gates
+# it takes about 36, with 11 NAND2, 8 NOR2 and 11 inverters, where the grid's
+# clusters within 200 um of the filter's shift registers hold 5, 5 and 11. This
+# cluster stands at the registers' centre and makes up the difference.
+set filter_cells {
+  nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1
+  nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
+  inv sg13g2_inv_1 inv sg13g2_inv_1
+}
+set sum_x 0.0
+set sum_y 0.0
+set anchors 0
+foreach inst [$block getInsts] {
+  if {![string match {u_timing.u_filter.shift_*} [$inst getName]]} continue
+  set box [$inst getBBox]
+  set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  incr anchors
+}
+if {$anchors != 8} { error "$anchors shift registers of the timing loop filter found, 8 expected" }
+set contents {}
+foreach cluster $clusters { dict set contents [lindex $cluster 0] $cluster_cells }
+lappend clusters [list filter [expr {$sum_x / $anchors}] [expr {$sum_y / $anchors}]]
+dict set contents filter $filter_cells
+puts [format "spares: cluster filter at %.1f %.1f um, the centre of the timing loop filter's shift registers" \
+  [expr {$sum_x / $anchors}] [expr {$sum_y / $anchors}]]
+
 # INSERTION
 # Each cluster's cells start at its point and are legalized into the nearest free
 # sites. A spare is dont_touch, so that no later repair sizes, buffers or removes it.
@@ -122,7 +152,7 @@ foreach cluster $clusters {
   [$tie findITerm L_LO] connect $tie_net
   set members [list $tie]
   set numbers {}
-  foreach {type master_name} $cluster_cells {
+  foreach {type master_name} [dict get $contents $name] {
     dict incr numbers $type
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "no master $master_name" }

@@ -11,8 +11,9 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
 set reach $::env(CHECK_REACH)
-set plan {sg13g2_tielo 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 2 sg13g2_xor2_1 1 sg13g2_mux2_1 1
+set grid_plan {sg13g2_tielo 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 2 sg13g2_xor2_1 1 sg13g2_mux2_1 1
   sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1}
+set filter_plan {sg13g2_tielo 1 sg13g2_nand2_1 6 sg13g2_nor2_1 4 sg13g2_inv_1 2}
 set failures 0
 proc fail {text} {
   puts "FAIL $text"
@@ -38,7 +39,9 @@ if {![dict size $clusters]} { fail "no spare cells in $::env(CHECK_ODB)" }
 
 set centres {}
 set spares 0
+if {![dict exists $clusters filter]} { fail "no spare cluster at the timing loop filter" }
 dict for {cluster members} $clusters {
+  set plan [expr {$cluster eq "filter" ? $filter_plan : $grid_plan}]
   set counts {}
   set tie_net NULL
   foreach inst $members {
@@ -98,10 +101,10 @@ if {$beyond} { fail "$beyond logic cells are further than $reach um from every c
 # POWER
 # Tied inputs do not switch, so the spares draw leakage only
 read_sdc $::env(CHECK_SDC)
-set power [sta::design_power [sta::cmd_corner]]
+set power [sta::design_power [sta::cmd_scene]]
 set spare_leakage 0.0
 foreach cell [get_cells spare_*] {
-  set spare_leakage [expr {$spare_leakage + [lindex [sta::instance_power $cell [sta::cmd_corner]] 2]}]
+  set spare_leakage [expr {$spare_leakage + [lindex [sta::instance_power $cell [sta::cmd_scene]] 2]}]
 }
 set total [lindex $power 3]
 set leakage [lindex $power 2]
