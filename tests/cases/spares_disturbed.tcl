@@ -12,6 +12,8 @@ foreach net [$block getNets] {
   }
 }
 set pin [$nand findITerm A]
+$nand setDoNotTouch 0
 $pin disconnect
 $pin connect $logic_net
+$nand setDoNotTouch 1
 $inverter setDoNotTouch 0
