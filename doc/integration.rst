@@ -417,6 +417,39 @@ Release 1.1 is a functional ECO on release 1.0's layout (timing acquisition, ant
 - Constraints: the three SDC files are unchanged.
 - Timing: ``rst_n``'s setup against the line references rises by 0.43 ns at the slow corner, since the new registers' resets load its buffers; frame bus output arcs move by up to 0.12 ns either way; scan input setup by up to 0.11 ns (``scan_in[6]``) and ``scan_en`` by 11 fF. The shift mode's ``line_clk_out`` arc from ``scan_clk`` moves because its fall table is one that no path reaches (see Liberty timing views). In both released packages, ignore that table and the ``line_clk_out`` rise table of every ``falling_edge`` arc from ``scan_clk``. Views built by the current ``make views`` no longer have them.
 
+Release 1.2
+-----------
+
+Release 1.2 changes no function and no port. It places release 1.1's ECO cells again, for setup margin, and adds spare cells. It is built by ``make eco2-final`` into ``build/eco2``. Its package is collected by ``make eco2-handoff RUN=NAME`` from ``build/eco2`` and ``build/views_eco2`` into ``build/handoff_eco2``, with ``view_changes.rst`` listing the changes against release 1.1 (``make eco2-view-changes``, which fails on any port change).
+
+VIEW_CHANGES_1_2
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 holds 99 clusters of spare cells for fixes in the metal layers alone (DFTX block specification, Spare cells). Each cluster of the grid holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, two ``sg13g2_inv_1`` and the ``sg13g2_tielo`` that holds their inputs. The ``filter`` cluster beside the timing loop filter, at about (975, 383) um, holds six NAND2, four NOR2 and two inverters. ``build/eco2/spares.txt`` lists every spare with its cluster, master and place. Every logic cell is within 110 um of a cluster's placed centre.
+
+A metal-only change is written as a patch netlist, which is one Verilog module of kit cells whose nets carry the database's names:
+
+.. code-block:: verilog
+
+   module dftx_metal_trial;
+     wire trial_pair_middle;
+     wire trial_pair_out;
+
+     sg13g2_inv_1 trial_inverter_1 (.A(_078732_), .Y(trial_pair_middle));
+     sg13g2_inv_1 trial_inverter_2 (.A(trial_pair_middle), .Y(trial_pair_out));
+     sg13g2_sdfrbpq_1 \gen_channel[0].u_fifo.read_pointer[5]$_DFFE_PN0P_ (.D(trial_pair_out));
+   endmodule
+
+A cell with a new name takes the nearest free spare of its master, and a cell that exists is given with its own master and has the listed pins moved. ``eco/metal_change.tcl`` binds the spares, takes their inputs off the tie, routes the touched nets again and stops if any cell or fill cell moves or if a route breaks the antenna rule. Such a change leaves every base layer as it is, and its sign-off configuration keeps ``base_layers`` in its frozen table (runs, Release 1.2, run 37).
+
+Three limits apply to every such change:
+
+- A spare flip-flop is on no scan chain and no clock tree. Its clock must come from a leaf of the tree beside it, where it adds an unbalanced sink, and it stays out of scan unless the change also splices it into a chain.
+- The tie cell gives only a 0. A constant 1 is taken from a spare inverter.
+- Spares give no new ports and no routing room beyond what is free. A change larger than a few clusters needs the base layers.
+
 Known limits and open items
 ---------------------------
 

@@ -170,3 +170,11 @@ $(METAL_TRIAL)/6_final.gds: $(METAL_TRIAL)/6_final.odb
 metal-trial: $(METAL_TRIAL)/6_final.gds
 metal-trial-signoff: $(METAL_TRIAL)/6_final.gds $(ECO2_SOURCE)/design.json
 	signoff run signoff/dftx_metal_trial.toml --only frozen,equiv,routing,antenna,drc,lvs,parasitics,slack --out build/signoff/metal_trial
+
+# HAND-OFF PACKAGE OF RELEASE 1.2
+ECO2_SIGNOFF_LOG ?= build/signoff_dftx_eco2.log
+.PHONY: eco2-handoff
+eco2-handoff:
+	$(MAKE) --no-print-directory handoff VIEWS_FLOW=$(ECO2) VIEWS_DIR=build/views_eco2 VIEWS_WORK=build/views_eco2_work \
+	  HANDOFF_DIR=build/handoff_eco2 HANDOFF_WORK=build/handoff_eco2_work HANDOFF_SIGNOFF_LOG=$(ECO2_SIGNOFF_LOG) \
+	  HANDOFF_EXTRA=$(ECO2)/view_changes.rst RUN="$(RUN)"

@@ -1,0 +1,102 @@
+Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
+=======================================================================
+
+Release 1.2 is built by ``make eco2-final`` on release 1.1's routed database (``build/eco1/6_final.odb``) into ``build/eco2``. It changes no function. The functional ECO's own cells are placed again, two repair rounds run on the sign-off's extraction, and the spare cells go in last (flow README, Release 1.2).
+
+Run 34, the ECO's cells placed again
+------------------------------------
+
+What was open: release 1.1's worst setup slack was +0.026 ns, at ``u_timing.u_filter.integrator_t8[20]`` through the copied timing cone. The functional ECO placed each new cell once, at the mean of its neighbours that were already placed, so a chain of new gates started from the same few start cells, and legalization then spread them. In release 1.1, ``eco1_780`` (an ``sg13g2_o21ai_1``, the only size) sat at (659.0, 695.5) um and its load ``eco1_779`` at (701.8, 536.8) um, and the net behind the repair buffer that was put in to drive it was 209 um long.
+
+Fix (``eco/replace.tcl``). The 1,140 cells that the functional ECO added, except its antenna diodes and the ``A_ADDR[1]`` buffer, are placed again by Gauss-Seidel steps on a quadratic wire model, with every cell of release 1.0 held as an anchor. Each net is a clique of weight 1 / (pins - 1), raised up to fivefold by its driver's slack under 0.5 ns on the sign-off's extraction of release 1.1, so that the paths short of margin pull hardest. A register's clock net counts only its leaf driver, and nets of more than 30 pins are left out. Legalization then moves only those cells, and their nets are routed again.
+
+::
+
+   release 1.1, extracted: setup WNS 0.026 ns, TNS 0.00 ns, hold WNS 0.021 ns
+   ECO placement: 1140 cells of the functional ECO to place again
+   ECO placement: 1401 nets of the ECO's cells, 99173 um of half-perimeter wire before
+   ECO placement: mean placement converged in 82 steps, last step 0.098 um
+   ECO placement: 1131 of 1140 cells moved, legalization 12.3 um from the mean places on average, 78.2 um at most
+   ECO placement: 73322 um of half-perimeter wire after, against 99173 um before
+   ECO global route: 0 gcells over capacity
+
+(These lines are the flow constraints' reading, whose hold figure differs from the sign-off's.) After detailed routing, the first repair round read +0.103 ns on the sign-off's extraction with the flow's constraints and found nothing to repair, and so did the second:
+
+::
+
+   routed ECO, extracted: setup WNS 0.103 ns, TNS 0.00 ns, hold WNS 0.021 ns
+   ECO repair: 0 cells added, 0 resized, 0 nets touched, 0 wires removed
+
+In the flow's constraints the worst path is then the frame bus output ``frm_data[0]``, whose output budget there is tighter than in the modes. The mode constraints at the slow corner (``make eco2-paths``, and ``report_checks`` with ``constraints/dftx_line_a.sdc`` on each release's slow extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Release 1.1
+     - Release 1.2
+   * - ``u_timing.u_filter.integrator_t8[20]/D`` (release 1.1's worst)
+     - +0.026 ns
+     - +0.687 ns
+   * - ``u_timing.ring_parity[2]/D`` (through ``eco1_780``)
+     - +0.141 ns
+     - +1.194 ns
+   * - Worst data path of ``core_clk``
+     - +0.026 ns
+     - +0.619 ns (``u_timing.u_filter.nominal_sum_t8[1]``)
+   * - ``u_timing.u_filter.nominal_t7[5]/RESET_B``, recovery
+     - +1.394 ns
+     - +0.492 ns, now the worst path
+   * - Net behind ``eco1_780`` (through ``eco1_repair_5_3_buffer_1``)
+     - 209.4 um
+     - 7.3 um
+   * - Half-perimeter wire of the ECO's 1,401 nets
+     - 99,173 um
+     - 73,322 um
+
+What remains. The worst path is now the reset recovery of a register that the functional ECO added. It runs from ``u_core_reset.u_stage2`` through the bypass multiplexer and fourteen buffers, eight of them release 1.0's placement buffers and six ``sg13g2_buf_1`` fanout buffers that the functional ECO's repair added, and reaches ``RESET_B`` 7.46 ns after the synchronizer's clock. The fanout buffers are ECO cells, so they moved with the data cones, and the two last nets of the chain grew from 85 and 145 um to 143 and 305 um (``net16562``, ``net16563``). The registers follow their data, since their reset nets are held only by these small fanout nets. The path meets with 0.49 ns, above the goal, so it was left.
+
+The goal of +0.15 ns at the slow corner was met at the first attempt. The hold figure stays at the fast corner's +0.098 ns, on the same frame bus path as in release 1.1.
+
+Run 35, spare cells
+-------------------
+
+``eco/spares.tcl`` inserts the spare clusters of the block specification (Spare cells) into release 1.2's repaired database with every other cell locked, ties their inputs to each cluster's ``sg13g2_tielo`` and leaves their outputs open, sets them ``dont_touch``, and routes the tie nets. Antenna repair and fill then run as in every ECO routing session.
+
+::
+
+   spares: staggered grid of 13 columns at 178.7 um and 8 rows at 143.6 um
+   spares: 98 clusters, 78 of the grid and 20 added; every cell within 101.4 um of a cluster, 57.8 um on average
+   spares: cluster filter at 975.1 383.2 um, the centre of the timing loop filter's shift registers
+   spares: 1091 cells, 15916 um2, 52074 logic cells before them, each spare within 190.7 um of its cluster's point (spare_c08r03_flop_1)
+   spares global route: 0 gcells over capacity
+
+Most clusters lie within 25 um of their point. The flip-flops, 16.8 um wide, land further out where free sites are short, most of all in the west SRAM channel, where ``spare_c08r03_flop_1`` stands 191 um from its cluster's point.
+
+The first build of this stage (98 clusters, without the filter cluster) was signed off up to its kit DRC, and was stopped when the model trial of R6.1 below had sized the change that the spares should cover. Near the filter's shift registers, at (966.6, 381.3) um, the grid's clusters within 200 um held 5 NAND2, 5 NOR2 and 11 inverters, against 11, 8 and 11 that the change would take. The filter cluster was added for it, and the stage was run again (``make eco2-final``, 08:10 to 08:20).
+
+The added 20 clusters lie in the SRAM channels, at the core's north and south edges and round the cluster's south band. The numbering of the grid starts at the core's south-west corner.
+
+Netlist simulations with spares. The first reset simulation on release 1.2 stopped on 980 SDF messages such as ``Unable to match ModPath B -> Y in ... spare_c05r07a_nand2_1``. Icarus joins the input ports of a cell that sit on one net and can then annotate only the IOPATH from the port that the cell model declares first. ``sim/prepare_netlist.py`` now leaves the others out and counts them (980), and the scan trace leaves out the 98 spare flip-flops, whose clock and scan enable come from a tie cell. Reset and scan shift then pass.
+
+Run 36, sign-off of release 1.2 on the working build
+----------------------------------------------------
+
+``make signoff SIGNOFF_CONFIGS=dftx_eco2`` on run 35's build.
+
+(results follow)
+
+Run 37, metal-only change trial
+-------------------------------
+
+This is a trial and not a release. ``make metal-trial`` copies release 1.2's database into ``build/metal_trial`` and binds the patch netlist ``tests/cases/metal_trial_inverter_pair.v`` with ``eco/metal_change.tcl``. The patch puts an inverter pair into the D input of ``gen_channel[0].u_fifo.read_pointer[5]``, a path with 7.8 ns of setup slack. ``make metal-trial-signoff`` then runs the sign-off's frozen, equiv, routing, antenna, drc, lvs, parasitics and slack checks under ``signoff/dftx_metal_trial.toml``, whose ``[frozen]`` table keeps ``base_layers``.
+
+::
+
+   metal change: 3 cells in the patch netlist
+   metal change: trial_inverter_1 (sg13g2_inv_1) bound to spare_c06r04_inv_1, 77.4 um from its nets' pins
+   metal change: trial_inverter_2 (sg13g2_inv_1) bound to spare_c06r04_inv_2, 46.5 um from its nets' pins
+   metal change: 2 spares bound, 1 pins of existing cells moved
+   metal change: 4 nets routed again: _078732_ spare_c06r04_tie_net trial_pair_middle trial_pair_out
+
+(results follow)

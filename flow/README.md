@@ -141,3 +141,15 @@ Release 1.0's RTL, constraints and flow stay as they are, so `make final` rebuil
 - `eco/functional.tcl` puts the cones into release 1.0's routed database, places each new cell at the mean of the cells it joins and legalizes only new and resized cells, repairs with every untouched cell and net held (setup with a margin of 0.6 ns, since placement estimates read the copied cones about that much better than the sign-off's extraction of their routed wires; release 1.0's hold buffers keep their size), and routes the touched nets globally. A new register takes the scan twin of its master and the place after its nearest-named register in that register's chain. The same session repairs what the stricter antenna reading of the start GDS marks (`eco/antenna_markers.py`): a marked gate of a standard cell gets a diode on its net beside its pin, and a marked gate inside an SRAM, traced through the macro's layout to the pin that it hangs on, gets a buffer beside that pin outside the halo that drives the pin alone.
 - `eco/route.tcl` routes in a session of its own and repairs antennas. Two repair rounds follow (`eco/repair.tcl`): each has the sign-off extract the routed ECO, sizes the ECO's cells on that extraction with every other cell and net held, and routes what it touched; the second round writes the final database. The resizer's buffering is left out of these rounds, since it builds its trees from global routes that the rerouted nets lack (RSZ-0075, RSZ-0074). Instead, a combinational ECO gate whose output is under the round's setup margin (0.15 ns) and slower than 0.4 ns at the slow corner gets an `sg13g2_buf_4` beside it that takes all its loads, for gates that the library has in one size only (run 31). The sign-off's extraction of the final database gives the SPEF, and the flow's own scripts the SDF and GDS.
 - `make eco1-frozen-except` writes the removed and moved start cells into `signoff/dftx_eco1.frozen.toml` for the sign-off's frozen check.
+
+## Release 1.2
+
+Release 1.2 starts from release 1.1's routed database and changes no function. `eco/eco2.mk` drives it into `build/eco2`, with the same patched RTL copied to `build/eco2/src` for its checks:
+
+- `eco/replace.tcl` places the functional ECO's cells again. The antenna repairs stay beside their pins, and every cell of release 1.0 is an anchor that does not move. The cells go to the minimum of a quadratic wire model, solved by Gauss-Seidel steps. Each net is a clique of weight 1 / (pins - 1), raised up to fivefold by its driver's slack under 0.5 ns on release 1.1's extraction. Nets of more than 30 pins are left out, and a register's clock net counts only its leaf driver. Legalization then moves only these cells, and their nets are routed again.
+- Two repair rounds follow, as in release 1.1 (`eco/repair.tcl`, with release 1.0's cell list telling the ECO's cells apart).
+- `eco/spares.tcl` adds the spare clusters last, so that no repair sees them: a staggered grid over the core, clusters at logic cells beyond the grid's reach, and one cluster at the timing loop filter (DFTX block specification, Spare cells). Every other cell is locked while they are legalized. Their inputs go to the cluster's tie cell and they are set `dont_touch`. `eco/route.tcl` then routes the tie nets, repairs antennas and places the fill again.
+- `make eco2-spares` checks the spares against the plan (cluster contents, ties, open outputs, `dont_touch`, reach) and reports their leakage. `make eco2-spares-bad` must fail on a copy with one input moved and one `dont_touch` cleared.
+- `make eco2-frozen-except` writes the re-placed cells and the spares' pattern into `signoff/dftx_eco2.frozen.toml`.
+
+A later fix that fits in the spares is made with `eco/metal_change.tcl` on a copy of the routed database. It reads a patch netlist, which is one Verilog module of kit cells connected by name to the database's nets, and binds each new cell to the nearest free spare of its master. An existing cell given under its own name has the listed pins moved. The stage takes the bound spares' inputs off the tie, removes the wires of the touched nets and routes them again. It stops if any cell or fill cell was added, moved, resized or removed, or if the new routes break the antenna rule, since a diode would change the base layers. `make metal-trial` runs it on `tests/cases/metal_trial_inverter_pair.v`, and `make metal-trial-signoff` runs the sign-off's frozen (keeping `base_layers`), equiv, routing, antenna, drc, lvs and slack checks on the result.
