@@ -422,7 +422,11 @@ Release 1.2
 
 Release 1.2 changes no function and no port. It places release 1.1's ECO cells again, for setup margin, and adds spare cells. It is built by ``make eco2-final`` into ``build/eco2``. Its package is collected by ``make eco2-handoff RUN=NAME`` from ``build/eco2`` and ``build/views_eco2`` into ``build/handoff_eco2``, with ``view_changes.rst`` listing the changes against release 1.1 (``make eco2-view-changes``, which fails on any port change).
 
-VIEW_CHANGES_1_2
+On run 35's layout (``make eco2-view-changes`` in run 36) that list gives:
+
+- Ports: none changed. The abstract's size and all 89 pins, with their shapes and antenna areas, are as in release 1.1.
+- Constraints: the three SDC files are unchanged.
+- Timing: 70 table values moved by 10 ps or more and 917 by 1 to 10 ps, of 1,890 tables. The largest is ``rst_n``'s setup against ``line_ref_a``, from 1.448 to 1.836 ns at the slow corner, because the reset fanout buffers that release 1.1 added moved with the re-placed registers. Frame bus and ``scan_out`` arcs move by under 20 ps, and scan input setup falls by up to 75 ps (``scan_in[5]``).
 
 Spare cells
 ~~~~~~~~~~~
