@@ -426,7 +426,7 @@ On run 35's layout (``make eco2-view-changes`` in run 36) that list gives:
 
 - Ports: none changed. The abstract's size and all 89 pins, with their shapes and antenna areas, are as in release 1.1.
 - Constraints: the three SDC files are unchanged.
-- Timing: 70 table values moved by 10 ps or more and 917 by 1 to 10 ps, of 1,890 tables. The largest is ``rst_n``'s setup against ``line_ref_a``, from 1.448 to 1.836 ns at the slow corner, because the reset fanout buffers that release 1.1 added moved with the re-placed registers. Frame bus and ``scan_out`` arcs move by under 20 ps, and scan input setup falls by up to 75 ps (``scan_in[5]``).
+- Timing: 70 table values moved by 10 ps or more and 917 by 1 to 10 ps, of 1,890 tables. The largest is ``rst_n``'s setup against ``line_ref_a``, from 1.448 to 1.836 ns at the slow corner. The path behind it in the view's session was not traced. Frame bus and ``scan_out`` arcs move by under 20 ps, and scan input setup falls by up to 75 ps (``scan_in[5]``).
 
 Spare cells
 ~~~~~~~~~~~
