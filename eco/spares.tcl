@@ -179,6 +179,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
+# Supplies first: a dont_touch cell is skipped by global_connect
+global_connect
+
 set area 0.0
 set largest 0.0
 set counts {}
