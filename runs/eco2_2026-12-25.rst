@@ -58,10 +58,12 @@ What remains. The worst path is now the reset recovery of a register that the fu
 
 The goal of +0.15 ns at the slow corner was met at the first attempt. The hold figure stays at the fast corner's +0.098 ns, on the same frame bus path as in release 1.1.
 
-Run 35, spare cells
--------------------
+Runs 34 and 35, spare cells
+---------------------------
 
-``eco/spares.tcl`` inserts the spare clusters of the block specification (Spare cells) into release 1.2's repaired database with every other cell locked, ties their inputs to each cluster's ``sg13g2_tielo`` and leaves their outputs open, sets them ``dont_touch``, and routes the tie nets. Antenna repair and fill then run as in every ECO routing session.
+``eco/spares.tcl`` inserts the spare clusters of the block specification (Spare cells) into release 1.2's repaired database with every other cell locked. It ties their inputs to each cluster's ``sg13g2_tielo``, leaves their outputs open, sets them ``dont_touch`` and routes the tie nets. Antenna repair and fill then run as in every ECO routing session.
+
+Run 34 built the grid's 98 clusters. Its sign-off was stopped before the kit's DRC had ended, once the model trial of R6.1 (runs, Model trial of R6.1) had sized the change that the spares should cover. Near the filter's shift registers, at (966.6, 381.3) um, the grid's clusters within 200 um held 5 NAND2, 5 NOR2 and 11 inverters, against 11, 8 and 11 that the change would take. The filter cluster was added for it in run 35:
 
 ::
 
@@ -71,18 +73,25 @@ Run 35, spare cells
    spares: 1091 cells, 15916 um2, 52074 logic cells before them, each spare within 190.7 um of its cluster's point (spare_c08r03_flop_1)
    spares global route: 0 gcells over capacity
 
-Most clusters lie within 25 um of their point. The flip-flops, 16.8 um wide, land further out where free sites are short, most of all in the west SRAM channel, where ``spare_c08r03_flop_1`` stands 191 um from its cluster's point.
+The 20 added clusters lie in the SRAM channels and along the core's north and south edges, where the staggered rows leave gaps. Most clusters lie within 25 um of their point. The flip-flops, 16.8 um wide, land further out where free sites are short, most of all in the west SRAM channel, where ``spare_c08r03_flop_1`` stands 191 um from its cluster's point.
 
-The first build of this stage (98 clusters, without the filter cluster) was signed off up to its kit DRC, and was stopped when the model trial of R6.1 below had sized the change that the spares should cover. Near the filter's shift registers, at (966.6, 381.3) um, the grid's clusters within 200 um held 5 NAND2, 5 NOR2 and 11 inverters, against 11, 8 and 11 that the change would take. The filter cluster was added for it, and the stage was run again (``make eco2-final``, 08:10 to 08:20).
+Run 35's sign-off failed on its grid check and could not run its IR drop check:
 
-The added 20 clusters lie in the SRAM channels, at the core's north and south edges and round the cluster's south band. The numbering of the grid starts at the core's south-west corner.
+::
+
+   FAIL  grid         6 of 7 items passed, 243 s
+           fail pins: 2182 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_filter_inv_2/VDD, ...
+   ERROR ir           0 of 1 items passed, 512 s
+           error run: the current of spare_filter_inv_2, spare_filter_inv_1, spare_filter_nor2_4 and 1088 more cannot be counted, since their supply pins are on no supply net
+
+``global_connect`` skips ``dont_touch`` cells, so the routing session's call left every spare without supplies. ``eco/spares.tcl`` now connects them before it sets ``dont_touch``, and ``signoff run signoff/dftx_eco2.toml --only grid`` passed on the rebuilt database (08:48). The run was stopped there with the rest of its checks passing so far, DRC and faults not yet finished.
 
 Netlist simulations with spares. The first reset simulation on release 1.2 stopped on 980 SDF messages such as ``Unable to match ModPath B -> Y in ... spare_c05r07a_nand2_1``. Icarus joins the input ports of a cell that sit on one net and can then annotate only the IOPATH from the port that the cell model declares first. ``sim/prepare_netlist.py`` now leaves the others out and counts them (980), and the scan trace leaves out the 98 spare flip-flops, whose clock and scan enable come from a tie cell. Reset and scan shift then pass.
 
 Run 36, sign-off of release 1.2 on the working build
 ----------------------------------------------------
 
-``make signoff SIGNOFF_CONFIGS=dftx_eco2`` on run 35's build.
+``make signoff SIGNOFF_CONFIGS=dftx_eco2`` on the database rebuilt with the supplies connected (``make eco2-final``, 08:38 to 08:48), started at 08:49: the sign-off run of ``signoff/dftx_eco2.toml`` beside release 1.2's own checks and the view checks of all three releases.
 
 (results follow)
 
