@@ -35,3 +35,21 @@ dftx_eco1,setup_slack_ns,0.026352
 dftx_eco1,synth_cells,89414
 dftx_eco1,timed_endpoints,51014
 dftx_eco1,wire_length_um,2.1337e+06
+dftx_eco2,bench_cycles,40265
+dftx_eco2,bench_samples_per_cycle,1
+dftx_eco2,bench_symbols_per_kcycle,497.44
+dftx_eco2,bench_window_end_ns,343206
+dftx_eco2,bench_window_start_ns,137382
+dftx_eco2,cell_area_um2,908780
+dftx_eco2,core_area_um2,2.66964e+06
+dftx_eco2,die_area_um2,2.74623e+06
+dftx_eco2,excepted_endpoints,1953
+dftx_eco2,exceptions,22
+dftx_eco2,hold_slack_ns,0.09826
+dftx_eco2,max_delays_ns,77.772
+dftx_eco2,period_ns,8.696
+dftx_eco2,power_mw,79.6417
+dftx_eco2,setup_slack_ns,0.491778
+dftx_eco2,synth_cells,89414
+dftx_eco2,timed_endpoints,51014
+dftx_eco2,wire_length_um,2.11917e+06
