@@ -81,10 +81,12 @@ Each run is recorded in `runs/`.
 
 ## Open items
 
-- Release 1.1's worst setup slack is +0.026 ns at the slow corner, on a path through the copied timing cone from `u_timing.u_interpolator.operand[0]` to `u_timing.ring_parity[2]`. The cones lie between start cells up to 200 um apart, and the repair rounds reach it only by buffering weak single-size drivers and by sizing (runs/, Functional ECO 1, release 1.1, run 31).
-- Run 33's clone built release 1.0's flow at commit 31f87e2 and was then moved to b5ac7e5, whose release 1.0 inputs are the same; a single `make signoff` from an empty build folder at b5ac7e5 was not run. Both `make signoff` faults that it found (the ECO's GDS prerequisite and the hash files' folder) showed only because its build folder started empty.
+- Release 1.2 is not declared. Its single `make signoff` from a clean clone with an empty build folder, which rebuilds releases 1.0, 1.1 and 1.2 and runs the sign-off and the own checks on all three, has not been run, and `signoff run signoff/dftx_eco2.toml --release` has not been run. The same holds for release 1.1's own open item: run 33's clone built release 1.0's flow at commit 31f87e2 and was then moved to b5ac7e5, so no single `make signoff` from an empty build folder exists for it either.
+- Release 1.2's worst setup path is a reset recovery path, +0.49 ns at the slow corner, into `u_timing.u_filter.nominal_t7[5]`, a register that the functional ECO added. Its reset runs through fourteen buffers, six of them `sg13g2_buf_1` fanout buffers of the functional ECO that moved with the re-placed registers (runs/, Release 1.2, run 34).
+- `write_timing_model` writes tables for clock-to-output edges that no path reaches and fills them from values that it never set. This stands in `signoff/pending` as a row of the own views check whose reason starts with 'tool:'. The views build drops those tables, and `make views-edges` checks every remaining table against flat timing.
+- The spare clusters are sized for the R6.1 timing acquisition change from a module-level synthesis estimate of about 18 cells. The change itself was not written as a patch netlist or tried on the spares. In the west SRAM channel the legalizer put the flip-flops of five clusters 64 to 166 um from their cluster's centre, where free sites are short.
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
-- Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2).
+- Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2). A model trial of a changed acquisition schedule, `ki + 2` held to symbol 1,024 while `kp` steps up every 128 symbols, loses 5 of the sweep's 9,216 channels against 249, none of them new. The form first proposed, `ki + 2` only to symbol 512, added new losses. The RTL is not changed (runs/, Model trial of R6.1).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
 - The hand-over from acquisition to tracking can leave theta 4 degrees beyond the carrier with the gain 3.5% high, from which the decision-directed loops lose a channel (release 1.0, `reset_early` part of `acquisition +seed=3`). The case passes on the release 1.1 RTL only because the new timing acquisition changes the data at the hand-over (Design review, R7.1).
 - A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
@@ -129,7 +131,7 @@ Other targets:
 make bench         # signoff lock, design and bench checks
 make place report  # synthesis to placement, then timing per mode and the layout picture
 make final         # clock trees, routing, the two repair rounds on the routed database, final netlist, parasitics and GDS
-make signoff       # the flow to GDS and the ECO on it, signoff run on signoff/dftx.toml and signoff/dftx_eco1.toml, and the own checks on both
+make signoff       # releases 1.0, 1.1 and 1.2 to GDS, each with signoff run on its configuration (dftx, dftx_eco1, dftx_eco2) and its own checks, started as soon as its GDS is built
 make eco1          # the functional ECO of release 1.1 on the routed database, to its GDS
 make eco1-cases-before eco1-cases-after   # the ECO's new bench runs on release 1.0's RTL (must fail) and on the patched RTL (must pass)
 make eco1-antenna eco1-antenna-bad   # the stricter antenna reading on the ECO's GDS, and on release 1.0's GDS, which must fail
@@ -137,6 +139,11 @@ make eco1-frozen-except   # the removed, moved and added cells of the ECO, as th
 make eco1-sims eco1-sim-bad eco1-check-physical eco1-paths eco1-bench-seeds eco1-views eco1-views-bad   # the own checks on the ECO's results
 make eco1-view-changes eco1-view-changes-bad   # release 1.1's views against release 1.0's for chip integration, and the list's failing case
 make eco1-handoff RUN=...   # the hand-off package of release 1.1, with that list
+make eco2-final    # release 1.2 on release 1.1's routed database: the ECO's cells placed again, two repair rounds, the spare cells, GDS and picture
+make eco2-spares eco2-spares-bad   # the spare cells against their plan (contents, ties, open outputs, dont_touch, reach, leakage), and the check's failing case
+make eco2-antenna eco2-sims eco2-sim-bad eco2-check-physical eco2-paths eco2-bench-seeds eco2-views eco2-views-bad   # the own checks on release 1.2
+make eco2-view-changes eco2-frozen-except eco2-handoff RUN=...   # release 1.2 against 1.1 for integration, the frozen table's exceptions, the hand-off package
+make metal-trial metal-trial-signoff   # a patch netlist bound to spare cells on a copy of release 1.2 (metal layers only), and the sign-off checks that such a change must pass
 make model-timing-phase model-repeats model-low-level   # model sweeps of timing start phases and of design review R5.1d and R5.1e
 make bench-record  # the ECO's testbench with the bus record bound in, for replaying a run in the reference model
 make check-physical check-physical-bad   # clock tree, clock gating and outline checks, and their failing cases (with the supply stage on unshifted rail straps)
