@@ -420,7 +420,7 @@ Release 1.1 is a functional ECO on release 1.0's layout (timing acquisition, ant
 Release 1.2
 -----------
 
-Release 1.2 changes no function and no port. It places release 1.1's ECO cells again, for setup margin, and adds spare cells. It is built by ``make eco2-final`` into ``build/eco2``. Its package is collected by ``make eco2-handoff RUN=NAME`` from ``build/eco2`` and ``build/views_eco2`` into ``build/handoff_eco2``, with ``view_changes.rst`` listing the changes against release 1.1 (``make eco2-view-changes``, which fails on any port change).
+Release 1.2 changes no function and no port. It places release 1.1's ECO cells again, for setup margin, and adds spare cells. It is built by ``make eco2-final`` into ``build/eco2``. Its package is collected by ``make eco2-handoff RUN=NAME`` from ``build/eco2`` and ``build/views_eco2`` into ``build/handoff_eco2``, with ``view_changes.rst``, the changes against release 1.1 (``make eco2-view-changes``, which fails on any port change), and ``spares.txt``, the list of spare cells.
 
 On run 35's layout (``make eco2-view-changes`` in run 36) that list gives:
 
@@ -431,7 +431,7 @@ On run 35's layout (``make eco2-view-changes`` in run 36) that list gives:
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.2 holds 99 clusters of spare cells for fixes in the metal layers alone (DFTX block specification, Spare cells). Each cluster of the grid holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, two ``sg13g2_inv_1`` and the ``sg13g2_tielo`` that holds their inputs. The ``filter`` cluster beside the timing loop filter, at about (975, 383) um, holds six NAND2, four NOR2 and two inverters. ``build/eco2/spares.txt`` lists every spare with its cluster, master and place. Every logic cell is within 110 um of a cluster's placed centre.
+Release 1.2 holds 99 clusters of spare cells for fixes in the metal layers alone (DFTX block specification, Spare cells). Each cluster of the grid holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, two ``sg13g2_inv_1`` and the ``sg13g2_tielo`` that holds their inputs. The ``filter`` cluster beside the timing loop filter, at about (975, 383) um, holds six NAND2, four NOR2 and two inverters. ``spares.txt`` in the package (``build/eco2/spares.txt``) lists every spare with its cluster, name, master and placed centre in um. Every logic cell is within 110 um of a cluster's placed centre.
 
 A metal-only change is written as a patch netlist, which is one Verilog module of kit cells whose nets carry the database's names:
 

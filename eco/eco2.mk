@@ -177,4 +177,4 @@ ECO2_SIGNOFF_LOG ?= build/signoff_dftx_eco2.log
 eco2-handoff:
 	$(MAKE) --no-print-directory handoff VIEWS_FLOW=$(ECO2) VIEWS_DIR=build/views_eco2 VIEWS_WORK=build/views_eco2_work \
 	  HANDOFF_DIR=build/handoff_eco2 HANDOFF_WORK=build/handoff_eco2_work HANDOFF_SIGNOFF_LOG=$(ECO2_SIGNOFF_LOG) \
-	  HANDOFF_EXTRA=$(ECO2)/view_changes.rst RUN="$(RUN)"
+	  HANDOFF_EXTRA="$(ECO2)/view_changes.rst $(ECO2)/spares.txt" RUN="$(RUN)"

@@ -340,9 +340,45 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 892,864
      - Functional ECO 1, release 1.1, runs 31 to 33, 2026-12-25
+   * - ``make eco2-final``, the ECO's cells placed again and 98 spare clusters (run 34)
+     - release 1.2 routed; sign-off stopped to size the spares
+     - +0.492
+     - 0
+     - +0.098
+     - 0
+     - not finished
+     - 
+     - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
+   * - ``make eco2-final`` with the filter cluster (run 35)
+     - routed; sign-off failed on grid (spare supplies unconnected)
+     - +0.492
+     - 0
+     - +0.098
+     - 0
+     - not finished
+     - 908,780
+     - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
+   * - ``make eco2-final`` with the spares' supplies connected, and ``make signoff SIGNOFF_CONFIGS=dftx_eco2`` on it (run 36)
+     - RUN36_STAGE
+     - +0.492
+     - 0
+     - +0.098
+     - 0
+     - RUN36_DRC
+     - 908,780
+     - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
+   * - ``make metal-trial metal-trial-signoff`` on run 36's database (run 37)
+     - RUN37_STAGE
+     - RUN37_WNS
+     - 0
+     - RUN37_HOLD
+     - 0
+     - RUN37_DRC
+     - 908,780
+     - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases. Its ``dftx_eco1`` rows hold run 31's ECO database, written by ``signoff run signoff/dftx_eco1.toml --record`` on the same checks (and ``--only size --record``); runs 32 and 33 passed them.
 
 RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and declared again at commit def73f2, whose RTL runs 12 to 17 use. It was reopened for design review findings R5.1 to R5.3 and is declared again at commit 9263373, whose RTL runs 19 to 21 use.
 
-Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22. The clock-to-output tables of the hand-off views are recorded under Hand-off views, clock-to-output edges, 2026-12-25.
+Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22. The clock-to-output tables of the hand-off views are recorded under Hand-off views, clock-to-output edges, 2026-12-25, and the model trial of the R6.1 acquisition schedule under Model trial of the timing acquisition of R6.1, 2026-12-25.
