@@ -91,14 +91,59 @@ Netlist simulations with spares. The first reset simulation on release 1.2 stopp
 Run 36, sign-off of release 1.2 on the working build
 ----------------------------------------------------
 
-``make signoff SIGNOFF_CONFIGS=dftx_eco2`` on the database rebuilt with the supplies connected (``make eco2-final``, 08:38 to 08:48), started at 08:49: the sign-off run of ``signoff/dftx_eco2.toml`` beside release 1.2's own checks and the view checks of all three releases.
+``make eco2-final`` rebuilt the database with the supplies connected (08:38 to 08:48), and ``make signoff SIGNOFF_CONFIGS=dftx_eco2`` ran on it from 08:49 to 10:30. That covers the sign-off run of ``signoff/dftx_eco2.toml``, release 1.2's own checks and the view checks of all three releases. Its figures were first written to ``runs/signoff.csv`` by ``signoff run signoff/dftx_eco2.toml --only lock,design,bench,size,slack,power,placement,routing,goals,exceptions,constrained --record`` on the same database, so that the record check had rows to compare.
 
-(results follow)
+::
+
+   PASS  equiv        6 of 6 items passed, 300 s
+   PASS  frozen       8 of 8 items passed, 420 s
+           note: clock_tree: frozen.except allows 98 changes
+           note: placement: frozen.except allows 1131 changes
+           note: logic: frozen.except allows 98 changes
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          10 of 10 items passed, 1021 s
+   PASS  drc          3 of 3 items passed, 5820 s
+   PASS  faults       4 of 4 items passed, 199 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: synth_cells=89414 cell_area_um2=9.0878e+05 wire_length_um=2.1192e+06 power_mw=79.642 setup_slack_ns=0.49178 hold_slack_ns=0.09826
+   SIGNOFF PASS dftx_eco2: 32 passed; not applicable: rebuilt, levels
+   make signoff: every step passed
+
+The DRC time includes the kit's extra rules. The frozen check's 98 clock tree and logic changes are the spare flip-flops, which it counts as added registers and sinks although their clocks are tied.
+
+The own checks, in the lanes of that run and in the reruns after the simulation fixes:
+
+::
+
+   eco2-check-physical   clock_tree, clock_gating, outline PASS; core 2.167 / 0.314 ns, line 2.192 / 0.324 ns (line_a), 2.183 / 0.324 ns (line_b)
+   eco2-paths            CHECK paths PASS, worst setup 0.492 ns (slow), worst hold 0.098 ns (fast)
+   eco2-bench-seeds      PASS (24 of 24)
+   eco2-antenna          antenna_markers: 0 markers in build/eco2/final_antenna.lyrdb
+   eco2-spares           spares power: 0.195 uW of leakage, 1.4% of the design's 13.561 uW of leakage, at the typical corner
+                         CHECK spares PASS: 99 clusters, 1091 cells, every logic cell within 104.0 um of a cluster (limit 110)
+   eco2-spares-bad       failed on the disturbed spares, as it must
+   eco2-sims             reset PASS, scan shift PASS (777 to 811 flops a chain), switchover PASS at both corners:
+                         shortest phase 6.310 ns (slow SDF) and 6.290 ns (fast SDF), 37 frames, none corrupted
+   eco2-sim-bad          scan, reset, switchover and fifo_word each failed as they must
+   views, eco1-views, eco2-views and their bad cases   PASS; views_edges PASS on each, 480 tables; bad views failed as expected
+   eco1-view-changes     149 timing figures moved by 10 ps or more, 905 by 1 to 10 ps, of 1,890 tables (views rebuilt with the edge fix)
+   eco2-view-changes     0 port changes, 0 constraint files changed, 70 timing figures moved by 10 ps or more, 917 by 1 to 10 ps
+
+``make eco2-handoff RUN=run36`` then collected release 1.2's package from the working build:
+
+::
+
+   handoff_manifest: 24 files, 516.4 MB, commit 6ead068d6924, tree clean
+   views check: PASS, 9 Liberty views, LEF, netlist and GDS agree, and the LEF's antenna areas match the netlist
+   handoff check: PASS, 24 files in build/handoff_eco2 present, not empty and as MANIFEST.txt gives them
+   pin table check: PASS, 87 signal pins of build/handoff_eco2/dftx.odb as in doc/integration.rst
+
+Not run: ``signoff run signoff/dftx_eco2.toml --release``, whose three netlist faults were not planted, and the single ``make signoff`` from a clean clone with an empty build folder. Release 1.2 is not declared until both pass.
 
 Run 37, metal-only change trial
 -------------------------------
 
-This is a trial and not a release. ``make metal-trial`` copies release 1.2's database into ``build/metal_trial`` and binds the patch netlist ``tests/cases/metal_trial_inverter_pair.v`` with ``eco/metal_change.tcl``. The patch puts an inverter pair into the D input of ``gen_channel[0].u_fifo.read_pointer[5]``, a path with 7.8 ns of setup slack. ``make metal-trial-signoff`` then runs the sign-off's frozen, equiv, routing, antenna, drc, lvs, parasitics and slack checks under ``signoff/dftx_metal_trial.toml``, whose ``[frozen]`` table keeps ``base_layers``.
+This is a trial and not a release. ``make metal-trial`` copies release 1.2's database into ``build/metal_trial`` and binds the patch netlist ``tests/cases/metal_trial_inverter_pair.v`` with ``eco/metal_change.tcl``. The patch puts an inverter pair into the D input of ``gen_channel[0].u_fifo.read_pointer[5]``, a path with 7.8 ns of setup slack. ``make metal-trial-signoff`` then runs the sign-off's frozen, equiv, routing, antenna, drc, lvs, parasitics and slack checks under ``signoff/dftx_metal_trial.toml``, whose ``[frozen]`` table keeps ``base_layers``. It ran from 08:49 to 10:48, beside run 36.
 
 ::
 
@@ -107,5 +152,58 @@ This is a trial and not a release. ``make metal-trial`` copies release 1.2's dat
    metal change: trial_inverter_2 (sg13g2_inv_1) bound to spare_c06r04_inv_2, 46.5 um from its nets' pins
    metal change: 2 spares bound, 1 pins of existing cells moved
    metal change: 4 nets routed again: _078732_ spare_c06r04_tie_net trial_pair_middle trial_pair_out
+   metal change: every one of 328225 cells, fill included, has its master and place
 
-(results follow)
+   PASS  antenna      1 of 1 items passed, 112 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  slack        78 of 78 items passed, 221 s
+   PASS  frozen       7 of 7 items passed, 283 s
+   PASS  routing      6 of 6 items passed, 357 s
+   PASS  lvs          10 of 10 items passed, 663 s
+   PASS  drc          3 of 3 items passed, 5251 s
+   SIGNOFF PARTIAL dftx_metal_trial (not signed off): 8 passed
+
+The frozen check reads 0 changes on every kept item (``base_layers``, ``logic``, ``clock_tree``, pins and outline), with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and ``nets_rerouted`` 4. Equivalence proves the pair away. Setup and hold are as in run 36, since the pair sits on a path far from the worst. Only this one patch was tried, so the binding was seen to work for two inverters of one cluster only.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (runs 31 to 33)
+     - Release 1.2 (run 36)
+     - Metal-only trial (run 37)
+   * - Cells added
+     - 1,143 added, 728 removed
+     - 1,091 spares added, 1,131 ECO cells moved, 0 removed
+     - 0 added, moved or removed; 2 spares bound
+   * - Spares by type
+     - none
+     - 104 NAND2, 102 NOR2, 198 INV, 98 each of XOR2, MUX2, A21OI, O21AI, BUF4 and SDFRBPQ, 99 TIELO
+     - 196 INV free
+   * - Setup, worst (slow)
+     - +0.026 ns
+     - +0.492 ns (recovery); data +0.619 ns
+     - +0.492 ns
+   * - Hold, worst (fast)
+     - +0.099 ns
+     - +0.098 ns
+     - +0.098 ns
+   * - Wire length
+     - 2,133.7 mm
+     - 2,119.2 mm
+     - 2,119.4 mm
+   * - DRC, LVS
+     - pass
+     - pass, with the kit's extra rules
+     - pass, with the kit's extra rules
+   * - Antennas (sign-off; stricter reading)
+     - pass; none
+     - pass; none
+     - pass; not run
+   * - Power (workload, typical)
+     - 79.73 mW
+     - 79.64 mW, of which the spares 0.195 uW of leakage
+     - not run

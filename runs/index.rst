@@ -359,21 +359,21 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 908,780
      - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
    * - ``make eco2-final`` with the spares' supplies connected, and ``make signoff SIGNOFF_CONFIGS=dftx_eco2`` on it (run 36)
-     - RUN36_STAGE
+     - SIGNOFF PASS dftx_eco2, every own check passing, working build
      - +0.492
      - 0
      - +0.098
      - 0
-     - RUN36_DRC
+     - 0
      - 908,780
      - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
    * - ``make metal-trial metal-trial-signoff`` on run 36's database (run 37)
-     - RUN37_STAGE
-     - RUN37_WNS
+     - trial: frozen (base_layers), equiv, routing, antenna, drc, lvs, slack pass
+     - +0.492
      - 0
-     - RUN37_HOLD
+     - +0.098
      - 0
-     - RUN37_DRC
+     - 0
      - 908,780
      - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
 

@@ -42,7 +42,7 @@ Release 1.1 against release 1.0 (run 31 built by `make eco1-final`, run 32 the r
 | Ports and constraints for integration | none changed | | `scan_in[4]` gains its diode's diffusion area; SDC unchanged; `rst_n` setup against the line references +0.43 ns at the slow corner (`make eco1-view-changes`) |
 | Hand-off package | every file as its manifest gives it | 22 files, 508.8 MB | 23 files with `view_changes.rst`, 513.7 MB, checks pass (`make eco1-handoff`, run 33) |
 
-**Release 1.2, not declared yet.** Release 1.2 prepares the base layers for tape-out without a change of function. It is built by `make eco2-final` on release 1.1's routed database into `build/eco2`, and `signoff/dftx_eco2.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.1's routed database. The functional ECO's 1,140 cells are placed again with every cell of release 1.0 held, which takes the worst setup slack from +0.026 to +0.492 ns. 99 clusters of spare cells (1,091 cells, 2.1% of the logic cells) are added in free sites, one of them sized for the R6.1 timing acquisition change at the timing loop filter (DFTX block specification, Spare cells). `eco/metal_change.tcl` binds a patch netlist to the spares for a later fix in the metal layers alone. Releases 1.0 and 1.1 build and sign off as before. RUN36_SENTENCE The release is declared once a single `make signoff` from a clean clone with an empty build folder gives SIGNOFF PASS on `dftx`, `dftx_eco1` and `dftx_eco2` with every own check passing. That run has not been made.
+**Release 1.2, not declared yet.** Release 1.2 prepares the base layers for tape-out without a change of function. It is built by `make eco2-final` on release 1.1's routed database into `build/eco2`, and `signoff/dftx_eco2.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.1's routed database. The functional ECO's 1,140 cells are placed again with every cell of release 1.0 held, which takes the worst setup slack from +0.026 to +0.492 ns. 99 clusters of spare cells (1,091 cells, 2.1% of the logic cells) are added in free sites, one of them sized for the R6.1 timing acquisition change at the timing loop filter (DFTX block specification, Spare cells). `eco/metal_change.tcl` binds a patch netlist to the spares for a later fix in the metal layers alone. Releases 1.0 and 1.1 build and sign off as before. On the working build, `make signoff SIGNOFF_CONFIGS=dftx_eco2` gave `SIGNOFF PASS dftx_eco2: 32 passed` with every own check of release 1.2 passing, the kit's extra DRC rules included (run 36). A metal-only trial with an inverter pair on two spares passed the sign-off's frozen check with `base_layers` kept, and its equiv, routing, antenna, DRC and LVS checks (run 37, runs/, Release 1.2). `signoff run signoff/dftx_eco2.toml --release` has not been run. The release is declared once a single `make signoff` from a clean clone with an empty build folder gives SIGNOFF PASS on `dftx`, `dftx_eco1` and `dftx_eco2` with every own check passing. That run has not been made.
 
 ![Routed layout of run 36, release 1.2: the functional ECO's cells in orange and the spare cells in blue over the cell density, drawn by flow/image.tcl through eco/flow_step.tcl](runs/images/final_run36.png)
 
@@ -57,13 +57,13 @@ Release 1.2 against release 1.1 (run 36 on the working build, run 37 the metal-o
 | Wire length | (reported) | 2,133.7 mm | 2,119.2 mm |
 | Cell area | (reported) | 892,864 um2 | 908,780 um2 |
 | Power | (reported) | 79.73 mW | 79.64 mW; the spares' leakage 0.195 uW, 1.4% of the leakage at the typical corner |
-| DRC and LVS | no marker | pass | RUN36_DRC |
+| DRC and LVS | no marker | pass | pass, with the kit's extra rules (sign-off, run 36) |
 | Antennas, kit deck made stricter | no marker | none | none (`make eco2-antenna`) |
 | Equivalence with release 1.1's patched synthesis | proved | passes | passes (sign-off equiv and rtl) |
-| Scan shift, reset, switchover | pass | pass | RUN36_SIMS |
+| Scan shift, reset, switchover | pass | pass | pass; switchover shortest phase 6.310 / 6.290 ns (slow / fast SDF), 37 frames, none corrupted |
 | Seeded bench runs | every run | 24 of 24 | 24 of 24 |
 | Views and changes for integration | no port change | 1 pin's antenna area | no port or SDC change; `rst_n` setup against `line_ref_a` 1.448 to 1.836 ns (`make eco2-view-changes`) |
-| Metal-only change trial | frozen `base_layers`, equiv, routing, antenna, DRC, LVS | | RUN37_RESULT |
+| Metal-only change trial | frozen `base_layers`, equiv, routing, antenna, DRC, LVS | | passes: 0 cells added, moved or removed, 4 nets routed again; frozen, equiv, routing, antenna, DRC (extra rules included), LVS and slack pass (run 37) |
 
 RTL freeze stands at commit 9263373, whose RTL runs 19 to 21 use. Later RTL changes need a reason from a report, a review or a failing test.
 
