@@ -8,7 +8,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10, the TopMetal1 marker of run 19 (the supply straps now stay on one lattice), the renewed sign-off record, and the bad inputs of the netlist simulations, which now plant their faults in any netlist. R5.9 is done as asked (the pin is placed from the core sinks and the insertion is recorded before and after), but the insertion did not fall. Open in release 1.0: the stricter antenna reading of R5.7 marks three nets of run 20's layout (cleared in release 1.1), and the items below.
 
-**Release 1.1.** This is release 1.1 of the DFTX block, at commit b5ac7e5: a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. In a clone with an empty build folder, release 1.0's flow was built at commit 31f87e2, whose release 1.0 inputs are those of b5ac7e5, and the clone was then moved to b5ac7e5, where `make signoff` found those stages current by their content hashes, built the ECO and everything else, and gave `SIGNOFF PASS dftx: 31 passed` and `SIGNOFF PASS dftx_eco1: 32 passed` with every own check passing on both (run 33). `signoff run signoff/dftx_eco1.toml --release` on the same ECO database, built byte for byte as in run 33, gave `SIGNOFF PASS dftx_eco1: 32 passed` with all seven faults planted and caught (run 32). The ECO adds 1,143 cells and removes 728 of the start database's 53,305: setup +0.026 ns, hold +0.099 ns. Release 1.1's hand-off package was collected from run 33's results by `make eco1-handoff RUN=run33` in the same clone, and its checks pass (23 files with the change list for integration, 513.7 MB, commit b5ac7e5, tree clean). Up to commit 696b9d3 the commits after b5ac7e5 change only the documents, the run records, this file and one comment in `signoff/dftx_eco1.toml` (runs/, Functional ECO 1, release 1.1). The later commits of release 1.2 leave release 1.1's scripts and layout as they are. They change the views' build (clock-to-output edges), the netlist simulations' handling of tied inputs, the layout picture and the order of `make signoff`. Each item of release 1.0's open list stands as follows:
+**Release 1.1.** This is release 1.1 of the DFTX block, at commit b5ac7e5: a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. In a clone with an empty build folder, release 1.0's flow was built at commit 31f87e2, whose release 1.0 inputs are those of b5ac7e5, and the clone was then moved to b5ac7e5, where `make signoff` found those stages current by their content hashes, built the ECO and everything else, and gave `SIGNOFF PASS dftx: 31 passed` and `SIGNOFF PASS dftx_eco1: 32 passed` with every own check passing on both (run 33). `signoff run signoff/dftx_eco1.toml --release` on the same ECO database, built byte for byte as in run 33, gave `SIGNOFF PASS dftx_eco1: 32 passed` with all seven faults planted and caught (run 32). The ECO adds 1,143 cells and removes 728 of the start database's 53,305: setup +0.026 ns, hold +0.099 ns. Release 1.1's hand-off package was collected from run 33's results by `make eco1-handoff RUN=run33` in the same clone, and its checks pass (23 files with the change list for integration, 513.7 MB, commit b5ac7e5, tree clean). Up to commit 696b9d3 the commits after b5ac7e5 change only the documents, the run records, this file and one comment in `signoff/dftx_eco1.toml` (runs/, Functional ECO 1, release 1.1). The later commits of release 1.2 leave the scripts that build release 1.1's databases as they are. They change the views' build (clock-to-output edges), the netlist simulations' handling of tied inputs, the layout picture and the order of `make signoff`. Each item of release 1.0's open list stands as follows:
 
 | Item | Failing case on release 1.0 | Status in release 1.1 |
 |---|---|---|
