@@ -103,8 +103,11 @@ views-bad: views-edges-bad
 	@echo "views check failed as expected"
 
 # The edge check with a copy of the shift mode's typical view whose line_clk_out
-# rising_edge arc has a cell_fall table again, which must fail on exactly that table
+# rising_edge arc has a cell_fall table again, which must fail on exactly that table,
+# and with a copy of line_a's slow view whose frm_data[5] cell_rise table counts
+# 20 fF of output load twice, which must fail on exactly that table
 VIEWS_EDGES_BAD := line_clk_out rising_edge from scan_clk, cell_fall has a table
+VIEWS_EDGES_BAD_LOAD := frm_data\[5\] rising_edge from line_ref_a, cell_rise is
 views-edges-bad:
 	@mkdir -p $(VIEWS_WORK)
 	@$(VIEWS_PYTHON) tests/cases/views_edge_unreached.py $(VIEWS_DIR)/dftx_shift_typ.lib $(VIEWS_WORK)/edge_unreached.lib
@@ -114,4 +117,11 @@ views-edges-bad:
 	    grep '^FAIL' $(VIEWS_WORK)/views_edges_bad.log | grep -v '$(VIEWS_EDGES_BAD)'; then \
 	  cat $(VIEWS_WORK)/views_edges_bad.log; echo "edge check failed, but not only on that table"; exit 1; fi
 	@grep '^FAIL' $(VIEWS_WORK)/views_edges_bad.log
-	@echo "edge check failed as expected"
+	@$(VIEWS_PYTHON) tests/cases/views_edge_load_twice.py $(VIEWS_DIR)/dftx_line_a_slow.lib $(VIEWS_WORK)/edge_load_twice.lib
+	@if $(VIEWS_EDGES_CHECK) --liberty line_a slow $(VIEWS_WORK)/edge_load_twice.lib > $(VIEWS_WORK)/views_edges_bad_load.log 2>&1; then \
+	  cat $(VIEWS_WORK)/views_edges_bad_load.log; echo "edge check passed on a view that counts the output load twice"; exit 1; fi; \
+	if ! grep -q '$(VIEWS_EDGES_BAD_LOAD)' $(VIEWS_WORK)/views_edges_bad_load.log || \
+	    grep '^FAIL' $(VIEWS_WORK)/views_edges_bad_load.log | grep -v '$(VIEWS_EDGES_BAD_LOAD)'; then \
+	  cat $(VIEWS_WORK)/views_edges_bad_load.log; echo "edge check failed, but not only on that table"; exit 1; fi
+	@grep '^FAIL' $(VIEWS_WORK)/views_edges_bad_load.log
+	@echo "edge check failed as expected on both views"

@@ -4,8 +4,10 @@ integration notes (Liberty timing views).
 
 Usage: views_arcs.py [VIEWS_DIR] [MODE]
 
-Delay arcs are read at the first input slew of each table and a 1 fF load,
-interpolated linearly between the load points. Setup and hold values are the
+Delay arcs are read at the first input slew of each table and at the output
+port's own capacitance plus a 1 fF load, interpolated linearly between the load
+points: a table's load axis counts the port's own net, which the view gives as
+the port's capacitance and a timer adds to the chip's load. Setup and hold values are the
 largest entry of each table over both edges. A view, a pin group or a table
 that is missing stops the script with an error.
 """
@@ -74,6 +76,7 @@ def arcs(path):
     text = path.read_text()
     result = {}
     for pin, body in groups(text, 'pin'):
+        own = attribute(body.split('timing', 1)[0], 'capacitance')
         for _, timing in groups(body, 'timing'):
             related = attribute(timing, 'related_pin')
             kind = attribute(timing, 'timing_type') or 'combinational'
@@ -87,7 +90,9 @@ def arcs(path):
                 if name.endswith('constraint'):
                     values.append((name, max(max(row) for row in rows)))
                 else:
-                    values.append((name, at_load(index_1, index_2, rows, LOAD_PF)))
+                    if own is None:
+                        raise SystemExit('%s: pin %s has a delay table but no capacitance' % (path, pin))
+                    values.append((name, at_load(index_1, index_2, rows, float(own) + LOAD_PF)))
             result.setdefault((pin, related, kind), []).extend(values)
     return result
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -8,11 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from views_check import Unparsed, read_liberty  # noqa: E402
 
-TOLERANCE_NS = 0.010      # a delay table's first point against the flat delay
-# Outputs whose delay tables are compared with flat timing. The line modes' frame
-# bus tables start up to 0.3 ns below it, for a reason not yet found, and are held
-# to their edges and corner order only.
-VALUE_PINS = {"line_a": ["line_clk_out"], "line_b": ["line_clk_out"], "shift": ["line_clk_out", "scan_out*"]}
+TOLERANCE_NS = 0.010      # a delay table at the port's own capacitance against the flat delay
 CLOCK_EDGES = {"rising_edge": "rise", "falling_edge": "fall"}
 DELAY_TABLES = {"cell_rise": "rise", "cell_fall": "fall"}
 CORNER_ORDER = ("slow", "typ", "fast")
@@ -75,8 +70,21 @@ def delay_tables(path):
                 if key in tables:
                     raise Unparsed(f"{path}: second {table['kind']} of the {clock_edge} arc from {related} "
                                    f"on {pin['name']}")
-                tables[key] = (numbers(index), numbers(values))
+                capacitance = pin["attributes"].get("capacitance")
+                if capacitance is None:
+                    raise Unparsed(f"{path}: {pin['name']} has a delay table but no capacitance")
+                tables[key] = (numbers(index), numbers(values), numbers([capacitance])[0])
     return tables
+
+
+def interpolate(index, values, load):
+    """The table's delay at a load, linear between its two nearest points, as a timer reads it."""
+    if len(index) < 2 or any(later <= earlier for earlier, later in zip(index, index[1:])):
+        raise ValueError(f"load points {index} do not rise")
+    upper = next((number for number, point in enumerate(index) if point >= load), len(index) - 1)
+    upper = max(upper, 1)
+    lower = upper - 1
+    return values[lower] + (values[upper] - values[lower]) * (load - index[lower]) / (index[upper] - index[lower])
 
 
 def describe(key):
@@ -112,25 +120,29 @@ def main():
                 fail(f"{path}: {describe(key)} has a table, but no path reaches that edge in flat timing")
             for key in sorted(set(edges) - set(tables)):
                 fail(f"{path}: {describe(key)} has no table, flat timing gives {edges[key]:.4f} ns")
-            # write_timing_model times each arc with the constraints' output load in place
-            # and adds the driver's delay along the load axis from the net's own wire, so a
-            # table's first point stands for the flat delay at that load.
+            # A table is indexed by the driver's whole load, the port's own net included,
+            # which the view gives as the port's capacitance and a timer adds to the chip's
+            # load. The views are written with the outputs unloaded, so a table read at that
+            # capacitance stands for the session's flat delay, which was timed the same way.
             for key in sorted(set(tables) & set(edges)):
-                index, values = tables[key]
+                index, values, capacitance = tables[key]
                 if len(index) != len(values) or not values:
                     fail(f"{path}: {describe(key)}: {len(index)} load points against {len(values)} values")
                     continue
-                load, value = index[0], values[0]
-                delays.setdefault((mode,) + key, {})[corner] = value
-                if not any(fnmatch.fnmatchcase(key[0], pattern) for pattern in VALUE_PINS.get(mode, [])):
+                try:
+                    value = interpolate(index, values, capacitance)
+                except ValueError as error:
+                    fail(f"{path}: {describe(key)}: {error}")
                     continue
+                delays.setdefault((mode,) + key, {})[corner] = value
                 compared += 1
                 difference = value - edges[key]
                 if abs(difference) > TOLERANCE_NS:
-                    fail(f"{path}: {describe(key)} is {value:.4f} ns at {load} pF, flat timing "
-                         f"{edges[key]:.4f} ns ({difference * 1000:+.1f} ps)")
-                if key[0] == "line_clk_out":
-                    print(f"{mode} {corner}: {describe(key)} {value:.4f} ns at {load} pF, flat {edges[key]:.4f} ns")
+                    fail(f"{path}: {describe(key)} is {value:.4f} ns at the port's {capacitance} pF, flat "
+                         f"timing {edges[key]:.4f} ns ({difference * 1000:+.1f} ps)")
+                if key[0] in ("line_clk_out", "frm_data[0]"):
+                    print(f"{mode} {corner}: {describe(key)} {value:.4f} ns at the port's {capacitance} pF, "
+                          f"flat {edges[key]:.4f} ns")
 
     # CORNER ORDER
     order = [corner for corner in CORNER_ORDER if corner in arguments.corners]
@@ -144,8 +156,9 @@ def main():
         print(f"views_edges: FAIL, {len(failures)} problems")
         return 1
     tables = sum(len(values) for values in delays.values())
-    print(f"views_edges: PASS, {tables} clock-to-output delay tables, each on an edge that a path reaches and in "
-          f"corner order, {compared} of them within {TOLERANCE_NS * 1000:.0f} ps of flat timing")
+    print(f"views_edges: PASS, {tables} clock-to-output delay tables, each on an edge that a path reaches, in "
+          f"corner order and within {TOLERANCE_NS * 1000:.0f} ps of flat timing at the port's own capacitance "
+          f"({compared} compared)")
     return 0
 
 

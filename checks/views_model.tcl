@@ -25,6 +25,16 @@ rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
 if {!$driving_cells} { error "constraints/dftx_$mode.sdc sets no driving cell" }
 source $::env(VIEWS_SLEWS)
+# OUTPUT LOAD
+# write_timing_model indexes each clock-to-output table by the driver's whole load:
+# the port's own net, which it also writes as the port's capacitance, and whatever
+# the chip adds. The chip's timer counts that capacitance on the net again. The
+# constraints' 20 fF on each output would stay in every table as well, since the
+# reduced parasitics keep the load that was in place when they were first read, and
+# the chip would count it twice: 0.11 ns on the frame bus at the slow corner. The
+# outputs are therefore unloaded before the parasitics are read, and the session's
+# flat timing below is the delay into the port's own net alone.
+set_load 0 [all_outputs]
 set_propagated_clock [all_clocks]
 read_spef $flow/6_final_$corner.spef
 
