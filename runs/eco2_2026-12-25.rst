@@ -165,6 +165,18 @@ This is a trial and not a release. ``make metal-trial`` copies release 1.2's dat
 
 The frozen check reads 0 changes on every kept item (``base_layers``, ``logic``, ``clock_tree``, pins and outline), with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and ``nets_rerouted`` 4. Equivalence proves the pair away. Setup and hold are as in run 36, since the pair sits on a path far from the worst. Only this one patch was tried, so the binding was seen to work for two inverters of one cluster only.
 
+The rst_n setup change of the views
+-----------------------------------
+
+``make eco2-view-changes`` in run 36 gave ``rst_n`` 0.39 ns more setup against ``line_ref_a`` in release 1.2's slow views than in release 1.1's (1.448 to 1.836 ns). The path was traced afterwards in one OpenROAD session on each release's routed results (``build/eco1`` and ``build/eco2`` of the working build), set up as the views script sets up its slow ``line_a`` session (constraints without the driving cell, the views' input slews, propagated clocks, the sign-off SPEF), with ``report_checks -from [get_ports rst_n] -path_delay max``. The worst path ends at the reset pin of ``u_line_clock_mux.u_sync_a1``, under the maximum delay of one ``line_ref_a`` period:
+
+::
+
+   release 1.1   fanout5843/X 0.456   fanout16628/X  8 loads 0.143 pF slew 0.904 delay 0.854   arrival 1.826   slack 10.708
+   release 1.2   fanout5843/X 0.462   fanout16628/X  8 loads 0.205 pF slew 1.296 delay 1.126   arrival 2.191   slack 10.340
+
+``fanout16628`` is an ``sg13g2_buf_1`` that the functional ECO's repair added. It drives the six reset pins and bypass muxes of the line clock mux's two toggle reset synchronizers at about (1,100 to 1,127, 79 to 98) um, the inverter ahead of ``u_sync_a1`` there, and the ECO's mux ``eco1_0``. The re-placement moved ``eco1_0`` from (744, 420) to (680, 488) um, towards its own logic, and the buffer from (747, 416) to (944, 480) um, between that mux and the synchronizers, so its output net grew from 0.143 to 0.205 pF. The rest of the path is as before. The arc is the reset release of the line clock mux, which keeps more than 10 ns of slack against its bound. It is the largest of the 70 changes of 10 ps or more in run 36's list. The trace was a one-off session and no committed target runs it.
+
 Before and after
 ----------------
 

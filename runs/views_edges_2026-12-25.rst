@@ -85,3 +85,38 @@ Not done
 - The released packages of releases 1.0 and 1.1 were not rebuilt, and ``make views`` and ``make signoff`` were not run as a whole. The views were built with the library and constraint targets of ``checks/views.mk`` alone.
 - The writer times an output arc with the constraints' 20 fF load in place and then adds the chip's load along the table, which puts the table about 10 ps (``line_clk_out``) and 24 ps (``scan_out``) above the flat delay at 20 fF at the slow corner. It was left as it is.
 - The line modes' frame bus tables start up to 0.30 ns (slow), 0.17 ns (typical) and 0.10 ns (fast) below the flat delay, in both releases. The cause was not looked into, and the new check holds those tables to their edges and corner order only.
+
+Output load and the frame bus tables
+------------------------------------
+
+What was open: the line modes' frame bus tables started up to 0.30 ns below the flat delay at the slow corner, so the edge check compared only the ``line_clk_out`` and ``scan_out`` tables with flat timing, and the views were thought to count the constraints' 20 fF output load twice on those outputs (10 to 24 ps).
+
+Both figures come from reading a table at its first load point, 1 fF. A table's load axis is the whole load on the block's output driver, and ``write_timing_model`` gives the port the capacitance of the block's own net on it, which the chip's timer adds to the chip's load. The first point therefore stands for a load that no chip can give, below the block's own wire.
+
+What was run, on release 1.2's routed results from run 36 (``build/eco2``), slow corner, ``line_a``:
+
+- ``report_net frm_data[0]`` in the session that the views script sets up: the net is driven by ``hold15861`` (``sg13g2_dlygate4sd3_1``) about 250 um from the pin, with 0.0656 pF of wire and the constraints' 0.020 pF on the port. Run 36's view gives ``frm_data[0]`` a capacitance of 0.0656.
+- An OpenSTA session at a top level of its own, reading only run 36's ``dftx_line_a_slow`` view, with ``frm_data[0]`` on an output port and ``report_dcalc`` from ``line_ref_a``: the table is looked up at 0.0656 pF with no load on the port, 0.0666 with 1 fF and 0.1156 with 50 fF, and gives 7.5601, 7.5645 and 7.7776 ns on the rising edge. The timer does add the port's capacitance.
+- The flat delay at 20 fF is 7.5602 ns, the view's figure with no chip load at all. The view had kept the constraints' 20 fF in every table, so a chip that adds its own load counts it again.
+- In the same session, ``set_load 0`` on the port after the parasitics were read left the arrival at 7.5602 ns, and 0.1 pF moved it to 7.6184 ns: the reduced parasitics keep the load that was in place when they were first built. Unloading the port after the SPEF is read does not take the 20 fF out.
+
+Read at the port's own capacitance, each of the 480 tables of release 1.2's views from run 36 agreed with the flat delay at 20 fF within 0.3 ps. The 20 fF counted twice, read as the table's rise from the port's capacitance to 20 fF more, was up to 112 ps on ``frm_data``, 88 ps on ``frm_strobe`` and ``frm_start``, 25 ps on ``scan_out`` and 12 ps on ``line_clk_out`` at the slow corner, and 48, 36, 11 and 5 ps at the fast one. The frame bus tables were therefore not optimistic: like the others, they were pessimistic by the driver's delay across 20 fF.
+
+Fix (commit 52cd4a6):
+
+- ``checks/views_model.tcl`` sets every output's load to 0 before the SPEF is read. The flat delays of the edge list are then timed the same way.
+- ``checks/views_edges.py`` reads every clock-to-output table, the frame bus included, at the port's capacitance and fails when it lies more than 10 ps from the flat delay. ``make views-edges-bad`` adds a second case, ``tests/cases/views_edge_load_twice.py``, a ``line_a`` slow view whose ``frm_data[5]`` rise table counts 20 fF twice.
+- ``checks/views_arcs.py`` reads delay arcs at the port's capacitance plus 1 fF.
+
+Rebuilt from run 36's results into a scratch folder with ``make -f checks/views.mk views views-edges-bad``: the view and LEF check passes, and
+
+::
+
+   line_a slow: frm_data[0] rising_edge from line_ref_a, cell_rise 7.4718 ns at the port's 0.0656 pF, flat 7.4719 ns
+   views_edges: PASS, 480 clock-to-output delay tables, each on an edge that a path reaches, in corner order and within 10 ps of flat timing at the port's own capacitance (480 compared)
+   FAIL .../edge_load_twice.lib: frm_data[5] rising_edge from line_ref_a, cell_rise is 6.9024 ns at the port's 0.0489 pF, flat timing 6.8150 ns (+87.4 ps)
+   edge check failed as expected on both views
+
+Read at the port's capacitance and 20 fF more, the rebuilt ``frm_data[0]`` table gives 7.5589 ns against the flat 7.5602 ns at 20 fF. ``checks/views_arcs.py`` on the rebuilt ``line_a`` views gives ``line_ref_a`` to ``frm_*`` 6.646 / 7.476 ns (earliest / latest) at the slow corner, against 6.723 / 7.564 ns read the same way from run 36's views.
+
+The ``tool:`` row of ``signoff/pending`` was tried again with OpenROAD as installed on 2026-12-25: the same rebuild of release 1.2's slow ``line_a`` view printed ``line_clk_out rising_edge from line_ref_a: dropped cell_fall, fall_transition, no path reaches that edge``, so the writer still writes the table of an edge that no path reaches, and the row stays.
