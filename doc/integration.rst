@@ -245,11 +245,12 @@ Each of the nine views is written in an OpenROAD session of its own, in which on
 - The constraints drive every input with ``sg13g2_buf_4``. Left in, its delay would be counted in every arc of the view and again by the chip's own driver. At the slow corner it is 0.03 ns on ``core_clk``, 0.09 ns on ``line_ref_a`` and 0.01 ns on a sample input. The views are written without the driving cell, and each input is given the slew that the buffer gives it in the flat analysis of the same corner.
 - The line registers are clocked by ``line_clock``, a generated clock on the line clock mux, and ``line_clk_out`` is a generated clock on its port. ``write_timing_model`` relates clock-to-output arcs to the port of the launching clock only, so both generated clocks are removed before the view is written. The frame bus and ``line_clk_out`` are then timed from ``line_ref_a`` in ``line_a``, from ``line_ref_b`` in ``line_b`` and from ``scan_clk`` in ``shift``. The frame bus is checked at the serializer against ``line_clk_out``, whose arc gives the forwarded clock's delay from the same reference.
 - ``write_timing_model`` gives every clock-to-output arc a table for both output edges, and fills the table of an edge that no path reaches with a value it never set. ``line_clk_out`` never falls after a rising reference edge, and in ``shift`` it never rises after a falling ``scan_clk`` edge, so those tables took a new value in each build (in release 1.0's shift views the typical one lay above the slow one). Each session lists the edges that the flat analysis reaches at each output, and only their tables are kept. The ``rising_edge`` arc of ``line_clk_out`` therefore has a rise table only, and in ``shift`` its ``falling_edge`` arc a fall table only.
+- Each clock-to-output table is indexed by the whole load on the block's output driver, and the port's ``capacitance`` is the block's own net on it (up to 0.066 pF on the frame bus at the slow corner). A timer adds that capacitance to the chip's load on the net, as OpenSTA does, and reads the table there. The views are written with the outputs unloaded, so each table holds the block's own delay once and the chip's load is counted once, by the chip. ``make views`` fails when a table read at the port's capacitance lies more than 10 ps from the flat delay with no load on the port. Before commit 52cd4a6 the views kept the constraints' 20 fF in every table and a chip counted it again, up to 0.11 ns on the frame bus at the slow corner; the packages of releases 1.0 and 1.1 were collected before that (runs, Hand-off views, clock-to-output edges, Output load and the frame bus tables).
 - The supply terminals are power and ground pins, and every view carries its corner's operating conditions.
 - The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are up to about 0.2 ns more optimistic than the flat analysis (see below).
 - The shift views hold only the scan arcs and the line clock mux's synchronizers on ``line_ref_a`` and ``line_ref_b``. The sample bus is a false path and the frame bus is held low in shift, so they have no arcs there, and ``core_clk`` has none because ``scan_clk`` replaces it.
 
-The main arcs of the ``line_a`` views of run 20 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 10 ps.
+The main arcs of the ``line_a`` views of run 20 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and at the port's own capacitance plus a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +362,7 @@ Consistency check
 
 A missing or empty file, or a line that the check cannot read, fails it. ``make views-bad`` runs the check with a LEF that lacks one frame bus pin and renames another, and passes only when the check fails on those two pins.
 
-A second check, ``checks/views_edges.py``, compares each clock-to-output delay table of the nine views with the flat analysis of the session that wrote it. A table must exist exactly for the clock and output edges that a path reaches, and every table must fall from the slow view to the typical one and on to the fast one. For ``line_clk_out`` in every mode and ``scan_out`` in ``shift``, the first point of the table must lie within 10 ps of the flat delay without derates. The writer times an arc with the constraints' 20 fF output load in place and then adds the driver's delay along the load axis from the net's own wire, so the first point stands for that load. The check runs at the end of ``make views`` and alone as ``make views-edges``. ``make views-bad`` also runs it on a copy of the typical shift view whose ``line_clk_out`` ``rising_edge`` arc has a fall table again, and passes only when it fails on that table.
+A second check, ``checks/views_edges.py``, compares each clock-to-output delay table of the nine views with the flat analysis of the session that wrote it. A table must exist exactly for the clock and output edges that a path reaches, and every table must fall from the slow view to the typical one and on to the fast one. Every table, read at the port's own capacitance, must lie within 10 ps of the flat delay without derates and with no load on the port, which is how the views are written (see Liberty timing views). The check runs at the end of ``make views`` and alone as ``make views-edges``. ``make views-bad`` also runs it on a copy of the typical shift view whose ``line_clk_out`` ``rising_edge`` arc has a fall table again, and on a copy of the slow ``line_a`` view whose ``frm_data[5]`` rise table counts 20 fF of load twice, and passes only when it fails on exactly that table in each.
 
 Hand-off package
 ----------------
@@ -426,7 +427,7 @@ On run 35's layout (``make eco2-view-changes`` in run 36) that list gives:
 
 - Ports: none changed. The abstract's size and all 89 pins, with their shapes and antenna areas, are as in release 1.1.
 - Constraints: the three SDC files are unchanged.
-- Timing: 70 table values moved by 10 ps or more and 917 by 1 to 10 ps, of 1,890 tables. The largest is ``rst_n``'s setup against ``line_ref_a``, from 1.448 to 1.836 ns at the slow corner. The path behind it in the view's session was not traced. Frame bus and ``scan_out`` arcs move by under 20 ps, and scan input setup falls by up to 75 ps (``scan_in[5]``).
+- Timing: 70 table values moved by 10 ps or more and 917 by 1 to 10 ps, of 1,890 tables. The largest is ``rst_n``'s setup against ``line_ref_a``, from 1.448 to 1.836 ns at the slow corner. It is the release of the line clock mux's reset synchronizer, through ``fanout16628``, a buffer of the functional ECO that drives the line clock mux's reset synchronizers and the ECO's mux ``eco1_0``. The re-placement moved both, and the buffer's output net grew from 0.143 to 0.205 pF. The arc keeps more than 10 ns against its bound of one ``line_ref_a`` period (runs, Release 1.2, The rst_n setup change of the views). Frame bus and ``scan_out`` arcs move by under 20 ps, and scan input setup falls by up to 75 ps (``scan_in[5]``).
 
 Spare cells
 ~~~~~~~~~~~

@@ -107,7 +107,6 @@ Each run is recorded in `runs/`.
 - Release 1.2 is not declared. Its single `make signoff` from a clean clone with an empty build folder, which rebuilds releases 1.0, 1.1 and 1.2 and runs the sign-off and the own checks on all three, has not been run, and `signoff run signoff/dftx_eco2.toml --release` has not been run. The same holds for release 1.1's own open item: run 33's clone built release 1.0's flow at commit 31f87e2 and was then moved to b5ac7e5, so no single `make signoff` from an empty build folder exists for it either.
 - Release 1.2's worst setup path is a reset recovery path, +0.49 ns at the slow corner, into `u_timing.u_filter.nominal_t7[5]`, a register that the functional ECO added. Its reset runs through fourteen buffers, six of them `sg13g2_buf_1` fanout buffers of the functional ECO that moved with the re-placed registers (runs/, Release 1.2, run 34).
 - `write_timing_model` writes tables for clock-to-output edges that no path reaches and fills them from values that it never set. This stands in `signoff/pending` as a row of the own views check whose reason starts with 'tool:'. The views build drops those tables, and `make views-edges` checks every remaining table against flat timing.
-- Release 1.2's views ask 0.39 ns more setup of `rst_n` against `line_ref_a` at the slow corner than release 1.1's (1.836 ns). The path behind the figure was not traced.
 - The spare clusters are sized for the R6.1 timing acquisition change from a module-level synthesis estimate of about 18 cells. The change itself was not written as a patch netlist or tried on the spares. In the west SRAM channel the legalizer put the flip-flops of five clusters 64 to 166 um from their cluster's centre, where free sites are short.
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
 - Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2). A model trial of a changed acquisition schedule, `ki + 2` held to symbol 1,024 while `kp` steps up every 128 symbols, loses 5 of the sweep's 9,216 channels against 249, none of them new. The form first proposed, `ki + 2` only to symbol 512, added new losses. The five channels still lost were not traced, the review's 40 draws of R6.1 could not be produced by a committed script (the trial used seeds 1 to 40 at start phase 15 instead), and the RTL is not changed (runs/, Model trial of R6.1).
@@ -117,9 +116,7 @@ Each run is recorded in `runs/`.
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
-- The hand-off views of releases 1.0 and 1.1 carry `line_clk_out` tables for edges that no path reaches: the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc. `write_timing_model` fills them with a value it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. `make views` now keeps only the tables of edges that the flat analysis reaches and checks every clock-to-output table against it (DFTX integration notes, Consistency check). Neither package was rebuilt (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
-- `write_timing_model` times each output arc with the constraints' 20 fF load in place and then adds the chip's load along the table, so the views count that 20 fF twice: about 10 ps on `line_clk_out` and 24 ps on `scan_out` at the slow corner.
-- The line modes' frame bus tables start below the flat delay without derates at the same load, by up to 0.30 ns at the slow corner, 0.17 ns at the typical one and 0.10 ns at the fast one (release 1.0), so those views are optimistic by as much. `line_clk_out` and `scan_out` agree within 2 ps. The cause was not looked into, and the edge check holds the frame bus tables to their edges and corner order only.
+- The hand-off views of releases 1.0 and 1.1 carry `line_clk_out` tables for edges that no path reaches: the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc. `write_timing_model` fills them with a value it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. Their clock-to-output tables also keep the constraints' 20 fF output load, which a chip's timer counts again: up to 0.11 ns on the frame bus, 25 ps on `scan_out` and 12 ps on `line_clk_out` at the slow corner, pessimistic. `make views` now keeps only the tables of edges that the flat analysis reaches, writes the tables with the outputs unloaded, and checks every clock-to-output table against the flat analysis at the port's own capacitance (DFTX integration notes, Liberty timing views). Neither package was rebuilt (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
 
 ## Documents
