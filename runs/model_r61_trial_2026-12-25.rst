@@ -323,7 +323,7 @@ We ran the timing phase sweep again with ``ki + 2`` to symbol 1,024 and 128-symb
     0x87 7.15 Msym/s +100 ppm 920 LSB seed 9 start phase 28: lock 2311, timing -0.318 at symbol 1 and +0.084 at symbol 384, s +22.2 at symbol 512 against +6.6, slips [64]
     0x87 7.15 Msym/s +100 ppm 920 LSB seed 9 start phase 29: lock 2313, timing -0.287 at symbol 1 and +0.102 at symbol 384, s +27.0 at symbol 512 against +6.6, slips [64]
 
-All five are 256-QAM at 7.15 Msym/s and 920 LSB, with the carrier at 20 degrees and +50 Hz. Four are the draw of R6.1 (seed 9, +100 ppm), and the fifth is seed 1 at -100 ppm. Each was traced with the sweep's own draw and start phase, in the same way as the example channel above. A script that is not committed rebuilds the draw with the sweep's ``sweep_draw`` and ``preset`` and reads the channel's trace. On that example it gives exactly the figures of the table above (+0.033, ``s`` 12.7, 18.5 and -3.7 LSB, 0.020, lock 422). Timing errors are in symbols and ``s`` in LSB of ``w``, where +6.6 LSB is needed at +100 ppm and -6.4 LSB at -100 ppm. All figures are model figures.
+All five are 256-QAM at 7.15 Msym/s and 920 LSB, with the carrier at 20 degrees and +50 Hz. Four are the draw of R6.1 (seed 9, +100 ppm), and the fifth is seed 1 at -100 ppm. Each was traced with the sweep's own draw and start phase, in the same way as the example channel above. ``model/trace_channel.py`` rebuilds the draw with the sweep's ``sweep_draw`` and ``preset`` and reads the channel's trace (for example ``python3 model/trace_channel.py 4.0,100,920,0x87,9,4 --set TIMING_KI_EXTRA=2 --set TIMING_KI_EXTRA_LAST=1024 --set TIMING_KP_STEP_SYMBOLS=128``, with ``--also-default`` for release 1.1 on the same draw). On that example it gives exactly the figures of the table above (+0.033, ``s`` 12.7, 18.5 and -3.7 LSB, 0.020, lock 422). Timing errors are in symbols and ``s`` in LSB of ``w``, where +6.6 LSB is needed at +100 ppm and -6.4 LSB at -100 ppm. All figures are model figures.
 
 .. list-table:: ``ki + 2`` to 1,024, 128-symbol steps
    :header-rows: 1
@@ -502,7 +502,7 @@ The one draw that the 512-symbol form loses over the 32 start phases is seed 28 
 
 Holding ``kp`` at 4 to symbol 1,024 therefore removes the five timing losses without a new loss in the grid. It does not remove the swing inside the ramp, which comes from ``s`` wound up at symbol 576 and can still start a carrier loss, so R6.2 stays as it is. In the RTL form of the trial the limit would take bit 9 of the symbol count in place of the 128-symbol block. No RTL was written for it.
 
-The runs, all with 4 processes, in addition to the trace script::
+The runs, all with 4 processes, in addition to ``model/trace_channel.py``::
 
     python3 model/timing_phase_sweep.py --out build/model/timing_phase_ki2to1024_<steps> --seeds 1 2 3 4 5 6 7 8 9 --processes 4 \
       --set TIMING_KI_EXTRA=2 --set TIMING_KI_EXTRA_LAST=1024 --set TIMING_KP_STEP_SYMBOLS=<steps>       # 128, 256, 512
@@ -515,7 +515,6 @@ The runs, all with 4 processes, in addition to the trace script::
 
 Not done:
 
-- The trace script is not committed.
 - The defaults were not run again, since no model code changed.
 - The 256-symbol form was run through the timing phase sweep only, and its lost channel was traced only for its lock, ``s`` at symbol 1,024 (-8.5 LSB) and largest late timing error (0.041 symbol).
 - Release 1.1 was traced on seed 28 from start phase 4 at 0x85 only.
