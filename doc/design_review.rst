@@ -346,7 +346,7 @@ Before the RTL of R7.2 and R7.3 was written, the requirements, the interface not
    * - R6.1
      - ``TIMING_GAIN`` 0x85, 256-QAM, 7.15 Msym/s, +100 ppm, 920 LSB, +50 Hz, timing start 0.268 symbol: the timing is still 0.09 symbol off when ``s`` is released at symbol 385, ``s`` integrates that as a rate (55.5 LSB at symbol 512 against 6.5 needed), and at symbol 513 the written ``kp`` of 5 leaves a loop that rings, so lock comes at symbol 1,858. Over 40 draws 1 fails at 0x85, 3 at 0x86 and 12 at 0x87. Release 1.0 fails 35 to 38 of the 40.
      - high
-     - Not changed in releases 1.1 and 1.2. The proposed direction was tried in the reference model (runs, Model trial of R6.1). As proposed, with ``ki + 2`` over symbols 385 to 512 and ``kp`` stepped up from 4, the timing start phase sweep loses 93 or 70 of 9,216 channels against release 1.1's 249, but 67 or 51 of them are new losses. Holding ``ki + 2`` to symbol 1,024 while ``kp`` steps up every 128 symbols loses 5, none of them new, with no new register and about 18 more cells by a module-level synthesis. Release 1.2's spare cells near the loop filter are sized for that change. The RTL change is not made, so this stays open
+     - Not changed in releases 1.1 and 1.2. The proposed direction was tried in the reference model (runs, Model trial of R6.1). As proposed, with ``ki + 2`` over symbols 385 to 512 and ``kp`` stepped up from 4, the timing start phase sweep loses 93 or 70 of 9,216 channels against release 1.1's 249, but 67 or 51 of them are new losses. Holding ``ki + 2`` to symbol 1,024 while ``kp`` steps up every 128 symbols loses 5, none of them new, with no new register and about 18 more cells by a module-level synthesis. Those five still ring after symbol 1,024, where ``kp`` reaches 6 or 7 with ``s`` wound up the other way. Holding ``kp`` at 4 to symbol 1,024 loses none of the 9,216 in the model, but loses one draw of R6.1 by a carrier loss that was not traced. Release 1.2's spare cells near the loop filter are sized for that change. The RTL change is not made, so this stays open
      - ``make model-timing-phase`` (start phases set directly)
    * - R6.2
      - At the reset gains the same draw ends acquisition with ``s`` 47 LSB where 6.5 is needed (620 ppm), and still locks (latest 685).
