@@ -245,12 +245,12 @@ Each of the nine views is written in an OpenROAD session of its own, in which on
 - The constraints drive every input with ``sg13g2_buf_4``. Left in, its delay would be counted in every arc of the view and again by the chip's own driver. At the slow corner it is 0.03 ns on ``core_clk``, 0.09 ns on ``line_ref_a`` and 0.01 ns on a sample input. The views are written without the driving cell, and each input is given the slew that the buffer gives it in the flat analysis of the same corner.
 - The line registers are clocked by ``line_clock``, a generated clock on the line clock mux, and ``line_clk_out`` is a generated clock on its port. ``write_timing_model`` relates clock-to-output arcs to the port of the launching clock only, so both generated clocks are removed before the view is written. The frame bus and ``line_clk_out`` are then timed from ``line_ref_a`` in ``line_a``, from ``line_ref_b`` in ``line_b`` and from ``scan_clk`` in ``shift``. The frame bus is checked at the serializer against ``line_clk_out``, whose arc gives the forwarded clock's delay from the same reference.
 - ``write_timing_model`` gives every clock-to-output arc a table for both output edges, and fills the table of an edge that no path reaches with a value it never set. ``line_clk_out`` never falls after a rising reference edge, and in ``shift`` it never rises after a falling ``scan_clk`` edge, so those tables took a new value in each build (in release 1.0's shift views the typical one lay above the slow one). Each session lists the edges that the flat analysis reaches at each output, and only their tables are kept. The ``rising_edge`` arc of ``line_clk_out`` therefore has a rise table only, and in ``shift`` its ``falling_edge`` arc a fall table only.
-- Each clock-to-output table is indexed by the whole load on the block's output driver, and the port's ``capacitance`` is the block's own net on it (up to 0.066 pF on the frame bus at the slow corner). A timer adds that capacitance to the chip's load on the net, as OpenSTA does, and reads the table there. The views are written with the outputs unloaded, so each table holds the block's own delay once and the chip's load is counted once, by the chip. ``make views`` fails when a table read at the port's capacitance lies more than 10 ps from the flat delay with no load on the port. Before commit 52cd4a6 the views kept the constraints' 20 fF in every table and a chip counted it again, up to 0.11 ns on the frame bus at the slow corner; the packages of releases 1.0 and 1.1 were collected before that (runs, Hand-off views, clock-to-output edges, Output load and the frame bus tables).
+- Each clock-to-output table is indexed by the whole load on the block's output driver, and the port's ``capacitance`` is the block's own net on it (up to 0.066 pF on the frame bus at the slow corner). A timer adds that capacitance to the chip's load on the net, as OpenSTA does, and reads the table there. The views are written with the outputs unloaded, so each table holds the block's own delay once and the chip's load is counted once, by the chip. ``make views`` fails when a table read at the port's capacitance lies more than 10 ps from the flat delay with no load on the port. Before commit 52cd4a6 the views kept the constraints' 20 fF in every table and a chip counted it again, up to 0.11 ns on the frame bus at the slow corner, as in the packages of releases 1.0 and 1.1 first handed over (runs, Hand-off views, clock-to-output edges, Output load and the frame bus tables).
 - The supply terminals are power and ground pins, and every view carries its corner's operating conditions.
 - The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are up to about 0.2 ns more optimistic than the flat analysis (see below).
 - The shift views hold only the scan arcs and the line clock mux's synchronizers on ``line_ref_a`` and ``line_ref_b``. The sample bus is a false path and the frame bus is held low in shift, so they have no arcs there, and ``core_clk`` has none because ``scan_clk`` replaces it.
 
-The main arcs of the ``line_a`` views of run 20 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and at the port's own capacitance plus a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 10 ps.
+The main arcs of release 1.2's ``line_a`` views from run 39 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and at the port's own capacitance plus a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -264,23 +264,23 @@ The main arcs of the ``line_a`` views of run 20 are listed below, as ``checks/vi
      - 0.543
      - 0.326
    * - ``smp_*`` hold to ``core_clk``, worst
-     - -0.161
+     - -0.159
      - -0.056
      - -0.021
    * - ``line_ref_a`` to ``frm_*``, earliest / latest
-     - 6.492 / 7.490
-     - 4.045 / 4.688
-     - 2.707 / 3.141
+     - 6.646 / 7.476
+     - 4.128 / 4.656
+     - 2.755 / 3.105
    * - ``line_ref_a`` to ``line_clk_out``, rising
-     - 2.019
-     - 1.255
-     - 0.842
+     - 2.008
+     - 1.247
+     - 0.837
    * - ``core_clk`` insertion, min / max
-     - 1.729 / 2.127
-     - 1.116 / 1.401
-     - 0.757 / 0.978
+     - 1.731 / 2.126
+     - 1.117 / 1.400
+     - 0.758 / 0.977
 
-From the slow view, the sample bus has 8.696 - 3.9 - 0.956 - 0.261 = 3.579 ns of setup slack, where the flat analysis with derates gives 3.371 ns (see Boundary timing below). From the fast view its hold slack is 0.5 + 0.021 - 0.05 = 0.471 ns, against 0.382 ns flat. The views are therefore about 0.1 to 0.2 ns optimistic on the sample bus, because they carry no derate. The frame bus leaves the pins at most 7.490 - 2.019 = 5.47 ns after the forwarded clock edge, within the 7.30 ns that the specification allows, and the flat analysis gives it 1.374 ns of setup slack in ``line_a``.
+From the slow view, the sample bus has 8.696 - 3.9 - 0.956 - 0.261 = 3.579 ns of setup slack, where the flat analysis with derates of release 1.0's layout gives 3.371 ns (see Boundary timing below). From the fast view its hold slack is 0.5 + 0.021 - 0.05 = 0.471 ns, against 0.382 ns flat. The views are therefore about 0.1 to 0.2 ns optimistic on the sample bus, because they carry no derate. With 1 fF at the pins, the frame bus leaves them at most 7.476 - 2.008 = 5.47 ns after the forwarded clock edge, within the 7.30 ns that the specification allows, and the flat analysis of release 1.2 gives it 1.364 ns of setup slack in ``line_a`` at the constraints' 20 fF.
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -421,9 +421,11 @@ Release 1.1 is a functional ECO on release 1.0's layout (timing acquisition, ant
 Release 1.2
 -----------
 
-Release 1.2 changes no function and no port. It places release 1.1's ECO cells again, for setup margin, and adds spare cells. It is built by ``make eco2-final`` into ``build/eco2``. Its package is collected by ``make eco2-handoff RUN=NAME`` from ``build/eco2`` and ``build/views_eco2`` into ``build/handoff_eco2``, with ``view_changes.rst``, the changes against release 1.1 (``make eco2-view-changes``, which fails on any port change), and ``spares.txt``, the list of spare cells.
+Release 1.2 changes no function and no port. It places release 1.1's ECO cells again, for setup margin, and adds spare cells. It is built by ``make eco2-final`` into ``build/eco2``, and declared at commit 52cd4a6 (run 39). Its package is collected by ``make eco2-handoff RUN=NAME`` from ``build/eco2`` and ``build/views_eco2`` into ``build/handoff_eco2``, with ``view_changes.rst``, the changes against release 1.1 (``make eco2-view-changes``, which fails on any port change), and ``spares.txt``, the list of spare cells.
 
-On run 35's layout (``make eco2-view-changes`` in run 36) that list gives:
+The packages of releases 1.0 and 1.1 were collected again from run 39's results at the same commit (``make handoff`` and ``make eco1-handoff``). Their layouts are those first handed over, and their views keep only reached edges and count the output load once (see Liberty timing views).
+
+On release 1.2's layout (``make eco2-view-changes`` in run 39, views of both releases built by the same script) that list gives:
 
 - Ports: none changed. The abstract's size and all 89 pins, with their shapes and antenna areas, are as in release 1.1.
 - Constraints: the three SDC files are unchanged.

@@ -138,7 +138,7 @@ The own checks, in the lanes of that run and in the reruns after the simulation 
    handoff check: PASS, 24 files in build/handoff_eco2 present, not empty and as MANIFEST.txt gives them
    pin table check: PASS, 87 signal pins of build/handoff_eco2/dftx.odb as in doc/integration.rst
 
-Not run: ``signoff run signoff/dftx_eco2.toml --release``, whose three netlist faults were not planted, and the single ``make signoff`` from a clean clone with an empty build folder. Release 1.2 is not declared until both pass.
+Not run in run 36: ``signoff run signoff/dftx_eco2.toml --release``, whose three netlist faults were not planted, and the single ``make signoff`` from a clean clone with an empty build folder. Both followed as runs 38 and 39.
 
 Run 37, metal-only change trial
 -------------------------------
@@ -165,6 +165,72 @@ This is a trial and not a release. ``make metal-trial`` copies release 1.2's dat
 
 The frozen check reads 0 changes on every kept item (``base_layers``, ``logic``, ``clock_tree``, pins and outline), with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and ``nets_rerouted`` 4. Equivalence proves the pair away. Setup and hold are as in run 36, since the pair sits on a path far from the worst. Only this one patch was tried, so the binding was seen to work for two inverters of one cluster only.
 
+Run 38, release sign-off of release 1.2
+---------------------------------------
+
+``signoff run signoff/dftx_eco2.toml --release -j 4 --out build/signoff/dftx_eco2_release`` on the working build's release 1.2 database, the one of run 36, from 11:15 to 13:12:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1356 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  mutants      2 of 2 items passed, 1770 s
+   PASS  faults       7 of 7 items passed, 5250 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... cell_area_um2=9.0878e+05 wire_length_um=2.1192e+06 power_mw=79.642 period_ns=8.696 setup_slack_ns=0.49178 hold_slack_ns=0.09826 ...
+   SIGNOFF PASS dftx_eco2: 32 passed; not applicable: rebuilt, levels
+
+Each of the seven faults was caught: the four RTL faults by the bench (``fifo``, ``reset`` twice and ``workload``), and the three netlist faults by the scan, reset and payload simulations (``chain 3 broken``, ``frm_strobe is``, ``channel 3 payload: 2 symbols lost``). The mutant draw gives 27 of 30 and 16 of 20, as in release 1.1. The release bars leave out the kit's extra DRC rules at this size, so those rules were judged in runs 36 and 39 only.
+
+Run 39, make signoff from a clean clone
+---------------------------------------
+
+A first attempt from a clean clone of commit e03d492 was stopped after four minutes, in global placement, to take in the views' output load fix (commit 52cd4a6), so that the release commit's ``make signoff`` would build the views as they are handed over. The run itself: ``git clone`` of commit 52cd4a6 into a new folder, ``build`` linked to a new, empty folder, and ``make signoff``, from 11:24 to 15:50. Release 1.0's GDS was written at 12:26, release 1.1's at 13:15 and release 1.2's at 14:11, and each release's sign-off and own checks started as its GDS was written. The machine was shared with run 38 until 13:12.
+
+::
+
+   SIGNOFF PASS dftx: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS dftx_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS dftx_eco2: 32 passed; not applicable: rebuilt, levels
+   make signoff: every step passed
+
+The DRC checks, with the kit's extra rules, took 6,100, 6,735 and 5,655 s. Each run planted and caught its four faults, and each mutant draw gave 27 of 30 and 16 of 20. The figures of the three sign-off runs are those of runs 20, 33 and 36 (setup +0.631, +0.026 and +0.492 ns, hold +0.101, +0.099 and +0.098 ns), and each record check passed 20 of 20.
+
+The routed databases of all three releases and release 1.2's netlist and parasitics are the same files as those of the working build (the SPEF apart from its ``*DATE`` line), and release 1.2's GDS differs only in the date fields of its 249 library and structure records. Run 38 therefore judged the layout that run 39 rebuilt.
+
+The own checks of release 1.2 in run 39:
+
+::
+
+   eco2-check-physical   CHECK outline PASS, CHECK clock_tree PASS (core 2.167 / 0.314 ns, line 2.192 / 0.324 ns in line_a, 2.183 / 0.324 ns in line_b), CHECK clock_gating PASS
+   eco2-paths            PATHS line_a.slow worst setup slack 0.492 ns, PATHS line_a.fast worst hold slack 0.098 ns, CHECK paths PASS
+   eco2-bench-seeds      bench-seeds: PASS
+   eco2-antenna          antenna_markers: 0 markers in build/eco2/final_antenna.lyrdb
+   eco2-spares           CHECK spares PASS: 99 clusters, 1091 cells, every logic cell within 104.0 um of a cluster (limit 110)
+                         spares power: 0.195 uW of leakage, 1.4% of the design's 13.561 uW of leakage, at the typical corner
+   eco2-spares-bad       FAIL spare_c00r00_inv_2 is not dont_touch, FAIL spare_c00r00_nand2_1/A is not on its cluster's tie net
+   eco2-sims             6262 scan flops and lockup latches, 6262 on the chains, CHECK scan_shift PASS, CHECK reset PASS,
+                         CHECK switchover PASS at both corners, shortest phase 6.310 ns (slow SDF) and 6.290 ns (fast SDF),
+                         37 frames, 0 corrupted outside a switch
+   eco2-sim-bad          scan, reset, switchover and fifo_word failed as they must
+   eco2-views            views check: PASS; views_edges: PASS, 480 clock-to-output delay tables ... within 10 ps of flat timing at the port's own capacitance (480 compared)
+   eco2-views-bad        views check failed as expected; edge check failed as expected on both views
+   eco2-view-changes     view_changes: 0 port changes, 0 constraint files changed, 70 timing figures moved by 10 ps or more, 917 by 1 to 10 ps, 0 unmatched, of 1890 arc tables
+
+The own checks of releases 1.0 and 1.1 in the same run passed as well, among them their views with the new edge check (480 of 480 tables each), the stricter antenna reading of release 1.1 (0 markers) and its failing cases before and after the ECO.
+
+The hand-off packages were then collected in the same clone, with the tree clean at 52cd4a6:
+
+::
+
+   make eco2-handoff RUN=run39   handoff_manifest: 24 files, 516.4 MB, commit 52cd4a61ed59, tree clean
+                                 views check: PASS, handoff check: PASS, pin table check: PASS
+   make eco1-handoff RUN=run39   handoff_manifest: 23 files, 513.7 MB, commit 52cd4a61ed59, tree clean, checks pass
+   make handoff RUN=run39        handoff_manifest: 22 files, 508.8 MB, commit 52cd4a61ed59, tree clean, checks pass
+
+The packages of releases 1.0 and 1.1 hold the same layouts as the ones first handed over (runs 20 and 33), with views that keep only reached edges and count the output load once.
+
 The rst_n setup change of the views
 -----------------------------------
 
@@ -185,7 +251,7 @@ Before and after
 
    * - Figure
      - Release 1.1 (runs 31 to 33)
-     - Release 1.2 (run 36)
+     - Release 1.2 (runs 36, 38 and 39)
      - Metal-only trial (run 37)
    * - Cells added
      - 1,143 added, 728 removed

@@ -348,7 +348,7 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - not finished
      - 
-     - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
+     - Release 1.2, spare cells and the setup margin, runs 34 to 39, 2026-12-25
    * - ``make eco2-final`` with the filter cluster (run 35)
      - routed; sign-off failed on grid (spare supplies unconnected)
      - +0.492
@@ -357,7 +357,7 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - not finished
      - 908,780
-     - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
+     - Release 1.2, spare cells and the setup margin, runs 34 to 39, 2026-12-25
    * - ``make eco2-final`` with the spares' supplies connected, and ``make signoff SIGNOFF_CONFIGS=dftx_eco2`` on it (run 36)
      - SIGNOFF PASS dftx_eco2, every own check passing, working build
      - +0.492
@@ -366,7 +366,7 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 0
      - 908,780
-     - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
+     - Release 1.2, spare cells and the setup margin, runs 34 to 39, 2026-12-25
    * - ``make metal-trial metal-trial-signoff`` on run 36's database (run 37)
      - trial: frozen (base_layers), equiv, routing, antenna, drc, lvs, slack pass
      - +0.492
@@ -375,9 +375,27 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 0
      - 908,780
-     - Release 1.2, spare cells and the setup margin, runs 34 to 37, 2026-12-25
+     - Release 1.2, spare cells and the setup margin, runs 34 to 39, 2026-12-25
+   * - ``signoff run signoff/dftx_eco2.toml --release`` on run 36's database (run 38)
+     - SIGNOFF PASS dftx_eco2, 7 of 7 faults caught, release bars (the kit's extra DRC rules not run)
+     - +0.492
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 908,780
+     - Release 1.2, spare cells and the setup margin, runs 34 to 39, 2026-12-25
+   * - ``make signoff`` from a clean clone of 52cd4a6 with an empty build folder (run 39)
+     - SIGNOFF PASS dftx, dftx_eco1 and dftx_eco2, every own check passing on all three; release 1.2 declared
+     - +0.492
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 908,780
+     - Release 1.2, spare cells and the setup margin, runs 34 to 39, 2026-12-25
 
-``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases. Its ``dftx_eco1`` rows hold run 31's ECO database, written by ``signoff run signoff/dftx_eco1.toml --record`` on the same checks (and ``--only size --record``); runs 32 and 33 passed them.
+``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases. Its ``dftx_eco1`` rows hold run 31's ECO database, written by ``signoff run signoff/dftx_eco1.toml --record`` on the same checks (and ``--only size --record``); runs 32 and 33 passed them. Its ``dftx_eco2`` rows hold run 36's database, and runs 36, 38 and 39 passed them.
 
 RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and declared again at commit def73f2, whose RTL runs 12 to 17 use. It was reopened for design review findings R5.1 to R5.3 and is declared again at commit 9263373, whose RTL runs 19 to 21 use.
 

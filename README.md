@@ -8,7 +8,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10, the TopMetal1 marker of run 19 (the supply straps now stay on one lattice), the renewed sign-off record, and the bad inputs of the netlist simulations, which now plant their faults in any netlist. R5.9 is done as asked (the pin is placed from the core sinks and the insertion is recorded before and after), but the insertion did not fall. Open in release 1.0: the stricter antenna reading of R5.7 marks three nets of run 20's layout (cleared in release 1.1), and the items below.
 
-**Release 1.1.** This is release 1.1 of the DFTX block, at commit b5ac7e5: a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. In a clone with an empty build folder, release 1.0's flow was built at commit 31f87e2, whose release 1.0 inputs are those of b5ac7e5, and the clone was then moved to b5ac7e5, where `make signoff` found those stages current by their content hashes, built the ECO and everything else, and gave `SIGNOFF PASS dftx: 31 passed` and `SIGNOFF PASS dftx_eco1: 32 passed` with every own check passing on both (run 33). `signoff run signoff/dftx_eco1.toml --release` on the same ECO database, built byte for byte as in run 33, gave `SIGNOFF PASS dftx_eco1: 32 passed` with all seven faults planted and caught (run 32). The ECO adds 1,143 cells and removes 728 of the start database's 53,305: setup +0.026 ns, hold +0.099 ns. Release 1.1's hand-off package was collected from run 33's results by `make eco1-handoff RUN=run33` in the same clone, and its checks pass (23 files with the change list for integration, 513.7 MB, commit b5ac7e5, tree clean). Up to commit 696b9d3 the commits after b5ac7e5 change only the documents, the run records, this file and one comment in `signoff/dftx_eco1.toml` (runs/, Functional ECO 1, release 1.1). The later commits of release 1.2 leave the scripts that build release 1.1's databases as they are. They change the views' build (clock-to-output edges), the netlist simulations' handling of tied inputs, the layout picture and the order of `make signoff`. Each item of release 1.0's open list stands as follows:
+**Release 1.1.** This is release 1.1 of the DFTX block, at commit b5ac7e5: a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. In a clone with an empty build folder, release 1.0's flow was built at commit 31f87e2, whose release 1.0 inputs are those of b5ac7e5, and the clone was then moved to b5ac7e5, where `make signoff` found those stages current by their content hashes, built the ECO and everything else, and gave `SIGNOFF PASS dftx: 31 passed` and `SIGNOFF PASS dftx_eco1: 32 passed` with every own check passing on both (run 33). `signoff run signoff/dftx_eco1.toml --release` on the same ECO database, built byte for byte as in run 33, gave `SIGNOFF PASS dftx_eco1: 32 passed` with all seven faults planted and caught (run 32). The ECO adds 1,143 cells and removes 728 of the start database's 53,305: setup +0.026 ns, hold +0.099 ns. Release 1.1's hand-off package was collected from run 33's results by `make eco1-handoff RUN=run33` in the same clone, and its checks pass (23 files with the change list for integration, 513.7 MB, commit b5ac7e5, tree clean). Up to commit 696b9d3 the commits after b5ac7e5 change only the documents, the run records, this file and one comment in `signoff/dftx_eco1.toml` (runs/, Functional ECO 1, release 1.1). The later commits of release 1.2 leave the scripts that build release 1.1's databases as they are. They change the views' build (clock-to-output edges and output load), the netlist simulations' handling of tied inputs, the layout picture and the order of `make signoff`. Each item of release 1.0's open list stands as follows:
 
 | Item | Failing case on release 1.0 | Status in release 1.1 |
 |---|---|---|
@@ -42,13 +42,13 @@ Release 1.1 against release 1.0 (run 31 built by `make eco1-final`, run 32 the r
 | Ports and constraints for integration | none changed | | `scan_in[4]` gains its diode's diffusion area; SDC unchanged; `rst_n` setup against the line references +0.43 ns at the slow corner (`make eco1-view-changes`) |
 | Hand-off package | every file as its manifest gives it | 22 files, 508.8 MB | 23 files with `view_changes.rst`, 513.7 MB, checks pass (`make eco1-handoff`, run 33) |
 
-**Release 1.2, not declared yet.** Release 1.2 prepares the base layers for tape-out without a change of function. It is built by `make eco2-final` on release 1.1's routed database into `build/eco2`, and `signoff/dftx_eco2.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.1's routed database. The functional ECO's 1,140 cells are placed again with every cell of release 1.0 held, which takes the worst setup slack from +0.026 to +0.492 ns. 99 clusters of spare cells (1,091 cells, 2.1% of the logic cells) are added in free sites, one of them sized for the R6.1 timing acquisition change at the timing loop filter (DFTX block specification, Spare cells). `eco/metal_change.tcl` binds a patch netlist to the spares for a later fix in the metal layers alone. Releases 1.0 and 1.1 build and sign off as before. On the working build, `make signoff SIGNOFF_CONFIGS=dftx_eco2` gave `SIGNOFF PASS dftx_eco2: 32 passed` with every own check of release 1.2 passing, the kit's extra DRC rules included (run 36). A metal-only trial with an inverter pair on two spares passed the sign-off's frozen check with `base_layers` kept, and its equiv, routing, antenna, DRC and LVS checks (run 37, runs/, Release 1.2). `signoff run signoff/dftx_eco2.toml --release` has not been run. The release is declared once a single `make signoff` from a clean clone with an empty build folder gives SIGNOFF PASS on `dftx`, `dftx_eco1` and `dftx_eco2` with every own check passing. That run has not been made.
+**Release 1.2.** This is release 1.2 of the DFTX block, at commit 52cd4a6. It prepares the base layers for tape-out without a change of function. It is built by `make eco2-final` on release 1.1's routed database into `build/eco2`, and `signoff/dftx_eco2.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.1's routed database. The functional ECO's 1,140 cells are placed again with every cell of release 1.0 held, which takes the worst setup slack from +0.026 to +0.492 ns. 99 clusters of spare cells (1,091 cells, 2.1% of the logic cells) are added in free sites, one of them sized for the R6.1 timing acquisition change at the timing loop filter (DFTX block specification, Spare cells). `eco/metal_change.tcl` binds a patch netlist to the spares for a later fix in the metal layers alone. `make signoff` from a clean clone of 52cd4a6 with an empty build folder rebuilt releases 1.0, 1.1 and 1.2 in one run and gave `SIGNOFF PASS dftx: 31 passed`, `SIGNOFF PASS dftx_eco1: 32 passed` and `SIGNOFF PASS dftx_eco2: 32 passed`, the kit's extra DRC rules included, with every own check passing on all three (run 39). This is also the single run from an empty build folder that release 1.1 lacked. Its routed databases of all three releases are byte for byte those of the working build, and its GDS of release 1.2 differs from the working build's only in the date fields. `signoff run signoff/dftx_eco2.toml --release` on the working build's release 1.2 database gave `SIGNOFF PASS dftx_eco2: 32 passed` with all seven faults planted and caught (run 38). A metal-only trial with an inverter pair on two spares passed the sign-off's frozen check with `base_layers` kept, and its equiv, routing, antenna, DRC and LVS checks (run 37). Release 1.2's hand-off package was collected from run 39's results by `make eco2-handoff RUN=run39` in the same clone, and its checks pass (24 files with the change list against release 1.1 and the list of spare cells, 516.4 MB, commit 52cd4a6, tree clean). The packages of releases 1.0 and 1.1 were collected again from run 39 in the same way (22 and 23 files), with the views' fixes below and the layouts first handed over. The commits after 52cd4a6 change only the documents, the run records, this file and the model's trace script (runs/, Release 1.2).
 
 ![Routed layout of run 36, release 1.2: the functional ECO's cells in orange and the spare cells in blue over the cell density, drawn by flow/image.tcl through eco/flow_step.tcl](runs/images/final_run36.png)
 
-Release 1.2 against release 1.1 (run 36 on the working build, run 37 the metal-only trial):
+Release 1.2 against release 1.1 (run 39 the clean clone's `make signoff` at commit 52cd4a6, run 38 the release sign-off, run 36 the same database's first sign-off on the working build, run 37 the metal-only trial):
 
-| Target | Limit | Release 1.1 (runs 31 to 33) | Release 1.2 (runs 36 and 37) |
+| Target | Limit | Release 1.1 (runs 31 to 33) | Release 1.2 (runs 36 to 39) |
 |---|---|---|---|
 | Setup, worst | 0, goal +0.15 ns | +0.026 ns | +0.492 ns (sign-off), a reset recovery path; worst data path +0.619 ns |
 | Hold, worst | 0, goal +0.05 ns | +0.099 ns | +0.098 ns (sign-off) |
@@ -57,12 +57,14 @@ Release 1.2 against release 1.1 (run 36 on the working build, run 37 the metal-o
 | Wire length | (reported) | 2,133.7 mm | 2,119.2 mm |
 | Cell area | (reported) | 892,864 um2 | 908,780 um2 |
 | Power | (reported) | 79.73 mW | 79.64 mW; the spares' leakage 0.195 uW, 1.4% of the leakage at the typical corner |
-| DRC and LVS | no marker | pass | pass, with the kit's extra rules (sign-off, run 36) |
+| DRC and LVS | no marker | pass | pass, with the kit's extra rules (sign-off, runs 36 and 39) |
 | Antennas, kit deck made stricter | no marker | none | none (`make eco2-antenna`) |
 | Equivalence with release 1.1's patched synthesis | proved | passes | passes (sign-off equiv and rtl) |
 | Scan shift, reset, switchover | pass | pass | pass; switchover shortest phase 6.310 / 6.290 ns (slow / fast SDF), 37 frames, none corrupted |
 | Seeded bench runs | every run | 24 of 24 | 24 of 24 |
-| Views and changes for integration | no port change | 1 pin's antenna area | no port or SDC change; `rst_n` setup against `line_ref_a` 1.448 to 1.836 ns (`make eco2-view-changes`) |
+| Views and changes for integration | no port change | 1 pin's antenna area | no port or SDC change; `rst_n` setup against `line_ref_a` 1.448 to 1.836 ns, traced to an ECO buffer that the re-placement moved (`make eco2-view-changes`, run 39) |
+| Mutants, faults | each fault caught | 27 of 30, 16 of 20; 7 of 7 at the release | 27 of 30, 16 of 20; 4 of 4 in run 39, 7 of 7 at the release (run 38) |
+| Hand-off package | every file as its manifest gives it | 23 files, 513.7 MB | 24 files with `view_changes.rst` and `spares.txt`, 516.4 MB, checks pass (`make eco2-handoff`, run 39) |
 | Metal-only change trial | frozen `base_layers`, equiv, routing, antenna, DRC, LVS | | passes: 0 cells added, moved or removed, 4 nets routed again; frozen, equiv, routing, antenna, DRC (extra rules included), LVS and slack pass (run 37) |
 
 RTL freeze stands at commit 9263373, whose RTL runs 19 to 21 use. Later RTL changes need a reason from a report, a review or a failing test.
@@ -104,7 +106,6 @@ Each run is recorded in `runs/`.
 
 ## Open items
 
-- Release 1.2 is not declared. Its single `make signoff` from a clean clone with an empty build folder, which rebuilds releases 1.0, 1.1 and 1.2 and runs the sign-off and the own checks on all three, has not been run, and `signoff run signoff/dftx_eco2.toml --release` has not been run. The same holds for release 1.1's own open item: run 33's clone built release 1.0's flow at commit 31f87e2 and was then moved to b5ac7e5, so no single `make signoff` from an empty build folder exists for it either.
 - Release 1.2's worst setup path is a reset recovery path, +0.49 ns at the slow corner, into `u_timing.u_filter.nominal_t7[5]`, a register that the functional ECO added. Its reset runs through fourteen buffers, six of them `sg13g2_buf_1` fanout buffers of the functional ECO that moved with the re-placed registers (runs/, Release 1.2, run 34).
 - `write_timing_model` writes tables for clock-to-output edges that no path reaches and fills them from values that it never set. This stands in `signoff/pending` as a row of the own views check whose reason starts with 'tool:'. The views build drops those tables, and `make views-edges` checks every remaining table against flat timing.
 - The spare clusters are sized for the R6.1 timing acquisition change from a module-level synthesis estimate of about 18 cells. The change itself was not written as a patch netlist or tried on the spares. In the west SRAM channel the legalizer put the flip-flops of five clusters 64 to 166 um from their cluster's centre, where free sites are short.
@@ -114,9 +115,10 @@ Each run is recorded in `runs/`.
 - The hand-over from acquisition to tracking can leave theta 4 degrees beyond the carrier with the gain 3.5% high, from which the decision-directed loops lose a channel (release 1.0, `reset_early` part of `acquisition +seed=3`). The case passes on the release 1.1 RTL only because the new timing acquisition changes the data at the hand-over (Design review, R7.1).
 - A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
+- The release sign-off of release 1.2 (run 38) did not run the kit's extra DRC rules (`note: the kit's extra rules were not run: this is a release of over 10,000 cells`). They ran and passed in run 36 on the same files, and in run 39 on a GDS that differs from them only in its date fields.
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
-- The hand-off views of releases 1.0 and 1.1 carry `line_clk_out` tables for edges that no path reaches: the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc. `write_timing_model` fills them with a value it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. Their clock-to-output tables also keep the constraints' 20 fF output load, which a chip's timer counts again: up to 0.11 ns on the frame bus, 25 ps on `scan_out` and 12 ps on `line_clk_out` at the slow corner, pessimistic. `make views` now keeps only the tables of edges that the flat analysis reaches, writes the tables with the outputs unloaded, and checks every clock-to-output table against the flat analysis at the port's own capacitance (DFTX integration notes, Liberty timing views). Neither package was rebuilt (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
+- The hand-off packages of releases 1.0 and 1.1 first handed over (runs 20 and 33) carry `line_clk_out` tables for edges that no path reaches (the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc), which `write_timing_model` fills with values it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. Their clock-to-output tables also keep the constraints' 20 fF output load, which a chip's timer counts again, so they are pessimistic by up to 0.11 ns on the frame bus, 25 ps on `scan_out` and 12 ps on `line_clk_out` at the slow corner. `make views` now keeps only the tables of edges that the flat analysis reaches, writes the tables with the outputs unloaded, and checks every clock-to-output table against the flat analysis at the port's own capacitance (DFTX integration notes, Liberty timing views). Packages of both releases with these views were collected from run 39 at commit 52cd4a6, with the same layouts. A chip that took the first packages must take their views again (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
 
 ## Documents
