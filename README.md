@@ -42,7 +42,7 @@ Release 1.1 against release 1.0 (run 31 built by `make eco1-final`, run 32 the r
 | Ports and constraints for integration | none changed | | `scan_in[4]` gains its diode's diffusion area; SDC unchanged; `rst_n` setup against the line references +0.43 ns at the slow corner (`make eco1-view-changes`) |
 | Hand-off package | every file as its manifest gives it | 22 files, 508.8 MB | 23 files with `view_changes.rst`, 513.7 MB, checks pass (`make eco1-handoff`, run 33) |
 
-**Release 1.2.** This is release 1.2 of the DFTX block, at commit 52cd4a6. It prepares the base layers for tape-out without a change of function. It is built by `make eco2-final` on release 1.1's routed database into `build/eco2`, and `signoff/dftx_eco2.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.1's routed database. The functional ECO's 1,140 cells are placed again with every cell of release 1.0 held, which takes the worst setup slack from +0.026 to +0.492 ns. 99 clusters of spare cells (1,091 cells, 2.1% of the logic cells) are added in free sites, one of them sized for the R6.1 timing acquisition change at the timing loop filter (DFTX block specification, Spare cells). `eco/metal_change.tcl` binds a patch netlist to the spares for a later fix in the metal layers alone. `make signoff` from a clean clone of 52cd4a6 with an empty build folder rebuilt releases 1.0, 1.1 and 1.2 in one run and gave `SIGNOFF PASS dftx: 31 passed`, `SIGNOFF PASS dftx_eco1: 32 passed` and `SIGNOFF PASS dftx_eco2: 32 passed`, the kit's extra DRC rules included, with every own check passing on all three (run 39). This is also the single run from an empty build folder that release 1.1 lacked. Its routed databases of all three releases are byte for byte those of the working build, and its GDS of release 1.2 differs from the working build's only in the date fields. `signoff run signoff/dftx_eco2.toml --release` on the working build's release 1.2 database gave `SIGNOFF PASS dftx_eco2: 32 passed` with all seven faults planted and caught (run 38). A metal-only trial with an inverter pair on two spares passed the sign-off's frozen check with `base_layers` kept, and its equiv, routing, antenna, DRC and LVS checks (run 37). Release 1.2's hand-off package was collected from run 39's results by `make eco2-handoff RUN=run39` in the same clone, and its checks pass (24 files with the change list against release 1.1 and the list of spare cells, 516.4 MB, commit 52cd4a6, tree clean). The packages of releases 1.0 and 1.1 were collected again from run 39 in the same way (22 and 23 files), with the views' fixes below and the layouts first handed over. The commits after 52cd4a6 change only the documents, the run records, this file and the model's trace script (runs/, Release 1.2).
+**Release 1.2.** This is release 1.2 of the DFTX block, at commit 52cd4a6. It prepares the base layers for tape-out without a change of function. It is built by `make eco2-final` on release 1.1's routed database into `build/eco2`, and `signoff/dftx_eco2.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.1's routed database. The functional ECO's 1,140 cells are placed again with every cell of release 1.0 held, which takes the worst setup slack from +0.026 to +0.492 ns. 99 clusters of spare cells (1,091 cells, 2.1% of the logic cells) are added in free sites, one of them sized for the R6.1 timing acquisition change at the timing loop filter (DFTX block specification, Spare cells). `eco/metal_change.tcl` binds a patch netlist to the spares for a later fix in the metal layers alone. `make signoff` from a clean clone of 52cd4a6 with an empty build folder rebuilt releases 1.0, 1.1 and 1.2 in one run and gave `SIGNOFF PASS dftx: 31 passed`, `SIGNOFF PASS dftx_eco1: 32 passed` and `SIGNOFF PASS dftx_eco2: 32 passed`, the kit's extra DRC rules included, with every own check passing on all three (run 39). Since the scripts that build release 1.1's databases are unchanged since b5ac7e5, this is also the single run from an empty build folder that release 1.1 lacked. Its routed databases of all three releases are byte for byte those of the working build, and its GDS of release 1.2 differs from the working build's only in the date fields. `signoff run signoff/dftx_eco2.toml --release` on the working build's release 1.2 database gave `SIGNOFF PASS dftx_eco2: 32 passed` with all seven faults planted and caught (run 38). A metal-only trial with an inverter pair on two spares passed the sign-off's frozen check with `base_layers` kept, and its equiv, routing, antenna, DRC and LVS checks (run 37). Release 1.2's hand-off package was collected from run 39's results by `make eco2-handoff RUN=run39` in the same clone, and its checks pass (24 files with the change list against release 1.1 and the list of spare cells, 516.4 MB, commit 52cd4a6, tree clean). The packages of releases 1.0 and 1.1 were collected again from run 39 in the same way (22 and 23 files), with the views' fixes below and the layouts first handed over. The commits after 52cd4a6 change only the documents, the run records, this file and the model's trace script (runs/, Release 1.2).
 
 ![Routed layout of run 36, release 1.2 (run 39 rebuilt the same database): the functional ECO's cells in orange and the spare cells in blue over the cell density, drawn by flow/image.tcl through eco/flow_step.tcl](runs/images/final_run36.png)
 
