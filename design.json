@@ -71,15 +71,15 @@
       "+test=workload",
       "+test=mode_b",
       "+test=switch +seed=1",
-      "+test=stopped_ref",
+      "+test=stopped_references",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=line_reset",
       "+test=config",
       "+test=slot_error",
       "+test=fifo",
-      "+test=mixed",
-      "+test=phases"
+      "+test=rates +seed=1",
+      "+test=phases",
+      "+test=acquisition +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

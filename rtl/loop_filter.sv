@@ -6,7 +6,9 @@ module loop_filter (
   input  logic signed [17:0] error,               // T6
   input  logic               error_valid,
   input  logic               refresh,             // T6, reload the increment after a restart
+  input  logic               acquiring,           // T5, kp at most 3
   input  logic               narrow,              // T5, settled channel, ki + 1
+  input  logic               integrate,           // T6, integrator past the slip window
   input  logic signed [25:0] integrator,          // T6, LSB 2^-24
   input  logic [16:0]        step_held,           // T6, LSB 2^-16
   input  logic [8*16-1:0]    increment,
@@ -20,14 +22,18 @@ module loop_filter (
   // The gains and the increment are picked a stage early, so the shifters
   // and adders in T7 start from flops. The room left above the increment is
   // the limit of the proportional term in both directions.
+  localparam logic [3:0] ACQUISITION_KP = 4'd3;
+
   logic [3:0]  shift_proportional;
   logic [3:0]  shift_integral;
   logic [15:0] nominal_t7;
   logic [16:0] room_t7;
   logic [15:0] nominal;
+  logic [3:0]  proportional_gain;
   logic [3:0]  integral_gain;
 
   assign nominal = increment[channel * 16 +: 16];
+  assign proportional_gain = timing_kp[channel * 4 +: 4];
   assign integral_gain = timing_ki[channel * 4 +: 4];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -37,7 +43,7 @@ module loop_filter (
       nominal_t7 <= '0;
       room_t7 <= '0;
     end else begin
-      shift_proportional <= timing_kp[channel * 4 +: 4];
+      shift_proportional <= (acquiring && proportional_gain > ACQUISITION_KP) ? ACQUISITION_KP : proportional_gain;
       shift_integral <= (narrow && integral_gain != 4'd15) ? integral_gain + 4'd1 : integral_gain;
       nominal_t7 <= nominal;
       room_t7 <= 17'h10000 - {1'b0, nominal};
@@ -60,7 +66,7 @@ module loop_filter (
   logic               limit_low;
 
   assign proportional_term = error_valid ? error >>> shift_proportional : 18'sd0;
-  assign integral_term = error_valid ? (27'(error) <<< 8) >>> shift_integral : 27'sd0;
+  assign integral_term = (error_valid && integrate) ? (27'(error) <<< 8) >>> shift_integral : 27'sd0;
   assign integrator_sum = 27'(integrator) + integral_term;
   assign nominal_sum = $signed({3'b000, nominal_t7}) + 19'(proportional_term);
   assign room_sum = $signed({2'b00, room_t7}) + 19'(proportional_term);
@@ -74,6 +80,8 @@ module loop_filter (
   logic signed [25:0] integrator_held_t8;
   logic [16:0]        step_held_t8;
   logic               update_t8;
+  logic [15:0]        nominal_t8;
+  logic [16:0]        room_t8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,26 +90,39 @@ module loop_filter (
       integrator_held_t8 <= '0;
       step_held_t8 <= '0;
       update_t8 <= 1'b0;
+      nominal_t8 <= '0;
+      room_t8 <= '0;
     end else begin
       nominal_sum_t8 <= nominal_limited;
       integrator_t8 <= integrator_sum;
       integrator_held_t8 <= integrator;
       step_held_t8 <= step_held;
       update_t8 <= error_valid || refresh;
+      nominal_t8 <= nominal_t7;
+      room_t8 <= room_t7;
     end
   end
 
   // T8 INCREMENT AND CLAMP
   // The increment changes only on a symbol or a refresh and is held between
-  // them. The integrator keeps its old value whenever the sum is clamped, so
-  // it cannot wind up against the 1.0 limit.
+  // them. The integrator is held when increment plus the new integrator,
+  // without the proportional term, lies outside 0 to 1.0. Its test compares
+  // the registered sum with -INCREMENT and the room here in T8, beside the
+  // step add, because after the T7 add it would not meet setup.
   logic signed [19:0] step_sum;
   logic               clamp_low;
   logic               clamp_high;
+  logic signed [18:0] integrator_whole;
+  logic               hold_low;
+  logic               hold_high;
 
   assign step_sum = 20'(nominal_sum_t8) + 20'(integrator_t8 >>> 8);
   assign clamp_low = step_sum < 0;
   assign clamp_high = step_sum > 20'sh10000;
+
+  assign integrator_whole = integrator_t8[26:8];
+  assign hold_low = integrator_whole <= $signed(~{3'b000, nominal_t8});
+  assign hold_high = integrator_whole > $signed({2'b00, room_t8});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,7 +138,7 @@ module loop_filter (
       end else begin
         step <= step_sum[16:0];
       end
-      integrator_next <= (clamp_low || clamp_high) ? integrator_held_t8 : integrator_t8[25:0];
+      integrator_next <= (hold_low || hold_high) ? integrator_held_t8 : integrator_t8[25:0];
     end
   end
 

@@ -39,7 +39,7 @@ module timing_recovery #(
   // its channel. Stale counts the samples still to come before the channel's
   // six-sample history is free of a repeated sample. Count holds the
   // symbols since the restart, up to 1024, and the sum belongs to the
-  // half-symbol slip.
+  // half-symbol slip, which also marks a channel that has slipped.
   localparam logic [2:0] HISTORY = 3'd6;
 
   logic [2:0]                    ring_slot [1:8];
@@ -204,7 +204,10 @@ module timing_recovery #(
   // are the larger interpolants. Over the first 384 symbols after a restart,
   // each block of 64 symbols sums |mid-point| - |symbol| on the Gardner
   // operands. A positive sum clears the parity, so the next mid-point
-  // strobe is taken as a symbol.
+  // strobe is taken as a symbol. Only the first such block slips.
+  // A slip parks the sum at -32768 and stops it, which serves as the
+  // channel's slipped flag. A live sum holds at most 63 symbols of at most
+  // 256 each, so its bits 15 and 14 are always equal.
   localparam logic [10:0] SLIP_SYMBOLS = 11'd384;
 
   function automatic logic [8:0] magnitude(input logic signed [1:0][7:0] value);
@@ -215,17 +218,24 @@ module timing_recovery #(
     return {1'b0, magnitude_i} + {1'b0, magnitude_q};
   endfunction
 
+  logic               slipped;
   logic               slip_active;
   logic               slip_block_end;
   logic signed [15:0] slip_sum_next;
+  logic               slip_positive;
   logic               slip;
 
-  assign slip_active = ring_symbol[5] && ring_count[5] < SLIP_SYMBOLS;
+  assign slipped = ring_slip_sum[5][15] && !ring_slip_sum[5][14];
+  assign slip_active = ring_symbol[5] && ring_count[5] < SLIP_SYMBOLS && !slipped;
   assign slip_block_end = ring_count[5][5:0] == 6'd63;
   assign slip_sum_next = ring_slip_sum[5] + 16'(magnitude(ring_midpoint[5])) - 16'(magnitude(operand));
-  assign slip = slip_active && slip_block_end && slip_sum_next > 0;
+  assign slip_positive = slip_sum_next > 0;
+  assign slip = slip_active && slip_block_end && slip_positive;
 
   // T7 AND T8 LOOP FILTER
+  // The integrator is held over the slip window. Its test reads the count in
+  // T6, which already includes the symbol in flight, so the 385th symbol is
+  // the first to integrate.
   loop_filter u_filter (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -233,7 +243,9 @@ module timing_recovery #(
     .error             (error),
     .error_valid       (error_valid),
     .refresh           (!ring_started[6]),
+    .acquiring         (ring_count[5] < 11'd512),
     .narrow            (ring_count[5][10]),
+    .integrate         (ring_count[6] > SLIP_SYMBOLS),
     .integrator        (ring_integrator[6]),
     .step_held         (ring_step[6]),
     .increment         (increment),
@@ -305,7 +317,7 @@ module timing_recovery #(
         ring_count[6] <= ring_count[5] + 11'd1;
       end
       if (slip_active) begin
-        ring_slip_sum[6] <= slip_block_end ? '0 : slip_sum_next;
+        ring_slip_sum[6] <= slip_block_end ? {slip_positive, 15'd0} : slip_sum_next;
       end
       if (slip) begin
         ring_parity[6] <= 1'b0;
