@@ -133,7 +133,7 @@ The block carries no metal or Activ fill, so the chip's fill must cover it. We r
 Reset
 -----
 
-``rst_n`` is asynchronous and may be released at any time. Each clock domain leaves reset on its own clock. The line clock stops while ``rst_n`` is low and starts two to three reference cycles after it rises, and the first frame follows three line cycles later. The channelizer does not need to restart its round-robin when the block is reset, because the block aligns its slot counter to ``smp_slot``.
+``rst_n`` is asynchronous and may be released at any time. Each clock domain leaves reset on its own clock. The line clock stops while ``rst_n`` is low and starts 1.5 to 2.5 reference cycles after it rises, and the first frame follows three line cycles later. The channelizer does not need to restart its round-robin when the block is reset, because the block aligns its slot counter to ``smp_slot``.
 
 After every reset, and after a restart of the channel loops, each channel locks to the nearest multiple of 90 degrees of its carrier phase, so its decided constellation can come out turned by 90, 180 or 270 degrees until the next reset or restart. The remote node remodulates the containers as they come, and the coding of Annex A and Annex B resolves the turn at the receiver (DFTX interface, Carrier recovery). Nothing at the chip needs to correct it, but a monitor that compares decided symbols with sent ones must allow for it.
 
@@ -170,8 +170,8 @@ With ``test_mode`` high, ``scan_clk`` clocks every register in place of ``core_c
 A stuck-at test runs as follows:
 
 #. Raise ``test_mode`` and hold it for the whole test. Keep ``rst_n`` high, since a low ``rst_n`` clears every register at once.
-#. With ``scan_en`` high, shift the chains for at least as many ``scan_clk`` cycles as the longest chain has flops, at up to 25 MHz. ``scan_in`` and ``scan_en`` are timed against the rising edge of ``scan_clk`` with up to 10 ns of input delay, and ``scan_out`` is valid 10 ns before the next rising edge.
-#. Lower ``scan_en`` and give one capture pulse on ``scan_clk``.
+#. With ``scan_en`` high, shift the chains for at least as many ``scan_clk`` cycles as the longest chain has flops, at up to 25 MHz. ``scan_in`` is timed against the rising edge of ``scan_clk`` with up to 10 ns of input delay, and ``scan_out`` is valid 10 ns before the next rising edge. ``scan_en`` is constant in each mode (1 in shift, 0 in the line modes) and not timed.
+#. Lower ``scan_en`` and give one capture pulse on ``scan_clk``. The block's sign-off does not time these changes of ``scan_en``.
 #. Raise ``scan_en`` and shift the response out while the next pattern goes in.
 #. After the test, lower ``test_mode`` and then reset the block with ``rst_n``, since the registers hold the last pattern.
 

@@ -105,8 +105,8 @@ Every input is expected to be driven by a cell like ``sg13g2_buf_4`` and every o
      - in
      - 1
      - west
-     - ``scan_clk``
-     - Scan shift enable
+     - none
+     - Scan shift enable, constant in each mode (1 in shift, 0 in the line modes), not timed
    * - ``test_mode``
      - in
      - 1
@@ -143,9 +143,12 @@ All figures are at the pins.
    * - ``frm_*``
      - rising edge of ``line_clk_out``
      - valid 40% of the period before the next rising edge (5.12 ns in line mode A, 6.511 ns in B) and held 0.4 ns after it
-   * - ``scan_in``, ``scan_en``
+   * - ``scan_in``
      - rising edge of ``scan_clk``
      - input delay 10 ns max, 0 ns min
+   * - ``scan_en``
+     - none
+     - constant in each mode (1 in shift, 0 in the line modes), not timed
    * - ``scan_out``
      - rising edge of ``scan_clk``
      - valid 10 ns before the next rising edge
@@ -180,7 +183,7 @@ Slot alignment
 
 The block's slot counter advances by one every ``core_clk`` cycle, whether a word is present or not. After reset the counter is not aligned. The first word taken after reset (sample or configuration) loads the counter from its ``smp_slot`` and is used for that channel.
 
-Once aligned, a taken word whose ``smp_slot`` differs from the counter is dropped, and the sticky slot-error flag is set (header bit 14). For the counter's channel the dropped word counts like a configuration word: time advances and the previous sample is used again. After eight consecutive taken words that all mismatch, the eighth word realigns the counter (the next cycle expects that word's ``smp_slot`` plus one), and the timing and carrier loops of all eight channels restart from their reset state. Cycles with ``smp_valid`` low neither count towards the eight nor end the run. A matching word ends the run. The slot-error flag is cleared only by reset or by the global ``STATUS`` register.
+Once aligned, a taken word whose ``smp_slot`` differs from the counter is dropped, and the sticky slot-error flag is set (header bit 14). The flag is set at the ``core_clk`` edge after the one that takes the mismatching word. For the counter's channel the dropped word counts like a configuration word: time advances and the previous sample is used again. After eight consecutive taken words that all mismatch, the eighth word realigns the counter and is dropped like the seven before it (the next cycle expects that word's ``smp_slot`` plus one), and the timing and carrier loops of all eight channels restart from their reset state. Cycles with ``smp_valid`` low neither count towards the eight nor end the run. A matching word ends the run. The slot-error flag is cleared only by reset or by the global ``STATUS`` register.
 
 Configuration words
 ~~~~~~~~~~~~~~~~~~~
@@ -203,7 +206,7 @@ A configuration packet is one word of 24 bits, ``{smp_i, smp_q}``. It writes one
      - ``value``
      - Register value. Bits that the register does not hold are ignored
 
-Writes take effect in the order in which they were taken. Two writes to one register leave the later value. A write is seen by the channel's loops from its next slot on, at most 9 cycles after it is taken. ``INCREMENT`` is the exception.
+Writes take effect in the order in which they were taken. Two writes to one register leave the later value. A write is seen by the channel's loops from its next slot on, at most 9 cycles after it is taken. ``INCREMENT`` is the exception. A ``CONSTELLATION`` write applies to every decision made from then on, which can include the symbol strobed in the slot before the write.
 
 ``INCREMENT`` is a term of the timing loop's ``w`` (see Timing recovery), and the channel's accumulator steps with ``w``. ``w`` is formed only at these points:
 
@@ -290,7 +293,7 @@ Global registers
      - 0
      - Writing 1 to bit 0 clears the slot-error flag. A slot error in the same cycle wins
 
-``SYMBOLS_PER_FRAME``, ``STUFF_THRESHOLD`` and ``LINE_MODE`` are used by the framer in the line clock domain. They cross as one set by a handshake, once no write to any of them has been taken for 16 core cycles, so writes with shorter gaps between them travel together. The set takes effect at a frame start, never in the frame in progress at the first write, and at the latest in the first frame that starts 40 or more line cycles after the last write. The header's mode bit comes with the set, so it shows the configured line mode, which leads or trails the actual line clock by the few frames that a switch takes. Because the exact frame is not fixed, the status word marks where a new ``N_c`` starts (see below).
+``SYMBOLS_PER_FRAME``, ``STUFF_THRESHOLD`` and ``LINE_MODE`` are used by the framer in the line clock domain. They cross as one set by a handshake once 16 core cycles have passed without a write to any of them, so writes taken up to 17 core cycles apart travel together. The set takes effect at a frame start, never in the frame in progress at the first write, and at the latest in the first frame that starts 40 or more line cycles after the last write. The header's mode bit comes with the set, so it shows the configured line mode, which leads or trails the actual line clock by the few frames that a switch takes. Because the exact frame is not fixed, the status word marks where a new ``N_c`` starts (see below).
 
 Demodulator
 -----------
@@ -327,7 +330,7 @@ Each symbol interpolant ``y`` becomes ``z = g · y · e^(-jθ)`` on the 12-bit s
 - A symbol interpolant whose six-sample history holds a repeated sample (a configuration word or a dropped word in the channel's slot within its last six samples) moves neither ``f`` nor ``θ``, in steering or in tracking. Such symbols can lie far outside the constellation, and their phase errors would otherwise drive the frequency integrator away. The symbol is still decided and delivered, and the gain loop is updated as usual.
 - Both loops close within one revolution of the slot ring. Writing a register does not restart acquisition.
 
-A channel is locked 1,500 symbols after reset or restart at the latest. Most channels lock within 600 symbols, and the latest lock in the reference model's restart sweeps is 835 symbols. Over start phases round the whole circle the model locked all 20,304 channels, the latest at symbol 713 (release 1.0: 20,282, the latest at 1,400). Timing start phases are not covered by that sweep, and at a written timing ``kp`` of 5 or more some starts lock late (reference model note, Timing start phases, and Design review, R6.1). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the few symbols next to a configuration word or dropped word in the channel's slot.
+At the reset values of ``TIMING_GAIN`` and ``CARRIER_GAIN``, a channel is locked 1,500 symbols after reset or restart at the latest. Written gains carry no lock bound. Most channels lock within 600 symbols, and the latest lock in the reference model's restart sweeps is 835 symbols. Over start phases round the whole circle the model locked all 20,304 channels, the latest at symbol 713 (release 1.0: 20,282, the latest at 1,400). Timing start phases are not covered by that sweep, and at a written timing ``kp`` of 5 or more some starts lock late (reference model note, Timing start phases, and Design review, R6.1). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the few symbols next to a configuration word or dropped word in the channel's slot.
 
 ``θ`` starts from 0 at reset and at every restart. The carrier phase of a channel against the block's can be anywhere on the circle, and the steering brings ``θ`` within a few degrees of the nearest multiple of 90 degrees from it, so the decided constellation can come out turned by 0, 90, 180 or 270 degrees. The turn is fixed from lock to the next reset or restart, and can differ after it. With ``m = L/2`` and the Gray-coded level indices ``g_I`` and ``g_Q`` of the channel's own constellation, the containers are then these:
 
@@ -375,7 +378,7 @@ A channel yields at most one symbol per 16 core cycles. The highest supported sy
 Symbol FIFOs
 ------------
 
-Each channel has a FIFO of 1,024 symbols, held as 512 words of two symbols, the earlier in bits 7:0. Symbols are written on the core clock and read by the framer on the line clock. When a channel's FIFO is full, the pair that does not fit is dropped and the channel's overflow flag is set at that ``core_clk`` edge. The flag stays set until a status word has carried it, so that no drop goes unreported:
+Each channel has a FIFO of 512 words of two symbols, the earlier in bits 7:0, and the framer holds at most one more symbol, the later one of a word it has begun, so ``F`` can reach 1,025. Symbols are written on the core clock and read by the framer on the line clock. When all 512 words are full, the pair that does not fit is dropped and the channel's overflow flag is set at that ``core_clk`` edge. The flag stays set until a status word has carried it, so that no drop goes unreported:
 
 - The flag reaches the line clock through a two-stage synchronizer. A status word carries a drop made before the rising line clock edge that lies two line cycles ahead of the word's launch, the rising edge at which ``frm_strobe`` rises with the word.
 - Each flag that a status word carries is cleared through a two-stage synchronizer into the core clock. The clear takes effect at the third rising ``core_clk`` edge after the launch, unless the channel dropped another pair at that edge or at one of the 16 ``core_clk`` edges before it. The flag then stays set for the next status word.
@@ -421,13 +424,13 @@ The header:
    * - 15
      - Configured line mode (0: A, 1: B)
    * - 14
-     - Slot-error flag
+     - Slot-error flag, as the line domain sampled it at the rising edge two line cycles before the header's launch
    * - 13:8
      - 0
    * - 7:0
      - Frame count, 0 in the first frame after reset, then plus one each frame, modulo 256
 
-A channel field has 32 symbol slots, four per word, the first slot of a word in bits 31:24. The framer takes the channel's fill ``F``, the symbols then in its FIFO as seen from the line side, one word before the field starts (four line cycles before its first word goes out), because the first word's symbols must be read from the SRAM by then.
+A channel field has 32 symbol slots, four per word, the first slot of a word in bits 31:24. The framer takes the channel's fill ``F``, the symbols then in its FIFO as seen from the line side, one word before the field starts (four line cycles before its first word goes out), because the first word's symbols must be read from the SRAM by then. In the first frame after the line domain leaves reset, channel 0's ``F`` reads 0, so its field is an underflow field.
 
 - If ``F < N_c``, the field carries no symbol. Every slot holds the fill byte 0xFF, and the channel's underflow bit is set in this frame's status word.
 - Otherwise slots 0 to ``N_c - 1`` carry the next ``N_c`` symbols in order. Slot ``N_c`` carries one more symbol if ``F >= T_c`` and ``F > N_c`` (the stuff opportunity), and the channel's stuff bit is set. Every other slot holds 0xFF.
@@ -446,7 +449,7 @@ The status word:
    * - 23:16
      - Underflow bit per channel, for this frame
    * - 31:24
-     - Symbol-count toggle per channel. It inverts in the first frame whose ``N_c`` differs from the previous frame's, so the remote node sees where a new count starts
+     - Symbol-count toggle per channel. It inverts in the first frame whose ``N_c`` differs from the previous frame's, so the remote node sees where a new count starts. All are 0 in the first frame after reset
 
 The CRC word is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value and final XOR 0xFFFFFFFF) over the bytes of words 0 to 65, each word most significant byte first. It equals ``zlib.crc32`` of those 264 bytes.
 
@@ -458,7 +461,7 @@ With ``N_c`` below the symbols that a channel makes per frame and ``T_c > N_c``,
 Line clock and mode switch
 --------------------------
 
-The line clock is reference A or B, chosen by ``LINE_MODE``, through a glitch-free multiplexer, and is forwarded on ``line_clk_out``. A change of ``LINE_MODE`` under traffic closes the old side on a falling edge of its own reference and opens the new side only after that, so the line clock stays low for two to three cycles of the old reference and two to three of the new. No high or low phase is then shorter than half a period of the reference that drives it, less the tree's duty-cycle distortion, and never shorter than 6.0 ns.
+The line clock is reference A or B, chosen by ``LINE_MODE``, through a glitch-free multiplexer, and is forwarded on ``line_clk_out``. A change of ``LINE_MODE`` under traffic closes the old side on a falling edge of its own reference, one to two of its cycles after the select changes, and opens the new side only after that, so the line clock stays low for 1.5 to 2.5 cycles of the new reference. No high or low phase is then shorter than half a period of the reference that drives it, less the tree's duty-cycle distortion, and never shorter than 6.0 ns.
 
 - The select that reaches the multiplexer holds each value for at least 16 core cycles (139 ns, against about 100 ns for the slowest switch). A newer ``LINE_MODE`` waits out that time, and the newest value is then applied. A second change can therefore never reach the multiplexer while the first is still in progress.
 - The block watches both references from the core clock. A reference with no rising edge for 16 core cycles counts as stopped. While a stopped reference is not selected, its side of the multiplexer is held closed, so the line clock can switch away from a reference that has stopped.

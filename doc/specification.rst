@@ -86,7 +86,7 @@ Frames and FIFOs
 
 A frame is 67 words of four line cycles, 3.4304 us in mode A and 4.3620 us in mode B. At the 7.1875 Msym/s cap a channel needs 24.65 slots per frame in A and 31.35 in B, so the 32 slots of a field leave 2.1% headroom in B. At 7.15 Msym/s the counts are 24.53 and 31.19, and ``N_c`` is 24 in A and 31 in B.
 
-Each FIFO holds 1,024 symbols. With the stuff threshold a few symbols above ``N_c`` the fill settles near the threshold, and a full FIFO covers 143 us of a stopped line clock at 7.15 Msym/s before it overflows.
+Each FIFO holds 512 words of two symbols, and the framer holds at most one more symbol, the later one of a word it has begun, so the fill can reach 1,025. With the stuff threshold a few symbols above ``N_c`` the fill settles near the threshold, and a full FIFO covers 143 us of a stopped line clock at 7.15 Msym/s before it overflows.
 
 Clocks and modes
 ----------------

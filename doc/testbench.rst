@@ -554,7 +554,7 @@ The payload rules:
 - In every intact frame that does not span a switch, a field carries ``N_c`` symbols, one more with its stuff bit and none with its underflow bit. They must be the channel's next symbols, and every later slot must hold 0xFF. ``N_c`` follows the header's mode bit (24 in A, 31 in B), because the bench writes counts, thresholds and mode as one set.
 - The first symbols delivered after reset must be the first that the channel wrote.
 - Frames that span a switch and corrupted frames are not judged. An intact spanning frame whose field follows the stream counts with its own length. Otherwise each such frame may have taken 0, 24, 25, 31 or 32 of the channel's symbols, and the next judged field must continue the stream after one of those sums. A word lost inside a spanning frame is therefore still seen.
-- Within 1,100 symbols of a status word that carried the channel's overflow flag, whole pairs may be missing (a full FIFO holds 1,024 symbols).
+- Within 1,100 symbols of a status word that carried the channel's overflow flag, whole pairs may be missing (a full FIFO holds 1,024 symbols, and the framer one more).
 - A mismatch is decided on at least 8 delivered symbols. It is reported as symbols lost or repeated when the delivered symbols continue the stream within 64 symbols either way, and as a wrong symbol otherwise.
 - Every channel must have at least 512 symbols compared.
 
