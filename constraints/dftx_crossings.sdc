@@ -82,14 +82,15 @@ dict for {key pins} $synchronizer_inputs {
 }
 
 # Line clock mux. Its first stages take select_b from the core and the other
-# side's enable, and clear_a and clear_b reset each side from the core.
+# side's enable and gate latch, clear_a and clear_b reset each side's flops from
+# the core, and force_a and force_b reset each side's gate latch.
 set mux_inputs {}
-foreach cell [get_cells u_line_clock_mux.u_sync_??] {
+foreach cell [get_cells {u_line_clock_mux.u_sync_?? u_line_clock_mux.u_latch_?}] {
   set period [dftx_period $cell]
   dict lappend mux_inputs $period [dftx_pin $cell RESET_B]
   if {[string match *1 [get_full_name $cell]]} { dict lappend mux_inputs $period [dftx_pin $cell D] }
 }
-# select_b, clear_a, clear_b and the opposite enable into the mux's own synchronizers
+# select_b, the clears, the forces and the opposite enable and latch into the mux's own flops and latches
 dict for {period pins} $mux_inputs {
   set_max_delay -ignore_clock_latency -to $pins $period
   set_false_path -hold -to $pins

@@ -4,6 +4,7 @@ set ::dftx_mode flow
 # Line mode A, the tighter one. test_mode and scan_en stay free so the flow also
 # repairs hold on the shift paths.
 set_case_analysis 0 [get_pins u_line_clock_mux.u_sync_b2/Q]
+set_case_analysis 0 [get_pins u_line_clock_mux.u_latch_b/Q]
 
 source constraints/dftx_common.sdc
 

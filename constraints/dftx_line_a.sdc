@@ -5,8 +5,9 @@ set ::dftx_mode line_a
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode, scan enable low
 set_case_analysis 0 [get_ports scan_en]
-# Side B enable held low, so only line_ref_a reaches the line tree
+# Side B enable and gate latch held low, so only line_ref_a reaches the line tree
 set_case_analysis 0 [get_pins u_line_clock_mux.u_sync_b2/Q]
+set_case_analysis 0 [get_pins u_line_clock_mux.u_latch_b/Q]
 
 source constraints/dftx_common.sdc
 

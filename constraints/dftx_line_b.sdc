@@ -5,8 +5,9 @@ set ::dftx_mode line_b
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode, scan enable low
 set_case_analysis 0 [get_ports scan_en]
-# Side A enable held low, so only line_ref_b reaches the line tree
+# Side A enable and gate latch held low, so only line_ref_b reaches the line tree
 set_case_analysis 0 [get_pins u_line_clock_mux.u_sync_a2/Q]
+set_case_analysis 0 [get_pins u_line_clock_mux.u_latch_a/Q]
 
 source constraints/dftx_common.sdc
 

@@ -121,7 +121,9 @@ Clocks and modes
 
 Setup uncertainty is 3% of each period. Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner.
 
-The line clock is a glitch-free multiplexer of the two references in the cross-coupled form. Each side has a two-flop synchronizer on the falling edge of its own reference, whose input is that side's select AND NOT the other side's enable. Each side's AND gate takes only its own reference and its own enable, so one side opens only after the other has closed on its own falling edge. An OR gate joins the two, and a test multiplexer behind it selects ``scan_clk`` while ``test_mode`` is high. The core clock has a test multiplexer of its own. The select reaching the multiplexer holds each value for at least 16 core cycles, and a reference that stops while it is not selected has its side held closed, as the interface note describes.
+The line clock is a glitch-free multiplexer of the two references in the cross-coupled form. Each side has a two-flop synchronizer on the falling edge of its own reference, whose input is that side's select AND NOT the other side's enable or gate latch. The enable reaches the side's AND gate through a latch that is open while the reference is low, as in a clock-gating cell, so each gate changes only in its reference's low phase, and one side opens only after the other has closed. An OR gate joins the two, and a test multiplexer behind it selects ``scan_clk`` while ``test_mode`` is high. The core clock has a test multiplexer of its own.
+
+The core changes the select only after it has held for 16 core cycles and the switch in progress has finished, which it sees through a two-flop synchronizer on each gate latch. A switch has finished when the selected side's gate is open and the other's closed, or when the selected reference counts as stopped and its side has been cleared. A side whose reference counts as stopped is cleared while it is not selected, and also while it is selected and a newer ``LINE_MODE`` waits to leave it, so that an open still waiting for that reference is removed before the select moves. The clear resets the side's two flops asynchronously. Its gate latch passes that only in the reference's low phase, so a clear from a stopped flag that lags a returning reference closes the side at its next low phase and cuts no phase. Two core cycles into the clear the latch is reset as well. A reference that still runs has had a low phase by then, since both half periods (6.4 and 8.14 ns) are shorter than a core cycle, so this reset ends only a high phase that has lasted at least two core cycles. The one hazard left is a returning reference whose rising edge meets a clear within the latch's setup and hold window, which can leave the latch metastable as at any asynchronous input.
 
 .. list-table::
    :header-rows: 1

@@ -34,6 +34,10 @@ module dftx #(
   logic select_b;
   logic clear_a;
   logic clear_b;
+  logic force_a;
+  logic force_b;
+  logic gate_a;
+  logic gate_b;
   logic ref_a_toggle;
   logic ref_b_toggle;
 
@@ -59,10 +63,14 @@ module dftx #(
     .select_b    (select_b),
     .clear_a     (clear_a),
     .clear_b     (clear_b),
+    .force_a     (force_a),
+    .force_b     (force_b),
     .rst_n       (rst_n),
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
     .line_clk    (line_clock),
+    .gate_a      (gate_a),
+    .gate_b      (gate_b),
     .ref_a_toggle(ref_a_toggle),
     .ref_b_toggle(ref_b_toggle)
   );
@@ -176,9 +184,13 @@ module dftx #(
     .line_mode   (line_mode),
     .ref_a_toggle(ref_a_toggle),
     .ref_b_toggle(ref_b_toggle),
+    .gate_a      (gate_a),
+    .gate_b      (gate_b),
     .select_b    (select_b),
     .clear_a     (clear_a),
-    .clear_b     (clear_b)
+    .clear_b     (clear_b),
+    .force_a     (force_a),
+    .force_b     (force_b)
   );
 
   // DEMODULATOR

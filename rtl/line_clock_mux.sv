@@ -5,10 +5,14 @@ module line_clock_mux (
   input  logic select_b,
   input  logic clear_a,
   input  logic clear_b,
+  input  logic force_a,
+  input  logic force_b,
   input  logic rst_n,
   input  logic scan_clk,
   input  logic test_mode,
   output logic line_clk,
+  output logic gate_a,            // side A passes its reference
+  output logic gate_b,
   output logic ref_a_toggle,
   output logic ref_b_toggle
 );
@@ -17,6 +21,8 @@ module line_clock_mux (
   logic ref_b_n;
   logic side_a_rst_n;
   logic side_b_rst_n;
+  logic latch_a_rst_n;
+  logic latch_b_rst_n;
   logic open_a;          // stage 1 input, side A
   logic open_b;          // stage 1 input, side B
   logic sync_a;
@@ -30,12 +36,19 @@ module line_clock_mux (
   logic toggle_b_rst_n;
 
   // SIDE CONTROL
-  // A stopped side that is not selected is held closed through its reset so the other side can open.
+  // A clear from the core resets a side's enable at any time. The gate latch passes that
+  // only while the side's reference is low, so a clear never cuts a phase of a running
+  // reference. The latch itself is forced closed only after two core cycles of clear,
+  // by which time a running reference has had a low phase, so the force can end only a
+  // reference that has stayed high.
   assign side_a_rst_n = rst_n & ~clear_a;
   assign side_b_rst_n = rst_n & ~clear_b;
+  assign latch_a_rst_n = rst_n & ~force_a;
+  assign latch_b_rst_n = rst_n & ~force_b;
 
-  assign open_a = ~select_b & ~enable_b;
-  assign open_b = select_b & ~enable_a;
+  // A side opens only once the other side's enable and gate latch are both low.
+  assign open_a = ~select_b & ~enable_b & ~gate_b;
+  assign open_b = select_b & ~enable_a & ~gate_a;
 
   // SIDE A, FALLING EDGE OF LINE_REF_A
   sg13g2_inv_1 u_inv_a (
@@ -55,6 +68,13 @@ module line_clock_mux (
     .CLK    (ref_a_n),
     .D      (sync_a),
     .RESET_B(side_a_rst_n)
+  );
+
+  sg13g2_dllrq_1 u_latch_a (
+    .Q      (gate_a),
+    .D      (enable_a),
+    .GATE_N (line_ref_a),
+    .RESET_B(latch_a_rst_n)
   );
 
   // SIDE B, FALLING EDGE OF LINE_REF_B
@@ -77,17 +97,24 @@ module line_clock_mux (
     .RESET_B(side_b_rst_n)
   );
 
+  sg13g2_dllrq_1 u_latch_b (
+    .Q      (gate_b),
+    .D      (enable_b),
+    .GATE_N (line_ref_b),
+    .RESET_B(latch_b_rst_n)
+  );
+
   // GATES AND MERGE
   sg13g2_and2_1 u_gate_a (
     .X(gated_a),
     .A(line_ref_a),
-    .B(enable_a)
+    .B(gate_a)
   );
 
   sg13g2_and2_1 u_gate_b (
     .X(gated_b),
     .A(line_ref_b),
-    .B(enable_b)
+    .B(gate_b)
   );
 
   sg13g2_or2_1 u_or (

@@ -108,14 +108,24 @@ reason = "Each reference toggles a flop that the core clock watches through a tw
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mode_control.select_b"]
-gated_by = ["u_line_clock_mux.u_sync_a2", "u_line_clock_mux.u_sync_b2", "u_mode_control.clear_a", "u_mode_control.clear_b"]
-reason = "The line-mode select enters each side's two-flop synchronizer on the falling edge of that side's reference, gated by the other side's enable in the cross-coupled form and cleared from the core while that side's reference is stopped and not selected (DFTX block specification, Clocks and modes, and Design review, DR1 and R2.5)"
+gated_by = ["u_line_clock_mux.u_sync_a2", "u_line_clock_mux.u_sync_b2", "u_line_clock_mux.u_latch_a", "u_line_clock_mux.u_latch_b", "u_mode_control.clear_a", "u_mode_control.clear_b"]
+reason = "The line-mode select enters each side's two-flop synchronizer on the falling edge of that side's reference, gated by the other side's enable and gate latch in the cross-coupled form, and cleared from the core while that side's reference is stopped and not selected or being left (DFTX block specification, Clocks and modes, and Design review, DR1 and R2.5)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_line_clock_mux.u_sync_a2", "u_line_clock_mux.u_sync_b2"]
-gated_by = ["u_mode_control.select_b"]
-reason = "Each side's enable enters the other side's first stage in the cross-coupled form, so one side opens only after the other has closed on its own falling edge (DFTX block specification, Clocks and modes, and Design review, DR1)"
+from = ["u_line_clock_mux.u_sync_a2", "u_line_clock_mux.u_sync_b2", "u_line_clock_mux.u_latch_a", "u_line_clock_mux.u_latch_b"]
+gated_by = ["u_mode_control.select_b", "u_mode_control.clear_a", "u_mode_control.clear_b"]
+reason = "Each side's enable and gate latch enter the other side's first stage in the cross-coupled form, so one side opens only after the other has closed in its own low phase (DFTX block specification, Clocks and modes, and Design review, DR1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_clock_mux.u_latch_a", "u_line_clock_mux.u_latch_b"]
+reason = "Each side's gate latch enters the core through a two-flop synchronizer, which tells the select hold that a switch has finished (DFTX block specification, Clocks and modes)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mode_control.force_a", "u_mode_control.force_b"]
+reason = "The force resets a side's gate latch asynchronously two core cycles into a clear of that side, when a running reference has already closed the latch in its low phase, so it acts only on a reference that has stayed high (DFTX block specification, Clocks and modes)"
 
 # COVERAGE
 

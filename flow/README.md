@@ -83,8 +83,8 @@ After global placement each tree is ordered in vertical strips, serpentine, and 
 
 | File | Mode | Case analysis |
 |---|---|---|
-| `dftx_line_a.sdc` | line A | `test_mode` 0, `scan_en` 0, side B enable (`u_line_clock_mux.u_sync_b2/Q`) 0 |
-| `dftx_line_b.sdc` | line B | `test_mode` 0, `scan_en` 0, side A enable (`u_line_clock_mux.u_sync_a2/Q`) 0 |
+| `dftx_line_a.sdc` | line A | `test_mode` 0, `scan_en` 0, side B enable and gate latch (`u_line_clock_mux.u_sync_b2/Q`, `u_latch_b/Q`) 0 |
+| `dftx_line_b.sdc` | line B | `test_mode` 0, `scan_en` 0, side A enable and gate latch (`u_line_clock_mux.u_sync_a2/Q`, `u_latch_a/Q`) 0 |
 | `dftx_shift.sdc` | shift | `test_mode` 1, `scan_en` 1, `rst_n` 1 |
 | `dftx_flow.sdc` | flow | side B enable 0, `test_mode` and `scan_en` free |
 
