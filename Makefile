@@ -29,7 +29,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/generate.py --folder build/cases
-	diff -r -q build/cases tests/cases --exclude='flow_*' --exclude='bench_*' --exclude='netsim_*' --exclude='views_*' --exclude='fault_*' --exclude='handoff_*'
+	diff -r -q build/cases tests/cases --exclude='flow_*' --exclude='bench_*' --exclude='netsim_*' --exclude='views_*' --exclude='fault_*' --exclude='handoff_*' --exclude='metal_*' --exclude='spares_*'
 
 model-check:
 	$(PYTHON) model/reference.py
