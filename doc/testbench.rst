@@ -176,6 +176,73 @@ We built copies of the RTL outside the repository with the guard at 15 and at 17
 
 Line clock. Every high and low phase of ``line_clk_out`` whose start and end lie outside reset must be at least 6.0 ns. While the selected reference is stopped, ``line_clk_out`` must rest at the level where the reference stopped, because it is the forwarded reference and a held-closed side would pull it low. From 2.5 us after a ``LINE_MODE`` write, a reset or a restart of the selected reference, every period must be that reference's (within 1%). The clock must not stop while its reference runs. Only a frame whose line clock had an irregular period inside that 2.5 us window may be lost. When the selected reference stops high as a packet selects the other one, ``line_clk_out`` must stay high for at least 16 core cycles after that reference's last rising edge. Until then the reference does not count as stopped, so its side can close only on a falling edge of its own (interface note, section Line clock and mode switch).
 
+Returning references. The interface note (section Line clock and mode switch) lets the line clock switch away from a stopped reference, and a stopped selected reference resumes when it returns. Every phase must still last half a period of its reference and never less than 6.0 ns. The ``ref_return`` and ``pending_return`` tests step the return of a stopped reference against the edge that takes a ``LINE_MODE`` packet, in steps of 0.25 ns. The bus is idle apart from the packets, so no channel is held to a lock, and the frame checks run as in every test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Sequence of one step
+     - Return, against the packet's edge
+     - Steps
+   * - ``ref_return``
+     - In line mode A, A stops 21 core cycles before its return, and a packet selects B. Then the same the other way round, B stopped in line mode B and a packet selecting A. One sweep with both references stopped low, then one with both stopped high
+     - -140 to +200 ns
+     - 1,361 in each of the four sweeps
+   * - ``pending_return``
+     - In line mode A, B stops 22 core cycles before a packet selects it, and a second packet 2 to 6 cycles later selects A again. One sweep with B stopped low, one with B stopped high
+     - -50 to +400 ns after the first packet
+     - 1,801 in each sweep
+
+The windows follow from the latencies of the interface note. The note gives no latency for the select itself, so we take the 9 cycles within which any write is seen (section Configuration words). The select then reaches the multiplexer at most 78 ns after its packet, and the slowest switch takes about 100 ns, so a return up to 178 ns after the packet can meet a switch. A return before the packet matters as long as the block may still count the reference as stopped, which we bound by the 16 cycles (139 ns) of the stop rule. In ``pending_return`` the second packet waits out the 16-cycle hold, so the select moves back to A at most 25 cycles (217 ns) after the first packet, and that switch is over about 100 ns later. A return 50 ns before the first packet still comes after B has been without a rising edge for 16 cycles.
+
+No reset is needed between steps. Each step starts settled: the line clock has made three regular periods of the selected reference, both references run, the packet comes at least 25 cycles after the last one (9 cycles of latency and the 16-cycle hold), and a reference that returned in the step before has run for 17 cycles before it stops again or is selected. Each direction of a ``ref_return`` step takes about 38 core cycles, and a ``pending_return`` step about 65.
+
+Every pulse of ``line_clk_out`` in a sweep is put down to the reference that was high all through it. The RTL has no delays, so a whole pulse starts and ends with its reference's edges.
+
+- A high phase must last half a period of its reference (6.4 ns for A, 8.138 ns for B). A pulse that neither reference covers alone came through both sides at once and fails.
+- A low phase between two pulses of one reference must last half its period. At a change of reference the new side opens only after the old one has closed, so the low phase must last at least one period of the new reference.
+- The reference of the pulses may change only as often as the step's packets change ``LINE_MODE`` (once in ``ref_return``, twice in ``pending_return``), so pulses of both references never interleave.
+- Each step must end with three regular periods of the selected reference within 600 ns of the later of its last packet and the return. That is 9 cycles of latency, the 16-cycle hold and 16 cycles until the old reference counts as stopped (357 ns), three cycles of each reference (87 ns) and the three periods. A step of ``pending_return`` ends on A, where it started, so its periods count only from 25 cycles after the first packet. A design that stops the line clock fails here. A step that has not settled 2.5 us later ends the sweep, which then fails.
+
+Each failing step is printed with its return and its first fault, the first 40 of each sweep in full. At the end of each sweep the bench prints the shortest high and low phase with the return they came with, and the failing returns as ranges.
+
+On the RTL of commit 9917087 both tests fail (run ``stopped_references``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Failing steps
+     - Returns that fail
+     - Shortest phase and fault
+   * - A stopped low, B selected
+     - 53 of 1,361
+     - +8.75 to +34.75 ns, in three ranges
+     - high 0.034 ns on A
+   * - B stopped low, A selected
+     - 66 of 1,361
+     - +10.50 to +34.75 ns, in two ranges
+     - high 0.008 ns on B
+   * - A stopped high, B selected
+     - 54 of 1,361
+     - +2.50 to +28.25 ns, in three ranges
+     - high 0.034 ns on A
+   * - B stopped high, A selected
+     - 65 of 1,361
+     - +2.25 to +26.50 ns, in two ranges
+     - high 0.120 ns on B
+   * - B stopped low, A selected again
+     - 10 of 1,801
+     - +141.75 to +147.75 ns
+     - An A pulse 0.232 to 2.860 ns after a B pulse, and two pulses of 12.8 and 14.3 ns through both sides at once
+   * - B stopped high, A selected again
+     - 33 of 1,801
+     - +141.50 to +149.50 ns
+     - high 0.006 ns on B
+
+We checked the checks on two copies of the RTL outside the repository, each with a behavioural multiplexer in place of ``line_clock_mux``. One follows the interface note, with an ideal stop monitor and a new select applied only once the previous switch is over, and passes all six sweeps. The other stops the line clock for good when a switch meets a reference that returned less than 50 ns earlier. It fails ``ref_return`` with ``line clock not regular on reference A 600 ns after the last packet and the return``, and the sweep ends there.
+
 Any start phase. The ``phases`` run starts every channel from reset on generated stimulus and judges it by the lock rule of the interface note (section Carrier recovery): locked 1,500 symbols after reset at the latest, and every decision correct from then on. A channel may lock with its decided constellation turned by a multiple of 90 degrees. The alignment search therefore tries the four turns, and the turn that first gives 16 matching symbols in a row is held. While the channel is still in its acquisition window, eight wrong symbols in a row open the turn again with the search. After the window the turn stays fixed, so a later slip by a quarter turn fails, and a reset or restart opens it again.
 
 .. list-table::
@@ -310,9 +377,9 @@ Runs
 
 A run that needs settled channels first waits until every channel has 32 correct symbols after its acquisition window, for at most 32,000 core cycles. With acquisition taking up to 1,500 symbols, that is about 25,000 core cycles into the run. After a reset or realignment a run waits for 256 correct symbols after the new window, until the end of the case data at the latest. A channel not settled when a wait ends fails the run. The resets and the channelizer restart therefore come early in their runs, and the other events come after acquisition. The runs get shorter when acquisition gets faster.
 
-The sign-off allows twelve runs at most. Release 1.0 lists twelve, and the four tests of the ECO would make sixteen, so three runs execute several tests one after another:
+The sign-off allows twelve runs at most. Release 1.0 lists twelve, and the ECO's four tests and the two tests of returning references would make eighteen, so three runs execute several tests one after another:
 
-- ``stopped_references`` runs ``stopped_ref`` and then ``line_reset``. Both stop the line references, while selected and across a reset.
+- ``stopped_references`` runs ``stopped_ref``, ``line_reset``, ``ref_return`` and ``pending_return``. All four stop the line references, while selected, across a reset and as a switch meets their return.
 - ``rates`` runs ``increment`` and then ``mixed``. Both judge the rate registers, ``INCREMENT`` on idle channels and ``INCREMENT`` with ``RECIPROCAL`` on running ones.
 - ``acquisition`` runs ``reset_early``, ``restart`` and ``weak_draw``. These are the failing cases of the open acquisition items, so they share one run that fails on the release 1.0 RTL and must pass on the fixed one.
 
@@ -320,7 +387,7 @@ Each test starts with its own reset and from the bench state that the start of a
 
 The first test of a run gets exactly the stimulus of a run of its own, so ``reset_early`` at seed 3 and ``increment`` at seed 1 run as before. A later test draws the same random sequence, but a run of its own takes the clock start phases out of it after the first draw, so its values differ. ``restart``, ``weak_draw`` and ``mixed`` draw none. Every test can still be run on its own by its name, which is how the failing cases are traced.
 
-We ran the list on the release 1.0 RTL, built with Verilator as ``make bench-seeds`` builds it (one thread), one run at a time on a shared machine. The times are Verilator's wall times, the median of five passes:
+We ran the list on the RTL of commit 9917087, built with Verilator as the ECO's case targets build it (one thread, with ``--output-split 20000``), one run at a time on a shared machine. The times are Verilator's wall times, the median of three passes:
 
 .. list-table::
    :header-rows: 1
@@ -334,64 +401,66 @@ We ran the list on the release 1.0 RTL, built with Verilator as ``make bench-see
      - ``workload``
      - pass
      - 40,265
-     - 1.3
+     - 0.9
    * - ``mode_b``
      - ``mode_b``
      - pass
      - 29,540
-     - 1.0
+     - 0.7
    * - ``switch +seed=1``
      - ``switch``, ``fast_switch``
      - pass
      - 71,571
-     - 2.3
+     - 1.5
    * - ``stopped_references``
-     - ``stopped_ref``, ``line_reset``
-     - pass
-     - 92,308
-     - 2.0
+     - ``stopped_ref``, ``line_reset``, ``ref_return``, ``pending_return``
+     - fails (0, 0, 438 and 77 errors)
+     - 534,858
+     - 8.4
    * - ``reset +seed=1``
      - ``reset``
      - pass
      - 37,923
-     - 1.1
+     - 1.0
    * - ``reset +seed=2``
      - ``reset``
      - pass
      - 37,931
-     - 1.8
+     - 1.3
    * - ``config``
      - ``config``
      - pass
      - 51,310
-     - 1.7
+     - 1.3
    * - ``slot_error``
      - ``slot_error``
      - pass
      - 32,375
-     - 1.1
+     - 1.0
    * - ``fifo``
      - ``fifo``
      - pass
      - 197,938
-     - 4.9
+     - 3.6
    * - ``rates +seed=1``
      - ``increment``, ``mixed``
      - pass
      - 95,470
-     - 2.7
+     - 1.9
    * - ``phases``
      - ``phases``
      - pass
      - 284,843
-     - 6.0
+     - 5.0
    * - ``acquisition +seed=3``
      - ``reset_early``, ``restart``, ``weak_draw``
-     - fails (3, 66 and 2 errors)
-     - 170,979
-     - 5.5
+     - pass
+     - 149,480
+     - 3.9
 
-The twelve runs take 1,142,453 core cycles, 621 fewer than the sixteen tests run alone, because the test-mode check after a test that another one follows is dropped. The medians add up to 31.3 s, and the five passes took 22.1 to 36.3 s in total, within the sign-off's 40 s. ``phases``, ``acquisition`` and ``fifo`` take half of it. The other nine runs, and each test of the combined runs run on its own by its name, print the same as before the change. ``acquisition`` fails with the ERROR lines of its three tests run alone, each with its test's name:
+The twelve runs take 1,563,504 core cycles. The medians add up to 30.4 s, and the three passes took 30.4 to 34.5 s in total, within the sign-off's 40 s. ``stopped_references``, ``phases`` and ``fifo`` take more than half of it. The sweeps of ``ref_return`` and ``pending_return`` take 207,258 and 235,620 core cycles, and run at about 15 us of wall time per core cycle, against 20 us with traffic. The other eleven runs print the same as before the two tests were added. The ``line_reset`` test no longer ends its run, so its end checks come before the test-mode check, a few hundred cycles earlier.
+
+On the release 1.0 RTL ``acquisition`` fails with the ERROR lines of its three tests run alone, each with its test's name:
 
 ::
 
@@ -412,7 +481,7 @@ The twelve runs take 1,142,453 core cycles, 621 fewer than the sixteen tests run
    test weak_draw: 2 errors
    BENCH FAIL: 71 errors
 
-The sign-off requires every run to pass with no mutant on, so its bench check fails on the release 1.0 RTL and its coverage and mutant checks can be judged only on the fixed RTL. ``reset`` and ``config`` still pass at seeds 1 to 12 (see Seeded runs).
+The sign-off requires every run to pass with no mutant on, so its bench check fails on the release 1.0 RTL and on the RTL of commit 9917087, and its coverage and mutant checks can be judged only on RTL that passes. ``reset`` and ``config`` still pass at seeds 1 to 12 (see Seeded runs).
 
 The tests:
 
@@ -451,6 +520,14 @@ The tests:
      - Both references stopped across a reset for 17,500 core cycles, then started
      - Frame bus low, first status word carries every overflow flag, first frame whole, dropped pairs and relock in the delivered symbols
      - Line domain in reset alone (DR6)
+   * - ``ref_return``
+     - Idle bus. The selected reference stops for 21 core cycles and returns from 140 ns before to 200 ns after a packet that selects the other one, in steps of 0.25 ns, both ways and at both stop levels
+     - Every phase half a period of its reference, a period of the new reference at a change, one change per step, three regular periods of the selected reference within 600 ns (see Returning references)
+     - Switch away from a returning reference, stale stop detection
+   * - ``pending_return``
+     - Idle bus. B stops for 22 core cycles, a packet selects it and one 2 to 6 cycles later selects A, and B returns from 50 ns before to 400 ns after the first packet, in steps of 0.25 ns, stopped low and high
+     - As ``ref_return``, with two changes per step and the line clock back on A
+     - Second change while a switch to a stopped reference waits, both sides open
    * - ``config``
      - ``N_c`` and ``T_c`` changes, packets in channel 4's slots, unknown targets and indices, ``STATUS`` write, two writes in consecutive cycles, constellation changes on idle channel 3, then on every other channel in turn, and at the end ``TIMING_GAIN`` and ``CARRIER_GAIN`` of idle channel 3 at zero shifts for 1,500 cycles and back to their reset values
      - New count used from its toggle on, threshold through the fill check, no slip, unknown packets ignored, later write wins, 64-QAM symbols after the change and 256-QAM symbols after the change back, on every channel, every other channel correct while channel 3 has zero shifts, channel 3 correct after the gains are restored
@@ -558,7 +635,7 @@ The payload rules:
 - A mismatch is decided on at least 8 delivered symbols. It is reported as symbols lost or repeated when the delivered symbols continue the stream within 64 symbols either way, and as a wrong symbol otherwise.
 - Every channel must have at least 512 symbols compared.
 
-Results on the routed netlist, seed 1:
+Results on the routed netlist, seed 1, from before the returning-reference sweeps were added:
 
 .. list-table::
    :header-rows: 1
@@ -588,12 +665,24 @@ Each channel wrote 1,036 or 1,037 symbols. Those not compared were in the eight 
 
 The failing case ``tests/cases/netsim_fifo_word_skipped.py`` adds library cells to the netlist at the data inputs of channel 3's FIFO read pointer registers. At the first read of channel 3's first field, which it finds as a read of the SRAM after eight idle line cycles, they add one to the pointer's next value, so the word after the one read is skipped and every frame keeps its format and CRC. The edit does not depend on how synthesis decoded the read enable. ``make sim-bad`` requires the run to fail with ``channel 3 payload: 2 symbols lost``. On run 19's netlist with the slow SDF it fails with ``2 symbols lost at stream symbol 2, in the frame from 3607.699 ns``. The first version of the case raised the read enable through the decode gate instead, and on run 19's netlist that gate did not reach the pointer, so the run passed.
 
+Returning references on the netlist. Once the frames are judged, the run steps the two sequences of ``ref_return`` and ``pending_return`` (see Returning references) on the netlist, with the same windows, stops, settled state and 600 ns bound. The slow run above took about 0.17 s of Icarus time per core cycle, so the return moves in steps of 5 ns (``+sweep_step_ns``), and the stop level alternates from step to step: 69 steps of A stopped and 69 of B stopped in the first sequence, 91 steps in the second, about 11,000 core cycles in all. ``+sweeps=0`` leaves the sweeps out. The frames before them, and so the record and the payload check, are unchanged.
+
+With SDF the line clock lags its reference, so a pulse at ``line_clk_out`` is put down to a reference when it rises and falls within 4 ns after that reference does. The sweeps judge:
+
+- every high and low phase at ``line_clk_out`` and at the framer clock pin against 6.0 ns, as in the frames before,
+- every pulse that is no whole pulse of a reference: it must start with a rising edge of one and last 16 core cycles, as a reference stopped high that is cut off once it counts as stopped,
+- at a change of reference, a low phase of at least a period of the new reference, less 1 ns for the tree,
+- changes of reference no more often than the packets change ``LINE_MODE``, and three regular periods of the selected reference within 600 ns.
+
+On the RTL of commit 9917087, the RTL run of ``run_netsim.py`` (built with Verilator, default plusargs) writes the same record as before and fails the sweeps in 7 of 138 steps of the first sequence, with returns from +10 to +30 ns and high phases down to 0.370 ns at both probes, and in 1 of 91 of the second (return +145 ns, B stopped high, a high phase of 4.506 ns). The sweeps took 11,150 core cycles there. They have not run on a netlist. At the rate of the slow run above they add about 1,900 s to each corner, within the 7,200 s limit of ``make sim-switchover``.
+
 Limits of the run:
 
 - The record comes from the RTL in the checkout, so a netlist built from other RTL fails the payload check.
 - The symbols inside frames that span a switch are not judged, only the stream on either side.
 - The cells that the failing case adds have no SDF delays.
 - No overflow flag is carried in this run, so the pair rule is not exercised.
+- The sweeps judge the line clock only, and the 5 ns step can pass over a window of a few nanoseconds that the bench's 0.25 ns step finds on the RTL. On the RTL of commit 9917087 it finds one failing step of the 43 that the bench finds in ``pending_return``.
 
 Limits
 ------
@@ -618,6 +707,11 @@ Limits
 - ``phases`` judges one set of start phases at one seed, with four starts within 3 degrees of an odd multiple of 45 degrees, where either turn is allowed. The bench makes no sweep of the circle. Its generated channels have no symbol-rate offset and no configuration words after the start.
 - ``phases`` does not see steering that pulls toward no corner. With every steering point steered toward the corner of the first quadrant (``tests/cases/fault_first_quadrant_corner.patch``), the four quadrants' pulls cancel on average, yet every channel of ``phases`` still locked, at symbols 487 to 903 against 0 to 417 on the RTL, within the 1,500-symbol rule. The ``workload`` run catches the fault (channel 0 not aligned 1,533 symbols after its reset), and the sign-off plants it with that run as the catch.
 - ``restart`` restarts the channels at one position of the case. In the reference model channels 3 and 5 fail at 125 and 127 of 200 restart positions and relock wherever they start within 0.1 symbol of a symbol centre (DFTX reference model, Restart at a timing kp of 5), so the same RTL can pass the run with the restart moved.
+- The interface note gives no latency for the select itself, so ``ref_return`` and ``pending_return`` take the 9 cycles within which any write is seen. Their windows and the 600 ns bound rest on that figure, and a select path some cycles slower moves the returns that meet a switch towards the end of the windows.
+- A change of reference is judged against one period of the new reference, where the note gives two to three cycles of each reference for a switch under traffic.
+- The sweeps put a pulse down to a reference by its edges, which holds only without delays. They judge the RTL and netlists without delays, and the netlist sweep in ``sim/switchover_tb.sv`` allows 4 ns.
+- Every return in the sweeps comes 21 or 22 core cycles after the reference's last rising edge, so a return close to the 16-cycle threshold itself is not stepped.
+- The sweeps run on an idle bus, so a runt that upsets a FIFO read pointer or the framer is seen in the phases and the frame format, not in the payload.
 - The corner steering is not needed for the carrier phases of ``loop_gains``. With it removed, the reference model still locks channels 5 and 7 (within 829 symbols) and, at ``DSP_WIDTH`` 10, channel 3, because the decision-directed loop pulls in from 12 to 15 degrees in most draws. The case shows the pull-in range, not the need for the steering.
 
 Coverage

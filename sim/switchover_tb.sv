@@ -44,6 +44,8 @@ module switchover_tb;
   string   sdf_file;
   real     ref_b_period = REF_B_PERIOD;
   int      switch_count = SWITCHES;
+  bit      sweep_wanted = 1'b1;            // +sweeps=0 leaves out the returning references
+  realtime watchdog_ns = 1.2 * MAX_CYCLES * CORE_PERIOD;
   int      errors = 0;
   int unsigned seed = 1;
   int unsigned random_state;
@@ -69,16 +71,45 @@ module switchover_tb;
     forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   end
 
+  // A reference stops after a rising edge, held low after its high phase or held high, and starts again
+  // with its next edge.
+  bit      ref_running [2];
+  bit      ref_stop_high [2];
+  realtime ref_rise [2];
+  realtime ref_fall [2];
+
   initial begin : reference_a
+    ref_running[0] = 1'b1;
     wait (clocks_ready);
     #(real'(next_random() % 1000) / 1000.0 * REF_A_PERIOD);
-    forever #(REF_A_PERIOD / 2.0) line_ref_a = ~line_ref_a;
+    #(REF_A_PERIOD / 2.0);
+    forever begin
+      wait (ref_running[0]);
+      ref_rise[0] = $realtime;
+      line_ref_a = 1'b1;
+      #(REF_A_PERIOD / 2.0);
+      if (!ref_running[0] && ref_stop_high[0]) wait (ref_running[0]);
+      ref_fall[0] = $realtime;
+      line_ref_a = 1'b0;
+      #(REF_A_PERIOD / 2.0);
+    end
   end
 
   initial begin : reference_b
+    ref_running[1] = 1'b1;
     wait (clocks_ready);
     #(real'(next_random() % 1000) / 1000.0 * ref_b_period);
-    forever #(ref_b_period / 2.0) line_ref_b = ~line_ref_b;
+    #(ref_b_period / 2.0);
+    forever begin
+      wait (ref_running[1]);
+      ref_rise[1] = $realtime;
+      line_ref_b = 1'b1;
+      #(ref_b_period / 2.0);
+      if (!ref_running[1] && ref_stop_high[1]) wait (ref_running[1]);
+      ref_fall[1] = $realtime;
+      line_ref_b = 1'b0;
+      #(ref_b_period / 2.0);
+    end
   end
 
   // SAMPLE BUS
@@ -87,6 +118,7 @@ module switchover_tb;
   logic [32:0] sample_memory [0:MAX_WORDS-1];
   int          sample_count = 0;
   longint      core_edges = 0;
+  realtime     core_edge_time = 0.0;
   longint      stream_base = 1 << 40;
   longint      packet_edge [$];          // in order, one a cycle
   logic [23:0] packet_word [$];
@@ -97,6 +129,7 @@ module switchover_tb;
     longint position;
     logic [32:0] word;
     core_edges++;
+    core_edge_time = $realtime;
     #(DRIVE_DELAY);
     position = core_edges + 1 - stream_base;
     word = '0;
@@ -148,6 +181,7 @@ module switchover_tb;
   // Every high and low phase after the release is judged at line_clk_out and at the
   // clock pin of one framer register on the line tree.
   bit      judging = 1'b0;
+  bit      sweeping = 1'b0;                // returning references, after the frames are judged
   realtime out_last_edge = -1.0;
   realtime out_last_rise = -1.0;
   realtime out_high = 1.0e9;
@@ -172,8 +206,9 @@ module switchover_tb;
   always @(line_clk_out) begin
     realtime now, phase;
     now = $realtime;
-    if (judging && line_clk_out !== 1'b0 && line_clk_out !== 1'b1) fail($sformatf("line_clk_out is %b", line_clk_out));
-    if (judging && out_last_edge >= 0.0) begin
+    if ((judging || sweeping) && line_clk_out !== 1'b0 && line_clk_out !== 1'b1)
+      fail($sformatf("line_clk_out is %b", line_clk_out));
+    if ((judging || sweeping) && out_last_edge >= 0.0) begin
       phase = now - out_last_edge;
       out_phases++;
       if (line_clk_out === 1'b0) begin
@@ -188,14 +223,15 @@ module switchover_tb;
       out_last_rise = now;
       line_rises++;
     end
-    if (judging) out_last_edge = now;
+    if (judging || sweeping) out_last_edge = now;
   end
 
   always @(line_flop_clk) begin
     realtime now, phase;
     now = $realtime;
-    if (judging && line_flop_clk !== 1'b0 && line_flop_clk !== 1'b1) fail($sformatf("framer clock pin is %b", line_flop_clk));
-    if (judging && pin_last_edge >= 0.0) begin
+    if ((judging || sweeping) && line_flop_clk !== 1'b0 && line_flop_clk !== 1'b1)
+      fail($sformatf("framer clock pin is %b", line_flop_clk));
+    if ((judging || sweeping) && pin_last_edge >= 0.0) begin
       phase = now - pin_last_edge;
       pin_phases++;
       if (line_flop_clk === 1'b0) begin
@@ -205,7 +241,7 @@ module switchover_tb;
       end
       if (phase < MIN_PHASE) fail($sformatf("framer clock pin %s phase of %0.3f ns", line_flop_clk ? "low" : "high", phase));
     end
-    if (judging) pin_last_edge = now;
+    if (judging || sweeping) pin_last_edge = now;
   end
 
   // FRAME RECEIVER
@@ -574,14 +610,277 @@ module switchover_tb;
     last_start = start;
   endtask
 
+  // RETURNING REFERENCES
+  // Once the frames are judged, the return of a stopped reference is stepped against the edge that takes a
+  // LINE_MODE packet, in the two sequences of the bench's ref_return and pending_return tests but with a
+  // coarser step and the stop level alternating from step to step. A pulse at line_clk_out is put down to a
+  // reference when it rises and falls within EDGE_REACH after that reference does. A pulse that is no whole
+  // pulse of a reference must start with one and last 16 core cycles, as a reference stopped high that is cut
+  // off when it counts as stopped. At a change of reference the line clock must stay low for a period of the
+  // new one, less 1 ns for the tree, and each step must end with three regular pulses of the selected
+  // reference within SWEEP_BOUND of its last packet and return.
+  localparam real EDGE_REACH = 4.0;
+  localparam real RETURN_FIRST = -140.0;
+  localparam real RETURN_LAST = 200.0;
+  localparam real PENDING_FIRST = -50.0;
+  localparam real PENDING_LAST = 400.0;
+  localparam int  RETURN_STOP_CYCLES = 21;
+  localparam int  PENDING_STOP_CYCLES = 22;
+  localparam int  SWEEP_HOLD_CYCLES = 25;
+  localparam int  SWEEP_RUNNING_CYCLES = 17;
+  localparam int  SWEEP_PULSES = 3;
+  localparam real SWEEP_BOUND = 600.0;
+  localparam real CHANGE_SLACK = 1.0;
+
+  real     sweep_step = 5.0;
+  string   sweep_name = "";
+  real     sweep_offset = 0.0;
+  int      sweep_target = 0;
+  int      sweep_source = -1;
+  int      sweep_candidate = -1;
+  realtime sweep_rise_at = -1.0;
+  realtime sweep_fall_at = -1.0;
+  realtime sweep_last_rise = -1.0;
+  realtime candidate_rise = -1.0;
+  int      sweep_run = 0;
+  int      sweep_changes = 0;
+  int      step_faults = 0;
+  string   step_fault = "";
+  int      sweep_steps = 0;
+  int      sweep_failed = 0;
+  string   sweep_failures = "";
+  realtime sweep_high = 1.0e9;
+  realtime sweep_low = 1.0e9;
+  longint  sweep_last_word = 0;
+  realtime sweep_back [2];
+  bit      sweep_stopped = 1'b0;
+
+  function automatic real ref_period(int which);
+    return (which == 1) ? ref_b_period : REF_A_PERIOD;
+  endfunction
+
+  function automatic string ref_name(int which);
+    return (which == 1) ? "B" : "A";
+  endfunction
+
+  function automatic realtime edge_time(longint edge_index);
+    return core_edge_time + real'(edge_index - core_edges) * CORE_PERIOD;
+  endfunction
+
+  function automatic void sweep_fault(string message);
+    if (step_faults == 0) step_fault = message;
+    step_faults++;
+  endfunction
+
+  always @(line_clk_out) if (sweeping) sweep_edge();
+
+  function automatic void sweep_edge();
+    realtime now = $realtime;
+    if (line_clk_out === 1'b1) begin
+      sweep_rise_at = now;
+      sweep_candidate = -1;
+      for (int r = 0; r < 2; r++)
+        if (ref_rise[r] <= now && ref_rise[r] >= now - EDGE_REACH &&
+            (sweep_candidate < 0 || ref_rise[r] > ref_rise[sweep_candidate])) sweep_candidate = r;
+      if (sweep_candidate >= 0) candidate_rise = ref_rise[sweep_candidate];
+      if (sweep_fall_at >= 0.0 && now - sweep_fall_at < sweep_low) sweep_low = now - sweep_fall_at;
+    end else if (line_clk_out === 1'b0 && sweep_rise_at >= 0.0) begin
+      sweep_pulse(sweep_rise_at, now);
+    end
+  endfunction
+
+  function automatic void sweep_pulse(realtime first, realtime last);
+    int  which = sweep_candidate;
+    real high = last - first;
+    bit  whole = which >= 0 && ref_rise[which] == candidate_rise && ref_fall[which] >= candidate_rise &&
+                 ref_fall[which] <= last && ref_fall[which] >= last - EDGE_REACH;
+
+    if (high < sweep_high) sweep_high = high;
+    if (!whole && (which < 0 || high < 16.0 * CORE_PERIOD))
+      sweep_fault($sformatf("pulse of %0.3f ns from %0.3f ns that is no whole pulse of either reference", high, first));
+    if (which >= 0 && sweep_source >= 0 && which != sweep_source) begin
+      sweep_changes++;
+      if (first - sweep_fall_at < ref_period(which) - CHANGE_SLACK)
+        sweep_fault($sformatf("reference %s follows reference %s after a low phase of %0.3f ns", ref_name(which),
+                              ref_name(sweep_source), first - sweep_fall_at));
+    end
+    if (whole && which == sweep_target && sweep_run > 0 && first - sweep_last_rise > 0.99 * ref_period(which) &&
+        first - sweep_last_rise < 1.01 * ref_period(which))
+      sweep_run++;
+    else
+      sweep_run = (whole && which == sweep_target) ? 1 : 0;
+    sweep_last_rise = first;
+    sweep_source = which;
+    sweep_fall_at = last;
+  endfunction
+
+  function automatic void step_begin(string name, real offset, int target);
+    sweep_name = name;
+    sweep_offset = offset;
+    sweep_target = target;
+    sweep_run = 0;
+    sweep_changes = 0;
+    step_faults = 0;
+    step_fault = "";
+  endfunction
+
+  function automatic void step_end(int changes);
+    if (sweep_changes > changes)
+      sweep_fault($sformatf("%0d changes of reference for %0d changes of LINE_MODE", sweep_changes, changes));
+    sweep_steps++;
+    if (step_faults == 0) return;
+    sweep_failed++;
+    fail($sformatf("%s, return at %0.2f ns: %s", sweep_name, sweep_offset, step_fault));
+  endfunction
+
+  function automatic realtime rise_before(int which, realtime limit);
+    return ref_rise[which] + ref_period(which) * $floor((limit - ref_rise[which]) / ref_period(which));
+  endfunction
+
+  task automatic stop_at_rise(int which, bit high, realtime rise);
+    if (rise - $realtime > 1.0) #(rise - $realtime - 1.0);
+    if (which == 1) @(posedge line_ref_b);
+    else @(posedge line_ref_a);
+    ref_stop_high[which] = high;
+    ref_running[which] = 1'b0;
+  endtask
+
+  task automatic place_packet(longint edge_index, int mode);
+    packet_edge.push_back(edge_index);
+    packet_word.push_back({4'd15, 4'd0, 16'(mode)});
+    next_free = edge_index + 1;
+  endtask
+
+  task automatic finish_step(realtime count_from, realtime last_event, int changes);
+    realtime deadline = last_event + SWEEP_BOUND;
+    if (count_from > $realtime) #(count_from - $realtime);
+    sweep_run = 0;
+    while (sweep_run < SWEEP_PULSES && $realtime < deadline) @(posedge core_clk);
+    if (sweep_run < SWEEP_PULSES) begin
+      sweep_fault($sformatf("line clock not regular on reference %s %0.0f ns after the last packet and the return",
+                            ref_name(sweep_target), SWEEP_BOUND));
+      deadline = $realtime + 2500.0;
+      while (sweep_run < SWEEP_PULSES && $realtime < deadline) @(posedge core_clk);
+      if (sweep_run < SWEEP_PULSES) sweep_stopped = 1'b1;
+    end
+    step_end(changes);
+  endtask
+
+  task automatic return_step(string name, int from, bit high, real offset);
+    int      to = 1 - from;
+    real     stop_span = real'(RETURN_STOP_CYCLES) * CORE_PERIOD;
+    realtime earliest_stop = $realtime;
+    realtime back;
+    longint  word = core_edges + 3;
+
+    step_begin(name, offset, to);
+    if (sweep_back[from] + real'(SWEEP_RUNNING_CYCLES) * CORE_PERIOD > earliest_stop)
+      earliest_stop = sweep_back[from] + real'(SWEEP_RUNNING_CYCLES) * CORE_PERIOD;
+    if (word < next_free) word = next_free;
+    if (word < sweep_last_word + SWEEP_HOLD_CYCLES) word = sweep_last_word + SWEEP_HOLD_CYCLES;
+    while (edge_time(word) + offset < earliest_stop + stop_span + ref_period(from) + 2.0 ||
+           edge_time(word) < sweep_back[to] + real'(SWEEP_RUNNING_CYCLES) * CORE_PERIOD) word++;
+    back = edge_time(word) + offset;
+    place_packet(word, to);
+    sweep_last_word = word;
+
+    stop_at_rise(from, high, rise_before(from, back - stop_span));
+    #(back - $realtime);
+    ref_running[from] = 1'b1;
+    sweep_back[from] = back;
+    wait (core_edges >= word);
+    finish_step($realtime, (edge_time(word) > back) ? edge_time(word) : back, 1);
+  endtask
+
+  task automatic pending_step(string name, bit high, real offset, int gap);
+    real     stop_span = real'(PENDING_STOP_CYCLES) * CORE_PERIOD;
+    realtime earliest_stop = $realtime;
+    realtime back;
+    realtime settled;
+    longint  first = core_edges + 3;
+
+    step_begin(name, offset, 0);
+    if (sweep_back[1] + real'(SWEEP_RUNNING_CYCLES) * CORE_PERIOD > earliest_stop)
+      earliest_stop = sweep_back[1] + real'(SWEEP_RUNNING_CYCLES) * CORE_PERIOD;
+    if (first < next_free) first = next_free;
+    if (first < sweep_last_word + SWEEP_HOLD_CYCLES) first = sweep_last_word + SWEEP_HOLD_CYCLES;
+    while (edge_time(first) < earliest_stop + stop_span + ref_b_period + 2.0) first++;
+    back = edge_time(first) + offset;
+    place_packet(first, 1);
+    place_packet(first + longint'(gap), 0);
+    sweep_last_word = first + longint'(gap);
+
+    stop_at_rise(1, high, rise_before(1, edge_time(first) - stop_span));
+    #(back - $realtime);
+    ref_running[1] = 1'b1;
+    sweep_back[1] = back;
+    wait (core_edges >= first + longint'(gap));
+    settled = edge_time(first) + real'(SWEEP_HOLD_CYCLES) * CORE_PERIOD;
+    finish_step((settled > back) ? settled : back,
+                (edge_time(first + longint'(gap)) > back) ? edge_time(first + longint'(gap)) : back, 2);
+  endtask
+
+  task automatic sweep_report(string title, int failed_before);
+    $display("%s: %0d steps of %0.2f ns, %0d failed, shortest high phase %0.3f ns, shortest low phase %0.3f ns",
+             title, sweep_steps, sweep_step, sweep_failed - failed_before, sweep_high, sweep_low);
+    sweep_steps = 0;
+    sweep_high = 1.0e9;
+    sweep_low = 1.0e9;
+  endtask
+
+  task automatic returning_references();
+    int steps_a = int'((RETURN_LAST - RETURN_FIRST) / sweep_step) + 1;
+    int steps_b = int'((PENDING_LAST - PENDING_FIRST) / sweep_step) + 1;
+    int failed_a;
+    watchdog_ns = $realtime + real'(2 * steps_a + steps_b + 10) * 200.0 * CORE_PERIOD;
+
+    // Both sequences start in line mode A
+    if (switches > 0 && switch_mode[switches - 1] == 1) begin
+      place_packet((core_edges + 3 > next_free) ? core_edges + 3 : next_free, 0);
+      repeat (400) @(posedge core_clk);
+    end
+    sweeping = 1'b1;
+    sweep_source = -1;
+    sweep_rise_at = -1.0;
+    sweep_fall_at = -1.0;
+    sweep_last_word = core_edges;
+    sweep_back[0] = $realtime;
+    sweep_back[1] = $realtime;
+    for (int k = 0; k < steps_a && !sweep_stopped; k++) begin
+      real offset;
+      offset = RETURN_FIRST + real'(k) * sweep_step;
+      if (k % 2 == 0) begin
+        return_step("A stopped low, LINE_MODE 1", 0, 1'b0, offset);
+        if (!sweep_stopped) return_step("B stopped high, LINE_MODE 0", 1, 1'b1, offset);
+      end else begin
+        return_step("A stopped high, LINE_MODE 1", 0, 1'b1, offset);
+        if (!sweep_stopped) return_step("B stopped low, LINE_MODE 0", 1, 1'b0, offset);
+      end
+    end
+    failed_a = sweep_failed;
+    sweep_report("switch away from a returning reference", 0);
+    for (int k = 0; k < steps_b && !sweep_stopped; k++) begin
+      real offset;
+      offset = PENDING_FIRST + real'(k) * sweep_step;
+      if (k % 2 == 0) pending_step("B stopped low, LINE_MODE 1 and 0", 1'b0, offset, 2 + k % 5);
+      else pending_step("B stopped high, LINE_MODE 1 and 0", 1'b1, offset, 2 + k % 5);
+    end
+    sweep_report("switch back while B is pending", failed_a);
+    if (sweep_stopped) fail("returning references: the line clock never settled again, so the sweep ended");
+    sweeping = 1'b0;
+  endtask
+
   // RUN
   initial begin
     longint spacing;
     string  text;
     int     least;
+    int     sweeps;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ref_b_period_ns=%f", ref_b_period));
     void'($value$plusargs("switches=%d", switch_count));
+    void'($value$plusargs("sweep_step_ns=%f", sweep_step));
+    if ($value$plusargs("sweeps=%d", sweeps)) sweep_wanted = sweeps != 0;
     if (switch_count < 1 || switch_count > SWITCHES) switch_count = SWITCHES;
     random_state = 32'h2545_f491 ^ (seed * 32'h9E37_79B9);
     if ($value$plusargs("sdf=%s", sdf_file)) $sdf_annotate(sdf_file, dut);
@@ -660,14 +959,16 @@ module switchover_tb;
     foreach (interval_frames[k])
       if (interval_frames[k] < 2) fail($sformatf("%0d good frames after switch %0d", interval_frames[k], k));
     if (pin_phases < 1000) fail($sformatf("only %0d phases at the framer clock pin", pin_phases));
+    if (sweep_wanted) returning_references();
     if (errors == 0) $display("CHECK switchover PASS");
     else $display("CHECK switchover FAIL: %0d errors", errors);
     $finish;
   end
 
-  // Watchdog in simulated time
+  // Watchdog in simulated time, moved on when the sweeps start
   initial begin
-    #(1.2 * MAX_CYCLES * CORE_PERIOD);
+    #(watchdog_ns);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     $display("CHECK switchover FAIL: watchdog at %0.0f ns", $realtime);
     $finish;
   end

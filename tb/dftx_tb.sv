@@ -188,6 +188,10 @@ module dftx_tb;
   realtime ref_a_since = 0.0;
   realtime ref_b_since = 0.0;
   longint  ref_a_rises = 0;
+  realtime ref_a_rise_time = -1.0;       // latest edges, for the sweeps of returning references
+  realtime ref_a_fall_time = -1.0;
+  realtime ref_b_rise_time = -1.0;
+  realtime ref_b_fall_time = -1.0;
 
   initial begin : core_clock
     wait (clocks_ready);
@@ -206,9 +210,11 @@ module dftx_tb;
     forever begin
       wait (ref_a_running);
       ref_a_rises++;
+      ref_a_rise_time = $realtime;
       line_ref_a = 1'b1;
       #(REF_A_PERIOD / 2.0);
       if (!ref_a_running && ref_a_stop_high) wait (ref_a_running);
+      ref_a_fall_time = $realtime;
       line_ref_a = 1'b0;
       #(REF_A_PERIOD / 2.0);
     end
@@ -219,9 +225,11 @@ module dftx_tb;
     #(random_fraction() * REF_B_PERIOD);
     forever begin
       wait (ref_b_running);
+      ref_b_rise_time = $realtime;
       line_ref_b = 1'b1;
       #(REF_B_PERIOD / 2.0);
       if (!ref_b_running && ref_b_stop_high) wait (ref_b_running);
+      ref_b_fall_time = $realtime;
       line_ref_b = 1'b0;
       #(REF_B_PERIOD / 2.0);
     end
@@ -2018,6 +2026,379 @@ module dftx_tb;
                      level ? "high" : "low"));
   endtask
 
+  // RETURNING REFERENCES
+  // The return of a stopped reference is stepped against the edge that takes a LINE_MODE packet. Every pulse
+  // of line_clk_out in a sweep is put down to the reference that was high all through it, and a pulse that
+  // neither covers alone came through both sides at once. A step starts with the line clock regular on the
+  // selected reference, and its packets and stop come only once the select hold of the last packet is over
+  // and a reference that returned in the step before has run for 17 core cycles.
+  localparam real SWEEP_STEP = 0.25;
+  localparam real RETURN_FIRST = -140.0;           // return against the edge that takes the packet
+  localparam real RETURN_LAST = 200.0;
+  localparam real PENDING_FIRST = -50.0;           // return against the edge that takes the first packet
+  localparam real PENDING_LAST = 400.0;
+  localparam int  RETURN_STOP_CYCLES = 21;         // last rising edge to the return
+  localparam int  PENDING_STOP_CYCLES = 22;        // last rising edge to the first packet
+  localparam int  SWEEP_HOLD_CYCLES = 25;          // write latency and select hold
+  localparam int  SWEEP_RUNNING_CYCLES = 17;
+  localparam int  SWEEP_PULSES = 3;                // regular pulses of the selected reference that end a step
+  localparam real SWEEP_BOUND = 600.0;
+  localparam real PHASE_TOLERANCE = 0.001;
+  localparam int  SWEEP_PRINTED = 40;              // failing steps printed in full per sweep
+  localparam int  SWEEP_VARIANTS = 6;
+
+  string   sweep_name [SWEEP_VARIANTS];
+  int      sweep_steps [SWEEP_VARIANTS];
+  int      sweep_failed [SWEEP_VARIANTS];
+  real     sweep_first [SWEEP_VARIANTS];         // first and last return of the sweep
+  real     sweep_last [SWEEP_VARIANTS];
+  real     sweep_high [SWEEP_VARIANTS];          // shortest phases and the returns they came with
+  real     sweep_high_at [SWEEP_VARIANTS];
+  real     sweep_low [SWEEP_VARIANTS];
+  real     sweep_low_at [SWEEP_VARIANTS];
+  bit      sweep_range_open [SWEEP_VARIANTS];
+  int      sweep_range_step [SWEEP_VARIANTS];    // last failing step of the open range
+  real     sweep_range_from [SWEEP_VARIANTS];
+  real     sweep_range_to [SWEEP_VARIANTS];
+  string   sweep_ranges [SWEEP_VARIANTS];
+
+  bit      sweep_on = 1'b0;
+  bit      sweep_stopped = 1'b0;                 // a step never settled, so the sweep ends
+  int      sweep_variant = 0;
+  real     sweep_offset = 0.0;
+  int      sweep_target = 0;                     // reference the step must end on
+  int      sweep_source = -1;                    // reference of the last pulse, -1 when unknown
+  realtime sweep_rise = -1.0;
+  realtime sweep_fall = -1.0;
+  realtime sweep_last_rise = -1.0;
+  int      sweep_run = 0;                        // regular whole pulses of the target in a row
+  int      sweep_changes = 0;                    // changes of reference within the step
+  int      step_faults = 0;
+  string   step_fault = "";
+  longint  sweep_last_word = 0;
+  realtime sweep_back [2];                       // latest return of each reference
+
+  function automatic real ref_period(int which);
+    return (which == 1) ? REF_B_PERIOD : REF_A_PERIOD;
+  endfunction
+
+  function automatic string ref_name(int which);
+    return (which == 1) ? "B" : "A";
+  endfunction
+
+  // Half a period of the reference, and never under 6.0 ns
+  function automatic real least_phase(int which);
+    if (which < 0 || ref_period(which) / 2.0 < MIN_PHASE) return MIN_PHASE;
+    return ref_period(which) / 2.0;
+  endfunction
+
+  function automatic string signed_ns(real value);
+    return (value < 0.0) ? $sformatf("%0.2f ns", value) : $sformatf("+%0.2f ns", value);
+  endfunction
+
+  function automatic realtime edge_time(longint edge_index);
+    return core_edge_time + real'(edge_index - core_edges) * core_period;
+  endfunction
+
+  // A sweep can fail in hundreds of steps, so its errors are printed past the limit of fail()
+  function automatic void sweep_error(string message);
+    error_count++;
+    $display("[%0.3f ns] ERROR %s%s", $realtime, test_label(), message);
+  endfunction
+
+  function automatic void sweep_fault(string message);
+    if (step_faults == 0) step_fault = message;
+    step_faults++;
+  endfunction
+
+  function automatic void note_sweep_phase(bit high, real phase);
+    if (high && phase < sweep_high[sweep_variant]) begin
+      sweep_high[sweep_variant] = phase;
+      sweep_high_at[sweep_variant] = sweep_offset;
+    end
+    if (!high && phase < sweep_low[sweep_variant]) begin
+      sweep_low[sweep_variant] = phase;
+      sweep_low_at[sweep_variant] = sweep_offset;
+    end
+  endfunction
+
+  always @(line_clk_out) if (sweep_on) sweep_edge();
+
+  function automatic void sweep_edge();
+    if (line_clk_out === 1'b1) sweep_rise = $realtime;
+    else if (line_clk_out === 1'b0 && sweep_rise >= 0.0) sweep_pulse(sweep_rise, $realtime);
+  endfunction
+
+  // A reference covers a pulse when it rose at or before the pulse's start and had not fallen before its end.
+  // Where both cover it, the later rise is taken.
+  function automatic void sweep_pulse(realtime first, realtime last);
+    real high = last - first;
+    bit  on_a = ref_a_rise_time <= first && (line_ref_a === 1'b1 || ref_a_fall_time >= last);
+    bit  on_b = ref_b_rise_time <= first && (line_ref_b === 1'b1 || ref_b_fall_time >= last);
+    int  source = -1;
+    bit  whole;
+
+    if (on_a && on_b) source = (ref_a_rise_time >= ref_b_rise_time) ? 0 : 1;
+    else if (on_a) source = 0;
+    else if (on_b) source = 1;
+    note_sweep_phase(1'b1, high);
+    if (source < 0)
+      sweep_fault($sformatf("high phase of %0.3f ns that neither reference covers alone", high));
+    else if (high < least_phase(source) - PHASE_TOLERANCE)
+      sweep_fault($sformatf("high phase of %0.3f ns on reference %s", high, ref_name(source)));
+
+    // At a change of reference the new side opens only after the old one has closed, so the line clock stays
+    // low for at least a period of the new reference.
+    if (sweep_fall >= 0.0) begin
+      real low = first - sweep_fall;
+      note_sweep_phase(1'b0, low);
+      if (source >= 0 && sweep_source >= 0 && source != sweep_source) begin
+        sweep_changes++;
+        if (low < ref_period(source) - PHASE_TOLERANCE)
+          sweep_fault($sformatf("reference %s follows reference %s after a low phase of %0.3f ns", ref_name(source),
+                                ref_name(sweep_source), low));
+      end else if (low < least_phase((source == sweep_source) ? source : -1) - PHASE_TOLERANCE) begin
+        sweep_fault($sformatf("low phase of %0.3f ns", low));
+      end
+    end
+
+    whole = source == sweep_target && high >= least_phase(source) - PHASE_TOLERANCE;
+    if (whole && sweep_run > 0 && first - sweep_last_rise > 0.99 * ref_period(source) &&
+        first - sweep_last_rise < 1.01 * ref_period(source))
+      sweep_run++;
+    else
+      sweep_run = whole ? 1 : 0;
+    sweep_last_rise = first;
+    sweep_source = source;
+    sweep_fall = last;
+  endfunction
+
+  function automatic void sweep_setup(int variant, string name);
+    sweep_name[variant] = name;
+    sweep_steps[variant] = 0;
+    sweep_failed[variant] = 0;
+    sweep_high[variant] = UNBOUNDED;
+    sweep_low[variant] = UNBOUNDED;
+    sweep_range_open[variant] = 1'b0;
+    sweep_ranges[variant] = "";
+  endfunction
+
+  function automatic void sweep_begin();
+    sweep_on = 1'b1;
+    sweep_stopped = 1'b0;
+    sweep_rise = -1.0;
+    sweep_fall = -1.0;
+    sweep_source = -1;
+    sweep_last_word = core_edges;
+    sweep_back[0] = $realtime;
+    sweep_back[1] = $realtime;
+  endfunction
+
+  function automatic void step_begin(int variant, real offset, int target);
+    sweep_variant = variant;
+    sweep_offset = offset;
+    sweep_target = target;
+    sweep_run = 0;
+    sweep_changes = 0;
+    step_faults = 0;
+    step_fault = "";
+    if (sweep_steps[variant] == 0) sweep_first[variant] = offset;
+    sweep_last[variant] = offset;
+  endfunction
+
+  function automatic string range_text(real from, real to);
+    return (from == to) ? signed_ns(from) : {signed_ns(from), " to ", signed_ns(to)};
+  endfunction
+
+  function automatic void close_range(int variant);
+    if (!sweep_range_open[variant]) return;
+    if (sweep_ranges[variant] != "") sweep_ranges[variant] = {sweep_ranges[variant], ", "};
+    sweep_ranges[variant] = {sweep_ranges[variant], range_text(sweep_range_from[variant], sweep_range_to[variant])};
+    sweep_range_open[variant] = 1'b0;
+  endfunction
+
+  // Both references may show in a step only as often as its packets change LINE_MODE
+  function automatic void step_end(int changes);
+    int v = sweep_variant;
+    int index = sweep_steps[v];
+    if (sweep_changes > changes)
+      sweep_fault($sformatf("%0d changes of reference for %0d changes of LINE_MODE", sweep_changes, changes));
+    sweep_steps[v]++;
+    if (step_faults == 0) return;
+    sweep_failed[v]++;
+    if (!sweep_range_open[v] || sweep_range_step[v] != index - 1) begin
+      close_range(v);
+      sweep_range_from[v] = sweep_offset;
+    end
+    sweep_range_open[v] = 1'b1;
+    sweep_range_step[v] = index;
+    sweep_range_to[v] = sweep_offset;
+    if (sweep_failed[v] <= SWEEP_PRINTED)
+      sweep_error($sformatf("%s, step %0d, return at %s: %s%s", sweep_name[v], index, signed_ns(sweep_offset),
+                            step_fault, (step_faults > 1) ? $sformatf(" (%0d faults in the step)", step_faults) : ""));
+    else
+      error_count++;
+  endfunction
+
+  function automatic void sweep_summary(int v);
+    close_range(v);
+    if (sweep_steps[v] == 0) begin
+      $display("[%0.3f ns] %s: no step taken", $realtime, sweep_name[v]);
+      return;
+    end
+    $display("[%0.3f ns] %s: %0d steps of %0.2f ns, return at %s to %s, shortest high phase %0.3f ns (return at %s), shortest low phase %0.3f ns (return at %s), %0d steps failed",
+             $realtime, sweep_name[v], sweep_steps[v], SWEEP_STEP, signed_ns(sweep_first[v]), signed_ns(sweep_last[v]),
+             sweep_high[v], signed_ns(sweep_high_at[v]), sweep_low[v], signed_ns(sweep_low_at[v]), sweep_failed[v]);
+    if (sweep_failed[v] > 0)
+      sweep_error($sformatf("%s: %0d of %0d steps failed, with the return at %s", sweep_name[v], sweep_failed[v],
+                            sweep_steps[v], sweep_ranges[v]));
+  endfunction
+
+  // Latest rising edge of a running reference at or before a time
+  function automatic realtime rise_before(int which, realtime limit);
+    realtime last = (which == 1) ? ref_b_rise_time : ref_a_rise_time;
+    return last + ref_period(which) * $floor((limit - last) / ref_period(which));
+  endfunction
+
+  task automatic stop_at_rise(int which, bit high, realtime rise);
+    if (rise - $realtime > 1.0) #(rise - $realtime - 1.0);
+    if (which == 1) @(posedge line_ref_b);
+    else @(posedge line_ref_a);
+    stop_reference(which, high);
+  endtask
+
+  // The line clock must run regularly on the selected reference within SWEEP_BOUND of the later of the last
+  // packet and the return. The bound covers 9 cycles until a write is seen, the 16-cycle hold, 16 cycles until
+  // the old reference counts as stopped, three cycles of each reference (357 ns and 87 ns) and the pulses
+  // counted. Pulses count from count_from, after which the select can move no more.
+  task automatic finish_step(realtime count_from, realtime last_event, int changes);
+    realtime deadline = last_event + SWEEP_BOUND;
+    if (count_from > $realtime) #(count_from - $realtime);
+    sweep_run = 0;
+    while (sweep_run < SWEEP_PULSES && $realtime < deadline) @(core_step);
+    if (sweep_run < SWEEP_PULSES) begin
+      sweep_fault($sformatf("line clock not regular on reference %s %0.0f ns after the last packet and the return",
+                            ref_name(sweep_target), SWEEP_BOUND));
+      deadline = $realtime + SETTLE_NS;
+      while (sweep_run < SWEEP_PULSES && $realtime < deadline) @(core_step);
+      if (sweep_run < SWEEP_PULSES) sweep_stopped = 1'b1;
+    end
+    step_end(changes);
+  endtask
+
+  // The selected reference stops and returns offset after the edge that takes a packet selecting the other one
+  task automatic return_step(int variant, int from, bit high, real offset);
+    int      to = 1 - from;
+    real     stop_span = real'(RETURN_STOP_CYCLES) * core_period;
+    realtime earliest_stop = $realtime;
+    realtime back;
+    longint  word = core_edges + 3;
+
+    step_begin(variant, offset, to);
+    if (sweep_back[from] + real'(SWEEP_RUNNING_CYCLES) * core_period > earliest_stop)
+      earliest_stop = sweep_back[from] + real'(SWEEP_RUNNING_CYCLES) * core_period;
+    if (word < sweep_last_word + SWEEP_HOLD_CYCLES) word = sweep_last_word + SWEEP_HOLD_CYCLES;
+    while (edge_time(word) + offset < earliest_stop + stop_span + ref_period(from) + 2.0 ||
+           edge_time(word) < sweep_back[to] + real'(SWEEP_RUNNING_CYCLES) * core_period) word++;
+    back = edge_time(word) + offset;
+    overlay_packet[word] = packet(15, 0, to);
+    overlay_next = word + 1;
+    sweep_last_word = word;
+
+    stop_at_rise(from, high, rise_before(from, back - stop_span));
+    #(back - $realtime);
+    start_reference(from);
+    sweep_back[from] = back;
+    wait_edge(word);
+    finish_step($realtime, (edge_time(word) > back) ? edge_time(word) : back, 1);
+  endtask
+
+  // In line mode A, B stops before a packet selects it, a second packet gap cycles later selects A again, and
+  // B returns offset after the edge that takes the first
+  task automatic pending_step(int variant, bit high, real offset, int gap);
+    real     stop_span = real'(PENDING_STOP_CYCLES) * core_period;
+    realtime earliest_stop = $realtime;
+    realtime back;
+    longint  first = core_edges + 3;
+
+    step_begin(variant, offset, 0);
+    if (sweep_back[1] + real'(SWEEP_RUNNING_CYCLES) * core_period > earliest_stop)
+      earliest_stop = sweep_back[1] + real'(SWEEP_RUNNING_CYCLES) * core_period;
+    if (first < sweep_last_word + SWEEP_HOLD_CYCLES) first = sweep_last_word + SWEEP_HOLD_CYCLES;
+    while (edge_time(first) < earliest_stop + stop_span + REF_B_PERIOD + 2.0) first++;
+    back = edge_time(first) + offset;
+    overlay_packet[first] = packet(15, 0, 1);
+    overlay_packet[first + longint'(gap)] = packet(15, 0, 0);
+    overlay_next = first + longint'(gap) + 1;
+    sweep_last_word = first + longint'(gap);
+
+    stop_at_rise(1, high, rise_before(1, edge_time(first) - stop_span));
+    #(back - $realtime);
+    start_reference(1);
+    sweep_back[1] = back;
+    wait_edge(first + longint'(gap));
+
+    // The step ends on A, where it started, so pulses count only once both packets have passed the hold
+    begin
+      realtime settled = edge_time(first) + real'(SWEEP_HOLD_CYCLES) * core_period;
+      realtime last_event = (edge_time(first + longint'(gap)) > back) ? edge_time(first + longint'(gap)) : back;
+      finish_step((settled > back) ? settled : back, last_event, 2);
+    end
+  endtask
+
+  // Reset with the bus idle. Only the sweeps' packets advance the channels, so no channel is held to a lock.
+  task automatic start_idle(longint cycles);
+    require_locked = 1'b0;
+    require_settled = 1'b0;
+    run_limit_cycles = core_edges + cycles;
+    rst_n = 1'b0;
+    wait_cycles(12);
+    @(core_step);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    wait_cycles(300);
+  endtask
+
+  // Each return is taken with A stopped while selected and B selected by the packet, then the other way round,
+  // first with both stopped low and then with both stopped high.
+  task automatic test_ref_return();
+    int steps = int'((RETURN_LAST - RETURN_FIRST) / SWEEP_STEP) + 1;
+    start_idle(1500000);
+    sweep_setup(0, "A stopped low, LINE_MODE 1");
+    sweep_setup(1, "B stopped low, LINE_MODE 0");
+    sweep_setup(2, "A stopped high, LINE_MODE 1");
+    sweep_setup(3, "B stopped high, LINE_MODE 0");
+    sweep_begin();
+    for (int k = 0; k < 2 * steps && !sweep_stopped; k++) begin
+      bit  high;
+      real offset;
+      high = k >= steps;
+      offset = RETURN_FIRST + real'(k % steps) * SWEEP_STEP;
+      return_step(high ? 2 : 0, 0, high, offset);
+      if (!sweep_stopped) return_step(high ? 3 : 1, 1, high, offset);
+    end
+    sweep_on = 1'b0;
+    if (sweep_stopped) sweep_error("sweep ended early: the line clock never settled again on the selected reference");
+    for (int v = 0; v < 4; v++) sweep_summary(v);
+    wait_cycles(800);
+  endtask
+
+  // B is stopped low in the first sweep and high in the second, and the gap between the packets runs from 2 to
+  // 6 cycles from step to step.
+  task automatic test_pending_return();
+    int steps = int'((PENDING_LAST - PENDING_FIRST) / SWEEP_STEP) + 1;
+    start_idle(1500000);
+    sweep_setup(4, "B stopped low, LINE_MODE 1 and 0");
+    sweep_setup(5, "B stopped high, LINE_MODE 1 and 0");
+    sweep_begin();
+    for (int k = 0; k < 2 * steps && !sweep_stopped; k++)
+      pending_step((k < steps) ? 4 : 5, k >= steps, PENDING_FIRST + real'(k % steps) * SWEEP_STEP, 2 + k % 5);
+    sweep_on = 1'b0;
+    if (sweep_stopped) sweep_error("sweep ended early: the line clock never settled again on reference A");
+    for (int v = 4; v < 6; v++) sweep_summary(v);
+    wait_cycles(800);
+  endtask
+
   // The first pulse is released so that a packet lands on the first edge that takes words.
   task automatic test_reset();
     start_traffic("workload", random_range(0, 7));
@@ -2988,6 +3369,9 @@ module dftx_tb;
     overflow_seen = '0;
     underflow_seen = '0;
     guard_active = 1'b0;
+    sweep_on = 1'b0;
+    require_locked = 1'b1;
+    require_settled = 1'b1;
     window_enabled = 1'b0;
     window_state = 0;
     realign_count = 0;
@@ -3016,6 +3400,8 @@ module dftx_tb;
       "reset":        test_reset();
       "reset_early":  test_reset_early();
       "line_reset":   test_line_reset();
+      "ref_return":   test_ref_return();
+      "pending_return": test_pending_return();
       "config":       test_config();
       "slot_error":   test_slot_error();
       "restart":      test_restart();
@@ -3045,7 +3431,7 @@ module dftx_tb;
 
     // Runs of several tests
     case (test_name)
-      "stopped_references": run_tests = '{"stopped_ref", "line_reset"};
+      "stopped_references": run_tests = '{"stopped_ref", "line_reset", "ref_return", "pending_return"};
       "rates":              run_tests = '{"increment", "mixed"};
       "acquisition":        run_tests = '{"reset_early", "restart", "weak_draw"};
       default:              run_tests = '{test_name};

@@ -36,3 +36,10 @@ module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input 
   always_latch if (!CLK) enable = GATE | SCE;
   assign GCLK = CLK & enable;
 endmodule
+
+// Latch open while GATE_N is low
+module sg13g2_dllrq_1 (output logic Q, input wire D, input wire GATE_N, input wire RESET_B);
+  always_latch
+    if (!RESET_B) Q = 1'b0;
+    else if (!GATE_N) Q = D;
+endmodule
