@@ -216,7 +216,7 @@ We keep ``INCREMENT`` at the symbol rate of the loop, and do not use it from the
 
 - The two strobes of a symbol are stepped with the same ``w``, so the mid-point lies halfway between the symbol strobes, as the Gardner error assumes. The proportional term is limited by the room ``0x10000 - INCREMENT`` of the ``INCREMENT`` it is added to, so ``INCREMENT + p`` stays within 1.0. Forming ``w`` at every slot would put that sum and its limit in front of the accumulator, in the stage that closes the loop within one revolution.
 - On a running channel the new value comes at most one symbol of the channel's time later. For a trim of 100 ppm that moves the timing by less than 10^-3 of a symbol. A large rate change moves it by a fraction of a symbol, which the timing loop must pull in anyway, because the samples do not change rate at the word that writes the register.
-- ``INCREMENT`` and ``RECIPROCAL`` are written by two words, so with either rule some strobes are stepped with one value and placed by ``a·r`` with the other. With both words in the channel's own slots they lie in the slots from the second word up to the channel's first symbol interpolant at or after the first word, and each interpolant is placed wrong by at most about the relative change of the rate, as a fraction of a sample. For ``w`` above one half these strobes lie within six samples of the words, where the decisions are excused and ``f`` and ``θ`` do not move (see Carrier recovery).
+- ``INCREMENT`` and ``RECIPROCAL`` are written by two words, so with either rule some strobes are stepped with one value and placed by ``a·r`` with the other. With both words in the channel's own slots they lie in the slots from the second word up to the channel's first symbol interpolant at or after the first word, and each interpolant is placed wrong by at most about the relative change of the rate, as a fraction of a sample. For ``w`` above one half a symbol interpolant comes at most three samples after the first word, so every one of these strobes has a repeated sample in its six-sample history. Their decisions are excused, and neither the timing loop nor ``f`` and ``θ`` take anything from them (see Timing recovery and Carrier recovery).
 - A channel that is idle after reset and gets its ``INCREMENT`` after its first slot steps its first symbol with the earlier value, 0xFEAA after reset. This changes only its starting timing phase, which is arbitrary in any case, and acquisition covers it. A channel that must step with its own value from its first word needs ``INCREMENT`` written no later than four cycles after that first slot, for example by the first words after reset.
 
 Channel registers
@@ -309,6 +309,7 @@ Timing recovery
   Every constant has at most three nonzero signed digits, so the coefficients take adds and shifts only. The DC gain is 252/256, which the gain loop absorbs.
 - Strobes alternate between symbol interpolants and mid-point interpolants. On each symbol interpolant ``y_k`` the Gardner error is ``e = Re{ y_mid · conj(y_k - y_(k-1)) }``, computed from operands rounded to 8 bits. It is positive when the interpolants are late.
 - The loop filter is proportional and integral: ``w = INCREMENT + p + s``, where ``p = e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` and ``s`` accumulates ``e·2^-ki``, both in units of 2^-16 of ``w`` (``s`` carries eight more fractional bits). ``w`` is clamped to 0 to 1.0. ``s`` keeps its old value only when ``INCREMENT + s`` with the new ``s`` lies outside 0 to 1.0, so a clamp that the proportional term causes does not hold ``s``. ``w`` is formed at each symbol interpolant and holds between them (see Configuration words for when ``INCREMENT`` enters it). The symmetric limit keeps the clamp from cutting off one side of the detector noise near the top symbol rate, which would bias the timing late.
+- An interpolant is formed over a repeated sample when its six-sample history holds a configuration word or a dropped word in the channel's slot. When any of ``y_k``, ``y_mid`` and ``y_(k-1)`` was formed over a repeated sample, ``e`` is taken as 0. ``w`` is then ``INCREMENT + s``, and ``s`` keeps its value. Such an error carries no timing information, and the settled loop would need tens of symbols to remove the few hundredths of a symbol that it can move the timing.
 - Over the first 384 symbol interpolants after reset or restart, the channel checks whether its symbol strobes sit between the symbols. Each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol interpolant ``y`` and the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. Only the first block whose sum is above 0 slips, and later blocks of the same acquisition do not. This takes the loop off its unstable point, where it can otherwise rest for most of acquisition.
 - Acquisition of the timing loop. Over the first 384 symbol interpolants after reset or restart, ``s`` stays at 0. Over the first 512, the proportional shift is ``min(kp, 3)``, and the written ``kp`` is used from the 513th on. ``TIMING_GAIN`` is read at every symbol, as at every other point.
 - From the 1,025th symbol interpolant after reset or restart, ``s`` accumulates ``e·2^-(ki+1)`` (``ki + 1`` at most 15), which narrows the settled loop.
@@ -327,7 +328,7 @@ Each symbol interpolant ``y`` becomes ``z = g · y · e^(-jθ)`` on the 12-bit s
 - A symbol interpolant whose six-sample history holds a repeated sample (a configuration word or a dropped word in the channel's slot within its last six samples) moves neither ``f`` nor ``θ``, in steering or in tracking. Such symbols can lie far outside the constellation, and their phase errors would otherwise drive the frequency integrator away. The symbol is still decided and delivered, and the gain loop is updated as usual.
 - Both loops close within one revolution of the slot ring. Writing a register does not restart acquisition.
 
-A channel is locked 1,500 symbols after reset or restart at the latest. Most channels lock within 600 symbols, and the latest lock in the reference model's restart sweeps is 835 symbols. Over start phases round the whole circle the model locked all 20,304 channels, the latest at symbol 713 (release 1.0: 20,282, the latest at 1,400). Timing start phases are not covered by that sweep, and at a written timing ``kp`` of 5 or more some starts lock late (reference model note, Timing start phases, and Design review, R6.1). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the few symbols next to a configuration word or dropped word in the channel's slot.
+A channel is locked 1,500 symbols after reset or restart at the latest. Most channels lock within 600 symbols, and the latest lock in the reference model's restart sweeps is 835 symbols. Over start phases round the whole circle the model locked all 20,304 channels, the latest at symbol 713 (release 1.0: 20,282, the latest at 1,400). Timing start phases are not covered by that sweep, and at a written timing ``kp`` of 5 or more some starts lock late (reference model note, Timing start phases, and Design review, R6.1). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the symbols whose six-sample history holds a repeated sample (a configuration word or dropped word in the channel's slot).
 
 ``θ`` starts from 0 at reset and at every restart. The carrier phase of a channel against the block's can be anywhere on the circle, and the steering brings ``θ`` within a few degrees of the nearest multiple of 90 degrees from it, so the decided constellation can come out turned by 0, 90, 180 or 270 degrees. The turn is fixed from lock to the next reset or restart, and can differ after it. With ``m = L/2`` and the Gray-coded level indices ``g_I`` and ``g_Q`` of the channel's own constellation, the containers are then these:
 

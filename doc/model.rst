@@ -229,6 +229,8 @@ Timing loop
 
 The Gardner detector, its 8-bit operands, the PI filter, the clamp of ``w`` to 0 to 1.0 and the integrator hold are as in the interface note. The proportional term ``e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` before the sum. At ``INCREMENT`` 0xFEAA only 342 LSB are left above ``w``, and without the limit the clamp of ``w`` cuts off the positive half of the Gardner self-noise and leaves the timing late. With ``kp`` = 3 that bias reached 0.06 symbol at 1130 LSB, which costs most of the 256-QAM margin. ``kp`` = 4 is unbiased without the limit but acquires too slowly for 512 symbols.
 
+A configuration word or dropped word in the channel's slot repeats the newest sample, and every interpolant whose six-sample history holds that sample is flagged. The mid-point and the previous symbol keep their flags as long as they are stored for the Gardner error. When the symbol, the stored mid-point or the previous symbol is flagged, the error counts as 0, so ``w`` is ``INCREMENT + s`` and ``s`` does not change. Such an error carries no timing information. Taken as it comes, it can move the timing of a settled channel by up to 0.05 symbol, which the loop at the narrowed gains needs tens of symbols to remove, and it can cost decisions up to about 60 symbols after the words. Holding ``w`` at its last value instead keeps the last proportional term for these symbols and loses far more decisions. The gain loop still runs on them (see Repeated samples in acquisition).
+
 The timing loop acquires as follows:
 
 - Over the first 384 symbols after reset or restart, the slip window, ``s`` is held at 0 and only the proportional term pulls in.
@@ -294,7 +296,7 @@ The widths below are for ``DSP_WIDTH`` = 12 and scale with it.
      - 17 bits unsigned
      - exact
 
-The timing loop takes ``s + e·2^-ki`` as the candidate integrator, or ``s`` over the first 384 symbols. ``w`` built from the candidate is clamped to 0 to 1.0, and ``s`` keeps its old value when ``INCREMENT`` plus the candidate lies outside that range. The carrier loop updates ``f`` first and adds the new ``f`` to ``theta``. ``z``, the gain and the phase of a symbol are computed with the gain and phase left by the previous symbol. The first strobe after reset is a symbol interpolant. A configuration word, or a word with a wrong slot, advances the channel with the newest sample repeated. A slot without a word leaves the channel untouched.
+The timing loop takes ``s + e·2^-ki`` as the candidate integrator, or ``s`` over the first 384 symbols, with ``e`` at 0 for a symbol whose error uses a flagged interpolant. ``w`` built from the candidate is clamped to 0 to 1.0, and ``s`` keeps its old value when ``INCREMENT`` plus the candidate lies outside that range. The carrier loop updates ``f`` first and adds the new ``f`` to ``theta``. ``z``, the gain and the phase of a symbol are computed with the gain and phase left by the previous symbol. The first strobe after reset is a symbol interpolant. A configuration word, or a word with a wrong slot, advances the channel with the newest sample repeated. A slot without a word leaves the channel untouched.
 
 ``reference.Block`` runs the eight channels over a bus file, including slot alignment, the slot-error rule and the configuration parser. The model is not bit-exact with the RTL, and the tests judge decisions only.
 

@@ -57,9 +57,9 @@ The timing loop runs from the phase accumulator through the interpolator, the de
    * - T3 to T5
      - Three Horner steps, one multiply and one add each, for I and Q, with the two lower coefficients formed alongside. T5 rounds the interpolant and its 8-bit Gardner operand, and multiplies the mid-point by the previous symbol's operand
    * - T6
-     - Gardner error: the mid-point times the new operand, less the stored product from T5. The count of symbols since the restart. In the first 384 symbols, the half-symbol slip sum of mid-point less symbol operand magnitudes and, at the end of each block of 64 symbols, the parity clear
+     - Gardner error: the mid-point times the new operand, less the stored product from T5, and whether the filter takes it. It is not taken when the new interpolant, the stored mid-point or the stored previous operand was formed over a repeated sample, which the ring marks with a flag beside each stored operand. The count of symbols since the restart. In the first 384 symbols, the half-symbol slip sum of mid-point less symbol operand magnitudes and, at the end of each block of 64 symbols, the parity clear
    * - T7
-     - Proportional and integral terms
+     - Proportional and integral terms, both zero for an error that is not taken
    * - T8
      - Next increment, clamped to 1.0, written back in time for T1
 
@@ -75,6 +75,8 @@ The slip and the corner steering keep lock within 1,500 symbols of a reset at ev
 - carrier ring, the fine-steering and settled tags through C1 to C4 and the steer tag to C6 (10 flops), the carrier shifts registered in C5 with the settled step (8 flops), two 8-bit squares and a 17-bit sum at C4 with a 17-bit compare at C5, two 4-bit level muxes in front of the phase detector, a 2-bit wider shift and a 32-bit select at C6, and a second enable on the theta register at C7. The 10-bit acquisition count per stage (80 flops) is gone
 
 Synthesis gives 43,535 logic cells (667,602 um2) with the steering of any start phase (run 19 in the runs folder). Before that change it gave 43,380.
+
+The flags of the stored Gardner operands add 17 flops, 16 in the timing ring and the registered use of the error at T6, and a few gates but no adder. A module-level synthesis of ``timing_recovery`` at ``DSP_WIDTH`` 10 puts them at about 780 um2. The full synthesis above does not include them yet.
 
 Throughput
 ~~~~~~~~~~

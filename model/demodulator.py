@@ -120,6 +120,8 @@ class Channel:
         self.symbol_next = True
         self.previous = (0, 0)
         self.middle = (0, 0)
+        self.previous_held = False
+        self.middle_held = False
         self.gain = 2 << GAIN_FRACTION
         self.phase = 0
         self.frequency = 0
@@ -176,6 +178,7 @@ class Channel:
         y = (self.interpolate(self.history_i, u), self.interpolate(self.history_q, u))
         if not self.symbol_next:
             self.middle = y
+            self.middle_held = self.since_repeat < HISTORY_SAMPLES
             self.symbol_next = True
             return None
         self.symbol_next = False
@@ -199,8 +202,15 @@ class Channel:
 
     def symbol(self, y, t):
         s = self.settings
+        held = self.since_repeat < HISTORY_SAMPLES
         timing_error = self.gardner(y)
         slipped = self.slip(y)
+
+        # An interpolant over a repeated sample gives a meaningless Gardner error, whether it is this
+        # symbol, the stored mid-point or the previous symbol. The error counts as zero, so w is
+        # INCREMENT + s and s stays.
+        if held or self.middle_held or self.previous_held:
+            timing_error = 0
 
         # narrower timing and carrier loops from symbol 1,025 on
         settled = self.count >= SETTLED_SYMBOLS
@@ -228,6 +238,7 @@ class Channel:
             self.integrator = candidate
         self.rate = clamp(rate, 0, 0x10000)
         self.previous = y
+        self.previous_held = held
 
         # gain and derotation
         gain = round_shift(self.gain, GAIN_FRACTION - self.width)
@@ -269,7 +280,6 @@ class Channel:
         # carrier loop, frozen in early acquisition
         # A repeated sample in the history leaves a flat stretch that the interpolant can overshoot
         # far beyond the constellation. Its phase error would kick f, so f and theta hold for it.
-        held = self.since_repeat < HISTORY_SAMPLES
         phase_error = z_q * d_i - z_i * d_q
         carrier_kp = min(s.carrier_kp + 1, 15) if settled else s.carrier_kp
         carrier_ki = min(s.carrier_ki + 2, 15) if settled else s.carrier_ki

@@ -9,10 +9,16 @@ module gardner_detector (
   input  logic signed [1:0][7:0]         operand,           // T5, from the new interpolant
   input  logic signed [1:0][7:0]         previous_stored,   // T5
   input  logic signed [1:0][7:0]         midpoint_stored,
+  input  logic                           held,              // T5, new interpolant over a repeated sample
+  input  logic                           previous_held,     // T5, flags of the stored operands
+  input  logic                           midpoint_held,
   output logic signed [17:0]             error,             // T6
   output logic                           error_valid,
+  output logic                           error_used,        // T6, error enters the loop filter
   output logic signed [1:0][7:0]         previous_next,     // T6 logic, registered by the ring
-  output logic signed [1:0][7:0]         midpoint_next
+  output logic signed [1:0][7:0]         midpoint_next,
+  output logic                           previous_held_next,
+  output logic                           midpoint_held_next
 );
 
   // T5 STORED PRODUCTS
@@ -45,6 +51,9 @@ module gardner_detector (
   end
 
   // T6 ERROR
+  // An error with any operand from an interpolant over a repeated sample is not used, so the
+  // loop filter steps at INCREMENT + s for it. The flag is kept apart from the error sum to
+  // leave the product path of T6 as it is.
   logic signed [17:0] error_sum;
 
   assign error_sum = 18'($signed(product[0])) + 18'($signed(product[1])) - 18'(stored_sum_t6);
@@ -53,14 +62,18 @@ module gardner_detector (
     if (!rst_n) begin
       error <= '0;
       error_valid <= 1'b0;
+      error_used <= 1'b0;
     end else begin
       error <= error_sum;
       error_valid <= symbol;
+      error_used <= symbol && !held && !previous_held && !midpoint_held;
     end
   end
 
   // STORED OPERANDS
   assign previous_next = symbol ? operand : previous_stored;
   assign midpoint_next = midpoint ? operand : midpoint_stored;
+  assign previous_held_next = symbol ? held : previous_held;
+  assign midpoint_held_next = midpoint ? held : midpoint_held;
 
 endmodule

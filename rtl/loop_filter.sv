@@ -5,6 +5,7 @@ module loop_filter (
   input  logic [2:0]         channel,             // channel at T5, settings picked in T6
   input  logic signed [17:0] error,               // T6
   input  logic               error_valid,
+  input  logic               error_used,          // T6, error_valid without an operand over a repeated sample
   input  logic               refresh,             // T6, reload the increment after a restart
   input  logic               acquiring,           // T5, kp at most 3
   input  logic               narrow,              // T5, settled channel, ki + 1
@@ -52,9 +53,10 @@ module loop_filter (
 
   // T7 PROPORTIONAL AND INTEGRAL TERMS
   // Both terms are zero without a symbol, so a refresh loads the nominal
-  // increment plus the integrator. Limiting the proportional term to the
-  // room is the same as limiting increment plus term to 2*INCREMENT - 1.0
-  // and 1.0, so the limit tests run beside the one add.
+  // increment plus the integrator. A symbol whose error is not used gets the
+  // same step. Limiting the proportional term to the room is the same as
+  // limiting increment plus term to 2*INCREMENT - 1.0 and 1.0, so the limit
+  // tests run beside the one add.
   logic signed [17:0] proportional_term;
   logic signed [26:0] integral_term;
   logic signed [26:0] integrator_sum;
@@ -65,8 +67,8 @@ module loop_filter (
   logic               limit_high;
   logic               limit_low;
 
-  assign proportional_term = error_valid ? error >>> shift_proportional : 18'sd0;
-  assign integral_term = (error_valid && integrate) ? (27'(error) <<< 8) >>> shift_integral : 27'sd0;
+  assign proportional_term = error_used ? error >>> shift_proportional : 18'sd0;
+  assign integral_term = (error_used && integrate) ? (27'(error) <<< 8) >>> shift_integral : 27'sd0;
   assign integrator_sum = 27'(integrator) + integral_term;
   assign nominal_sum = $signed({3'b000, nominal_t7}) + 19'(proportional_term);
   assign room_sum = $signed({2'b00, room_t7}) + 19'(proportional_term);

@@ -37,9 +37,11 @@ module timing_recovery #(
   // increment by ring_slot in T6, and a position that passed T1 before the
   // first word carries the reset slot or the unaligned slot count instead of
   // its channel. Stale counts the samples still to come before the channel's
-  // six-sample history is free of a repeated sample. Count holds the
-  // symbols since the restart, up to 1024, and the sum belongs to the
-  // half-symbol slip, which also marks a channel that has slipped.
+  // six-sample history is free of a repeated sample. The held flags mark a
+  // stored Gardner operand taken from an interpolant over such a history.
+  // Count holds the symbols since the restart, up to 1024, and the sum
+  // belongs to the half-symbol slip, which also marks a channel that has
+  // slipped.
   localparam logic [2:0] HISTORY = 3'd6;
 
   logic [2:0]                    ring_slot [1:8];
@@ -53,6 +55,8 @@ module timing_recovery #(
   logic signed [1:0][5:0][11:0]  ring_history [1:8];
   logic signed [1:0][7:0]        ring_previous [1:8];
   logic signed [1:0][7:0]        ring_midpoint [1:8];
+  logic                          ring_previous_held [1:8];
+  logic                          ring_midpoint_held [1:8];
   logic [10:0]                   ring_count [1:8];
   logic signed [15:0]            ring_slip_sum [1:8];
   logic signed [25:0]            ring_integrator [1:6];
@@ -117,6 +121,8 @@ module timing_recovery #(
       ring_history[1] <= '0;
       ring_previous[1] <= '0;
       ring_midpoint[1] <= '0;
+      ring_previous_held[1] <= 1'b0;
+      ring_midpoint_held[1] <= 1'b0;
       ring_count[1] <= '0;
       ring_slip_sum[1] <= '0;
       ring_integrator[1] <= '0;
@@ -131,6 +137,8 @@ module timing_recovery #(
       ring_parity[1] <= parity_base ^ strobe;
       ring_previous[1] <= restart ? '0 : ring_previous[8];
       ring_midpoint[1] <= restart ? '0 : ring_midpoint[8];
+      ring_previous_held[1] <= !restart && ring_previous_held[8];
+      ring_midpoint_held[1] <= !restart && ring_midpoint_held[8];
       ring_count[1] <= restart ? '0 : ring_count[8];
       ring_slip_sum[1] <= restart ? '0 : ring_slip_sum[8];
       ring_integrator[1] <= restart ? '0 : integrator_next;
@@ -177,25 +185,37 @@ module timing_recovery #(
   );
 
   // T6 GARDNER DETECTOR
+  logic                    held;
   logic signed [17:0]      error;
   logic                    error_valid;
+  logic                    error_used;
   logic signed [1:0][7:0]  previous_next;
   logic signed [1:0][7:0]  midpoint_next;
+  logic                    previous_held_next;
+  logic                    midpoint_held_next;
+
+  assign held = ring_stale[5] != 3'd0;
 
   gardner_detector u_detector (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .previous_early  (ring_previous[4]),
-    .midpoint_early  (ring_midpoint[4]),
-    .symbol          (ring_symbol[5]),
-    .midpoint        (ring_strobe[5] && !ring_symbol[5]),
-    .operand         (operand),
-    .previous_stored (ring_previous[5]),
-    .midpoint_stored (ring_midpoint[5]),
-    .error           (error),
-    .error_valid     (error_valid),
-    .previous_next   (previous_next),
-    .midpoint_next   (midpoint_next)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .previous_early     (ring_previous[4]),
+    .midpoint_early     (ring_midpoint[4]),
+    .symbol             (ring_symbol[5]),
+    .midpoint           (ring_strobe[5] && !ring_symbol[5]),
+    .operand            (operand),
+    .previous_stored    (ring_previous[5]),
+    .midpoint_stored    (ring_midpoint[5]),
+    .held               (held),
+    .previous_held      (ring_previous_held[5]),
+    .midpoint_held      (ring_midpoint_held[5]),
+    .error              (error),
+    .error_valid        (error_valid),
+    .error_used         (error_used),
+    .previous_next      (previous_next),
+    .midpoint_next      (midpoint_next),
+    .previous_held_next (previous_held_next),
+    .midpoint_held_next (midpoint_held_next)
   );
 
   // T6 HALF-SYMBOL SLIP
@@ -242,6 +262,7 @@ module timing_recovery #(
     .channel           (ring_slot[5]),
     .error             (error),
     .error_valid       (error_valid),
+    .error_used        (error_used),
     .refresh           (!ring_started[6]),
     .acquiring         (ring_count[5] < 11'd512),
     .narrow            (ring_count[5][10]),
@@ -270,6 +291,8 @@ module timing_recovery #(
         ring_history[k] <= '0;
         ring_previous[k] <= '0;
         ring_midpoint[k] <= '0;
+        ring_previous_held[k] <= 1'b0;
+        ring_midpoint_held[k] <= 1'b0;
         ring_count[k] <= '0;
         ring_slip_sum[k] <= '0;
       end
@@ -306,6 +329,8 @@ module timing_recovery #(
         ring_symbol[k] <= ring_symbol[k-1];
         ring_previous[k] <= ring_previous[k-1];
         ring_midpoint[k] <= ring_midpoint[k-1];
+        ring_previous_held[k] <= ring_previous_held[k-1];
+        ring_midpoint_held[k] <= ring_midpoint_held[k-1];
       end
       for (int k = 2; k <= 6; k++) begin
         ring_integrator[k] <= ring_integrator[k-1];
@@ -313,6 +338,8 @@ module timing_recovery #(
       end
       ring_previous[6] <= previous_next;
       ring_midpoint[6] <= midpoint_next;
+      ring_previous_held[6] <= previous_held_next;
+      ring_midpoint_held[6] <= midpoint_held_next;
       if (ring_symbol[5] && !ring_count[5][10]) begin
         ring_count[6] <= ring_count[5] + 11'd1;
       end
@@ -325,6 +352,8 @@ module timing_recovery #(
       for (int k = 7; k <= 8; k++) begin
         ring_previous[k] <= ring_previous[k-1];
         ring_midpoint[k] <= ring_midpoint[k-1];
+        ring_previous_held[k] <= ring_previous_held[k-1];
+        ring_midpoint_held[k] <= ring_midpoint_held[k-1];
       end
     end
   end
@@ -361,7 +390,7 @@ module timing_recovery #(
       out_slot <= ring_slot[5];
       out_restart <= ring_restart[5];
       out_valid <= ring_symbol[5];
-      out_held <= ring_stale[5] != 3'd0;
+      out_held <= held;
       out_acquiring <= ring_count[5] < 11'd512;
       out_corner <= ring_count[5] > 11'd256 && ring_count[5] < 11'd512;
       out_narrow <= ring_count[5][10];
