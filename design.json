@@ -74,7 +74,7 @@
       "+test=stopped_references",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=config",
+      "+test=configuration",
       "+test=slot_error",
       "+test=fifo",
       "+test=rates +seed=1",

@@ -26,7 +26,7 @@ The file starts one edge after the first edge that takes words after ``rst_n`` r
 - present zero samples before the case data, in every slot or in chosen slots only,
 - give four channels the same random samples in their own slots from the first word taken after a reset (see First step after reset below).
 
-The ``phases`` run needs more than the 64,000 cycles of a case file, so the bench makes its own stimulus there, in every slot. Each channel carries random 256-QAM or 64-QAM points at 7.15 Msym/s and 14.375 Msps, shaped as in the reference model's cases: a raised-cosine pulse (roll-off 0.5, here truncated at 12 symbols each side) summed at the sample instants, the level given as the mean ``|I| + |Q|`` of the points at the symbol centres, the channel's own carrier phase and offset, and complex noise 40 dB below the signal. A generated sample beyond the 12-bit range fails the run. One channel repeats a fixed sample instead (see Derotator probe below).
+The ``phases`` run needs more than the 64,000 cycles of a case file, so the bench makes its own stimulus there, in every slot. Each channel carries random 256-QAM or 64-QAM points at 7.15 Msym/s and 14.375 Msps, shaped as in the reference model's cases: a raised-cosine pulse (roll-off 0.5, here truncated at 12 symbols each side) summed at the sample instants, the level given as the mean ``|I| + |Q|`` of the points at the symbol centres, the channel's own carrier phase and offset, and complex noise 40 dB below the signal. A generated sample beyond the 12-bit range fails the run. One channel repeats a fixed sample instead (see Derotator probe below). ``slot_words`` uses the same generator with every channel at the symbol rate of its own ``INCREMENT``, moved by a rate offset (see Words in a locked channel's slot below).
 
 Checks
 ------
@@ -53,13 +53,13 @@ Configuration sets:
 
 Stuffing. ``F`` is not visible, so we check that the decisions agree with one fill. For channel ``c`` the fill at a field is ``K + r S - C``. Here ``S`` is the number of words that advanced the channel, ``r`` is ``INCREMENT`` / 2^17 symbols per word and ``C`` is the number of symbols consumed so far. Each stuff, non-stuff, underflow and non-underflow decision bounds the unknown ``K`` from one side, with 3 symbols of slack for the pointer crossing, pairing and timing jitter. A decision that leaves no ``K`` fails. The bounds hold from reset on, because the symbols made follow the words taken within about a symbol even while a channel acquires. They restart after an overflow flag, a frame that spans a switch, a realignment and an ``INCREMENT`` write. They are not used while a ``STUFF_THRESHOLD`` write is within its 40-cycle bound.
 
-Symbols. Each channel's delivered symbols are compared with its transmitted sequence. The interface note lets a channel acquire for up to 1,500 symbols after a reset or restart, and requires every decision after that to be correct, except for a few symbols next to a packet or dropped word in the channel's slot.
+Symbols. Each channel's delivered symbols are compared with its transmitted sequence. The interface note lets a channel acquire for up to 1,500 symbols after a reset or restart, and requires every decision after that to be correct, except for the symbols whose six-sample history holds a repeated sample (a packet or dropped word in the channel's slot).
 
 - Alignment is the first place where 16 delivered symbols in a row match the sequence.
 - A reset or realignment opens an acquisition window. It ends 1,500 symbols after the symbol that the channel was receiving at that moment, plus 16 for the estimate, which is taken from the words presented times ``INCREMENT`` / 2^17. Inside the window wrong symbols are counted apart, and after 8 in a row the channel searches for a new alignment. A channel that is still not aligned 1,500 symbols after its reset or restart, or that finds its alignment beyond its window, fails.
 - After the window every symbol must match the next transmitted one. A mismatch is explained, and counted apart, only in these cases:
 
-  - at most 6 wrong symbols within 24 symbols of a packet or dropped word in the channel's slot (no skip),
+  - at most 6 wrong symbols within 24 symbols of a packet or dropped word in the channel's slot (no skip). ``slot_words`` replaces this allowance by the exact rule of the interface note (see Words in a locked channel's slot),
   - a skip of up to 32 symbols for each frame that spanned a line-mode switch. Those frames may be lost at the serializer, so their fields are not used, and the skip is chosen from the next 16 symbols, of which a third may be disturbed,
   - within 1,100 symbols of a status word that carried the channel's overflow flag, whole pairs skipped from a pair boundary. A single pair may stand between two skips, because a full FIFO takes a pair now and then. The skip is chosen from the next 32 delivered symbols, and each of them is judged at its position in the sent sequence. A wrong symbol is allowed there only under the packet rule above, so a packet whose window lies in or after the dropped run is judged where its symbols were sent. At least 10 compared symbols must match exactly, and where several skips fit, the one with the fewest wrong symbols is taken.
 
@@ -305,16 +305,103 @@ In the sweep the weak draw starts with its own ``INCREMENT``. On the bus its two
 
 It is kept as a failing test, the last of the ``acquisition`` run. That the RTL loses channel 2 through its timing integrator was not checked on internal RTL signals.
 
+Words in a locked channel's slot. From lock on, the interface note (section Carrier recovery) requires every decision to be correct except for the symbols whose six-sample history holds a repeated sample, that is a configuration word or dropped word in the channel's slot within its last six samples. ``slot_words`` judges exactly that. A symbol interpolant formed at channel step ``n`` lies at ``n - 3 + t`` with ``t`` from 0 to 1, and its history holds the samples of steps ``n - 5`` to ``n``. A repeat at step ``m`` therefore reaches the interpolants that lie from ``m - 3`` to ``m + 3``, six samples. On generated channels the bench knows where the centre of each sent symbol falls in the channel's steps, and it excuses a wrong symbol only when that centre lies in such a span, widened by 0.05 symbol on each side for the timing error, which the ports do not show. In the reference model, replayed on the test's bus words with the Gardner errors over repeated samples left out (see below), every locked channel's symbol interpolants stay within 0.03 symbol of their median place, and within 0.053 symbol with those errors taken. Every other wrong symbol after the acquisition window fails, and its ERROR line gives the symbols from the latest repeat before it.
+
+The channels are generated 256-QAM at the edges of the input conditions, at 40 dB SNR, each at the rate of its own ``INCREMENT`` and 99 ppm off it. ``INCREMENT`` goes in each channel's first slot after the release and ``RECIPROCAL`` in its second, so every channel steps with its own rate from its second sample on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - ``INCREMENT`` (Msym/s)
+     - Level (LSB)
+     - Start phase (degrees)
+     - Offset (Hz)
+     - Rate (ppm)
+   * - 0
+     - 0xFEAA (7.15)
+     - 920
+     - 17
+     - +100
+     - -99
+   * - 1
+     - 0xF000 (6.74)
+     - 1130
+     - 62
+     - -100
+     - +99
+   * - 2
+     - 0xC3E5 (5.50)
+     - 920
+     - 151
+     - +95
+     - +99
+   * - 3
+     - 0xE783 (6.50)
+     - 1130
+     - 199
+     - -90
+     - -99
+   * - 4
+     - 0xDB3F (6.16)
+     - 1130
+     - 106
+     - -76
+     - +99
+   * - 5
+     - 0xC000 (5.39)
+     - 920
+     - 244
+     - +100
+     - -99
+   * - 6
+     - 0xD555 (6.00)
+     - 1130
+     - 288
+     - -100
+     - +99
+   * - 7
+     - 0xCCCD (5.75)
+     - 920
+     - 333
+     - +80
+     - -99
+
+Once every channel has 32 correct symbols after its window, a line set of 17 words in consecutive cycles rewrites every ``N_c``, ``T_c`` and ``LINE_MODE`` with the values in use, as a mode switch would write them. That puts words into two consecutive slots of every channel and into three of one. Each channel then gets groups of words at its own pace, the next group at least 100 symbols after its previous one, which rewrite its ``INCREMENT`` and ``RECIPROCAL`` unchanged in two consecutive slots, in two slots three revolutions apart, or together with ``CONSTELLATION`` 1 at steps ``m``, ``m + 2`` and ``m + 5``, in turn. The test stops placing words at cycle 112,000 of the stream and then waits until every channel is judged 100 symbols past its last words. Every channel must get at least 30 groups besides the line set. In the committed run each gets 36 to 47 with the line set, 326 in all, with 756 repeated samples.
+
+A group is placed within 8 symbols of its earliest position, at the step where the timing loop would be moved most by the Gardner errors that use interpolants over its repeats. The bench computes those interpolants with the Farrow formula of the interface note on the coming samples, forms the errors from the 8-bit operands at the symbol centres and mid-points, and sums their proportional steps at the reset ``kp`` of 3 within the room of ``INCREMENT``. A loop that leaves those errors out is not moved by the words at all. With the words at fixed fractions of a symbol instead, 335 groups at seed 1 gave no wrong symbol on the release 1.1 RTL (commit 9917087), although the distance of ``z`` from its decided level rose to 60 to 70 LSB RMS after the worst of them.
+
+On that RTL the test fails at seed 1 with 65 wrong symbols on channels 1, 2, 4, 5, 6 and 7, 1.3 to 76.4 symbols after the last repeated sample. Channel 0 is hardly moved, because its proportional term is limited to 342 LSB of ``w``. The first lines are these:
+
+::
+
+   [804740.818 ns] ERROR slot_words: channel 7 symbol 2040: delivered 59, expected 5b, 39.4 symbols after the repeated sample at step 5001
+   [845905.618 ns] ERROR slot_words: channel 4 symbol 2431: delivered b9, expected 99, 2.3 symbols after the repeated sample at step 5669
+   [849336.018 ns] ERROR slot_words: channel 4 symbol 2438: delivered a3, expected b3, 9.3 symbols after the repeated sample at step 5669
+   channel 4: INCREMENT db3f, 41 groups of words and 95 repeated samples after acquisition, 71 wrong symbols excused, 11 not (2.3 to 48.3 symbols after a repeated sample)
+   test config: passed
+   test slot_words: 65 errors
+   BENCH FAIL: 65 errors
+
+Seeds 2 to 5 fail with 76, 29, 38 and 25 wrong symbols, on five to seven channels each, and never on channel 0.
+
+We checked the rule and the test outside the repository in three ways:
+
+- A probe of the carrier loop's held flag in the RTL marks the symbols that the RTL treats as formed over a repeated sample. Over the 36,786 judged symbols of seed 1 the spans above, without the 0.05-symbol widening, agree with it on all but 8 symbols, each within 0.017 symbol of a span's edge.
+- The bus words of the failing run, replayed in the reference model at ``DSP_WIDTH`` 10, give the RTL's decision at 60 of its 65 wrong symbols. Outside the spans the model decides like the RTL on all judged symbols but 9, four of which it decides wrongly where the RTL is right.
+- The same replay with the model's Gardner error set to 0 for every symbol whose own, mid-point or previous interpolant was formed over a repeated sample differs from the RTL at exactly the 65 failing symbols and nowhere else outside the spans, and its largest distance of ``z`` from the decided level is 96 LSB on one axis. At seeds 2 to 5 the number of differences equals the RTL's number of wrong symbols on every channel that the model and the RTL lock alike (three do not), except one channel with one more, on the symbol just after a span. At seed 5 the largest distance is 127 LSB, 40 symbols after a group, so the margin after the mend is thin.
+
 Runs
 ----
 
 A run that needs settled channels first waits until every channel has 32 correct symbols after its acquisition window, for at most 32,000 core cycles. With acquisition taking up to 1,500 symbols, that is about 25,000 core cycles into the run. After a reset or realignment a run waits for 256 correct symbols after the new window, until the end of the case data at the latest. A channel not settled when a wait ends fails the run. The resets and the channelizer restart therefore come early in their runs, and the other events come after acquisition. The runs get shorter when acquisition gets faster.
 
-The sign-off allows twelve runs at most. Release 1.0 lists twelve, and the four tests of the ECO would make sixteen, so three runs execute several tests one after another:
+The sign-off allows twelve runs at most. Release 1.0 lists twelve, the four tests of the ECO would make sixteen and ``slot_words`` seventeen, so four runs execute several tests one after another:
 
 - ``stopped_references`` runs ``stopped_ref`` and then ``line_reset``. Both stop the line references, while selected and across a reset.
 - ``rates`` runs ``increment`` and then ``mixed``. Both judge the rate registers, ``INCREMENT`` on idle channels and ``INCREMENT`` with ``RECIPROCAL`` on running ones.
 - ``acquisition`` runs ``reset_early``, ``restart`` and ``weak_draw``. These are the failing cases of the open acquisition items, so they share one run that fails on the release 1.0 RTL and must pass on the fixed one.
+- ``configuration`` runs ``config`` and then ``slot_words``. Both put configuration words into the slots of running channels. ``make bench-seeds`` still runs ``config`` alone.
 
 Each test starts with its own reset and from the bench state that the start of a run gives. Before a later test the checker state of every channel, pending packets and slot overlays, overflow permissions, the realignment and frame counts and the generated stimulus are cleared, and the bus stays idle until the new case is placed. The random sequence starts again from the seed. The end checks of a run (every channel aligned with 256 symbols checked after its window, at least one frame checked) close each test before the next one starts. Only the test-mode check comes once, after the last test. Every ERROR line of a combined run names its test, and the run ends with a line per test that gives its error count, so the run fails when any of its tests fails.
 
@@ -360,7 +447,7 @@ We ran the list on the release 1.0 RTL, built with Verilator as ``make bench-see
      - pass
      - 37,931
      - 1.8
-   * - ``config``
+   * - ``config`` (now ``configuration``)
      - ``config``
      - pass
      - 51,310
@@ -411,6 +498,8 @@ The twelve runs take 1,142,453 core cycles, 621 fewer than the sixteen tests run
    test restart: 66 errors
    test weak_draw: 2 errors
    BENCH FAIL: 71 errors
+
+With ``slot_words`` added, we ran the twelve runs five times on the RTL of commit 9917087, built as before but with ``--output-split 20000``, timing whole processes on a machine with a load of 15 to 20 from other work. ``configuration`` takes 165,534 core cycles and 2.9 to 3.5 s (``slot_words`` alone 2.1 s), the five passes took 27.6 to 31.2 s, and the medians add up to 28.4 s. The other eleven runs print the same as with the bench before ``slot_words``, and so does ``config`` run alone. ``acquisition`` passes on that RTL.
 
 The sign-off requires every run to pass with no mutant on, so its bench check fails on the release 1.0 RTL and its coverage and mutant checks can be judged only on the fixed RTL. ``reset`` and ``config`` still pass at seeds 1 to 12 (see Seeded runs).
 
@@ -483,6 +572,10 @@ The tests:
      - Weak-draw case in line mode A, eight 4.0 Msym/s channels from the model's acquisition sweep, no packets added
      - Every channel locked by symbol 1,500 and correct from then on, turn searched. Fails on the release RTL (channel 2)
      - Timing integrator wound up at the end of acquisition, the acquisition sweep's weak draw
+   * - ``slot_words``
+     - Eight generated 256-QAM channels at eight rates, 920 or 1,130 LSB, 76 to 100 Hz and 99 ppm off. After acquisition a line set of 17 words in consecutive cycles, then at least 30 groups of two or three unchanged rate-register writes in each channel's slot, every 100 symbols or more, placed for the largest timing kick
+     - Every decision after the window correct except those whose six-sample history holds a repeated sample, at least 100 judged symbols after every group. Fails on the release 1.1 RTL (65 wrong symbols at seed 1)
+     - Decisions next to configuration words (interface note, Carrier recovery), timing loop moved by interpolants over repeated samples
 
 Seeded runs
 -----------
@@ -601,6 +694,9 @@ Limits
 - The exact frame in which a set takes effect is not fixed, so only the window between its first write and the 40-cycle bound is checked.
 - The stuffing check only compares decisions with each other. A constant error in the threshold moves every bound by the same amount, so it is seen only where underflow and stuffing decisions alternate (after each reset, and in ``fifo``), and only beyond the 6-symbol band. A threshold that is off by one is not seen.
 - A word with a wrong ``smp_slot`` that is used as a sample, and not dropped, shows only as a disturbance of the slot's channel, which the allowance for packets covers.
+- Only ``slot_words`` judges the exact exception of the interface note, because only on generated channels does the bench know where the sent symbols fall in the channel's steps. Every other test keeps the allowance of 6 wrong symbols within 24 symbols of a packet or dropped word, which is looser than the note.
+- ``slot_words`` excuses a symbol whose centre lies up to 0.05 symbol outside a span, so a fault that moves the span by less than that is not seen. It uses configuration words only, no dropped words, 256-QAM only and the reset loop gains, and it runs at the default ``DSP_WIDTH`` of 10.
+- The placement of each group in ``slot_words`` aims at a timing loop that takes the Gardner errors of interpolants over repeated samples. A fault that disturbs the channel after the words in another way is seen only where it happens to break a decision.
 - Before the end of its acquisition window a channel's decisions are not judged, so a slip there is only seen as a later failure to settle.
 - ``RECIPROCAL`` is not visible at the ports, so a write is seen only through the decisions in ``mixed``. In the reference model with every ``RECIPROCAL`` write ignored, channel 4 (256-QAM at 5.5 Msym/s) makes wrong decisions to the end of the case, while the other channels still lock within their windows. A lost write on any channel but 4 is therefore not seen.
 - Both parities of the A edge count are tried in ``stopped_ref`` because the reference monitor in the core sees a divided reference, which stops at either level.

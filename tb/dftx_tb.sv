@@ -268,10 +268,12 @@ module dftx_tb;
   real     generated_offset [8];         // carrier offset, Hz
   real     generated_level [8];
   real     generated_timing [8];         // first sample's position after the centre of symbol 0, in symbols
+  real     generated_rate [8];           // symbols a second, rate offset included
   real     generated_sigma [8];          // noise on each axis, LSB
   int      generated_sample [8][2];      // the fixed channel's sample
   byte unsigned generated_symbol [8];    // and its decision
-  longint  generated_count [8];
+  longint  generated_count [8];          // samples sent
+  logic [23:0] generated_samples [8][$]; // every sample made, sent or not yet
   int unsigned generated_state [8];
   int      point_i [8][MAX_SYMBOLS];
   int      point_q [8][MAX_SYMBOLS];
@@ -350,33 +352,53 @@ module dftx_tb;
     generated_phase[c] = phase;
     generated_offset[c] = offset;
     generated_timing[c] = timing;
+    generated_rate[c] = SYMBOL_RATE;
     generated_sigma[c] = $sqrt(power / $pow(10.0, SNR_DB / 10.0) / 2.0);
     generated_count[c] = 0;
+    generated_samples[c].delete();
     generated_state[c] = 32'h9E37_79B9 * (seed + 1) + 32'h0001_2345 * (c + 1);
     tx_count[c] = 0;
+  endfunction
+
+  // The nominal rate is the one that the INCREMENT value gives, and ppm moves the sent symbols off it.
+  function automatic void set_generated_rate(int c, int increment_value, real ppm);
+    generated_rate[c] = real'(increment_value) * SAMPLE_RATE / 131072.0 * (1.0 + ppm * 1.0e-6);
   endfunction
 
   function automatic void setup_fixed(int c, int sample_i, int sample_q, byte unsigned symbol);
     generated_fixed[c] = 1'b1;
     generated_sample[c] = '{sample_i, sample_q};
     generated_symbol[c] = symbol;
+    generated_rate[c] = SYMBOL_RATE;
     generated_count[c] = 0;
+    generated_samples[c].delete();
     tx_count[c] = 0;
   endfunction
 
+  // Samples are made in order, some ahead of the bus when a test looks at the coming samples.
   function automatic logic [23:0] generated_word(int c);
-    real t = real'(generated_count[c]) * SYMBOL_RATE / SAMPLE_RATE + generated_timing[c];
+    logic [23:0] word = generated_sample_at(c, generated_count[c]);
+    generated_count[c]++;
+    return word;
+  endfunction
+
+  function automatic logic [23:0] generated_sample_at(int c, longint index);
+    while (longint'(generated_samples[c].size()) <= index) generated_samples[c].push_back(make_sample(c));
+    return generated_samples[c][index];
+  endfunction
+
+  function automatic logic [23:0] make_sample(int c);
+    real t = real'(generated_samples[c].size()) * generated_rate[c] / SAMPLE_RATE + generated_timing[c];
     int  nearest = int'($floor(t));
     real base_i = 0.0;
     real base_q = 0.0;
     real scale = generated_level[c] / 2048.0;
-    real angle = generated_phase[c] * PI / 180.0 + 2.0 * PI * generated_offset[c] * t / SYMBOL_RATE;
+    real angle = generated_phase[c] * PI / 180.0 + 2.0 * PI * generated_offset[c] * t / generated_rate[c];
     real radius;
     real noise_angle;
     int  sample_i;
     int  sample_q;
 
-    generated_count[c]++;
     if (generated_fixed[c]) begin
       extend_symbols(c, nearest + 1);
       return {12'(generated_sample[c][0]), 12'(generated_sample[c][1])};
@@ -573,6 +595,7 @@ module dftx_tb;
       set_slot_flag(1'b1);
       channel_samples[slot_counter]++;
       add_disturbance(int'(slot_counter));
+      note_repeat(int'(slot_counter));
       mismatch_run++;
       if (mismatch_run == 8) begin
         slot_counter = smp_slot;
@@ -588,7 +611,10 @@ module dftx_tb;
   task automatic accept_word(int slot);
     channel_samples[slot]++;
     if (bus_replaced) add_disturbance(slot);
-    if (smp_cfg) register_write({smp_i, smp_q});
+    if (smp_cfg) begin
+      note_repeat(slot);
+      register_write({smp_i, smp_q});
+    end
   endtask
 
   function automatic void set_slot_flag(bit value);
@@ -1419,6 +1445,9 @@ module dftx_tb;
       disturb_count[c] = 0;
       view[c] = 0;
       next_view[c] = -1;
+      repeat_step[c].delete();
+      late_first[c] = -1.0;
+      late_last[c] = -1.0;
     end else begin
       relock_allowed[c] = stream_locked[c];
       history_count[c] = 0;
@@ -1464,6 +1493,67 @@ module dftx_tb;
         return 1'b1;
       end
     return 1'b0;
+  endfunction
+
+  // REPEATED SAMPLES
+  // A symbol interpolant at channel step n lies at n - 3 + t with t in 0 to 1, and its history holds the
+  // samples of steps n - 5 to n. A repeat at step m therefore reaches exactly the interpolants that lie
+  // from m - 3 to m + 3. On generated channels the bench knows where each sent symbol's centre falls in
+  // the channel's steps, and with exact_repeats set it excuses only the symbols whose centre lies in such a
+  // span, widened by REPEAT_SLACK on each side for the timing error that the ports do not show.
+  localparam real REPEAT_SLACK = 0.05;   // symbol
+  localparam int  MAX_REPEATS = 256;
+
+  bit      exact_repeats = 1'b0;
+  longint  repeat_step [8][$];           // channel steps whose sample repeated the one before
+  real     late_first [8];               // span of unexcused wrong symbols after the latest repeat, in symbols
+  real     late_last [8];
+
+  function automatic void note_repeat(int c);
+    if (repeat_step[c].size() == MAX_REPEATS) void'(repeat_step[c].pop_front());
+    repeat_step[c].push_back(channel_samples[c] - 1);
+  endfunction
+
+  function automatic real centre_step(int c, int index);
+    return (real'(index) - generated_timing[c]) * SAMPLE_RATE / generated_rate[c];
+  endfunction
+
+  function automatic bit repeat_excuses(int c, int index);
+    real centre = centre_step(c, index);
+    real slack = REPEAT_SLACK * SAMPLE_RATE / generated_rate[c];
+    foreach (repeat_step[c][k])
+      if (centre + slack > real'(repeat_step[c][k]) - 3.0 && centre - slack <= real'(repeat_step[c][k]) + 3.0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic longint latest_repeat_before(int c, int index);
+    real centre = centre_step(c, index);
+    longint step = -1;
+    foreach (repeat_step[c][k]) if (real'(repeat_step[c][k]) < centre) step = repeat_step[c][k];
+    return step;
+  endfunction
+
+  // Symbols from the latest repeat whose step lies before the symbol's centre to that centre, -1 when none
+  function automatic real symbols_after_repeat(int c, int index);
+    longint step = latest_repeat_before(c, index);
+    if (step < 0) return -1.0;
+    return (centre_step(c, index) - real'(step)) * generated_rate[c] / SAMPLE_RATE;
+  endfunction
+
+  function automatic string repeat_text(int c, int index);
+    real after;
+    if (!exact_repeats) return "";
+    after = symbols_after_repeat(c, index);
+    if (after < 0.0) return ", no repeated sample before it";
+    return $sformatf(", %0.1f symbols after the repeated sample at step %0d", after, latest_repeat_before(c, index));
+  endfunction
+
+  function automatic void note_late_error(int c, int index);
+    real after = symbols_after_repeat(c, index);
+    if (after < 0.0) return;
+    if (late_first[c] < 0.0 || after < late_first[c]) late_first[c] = after;
+    if (after > late_last[c]) late_last[c] = after;
   endfunction
 
   function automatic void search_symbol(int c, byte unsigned symbol);
@@ -1672,13 +1762,14 @@ module dftx_tb;
         end
         continue;
       end
-      if (disturbance_explains(c, stream_position[c])) begin
+      if (exact_repeats ? repeat_excuses(c, stream_position[c]) : disturbance_explains(c, stream_position[c])) begin
         disturbed[c]++;
       end else begin
         unexplained[c]++;
         consecutive_errors[c]++;
-        fail_symbol(c, $sformatf("channel %0d symbol %0d: delivered %h, expected %h", c, stream_position[c], symbol,
-                                 expected_symbol(c, stream_position[c], view[c])));
+        if (exact_repeats) note_late_error(c, stream_position[c]);
+        fail_symbol(c, $sformatf("channel %0d symbol %0d: delivered %h, expected %h%s", c, stream_position[c], symbol,
+                                 expected_symbol(c, stream_position[c], view[c]), repeat_text(c, stream_position[c])));
       end
       stream_position[c]++;
       pop_symbol(c);
@@ -2941,6 +3032,200 @@ module dftx_tb;
     wait_for_stream_end(8);
   endtask
 
+  // WORDS IN A LOCKED CHANNEL'S SLOT
+  // Each group of words goes where the Gardner errors of the interpolants over its repeats, taken from the
+  // interface note's interpolator on the coming samples, add up to the largest proportional step. A timing
+  // loop that takes those errors is moved most there, and one that leaves them out is not moved at all.
+  localparam int WORDS_CYCLES = 120000;
+  localparam int WORDS_LAST = 112000;    // cycle of the stream after which no more words are placed
+  localparam int WORDS_SPACING = 100;
+  localparam int WORDS_LEAD = 4;         // symbols between the schedule and a group's first word
+  localparam int WORDS_SEARCH = 8;       // symbols searched for the largest timing kick
+  localparam int WORDS_GROUPS = 30;      // fewest groups of words a channel must get
+
+  function automatic int reciprocal_of(int value);
+    int wanted = int'(((64'd1 << 31) + 64'(value / 2)) / 64'(value));
+    return (wanted > 32'hFFFF) ? 32'hFFFF : wanted;
+  endfunction
+
+  function automatic int symbol_at_step(int c, longint step);
+    return int'($floor(real'(step) * generated_rate[c] / SAMPLE_RATE + generated_timing[c]));
+  endfunction
+
+  // Interpolant of the interface note at position p in channel c's steps, over the samples as the channel
+  // holds them with every step in repeats replaced by the sample before it. tainted is set when the history
+  // holds such a step.
+  function automatic void word_interpolant(int c, real p, longint repeats [$], output real value_i,
+                                           output real value_q, output bit tainted);
+    longint strobe = longint'($ceil(p)) + 2;
+    real u = p - real'(strobe - 3) - 0.5;
+    real x_i [6];
+    real x_q [6];
+    real s1, s2, s3, d1, d2, d3;
+    real c0, c1, c2, c3;
+    tainted = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      longint step = strobe - 5 + longint'(k);
+      logic [23:0] word;
+      foreach (repeats[j]) if (repeats[j] == strobe - 5 + longint'(k)) tainted = 1'b1;
+      for (int j = repeats.size() - 1; j >= 0; j--) if (repeats[j] == step) step--;
+      word = generated_sample_at(c, step);
+      x_i[k] = real'($signed(word[23:12]));
+      x_q[k] = real'($signed(word[11:0]));
+    end
+    for (int axis = 0; axis < 2; axis++) begin
+      real x [6];
+      for (int k = 0; k < 6; k++) x[k] = (axis == 0) ? x_i[k] : x_q[k];
+      s1 = x[2] + x[3];
+      d1 = x[3] - x[2];
+      s2 = x[1] + x[4];
+      d2 = x[4] - x[1];
+      s3 = x[0] + x[5];
+      d3 = x[5] - x[0];
+      c0 = 152.0 * s1 - 32.0 * s2 + 6.0 * s3;
+      c1 = 304.0 * d1 - 21.0 * d2 + 2.0 * d3;
+      c2 = -104.0 * s1 + 128.0 * s2 - 25.0 * s3;
+      c3 = -208.0 * d1 + 84.0 * d2 - 9.0 * d3;
+      if (axis == 0) value_i = (((c3 * u + c2) * u + c1) * u + c0) / 256.0;
+      else value_q = (((c3 * u + c2) * u + c1) * u + c0) / 256.0;
+    end
+  endfunction
+
+  function automatic real gardner_operand(real value);
+    real rounded = $floor(value / 16.0 + 0.5);
+    return (rounded > 127.0) ? 127.0 : (rounded < -128.0) ? -128.0 : rounded;
+  endfunction
+
+  // Sum of the proportional steps, at the reset kp of 3, that the Gardner errors over the repeats would give
+  function automatic real timing_kick(int c, longint repeats [$], int increment_value);
+    real spacing = SAMPLE_RATE / generated_rate[c];
+    real room = real'(32'h10000 - increment_value);
+    int  first = symbol_at_step(c, repeats[0]) - 2;
+    real total = 0.0;
+    for (int k = first; k < first + 8; k++) begin
+      real symbol_i, symbol_q, previous_i, previous_q, middle_i, middle_q;
+      bit  symbol_tainted, previous_tainted, middle_tainted;
+      word_interpolant(c, centre_step(c, k), repeats, symbol_i, symbol_q, symbol_tainted);
+      word_interpolant(c, centre_step(c, k - 1), repeats, previous_i, previous_q, previous_tainted);
+      word_interpolant(c, centre_step(c, k) - spacing / 2.0, repeats, middle_i, middle_q, middle_tainted);
+      if (symbol_tainted || previous_tainted || middle_tainted) begin
+        real error = gardner_operand(middle_i) * (gardner_operand(symbol_i) - gardner_operand(previous_i)) +
+                     gardner_operand(middle_q) * (gardner_operand(symbol_q) - gardner_operand(previous_q));
+        real step = $floor(error / 8.0);
+        total += (step > room) ? room : (step < -room) ? -room : step;
+      end
+    end
+    return (total < 0.0) ? -total : total;
+  endfunction
+
+  // Schedules channel c's next group of words a few symbols ahead and returns the step of its last word
+  function automatic longint place_words(int c, int group, int increment_value);
+    int pattern [3][3] = '{'{0, 1, -1}, '{0, 3, -1}, '{0, 2, 5}};
+    int shape = group % 3;
+    real spacing = SAMPLE_RATE / generated_rate[c];
+    int target = symbol_at_step(c, (core_edges - stream_base) / 8 + 1) + WORDS_LEAD;
+    longint base = longint'($ceil((real'(target) - generated_timing[c]) * spacing));
+    longint first = base;
+    longint last;
+    real best = -1.0;
+    for (longint candidate = base; candidate < base + longint'(WORDS_SEARCH * spacing); candidate++) begin
+      longint repeats [$];
+      real kick;
+      for (int k = 0; k < 3 && pattern[shape][k] >= 0; k++) repeats.push_back(candidate + longint'(pattern[shape][k]));
+      kick = timing_kick(c, repeats, increment_value);
+      if (kick > best) begin
+        best = kick;
+        first = candidate;
+      end
+    end
+    for (int k = 0; k < 3 && pattern[shape][k] >= 0; k++) begin
+      longint edge_index;
+      last = first + longint'(pattern[shape][k]);
+      edge_index = stream_base + 8 * last + longint'(c);
+      if (overlay_packet.exists(edge_index)) fail($sformatf("two packets for edge %0d", edge_index));
+      overlay_packet[edge_index] = (k == 0) ? packet(c, 0, increment_value) :
+                                   (k == 1) ? packet(c, 6, reciprocal_of(increment_value)) : packet(c, 3, 1);
+    end
+    return last;
+  endfunction
+
+  task automatic test_slot_words();
+    int  increment_value [8] = '{'hFEAA, 'hF000, 'hC3E5, 'hE783, 'hDB3F, 'hC000, 'hD555, 'hCCCD};
+    real level [8] = '{920.0, 1130.0, 920.0, 1130.0, 1130.0, 920.0, 1130.0, 920.0};
+    real phase [8] = '{17.0, 62.0, 151.0, 199.0, 106.0, 244.0, 288.0, 333.0};
+    real offset [8] = '{100.0, -100.0, 95.0, -90.0, -76.0, 100.0, -100.0, 80.0};
+    real ppm [8] = '{-99.0, 99.0, 99.0, -99.0, 99.0, -99.0, 99.0, -99.0};
+    int  next_start [8];
+    int  groups [8];
+    longint limit;
+    bit  ready;
+
+    build_pulse_table();
+    for (int c = 0; c < 8; c++) begin
+      setup_generated(c, 1'b1, level[c], phase[c], offset[c], random_fraction());
+      set_generated_rate(c, increment_value[c], ppm[c]);
+      turn_search[c] = 1'b1;
+    end
+    stream_generated = 1'b1;
+    first_slot = 0;
+    sample_count = WORDS_CYCLES;
+    rst_n = 1'b0;
+    wait_cycles(12);
+    @(core_step);
+    stream_base = core_edges + 3;
+    run_limit_cycles = stream_base + longint'(sample_count) + 500;
+
+    // INCREMENT in each channel's first slot, RECIPROCAL in its second
+    for (int c = 0; c < 8; c++) begin
+      overlay_packet[stream_base + c] = packet(c, 0, increment_value[c]);
+      overlay_packet[stream_base + 8 + c] = packet(c, 6, reciprocal_of(increment_value[c]));
+    end
+    overlay_next = stream_base + 16;
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    exact_repeats = 1'b1;
+    wait_for_lock(32, 48000);
+
+    // Line set
+    for (int c = 0; c < 8; c++) next_start[c] = repeat_step[c].size();
+    configure_line(0, 24, 26);
+    for (int c = 0; c < 8; c++) begin
+      $display("[%0.3f ns] line set: channel %0d words at steps %0d to %0d", $realtime, c, repeat_step[c][next_start[c]],
+               repeat_step[c][repeat_step[c].size() - 1]);
+      next_start[c] = symbol_at_step(c, repeat_step[c][repeat_step[c].size() - 1]) + WORDS_SPACING;
+      groups[c] = 0;
+    end
+
+    // Rewritten rate registers, each channel at its own pace
+    while (core_edges - stream_base < WORDS_LAST) begin
+      wait_cycles(16);
+      for (int c = 0; c < 8; c++)
+        if (symbol_at_step(c, (core_edges - stream_base) / 8 + 1) + WORDS_LEAD >= next_start[c]) begin
+          next_start[c] = symbol_at_step(c, place_words(c, groups[c], increment_value[c])) + WORDS_SPACING;
+          groups[c]++;
+        end
+    end
+
+    // Every channel judged to WORDS_SPACING symbols after its last words
+    limit = core_edges + 6000;
+    do begin
+      wait_cycles(100);
+      ready = 1'b1;
+      for (int c = 0; c < 8; c++) if (!stream_locked[c] || stream_position[c] < next_start[c]) ready = 1'b0;
+    end while (!ready && core_edges < limit);
+    for (int c = 0; c < 8; c++) begin
+      if (!stream_locked[c] || stream_position[c] < next_start[c])
+        fail($sformatf("channel %0d judged only to symbol %0d, expected %0d after its last words", c, stream_position[c],
+                       next_start[c]));
+      if (groups[c] < WORDS_GROUPS)
+        fail($sformatf("channel %0d got %0d groups of words, expected %0d", c, groups[c], WORDS_GROUPS));
+      $display("channel %0d: INCREMENT %h, %0d groups of words and %0d repeated samples after acquisition, %0d wrong symbols excused, %0d not%s",
+               c, 16'(increment_value[c]), groups[c] + 1, repeat_step[c].size() - 2, disturbed[c], unexplained[c],
+               (late_first[c] < 0.0) ? "" : $sformatf(" (%0.1f to %0.1f symbols after a repeated sample)",
+                                                      late_first[c], late_last[c]));
+    end
+  endtask
+
   // TEST STATE
   // Each test of a combined run starts from this state, as the first test of a run does, and draws its random
   // values from the seed again.
@@ -2988,6 +3273,7 @@ module dftx_tb;
     overflow_seen = '0;
     underflow_seen = '0;
     guard_active = 1'b0;
+    exact_repeats = 1'b0;
     window_enabled = 1'b0;
     window_state = 0;
     realign_count = 0;
@@ -3024,6 +3310,7 @@ module dftx_tb;
       "phases":       test_phases();
       "increment":    test_increment();
       "weak_draw":    test_weak_draw();
+      "slot_words":   test_slot_words();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3048,6 +3335,7 @@ module dftx_tb;
       "stopped_references": run_tests = '{"stopped_ref", "line_reset"};
       "rates":              run_tests = '{"increment", "mixed"};
       "acquisition":        run_tests = '{"reset_early", "restart", "weak_draw"};
+      "configuration":      run_tests = '{"config", "slot_words"};
       default:              run_tests = '{test_name};
     endcase
     clear_state();
