@@ -26,7 +26,7 @@ The file starts one edge after the first edge that takes words after ``rst_n`` r
 - present zero samples before the case data, in every slot or in chosen slots only,
 - give four channels the same random samples in their own slots from the first word taken after a reset (see First step after reset below).
 
-The ``phases`` run needs more than the 64,000 cycles of a case file, so the bench makes its own stimulus there, in every slot. Each channel carries random 256-QAM or 64-QAM points at 7.15 Msym/s and 14.375 Msps, shaped as in the reference model's cases: a raised-cosine pulse (roll-off 0.5, here truncated at 12 symbols each side) summed at the sample instants, the level given as the mean ``|I| + |Q|`` of the points at the symbol centres, the channel's own carrier phase and offset, and complex noise 40 dB below the signal. A generated sample beyond the 12-bit range fails the run. One channel repeats a fixed sample instead (see Derotator probe below).
+The ``phases`` run needs more than the 64,000 cycles of a case file, so the bench makes its own stimulus there, in every slot. Each channel carries random 256-QAM or 64-QAM points at 7.15 Msym/s and 14.375 Msps, shaped as in the reference model's cases: a raised-cosine pulse (roll-off 0.5, here truncated at 12 symbols each side) summed at the sample instants, the level given as the mean ``|I| + |Q|`` of the points at the symbol centres, the channel's own carrier phase and offset, and complex noise 40 dB below the signal. A generated sample beyond the 12-bit range fails the run. One channel repeats a fixed sample instead (see Derotator probe below). ``slot_words`` uses the same generator with every channel at the symbol rate of its own ``INCREMENT``, moved by a rate offset (see Words in a locked channel's slot below).
 
 Checks
 ------
@@ -53,13 +53,13 @@ Configuration sets:
 
 Stuffing. ``F`` is not visible, so we check that the decisions agree with one fill. For channel ``c`` the fill at a field is ``K + r S - C``. Here ``S`` is the number of words that advanced the channel, ``r`` is ``INCREMENT`` / 2^17 symbols per word and ``C`` is the number of symbols consumed so far. Each stuff, non-stuff, underflow and non-underflow decision bounds the unknown ``K`` from one side, with 3 symbols of slack for the pointer crossing, pairing and timing jitter. A decision that leaves no ``K`` fails. The bounds hold from reset on, because the symbols made follow the words taken within about a symbol even while a channel acquires. They restart after an overflow flag, a frame that spans a switch, a realignment and an ``INCREMENT`` write. They are not used while a ``STUFF_THRESHOLD`` write is within its 40-cycle bound.
 
-Symbols. Each channel's delivered symbols are compared with its transmitted sequence. The interface note lets a channel acquire for up to 1,500 symbols after a reset or restart, and requires every decision after that to be correct, except for a few symbols next to a packet or dropped word in the channel's slot.
+Symbols. Each channel's delivered symbols are compared with its transmitted sequence. The interface note lets a channel acquire for up to 1,500 symbols after a reset or restart, and requires every decision after that to be correct, except for the symbols whose six-sample history holds a repeated sample (a packet or dropped word in the channel's slot).
 
 - Alignment is the first place where 16 delivered symbols in a row match the sequence.
 - A reset or realignment opens an acquisition window. It ends 1,500 symbols after the symbol that the channel was receiving at that moment, plus 16 for the estimate, which is taken from the words presented times ``INCREMENT`` / 2^17. Inside the window wrong symbols are counted apart, and after 8 in a row the channel searches for a new alignment. A channel that is still not aligned 1,500 symbols after its reset or restart, or that finds its alignment beyond its window, fails.
 - After the window every symbol must match the next transmitted one. A mismatch is explained, and counted apart, only in these cases:
 
-  - at most 6 wrong symbols within 24 symbols of a packet or dropped word in the channel's slot (no skip),
+  - at most 6 wrong symbols within 24 symbols of a packet or dropped word in the channel's slot (no skip). ``slot_words`` replaces this allowance by the exact rule of the interface note (see Words in a locked channel's slot),
   - a skip of up to 32 symbols for each frame that spanned a line-mode switch. Those frames may be lost at the serializer, so their fields are not used, and the skip is chosen from the next 16 symbols, of which a third may be disturbed,
   - within 1,100 symbols of a status word that carried the channel's overflow flag, whole pairs skipped from a pair boundary. A single pair may stand between two skips, because a full FIFO takes a pair now and then. The skip is chosen from the next 32 delivered symbols, and each of them is judged at its position in the sent sequence. A wrong symbol is allowed there only under the packet rule above, so a packet whose window lies in or after the dropped run is judged where its symbols were sent. At least 10 compared symbols must match exactly, and where several skips fit, the one with the fewest wrong symbols is taken.
 
@@ -175,6 +175,73 @@ B is only known to lie between the latest missed x and the earliest carried x, s
 We built copies of the RTL outside the repository with the guard at 15 and at 17 core cycles. The run failed on every channel in both modes. In mode B the 15-cycle guard cleared the flag for the kept bursts, 83.8 to 84.9 ns after the carry boundary, and the 17-cycle guard kept it for the cleared bursts, 91.5 to 92.6 ns after it.
 
 Line clock. Every high and low phase of ``line_clk_out`` whose start and end lie outside reset must be at least 6.0 ns. While the selected reference is stopped, ``line_clk_out`` must rest at the level where the reference stopped, because it is the forwarded reference and a held-closed side would pull it low. From 2.5 us after a ``LINE_MODE`` write, a reset or a restart of the selected reference, every period must be that reference's (within 1%). The clock must not stop while its reference runs. Only a frame whose line clock had an irregular period inside that 2.5 us window may be lost. When the selected reference stops high as a packet selects the other one, ``line_clk_out`` must stay high for at least 16 core cycles after that reference's last rising edge. Until then the reference does not count as stopped, so its side can close only on a falling edge of its own (interface note, section Line clock and mode switch).
+
+Returning references. The interface note (section Line clock and mode switch) lets the line clock switch away from a stopped reference, and a stopped selected reference resumes when it returns. Every phase must still last half a period of its reference and never less than 6.0 ns. The ``ref_return`` and ``pending_return`` tests step the return of a stopped reference against the edge that takes a ``LINE_MODE`` packet, in steps of 0.25 ns. The bus is idle apart from the packets, so no channel is held to a lock, and the frame checks run as in every test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Sequence of one step
+     - Return, against the packet's edge
+     - Steps
+   * - ``ref_return``
+     - In line mode A, A stops 21 core cycles before its return, and a packet selects B. Then the same the other way round, B stopped in line mode B and a packet selecting A. One sweep with both references stopped low, then one with both stopped high
+     - -140 to +200 ns
+     - 1,361 in each of the four sweeps
+   * - ``pending_return``
+     - In line mode A, B stops 22 core cycles before a packet selects it, and a second packet 2 to 6 cycles later selects A again. One sweep with B stopped low, one with B stopped high
+     - -50 to +400 ns after the first packet
+     - 1,801 in each sweep
+
+The windows follow from the latencies of the interface note. The note gives no latency for the select itself, so we take the 9 cycles within which any write is seen (section Configuration words). The select then reaches the multiplexer at most 78 ns after its packet, and the slowest switch takes about 100 ns, so a return up to 178 ns after the packet can meet a switch. A return before the packet matters as long as the block may still count the reference as stopped, which we bound by the 16 cycles (139 ns) of the stop rule. In ``pending_return`` the second packet waits out the 16-cycle hold, so the select moves back to A at most 25 cycles (217 ns) after the first packet, and that switch is over about 100 ns later. A return 50 ns before the first packet still comes after B has been without a rising edge for 16 cycles.
+
+No reset is needed between steps. Each step starts settled: the line clock has made three regular periods of the selected reference, both references run, the packet comes at least 25 cycles after the last one (9 cycles of latency and the 16-cycle hold), and a reference that returned in the step before has run for 17 cycles before it stops again or is selected. Each direction of a ``ref_return`` step takes about 38 core cycles, and a ``pending_return`` step about 65.
+
+Every pulse of ``line_clk_out`` in a sweep is put down to the reference that was high all through it. The RTL has no delays, so a whole pulse starts and ends with its reference's edges.
+
+- A high phase must last half a period of its reference (6.4 ns for A, 8.138 ns for B). A pulse that neither reference covers alone came through both sides at once and fails.
+- A low phase between two pulses of one reference must last half its period. At a change of reference the new side opens only after the old one has closed, so the low phase must last at least one period of the new reference.
+- The reference of the pulses may change only as often as the step's packets change ``LINE_MODE`` (once in ``ref_return``, twice in ``pending_return``), so pulses of both references never interleave.
+- Each step must end with three regular periods of the selected reference within 600 ns of the later of its last packet and the return. That is 9 cycles of latency, the 16-cycle hold and 16 cycles until the old reference counts as stopped (357 ns), three cycles of each reference (87 ns) and the three periods. A step of ``pending_return`` ends on A, where it started, so its periods count only from 25 cycles after the first packet. A design that stops the line clock fails here. A step that has not settled 2.5 us later ends the sweep, which then fails.
+
+Each failing step is printed with its return and its first fault, the first 40 of each sweep in full. At the end of each sweep the bench prints the shortest high and low phase with the return they came with, and the failing returns as ranges.
+
+On the RTL of commit 9917087 both tests fail (run ``stopped_references``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Failing steps
+     - Returns that fail
+     - Shortest phase and fault
+   * - A stopped low, B selected
+     - 53 of 1,361
+     - +8.75 to +34.75 ns, in three ranges
+     - high 0.034 ns on A
+   * - B stopped low, A selected
+     - 66 of 1,361
+     - +10.50 to +34.75 ns, in two ranges
+     - high 0.008 ns on B
+   * - A stopped high, B selected
+     - 54 of 1,361
+     - +2.50 to +28.25 ns, in three ranges
+     - high 0.034 ns on A
+   * - B stopped high, A selected
+     - 65 of 1,361
+     - +2.25 to +26.50 ns, in two ranges
+     - high 0.120 ns on B
+   * - B stopped low, A selected again
+     - 10 of 1,801
+     - +141.75 to +147.75 ns
+     - An A pulse 0.232 to 2.860 ns after a B pulse, and two pulses of 12.8 and 14.3 ns through both sides at once
+   * - B stopped high, A selected again
+     - 33 of 1,801
+     - +141.50 to +149.50 ns
+     - high 0.006 ns on B
+
+We checked the checks on two copies of the RTL outside the repository, each with a behavioural multiplexer in place of ``line_clock_mux``. One follows the interface note, with an ideal stop monitor and a new select applied only once the previous switch is over, and passes all six sweeps. The other stops the line clock for good when a switch meets a reference that returned less than 50 ns earlier. It fails ``ref_return`` with ``line clock not regular on reference A 600 ns after the last packet and the return``, and the sweep ends there.
 
 Any start phase. The ``phases`` run starts every channel from reset on generated stimulus and judges it by the lock rule of the interface note (section Carrier recovery): locked 1,500 symbols after reset at the latest, and every decision correct from then on. A channel may lock with its decided constellation turned by a multiple of 90 degrees. The alignment search therefore tries the four turns, and the turn that first gives 16 matching symbols in a row is held. While the channel is still in its acquisition window, eight wrong symbols in a row open the turn again with the search. After the window the turn stays fixed, so a later slip by a quarter turn fails, and a reset or restart opens it again.
 
@@ -305,22 +372,109 @@ In the sweep the weak draw starts with its own ``INCREMENT``. On the bus its two
 
 It is kept as a failing test, the last of the ``acquisition`` run. That the RTL loses channel 2 through its timing integrator was not checked on internal RTL signals.
 
+Words in a locked channel's slot. From lock on, the interface note (section Carrier recovery) requires every decision to be correct except for the symbols whose six-sample history holds a repeated sample, that is a configuration word or dropped word in the channel's slot within its last six samples. ``slot_words`` judges exactly that. A symbol interpolant formed at channel step ``n`` lies at ``n - 3 + t`` with ``t`` from 0 to 1, and its history holds the samples of steps ``n - 5`` to ``n``. A repeat at step ``m`` therefore reaches the interpolants that lie from ``m - 3`` to ``m + 3``, six samples. On generated channels the bench knows where the centre of each sent symbol falls in the channel's steps, and it excuses a wrong symbol only when that centre lies in such a span, widened by 0.05 symbol on each side for the timing error, which the ports do not show. In the reference model, replayed on the test's bus words with the Gardner errors over repeated samples left out (see below), every locked channel's symbol interpolants stay within 0.03 symbol of their median place, and within 0.053 symbol with those errors taken. Every other wrong symbol after the acquisition window fails, and its ERROR line gives the symbols from the latest repeat before it.
+
+The channels are generated 256-QAM at the edges of the input conditions, at 40 dB SNR, each at the rate of its own ``INCREMENT`` and 99 ppm off it. ``INCREMENT`` goes in each channel's first slot after the release and ``RECIPROCAL`` in its second, so every channel steps with its own rate from its second sample on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - ``INCREMENT`` (Msym/s)
+     - Level (LSB)
+     - Start phase (degrees)
+     - Offset (Hz)
+     - Rate (ppm)
+   * - 0
+     - 0xFEAA (7.15)
+     - 920
+     - 17
+     - +100
+     - -99
+   * - 1
+     - 0xF000 (6.74)
+     - 1130
+     - 62
+     - -100
+     - +99
+   * - 2
+     - 0xC3E5 (5.50)
+     - 920
+     - 151
+     - +95
+     - +99
+   * - 3
+     - 0xE783 (6.50)
+     - 1130
+     - 199
+     - -90
+     - -99
+   * - 4
+     - 0xDB3F (6.16)
+     - 1130
+     - 106
+     - -76
+     - +99
+   * - 5
+     - 0xC000 (5.39)
+     - 920
+     - 244
+     - +100
+     - -99
+   * - 6
+     - 0xD555 (6.00)
+     - 1130
+     - 288
+     - -100
+     - +99
+   * - 7
+     - 0xCCCD (5.75)
+     - 920
+     - 333
+     - +80
+     - -99
+
+Once every channel has 32 correct symbols after its window, a line set of 17 words in consecutive cycles rewrites every ``N_c``, ``T_c`` and ``LINE_MODE`` with the values in use, as a mode switch would write them. That puts words into two consecutive slots of every channel and into three of one. Each channel then gets groups of words at its own pace, the next group at least 100 symbols after its previous one, which rewrite its ``INCREMENT`` and ``RECIPROCAL`` unchanged in two consecutive slots, in two slots three revolutions apart, or together with ``CONSTELLATION`` 1 at steps ``m``, ``m + 2`` and ``m + 5``, in turn. The test stops placing words at cycle 112,000 of the stream and then waits until every channel is judged 100 symbols past its last words. Every channel must get at least 30 groups besides the line set. In the committed run each gets 36 to 47 with the line set, 326 in all, with 756 repeated samples.
+
+A group is placed within 8 symbols of its earliest position, at the step where the timing loop would be moved most by the Gardner errors that use interpolants over its repeats. The bench computes those interpolants with the Farrow formula of the interface note on the coming samples, forms the errors from the 8-bit operands at the symbol centres and mid-points, and sums their proportional steps at the reset ``kp`` of 3 within the room of ``INCREMENT``. A loop that leaves those errors out is not moved by the words at all. With the words at fixed fractions of a symbol instead, 335 groups at seed 1 gave no wrong symbol on the release 1.1 RTL (commit 9917087), although the distance of ``z`` from its decided level rose to 60 to 70 LSB RMS after the worst of them.
+
+On that RTL the test fails at seed 1 with 65 wrong symbols on channels 1, 2, 4, 5, 6 and 7, 1.3 to 76.4 symbols after the last repeated sample. Channel 0 is hardly moved, because its proportional term is limited to 342 LSB of ``w``. The first lines are these:
+
+::
+
+   [804740.818 ns] ERROR slot_words: channel 7 symbol 2040: delivered 59, expected 5b, 39.4 symbols after the repeated sample at step 5001
+   [845905.618 ns] ERROR slot_words: channel 4 symbol 2431: delivered b9, expected 99, 2.3 symbols after the repeated sample at step 5669
+   [849336.018 ns] ERROR slot_words: channel 4 symbol 2438: delivered a3, expected b3, 9.3 symbols after the repeated sample at step 5669
+   channel 4: INCREMENT db3f, 41 groups of words and 95 repeated samples after acquisition, 71 wrong symbols excused, 11 not (2.3 to 48.3 symbols after a repeated sample)
+   test config: passed
+   test slot_words: 65 errors
+   BENCH FAIL: 65 errors
+
+Seeds 2 to 5 fail with 76, 29, 38 and 25 wrong symbols, on five to seven channels each, and never on channel 0.
+
+We checked the rule and the test outside the repository in three ways:
+
+- A probe of the carrier loop's held flag in the RTL marks the symbols that the RTL treats as formed over a repeated sample. Over the 36,786 judged symbols of seed 1 the spans above, without the 0.05-symbol widening, agree with it on all but 8 symbols, each within 0.017 symbol of a span's edge.
+- The bus words of the failing run, replayed in the reference model at ``DSP_WIDTH`` 10, give the RTL's decision at 60 of its 65 wrong symbols. Outside the spans the model decides like the RTL on all judged symbols but 9, four of which it decides wrongly where the RTL is right.
+- The same replay with the model's Gardner error set to 0 for every symbol whose own, mid-point or previous interpolant was formed over a repeated sample differs from the RTL at exactly the 65 failing symbols and nowhere else outside the spans, and its largest distance of ``z`` from the decided level is 96 LSB on one axis. At seeds 2 to 5 the number of differences equals the RTL's number of wrong symbols on every channel that the model and the RTL lock alike (three do not), except one channel with one more, on the symbol just after a span. At seed 5 the largest distance is 127 LSB, 40 symbols after a group, so the margin after the mend is thin.
+
 Runs
 ----
 
 A run that needs settled channels first waits until every channel has 32 correct symbols after its acquisition window, for at most 32,000 core cycles. With acquisition taking up to 1,500 symbols, that is about 25,000 core cycles into the run. After a reset or realignment a run waits for 256 correct symbols after the new window, until the end of the case data at the latest. A channel not settled when a wait ends fails the run. The resets and the channelizer restart therefore come early in their runs, and the other events come after acquisition. The runs get shorter when acquisition gets faster.
 
-The sign-off allows twelve runs at most. Release 1.0 lists twelve, and the four tests of the ECO would make sixteen, so three runs execute several tests one after another:
+The sign-off allows twelve runs at most. Release 1.0 lists twelve, and the ECO's four tests, the two tests of returning references and ``slot_words`` would make nineteen, so four runs execute several tests one after another:
 
-- ``stopped_references`` runs ``stopped_ref`` and then ``line_reset``. Both stop the line references, while selected and across a reset.
+- ``stopped_references`` runs ``stopped_ref``, ``line_reset``, ``ref_return`` and ``pending_return``. All four stop the line references, while selected, across a reset and as a switch meets their return.
 - ``rates`` runs ``increment`` and then ``mixed``. Both judge the rate registers, ``INCREMENT`` on idle channels and ``INCREMENT`` with ``RECIPROCAL`` on running ones.
 - ``acquisition`` runs ``reset_early``, ``restart`` and ``weak_draw``. These are the failing cases of the open acquisition items, so they share one run that fails on the release 1.0 RTL and must pass on the fixed one.
+- ``configuration`` runs ``config`` and then ``slot_words``. Both put configuration words into the slots of running channels. ``make bench-seeds`` still runs ``config`` alone.
 
 Each test starts with its own reset and from the bench state that the start of a run gives. Before a later test the checker state of every channel, pending packets and slot overlays, overflow permissions, the realignment and frame counts and the generated stimulus are cleared, and the bus stays idle until the new case is placed. The random sequence starts again from the seed. The end checks of a run (every channel aligned with 256 symbols checked after its window, at least one frame checked) close each test before the next one starts. Only the test-mode check comes once, after the last test. Every ERROR line of a combined run names its test, and the run ends with a line per test that gives its error count, so the run fails when any of its tests fails.
 
 The first test of a run gets exactly the stimulus of a run of its own, so ``reset_early`` at seed 3 and ``increment`` at seed 1 run as before. A later test draws the same random sequence, but a run of its own takes the clock start phases out of it after the first draw, so its values differ. ``restart``, ``weak_draw`` and ``mixed`` draw none. Every test can still be run on its own by its name, which is how the failing cases are traced.
 
-We ran the list on the release 1.0 RTL, built with Verilator as ``make bench-seeds`` builds it (one thread), one run at a time on a shared machine. The times are Verilator's wall times, the median of five passes:
+We ran the list on the RTL of commit 9917087, built with Verilator as the ECO's case targets build it (one thread, with ``--output-split 20000``), one run at a time on a shared machine. The times are Verilator's wall times, the median of three passes:
 
 .. list-table::
    :header-rows: 1
@@ -334,64 +488,66 @@ We ran the list on the release 1.0 RTL, built with Verilator as ``make bench-see
      - ``workload``
      - pass
      - 40,265
-     - 1.3
+     - 0.9
    * - ``mode_b``
      - ``mode_b``
      - pass
      - 29,540
-     - 1.0
+     - 0.7
    * - ``switch +seed=1``
      - ``switch``, ``fast_switch``
      - pass
      - 71,571
-     - 2.3
+     - 1.5
    * - ``stopped_references``
-     - ``stopped_ref``, ``line_reset``
-     - pass
-     - 92,308
-     - 2.0
+     - ``stopped_ref``, ``line_reset``, ``ref_return``, ``pending_return``
+     - fails (0, 0, 438 and 77 errors)
+     - 534,858
+     - 8.4
    * - ``reset +seed=1``
      - ``reset``
      - pass
      - 37,923
-     - 1.1
+     - 1.0
    * - ``reset +seed=2``
      - ``reset``
      - pass
      - 37,931
-     - 1.8
-   * - ``config``
+     - 1.3
+   * - ``config`` (now ``configuration``)
      - ``config``
      - pass
      - 51,310
-     - 1.7
+     - 1.3
    * - ``slot_error``
      - ``slot_error``
      - pass
      - 32,375
-     - 1.1
+     - 1.0
    * - ``fifo``
      - ``fifo``
      - pass
      - 197,938
-     - 4.9
+     - 3.6
    * - ``rates +seed=1``
      - ``increment``, ``mixed``
      - pass
      - 95,470
-     - 2.7
+     - 1.9
    * - ``phases``
      - ``phases``
      - pass
      - 284,843
-     - 6.0
+     - 5.0
    * - ``acquisition +seed=3``
      - ``reset_early``, ``restart``, ``weak_draw``
-     - fails (3, 66 and 2 errors)
-     - 170,979
-     - 5.5
+     - pass
+     - 149,480
+     - 3.9
 
-The twelve runs take 1,142,453 core cycles, 621 fewer than the sixteen tests run alone, because the test-mode check after a test that another one follows is dropped. The medians add up to 31.3 s, and the five passes took 22.1 to 36.3 s in total, within the sign-off's 40 s. ``phases``, ``acquisition`` and ``fifo`` take half of it. The other nine runs, and each test of the combined runs run on its own by its name, print the same as before the change. ``acquisition`` fails with the ERROR lines of its three tests run alone, each with its test's name:
+The twelve runs take 1,563,504 core cycles. The medians add up to 30.4 s, and the three passes took 30.4 to 34.5 s in total, within the sign-off's 40 s. ``stopped_references``, ``phases`` and ``fifo`` take more than half of it. The sweeps of ``ref_return`` and ``pending_return`` take 207,258 and 235,620 core cycles, and run at about 15 us of wall time per core cycle, against 20 us with traffic. The other eleven runs print the same as before the two tests were added. The ``line_reset`` test no longer ends its run, so its end checks come before the test-mode check, a few hundred cycles earlier.
+
+On the release 1.0 RTL ``acquisition`` fails with the ERROR lines of its three tests run alone, each with its test's name:
 
 ::
 
@@ -412,7 +568,9 @@ The twelve runs take 1,142,453 core cycles, 621 fewer than the sixteen tests run
    test weak_draw: 2 errors
    BENCH FAIL: 71 errors
 
-The sign-off requires every run to pass with no mutant on, so its bench check fails on the release 1.0 RTL and its coverage and mutant checks can be judged only on the fixed RTL. ``reset`` and ``config`` still pass at seeds 1 to 12 (see Seeded runs).
+With ``slot_words`` added, we ran the twelve runs five times on the RTL of commit 9917087, built as before but with ``--output-split 20000``, timing whole processes on a machine with a load of 15 to 20 from other work. ``configuration`` takes 165,534 core cycles and 2.9 to 3.5 s (``slot_words`` alone 2.1 s), the five passes took 27.6 to 31.2 s, and the medians add up to 28.4 s. The other eleven runs print the same as with the bench before ``slot_words``, and so does ``config`` run alone. ``acquisition`` passes on that RTL.
+
+The sign-off requires every run to pass with no mutant on, so its bench check fails on the release 1.0 RTL and on the RTL of commit 9917087, and its coverage and mutant checks can be judged only on the fixed RTL. ``reset`` and ``config`` still pass at seeds 1 to 12 (see Seeded runs).
 
 The tests:
 
@@ -451,6 +609,14 @@ The tests:
      - Both references stopped across a reset for 17,500 core cycles, then started
      - Frame bus low, first status word carries every overflow flag, first frame whole, dropped pairs and relock in the delivered symbols
      - Line domain in reset alone (DR6)
+   * - ``ref_return``
+     - Idle bus. The selected reference stops for 21 core cycles and returns from 140 ns before to 200 ns after a packet that selects the other one, in steps of 0.25 ns, both ways and at both stop levels
+     - Every phase half a period of its reference, a period of the new reference at a change, one change per step, three regular periods of the selected reference within 600 ns (see Returning references)
+     - Switch away from a returning reference, stale stop detection
+   * - ``pending_return``
+     - Idle bus. B stops for 22 core cycles, a packet selects it and one 2 to 6 cycles later selects A, and B returns from 50 ns before to 400 ns after the first packet, in steps of 0.25 ns, stopped low and high
+     - As ``ref_return``, with two changes per step and the line clock back on A
+     - Second change while a switch to a stopped reference waits, both sides open
    * - ``config``
      - ``N_c`` and ``T_c`` changes, packets in channel 4's slots, unknown targets and indices, ``STATUS`` write, two writes in consecutive cycles, constellation changes on idle channel 3, then on every other channel in turn, and at the end ``TIMING_GAIN`` and ``CARRIER_GAIN`` of idle channel 3 at zero shifts for 1,500 cycles and back to their reset values
      - New count used from its toggle on, threshold through the fill check, no slip, unknown packets ignored, later write wins, 64-QAM symbols after the change and 256-QAM symbols after the change back, on every channel, every other channel correct while channel 3 has zero shifts, channel 3 correct after the gains are restored
@@ -483,6 +649,10 @@ The tests:
      - Weak-draw case in line mode A, eight 4.0 Msym/s channels from the model's acquisition sweep, no packets added
      - Every channel locked by symbol 1,500 and correct from then on, turn searched. Fails on the release RTL (channel 2)
      - Timing integrator wound up at the end of acquisition, the acquisition sweep's weak draw
+   * - ``slot_words``
+     - Eight generated 256-QAM channels at eight rates, 920 or 1,130 LSB, 76 to 100 Hz and 99 ppm off. After acquisition a line set of 17 words in consecutive cycles, then at least 30 groups of two or three unchanged rate-register writes in each channel's slot, every 100 symbols or more, placed for the largest timing kick
+     - Every decision after the window correct except those whose six-sample history holds a repeated sample, at least 100 judged symbols after every group. Fails on the release 1.1 RTL (65 wrong symbols at seed 1)
+     - Decisions next to configuration words (interface note, Carrier recovery), timing loop moved by interpolants over repeated samples
 
 Seeded runs
 -----------
@@ -558,7 +728,7 @@ The payload rules:
 - A mismatch is decided on at least 8 delivered symbols. It is reported as symbols lost or repeated when the delivered symbols continue the stream within 64 symbols either way, and as a wrong symbol otherwise.
 - Every channel must have at least 512 symbols compared.
 
-Results on the routed netlist, seed 1:
+Results on the routed netlist, seed 1, from before the returning-reference sweeps were added:
 
 .. list-table::
    :header-rows: 1
@@ -588,12 +758,24 @@ Each channel wrote 1,036 or 1,037 symbols. Those not compared were in the eight 
 
 The failing case ``tests/cases/netsim_fifo_word_skipped.py`` adds library cells to the netlist at the data inputs of channel 3's FIFO read pointer registers. At the first read of channel 3's first field, which it finds as a read of the SRAM after eight idle line cycles, they add one to the pointer's next value, so the word after the one read is skipped and every frame keeps its format and CRC. The edit does not depend on how synthesis decoded the read enable. ``make sim-bad`` requires the run to fail with ``channel 3 payload: 2 symbols lost``. On run 19's netlist with the slow SDF it fails with ``2 symbols lost at stream symbol 2, in the frame from 3607.699 ns``. The first version of the case raised the read enable through the decode gate instead, and on run 19's netlist that gate did not reach the pointer, so the run passed.
 
+Returning references on the netlist. Once the frames are judged, the run steps the two sequences of ``ref_return`` and ``pending_return`` (see Returning references) on the netlist, with the same windows, stops, settled state and 600 ns bound. The slow run above took about 0.17 s of Icarus time per core cycle, so the return moves in steps of 5 ns (``+sweep_step_ns``), and the stop level alternates from step to step: 69 steps of A stopped and 69 of B stopped in the first sequence, 91 steps in the second, about 11,000 core cycles in all. ``+sweeps=0`` leaves the sweeps out. The frames before them, and so the record and the payload check, are unchanged.
+
+With SDF the line clock lags its reference, so a pulse at ``line_clk_out`` is put down to a reference when it rises and falls within 4 ns after that reference does. The sweeps judge:
+
+- every high and low phase at ``line_clk_out`` and at the framer clock pin against 6.0 ns, as in the frames before,
+- every pulse that is no whole pulse of a reference: it must start with a rising edge of one and last 16 core cycles, as a reference stopped high that is cut off once it counts as stopped,
+- at a change of reference, a low phase of at least a period of the new reference, less 1 ns for the tree,
+- changes of reference no more often than the packets change ``LINE_MODE``, and three regular periods of the selected reference within 600 ns.
+
+On the RTL of commit 9917087, the RTL run of ``run_netsim.py`` (built with Verilator, default plusargs) writes the same record as before and fails the sweeps in 7 of 138 steps of the first sequence, with returns from +10 to +30 ns and high phases down to 0.370 ns at both probes, and in 1 of 91 of the second (return +145 ns, B stopped high, a high phase of 4.506 ns). The sweeps took 11,150 core cycles there. They have not run on a netlist. At the rate of the slow run above they add about 1,900 s to each corner, within the 7,200 s limit of ``make sim-switchover``.
+
 Limits of the run:
 
 - The record comes from the RTL in the checkout, so a netlist built from other RTL fails the payload check.
 - The symbols inside frames that span a switch are not judged, only the stream on either side.
 - The cells that the failing case adds have no SDF delays.
 - No overflow flag is carried in this run, so the pair rule is not exercised.
+- The sweeps judge the line clock only, and the 5 ns step can pass over a window of a few nanoseconds that the bench's 0.25 ns step finds on the RTL. On the RTL of commit 9917087 it finds one failing step of the 43 that the bench finds in ``pending_return``.
 
 Limits
 ------
@@ -601,6 +783,9 @@ Limits
 - The exact frame in which a set takes effect is not fixed, so only the window between its first write and the 40-cycle bound is checked.
 - The stuffing check only compares decisions with each other. A constant error in the threshold moves every bound by the same amount, so it is seen only where underflow and stuffing decisions alternate (after each reset, and in ``fifo``), and only beyond the 6-symbol band. A threshold that is off by one is not seen.
 - A word with a wrong ``smp_slot`` that is used as a sample, and not dropped, shows only as a disturbance of the slot's channel, which the allowance for packets covers.
+- Only ``slot_words`` judges the exact exception of the interface note, because only on generated channels does the bench know where the sent symbols fall in the channel's steps. Every other test keeps the allowance of 6 wrong symbols within 24 symbols of a packet or dropped word, which is looser than the note.
+- ``slot_words`` excuses a symbol whose centre lies up to 0.05 symbol outside a span, so a fault that moves the span by less than that is not seen. It uses configuration words only, no dropped words, 256-QAM only and the reset loop gains, and it runs at the default ``DSP_WIDTH`` of 10.
+- The placement of each group in ``slot_words`` aims at a timing loop that takes the Gardner errors of interpolants over repeated samples. A fault that disturbs the channel after the words in another way is seen only where it happens to break a decision.
 - Before the end of its acquisition window a channel's decisions are not judged, so a slip there is only seen as a later failure to settle.
 - ``RECIPROCAL`` is not visible at the ports, so a write is seen only through the decisions in ``mixed``. In the reference model with every ``RECIPROCAL`` write ignored, channel 4 (256-QAM at 5.5 Msym/s) makes wrong decisions to the end of the case, while the other channels still lock within their windows. A lost write on any channel but 4 is therefore not seen.
 - Both parities of the A edge count are tried in ``stopped_ref`` because the reference monitor in the core sees a divided reference, which stops at either level.
@@ -618,6 +803,11 @@ Limits
 - ``phases`` judges one set of start phases at one seed, with four starts within 3 degrees of an odd multiple of 45 degrees, where either turn is allowed. The bench makes no sweep of the circle. Its generated channels have no symbol-rate offset and no configuration words after the start.
 - ``phases`` does not see steering that pulls toward no corner. With every steering point steered toward the corner of the first quadrant (``tests/cases/fault_first_quadrant_corner.patch``), the four quadrants' pulls cancel on average, yet every channel of ``phases`` still locked, at symbols 487 to 903 against 0 to 417 on the RTL, within the 1,500-symbol rule. The ``workload`` run catches the fault (channel 0 not aligned 1,533 symbols after its reset), and the sign-off plants it with that run as the catch.
 - ``restart`` restarts the channels at one position of the case. In the reference model channels 3 and 5 fail at 125 and 127 of 200 restart positions and relock wherever they start within 0.1 symbol of a symbol centre (DFTX reference model, Restart at a timing kp of 5), so the same RTL can pass the run with the restart moved.
+- The interface note gives no latency for the select itself, so ``ref_return`` and ``pending_return`` take the 9 cycles within which any write is seen. Their windows and the 600 ns bound rest on that figure, and a select path some cycles slower moves the returns that meet a switch towards the end of the windows.
+- A change of reference is judged against one period of the new reference, where the note gives two to three cycles of each reference for a switch under traffic.
+- The sweeps put a pulse down to a reference by its edges, which holds only without delays. They judge the RTL and netlists without delays, and the netlist sweep in ``sim/switchover_tb.sv`` allows 4 ns.
+- Every return in the sweeps comes 21 or 22 core cycles after the reference's last rising edge, so a return close to the 16-cycle threshold itself is not stepped.
+- The sweeps run on an idle bus, so a runt that upsets a FIFO read pointer or the framer is seen in the phases and the frame format, not in the payload.
 - The corner steering is not needed for the carrier phases of ``loop_gains``. With it removed, the reference model still locks channels 5 and 7 (within 829 symbols) and, at ``DSP_WIDTH`` 10, channel 3, because the decision-directed loop pulls in from 12 to 15 degrees in most draws. The case shows the pull-in range, not the need for the steering.
 
 Coverage
