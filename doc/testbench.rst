@@ -665,16 +665,16 @@ Each channel wrote 1,036 or 1,037 symbols. Those not compared were in the eight 
 
 The failing case ``tests/cases/netsim_fifo_word_skipped.py`` adds library cells to the netlist at the data inputs of channel 3's FIFO read pointer registers. At the first read of channel 3's first field, which it finds as a read of the SRAM after eight idle line cycles, they add one to the pointer's next value, so the word after the one read is skipped and every frame keeps its format and CRC. The edit does not depend on how synthesis decoded the read enable. ``make sim-bad`` requires the run to fail with ``channel 3 payload: 2 symbols lost``. On run 19's netlist with the slow SDF it fails with ``2 symbols lost at stream symbol 2, in the frame from 3607.699 ns``. The first version of the case raised the read enable through the decode gate instead, and on run 19's netlist that gate did not reach the pointer, so the run passed.
 
-Returning references on the netlist. Once the frames are judged, the run steps the two sequences of ``ref_return`` and ``pending_return`` (see Returning references) on the netlist, with the same windows, stops, settled state and 600 ns bound. The slow run above took about 0.17 s of Icarus time per core cycle, so the return moves in steps of 5 ns (``+sweep_step_ns``), and the stop level alternates from step to step: 69 steps of A stopped and 69 of B stopped in the first sequence, 91 steps in the second, about 11,000 core cycles in all. ``+sweeps=0`` leaves the sweeps out. The frames before them, and so the record and the payload check, are unchanged.
+Returning references on the netlist. Once the frames are judged, the run steps the two sequences of ``ref_return`` and ``pending_return`` (see Returning references) on the netlist, with the same windows, stops, settled state and 600 ns bound. The slow run above took about 0.17 s of Icarus time per core cycle, so the return moves in steps of 5 ns (``+sweep_step_ns``), and the stop level alternates from step to step. That gives 69 steps of A stopped and 69 of B stopped in the first sequence and 91 steps in the second, about 11,000 core cycles in all. ``+sweeps=0`` leaves the sweeps out. The frames before them, and so the record and the payload check, are unchanged.
 
-With SDF the line clock lags its reference, so a pulse at ``line_clk_out`` is put down to a reference when it rises and falls within 4 ns after that reference does. The sweeps judge:
+With SDF the line clock lags its reference, by up to 2.2 ns on release 1.2's layout (DFTX integration notes, Boundary timing), so a pulse at ``line_clk_out`` is put down to a reference when it rises and falls within 4 ns after that reference does. The sweeps judge:
 
 - every high and low phase at ``line_clk_out`` and at the framer clock pin against 6.0 ns, as in the frames before,
-- every pulse that is no whole pulse of a reference: it must start with a rising edge of one and last 16 core cycles, as a reference stopped high that is cut off once it counts as stopped,
+- every pulse that is no whole pulse of a reference, which must start with a rising edge of one and last 16 core cycles, as a reference stopped high that is cut off once it counts as stopped,
 - at a change of reference, a low phase of at least a period of the new reference, less 1 ns for the tree,
 - changes of reference no more often than the packets change ``LINE_MODE``, and three regular periods of the selected reference within 600 ns.
 
-On the RTL of commit 9917087, the RTL run of ``run_netsim.py`` (built with Verilator, default plusargs) writes the same record as before and fails the sweeps in 7 of 138 steps of the first sequence, with returns from +10 to +30 ns and high phases down to 0.370 ns at both probes, and in 1 of 91 of the second (return +145 ns, B stopped high, a high phase of 4.506 ns). The sweeps took 11,150 core cycles there. They have not run on a netlist. At the rate of the slow run above they add about 1,900 s to each corner, within the 7,200 s limit of ``make sim-switchover``.
+On the RTL of commit 9917087, the RTL run, built with Verilator as ``run_netsim.py`` builds it and run with the default plusargs, writes the same record as before and fails the sweeps in 7 of 138 steps of the first sequence, with returns from +10 to +30 ns and high phases down to 0.370 ns at both probes, and in 1 of 91 of the second (return +145 ns, B stopped high, a high phase of 4.506 ns). The sweeps took 11,150 core cycles there. They have not run on a netlist. At the rate of the slow run above they add about 1,900 s to each corner, within the 7,200 s limit of ``make sim-switchover``.
 
 Limits of the run:
 
