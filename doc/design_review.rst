@@ -364,6 +364,31 @@ Before the RTL of R7.2 and R7.3 was written, the requirements, the interface not
      - Not changed. Such a word rate is far above any configuration use; leaving symbols over repeated samples out of the slip sum is the fix if needed
      - ``model/acquisition_sweep.py --config-every 2`` and ``--config-every 5``
 
+Open items of release 1.2
+-------------------------
+
+Simulations of release 1.2's RTL at ``DSP_WIDTH`` 10 and 14 broke four rules of the interface note. Each got a failing case on that RTL first, and the fixes go into release 1.3, a new layout run from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case and cause
+     - Severity
+     - Fix
+     - Covered by
+   * - R8.1
+     - A ``LINE_MODE`` change that meets a returning reference cuts line clock phases. Switching away from a selected reference that has just returned from a stop, the core's stopped flag still lags the return by two to three cycles, and the clear it drives resets the side's enable while the reference runs (high phases down to 0.2 ns). Reverting a switch to a stopped reference as it returns, the first stage of its side already holds "open", so both sides open (pulses 1.2 ns apart) or the late clear cuts a phase (0.125 ns). The 16-cycle hold counted time, not the switch.
+     - high
+     - Each side's enable reaches its gate through a latch open in the reference's low phase, so a clear takes effect only there, and the latch is reset two core cycles into a clear, which can end only a phase that has stayed high. The core applies a new select only once the switch in progress has finished, seen through a synchronizer on each gate latch, and clears a stopped selected side before a newer ``LINE_MODE`` leaves it (DFTX block specification, Clocks and modes)
+     - ``ref_return`` and ``pending_return`` in the ``stopped_references`` run (0.25 ns steps, both stop levels; 438 and 77 errors on release 1.2), and the same sequences in 5 ns steps in the switchover simulation on the routed netlist
+   * - R8.2
+     - Configuration words in a locked channel's slot move its symbol timing for tens of symbols, and decisions up to about 70 symbols after the words are wrong. The timing loop took the Gardner error of every symbol, including errors whose symbol, mid-point or previous interpolant was formed over a repeated sample.
+     - high
+     - Such an error is taken as 0, so the symbol steps at ``INCREMENT + s`` (DFTX interface, Timing recovery). The interface's exception now names exactly the symbols whose six-sample history holds a repeated sample
+     - ``slot_words`` in the ``configuration`` run (65 wrong symbols outside the exception on release 1.2, none after)
+
 Status of the covering tests
 ----------------------------
 
