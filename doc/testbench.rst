@@ -767,7 +767,7 @@ With SDF the line clock lags its reference, by up to 2.2 ns on release 1.2's lay
 - at a change of reference, a low phase of at least a period of the new reference, less 1 ns for the tree,
 - changes of reference no more often than the packets change ``LINE_MODE``, and three regular periods of the selected reference within 600 ns.
 
-On the RTL of commit 9917087, the RTL run, built with Verilator as ``run_netsim.py`` builds it and run with the default plusargs, writes the same record as before and fails the sweeps in 7 of 138 steps of the first sequence, with returns from +10 to +30 ns and high phases down to 0.370 ns at both probes, and in 1 of 91 of the second (return +145 ns, B stopped high, a high phase of 4.506 ns). The sweeps took 11,150 core cycles there. They have not run on a netlist. At the rate of the slow run above they add about 1,900 s to each corner, within the 7,200 s limit of ``make sim-switchover``.
+On the RTL of commit 9917087, the RTL run, built with Verilator as ``run_netsim.py`` builds it and run with the default plusargs, writes the same record as before and fails the sweeps in 7 of 138 steps of the first sequence, with returns from +10 to +30 ns and high phases down to 0.370 ns at both probes, and in 1 of 91 of the second (return +145 ns, B stopped high, a high phase of 4.506 ns). The sweeps took 11,150 core cycles there. They have not run on a routed netlist. At the rate of the slow run above they add about 1,900 s to each corner, within the 7,200 s limit of ``make sim-switchover``. On the synthesized netlist of the same RTL, without delays, a short form of the run (``+switches=1 +sweep_step_ns=40``, 2,794 s in Icarus) fails the first sequence at the return +20 ns with a pulse of 1.984 ns at both probes, as the RTL run with the same plusargs does.
 
 Limits of the run:
 
