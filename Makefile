@@ -6,7 +6,8 @@ SIGNOFF_CONFIG := signoff/dftx.toml
 
 include flow/flow.mk
 
-.PHONY: all bench mutants early ci cases cases-check model-check model-repeats model-low-level model-timing-phase lint signoff
+.PHONY: all bench mutants early ci cases cases-check model-check model-repeats model-low-level model-timing-phase \
+  model-settled lint signoff
 
 all: place report
 
@@ -47,6 +48,10 @@ model-low-level:
 # 32 timing start phases a draw, preset in the accumulator instead of taken from the draw
 model-timing-phase:
 	$(PYTHON) model/timing_phase_sweep.py --out build/model/timing_phase --seeds 1 2 3 4 5 6 7 8 9 --processes 3
+
+# Settled 256-QAM channels, every decision from symbol 1,501 on judged
+model-settled:
+	$(PYTHON) model/settled_check.py --processes 4
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 early: $(BUILD)/3_2_place.odb

@@ -315,7 +315,7 @@ Timing recovery
 - An interpolant is formed over a repeated sample when its six-sample history holds a configuration word or a dropped word in the channel's slot. When any of ``y_k``, ``y_mid`` and ``y_(k-1)`` was formed over a repeated sample, ``e`` is taken as 0. ``w`` is then ``INCREMENT + s``, and ``s`` keeps its value. Such an error carries no timing information, and the settled loop would need tens of symbols to remove the few hundredths of a symbol that it can move the timing.
 - Over the first 384 symbol interpolants after reset or restart, the channel checks whether its symbol strobes sit between the symbols. Each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol interpolant ``y`` and the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. Only the first block whose sum is above 0 slips, and later blocks of the same acquisition do not. This takes the loop off its unstable point, where it can otherwise rest for most of acquisition.
 - Acquisition of the timing loop. Over the first 384 symbol interpolants after reset or restart, ``s`` stays at 0. Over the first 512, the proportional shift is ``min(kp, 3)``, and the written ``kp`` is used from the 513th on. ``TIMING_GAIN`` is read at every symbol, as at every other point.
-- From the 1,025th symbol interpolant after reset or restart, ``s`` accumulates ``e·2^-(ki+1)`` (``ki + 1`` at most 15), which narrows the settled loop.
+- A settled channel runs a narrower loop. From the 1,025th symbol interpolant after reset or restart the proportional shift is ``max(kp, 4)`` and the integral shift ``ki + 1``. From the 2,049th a ``kp`` below 5 is raised to 5, and the integral shift is then ``ki + 2``. Each shift is at most 15. At the reset gains this gives shifts of 4 and 10, then 5 and 11, and a loop written with ``kp`` 5 or more runs at ``kp`` and ``ki + 1``.
 - The whole loop closes within one revolution of the slot ring (8 core cycles), so the error of one symbol is applied before the channel's next sample.
 
 The acquisition rules above, the single slip and the hold of ``s`` on ``INCREMENT + s`` came with release 1.1. Release 1.0 integrates from the first symbol, uses the written ``kp`` throughout, may slip in every block of the window, and holds ``s`` whenever ``w`` is clamped (Design review, R7.2 and R7.3).
@@ -497,4 +497,4 @@ Default loop gains
      - 0x6383
      - ``kp`` 3, ``ki`` 8, ``kg`` 3, ``kg_acquire`` 6
 
-The values come from the reference model's acquisition runs, which the model note records.
+The values come from the reference model's acquisition runs, which the model note records. The reset gains pull in within the lock bound, and the settled steps of the timing loop (see Timing recovery) keep the Gardner self-noise of 256-QAM out of the decisions (DFTX block specification, Settled timing loop).

@@ -9,7 +9,7 @@ The demodulator differs from the one in the DFTX interface note in six places, w
 - the fractional position uses a new per-channel register ``RECIPROCAL``
 - each channel starts in an acquisition phase with a blind gain loop and a carrier phase that only the points on the outer rings steer, and then tracks with decision-directed gain and carrier loops
 - early in acquisition the timing loop can slip by half a symbol when the mid-point interpolants are the larger ones
-- from the 1,025th symbol on, the timing and carrier loops run at narrower gains
+- from the 1,025th symbol on, the timing and carrier loops run at narrower gains, and the timing loop narrows again from the 2,049th
 - the proportional term of the timing loop is limited symmetrically about ``INCREMENT``
 
 Channelizer emulation
@@ -133,7 +133,7 @@ After reset and after every restart of a channel, the first 512 symbol interpola
 
 The decision-directed carrier loop waits for the end of acquisition, because its detector cannot work while the timing, gain and phase are still far off. The blind gain error carries data self-noise, so it is used only while the decisions cannot be trusted.
 
-From the 1,025th symbol after reset or restart the loops are narrowed. The timing loop then uses ``ki + 1``, and the carrier loop ``kp + 1`` and ``ki + 2``, each limited to 15. The reset gains are needed to pull in after acquisition. Once the channel has settled they let the Gardner self-noise move the timing, and the decision noise move the phase, by enough to cost a 256-QAM decision now and then (see Settled loops below). One count per channel, the symbols since the restart held at 1,024, serves the slip, the two steering stages, the end of acquisition and this switch.
+From the 1,025th symbol after reset or restart the loops are narrowed. The carrier loop then uses ``kp + 1`` and ``ki + 2``, each limited to 15. The timing loop raises ``kp`` to at least 4 and uses ``ki + 1``, and from the 2,049th symbol it raises a ``kp`` below 5 to 5 and uses ``ki + 2`` (limited to 15). At the reset gains that is ``kp`` 4 and ``ki`` 10, then ``kp`` 5 and ``ki`` 11. The reset gains are needed to pull in after acquisition. Once the channel has settled they let the Gardner self-noise move the timing, and the decision noise move the phase, by enough to cost a 256-QAM decision now and then (see Settled loops below). One count per channel, the symbols since the restart held at 2,048, serves the slip, the two steering stages, the end of acquisition and both steps.
 
 Ring steering
 ~~~~~~~~~~~~~
@@ -491,43 +491,132 @@ The same sweep on ``mixed`` (6000 to 6063, ``DSP_WIDTH`` 10) had 45 positions la
 Settled loops
 ~~~~~~~~~~~~~
 
-The narrower gains from the 1,025th symbol on act only on settled channels, so the sweeps above give the same lock figures with and without them. They show in the margin of the decisions from symbol 1,500 after the restart on, which the testbench judges without allowance. The table gives the smallest margin over all positions and channels of a window, and the mean over the positions of the margin that 0.1 % of the decisions fall below. The narrowed figures are with the ring steering and the reset-gain figures with the corner steering before it. The change moved the narrowed figures by 0.2 LSB at most.
+The narrower gains from the 1,025th symbol on act only on settled channels, so the sweeps above give the same lock figures with and without them. They show in the margin of the decisions from symbol 1,500 after the restart on, which the testbench judges without allowance. The table gives the smallest margin over all positions and channels of a window, and the mean over the positions of the margin that 0.1 % of the decisions fall below (``restart_sweep.py``). Release 1.2 narrowed the timing loop to ``ki + 1`` only. With the reset gains throughout, the smallest margins of these windows were 30 to 42 LSB.
 
 .. list-table::
    :header-rows: 1
 
    * - Window
      - ``DSP_WIDTH``
-     - Smallest, reset gains (LSB)
-     - Smallest, narrowed (LSB)
-     - 0.1 %, reset gains (LSB)
-     - 0.1 %, narrowed (LSB)
+     - Smallest, release 1.2 (LSB)
+     - Smallest, now (LSB)
+     - 0.1 %, release 1.2 (LSB)
+     - 0.1 %, now (LSB)
    * - ``workload`` 6000 to 6063
      - 10
-     - 32
-     - 55
-     - 54.2
-     - 72.1
+     - 67
+     - 77
+     - 83.4
+     - 86.7
    * - ``workload`` 20000 to 20063
      - 10
-     - 30
-     - 56
-     - 56.7
-     - 72.2
+     - 74
+     - 79
+     - 82.0
+     - 86.3
    * - ``workload`` 6000 to 6031
      - 12
-     - 42
-     - 61
-     - 56.6
-     - 73.4
+     - 72
+     - 79
+     - 85.6
+     - 88.3
    * - ``mixed`` 6000 to 6063
      - 10
-     - 34
      - 54
-     - 65.7
-     - 73.9
+     - 72
+     - 75.3
+     - 85.2
 
-The testbench's ``config`` runs showed the same. On the bus words that the testbench drove at seeds 1, 2, 9 and 12, the model with the reset gains made one wrong decision at seed 9 and left 0 to 7 LSB on channel 5 while it was set to 64-QAM with 256-QAM input. With the narrower gains the smallest margins are 52 LSB on 256-QAM symbols and 27 LSB on those 64-QAM symbols.
+The locks of every window are unchanged.
+
+The testbench's ``config`` runs showed the same. On the bus words that the testbench drove at seeds 1, 2, 9 and 12, the model with the reset gains made one wrong decision at seed 9 and left 0 to 7 LSB on channel 5 while it was set to 64-QAM with 256-QAM input. With the narrower gains of release 1.2 the smallest margins were 52 LSB on 256-QAM symbols and 27 LSB on those 64-QAM symbols. These bus words were not replayed with the two timing steps.
+
+Settled timing jitter
+~~~~~~~~~~~~~~~~~~~~~
+
+The Gardner error of 256-QAM carries data self-noise, and a settled timing loop passes part of it to the timing. We measured it on single channels of 100,000 symbols at ``DSP_WIDTH`` 10, 40 dB SNR, -100 ppm, 20 degrees and +50 Hz. The timing of each symbol interpolant is taken against the nearest sent symbol centre, its mean removed, from symbol 1,501 on. The table gives the channels at 1,130 LSB, where the jitter is largest. At 920 LSB it was about 0.75 of that in release 1.2 (0.53 at 7.15 Msym/s) and is 0.75 to 0.9 of it now, because the slope of the detector falls with the square of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Msym/s at Msps
+     - Jitter rms, release 1.2 (symbol)
+     - Jitter rms, now (symbol)
+     - Largest, release 1.2
+     - Largest, now
+     - Smallest margin, release 1.2 (LSB)
+     - Smallest margin, now (LSB)
+   * - 4.0 at 8.625
+     - 0.0057
+     - 0.0028
+     - 0.023
+     - 0.011
+     - 44
+     - 71
+   * - 4.0 at 14.375
+     - 0.0077
+     - 0.0035
+     - 0.031
+     - 0.013
+     - 36
+     - 71
+   * - 4.9 at 10
+     - 0.0038
+     - 0.0019
+     - 0.020
+     - 0.008
+     - 64
+     - 76
+   * - 5.0 at 14.375
+     - 0.0055
+     - 0.0023
+     - 0.025
+     - 0.010
+     - 48
+     - 72
+   * - 5.8 at 14.375
+     - 0.0086
+     - 0.0044
+     - 0.039
+     - 0.021
+     - 18
+     - 51
+   * - 6.0 at 14.375
+     - 0.0081
+     - 0.0040
+     - 0.033
+     - 0.017
+     - 22
+     - 65
+   * - 6.5 at 14.375
+     - 0.0065
+     - 0.0031
+     - 0.029
+     - 0.014
+     - 36
+     - 66
+   * - 7.0 at 14.375
+     - 0.0041
+     - 0.0020
+     - 0.017
+     - 0.009
+     - 62
+     - 67
+   * - 7.15 at 14.375
+     - 0.0047
+     - 0.0013
+     - 0.021
+     - 0.006
+     - 51
+     - 76
+
+At 7.15 Msym/s the proportional term is limited to the 342 LSB of room above ``INCREMENT``, which clips the largest self-noise errors, so the lowest level at the highest rate is among the quietest channels. At 920 LSB and 7.15 Msym/s release 1.2 made no wrong decision in eight channels of 100,000 symbols (jitter 0.0024 symbol rms, smallest margin 63 LSB). Its wrong decisions came at 1,130 LSB between 4.0 and 6.0 Msym/s at 14.375 Msps, about one in 2 million symbols, and the DFTX block specification (Settled timing loop) gives the long runs there.
+
+The decision distance grows with the timing offset. Over one channel of release 1.2 at 5.8 Msym/s and 1,130 LSB the error of ``z`` per axis was 12 LSB rms within 0.005 symbol of the mean timing, 20 LSB at 0.010 to 0.015, 32 LSB at 0.020 to 0.025 and 38 LSB at 0.025 to 0.030. A few data patterns take much more. With ``kp`` 4 and ``ki`` 11 from symbol 1,025 and no second step, seed 55 of ``make model-settled`` kept 8 LSB of margin at 0.023 symbol.
+
+The integral term is truncated, which biases the settled timing late by about 0.001 symbol, as in release 1.2. The bias doubles with each further step of ``ki``. With ``ki`` 12 and 13 in the second step it was 0.0016 and 0.0032 symbol at 1,130 LSB, and at ``ki`` 13 the smallest margin of the long runs was 28 LSB against 41 at ``ki`` 12.
+
+``make model-settled`` (``model/settled_check.py``) replays the channel of a wrong decision found in simulation: ``INCREMENT`` 0xCEB4 (5.8 Msym/s), 256-QAM, 1,130 LSB, 164 degrees, -80 Hz, -48 ppm, reset gains, with configuration words in place of the samples at sent symbols 4,211.6 and 4,212.0. Its data and noise are drawn by seed as in the acquisition sweeps, and four seeds are replayed at ``DSP_WIDTH`` 10 and 14 over 8,000 symbols. It judges every decision from symbol 1,501 on, less those whose six-sample history holds a repeated sample, and exits with 1 on any wrong one. Release 1.2 decides wrongly in 6 of the 8 replays: seed 38 at both widths between symbols 4,226 and 4,247 (14 to 35 symbols after the words), 55 at both widths at 5,562, 51 at 5,207 at ``DSP_WIDTH`` 10 and 83 at 4,228 at 14. Over 400 seeds each, release 1.2 made wrong decisions in 3 replays at both widths, and the design in none, with smallest margins of 31 and 35 LSB.
 
 Acquisition sweeps
 ~~~~~~~~~~~~~~~~~~
@@ -984,7 +1073,7 @@ We therefore keep the gain loop running on these symbols. A hold, as in the stee
 Input level
 ~~~~~~~~~~~
 
-The blind gain settles where the mean ``|z_I| + |z_Q|`` is 2048. With the interpolator's DC gain of 252/256 that makes ``g`` about 2,080/L at a level of L LSB (2.26 at 920 LSB, 1.84 at 1,130), and the time constant of the blind loop at ``kg_acquire`` 6 is 128·``g`` symbols. A gain of 3.0 (Design review, R5.1e) therefore needs 694 LSB. ``make model-low-level`` runs the grid of ``make model-repeats`` at that level without words and exits with 1: 737 of 2,808 channels do not lock, 698 of the 1,404 at 256-QAM and 39 of the 1,404 at 64-QAM.
+The blind gain settles where the mean ``|z_I| + |z_Q|`` is 2048. With the interpolator's DC gain of 252/256 that makes ``g`` about 2,080/L at a level of L LSB (2.26 at 920 LSB, 1.84 at 1,130), and the time constant of the blind loop at ``kg_acquire`` 6 is 128·``g`` symbols. A gain of 3.0 (Design review, R5.1e) therefore needs 694 LSB. ``make model-low-level`` runs the grid of ``make model-repeats`` at that level without words and exits with 1: 616 of 2,808 channels do not lock, 580 of the 1,404 at 256-QAM and 36 of the 1,404 at 64-QAM. Release 1.2 lost 594. Its 244 channels that locked after symbol 1,024 meet the settled steps of the timing loop before they lock, and 47 of them are lost now while 25 others lock.
 
 The traces show three loops away from their design point:
 

@@ -67,16 +67,64 @@ The plan first put the difference to the previous symbol into T5 as a second add
 
 The stage budget at the slow corner is the core period of 8.696 ns less 0.261 ns setup uncertainty, about 0.37 ns clock-to-output, 0.35 ns scan-flop setup and 0.6 ns of allowed skew, which leaves 7.11 ns, or 6.78 ns of logic after the 5% derate. A 12x12 multiply and an add take an estimated 5 to 6 ns there, and about 0.4 ns more at ``DSP_WIDTH`` 14. The plan must close at every width, because the width is chosen by cell count. A stage that misses is fixed in its multiplier structure, never by a ninth stage.
 
-The carrier loop and the gain loop close within one revolution in the same way. Each channel starts with 512 symbols of acquisition, in which the gain loop uses a blind error, and then tracks with decision-directed errors. Throughout acquisition a symbol whose power ``a_I² + a_Q²`` (``a = |z| >> 4``, 8 bits) reaches the threshold moves theta by a fixed step, with its error taken against the corner point of its quadrant, and f stays at 0. The power does not change when the constellation turns, so a channel that starts anywhere on the circle is pulled to the nearest multiple of 90 degrees, and its decisions come out turned by that multiple (DFTX interface, Carrier recovery). The first 257 symbols steer from the lower threshold with the step ``e·2^-3``, the last 255 from the higher one with ``e·2^-5``. From the 1,025th symbol on, the timing loop runs with ``ki + 1`` and the carrier loop with ``kp + 1`` and ``ki + 2``. A channel yields at most one symbol per 16 core cycles because interpolants alternate between symbol and mid-point and at most one comes per input sample.
+The carrier loop and the gain loop close within one revolution in the same way. Each channel starts with 512 symbols of acquisition, in which the gain loop uses a blind error, and then tracks with decision-directed errors. Throughout acquisition a symbol whose power ``a_I² + a_Q²`` (``a = |z| >> 4``, 8 bits) reaches the threshold moves theta by a fixed step, with its error taken against the corner point of its quadrant, and f stays at 0. The power does not change when the constellation turns, so a channel that starts anywhere on the circle is pulled to the nearest multiple of 90 degrees, and its decisions come out turned by that multiple (DFTX interface, Carrier recovery). The first 257 symbols steer from the lower threshold with the step ``e·2^-3``, the last 255 from the higher one with ``e·2^-5``. From the 1,025th symbol on, the carrier loop runs with ``kp + 1`` and ``ki + 2``, and the timing loop narrows in two steps, from the 1,025th and the 2,049th symbol (see Settled timing loop). A channel yields at most one symbol per 16 core cycles because interpolants alternate between symbol and mid-point and at most one comes per input sample.
 
 The slip and the corner steering keep lock within 1,500 symbols of a reset at every reset position of the restart sweeps in the reference model note. Without them the timing loop can rest near its unstable point for most of acquisition, and a carrier that starts 8 to 10 degrees off can stop at a false zero of the decision-directed detector. The narrower loops keep the settled 256-QAM decisions clear of the Gardner self-noise and of the decision noise, which cost single symbols with the reset gains. The timing ring keeps the one count per channel and tags each symbol on its way to the carrier ring as acquiring, fine steering or settled, so the carrier ring needs no count of its own. The cost is small, because the additions are sums and compares on values that the rings already hold:
 
-- timing ring, an 11-bit symbol count held at 1,024 and a 16-bit slip sum per stage (216 flops), two 9-bit magnitude sums, a 16-bit add and the slip compare at T6, the tag compares at the output register, and a saturating increment of ``ki`` in front of the integral shift register that T7 uses
+- timing ring, a 12-bit symbol count held at 2,048 and a 16-bit slip sum per stage (224 flops), two 9-bit magnitude sums, a 16-bit add and the slip compare at T6, the tag compares at the output register, and two 4-bit compares and a saturating add for the settled steps in front of the shift registers that T7 uses
 - carrier ring, the fine-steering and settled tags through C1 to C4 and the steer tag to C6 (10 flops), the carrier shifts registered in C5 with the settled step (8 flops), two 8-bit squares and a 17-bit sum at C4 with a 17-bit compare at C5, two 4-bit level muxes in front of the phase detector, a 2-bit wider shift and a 32-bit select at C6, and a second enable on the theta register at C7. The 10-bit acquisition count per stage (80 flops) is gone
 
 Synthesis gives 43,535 logic cells (667,602 um2) with the steering of any start phase (run 19 in the runs folder). Before that change it gave 43,380.
 
 The flags of the stored Gardner operands add 17 flops, 16 in the timing ring and the registered use of the error at T6, and a few gates but no adder. A module-level synthesis of ``timing_recovery`` at ``DSP_WIDTH`` 10 puts them at about 780 um2. The full synthesis above does not include them yet.
+
+Settled timing loop
+~~~~~~~~~~~~~~~~~~~
+
+The Gardner error of 256-QAM carries data self-noise, and a settled timing loop passes part of it to the symbol timing. A timing offset adds intersymbol interference to ``z`` of about 1,300 LSB rms per axis and symbol of offset, on top of about 12 LSB rms of noise and interpolation error. The half spacing is 128 LSB, and the data patterns with the most interference cost a decision from about 0.025 symbol of offset. A settled channel must therefore hold its timing within about 0.02 symbol at every symbol.
+
+The slope of the detector and its self-noise both grow with the square of the level, so the jitter in symbols grows with the loop bandwidth and is largest at 1,130 LSB. It is also largest between 4.0 and 6.0 Msym/s at 14.375 Msps. At 7.15 Msym/s the proportional term is held to the 342 LSB of room above ``INCREMENT``, and there and at the lower sample rates the jitter is 0.3 to 0.7 times as large. With ``ki + 1`` alone from symbol 1,025, a settled channel at 1,130 LSB and 4.0 to 6.0 Msym/s wandered up to 0.044 symbol and made a wrong decision about once in 2 million symbols.
+
+At the reset gains each settled step halves the loop bandwidth, to ``kp`` 4 and ``ki`` 10 from symbol 1,025 and ``kp`` 5 and ``ki`` 11 from symbol 2,049. A step cannot be taken while the integrator is still far from the channel's rate, because the narrower proportional term then needs a larger timing offset to hold the integrator's error until the integrator has removed it. This sets the schedule:
+
+- The first step keeps ``ki + 1``, so the integrator removes what remains of the rate error of acquisition (DFTX design review, R6.2) at least as fast as before. With ``ki`` 11 there, one draw of the reference model's sweep with repeated samples (4.0 Msym/s, -100 Hz, +100 ppm, 920 LSB, seed 2) locked at symbol 1,253 to 1,299 instead of 522 to 788 at 18 start phases, with the timing up to 0.039 symbol off.
+- The two steps cannot both be taken at symbol 1,025. The integrator then holds the wander that the reset gains gave it (9 LSB of ``w`` off the rate in one trial channel), and at ``kp`` 5 the timing ran 0.035 symbol off for about 400 symbols after the switch.
+- The second step takes ``ki`` 11. With ``ki`` 12 there, after ``ki`` 10, 1 and 2 of 400 replays of the channel of ``make model-settled`` decided a symbol wrongly at ``DSP_WIDTH`` 10 and 14, and the largest offsets of the long runs came after the switch.
+
+The steps raise ``kp`` only up to 4 and 5, so a loop written with ``kp`` 5 or more keeps its gains (``ki + 1`` as before). Such a loop is already as narrow as the second step. Raising its ``kp`` as well made the timing start-phase sweep (reference model note, Timing start phases) lose 99 to 325 of 1,152 channels at ``TIMING_GAIN`` 0x85 to 0x87 and 7.15 Msym/s, against 11 to 122, because such loops are often still pulling in at symbol 1,025 (DFTX design review, R6.1) and a narrower loop pulls in more slowly. We did not trace those losses further. The steps are two compares and an add on the gains that T6 already picks, and the symbol count grows by one bit.
+
+A channel that locks after symbol 1,024 meets the first step before it locks. Within the conditions of the interface note the model's sweeps lock the same channels at the same symbols as before. At 694 LSB, outside them, 616 of 2,808 channels of ``make model-low-level`` do not lock, against 594.
+
+The table gives the reference model at ``DSP_WIDTH`` 10 and the reset gains over 48 channels of 200,000 symbols (1,130 LSB, 4.0, 5.8 and 6.0 Msym/s at 14.375 Msps, +/-100 ppm, 40 dB SNR), judged from symbol 1,501 on, 9.5 million symbols in all (runs folder, Settled timing loop). ``make model-settled`` replays four draws that release 1.2 decided wrongly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settled timing loop
+     - Jitter rms (symbol)
+     - Largest offset (symbol)
+     - Smallest margin (LSB)
+     - Wrong decisions
+   * - ``kp`` 3, ``ki`` 10 from 1,025 (release 1.2)
+     - 0.0080
+     - 0.044
+     - 1
+     - 5
+   * - ``kp`` 4, ``ki`` 11 from 1,025
+     - 0.0053
+     - 0.030
+     - 22
+     - 0
+   * - and ``kp`` 5, ``ki`` 12 from 2,049
+     - 0.0037
+     - 0.023
+     - 41
+     - 0
+   * - ``kp`` 4, ``ki`` 10 from 1,025, ``kp`` 5, ``ki`` 11 from 2,049 (the design)
+     - 0.0038
+     - 0.019
+     - 48
+     - 0
 
 Throughput
 ~~~~~~~~~~

@@ -16,6 +16,7 @@ FINE_STEERING_POWER_256 = 21760
 FINE_STEERING_POWER_64 = 20736
 FINE_STEERING_SHIFT = 5
 SETTLED_SYMBOLS = 1024
+NARROWER_SYMBOLS = 2048  # second step of the settled timing loop, where the count stops
 # Release 1.1 acquisition of the timing loop. Release 1.0 is ACQUISITION_TIMING_KP 15,
 # TIMING_HOLD_SYMBOLS 0, SLIPS_PER_ACQUISITION 6 and INTEGRATOR_HOLD_ALONE 0.
 ACQUISITION_TIMING_KP = 3     # largest timing kp while acquiring
@@ -212,16 +213,24 @@ class Channel:
         if held or self.middle_held or self.previous_held:
             timing_error = 0
 
-        # narrower timing and carrier loops from symbol 1,025 on
+        # narrower timing and carrier loops from symbol 1,025 on, and a narrower timing loop from 2,049
         settled = self.count >= SETTLED_SYMBOLS
-        self.count = min(self.count + 1, SETTLED_SYMBOLS)
+        step = settled + (self.count >= NARROWER_SYMBOLS)
+        self.count = min(self.count + 1, NARROWER_SYMBOLS)
 
         # loop filter
         # The proportional term is limited to the room left above INCREMENT in both directions.
         # Near 7.15 Msym/s the w clamp would otherwise cut only the positive half of its
         # self-noise and leave the timing late by up to 0.06 symbol.
-        timing_ki = min(s.timing_ki + 1, 15) if settled else s.timing_ki
+        # At the reset gains the Gardner self-noise of 256-QAM moves a settled channel's timing by up to
+        # 0.04 symbol. A settled channel runs at kp of at least 4 and ki + 1, and from symbol 2,049 a kp
+        # below 5 is raised to 5 with ki + 2. The first step keeps ki + 1, because the integrator may
+        # still carry part of the rate error of acquisition there.
         timing_kp = min(s.timing_kp, ACQUISITION_TIMING_KP) if self.acquisition > 0 else s.timing_kp
+        timing_ki = s.timing_ki
+        if step:
+            timing_kp = max(s.timing_kp, ACQUISITION_TIMING_KP + step)
+            timing_ki = min(s.timing_ki + 1 + (step == 2 and s.timing_kp < ACQUISITION_TIMING_KP + 2), 15)
         if TIMING_HOLD_SYMBOLS < self.count <= TIMING_KI_EXTRA_LAST and not settled:
             timing_ki = min(s.timing_ki + TIMING_KI_EXTRA, 15)
         if TIMING_KP_STEP_SYMBOLS and self.acquisition == 0 and not settled:

@@ -8,7 +8,7 @@ module loop_filter (
   input  logic               error_used,          // T6, error_valid without an operand over a repeated sample
   input  logic               refresh,             // T6, reload the increment after a restart
   input  logic               acquiring,           // T5, kp at most 3
-  input  logic               narrow,              // T5, settled channel, ki + 1
+  input  logic [1:0]         narrow,              // T5, settled step, 1 from symbol 1,025, 2 from 2,049
   input  logic               integrate,           // T6, integrator past the slip window
   input  logic signed [25:0] integrator,          // T6, LSB 2^-24
   input  logic [16:0]        step_held,           // T6, LSB 2^-16
@@ -22,7 +22,9 @@ module loop_filter (
   // T6 SETTINGS
   // The gains and the increment are picked a stage early, so the shifters
   // and adders in T7 start from flops. The room left above the increment is
-  // the limit of the proportional term in both directions.
+  // the limit of the proportional term in both directions. A settled channel
+  // runs at kp of at least 4 and ki + 1, and from symbol 2,049 a kp below 5
+  // is raised to 5 with ki + 2 (ki at most 15).
   localparam logic [3:0] ACQUISITION_KP = 4'd3;
 
   logic [3:0]  shift_proportional;
@@ -32,10 +34,16 @@ module loop_filter (
   logic [15:0] nominal;
   logic [3:0]  proportional_gain;
   logic [3:0]  integral_gain;
+  logic [3:0]  proportional_floor;
+  logic        proportional_low;
+  logic [4:0]  integral_narrow;
 
   assign nominal = increment[channel * 16 +: 16];
   assign proportional_gain = timing_kp[channel * 4 +: 4];
   assign integral_gain = timing_ki[channel * 4 +: 4];
+  assign proportional_floor = ACQUISITION_KP + {2'b00, narrow};
+  assign proportional_low = proportional_gain < proportional_floor;
+  assign integral_narrow = {1'b0, integral_gain} + 5'd1 + {4'b0000, narrow[1] && proportional_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,8 +52,18 @@ module loop_filter (
       nominal_t7 <= '0;
       room_t7 <= '0;
     end else begin
-      shift_proportional <= (acquiring && proportional_gain > ACQUISITION_KP) ? ACQUISITION_KP : proportional_gain;
-      shift_integral <= (narrow && integral_gain != 4'd15) ? integral_gain + 4'd1 : integral_gain;
+      if (acquiring && proportional_gain > ACQUISITION_KP) begin
+        shift_proportional <= ACQUISITION_KP;
+      end else if (narrow != 2'b00 && proportional_low) begin
+        shift_proportional <= proportional_floor;
+      end else begin
+        shift_proportional <= proportional_gain;
+      end
+      if (narrow == 2'b00) begin
+        shift_integral <= integral_gain;
+      end else begin
+        shift_integral <= integral_narrow[4] ? 4'd15 : integral_narrow[3:0];
+      end
       nominal_t7 <= nominal;
       room_t7 <= 17'h10000 - {1'b0, nominal};
     end

@@ -39,7 +39,7 @@ module timing_recovery #(
   // its channel. Stale counts the samples still to come before the channel's
   // six-sample history is free of a repeated sample. The held flags mark a
   // stored Gardner operand taken from an interpolant over such a history.
-  // Count holds the symbols since the restart, up to 1024, and the sum
+  // Count holds the symbols since the restart, up to 2048, and the sum
   // belongs to the half-symbol slip, which also marks a channel that has
   // slipped.
   localparam logic [2:0] HISTORY = 3'd6;
@@ -57,7 +57,7 @@ module timing_recovery #(
   logic signed [1:0][7:0]        ring_midpoint [1:8];
   logic                          ring_previous_held [1:8];
   logic                          ring_midpoint_held [1:8];
-  logic [10:0]                   ring_count [1:8];
+  logic [11:0]                   ring_count [1:8];
   logic signed [15:0]            ring_slip_sum [1:8];
   logic signed [25:0]            ring_integrator [1:6];
   logic [16:0]                   ring_step [1:6];
@@ -228,7 +228,7 @@ module timing_recovery #(
   // A slip parks the sum at -32768 and stops it, which serves as the
   // channel's slipped flag. A live sum holds at most 63 symbols of at most
   // 256 each, so its bits 15 and 14 are always equal.
-  localparam logic [10:0] SLIP_SYMBOLS = 11'd384;
+  localparam logic [11:0] SLIP_SYMBOLS = 12'd384;
 
   function automatic logic [8:0] magnitude(input logic signed [1:0][7:0] value);
     logic [7:0] magnitude_i;
@@ -264,8 +264,8 @@ module timing_recovery #(
     .error_valid       (error_valid),
     .error_used        (error_used),
     .refresh           (!ring_started[6]),
-    .acquiring         (ring_count[5] < 11'd512),
-    .narrow            (ring_count[5][10]),
+    .acquiring         (ring_count[5] < 12'd512),
+    .narrow            (ring_count[5][11:10]),
     .integrate         (ring_count[6] > SLIP_SYMBOLS),
     .integrator        (ring_integrator[6]),
     .step_held         (ring_step[6]),
@@ -340,8 +340,8 @@ module timing_recovery #(
       ring_midpoint[6] <= midpoint_next;
       ring_previous_held[6] <= previous_held_next;
       ring_midpoint_held[6] <= midpoint_held_next;
-      if (ring_symbol[5] && !ring_count[5][10]) begin
-        ring_count[6] <= ring_count[5] + 11'd1;
+      if (ring_symbol[5] && !ring_count[5][11]) begin
+        ring_count[6] <= ring_count[5] + 12'd1;
       end
       if (slip_active) begin
         ring_slip_sum[6] <= slip_block_end ? {slip_positive, 15'd0} : slip_sum_next;
@@ -391,9 +391,9 @@ module timing_recovery #(
       out_restart <= ring_restart[5];
       out_valid <= ring_symbol[5];
       out_held <= held;
-      out_acquiring <= ring_count[5] < 11'd512;
-      out_corner <= ring_count[5] > 11'd256 && ring_count[5] < 11'd512;
-      out_narrow <= ring_count[5][10];
+      out_acquiring <= ring_count[5] < 12'd512;
+      out_corner <= ring_count[5] > 12'd256 && ring_count[5] < 12'd512;
+      out_narrow <= ring_count[5][11:10] != 2'b00;
       out_i <= saturated[0];
       out_q <= saturated[1];
     end

@@ -168,6 +168,7 @@ make eco2-antenna eco2-sims eco2-sim-bad eco2-check-physical eco2-paths eco2-ben
 make eco2-view-changes eco2-frozen-except eco2-handoff RUN=...   # release 1.2 against 1.1 for integration, the frozen table's exceptions, the hand-off package
 make metal-trial metal-trial-signoff   # a patch netlist bound to spare cells on a copy of release 1.2 (metal layers only), and the sign-off checks that such a change must pass
 make model-timing-phase model-repeats model-low-level   # model sweeps of timing start phases and of design review R5.1d and R5.1e
+make model-settled   # replays of settled 256-QAM channels, every decision from symbol 1,501 on
 make bench-record  # the ECO's testbench with the bus record bound in, for replaying a run in the reference model
 make check-physical check-physical-bad   # clock tree, clock gating and outline checks, and their failing cases (with the supply stage on unshifted rail straps)
 make sims sim-bad  # scan shift, four-state reset and switchover (slow and fast SDF) simulations on the final netlist, and their failing cases
