@@ -4,11 +4,13 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 ![Routed layout of run 20: cell density in grey, demodulator in the west half, SRAM cluster in the north-east, drawn by flow/image.tcl](runs/images/final_run20.png)
 
+**Release 1.3, in progress.** The source tree holds the RTL of release 1.3, which has not been laid out or signed off yet. It is release 1.2's RTL with release 1.1's patches merged into `rtl/` and the testbench, and with the fixes of design review R8.1, R8.2 and R8.4 (Design review, Open items of release 1.2): a line clock multiplexer whose side clears and select changes can no longer cut a phase or open both sides, a timing loop that ignores the Gardner error of interpolants over a repeated sample, and a settled timing loop narrowed in two steps. R8.3, the carrier hand-over of R7.1, is not fixed in this tree. Release 1.3 will be a new run of the whole flow, which now ends with the spare cells of the specification, and `make signoff` builds and signs off that one configuration. The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
+
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
 Closed in this release: the design review findings R5.1 to R5.6, R5.8 and R5.10, the TopMetal1 marker of run 19 (the supply straps now stay on one lattice), the renewed sign-off record, and the bad inputs of the netlist simulations, which now plant their faults in any netlist. R5.9 is done as asked (the pin is placed from the core sinks and the insertion is recorded before and after), but the insertion did not fall. Open in release 1.0: the stricter antenna reading of R5.7 marks three nets of run 20's layout (cleared in release 1.1), and the items below.
 
-**Release 1.1.** This is release 1.1 of the DFTX block, at commit b5ac7e5: a functional ECO on release 1.0's routed database, which `make final` still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. In a clone with an empty build folder, release 1.0's flow was built at commit 31f87e2, whose release 1.0 inputs are those of b5ac7e5, and the clone was then moved to b5ac7e5, where `make signoff` found those stages current by their content hashes, built the ECO and everything else, and gave `SIGNOFF PASS dftx: 31 passed` and `SIGNOFF PASS dftx_eco1: 32 passed` with every own check passing on both (run 33). `signoff run signoff/dftx_eco1.toml --release` on the same ECO database, built byte for byte as in run 33, gave `SIGNOFF PASS dftx_eco1: 32 passed` with all seven faults planted and caught (run 32). The ECO adds 1,143 cells and removes 728 of the start database's 53,305: setup +0.026 ns, hold +0.099 ns. Release 1.1's hand-off package was collected from run 33's results by `make eco1-handoff RUN=run33` in the same clone, and its checks pass (23 files with the change list for integration, 513.7 MB, commit b5ac7e5, tree clean). Up to commit 696b9d3 the commits after b5ac7e5 change only the documents, the run records, this file and one comment in `signoff/dftx_eco1.toml` (runs/, Functional ECO 1, release 1.1). The later commits of release 1.2 leave the scripts that build release 1.1's databases as they are. They change the views' build (clock-to-output edges and output load), the netlist simulations' handling of tied inputs, the layout picture and the order of `make signoff`. Each item of release 1.0's open list stands as follows:
+**Release 1.1.** This is release 1.1 of the DFTX block, at commit b5ac7e5: a functional ECO on release 1.0's routed database, which `make final` at commit 52cd4a6 still rebuilds unchanged (flow README, Functional ECO). Its RTL and testbench changes are the patches in `eco/`, applied to a copy in `build/eco1`, and `signoff/dftx_eco1.toml` is its sign-off configuration, with the same limits and a `[frozen]` table whose start is release 1.0's routed database. In a clone with an empty build folder, release 1.0's flow was built at commit 31f87e2, whose release 1.0 inputs are those of b5ac7e5, and the clone was then moved to b5ac7e5, where `make signoff` found those stages current by their content hashes, built the ECO and everything else, and gave `SIGNOFF PASS dftx: 31 passed` and `SIGNOFF PASS dftx_eco1: 32 passed` with every own check passing on both (run 33). `signoff run signoff/dftx_eco1.toml --release` on the same ECO database, built byte for byte as in run 33, gave `SIGNOFF PASS dftx_eco1: 32 passed` with all seven faults planted and caught (run 32). The ECO adds 1,143 cells and removes 728 of the start database's 53,305: setup +0.026 ns, hold +0.099 ns. Release 1.1's hand-off package was collected from run 33's results by `make eco1-handoff RUN=run33` in the same clone, and its checks pass (23 files with the change list for integration, 513.7 MB, commit b5ac7e5, tree clean). Up to commit 696b9d3 the commits after b5ac7e5 change only the documents, the run records, this file and one comment in `signoff/dftx_eco1.toml` (runs/, Functional ECO 1, release 1.1). The later commits of release 1.2 leave the scripts that build release 1.1's databases as they are. They change the views' build (clock-to-output edges and output load), the netlist simulations' handling of tied inputs, the layout picture and the order of `make signoff`. Each item of release 1.0's open list stands as follows:
 
 | Item | Failing case on release 1.0 | Status in release 1.1 |
 |---|---|---|
@@ -67,7 +69,7 @@ Release 1.2 against release 1.1 (run 39 the clean clone's `make signoff` at comm
 | Hand-off package | every file as its manifest gives it | 23 files, 513.7 MB | 24 files with `view_changes.rst` and `spares.txt`, 516.4 MB, checks pass (`make eco2-handoff`, run 39) |
 | Metal-only change trial | frozen `base_layers`, equiv, routing, antenna, DRC, LVS | | passes: 0 cells added, moved or removed, 4 nets routed again; frozen, equiv, routing, antenna, DRC (extra rules included), LVS and slack pass (run 37) |
 
-RTL freeze stands at commit 9263373, whose RTL runs 19 to 21 use. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze of releases 1.0 to 1.2 stands at commit 9263373, whose RTL runs 19 to 21 use, with release 1.1's patches on top. The RTL of release 1.3 is not frozen. Its changes each have a failing bench test on release 1.2's RTL (Design review, Open items of release 1.2).
 
 ## Targets and measured results
 
