@@ -176,6 +176,72 @@ We built copies of the RTL outside the repository with the guard at 15 and at 17
 
 Line clock. Every high and low phase of ``line_clk_out`` whose start and end lie outside reset must be at least 6.0 ns. While the selected reference is stopped, ``line_clk_out`` must rest at the level where the reference stopped, because it is the forwarded reference and a held-closed side would pull it low. From 2.5 us after a ``LINE_MODE`` write, a reset or a restart of the selected reference, every period must be that reference's (within 1%). The clock must not stop while its reference runs. Only a frame whose line clock had an irregular period inside that 2.5 us window may be lost. When the selected reference stops high as a packet selects the other one, ``line_clk_out`` must stay high for at least 16 core cycles after that reference's last rising edge. Until then the reference does not count as stopped, so its side can close only on a falling edge of its own (interface note, section Line clock and mode switch).
 
+Switch timing. The interface note (section Line clock and mode switch) fixes when a ``LINE_MODE`` change reaches the multiplexer and how the two sides then close and open. We judge every change whose packet is taken on a settled line, which the bench takes to mean that the line clock is regular on the selected reference and that both references have run for 2.5 us since the last change, reset or restart. The select has then held for 16 core cycles and no switch is in progress, so it moves at the third rising edge of ``core_clk`` after the edge that takes the packet (``t_s``). The old side closes on the second falling edge of its reference after ``t_s``, and the new side opens on the second falling edge of its own reference after the close and passes the rising edge that follows. The select then holds for 16 core cycles, so the new side cannot close before ``t_s`` plus 16 core cycles and one of its periods. The RTL has no delays, so every bound applies to ``line_clk_out`` directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - A to B
+     - B to A
+   * - Close of the old side (its last falling edge), after ``t_s``
+     - 12.8 to 25.6 ns
+     - 16.276 to 32.552 ns
+   * - Low phase from the close to the first rising edge of the new side
+     - 24.414 to 40.690 ns
+     - 19.2 to 32.0 ns
+   * - First close of the new side, after ``t_s``, no earlier than
+     - 155.412 ns
+     - 151.936 ns
+
+The close is the falling edge before the first low phase that lasts longer than half a period of the old reference. Each bound has 0.1 ns of tolerance for edges that coincide. A line clock that has not reached the new side by the latest close and low phase fails at once.
+
+After a reset the select is A and holds for 16 core cycles from the rise of ``rst_n`` (``t_r``). A change to B whose third edge would come before ``t_r`` plus 16 core cycles is judged against that hold alone. A must not close before ``t_r`` plus 151.936 ns (16 core cycles and one period of A), the low phase is judged as above, and the line clock must reach B within 2.5 us. ``ref_return`` and ``pending_return`` write ``LINE_MODE`` 1 in the first word taken after their reset and 0 a hundred cycles later, before their sweeps start.
+
+A reset or a stopped reference ends the judgment of a switch without a verdict. Each test that places switches on a settled line must judge all of them, so a check that cannot run fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Changes judged
+   * - ``switch``
+     - 6
+   * - ``fast_switch``
+     - 10, the first change of each pair and of the last three
+   * - ``mode_b``
+     - 1
+   * - ``ref_return``, ``pending_return``
+     - 1 after the reset each
+
+``stopped_ref`` judges six changes and the ``reset`` runs and ``reset_early`` one each, without a required count. At seeds 1 to 12 the ``reset``, ``config``, ``switch`` and ``mode_b`` runs pass, and so do ``stopped_references`` at seeds 2 to 4.
+
+We checked the checks on a copy of the RTL outside the repository, with each fault below selected by a plusarg. Every fault fails at least one run of the list, and the table gives the first ERROR line of the run named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail
+     - First ERROR line
+   * - ``quiet_a`` cycles 3, 1, 2 instead of holding at 3
+     - ``mode_b``, ``switch``
+     - ``reference A closed 41.403 ns after the third core edge from the one that took LINE_MODE 1 (2882.489 ns), expected 12.800 to 25.600 ns`` (``mode_b``)
+   * - Hold counter not reset
+     - ``stopped_references``
+     - ``ref_return: reference A closed 71.352 ns after rst_n rose, before the 16-cycle hold of the select and one period of A (151.936 ns)``
+   * - Hold counter restarts every 16 cycles without a change
+     - ``switch``, ``stopped_references``, ``reset`` (both seeds), ``acquisition``
+     - ``line clock not on reference B 95.7 ns after the edge that took LINE_MODE 1`` (``reset +seed=1``)
+   * - Hold of 8 cycles
+     - ``switch``, ``stopped_references``
+     - ``reference B closed 93.981 ns after the select moved to it, within its 16-cycle hold and one period (155.412 ns)`` (``switch``)
+   * - Side B opens on the first falling edge of B
+     - ``mode_b``, ``switch``, ``stopped_references``, ``reset`` (both seeds), ``acquisition``
+     - ``line clock low for 19.564 ns as reference B took over, expected 24.414 to 40.690 ns`` (``mode_b``)
+
+A select that is one core cycle late is seen only when the old reference falls within that cycle, about half the time. The ``switch`` run judges 13 changes from A to B, and the first fault fails it at seeds 1 to 12.
+
 Returning references. The interface note (section Line clock and mode switch) lets the line clock switch away from a stopped reference, and a stopped selected reference resumes when it returns. Every phase must still last half a period of its reference and never less than 6.0 ns. The ``ref_return`` and ``pending_return`` tests step the return of a stopped reference against the edge that takes a ``LINE_MODE`` packet, in steps of 0.25 ns. The bus is idle apart from the packets, so no channel is held to a lock, and the frame checks run as in every test.
 
 .. list-table::
@@ -194,7 +260,7 @@ Returning references. The interface note (section Line clock and mode switch) le
      - -50 to +400 ns after the first packet
      - 1,801 in each sweep
 
-The windows follow from the latencies of the interface note. The note gives no latency for the select itself, so we take the 9 cycles within which any write is seen (section Configuration words). The select then reaches the multiplexer at most 78 ns after its packet, and the slowest switch takes about 100 ns, so a return up to 178 ns after the packet can meet a switch. A return before the packet matters as long as the block may still count the reference as stopped, which we bound by the 16 cycles (139 ns) of the stop rule. In ``pending_return`` the second packet waits out the 16-cycle hold, so the select moves back to A at most 25 cycles (217 ns) after the first packet, and that switch is over about 100 ns later. A return 50 ns before the first packet still comes after B has been without a rising edge for 16 cycles.
+The windows follow from the latencies of the interface note. The note gives the latency of the select only for a write taken with no switch in progress, so we take the 9 cycles within which any write is seen (section Configuration words). The select then reaches the multiplexer at most 78 ns after its packet, and the slowest switch takes about 100 ns, so a return up to 178 ns after the packet can meet a switch. A return before the packet matters as long as the block may still count the reference as stopped, which we bound by the 16 cycles (139 ns) of the stop rule. In ``pending_return`` the second packet waits out the 16-cycle hold, so the select moves back to A at most 25 cycles (217 ns) after the first packet, and that switch is over about 100 ns later. A return 50 ns before the first packet still comes after B has been without a rising edge for 16 cycles.
 
 No reset is needed between steps. Each step starts settled: the line clock has made three regular periods of the selected reference, both references run, the packet comes at least 25 cycles after the last one (9 cycles of latency and the 16-cycle hold), and a reference that returned in the step before has run for 17 cycles before it stops again or is selected. Each direction of a ``ref_return`` step takes about 38 core cycles, and a ``pending_return`` step about 65.
 
@@ -591,8 +657,8 @@ The tests:
      - Mode B frame timing and stuffing, per-channel ``TIMING_GAIN`` and ``CARRIER_GAIN``, timing integrator against a symbol-rate offset, carrier pull-in from 12 to 15 degrees
    * - ``switch +seed=1``
      - Six switches between A (24, 26) and B (31, 33) at random times. Then, after another reset and acquisition, a second ``LINE_MODE`` change 1, 2, 4, 5, 8, 15, 16, 17 and 30 cycles after the first, and three changes ending on B
-     - Phases of at least 6.0 ns, only spanning frames lost, count toggles with each switch. Clock keeps running and returns to the configured reference, frames resume
-     - Line mode switch, glitch-free multiplexer (DR1), select hold of 16 core cycles
+     - Phases of at least 6.0 ns, only spanning frames lost, count toggles with each switch. Clock keeps running and returns to the configured reference, frames resume. Close, low phase and hold of every change on a settled line (see Switch timing)
+     - Line mode switch, glitch-free multiplexer (DR1), select latency and hold of 16 core cycles
    * - ``stopped_ref``
      - B stopped low, then high, while selected, and a packet selects A. A stopped low and high while selected, then restarted. A stopped while selected and a packet selects B, once after an even and once after an odd count of A edges. At the end B and then A stopped high at a rising edge, with a packet selecting the other reference about three cycles later
      - Line clock back on A, frames complete and contiguous after a selected reference returns, line clock at rest at the stopped level, line clock on B after A stops, line clock held high for 16 core cycles after the last rising edge of a reference that stops as it is deselected
@@ -610,11 +676,11 @@ The tests:
      - Frame bus low, first status word carries every overflow flag, first frame whole, dropped pairs and relock in the delivered symbols
      - Line domain in reset alone (DR6)
    * - ``ref_return``
-     - Idle bus. The selected reference stops for 21 core cycles and returns from 140 ns before to 200 ns after a packet that selects the other one, in steps of 0.25 ns, both ways and at both stop levels
-     - Every phase half a period of its reference, a period of the new reference at a change, one change per step, three regular periods of the selected reference within 600 ns (see Returning references)
-     - Switch away from a returning reference, stale stop detection
+     - Idle bus. ``LINE_MODE`` 1 in the first word after the reset and 0 a hundred cycles later. Then the selected reference stops for 21 core cycles and returns from 140 ns before to 200 ns after a packet that selects the other one, in steps of 0.25 ns, both ways and at both stop levels
+     - A open for the 16-cycle hold after the reset. Every phase half a period of its reference, a period of the new reference at a change, one change per step, three regular periods of the selected reference within 600 ns (see Returning references)
+     - Select hold from reset, switch away from a returning reference, stale stop detection
    * - ``pending_return``
-     - Idle bus. B stops for 22 core cycles, a packet selects it and one 2 to 6 cycles later selects A, and B returns from 50 ns before to 400 ns after the first packet, in steps of 0.25 ns, stopped low and high
+     - Idle bus. After the reset as ``ref_return``. Then B stops for 22 core cycles, a packet selects it and one 2 to 6 cycles later selects A, and B returns from 50 ns before to 400 ns after the first packet, in steps of 0.25 ns, stopped low and high
      - As ``ref_return``, with two changes per step and the line clock back on A
      - Second change while a switch to a stopped reference waits, both sides open
    * - ``config``
@@ -803,8 +869,9 @@ Limits
 - ``phases`` judges one set of start phases at one seed, with four starts within 3 degrees of an odd multiple of 45 degrees, where either turn is allowed. The bench makes no sweep of the circle. Its generated channels have no symbol-rate offset and no configuration words after the start.
 - ``phases`` does not see steering that pulls toward no corner. With every steering point steered toward the corner of the first quadrant (``tests/cases/fault_first_quadrant_corner.patch``), the four quadrants' pulls cancel on average, yet every channel of ``phases`` still locked, at symbols 487 to 903 against 0 to 417 on the RTL, within the 1,500-symbol rule. The ``workload`` run catches the fault (channel 0 not aligned 1,533 symbols after its reset), and the sign-off plants it with that run as the catch.
 - ``restart`` restarts the channels at one position of the case. In the reference model channels 3 and 5 fail at 125 and 127 of 200 restart positions and relock wherever they start within 0.1 symbol of a symbol centre (DFTX reference model, Restart at a timing kp of 5), so the same RTL can pass the run with the restart moved.
-- The interface note gives no latency for the select itself, so ``ref_return`` and ``pending_return`` take the 9 cycles within which any write is seen. Their windows and the 600 ns bound rest on that figure, and a select path some cycles slower moves the returns that meet a switch towards the end of the windows.
-- A change of reference is judged against one period of the new reference, where the note gives two to three cycles of each reference for a switch under traffic.
+- The interface note gives the latency of the select only for a write taken with no switch in progress, so ``ref_return`` and ``pending_return`` take the 9 cycles within which any write is seen. Their windows and the 600 ns bound rest on that figure, and a select path some cycles slower moves the returns that meet a switch towards the end of the windows.
+- In the sweeps a change of reference is judged against one period of the new reference. The 1.5 to 2.5 periods of the note are judged only on a settled line and after a reset (see Switch timing).
+- Switch timing is judged only for changes on a settled line and for the first change after a reset. A switch that meets a stopped or returning reference, or a change that waits for the one before it, is judged only by the phase checks and the 2.5 us window of the period check.
 - The sweeps put a pulse down to a reference by its edges, which holds only without delays. They judge the RTL and netlists without delays, and the netlist sweep in ``sim/switchover_tb.sv`` allows 4 ns.
 - Every return in the sweeps comes 21 or 22 core cycles after the reference's last rising edge, so a return close to the 16-cycle threshold itself is not stepped.
 - The sweeps run on an idle bus, so a runt that upsets a FIFO read pointer or the framer is seen in the phases and the frame format, not in the payload.
@@ -833,6 +900,8 @@ On the RTL of commit 5853491 the ``phases`` run fails (see Any start phase), and
 
 On the RTL with steering from the first symbol of acquisition, the present bench passes coverage, and the mutant check catches 27 of 30 in the general draw and 16 of 20 in the control draw, with the same seven survivors. ``phases`` still catches the derotator partial product, and ``reset +seed=1`` catches the interpolator's Q operand with the sign of its saturated value lost. That mutant survived a first form of the present tone stimulus, whose kind 3 held I at 0 on the mid-point samples and was checked only to symbol 100 (see Tone channels).
 
+With the switch timing checks (see Switch timing) the mutant check catches 27 of 30 in the general draw and 18 of 20 in the control draw. ``quiet_a`` cycling through 1 fails ``mode_b``, the hold counter without reset fails ``stopped_references`` and the hold that restarts every 16 cycles fails ``reset +seed=1``. The five survivors are those in the table.
+
 .. list-table::
    :header-rows: 1
 
@@ -842,8 +911,6 @@ On the RTL with steering from the first symbol of acquisition, the present bench
      - The chain tail is tied low in the RTL until the scan stitcher connects it, so ``scan_out`` is low either way.
    * - CRC clear branch stuck off
      - The clear comes with the header, when the CRC is always enabled, and the enabled update already starts from 0xFFFFFFFF. The branch is dead.
-   * - Select hold counter not reset, or a hold that restarts every 16 cycles with no change
-     - Both move the time at which a new ``LINE_MODE`` reaches the multiplexer by at most 16 core cycles and keep the 16-cycle hold. The switch latency is not specified, and the 2.5 us window of the period check covers it.
    * - Drop-age count of a FIFO with bit 2 held at 1 while no drop is recent
      - The count holds only while it is 16 or more, and setting bit 2 keeps it there. Only the test for a count below 16 reads it, so the mutant is equivalent. The sign-off's proof does not settle it in its time.
    * - One stage of the timing ring's loaded flag without reset

@@ -236,6 +236,7 @@ module dftx_tb;
   end
 
   task automatic stop_reference(int which, bit high);
+    switch_state = 0;
     if (which == 0) begin
       ref_a_stop_high = high;
       ref_a_running = 1'b0;
@@ -652,6 +653,7 @@ module dftx_tb;
       case (index)
         0: begin
           if (value[0] != core_set.mode) begin
+            watch_switch(value[0]);
             if ($realtime > switch_window_end) switch_window_begin = $realtime;
             switch_window_end = $realtime + SETTLE_NS;
           end
@@ -805,7 +807,119 @@ module dftx_tb;
     end
     if (release_time > 0.0 && rises_after_release < 3 && (frm_strobe !== 1'b0 || frm_start !== 1'b0 || frm_data !== 32'h0))
       fail("frame bus not low while the line domain is in reset");
+    switch_tick();
   endtask
+
+  // SWITCH TIMING
+  // A LINE_MODE change is judged when the line clock has settled on the selected reference and both references
+  // have run for 2.5 us, so the select has held for 16 core cycles and no switch is in progress. A change whose
+  // select edge would come within 16 core cycles of the release of rst_n is judged against that hold alone.
+  localparam int  SELECT_LATENCY = 3;              // core edges after the one that takes the packet
+  localparam int  SELECT_HOLD = 16;                // core cycles
+  localparam real SWITCH_TOLERANCE = 0.1;
+
+  int      switch_state = 0;                       // 0 idle, 1 old side open, 2 new side in its hold
+  int      switch_from = 0;
+  bit      switch_after_reset = 1'b0;
+  realtime switch_taken = 0.0;
+  realtime switch_armed = 0.0;                     // falls before this are not the close
+  realtime switch_select = 0.0;                    // select edge, or its earliest time after a reset
+  realtime switch_close_last = 0.0;
+  realtime switch_deadline = 0.0;
+  realtime switch_fall = -1.0;
+  int      switches_judged = 0;
+  int      reset_switches_judged = 0;
+
+  function automatic bit references_steady();
+    return ref_a_running && ref_b_running && $realtime > ref_a_since + SETTLE_NS && $realtime > ref_b_since + SETTLE_NS;
+  endfunction
+
+  // Called for a LINE_MODE write that changes the mode, before the register model takes it
+  function automatic void watch_switch(bit mode);
+    realtime select_time = $realtime + real'(SELECT_LATENCY) * core_period;
+    realtime hold_end = release_time + real'(SELECT_HOLD) * core_period;
+    int      from = int'(core_set.mode);
+
+    // A second change that reaches the select before the reset hold ends leaves no switch to judge
+    if (switch_state == 1 && switch_after_reset && select_time <= switch_select) begin
+      switch_state = 0;
+      return;
+    end
+    if (switch_state != 0 || scan_entered || !references_steady()) return;
+
+    if (line_settled()) begin
+      switch_after_reset = 1'b0;
+      switch_select = select_time;
+      switch_close_last = select_time + 2.0 * ref_period(from);
+      switch_deadline = switch_close_last + 2.5 * ref_period(1 - from) + SWITCH_TOLERANCE;
+    end else if (from == 0 && select_time < hold_end) begin
+      switch_after_reset = 1'b1;
+      switch_select = hold_end;
+      switch_close_last = UNBOUNDED;
+      switch_deadline = hold_end + SETTLE_NS;
+    end else begin
+      return;
+    end
+    switch_state = 1;
+    switch_from = from;
+    switch_taken = $realtime;
+    switch_armed = $realtime;
+  endfunction
+
+  always @(line_clk_out) if (switch_state != 0 && !scan_entered) switch_edge();
+
+  // The old side has closed once a low phase outlasts half its period
+  function automatic void switch_edge();
+    int      to = 1 - switch_from;
+    realtime close_first = switch_select + ref_period(switch_from);
+    realtime low;
+
+    if (line_clk_out === 1'b0) switch_fall = $realtime;
+    if (switch_state != 1 || line_clk_out !== 1'b1 || switch_fall < switch_armed) return;
+    low = $realtime - switch_fall;
+    if (low <= ref_period(switch_from) / 2.0 + SWITCH_TOLERANCE) return;
+
+    if (switch_after_reset && switch_fall < close_first - SWITCH_TOLERANCE)
+      fail($sformatf("reference A closed %0.3f ns after rst_n rose, before the 16-cycle hold of the select and one period of A (%0.3f ns)",
+                     switch_fall - release_time, close_first - release_time));
+    else if (!switch_after_reset && (switch_fall < close_first - SWITCH_TOLERANCE ||
+                                     switch_fall > switch_close_last + SWITCH_TOLERANCE))
+      fail($sformatf("reference %s closed %0.3f ns after the third core edge from the one that took LINE_MODE %0d (%0.3f ns), expected %0.3f to %0.3f ns",
+                     ref_name(switch_from), switch_fall - switch_select, to, switch_taken, ref_period(switch_from),
+                     2.0 * ref_period(switch_from)));
+    if (low < 1.5 * ref_period(to) - SWITCH_TOLERANCE || low > 2.5 * ref_period(to) + SWITCH_TOLERANCE)
+      fail($sformatf("line clock low for %0.3f ns as reference %s took over, expected %0.3f to %0.3f ns", low,
+                     ref_name(to), 1.5 * ref_period(to), 2.5 * ref_period(to)));
+
+    if (switch_after_reset) reset_switches_judged++;
+    else switches_judged++;
+    switch_state = 2;
+    switch_armed = $realtime;
+    switch_deadline = switch_select + real'(SELECT_HOLD) * core_period + ref_period(to);
+  endfunction
+
+  // The new side must stay open through the hold, so its first low phase longer than half a period must start
+  // after it. The state ends a period and a core cycle after the hold, when such a phase has been seen.
+  function automatic void switch_tick();
+    int to = 1 - switch_from;
+    if (switch_state == 1 && $realtime > switch_deadline) begin
+      fail($sformatf("line clock not on reference %s %0.1f ns after the edge that took LINE_MODE %0d", ref_name(to),
+                     $realtime - switch_taken, to));
+      if (switch_after_reset) reset_switches_judged++;
+      else switches_judged++;
+      switch_state = 0;
+    end else if (switch_state == 2) begin
+      if (line_clk_out === 1'b0 && switch_fall >= switch_armed &&
+          $realtime - switch_fall > ref_period(to) / 2.0 + SWITCH_TOLERANCE) begin
+        if (switch_fall < switch_deadline - SWITCH_TOLERANCE)
+          fail($sformatf("reference %s closed %0.3f ns after the select moved to it, within its 16-cycle hold and one period (%0.3f ns)",
+                         ref_name(to), switch_fall - switch_select, switch_deadline - switch_select));
+        switch_state = 0;
+      end else if ($realtime > switch_deadline + ref_period(to) + core_period) begin
+        switch_state = 0;
+      end
+    end
+  endfunction
 
   // RESET HANDLING
   always @(negedge rst_n) reset_asserted();
@@ -817,6 +931,7 @@ module dftx_tb;
 
   task automatic reset_asserted();
     flush_streams();
+    switch_state = 0;
     slot_aligned = 1'b0;
     mismatch_run = 0;
     slot_flag = 1'b0;
@@ -1877,6 +1992,7 @@ module dftx_tb;
     $display("frames checked %0d, spanning a switch %0d, lost %0d, realignments %0d, core cycles %0d", frames_checked,
              frames_spanning, frames_lost, realign_count, core_edges);
     $display("line_clk_out shortest high %0.3f ns, shortest low %0.3f ns", shortest_high, shortest_low);
+    $display("line mode switches judged %0d, after a reset %0d", switches_judged, reset_switches_judged);
     if (frames_checked == 0) fail("no frame was checked");
   endtask
 
@@ -1968,15 +2084,25 @@ module dftx_tb;
     end
   endtask
 
+  // Every change that a test makes on a settled line must have been judged for its timing
+  function automatic void check_judged(int first, int changes);
+    if (switches_judged - first != changes)
+      fail($sformatf("%0d of %0d LINE_MODE changes on a settled line judged for their timing", switches_judged - first,
+                     changes));
+  endfunction
+
   task automatic test_mode_b();
+    int judged = switches_judged;
     start_traffic("loop_gains", 0);
     wait_cycles(300);
     configure_line(1, 31, 33);
     wait_for_lock(256, 40000);
     if (line_set.mode != 1'b1) fail("line mode B never reached the header");
+    check_judged(judged, 1);
   endtask
 
   task automatic test_switch();
+    int judged = switches_judged;
     start_traffic("workload", random_range(0, 7));
     wait_for_lock(32, 32000);
     for (int k = 0; k < 6; k++) begin
@@ -1985,10 +2111,13 @@ module dftx_tb;
       wait_cycles(random_range(1200, 2000));
     end
     wait_cycles(1000);
+    check_judged(judged, 6);
   endtask
 
+  // The first change of each pair is judged, the second comes within the hold or the switch
   task automatic test_fast_switch();
     int spacing [9] = '{4, 5, 1, 2, 8, 15, 16, 17, 30};
+    int judged = switches_judged;
     start_traffic("workload", random_range(0, 7));
     wait_for_lock(32, 32000);
     foreach (spacing[k]) begin
@@ -2011,6 +2140,7 @@ module dftx_tb;
     end
     wait_cycles(2000);
     if (line_set.mode != 1'b1) fail("line mode B never reached the header after the last switch");
+    check_judged(judged, 10);
   endtask
 
   task automatic test_stopped_ref();
@@ -2438,7 +2568,11 @@ module dftx_tb;
   endtask
 
   // Reset with the bus idle. Only the sweeps' packets advance the channels, so no channel is held to a lock.
+  // LINE_MODE 1 at the first edge that takes words must wait for the select's hold from reset, and LINE_MODE 0
+  // follows 100 cycles later, so the sweeps start on A.
   task automatic start_idle(longint cycles);
+    int     judged = reset_switches_judged;
+    longint first;
     require_locked = 1'b0;
     require_settled = 1'b0;
     run_limit_cycles = core_edges + cycles;
@@ -2447,7 +2581,12 @@ module dftx_tb;
     @(core_step);
     #(DRIVE_DELAY);
     rst_n = 1'b1;
+    first = core_edges + 2;
+    overlay_packet[first] = packet(15, 0, 1);
+    overlay_packet[first + 100] = packet(15, 0, 0);
+    overlay_next = first + 101;
     wait_cycles(300);
+    if (reset_switches_judged == judged) fail("LINE_MODE 1 at the first word after reset was not judged against the select's hold");
   endtask
 
   // Each return is taken with A stopped while selected and B selected by the packet, then the other way round,
@@ -3669,6 +3808,9 @@ module dftx_tb;
     last_switch_gap = -1.0;
     shortest_high = UNBOUNDED;
     shortest_low = UNBOUNDED;
+    switch_state = 0;
+    switches_judged = 0;
+    reset_switches_judged = 0;
     printed_errors = 0;
   endfunction
 
