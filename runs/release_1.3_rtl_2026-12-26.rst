@@ -48,6 +48,6 @@ Function sign-off on the merged RTL
    PASS  mutants      2 of 2 items passed
          note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
 
-Lines 100%, branches 98.7%. Mutants 27 of 30 and 15 of 20 (bars 26 and 14). The control draw now leaves three survivors in ``line_mode_control``, each of which only delays a select change: the saturation constant of ``quiet_a``, ``hold_count`` without reset, and the hold counter restarting without a change. The twelve runs take 43 s, over the 40 s that the sign-off asks for, mostly in ``stopped_references`` (8 to 13 s with the two sweeps).
+Lines 100%, branches 98.7%. Mutants 27 of 30 and 15 of 20 (bars 26 and 14). The control draw left three survivors in ``line_mode_control``, each of which only delays a select change: the saturation constant of ``quiet_a``, ``hold_count`` without reset, and the hold counter restarting without a change. The interface note now gives the select's latency on a settled line, and the bench judges the close of the old side, the low phase at the change and the hold, from reset too, at ``line_clk_out`` (DFTX testbench). With those checks the sign-off's mutant check caught 27 of 30 and 18 of 20 on the RTL before the settled timing loop was merged; the three survivors are caught, and the five left (1, 19, 26, 104 and 105) are the ones of release 1.2. The twelve runs take 43 s, over the 40 s that the sign-off asks for, mostly in ``stopped_references`` (8 to 13 s with the two sweeps).
 
 Not run: the netlist simulations and every layout check on a release 1.3 database, which does not exist yet.
