@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/dftx.toml
 include flow/flow.mk
 
 .PHONY: all bench mutants early ci cases cases-check model-check model-repeats model-low-level model-timing-phase \
-  model-settled lint signoff
+  model-settled model-drawn model-replay lint signoff
 
 all: place report
 
@@ -52,6 +52,14 @@ model-timing-phase:
 # Settled 256-QAM channels, every decision from symbol 1,501 on judged
 model-settled:
 	$(PYTHON) model/settled_check.py --processes 4
+
+# Single channels drawn at random within the input conditions, 49 minutes with 3 processes
+model-drawn:
+	$(PYTHON) model/drawn_sweep.py --out build/model/drawn --count 40000 --processes 4
+
+# The drawn channels that release 1.2 lost after the hand-over to tracking
+model-replay:
+	$(PYTHON) model/drawn_sweep.py --out build/model/replay --replay --dsp-width 10 14 --processes 4
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 early: $(BUILD)/3_2_place.odb

@@ -301,8 +301,8 @@ After release 1.0, each open item that can lose a channel in normal operation go
    * - R7.1
      - ``test=reset_early +seed=3`` loses channel 1 after its third reset. Fed the same bus words, the model hands over to tracking in the same state (theta 4 degrees beyond the carrier, the gain 3.5 % high) and loses the channel the same way, so the acquisition scheme is at fault and not the RTL. The failure hangs on one placement of the reset (3 of 50 nearby placements fail).
      - medium
-     - No fix of the hand-over was found. A decision-directed gain error in the fine steering stage removed the late locks of the failing placements but left theta 2.7 to 4.5 degrees off elsewhere, so it was not taken. On the release 1.1 RTL the run passes (channel 1 locks at symbol 731), because the new timing acquisition changes the stretch of data at the hand-over, not because the hand-over state was mended. Listed as open
-     - The ``reset_early`` part of ``acquisition +seed=3`` (DFTX testbench), and the model's bus-record replay (reference model note, Reset at seed 3)
+     - Hand-over stage over symbols 513 to 1,024 (DFTX interface, Carrier recovery). A symbol whose ``z`` lies a quarter of the level spacing or more from its decision on an axis is doubtful and leaves the gain alone. The symbols that pass the fine ring threshold keep steering against their corner through the loop filter at ``kp + 2`` and ``ki + 2``, and any other doubtful symbol moves neither ``f`` nor ``theta``. The traces of the lost channels show ``theta`` 4 to 7 degrees or the blind gain 4 to 7 % off at symbol 512, and both decision-directed loops then holding each other at a false zero (reference model note, Hand-over stage). Of 40,000 channels drawn within the input conditions release 1.2 loses 7 that way, 5 of them among the first 30,000, where the change loses none (``make model-drawn``, ``DSP_WIDTH`` 10). The RTL with the change passes the twelve bench runs and locks the lost channels on the bus where release 1.2 loses one of them (Carrier hand-over stage, 2026-12-26). ``make model-replay`` runs those 7 at ``DSP_WIDTH`` 10 and 14, and fails on release 1.2 (``--set HANDOVER_STAGE=0``). Closed
+     - ``make model-drawn``, ``make model-replay``, the ``reset_early`` part of ``acquisition +seed=3`` (DFTX testbench) and the model's bus-record replay (reference model note, Reset at seed 3)
    * - R7.2
      - The weak draw of the acquisition sweep (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB) locks at 0 of 18 start phases. The timing integrator winds up during the pull-in and the slips, and ``w`` ends acquisition about 700 ppm off, so the timing runs off in early tracking.
      - high

@@ -323,15 +323,16 @@ The acquisition rules above, the single slip and the hold of ``s`` on ``INCREMEN
 Carrier recovery
 ~~~~~~~~~~~~~~~~
 
-Each symbol interpolant ``y`` becomes ``z = g · y · e^(-jθ)`` on the 12-bit scale of the samples, with the gain ``g`` (0 to 4, reset 2.0) and phase ``θ`` (reset 0) that the previous symbol left. A channel first acquires and then tracks.
+Each symbol interpolant ``y`` becomes ``z = g · y · e^(-jθ)`` on the 12-bit scale of the samples, with the gain ``g`` (0 to 4, reset 2.0) and phase ``θ`` (reset 0) that the previous symbol left. A channel acquires, hands over and then tracks.
 
 - Acquisition covers the first 512 symbol interpolants after reset and after every restart of the channel. The gain follows the blind error, ``g += (2048 - |z_I| - |z_Q|)·2^-(kg_acquire+12)``, and ``f`` stays where it is.
 - Throughout acquisition the points of the outer rings steer ``θ``. A symbol steers when ``p = a_I² + a_Q²`` reaches the threshold of its part of the window, where ``a = min(|z|, 4095) >> 4`` on each axis. In the first 257 symbols the threshold is 19,600 for 256-QAM and 18,496 for 64-QAM (radii of about 2,240 and 2,176 LSB) and the step is ``θ += e·2^-3``. In the last 255 it is 21,760 and 20,736 (about 2,360 and 2,304 LSB) and the step is ``θ += e·2^-5``. The error is ``e = z_Q c_I - z_I c_Q``, taken against the corner point ``c`` of the quadrant of ``z``, ``(±1920, ±1920)`` for 256-QAM and ``(±1792, ±1792)`` for 64-QAM, with ``θ`` in units of 2^-24 turn and ``e`` in LSB², the steps rounded down. The steps do not depend on ``CARRIER_GAIN``. Other symbols leave ``θ`` as it is. ``p`` does not change when the constellation turns, so the steering pulls ``θ`` towards the nearest multiple of 90 degrees from any start phase.
-- Tracking follows for good, until the next reset or restart. The gain follows the decision-directed error, ``g += ((|d_I| + |d_Q|) - (|z_I| + |z_Q|))·2^-(kg+12)``, where ``d`` is the decided point. The phase follows ``e = z_Q d_I - z_I d_Q`` with ``f += e·2^-ki`` and ``θ += f + e·2^-kp``. From the 1,025th symbol interpolant after reset or restart, ``kp + 1`` and ``ki + 2`` (each at most 15) take the place of ``kp`` and ``ki``.
-- A symbol interpolant whose six-sample history holds a repeated sample (a configuration word or a dropped word in the channel's slot within its last six samples) moves neither ``f`` nor ``θ``, in steering or in tracking. Such symbols can lie far outside the constellation, and their phase errors would otherwise drive the frequency integrator away. The symbol is still decided and delivered, and the gain loop is updated as usual.
+- The hand-over stage covers symbol interpolants 513 to 1,024. The gain follows the decision-directed error, ``g += ((|d_I| + |d_Q|) - (|z_I| + |z_Q|))·2^-(kg+12)``, where ``d`` is the decided point. The phase follows ``f += e·2^-ki`` and ``θ += f + e·2^-kp`` with ``e = z_Q d_I - z_I d_Q``. A symbol is doubtful when ``z_I - d_I`` or ``z_Q - d_Q`` lies outside ``-u/2`` to ``u/2 - 1`` (-64 to 63 LSB for 256-QAM and -128 to 127 LSB for 64-QAM, ``u`` as in Decisions and symbol containers). A doubtful symbol leaves the gain as it is. A symbol whose ``p`` reaches the threshold of the last 255 acquisition symbols (21,760 or 20,736) takes ``e`` against the corner point of its quadrant as in steering, with ``kp + 2`` and ``ki + 2`` (each at most 15) in place of ``kp`` and ``ki``. Any other doubtful symbol moves neither ``f`` nor ``θ``.
+- Tracking follows from the 1,025th symbol interpolant until the next reset or restart. The gain follows the decision-directed error on every symbol. The phase follows ``e = z_Q d_I - z_I d_Q`` on every symbol with ``f += e·2^-(ki+2)`` and ``θ += f + e·2^-(kp+1)``, where ``kp + 1`` and ``ki + 2`` are each at most 15.
+- A symbol interpolant whose six-sample history holds a repeated sample (a configuration word or a dropped word in the channel's slot within its last six samples) moves neither ``f`` nor ``θ``, in steering, in the hand-over stage or in tracking. Such symbols can lie far outside the constellation, and their phase errors would otherwise drive the frequency integrator away. The symbol is still decided and delivered, and the gain loop is updated as usual.
 - Both loops close within one revolution of the slot ring. Writing a register does not restart acquisition.
 
-At the reset values of ``TIMING_GAIN`` and ``CARRIER_GAIN``, a channel is locked 1,500 symbols after reset or restart at the latest. Written gains carry no lock bound. Most channels lock within 600 symbols, and the latest lock in the reference model's restart sweeps is 835 symbols. Over start phases round the whole circle the model locked all 20,304 channels, the latest at symbol 713 (release 1.0: 20,282, the latest at 1,400). Timing start phases are not covered by that sweep, and at a written timing ``kp`` of 5 or more some starts lock late (reference model note, Timing start phases, and Design review, R6.1). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the symbols whose six-sample history holds a repeated sample (a configuration word or dropped word in the channel's slot).
+At the reset values of ``TIMING_GAIN`` and ``CARRIER_GAIN``, a channel is locked 1,500 symbols after reset or restart at the latest. Written gains carry no lock bound. Most channels lock within 600 symbols. Over 30,000 channels drawn at random within the conditions of this section, the reference model with the hand-over stage and the settled timing loop of release 1.2 locked all but two, the latest at symbol 1,119, and those two decided one and four symbols wrong after symbol 1,500 at timing excursions of the kind that the settled timing loop's two steps remove (reference model note, Drawn channels, and DFTX block specification, Settled timing loop). The model's sweeps over start phases and restart positions were run before the hand-over stage came in. Timing start phases are covered by neither, and at a written timing ``kp`` of 5 or more some starts lock late (reference model note, Timing start phases, and Design review, R6.1). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the symbols whose six-sample history holds a repeated sample (a configuration word or dropped word in the channel's slot).
 
 ``θ`` starts from 0 at reset and at every restart. The carrier phase of a channel against the block's can be anywhere on the circle, and the steering brings ``θ`` within a few degrees of the nearest multiple of 90 degrees from it, so the decided constellation can come out turned by 0, 90, 180 or 270 degrees. The turn is fixed from lock to the next reset or restart, and can differ after it. With ``m = L/2`` and the Gray-coded level indices ``g_I`` and ``g_Q`` of the channel's own constellation, the containers are then these:
 
@@ -354,7 +355,7 @@ At the reset values of ``TIMING_GAIN`` and ``CARRIER_GAIN``, a channel is locked
      - ``g_Q``
      - ``g_I ^ m``
 
-The remote node maps containers back to points and remodulates, so a turned constellation leaves it as a carrier phase offset of a multiple of 90 degrees at the receiver, which the coding of both annexes resolves: Annex A codes the two most significant bits of each symbol differentially (ITU-T J.83, Annex A, Differential encoding), and the trellis-coded modulation of Annex B is invariant to 90-degree turns (ITU-T J.83, Annex B, Trellis coded modulation). A change of turn at a restart costs the receiver one symbol inside the outage of the restart. The channel's frequency must be within about 100 Hz of the block's, because ``f`` only starts to move in tracking, and its symbol rate within 100 ppm of the rate that its ``INCREMENT`` gives.
+The remote node maps containers back to points and remodulates, so a turned constellation leaves it as a carrier phase offset of a multiple of 90 degrees at the receiver, which the coding of both annexes resolves: Annex A codes the two most significant bits of each symbol differentially (ITU-T J.83, Annex A, Differential encoding), and the trellis-coded modulation of Annex B is invariant to 90-degree turns (ITU-T J.83, Annex B, Trellis coded modulation). A change of turn at a restart costs the receiver one symbol inside the outage of the restart. The channel's frequency must be within about 100 Hz of the block's, because ``f`` only starts to move after acquisition, and its symbol rate within 100 ppm of the rate that its ``INCREMENT`` gives.
 
 Decisions and symbol containers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

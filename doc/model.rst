@@ -7,7 +7,7 @@ The demodulator differs from the one in the DFTX interface note in six places, w
 
 - a six-sample cubic Farrow interpolator with constants made of adds and shifts replaces the Catmull-Rom spline
 - the fractional position uses a new per-channel register ``RECIPROCAL``
-- each channel starts in an acquisition phase with a blind gain loop and a carrier phase that only the points on the outer rings steer, and then tracks with decision-directed gain and carrier loops
+- each channel starts in an acquisition phase with a blind gain loop and a carrier phase that only the points on the outer rings steer, hands over to decision-directed gain and carrier loops in a stage where doubtful decisions are left out and the outer rings still steer, and then tracks
 - early in acquisition the timing loop can slip by half a symbol when the mid-point interpolants are the larger ones
 - from the 1,025th symbol on, the timing and carrier loops run at narrower gains, and the timing loop narrows again from the 2,049th
 - the proportional term of the timing loop is limited symmetrically about ``INCREMENT``
@@ -129,11 +129,11 @@ On a strobe the accumulator ``a`` after the carry is multiplied by ``RECIPROCAL`
 Acquisition and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After reset and after every restart of a channel, the first 512 symbol interpolants form the acquisition phase. During it the gain loop uses the blind error ``2048 - |z_I| - |z_Q|`` with the shift ``kg_acquire``, ``f`` does not move, and only the points on the outer rings move ``theta``, as described below. From the 513th symbol on the channel tracks until the next reset or restart. The gain loop then uses the decision-directed error ``(|d_I| + |d_Q|) - (|z_I| + |z_Q|)`` with the shift ``kg``, and the carrier loop runs with ``kp`` and ``ki``. ``CARRIER_GAIN`` holds carrier ``kp`` in bits 3:0, carrier ``ki`` in 7:4, ``kg`` in 11:8 and ``kg_acquire`` in 15:12. A register write does not restart the acquisition count.
+After reset and after every restart of a channel, the first 512 symbol interpolants form the acquisition phase. During it the gain loop uses the blind error ``2048 - |z_I| - |z_Q|`` with the shift ``kg_acquire``, ``f`` does not move, and only the points on the outer rings move ``theta``, as described below. From the 513th symbol on the gain loop uses the decision-directed error ``(|d_I| + |d_Q|) - (|z_I| + |z_Q|)`` with the shift ``kg``, and the carrier loop runs with ``kp`` and ``ki``. Symbols 513 to 1,024 form the hand-over stage, in which doubtful decisions are left out (see Hand-over stage). From the 1,025th symbol on the channel tracks on every decision until the next reset or restart. ``CARRIER_GAIN`` holds carrier ``kp`` in bits 3:0, carrier ``ki`` in 7:4, ``kg`` in 11:8 and ``kg_acquire`` in 15:12. A register write does not restart the acquisition count.
 
 The decision-directed carrier loop waits for the end of acquisition, because its detector cannot work while the timing, gain and phase are still far off. The blind gain error carries data self-noise, so it is used only while the decisions cannot be trusted.
 
-From the 1,025th symbol after reset or restart the loops are narrowed. The carrier loop then uses ``kp + 1`` and ``ki + 2``, each limited to 15. The timing loop raises ``kp`` to at least 4 and uses ``ki + 1``, and from the 2,049th symbol it raises a ``kp`` below 5 to 5 and uses ``ki + 2`` (limited to 15). At the reset gains that is ``kp`` 4 and ``ki`` 10, then ``kp`` 5 and ``ki`` 11. The reset gains are needed to pull in after acquisition. Once the channel has settled they let the Gardner self-noise move the timing, and the decision noise move the phase, by enough to cost a 256-QAM decision now and then (see Settled loops below). One count per channel, the symbols since the restart held at 2,048, serves the slip, the two steering stages, the end of acquisition and both steps.
+From the 1,025th symbol after reset or restart the loops are narrowed. The carrier loop then uses ``kp + 1`` and ``ki + 2``, each limited to 15. The timing loop raises ``kp`` to at least 4 and uses ``ki + 1``, and from the 2,049th symbol it raises a ``kp`` below 5 to 5 and uses ``ki + 2`` (limited to 15). At the reset gains that is ``kp`` 4 and ``ki`` 10, then ``kp`` 5 and ``ki`` 11. The reset gains are needed to pull in during the hand-over stage. Once the channel has settled they let the Gardner self-noise move the timing, and the decision noise move the phase, by enough to cost a 256-QAM decision now and then (see Settled loops below). One count per channel, the symbols since the restart held at 2,048, serves the slip, the two steering stages, the hand-over stage and both steps.
 
 Ring steering
 ~~~~~~~~~~~~~
@@ -218,6 +218,77 @@ A gain error changes only which rings pass, because each ring passes as a whole.
 At a level of 920 LSB the gain starts 11.6 % low, is still 5 to 9 % low after 128 symbols and 2 to 6 % low at the end of the coarse stage, which is why the coarse thresholds are lower. The blind error reads about 6 % low when a 256-QAM constellation is turned by 45 degrees (7 % for 64-QAM), so the gain then settles high and more rings pass. That adds steering symbols and self-noise but no bias, so the blind gain error is left as it is.
 
 The coarse stage takes the full step of the reset ``kp`` to cover up to 45 degrees in its 257 symbols. The fine stage takes a quarter of it, because the (15, 11) points lie 8.75 degrees off the diagonal and a coarse step on one of them moves ``theta`` by about 2.6 degrees. The steps are fixed rather than derived from ``kp``, so that a channel set to a narrow tracking loop still pulls in within acquisition. The step is proportional only, so a carrier offset leaves ``theta`` behind the carrier. At 4.0 Msym/s a 100 Hz offset moves the carrier by 0.009 degrees a symbol, and ``theta`` ends acquisition 1.4 to 1.7 degrees behind it on average (0.8 to 1.1 degrees at 7.15 Msym/s). ``f`` is kept still, because the steering symbols are too sparse and noisy for the integral step.
+
+Hand-over stage
+~~~~~~~~~~~~~~~
+
+The steering and the blind gain leave ``theta`` and ``g`` a little off at symbol 512, and release 1.2 then switched both loops to every decision at once. A 256-QAM channel whose ``theta`` was 4 to 7 degrees off, or whose gain was 4 to 7 % off, could then settle on a false zero of the decision-directed loops, with ``theta`` 5 to 10 degrees off, the gain several percent low and the decisions 100 to 120 LSB rms from ``z`` (15 to 25 LSB when locked), and tracking had no way back. The decisions of the outer rings are wrong beyond about 5 degrees, which turns the sign of the phase error between about 5 and 9 degrees, and the decision-directed gain error in ``|I| + |Q|`` reads a turned constellation as too large, so the gain drops and turns more decisions wrong. The two errors hold each other. The drawn channels below lost 7 of 40,000 channels this way (``DSP_WIDTH`` 10), and design review R7.1 is the same fault.
+
+Symbols 513 to 1,024 therefore form a hand-over stage. A symbol is doubtful there when ``z_I - d_I`` or ``z_Q - d_Q`` lies outside -64 to 63 (-128 to 127 for 64-QAM), which in the RTL is two bits of ``z + 2048`` per axis. In lock nearly every decision passes, and at the false zero the wrong ones mostly fail.
+
+- A doubtful symbol leaves the gain as it is.
+- A symbol whose ``a_I^2 + a_Q^2`` reaches the fine ring threshold (21,760 for 256-QAM, 20,736 for 64-QAM), doubtful or not, takes its error against the corner of its quadrant, as in steering, and goes through the loop filter with ``kp + 2`` and ``ki + 2``, each limited to 15. The corner error keeps its sign up to 45 degrees, and ``f`` learns the carrier offset from it as well.
+- Any other doubtful symbol moves neither ``f`` nor ``theta``.
+
+The remaining symbols drive both loops as in tracking. From symbol 1,025 every decision counts and the carrier loop narrows to ``kp + 1`` and ``ki + 2``, as before.
+
+We first set ``theta`` and ``g`` at symbol 513 of 40 drawn 256-QAM channels (seeds from 200,001 on, ``DSP_WIDTH`` 10) and counted the channels not locked within 1,500 symbols. Each cell of the table gives the channels of 40 not locked within 1,500 symbols, release 1.2 first. Release 1.2 loses one of the 40 even when nothing is set, and 1 to 14 in most cells 4 degrees or 4 % off. The hand-over stage loses 2 of the 560 channels set to the settled gain or 4 % above it, but still 6 set 4 % below it, 49 set 7 % below it and 5 set 7 % above it, which is worse than release 1.2 in that row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gain, ``theta`` set off by (degrees)
+     - -12
+     - -8
+     - -4
+     - 0
+     - +4
+     - +8
+     - +12
+   * - 0.93, release 1.2 and hand-over stage
+     - 14, 4
+     - 10, 11
+     - 12, 7
+     - 5, 3
+     - 5, 8
+     - 10, 9
+     - 10, 7
+   * - 0.96
+     - 3, 0
+     - 5, 1
+     - 3, 1
+     - 1, 0
+     - 2, 2
+     - 4, 1
+     - 5, 1
+   * - 1.00
+     - 4, 1
+     - 4, 1
+     - 3, 0
+     - 1, 0
+     - 0, 0
+     - 0, 0
+     - 2, 0
+   * - 1.04
+     - 1, 0
+     - 2, 0
+     - 2, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - 1.07
+     - 0, 1
+     - 1, 1
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 1
+     - 0, 2
+
+In all 109 of the 1,400 channels are lost in release 1.2 and 62 with the hand-over stage.
+
+The blind gain through the stage, which locked every cell of this table, lost drawn channels that release 1.2 locks, all near the highest symbol rate for their sample rate: 14,095 (4.1 Msym/s at 8.625 Msps) with the fine ring threshold, whose blind gain ran 7 % high while its timing wandered, and 2,853, 3,264 and 3,526 with the coarse one, where the (15, 9) ring passes and its corner errors swung ``f`` by up to 120 millidegrees a symbol. The decision-directed gain with the doubtful symbols held locks all of them and every channel that release 1.2 lost, so we took it and its weaker corner of the table.
 
 Half-symbol slip
 ~~~~~~~~~~~~~~~~
@@ -1033,11 +1104,51 @@ That makes 1,152 channels per gain and rate, and the run takes about 9 minutes w
      - 515 and 1,454
      - 32.5 and 95.3
 
-Both runs exit with 1. Release 1.1 loses 249 of the 6,912 channels written with ``kp`` 5 to 7 and none at the reset gains. At the plain restart's start phase alone it loses 1, 3 and 9 of 144 channels at 0x85, 0x86 and 0x87.
+Both runs exit with 1. Release 1.1 loses 249 of the 6,912 channels written with ``kp`` 5 to 7 and none at the reset gains. With the hand-over stage every count of the table is the same, and the latest locks at 0x93 are 776 and 717 symbols. At the plain restart's start phase alone it loses 1, 3 and 9 of 144 channels at 0x85, 0x86 and 0x87.
 
 0x85, 0x86 and 0x87 all have ``ki`` 8 and acquire at ``kp`` 3, so they run identically through symbol 512 and differ only in the ``kp`` written for tracking. The 187 failures at 7.15 Msym/s all start 0.15 to 0.44 symbol off. The timing is then still up to 0.10 symbol off when ``s`` is released at symbol 385, ``s`` takes that error as a rate and ends acquisition 25 to 65 LSB off (148 of the 187), and with the written ``kp`` the channel locks after symbol 1,500 or never (see Restart at a timing kp of 5 for the damping). The draw at 7.15 Msym/s, +100 ppm, 920 LSB and seed 9 at 0x85 is not locked from 3 of its 32 start phases (locks at 1,745 to 1,888). From the plain restart it starts 0.275 symbol off, is 0.080 symbol off at symbol 384 and ends acquisition with ``s`` at 55.5 LSB against 6.6, and it locks at 1,858. One draw at 4.0 Msym/s (+100 ppm, 1130 LSB, seed 5) is not locked at 0x87 from 25 of its 32 start phases with ``s`` within 14 LSB of the rate offset, so its loss is not the wind-up of ``s``. We did not trace it.
 
 At the reset gains every channel locks, by symbol 928, but ``s`` still ends acquisition up to 41 LSB from the rate offset (47.7 LSB against 6.6 at 7.15 Msym/s, +100 ppm, 1130 LSB, seed 2, start phase 20), about 630 ppm. Release 1.1 is far better than release 1.0 over start phases, but it does not lock every channel written with ``kp`` 5 to 7, and no change of the acquisition has been run against this grid yet.
+
+Drawn channels
+~~~~~~~~~~~~~~
+
+The acquisition sweeps hold the symbol rate, level and offsets to a few grid values and draw the data per grid point, so a weakness that needs an unusual mix of them shows rarely. ``make model-drawn`` runs ``model/drawn_sweep.py`` over 40,000 single channels, each drawn from its own seed within the input conditions:
+
+- 256-QAM in three draws of four, 64-QAM otherwise
+- 14.375 Msps in half the draws, 10 and 8.625 Msps in a quarter each
+- a symbol rate uniform from 4.0 Msym/s up to 7.15 Msym/s or to ``INCREMENT`` 0xFEAA at the sample rate, with its ``RECIPROCAL``
+- a carrier phase of 0 to 360 degrees, an offset within +/-100 Hz, a symbol-rate offset within +/-100 ppm, a level of 920 to 1,130 LSB and a timing phase of 0 to 1 symbol
+- 40 dB SNR, the reset gains, 2,500 symbols and ``DSP_WIDTH`` 10
+
+A channel passes when every decision from symbol 1,500 on is correct, judged as ``reference.py`` does. The run took 49 minutes with 3 processes. The run list also gives ``theta`` against the carrier at the first symbol after acquisition and the decision distance over symbols 513 to 768, which show a false lock long before the lock test does. Each failing draw is printed as a line that ``--draw`` runs again, and ``make model-replay`` runs the list of draws that release 1.2 lost after the hand-over at ``DSP_WIDTH`` 10 and 14. It exits with 1 when one of them is not locked by symbol 1,500.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result, ``DSP_WIDTH`` 10
+     - Release 1.2
+     - Hand-over stage
+   * - Not locked, seeds 1 to 30,000 (22,456 of them 256-QAM)
+     - 7, of which 5 after the hand-over
+     - 2
+   * - Median, 99.9th percentile and latest lock (symbols)
+     - 274, 619, 1,456
+     - 275, 659, 1,119
+   * - Decision distance over symbols 513 to 768 above 60 LSB rms
+     - 34 channels
+     - 119 channels
+   * - Not locked, seeds 30,001 to 40,000
+     - 3, of which 2 after the hand-over
+     - not run
+   * - ``make model-replay``, 7 draws at ``DSP_WIDTH`` 10 and 14
+     - 10 of 14 not locked, exit 1
+     - 14 of 14, latest lock 618, exit 0
+   * - Seeds 1 to 4,000 at ``DSP_WIDTH`` 14
+     - all locked, latest 1,206
+     - all locked, latest 1,206
+
+``theta`` at the first symbol after acquisition is the same in both (1.31 degrees rms, 122 channels beyond 4 degrees), since acquisition did not change. The two channels still lost (seeds 7,927 and 8,697, 256-QAM at 4.0 and 4.8 Msym/s and 14.375 Msps) lock early and decide one and four symbols wrong after symbol 1,500, each at a timing excursion of 0.032 to 0.038 symbol against 0.009 to 0.015 rms from symbol 1,025 on. Release 1.2 loses them the same way, and so does seed 38,267 among seeds 30,001 to 40,000. The stage shows in the decisions of symbols 513 to 768, which the outer-ring steering and the skipped symbols leave noisier in some channels, but not in the lock. The finding's three channels, run with their own parameters and 150 data seeds each at ``DSP_WIDTH`` 10 and 14, all lock in release 1.2 (latest 937), so their data must differ from these draws.
 
 Repeated samples in acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1073,7 +1184,7 @@ We therefore keep the gain loop running on these symbols. A hold, as in the stee
 Input level
 ~~~~~~~~~~~
 
-The blind gain settles where the mean ``|z_I| + |z_Q|`` is 2048. With the interpolator's DC gain of 252/256 that makes ``g`` about 2,080/L at a level of L LSB (2.26 at 920 LSB, 1.84 at 1,130), and the time constant of the blind loop at ``kg_acquire`` 6 is 128·``g`` symbols. A gain of 3.0 (Design review, R5.1e) therefore needs 694 LSB. ``make model-low-level`` runs the grid of ``make model-repeats`` at that level without words and exits with 1: 616 of 2,808 channels do not lock, 580 of the 1,404 at 256-QAM and 36 of the 1,404 at 64-QAM. Release 1.2 lost 594. Its 244 channels that locked after symbol 1,024 meet the settled steps of the timing loop before they lock, and 47 of them are lost now while 25 others lock.
+The blind gain settles where the mean ``|z_I| + |z_Q|`` is 2048. With the interpolator's DC gain of 252/256 that makes ``g`` about 2,080/L at a level of L LSB (2.26 at 920 LSB, 1.84 at 1,130), and the time constant of the blind loop at ``kg_acquire`` 6 is 128·``g`` symbols. A gain of 3.0 (Design review, R5.1e) therefore needs 694 LSB. ``make model-low-level`` runs the grid of ``make model-repeats`` at that level without words and exits with 1: 683 of 2,808 channels do not lock, where release 1.2 lost 594, the settled timing loop alone 616 and the hand-over stage alone 663. Channels that lock after symbol 1,024 at this level meet the hand-over stage's end and the settled steps of the timing loop before they lock. The traces and the table below were taken before the hand-over stage.
 
 The traces show three loops away from their design point:
 

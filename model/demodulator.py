@@ -17,6 +17,15 @@ FINE_STEERING_POWER_64 = 20736
 FINE_STEERING_SHIFT = 5
 SETTLED_SYMBOLS = 1024
 NARROWER_SYMBOLS = 2048  # second step of the settled timing loop, where the count stops
+# Hand-over stage, symbols 513 to 1,024. A symbol with z outside -DOUBT_256 to DOUBT_256 - 1
+# (DOUBT_64) of its decision on an axis is doubtful. Symbols that pass the fine ring threshold
+# steer against their corner with kp + RING_KP_STEP and ki + RING_KI_STEP, other doubtful symbols
+# are skipped by the carrier loop, and doubtful symbols leave the gain as it is.
+HANDOVER_STAGE = 1
+RING_KP_STEP = 2
+RING_KI_STEP = 2
+DOUBT_256 = 64
+DOUBT_64 = 128
 # Release 1.1 acquisition of the timing loop. Release 1.0 is ACQUISITION_TIMING_KP 15,
 # TIMING_HOLD_SYMBOLS 0, SLIPS_PER_ACQUISITION 6 and INTEGRATOR_HOLD_ALONE 0.
 ACQUISITION_TIMING_KP = 3     # largest timing kp while acquiring
@@ -275,24 +284,53 @@ class Channel:
 
         # gain loop, blind while acquiring
         acquiring = self.acquisition > 0
+        handover = HANDOVER_STAGE and not acquiring and not settled
         fine = self.acquisition < FINE_STEERING_SYMBOLS
+        doubt = DOUBT_256 if s.qam256 else DOUBT_64
+        doubtful = not (-doubt <= z_i - d_i < doubt and -doubt <= z_q - d_q < doubt)
         if acquiring:
             level_error = 2048 - abs(z_i) - abs(z_q)
             shift = s.acquire_shift
-            self.acquisition -= 1
         else:
             level_error = abs(d_i) + abs(d_q) - abs(z_i) - abs(z_q)
             shift = s.gain_shift
-        self.gain = clamp(self.gain + shift_right(level_error << GAIN_FRACTION, shift + 12),
-                          0, (4 << GAIN_FRACTION) - 1)
+        if not (handover and doubtful):
+            self.gain = clamp(self.gain + shift_right(level_error << GAIN_FRACTION, shift + 12),
+                              0, (4 << GAIN_FRACTION) - 1)
+        if acquiring:
+            self.acquisition -= 1
 
         # carrier loop, frozen in early acquisition
         # A repeated sample in the history leaves a flat stretch that the interpolant can overshoot
         # far beyond the constellation. Its phase error would kick f, so f and theta hold for it.
+        held = self.since_repeat < HISTORY_SAMPLES
+        outer = 1920 if s.qam256 else 1792
+        corner_i = outer if z_i >= 0 else -outer
+        corner_q = outer if z_q >= 0 else -outer
+        operand_i = abs(z_i) >> STEERING_OPERAND_SHIFT
+        operand_q = abs(z_q) >> STEERING_OPERAND_SHIFT
+        power = operand_i * operand_i + operand_q * operand_q
+        if fine:
+            threshold = FINE_STEERING_POWER_256 if s.qam256 else FINE_STEERING_POWER_64
+        else:
+            threshold = COARSE_STEERING_POWER_256 if s.qam256 else COARSE_STEERING_POWER_64
+        ring = power >= threshold
+
         phase_error = z_q * d_i - z_i * d_q
         carrier_kp = min(s.carrier_kp + 1, 15) if settled else s.carrier_kp
         carrier_ki = min(s.carrier_ki + 2, 15) if settled else s.carrier_ki
-        if not acquiring and not held:
+
+        # Through the hand-over stage the theta and gain left by the steering can still be several
+        # degrees and percent off, where full 256-QAM decisions on the outer rings are wrong and the
+        # decision-directed loops hold each other at a false zero. The outer rings therefore keep
+        # steering against their corner, now through the loop filter, and a doubtful decision
+        # elsewhere is skipped.
+        skipped = handover and not ring and doubtful
+        if handover and ring:
+            phase_error = z_q * corner_i - z_i * corner_q
+            carrier_kp = min(carrier_kp + RING_KP_STEP, 15)
+            carrier_ki = min(carrier_ki + RING_KI_STEP, 15)
+        if not acquiring and not held and not skipped:
             self.frequency = clamp(self.frequency + shift_right(phase_error, carrier_ki),
                                    -(1 << 23), (1 << 23) - 1)
             self.phase = (self.phase + self.frequency + shift_right(phase_error, carrier_kp)) & 0xFFFFFF
@@ -302,18 +340,8 @@ class Channel:
         # there the decision-directed error has false zeros. The points are picked by |z|^2, which
         # does not depend on theta, so the steering pulls to the nearest multiple of 90 degrees.
         # The steps are fixed, so a channel set to a narrow tracking loop still pulls in.
-        operand_i = abs(z_i) >> STEERING_OPERAND_SHIFT
-        operand_q = abs(z_q) >> STEERING_OPERAND_SHIFT
-        power = operand_i * operand_i + operand_q * operand_q
-        if fine:
-            threshold = FINE_STEERING_POWER_256 if s.qam256 else FINE_STEERING_POWER_64
-        else:
-            threshold = COARSE_STEERING_POWER_256 if s.qam256 else COARSE_STEERING_POWER_64
-        steered = acquiring and not held and power >= threshold
+        steered = acquiring and not held and ring
         if steered:
-            outer = 1920 if s.qam256 else 1792
-            corner_i = outer if z_i >= 0 else -outer
-            corner_q = outer if z_q >= 0 else -outer
             corner_error = z_q * corner_i - z_i * corner_q
             steering_shift = FINE_STEERING_SHIFT if fine else COARSE_STEERING_SHIFT
             self.phase = (self.phase + shift_right(corner_error, steering_shift)) & 0xFFFFFF
@@ -325,6 +353,7 @@ class Channel:
             "acquiring": acquiring,
             "held": held,
             "steered": steered,
+            "skipped": skipped,
             "t": t,
             "y": y,
             "middle": self.middle,

@@ -29,6 +29,12 @@ module carrier_recovery #(
     // rings, picked by their power, which a turn of the constellation leaves unchanged, so every
     // start phase pulls to the nearest multiple of 90 degrees. The steering step does not follow
     // kp, and the last 255 symbols of acquisition steer with a quarter of it and a higher threshold.
+    // In the hand-over stage, symbols 513 to 1,024, a decision is doubtful when z lies a quarter
+    // of the level spacing or more from it on an axis. Theta and the gain can still be far enough
+    // off there for the decisions to hold both loops at a false zero. The symbols that pass the
+    // fine threshold keep steering against their corner, now through the loop filter at kp + 2
+    // and ki + 2, any other doubtful symbol leaves f and theta alone, and no doubtful symbol
+    // moves the gain.
     localparam logic [16:0] COARSE_POWER_256 = 17'd19600;
     localparam logic [16:0] COARSE_POWER_64 = 17'd18496;
     localparam logic [16:0] FINE_POWER_256 = 17'd21760;
@@ -36,12 +42,16 @@ module carrier_recovery #(
 
     logic       stage_valid [1:7];
     logic       stage_acquiring [1:7];
-    logic       stage_held [1:7];       // repeated sample in the interpolant's history
+    logic       stage_held [1:7];       // no carrier update: repeated sample, or from C5 a doubtful decision
     logic       stage_corner [1:4];     // last 255 symbols of acquisition, quarter steering step
     logic       stage_steer [5:6];      // outer-ring symbol that moves theta
     logic [16:0] steer_power;
     logic [13:0] magnitude;             // C4, |zI| + |zQ|
     logic [16:0] power;                 // C4, |zI|^2 + |zQ|^2 on the top 8 bits of each
+    logic       doubtful;               // C4, z a quarter of the level spacing or more from d
+    logic       ring;                   // C5, outer-ring symbol
+    logic       handover;               // C5, symbols 513 to 1,024
+    logic       gain_held;              // C5 register, doubtful symbol of the hand-over stage
     logic       stage_narrow [1:4];     // from symbol 1,025 on, kp + 1 and ki + 2
     logic [2:0] stage_channel [1:5];
     logic       stage_qam256;           // C4 register
@@ -62,6 +72,7 @@ module carrier_recovery #(
             end
             stage_steer[5] <= 1'b0;
             stage_steer[6] <= 1'b0;
+            gain_held <= 1'b0;
             stage_qam256 <= 1'b0;
         end else begin
             stage_valid[1] <= in_valid;
@@ -82,18 +93,23 @@ module carrier_recovery #(
                 stage_corner[stage] <= stage_corner[stage-1];
                 stage_narrow[stage] <= stage_narrow[stage-1];
             end
-            stage_steer[5] <= stage_acquiring[4] && power >= steer_power;
+            stage_held[5] <= stage_held[4] || (handover && !ring && doubtful);
+            gain_held <= handover && doubtful;
+            stage_steer[5] <= stage_acquiring[4] && ring;
             stage_steer[6] <= stage_steer[5];
             stage_qam256 <= qam256[stage_channel[3]];
         end
     end
 
-    assign steer_power = stage_corner[4] ? (stage_qam256 ? FINE_POWER_256 : FINE_POWER_64)
-                                         : (stage_qam256 ? COARSE_POWER_256 : COARSE_POWER_64);
+    assign steer_power = (stage_acquiring[4] && !stage_corner[4]) ? (stage_qam256 ? COARSE_POWER_256 : COARSE_POWER_64)
+                                                                  : (stage_qam256 ? FINE_POWER_256 : FINE_POWER_64);
+    assign ring = power >= steer_power;
+    assign handover = !stage_acquiring[4] && !stage_narrow[4];
 
     // LOOP SHIFTS
-    // A settled channel runs the carrier loop at kp + 1 and ki + 2, at most 15. The shifts are
-    // registered in C5, so the C6 shifters start from flops.
+    // A settled channel runs the carrier loop at kp + 1 and ki + 2, and an outer-ring symbol of the
+    // hand-over stage at kp + 2 and ki + 2, each at most 15. The shifts are registered in C5, so the
+    // C6 shifters start from flops.
     logic [3:0] proportional_gain;
     logic [3:0] integral_gain;
     logic [3:0] proportional_shift;         // C5 register, 15 - kp
@@ -108,6 +124,9 @@ module carrier_recovery #(
             integral_shift <= '0;
         end else if (stage_narrow[4]) begin
             proportional_shift <= (proportional_gain == 4'd15) ? 4'd0 : ~proportional_gain - 4'd1;
+            integral_shift <= (integral_gain >= 4'd13) ? 4'd0 : ~integral_gain - 4'd2;
+        end else if (handover && ring) begin
+            proportional_shift <= (proportional_gain >= 4'd13) ? 4'd0 : ~proportional_gain - 4'd2;
             integral_shift <= (integral_gain >= 4'd13) ? 4'd0 : ~integral_gain - 4'd2;
         end else begin
             proportional_shift <= ~proportional_gain;
@@ -137,7 +156,7 @@ module carrier_recovery #(
         .acquiring  (stage_acquiring[4]),
         .acquire_shift(acquire_shift[stage_channel[4]*4 +: 4]),
         .track_shift(gain_shift[stage_channel[4]*4 +: 4]),
-        .update     (stage_valid[5]),
+        .update     (stage_valid[5] && !gain_held),
         .out_i      (gain_i),
         .out_q      (gain_q)
     );
@@ -174,6 +193,7 @@ module carrier_recovery #(
         .magnitude  (magnitude),
         .power      (power),
         .decided    (decided),
+        .doubtful   (doubtful),
         .out_i      (sliced_i),
         .out_q      (sliced_q)
     );
@@ -186,7 +206,8 @@ module carrier_recovery #(
         .in_q               (sliced_q),
         .level_i            (level_i),
         .level_q            (level_q),
-        .corner             (stage_acquiring[4]),
+        .corner             (stage_acquiring[4] || (handover && ring)),
+        .steering           (stage_acquiring[4]),
         .fine               (stage_corner[4]),
         .integral_shift     (integral_shift),
         .proportional_shift (proportional_shift),
@@ -210,8 +231,9 @@ module carrier_recovery #(
     // C7 AND C8 LOOP FILTER
     // C7 adds the integral step to f and the proportional step to theta, and C8 adds the new f
     // to theta. Theta and f wrap at one turn, which leaves theta unchanged modulo a turn.
-    // Both hold while the symbol is in acquisition, and for a symbol whose interpolant was formed
-    // over a repeated sample, because such an interpolant can lie far outside the constellation.
+    // Both hold while the symbol is in acquisition, for a symbol whose interpolant was formed over
+    // a repeated sample, because such an interpolant can lie far outside the constellation, and
+    // for a doubtful decision in the hand-over stage.
     // An outer-ring symbol in acquisition moves theta by its fixed steering step only, a quarter
     // of it in the last 255 symbols.
     // Kogge-Stone adder, written out because the generic mapping gives a ripple carry.

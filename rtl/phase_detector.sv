@@ -8,11 +8,12 @@ module phase_detector (
     input  logic [3:0]          level_i,                // C5, decided level index k
     input  logic [3:0]          level_q,
     input  logic                corner,                 // C5, decide on the quadrant's corner
+    input  logic                steering,               // C5, fixed step in place of e 2^-kp
     input  logic                fine,                   // C5, fine steering step e 2^-5, else e 2^-3
     input  logic [3:0]          integral_shift,         // C6, 15 - ki
     input  logic [3:0]          proportional_shift,     // C6, 15 - kp
     output logic [31:0]         integral,               // C6, e 2^-ki in 2^-32 turn
-    output logic [31:0]         proportional            // C6, e 2^-kp (corner e 2^-3 or e 2^-5) in 2^-32 turn
+    output logic [31:0]         proportional            // C6, e 2^-kp (steering e 2^-3 or e 2^-5) in 2^-32 turn
 );
 
     localparam int TERM_WIDTH = 18;
@@ -65,17 +66,17 @@ module phase_detector (
     // C5 CROSS PRODUCT TREE
     // zQ dI - zI dQ in carry-save form. |z| stays below 5800 and |n| below 22, so 18 bits hold it.
     logic [1:0][TERM_WIDTH-1:0] tree;
-    logic                       corner_t6;
+    logic                       steering_t6;
     logic                       fine_t6;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tree <= '0;
-            corner_t6 <= 1'b0;
+            steering_t6 <= 1'b0;
             fine_t6 <= 1'b0;
         end else begin
             tree <= compress(partial_products(in_q, point(steer_i, qam256), in_i, negated_point(steer_q, qam256)));
-            corner_t6 <= corner;
+            steering_t6 <= steering;
             fine_t6 <= fine;
         end
     end
@@ -94,7 +95,7 @@ module phase_detector (
             proportional <= '0;
         end else begin
             integral <= 32'(error) << integral_shift;
-            if (corner_t6) begin
+            if (steering_t6) begin
                 proportional <= fine_t6 ? 32'(error) << 10 : 32'(error) << 12;
             end else begin
                 proportional <= scaled[31:0];

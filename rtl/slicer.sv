@@ -10,6 +10,7 @@ module slicer (
     output logic [13:0]         magnitude,      // C4, |zI| + |zQ|
     output logic [16:0]         power,          // C4, |zI|^2 + |zQ|^2 on the top 8 bits of each
     output logic [13:0]         decided,        // C4, |dI| + |dQ|
+    output logic                doubtful,       // C4, z - d outside -u/2 to u/2 - 1 on an axis
     output logic signed [13:0]  out_i,          // C4, the symbol passed on
     output logic signed [13:0]  out_q
 );
@@ -24,6 +25,17 @@ module slicer (
             return dense ? 4'd15 : 4'd7;
         end
         return dense ? offset[11:8] : {1'b0, offset[11:9]};
+    endfunction
+
+    // The decided level sits in the middle of its region, so z - d is the offset in the region
+    // less half a region. Outside the grid z lies at least half a region from d.
+    function automatic logic outside_middle(input logic signed [13:0] value, input logic dense);
+        logic signed [14:0] offset;
+        offset = value + 15'sd2048;
+        if (offset < 0 || offset >= 4096) begin
+            return 1'b1;
+        end
+        return dense ? offset[7] == offset[6] : offset[8] == offset[7];
     endfunction
 
     // |d| / 128 of the decided level, 2k - 15 (256-QAM) or 4k - 14 (64-QAM) folded about the origin
@@ -64,6 +76,7 @@ module slicer (
             magnitude <= '0;
             power <= '0;
             decided <= '0;
+            doubtful <= 1'b0;
             out_i <= '0;
             out_q <= '0;
         end else begin
@@ -72,6 +85,7 @@ module slicer (
             magnitude <= absolute_i + absolute_q;
             power <= 17'(operand_i * operand_i) + 17'(operand_q * operand_q);
             decided <= {2'b0, decided_sum, 7'b0};
+            doubtful <= outside_middle(in_i, qam256) || outside_middle(in_q, qam256);
             out_i <= in_i;
             out_q <= in_q;
         end

@@ -399,4 +399,4 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
 
 RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and declared again at commit def73f2, whose RTL runs 12 to 17 use. It was reopened for design review findings R5.1 to R5.3 and is declared again at commit 9263373, whose RTL runs 19 to 21 use.
 
-Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22. The clock-to-output tables of the hand-off views are recorded under Hand-off views, clock-to-output edges, 2026-12-25, the model trial of the R6.1 acquisition schedule under Model trial of the timing acquisition of R6.1, 2026-12-25, the two settled steps of the timing loop under Settled timing loop, 2026-12-26, and the other fixes of release 1.3's RTL under Release 1.3 RTL, line clock multiplexer and repeated samples, 2026-12-26.
+Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22. The clock-to-output tables of the hand-off views are recorded under Hand-off views, clock-to-output edges, 2026-12-25, the model trial of the R6.1 acquisition schedule under Model trial of the timing acquisition of R6.1, 2026-12-25, the two settled steps of the timing loop under Settled timing loop, 2026-12-26, the hand-over stage of the carrier recovery, in the model and the RTL, under Carrier hand-over stage, 2026-12-26, and the other fixes of release 1.3's RTL under Release 1.3 RTL, line clock multiplexer and repeated samples, 2026-12-26.

@@ -114,7 +114,7 @@ Each run is recorded in `runs/`.
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
 - Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2). A model trial of a changed acquisition schedule, `ki + 2` held to symbol 1,024 while `kp` steps up every 128 symbols, loses 5 of the sweep's 9,216 channels against 249, none of them new. The form first proposed, `ki + 2` only to symbol 512, added new losses. The five channels still lost are 0.08 to 0.10 symbol off at symbol 384 and reach symbol 1,025 with the integrator wound up the other way, so the loop at a `kp` of 6 or 7 rings past symbol 1,500. With `kp` held at 4 to symbol 1,024 the model locks all 9,216, but loses one other draw of R6.1 (seed 28, start phase 4) by a carrier loss that was not traced. The review's 40 draws of R6.1 could not be produced by a committed script (the trial used seeds 1 to 40 at start phase 15 instead), and the RTL is not changed (runs/, Model trial of R6.1).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
-- The hand-over from acquisition to tracking can leave theta 4 degrees beyond the carrier with the gain 3.5% high, from which the decision-directed loops lose a channel (release 1.0, `reset_early` part of `acquisition +seed=3`). The case passes on the release 1.1 RTL only because the new timing acquisition changes the data at the hand-over (Design review, R7.1).
+- The hand-over from acquisition to tracking can leave theta 4 degrees beyond the carrier with the gain 3.5% high, from which the decision-directed loops lose a channel (release 1.0, `reset_early` part of `acquisition +seed=3`). The case passes on the release 1.1 RTL only because the new timing acquisition changes the data at the hand-over. Releases 1.0 to 1.2 lose about one channel in 6,000 drawn within the input conditions this way. The source RTL, not yet laid out, mends it with a hand-over stage (Design review, R7.1).
 - A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The release sign-off of release 1.2 (run 38) did not run the kit's extra DRC rules (`note: the kit's extra rules were not run: this is a release of over 10,000 cells`). They ran and passed in run 36 on the same files, and in run 39 on a GDS that differs from them only in its date fields.
