@@ -4,7 +4,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 ![Routed layout of run 20: cell density in grey, demodulator in the west half, SRAM cluster in the north-east, drawn by flow/image.tcl](runs/images/final_run20.png)
 
-**Release 1.3, in progress.** The source tree holds the RTL of release 1.3, which has not been laid out or signed off yet. It is release 1.2's RTL with release 1.1's patches merged into `rtl/` and the testbench, and with the fixes of design review R8.1, R8.2 and R8.4 (Design review, Open items of release 1.2): a line clock multiplexer whose side clears and select changes can no longer cut a phase or open both sides, a timing loop that ignores the Gardner error of interpolants over a repeated sample, and a settled timing loop narrowed in two steps. R8.3, the carrier hand-over of R7.1, is not fixed in this tree. Release 1.3 will be a new run of the whole flow, which now ends with the spare cells of the specification, and `make signoff` builds and signs off that one configuration. The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
+**Release 1.3, in progress.** The source tree holds the RTL of release 1.3, which has not been laid out or signed off yet. It is release 1.2's RTL with release 1.1's patches merged into `rtl/` and the testbench, and with the fixes of design review R8.1 to R8.4 (Design review, Open items of release 1.2): a line clock multiplexer whose side clears and select changes can no longer cut a phase or open both sides, a timing loop that ignores the Gardner error of interpolants over a repeated sample, a carrier hand-over stage over symbols 513 to 1,024 (R7.1), and a settled timing loop narrowed in two steps. R8.1, R8.2 and R8.4 each have a bench test that fails on release 1.2's RTL and passes now. R8.3 has model checks that fail on release 1.2's algorithm (`make model-replay` and `make model-drawn`), but no bench test yet. Release 1.3 will be a new run of the whole flow, which now ends with the spare cells of the specification, and `make signoff` builds and signs off that one configuration. The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
 
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
@@ -114,13 +114,17 @@ Each run is recorded in `runs/`.
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
 - Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2). A model trial of a changed acquisition schedule, `ki + 2` held to symbol 1,024 while `kp` steps up every 128 symbols, loses 5 of the sweep's 9,216 channels against 249, none of them new. The form first proposed, `ki + 2` only to symbol 512, added new losses. The five channels still lost are 0.08 to 0.10 symbol off at symbol 384 and reach symbol 1,025 with the integrator wound up the other way, so the loop at a `kp` of 6 or 7 rings past symbol 1,500. With `kp` held at 4 to symbol 1,024 the model locks all 9,216, but loses one other draw of R6.1 (seed 28, start phase 4) by a carrier loss that was not traced. The review's 40 draws of R6.1 could not be produced by a committed script (the trial used seeds 1 to 40 at start phase 15 instead), and the RTL is not changed (runs/, Model trial of R6.1).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
-- The hand-over from acquisition to tracking can leave theta 4 degrees beyond the carrier with the gain 3.5% high, from which the decision-directed loops lose a channel (release 1.0, `reset_early` part of `acquisition +seed=3`). The case passes on the release 1.1 RTL only because the new timing acquisition changes the data at the hand-over. Releases 1.0 to 1.2 lose about one channel in 6,000 drawn within the input conditions this way. The source RTL, not yet laid out, mends it with a hand-over stage (Design review, R7.1).
+- Releases 1.0 to 1.2 lose about one channel in 6,000 drawn within the input conditions at the hand-over from acquisition to tracking, and the `reset_early` case of release 1.0 passes on later RTL only because the data at the hand-over changed. The source RTL mends it with a hand-over stage (Design review, R7.1 and R8.3). The model's sweep of 30,000 drawn channels was run with the hand-over stage but before the settled timing loop, and lost two channels to timing excursions that the settled loop is for. It was not repeated on the merged model, and no bench test replays the failing draws yet.
 - A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The release sign-off of release 1.2 (run 38) did not run the kit's extra DRC rules (`note: the kit's extra rules were not run: this is a release of over 10,000 cells`). They ran and passed in run 36 on the same files, and in run 39 on a GDS that differs from them only in its date fields.
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
 - The hand-off packages of releases 1.0 and 1.1 first handed over (runs 20 and 33) carry `line_clk_out` tables for edges that no path reaches (the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc), which `write_timing_model` fills with values it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. Their clock-to-output tables also keep the constraints' 20 fF output load, which a chip's timer counts again, so they are pessimistic by up to 0.11 ns on the frame bus, 25 ps on `scan_out` and 12 ps on `line_clk_out` at the slow corner. `make views` now keeps only the tables of edges that the flat analysis reaches, writes the tables with the outputs unloaded, and checks every clock-to-output table against the flat analysis at the port's own capacitance (DFTX integration notes, Liberty timing views). Packages of both releases with these views were collected from run 39 at commit 52cd4a6, with the same layouts. A chip that took the first packages must take their views again (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
+- Release 1.3's RTL has not been laid out. Its changes add about 25 flops to the timing ring, two latches and about a dozen flops to the line multiplexer and its control, and a few gates to the carrier ring. Module-level synthesis puts the worst new path, into the timing loop filter's T6 shift registers, at 5.34 ns unplaced at the slow corner, against 4.13 ns before. Placed timing of the whole change has not been seen.
+- The testbench's twelve runs take 43 s together, over the 40 s that the sign-off asks for, mostly in `stopped_references` with its two sweeps of returning references. The gate-level runs of the sign-off will take longer by the same share.
+- The switchover simulation's sweeps step the returns in 5 ns and find 1 of the bench's 43 failing steps of the second sequence. On release 1.0's routed netlist, whose line multiplexer releases 1.1 and 1.2 keep, they fail 123 of 138 and 84 of 91 steps, with a shortest high phase of 1.234 ns, at the slow corner's delays (`make sim-switchover` with that netlist and SDF). The run prints no reason for each failing step, and those reasons were not read. Its payload errors come from comparing that netlist with the present RTL.
+- `make model-low-level` (694 LSB, outside the input conditions) loses 683 of 2,808 channels on the present model against 594 on release 1.2's.
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
 
 ## Documents
