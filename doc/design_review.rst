@@ -367,7 +367,7 @@ Before the RTL of R7.2 and R7.3 was written, the requirements, the interface not
 Open items of release 1.2
 -------------------------
 
-Simulations of release 1.2's RTL at ``DSP_WIDTH`` 10 and 14 broke four rules of the interface note. Each got a failing case on that RTL first, and the fixes go into release 1.3, a new layout run from the RTL.
+Simulations of release 1.2's RTL at ``DSP_WIDTH`` 10 and 14 broke four rules of the interface note. Each got a failing case on that RTL or on its model first, and the fixes go into release 1.3, a new layout run from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +388,16 @@ Simulations of release 1.2's RTL at ``DSP_WIDTH`` 10 and 14 broke four rules of 
      - high
      - Such an error is taken as 0, so the symbol steps at ``INCREMENT + s`` (DFTX interface, Timing recovery). The interface's exception now names exactly the symbols whose six-sample history holds a repeated sample
      - ``slot_words`` in the ``configuration`` run (65 wrong symbols outside the exception on release 1.2, none after)
+   * - R8.3
+     - A channel within the lock conditions locks late or never (R7.1). At symbol 512 the steering can leave theta 5 to 7 degrees off or the blind gain 5 to 7% off, and the two decision-directed loops then hold each other at a false zero. Over 40,000 channels drawn within the conditions the model of release 1.2 loses 10, seven of them this way.
+     - high
+     - Hand-over stage over symbols 513 to 1,024 (DFTX interface, Carrier recovery; R7.1)
+     - ``make model-replay`` (the seven draws at widths 10 and 14; fails with the stage off) and ``make model-drawn``. No bench test replays the draws yet
+   * - R8.4
+     - A locked 256-QAM channel decides a symbol wrongly during a timing excursion. The settled timing loop at ``kp`` 3 and ``ki`` 10 passes enough Gardner self-noise to move the timing by up to 0.044 symbol, about one wrong decision in 2 million symbols at 1,130 LSB and 4.0 to 6.0 Msym/s.
+     - high
+     - The settled timing loop narrows in two steps, from symbol 1,025 and 2,049 (DFTX block specification, Settled timing loop)
+     - ``make model-settled`` (6 of 8 replays wrong on release 1.2, none now)
 
 Status of the covering tests
 ----------------------------
