@@ -436,7 +436,26 @@ In the sweep the weak draw starts with its own ``INCREMENT``. On the bus its two
    ERROR channel 2 not aligned 1533 symbols after its reset or restart
    ERROR channel 2 is not locked at the end of the run
 
-It is kept as a failing test, the last of the ``acquisition`` run. That the RTL loses channel 2 through its timing integrator was not checked on internal RTL signals.
+It is kept as a failing test in the ``acquisition`` run. That the RTL loses channel 2 through its timing integrator was not checked on internal RTL signals.
+
+Settled draw. The ``settled_draw`` test drives the case of that name from reset in line mode A and judges every channel as ``weak_draw`` does. Each channel is 256-QAM at ``INCREMENT`` 0xCEB4 (5.80 Msym/s) and 14.375 Msps, 1,130 LSB, 164 degrees, -80 Hz and -48 ppm, at the reset gains. It is a draw of 3,300 symbols made as in the reference model's acquisition sweep, with seeds 8000, 8001, 8002, 8355, 8140, 8827, 8006 and 8007 in channels 0 to 7. ``INCREMENT`` and ``RECIPROCAL`` take each channel's first two samples, and the case holds no other repeated sample, so no decision after the acquisition window is excused. This is the condition where the Gardner self-noise of 256-QAM moves a settled timing loop most (DFTX block specification, Settled timing loop). In the reference model every channel locks by symbol 513 and decides every later symbol correctly, with at least 13 LSB to spare from 100 decisions after lock.
+
+After the case's 64,000 words the bus stays idle for 1,000 core cycles, so that the last fields go out. Every channel must then be judged to within 32 symbols of the symbol count that its words give (``INCREMENT`` / 2^17 per word). A FIFO that holds fewer than ``N_c`` (24) symbols sends underflow fields, so those symbols are never delivered, and the interpolator's delay and a FIFO pair left unfinished add a few more. A symbol file cut to 3,100 symbols fails this check (``channel 2 judged to symbol 3100 of about 3230``).
+
+On release 1.2's RTL (commit 9917087), whose settled timing loop keeps ``kp`` 3 and ``ki`` 10 from symbol 1,025, channels 3, 4 and 5 each decide one symbol wrongly, and the ``acquisition`` run ends with these lines:
+
+::
+
+   [1595647.830 ns] ERROR settled_draw: channel 4 symbol 1705: delivered 92, expected 82
+   [1839206.230 ns] ERROR settled_draw: channel 5 symbol 3117: delivered 51, expected 50
+   [1842636.630 ns] ERROR settled_draw: channel 3 symbol 3120: delivered 92, expected 82
+   test reset_early: passed
+   test restart: passed
+   test weak_draw: passed
+   test settled_draw: 3 errors
+   BENCH FAIL: 3 errors
+
+On the present RTL the test passes. In a trial with a pause of 3,000 cycles the channels were judged to symbols 3,208 to 3,212 of about 3,230.
 
 Words in a locked channel's slot. From lock on, the interface note (section Carrier recovery) requires every decision to be correct except for the symbols whose six-sample history holds a repeated sample, that is a configuration word or dropped word in the channel's slot within its last six samples. ``slot_words`` judges exactly that. A symbol interpolant formed at channel step ``n`` lies at ``n - 3 + t`` with ``t`` from 0 to 1, and its history holds the samples of steps ``n - 5`` to ``n``. A repeat at step ``m`` therefore reaches the interpolants that lie from ``m - 3`` to ``m + 3``, six samples. On generated channels the bench knows where the centre of each sent symbol falls in the channel's steps, and it excuses a wrong symbol only when that centre lies in such a span, widened by 0.05 symbol on each side for the timing error, which the ports do not show. In the reference model, replayed on the test's bus words with the Gardner errors over repeated samples left out (see below), every locked channel's symbol interpolants stay within 0.03 symbol of their median place, and within 0.053 symbol with those errors taken. Every other wrong symbol after the acquisition window fails, and its ERROR line gives the symbols from the latest repeat before it.
 
@@ -533,12 +552,12 @@ The sign-off allows twelve runs at most. Release 1.0 lists twelve, and the ECO's
 
 - ``stopped_references`` runs ``stopped_ref``, ``line_reset``, ``ref_return`` and ``pending_return``. All four stop the line references, while selected, across a reset and as a switch meets their return.
 - ``rates`` runs ``increment`` and then ``mixed``. Both judge the rate registers, ``INCREMENT`` on idle channels and ``INCREMENT`` with ``RECIPROCAL`` on running ones.
-- ``acquisition`` runs ``reset_early``, ``restart`` and ``weak_draw``. These are the failing cases of the open acquisition items, so they share one run that fails on the release 1.0 RTL and must pass on the fixed one.
+- ``acquisition`` runs ``reset_early``, ``restart``, ``weak_draw`` and ``settled_draw``. The first three are the failing cases of the open acquisition items of release 1.0, and ``settled_draw`` is that of the settled timing loop of release 1.2. Each fails on its release's RTL and must pass on the fixed one.
 - ``configuration`` runs ``config`` and then ``slot_words``. Both put configuration words into the slots of running channels. ``make bench-seeds`` still runs ``config`` alone.
 
 Each test starts with its own reset and from the bench state that the start of a run gives. Before a later test the checker state of every channel, pending packets and slot overlays, overflow permissions, the realignment and frame counts and the generated stimulus are cleared, and the bus stays idle until the new case is placed. The random sequence starts again from the seed. The end checks of a run (every channel aligned with 256 symbols checked after its window, at least one frame checked) close each test before the next one starts. Only the test-mode check comes once, after the last test. Every ERROR line of a combined run names its test, and the run ends with a line per test that gives its error count, so the run fails when any of its tests fails.
 
-The first test of a run gets exactly the stimulus of a run of its own, so ``reset_early`` at seed 3 and ``increment`` at seed 1 run as before. A later test draws the same random sequence, but a run of its own takes the clock start phases out of it after the first draw, so its values differ. ``restart``, ``weak_draw`` and ``mixed`` draw none. Every test can still be run on its own by its name, which is how the failing cases are traced.
+The first test of a run gets exactly the stimulus of a run of its own, so ``reset_early`` at seed 3 and ``increment`` at seed 1 run as before. A later test draws the same random sequence, but a run of its own takes the clock start phases out of it after the first draw, so its values differ. ``restart``, ``weak_draw``, ``settled_draw`` and ``mixed`` draw none. Every test can still be run on its own by its name, which is how the failing cases are traced.
 
 We ran the list on the RTL of commit 9917087, built with Verilator as the ECO's case targets build it (one thread, with ``--output-split 20000``), one run at a time on a shared machine. The times are Verilator's wall times, the median of three passes:
 
@@ -636,6 +655,8 @@ On the release 1.0 RTL ``acquisition`` fails with the ERROR lines of its three t
 
 With ``slot_words`` added, we ran the twelve runs five times on the RTL of commit 9917087, built as before but with ``--output-split 20000``, timing whole processes on a machine with a load of 15 to 20 from other work. ``configuration`` takes 165,534 core cycles and 2.9 to 3.5 s (``slot_words`` alone 2.1 s), the five passes took 27.6 to 31.2 s, and the medians add up to 28.4 s. The other eleven runs print the same as with the bench before ``slot_words``, and so does ``config`` run alone. ``acquisition`` passes on that RTL.
 
+With ``settled_draw`` added, ``acquisition`` takes 214,276 core cycles, 64,796 more than before, and the twelve runs take 1,743,495, about 4 % more. We ran the twelve twice on the present RTL, built as above, on a machine with a load of 12 to 14 and a sign-off build beside them. All passed, and the passes took 50.1 and 53.2 s in all. ``acquisition`` took 7.2 and 8.9 s, and ``settled_draw`` alone about 2.4 s. Every run was slower than in the passes above (``stopped_references`` 13.4 to 13.9 s against 8.4 s), so at the load of those passes the twelve should take about 30 s. That was not measured. The sign-off's bench check, run beside the first pass, passed all twelve and noted 48 s of runs, over its 40 s.
+
 The sign-off requires every run to pass with no mutant on, so its bench check fails on the release 1.0 RTL and on the RTL of commit 9917087, and its coverage and mutant checks can be judged only on the fixed RTL. ``reset`` and ``config`` still pass at seeds 1 to 12 (see Seeded runs).
 
 The tests:
@@ -715,6 +736,10 @@ The tests:
      - Weak-draw case in line mode A, eight 4.0 Msym/s channels from the model's acquisition sweep, no packets added
      - Every channel locked by symbol 1,500 and correct from then on, turn searched. Fails on the release RTL (channel 2)
      - Timing integrator wound up at the end of acquisition, the acquisition sweep's weak draw
+   * - ``settled_draw``
+     - Settled-draw case in line mode A, eight 256-QAM channels at 5.80 Msym/s and 1,130 LSB from draws of the model's acquisition sweep, no packets added, then 1,000 idle core cycles
+     - Every channel locked by symbol 1,500 and correct from then on, turn searched, every channel judged to within 32 symbols of its last word. Fails on release 1.2's RTL (channels 3, 4 and 5)
+     - Settled timing loop at the reset gains against the Gardner self-noise of 256-QAM (interface note, Carrier recovery)
    * - ``slot_words``
      - Eight generated 256-QAM channels at eight rates, 920 or 1,130 LSB, 76 to 100 Hz and 99 ppm off. After acquisition a line set of 17 words in consecutive cycles, then at least 30 groups of two or three unchanged rate-register writes in each channel's slot, every 100 symbols or more, placed for the largest timing kick
      - Every decision after the window correct except those whose six-sample history holds a repeated sample, at least 100 judged symbols after every group. Fails on the release 1.1 RTL (65 wrong symbols at seed 1)

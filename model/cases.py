@@ -11,12 +11,13 @@ PHASE_LIMIT_DEG = 5.0
 OFFSET_LIMIT_HZ = 100.0
 SPAN = 24
 SWEEP_SYMBOLS = 2500
+SETTLED_INCREMENT = 0xCEB4
 
 
 class ChannelSpec:
     def __init__(self, qam256, symbol_rate, mean_abs, phase_deg, offset_hz, timing_phase,
                  rate_numerator=1, rate_denominator=1, timing_gain=TIMING_GAIN_RESET,
-                 carrier_gain=CARRIER_GAIN_RESET, rate_offset_ppm=0.0, draw_seed=None):
+                 carrier_gain=CARRIER_GAIN_RESET, rate_offset_ppm=0.0, draw_seed=None, draw_symbols=SWEEP_SYMBOLS):
         self.qam256 = qam256
         self.symbol_rate = symbol_rate
         self.rate_offset_ppm = rate_offset_ppm
@@ -29,6 +30,7 @@ class ChannelSpec:
         self.timing_gain = timing_gain
         self.carrier_gain = carrier_gain
         self.draw_seed = draw_seed
+        self.draw_symbols = draw_symbols
 
     @property
     def sample_rate(self):
@@ -160,8 +162,20 @@ def weak_draw(rng):
             for phase, offset, rate_ppm, level, seed in rows]
 
 
+def settled_draw(rng):
+    # Settled 256-QAM channels at the reset gains, each a draw of 3,300 symbols at 0xCEB4 (5.80 Msym/s),
+    # -48 ppm, 164 degrees, -80 Hz and 1,130 LSB. In the draws of channels 3, 4 and 5 the Gardner
+    # self-noise moves the timing by a few percent of a symbol, and a settled loop left at kp 3 and ki 10
+    # then decides one symbol wrongly (3,120, 1,705 and 3,117). The other channels carry neighbouring draws.
+    seeds = [8000, 8001, 8002, 8355, 8140, 8827, 8006, 8007]
+    symbol_rate = SETTLED_INCREMENT / 65536 / 2 * FULL_SAMPLE_RATE
+    return [ChannelSpec(qam256=1, symbol_rate=symbol_rate, mean_abs=1130, phase_deg=164.0, offset_hz=-80.0,
+                        timing_phase=None, rate_offset_ppm=-48.0, draw_seed=seed, draw_symbols=3300)
+            for seed in seeds]
+
+
 CASES = {"workload": (workload, 11), "mixed": (mixed, 23), "loop_gains": (loop_gains, 31),
-         "weak_draw": (weak_draw, 41)}
+         "weak_draw": (weak_draw, 41), "settled_draw": (settled_draw, 53)}
 
 
 # WAVEFORMS
@@ -203,7 +217,7 @@ def build(name, cycles=CYCLES, roll_off=ROLL_OFF, snr_db=SNR_DB):
             # The sweep's samples beyond the case are drawn and dropped, so the noise level is the sweep's.
             sample_i, sample_q, codes, timing_phase = sweep_draw(spec.qam256, spec.symbol_rate, spec.sample_rate,
                                                                  spec.phase_deg, spec.offset_hz, spec.rate_offset_ppm,
-                                                                 spec.mean_abs, spec.draw_seed)
+                                                                 spec.mean_abs, spec.draw_seed, spec.draw_symbols)
             if len(sample_i) < sample_count:
                 raise ValueError(f"{name} channel {channel}: the sweep draw has only {len(sample_i)} samples")
             sample_i, sample_q = sample_i[:sample_count], sample_q[:sample_count]

@@ -3552,6 +3552,27 @@ module dftx_tb;
     wait_for_stream_end(8);
   endtask
 
+  // SETTLED DRAW
+  // Every channel is a 256-QAM draw at 0xCEB4 whose Gardner self-noise moves a settled timing loop at the
+  // reset gains by a few percent of a symbol. Its only repeated samples are its first two words, so every
+  // decision after the acquisition window is judged with no excuse.
+  // Once the samples end, a FIFO keeps fewer than N_c (24) symbols, because it then sends underflow fields.
+  // With the interpolator's delay and an unfinished pair, up to SETTLED_TAIL symbols are never delivered.
+  localparam int SETTLED_DRAIN_CYCLES = 1000;
+  localparam int SETTLED_TAIL = 32;
+
+  task automatic test_settled_draw();
+    for (int c = 0; c < 8; c++) turn_search[c] = 1'b1;
+    start_traffic("settled_draw", 0);
+    run_limit_cycles += SETTLED_DRAIN_CYCLES;
+    wait_for_stream_end(0);
+    wait_cycles(SETTLED_DRAIN_CYCLES);
+    flush_streams();
+    for (int c = 0; c < 8; c++)
+      if (stream_position[c] < estimated_symbol(c) - SETTLED_TAIL)
+        fail($sformatf("channel %0d judged to symbol %0d of about %0d", c, stream_position[c], estimated_symbol(c)));
+  endtask
+
   // WORDS IN A LOCKED CHANNEL'S SLOT
   // Each group of words goes where the Gardner errors of the interpolants over its repeats, taken from the
   // interface note's interpolator on the coming samples, add up to the largest proportional step. A timing
@@ -3838,6 +3859,7 @@ module dftx_tb;
       "phases":       test_phases();
       "increment":    test_increment();
       "weak_draw":    test_weak_draw();
+      "settled_draw": test_settled_draw();
       "slot_words":   test_slot_words();
       default:        fail($sformatf("unknown test %s", name));
     endcase
@@ -3862,7 +3884,7 @@ module dftx_tb;
     case (test_name)
       "stopped_references": run_tests = '{"stopped_ref", "line_reset", "ref_return", "pending_return"};
       "rates":              run_tests = '{"increment", "mixed"};
-      "acquisition":        run_tests = '{"reset_early", "restart", "weak_draw"};
+      "acquisition":        run_tests = '{"reset_early", "restart", "weak_draw", "settled_draw"};
       "configuration":      run_tests = '{"config", "slot_words"};
       default:              run_tests = '{test_name};
     endcase
