@@ -655,7 +655,7 @@ On the release 1.0 RTL ``acquisition`` fails with the ERROR lines of its three t
 
 With ``slot_words`` added, we ran the twelve runs five times on the RTL of commit 9917087, built as before but with ``--output-split 20000``, timing whole processes on a machine with a load of 15 to 20 from other work. ``configuration`` takes 165,534 core cycles and 2.9 to 3.5 s (``slot_words`` alone 2.1 s), the five passes took 27.6 to 31.2 s, and the medians add up to 28.4 s. The other eleven runs print the same as with the bench before ``slot_words``, and so does ``config`` run alone. ``acquisition`` passes on that RTL.
 
-With ``settled_draw`` added, ``acquisition`` takes 214,276 core cycles, 64,796 more than before, and the twelve runs take 1,743,495, about 4 % more. We ran the twelve twice on the present RTL, built as above, on a machine with a load of 12 to 14 and a sign-off build beside them. All passed, and the passes took 50.1 and 53.2 s in all. ``acquisition`` took 7.2 and 8.9 s, and ``settled_draw`` alone about 2.4 s. Every run was slower than in the passes above (``stopped_references`` 13.4 to 13.9 s against 8.4 s), so at the load of those passes the twelve should take about 30 s. That was not measured. The sign-off's bench check, run beside the first pass, passed all twelve and noted 48 s of runs, over its 40 s.
+With ``settled_draw`` added, ``acquisition`` takes 214,276 core cycles, 64,796 more than before, and the twelve runs take 1,743,495, about 4 % more. We ran the twelve twice on the present RTL, built as above, on a machine with a load of 12 to 14. All passed, and the passes took 50.1 and 53.2 s in all, with ``acquisition`` at 7.2 and 8.9 s and ``stopped_references`` at 13.9 and 13.4 s. ``settled_draw`` alone took about 2.4 s. The sign-off's bench check passed all twelve runs twice and both times noted 48 s of runs, over its 40 s, with ``acquisition`` at 6.0 s in the second. The twelve runs were not timed on a quieter machine, so we do not know whether they still fit in 40 s there.
 
 The sign-off requires every run to pass with no mutant on, so its bench check fails on the release 1.0 RTL and on the RTL of commit 9917087, and its coverage and mutant checks can be judged only on the fixed RTL. ``reset`` and ``config`` still pass at seeds 1 to 12 (see Seeded runs).
 
