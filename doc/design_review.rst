@@ -397,7 +397,7 @@ Simulations of release 1.2's RTL at ``DSP_WIDTH`` 10 and 14 broke four rules of 
      - A locked 256-QAM channel decides a symbol wrongly during a timing excursion. The settled timing loop at ``kp`` 3 and ``ki`` 10 passes enough Gardner self-noise to move the timing by up to 0.044 symbol, about one wrong decision in 2 million symbols at 1,130 LSB and 4.0 to 6.0 Msym/s.
      - high
      - The settled timing loop narrows in two steps, from symbol 1,025 and 2,049 (DFTX block specification, Settled timing loop)
-     - ``make model-settled`` (6 of 8 replays wrong on release 1.2, none now)
+     - ``settled_draw`` in the ``acquisition`` run (3 wrong decisions on release 1.2, none now) and ``make model-settled`` (6 of 8 replays wrong on release 1.2, none now)
 
 Status of the covering tests
 ----------------------------

@@ -50,4 +50,8 @@ Function sign-off on the merged RTL
 
 Lines 100%, branches 98.7%. Mutants 27 of 30 and 15 of 20 (bars 26 and 14). The control draw left three survivors in ``line_mode_control``, each of which only delays a select change: the saturation constant of ``quiet_a``, ``hold_count`` without reset, and the hold counter restarting without a change. The interface note now gives the select's latency on a settled line, and the bench judges the close of the old side, the low phase at the change and the hold, from reset too, at ``line_clk_out`` (DFTX testbench). With those checks the sign-off's mutant check caught 27 of 30 and 18 of 20 on the RTL before the settled timing loop was merged; the three survivors are caught, and the five left (1, 19, 26, 104 and 105) are the ones of release 1.2. The twelve runs take 43 s, over the 40 s that the sign-off asks for, mostly in ``stopped_references`` (8 to 13 s with the two sweeps).
 
+The same check on commit 0f25c38, with the select latency checks and the carrier hand-over stage added, passed again: bench 18 of 18 (``note: the runs took 40 s in all``), lines 100%, branches 98.5%, mutants 27 of 30 and 18 of 20. The survivors are 1, 19, 26, 104 and 105, as in release 1.2. The ``settled_draw`` test of the ``acquisition`` run came after it: it fails on commit 9917087 with three wrong decisions (channels 4, 5 and 3 at symbols 1,705, 3,117 and 3,120) and passes on the present RTL, and its bench sign-off run reported 48 s of runs on a loaded machine.
+
+Release 1.0's routed netlist, whose line multiplexer releases 1.1 and 1.2 keep, was run through the switchover simulation with the new sweeps of returning references (``make sim-switchover`` with that netlist and its slow SDF). The sweeps fail 123 of 138 and 84 of 91 steps of 5 ns, with a shortest high phase of 1.234 ns. The run prints no reason for each failing step, and those reasons were not read. Its payload check compares the netlist with the present RTL, so its payload errors say nothing of the netlist.
+
 Not run: the netlist simulations and every layout check on a release 1.3 database, which does not exist yet.
