@@ -1,5 +1,6 @@
-# ECO, SECOND SESSION: detailed routing of the nets that the ECO rerouted globally,
-# antenna repair and fill. See flow/eco.tcl for why this is a session of its own.
+# Second session of a repair round or of the spare cells: detailed routing of the
+# nets that the first session routed globally, antenna repair and fill. See
+# flow/eco.tcl for why this is a session of its own.
 source flow/common.tcl
 set_thread_count $route_threads
 set eco_output $::env(ECO_OUTPUT)

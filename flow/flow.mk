@@ -14,7 +14,7 @@ OPENROAD = /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -thread
 ROUTE_OPENROAD = /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -threads 8 -exit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 
-.PHONY: synth floorplan place cts grt route eco final report check check-bad bad-floorplans ci-flow ci-check-bad clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco spare-cells final report check check-bad bad-floorplans ci-flow ci-check-bad clean-flow FORCE
 FORCE:
 
 # Each stage depends on a hash of its inputs' content. The hash file is only
@@ -112,16 +112,28 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash $(BUILD)/5_2_route.odb
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco.hash $(BUILD)/5_3_eco.odb
 	$(call eco_round,5_3_eco.odb,5_4_eco)
 
+# SPARE CELLS
+# Added after the last repair round, so that no repair sizes or buffers them, and
+# routed in a second session as a repair round is
+$(BUILD)/spares.hash: $(BUILD)/eco.hash flow/spares.tcl FORCE
+	$(hash)
+$(BUILD)/5_5_spares.odb: $(BUILD)/spares.hash $(BUILD)/5_4_eco.odb
+	$(ROUTE_OPENROAD) flow/spares.tcl > $(LOGS)/5_5_spares.log 2>&1 || { tail -5 $(LOGS)/5_5_spares.log; exit 1; }
+	@grep '^spares' $(LOGS)/5_5_spares.log
+	ECO_OUTPUT=5_5_spares $(ROUTE_OPENROAD) flow/eco_route.tcl > $(LOGS)/5_5_spares_route.log 2>&1 \
+	  || { tail -5 $(LOGS)/5_5_spares_route.log; exit 1; }
+
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_4_eco.odb
+spare-cells: $(BUILD)/5_5_spares.odb
 
 # FINAL DATABASE, NETLIST, PARASITICS, DELAYS AND GDS
 # The hand-off parasitics are the sign-off's own extraction of the final database,
 # one SPEF a corner.
-$(BUILD)/final.hash: $(BUILD)/eco.hash flow/final.tcl flow/sdf.tcl $(COMMON) FORCE
+$(BUILD)/final.hash: $(BUILD)/spares.hash flow/final.tcl flow/sdf.tcl $(COMMON) FORCE
 	$(hash)
-$(BUILD)/6_final.odb: $(BUILD)/final.hash $(BUILD)/5_4_eco.odb
+$(BUILD)/6_final.odb: $(BUILD)/final.hash $(BUILD)/5_5_spares.odb
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1
 	signoff run signoff/dftx.toml --only parasitics --out build/signoff/final_parasitics \
 	  > $(LOGS)/6_parasitics.log 2>&1 || { tail -5 $(LOGS)/6_parasitics.log; exit 1; }

@@ -21,7 +21,7 @@ proc pixel_span {low high limit} {
 }
 
 # Palette: 0 black, 1 core outline, 2 to 9 cell density, 10 SRAM, 11 keep-out, 12 pin,
-# 13 ECO cell and 14 spare when marked
+# 13 ECO cell, 14 spare
 set palette [list {0 0 0} {90 90 90}]
 for {set level 1} {$level <= 8} {incr level} {
   set shade [expr {50 + 25 * $level}]
@@ -72,43 +72,43 @@ for {set y 0} {$y < $height} {incr y} {
   }
 }
 
-# ECO cells and spares
-# With IMAGE_START_CELLS, the cells not in that list and the spare_* cells are
-# marked 3 x 3 pixels over the greys, as a cell is under a pixel wide.
+# SPARES AND ECO CELLS
+# Spares, and with IMAGE_START_CELLS every cell not in that list, are marked
+# 3 x 3 pixels over the greys, since a cell is under a pixel wide.
+set start_cells {}
 if {[info exists ::env(IMAGE_START_CELLS)]} {
-  set start_cells {}
   set handle [open $::env(IMAGE_START_CELLS)]
   foreach line [split [read $handle] \n] {
     if {[llength $line] == 2} { dict set start_cells {*}$line }
   }
   close $handle
   if {[dict size $start_cells] < 10000} { error "only [dict size $start_cells] start cells in $::env(IMAGE_START_CELLS)" }
-  lappend palette {255 130 0} {20 60 255}
-  set marked {eco {} spare {}}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] in $fill_cells || [$master isBlock]} continue
-    set name [$inst getName]
-    if {[string match spare_* $name]} {
-      dict lappend marked spare $inst
-    } elseif {![dict exists $start_cells $name]} {
-      dict lappend marked eco $inst
-    }
+}
+lappend palette {255 130 0} {20 60 255}
+set marked {eco {} spare {}}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fill_cells || [$master isBlock]} continue
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    dict lappend marked spare $inst
+  } elseif {[dict size $start_cells] && ![dict exists $start_cells $name]} {
+    dict lappend marked eco $inst
   }
-  foreach {kind mark} {eco 13 spare 14} {
-    foreach inst [dict get $marked $kind] {
-      set box [$inst getBBox]
-      set x [expr {min($width - 1, int(([$box xMin] + [$box xMax]) / 2 / $scale))}]
-      set y [expr {min($height - 1, int(([$box yMin] + [$box yMax]) / 2 / $scale))}]
-      for {set py [expr {max(0, $y - 1)}]} {$py <= min($height - 1, $y + 1)} {incr py} {
-        for {set px [expr {max(0, $x - 1)}]} {$px <= min($width - 1, $x + 1)} {incr px} {
-          lset colour [expr {($height - 1 - $py) * $width + $px}] $mark
-        }
+}
+foreach {kind mark} {eco 13 spare 14} {
+  foreach inst [dict get $marked $kind] {
+    set box [$inst getBBox]
+    set x [expr {min($width - 1, int(([$box xMin] + [$box xMax]) / 2 / $scale))}]
+    set y [expr {min($height - 1, int(([$box yMin] + [$box yMax]) / 2 / $scale))}]
+    for {set py [expr {max(0, $y - 1)}]} {$py <= min($height - 1, $y + 1)} {incr py} {
+      for {set px [expr {max(0, $x - 1)}]} {$px <= min($width - 1, $x + 1)} {incr px} {
+        lset colour [expr {($height - 1 - $py) * $width + $px}] $mark
       }
     }
   }
-  puts "image: [llength [dict get $marked eco]] ECO cells, [llength [dict get $marked spare]] spares drawn"
 }
+puts "image: [llength [dict get $marked eco]] ECO cells, [llength [dict get $marked spare]] spares drawn"
 
 set core [$block getCoreArea]
 lassign [pixel_span [$core xMin] [$core xMax] $width] cx0 cx1
