@@ -66,50 +66,27 @@ early: $(BUILD)/3_2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# The whole flow to GDS, the functional ECO on its routed database and release
-# 1.2 on the ECO's, with the sign-off command and the project's own checks on
-# each release. Each release's sign-off run and own checks start as soon as its
-# GDS is built, while the next release builds, and every step runs. The target
-# fails at the end if any of them failed.
-# The own checks go in lanes side by side, one target at a time in each lane,
-# each target with up to four jobs. Only the first lane touches flow targets
-# (the bad floorplans). Every view target is in the last lane, since each list
-# of changes reads the views of the release before.
-SIGNOFF_CONFIGS := dftx dftx_eco1 dftx_eco2
-OWN_LANES_dftx := "check-physical check-physical-bad paths bench-bad bench-seeds" "sims" "sim-bad"
-OWN_LANES_dftx_eco1 := \
-  "eco1-cases-before eco1-cases-after eco1-check-physical eco1-paths eco1-bench-seeds eco1-antenna eco1-antenna-bad" \
-  "eco1-sims" "eco1-sim-bad"
-OWN_LANES_dftx_eco2 := "eco2-check-physical eco2-paths eco2-bench-seeds eco2-antenna eco2-spares eco2-spares-bad" \
-  "eco2-sims" "eco2-sim-bad" \
-  "views views-bad eco1-views eco1-views-bad eco1-view-changes eco1-view-changes-bad eco2-views eco2-views-bad \
-   eco2-view-changes"
+# The whole flow to GDS, then the sign-off command and the project's own checks
+# side by side. The own checks go in lanes, one target at a time in each lane and
+# up to four jobs a target. Only the first lane touches flow targets (the bad
+# floorplans). Every step runs, and the target fails at the end if any failed.
+OWN_LANES := "check-physical check-physical-bad paths bench-bad bench-seeds antenna antenna-bad spares spares-bad" \
+  "sims" "sim-bad" "views views-bad"
 signoff:
-	@mkdir -p build; rm -f build/signoff_*.status build/lane_*.failed build/lane_*.log; \
-	failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  case $$config in \
-	    dftx) gds=$(BUILD)/6_final.gds; lanes=($(OWN_LANES_dftx));; \
-	    dftx_eco1) gds=build/eco1/6_final.gds; lanes=($(OWN_LANES_dftx_eco1));; \
-	    dftx_eco2) gds=build/eco2/6_final.gds; lanes=($(OWN_LANES_dftx_eco2));; \
-	    *) echo "make signoff: no configuration $$config"; exit 1;; \
-	  esac; \
-	  $(MAKE) --no-print-directory $$gds || { failed="$$failed build:$$config"; break; }; \
-	  ( signoff run signoff/$$config.toml > build/signoff_$$config.log 2>&1; echo $$? > build/signoff_$$config.status ) & \
-	  for targets in "$${lanes[@]}"; do \
-	    lane=$$config-$$(echo $$targets | cut -d' ' -f1); \
-	    ( for target in $$targets; do \
-	        $(MAKE) --no-print-directory -j4 $$target > build/lane_$$target.log 2>&1 || echo $$target >> build/lane_$$lane.failed; \
-	      done ) & \
-	  done; \
+	@mkdir -p build; rm -f build/signoff_dftx.status build/lane_*.failed build/lane_*.log
+	$(MAKE) --no-print-directory final
+	@( signoff run $(SIGNOFF_CONFIG) > build/signoff_dftx.log 2>&1; echo $$? > build/signoff_dftx.status ) & \
+	for targets in $(OWN_LANES); do \
+	  lane=$$(echo $$targets | cut -d' ' -f1); \
+	  ( for target in $$targets; do \
+	      $(MAKE) --no-print-directory -j4 $$target > build/lane_$$target.log 2>&1 || echo $$target >> build/lane_$$lane.failed; \
+	    done ) & \
 	done; \
 	wait; \
 	cat build/lane_*.log 2>/dev/null; \
-	failed="$$failed $$(cat build/lane_*.failed 2>/dev/null | tr '\n' ' ')"; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  cat build/signoff_$$config.log 2>/dev/null; \
-	  [ "$$(cat build/signoff_$$config.status 2>/dev/null)" = 0 ] || failed="$$failed signoff:$$config"; \
-	done; \
+	failed="$$(cat build/lane_*.failed 2>/dev/null | tr '\n' ' ')"; \
+	cat build/signoff_dftx.log 2>/dev/null; \
+	[ "$$(cat build/signoff_dftx.status 2>/dev/null)" = 0 ] || failed="$$failed signoff:dftx"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -125,5 +102,3 @@ include checks/views.mk
 include checks/handoff.mk
 include checks/boundary.mk
 include checks/bench_record.mk
-include eco/eco.mk
-include eco/eco2.mk

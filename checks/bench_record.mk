@@ -5,8 +5,8 @@ PDK_ROOT ?= /opt/pdk
 RECORD_DIR := build/bench_record
 RECORD_RUN ?= +test=reset_early +seed=3
 RECORD_JOBS := 3
-# The ECO's testbench on release 1.0's RTL, which holds the failing runs
-RECORD_DESIGN ?= build/eco1/before/design.json
+# Another copy's design.json can be named, with the copy's own tb/bus_record.sv
+RECORD_DESIGN ?= design.json
 RECORD_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(RECORD_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 RECORD_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(RECORD_DESIGN)"))["bench"]["top"])')
 RECORD_TIMESCALE = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(RECORD_DESIGN)"))["bench"]["timescale"])')

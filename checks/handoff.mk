@@ -8,8 +8,8 @@ HANDOFF_SIGNOFF_LOG ?= build/signoff_dftx.log
 HANDOFF_NOTES := doc/integration.rst
 HANDOFF_SDF_CORNERS := slow fast
 HANDOFF_OPENROAD := openroad -no_init -threads 4 -exit
-# Further files for the package, such as a release's list of changes for integration
-HANDOFF_EXTRA ?=
+# Further files for the package: the list of spare cells, for a later metal-only change
+HANDOFF_EXTRA ?= $(VIEWS_FLOW)/spares.txt
 HANDOFF_ARGUMENTS = --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) --sdf-corners $(HANDOFF_SDF_CORNERS) \
   $(if $(strip $(HANDOFF_EXTRA)),--extra $(notdir $(HANDOFF_EXTRA)))
 RUN ?=

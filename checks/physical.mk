@@ -80,3 +80,66 @@ paths:
 	set -o pipefail; CHECK_ODB=$(FINAL_ODB) CHECK_SPEF_SLOW=$(FINAL_SPEF_SLOW) CHECK_SPEF_FAST=$(FINAL_SPEF_FAST) \
 	  $(CHECK_OPENROAD) checks/paths.tcl 2>&1 | grep -v '^\[INFO' > $(CHECK_LOGS)/paths.rpt; \
 	status=$$?; grep '^PATHS .* slack\|^CHECK' $(CHECK_LOGS)/paths.rpt; exit $$status
+
+# SPARE CELLS
+# The spares against their plan, and the same check on a copy with one spare
+# input moved onto a logic net and one dont_touch cleared, which must fail on
+# exactly those two.
+SPARES_REACH := 110
+SPARES_CHECK = CHECK_ODB=$(FINAL_ODB) CHECK_REACH=$(SPARES_REACH) CHECK_SDC=constraints/dftx_line_a.sdc \
+  $(CHECK_OPENROAD) checks/spares.tcl
+
+.PHONY: spares spares-bad
+spares:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(SPARES_CHECK) 2>&1 | tee $(CHECK_LOGS)/spares.log | grep '^spares\|^CHECK\|^FAIL'
+
+spares-bad:
+	@mkdir -p $(CHECK_LOGS)
+	@log=$(CHECK_LOGS)/spares_bad.log; \
+	if CHECK_EDIT=tests/cases/spares_disturbed.tcl $(SPARES_CHECK) > $$log 2>&1; then \
+	  grep '^CHECK' $$log; echo "spares-bad: the disturbed spares passed"; exit 1; fi; \
+	if [ "$$(grep -c '^FAIL' $$log)" != 2 ] || \
+	    ! grep -q '^FAIL spare_c00r00_nand2_1/A is not on its cluster' $$log || \
+	    ! grep -q '^FAIL spare_c00r00_inv_2 is not dont_touch' $$log; then \
+	  grep '^FAIL\|^CHECK\|rror' $$log; echo "spares-bad: failed, but not on the two disturbed spares"; exit 1; fi; \
+	grep '^FAIL' $$log; echo "spares-bad: failed on the disturbed spares, as it must"
+
+# STRICTER ANTENNA READING
+# The kit's deck excuses a gate whose net reaches a diode only through a higher
+# metal. The copy made here from the kit's deck excuses a net only by a diode on
+# that net itself (design review R5.7). The failing case is one inverter whose
+# input meets 400 um of Metal1 and no diode.
+FINAL_GDS ?= build/flow/6_final.gds
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_DECK = $(CHECK_LOGS)/strict_antenna.drc
+
+$(STRICT_DECK): $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.new
+	@if cmp -s $< $@.new; then echo "the stricter antenna deck is the kit's deck unchanged"; exit 1; fi
+	mv $@.new $@
+
+# strict_antenna(GDS, top cell, report). The deck takes a relative report path
+# from the GDS's folder, so the path is made absolute.
+define strict_antenna
+	klayout -b -r $(STRICT_DECK) -rd input=$(1) -rd topcell=$(2) -rd report=$(abspath $(3)).new > $(3).log 2>&1 \
+	  || { tail -5 $(3).log; exit 1; }
+	mv $(3).new $(3)
+endef
+
+.PHONY: antenna antenna-bad
+antenna: $(STRICT_DECK)
+	$(call strict_antenna,$(FINAL_GDS),dftx,$(CHECK_LOGS)/antenna.lyrdb)
+	$(PYTHON) checks/antenna_markers.py $(CHECK_LOGS)/antenna.lyrdb
+
+antenna-bad: $(STRICT_DECK)
+	$(PYTHON) tests/cases/flow_antenna_bad.py $(CHECK_LOGS)/antenna_bad.gds
+	$(call strict_antenna,$(CHECK_LOGS)/antenna_bad.gds,antenna_bad,$(CHECK_LOGS)/antenna_bad.lyrdb)
+	@log=$(CHECK_LOGS)/antenna_bad_markers.log; \
+	if $(PYTHON) checks/antenna_markers.py $(CHECK_LOGS)/antenna_bad.lyrdb > $$log 2>&1; then \
+	  cat $$log; echo "antenna-bad: the 400 um Metal1 antenna passed"; exit 1; fi; \
+	if ! grep -q '^antenna_markers: FAIL the stricter deck marks' $$log; then \
+	  cat $$log; echo "antenna-bad: failed, but not on a marker"; exit 1; fi; \
+	tail -2 $$log; echo "antenna-bad: failed on the 400 um Metal1 antenna, as it must"
