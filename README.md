@@ -159,29 +159,20 @@ Other targets:
 ```
 make bench         # signoff lock, design and bench checks
 make place report  # synthesis to placement, then timing per mode and the layout picture
-make final         # clock trees, routing, the two repair rounds on the routed database, final netlist, parasitics and GDS
-make signoff       # releases 1.0, 1.1 and 1.2 to GDS, each with signoff run on its configuration (dftx, dftx_eco1, dftx_eco2) and its own checks, started as soon as its GDS is built
-make eco1          # the functional ECO of release 1.1 on the routed database, to its GDS
-make eco1-cases-before eco1-cases-after   # the ECO's new bench runs on release 1.0's RTL (must fail) and on the patched RTL (must pass)
-make eco1-antenna eco1-antenna-bad   # the stricter antenna reading on the ECO's GDS, and on release 1.0's GDS, which must fail
-make eco1-frozen-except   # the removed, moved and added cells of the ECO, as the frozen check's exceptions
-make eco1-sims eco1-sim-bad eco1-check-physical eco1-paths eco1-bench-seeds eco1-views eco1-views-bad   # the own checks on the ECO's results
-make eco1-view-changes eco1-view-changes-bad   # release 1.1's views against release 1.0's for chip integration, and the list's failing case
-make eco1-handoff RUN=...   # the hand-off package of release 1.1, with that list
-make eco2-final    # release 1.2 on release 1.1's routed database: the ECO's cells placed again, two repair rounds, the spare cells, GDS and picture
-make eco2-spares eco2-spares-bad   # the spare cells against their plan (contents, ties, open outputs, dont_touch, reach, leakage), and the check's failing case
-make eco2-antenna eco2-sims eco2-sim-bad eco2-check-physical eco2-paths eco2-bench-seeds eco2-views eco2-views-bad   # the own checks on release 1.2
-make eco2-view-changes eco2-frozen-except eco2-handoff RUN=...   # release 1.2 against 1.1 for integration, the frozen table's exceptions, the hand-off package
-make metal-trial metal-trial-signoff   # a patch netlist bound to spare cells on a copy of release 1.2 (metal layers only), and the sign-off checks that such a change must pass
+make final         # clock trees, routing, the two repair rounds on the routed database, the spare cells, final netlist, parasitics and GDS
+make signoff       # the flow to GDS, then signoff run on signoff/dftx.toml beside the own checks in lanes (those below from check-physical to views-bad)
+make spares spares-bad   # the spare cells against their plan (contents, ties, open outputs, dont_touch, reach, leakage), and the check's failing case
+make antenna antenna-bad   # the stricter antenna reading of design review R5.7 on the GDS, and on a constructed antenna, which must fail
 make model-timing-phase model-repeats model-low-level   # model sweeps of timing start phases and of design review R5.1d and R5.1e
 make model-settled   # replays of settled 256-QAM channels, every decision from symbol 1,501 on
-make bench-record  # the ECO's testbench with the bus record bound in, for replaying a run in the reference model
+make model-drawn model-replay   # single channels drawn within the input conditions, and replays of the draws that release 1.2 lost at the hand-over
+make bench-record  # the testbench with the bus record bound in, for replaying a run in the reference model
 make check-physical check-physical-bad   # clock tree, clock gating and outline checks, and their failing cases (with the supply stage on unshifted rail straps)
 make sims sim-bad  # scan shift, four-state reset and switchover (slow and fast SDF) simulations on the final netlist, and their failing cases
 make bench-seeds   # reset and configuration bench runs at seeds 1 to 12
 make views views-bad   # hand-off views (LEF, Liberty per mode and corner, netlist, GDS, SPEF, SDC) with their checks, and the checks' failing cases
 make views-edges   # each clock-to-output table of the built views against the flat analysis of its session
-make handoff handoff-bad   # the hand-off package with its manifest and check, and the check's failing cases
+make handoff handoff-bad   # the hand-off package (with the list of spares) with its manifest and check, and the check's failing cases
 make pin-table     # regenerate the pin table of the integration notes from the routed database
 make scan-table    # regenerate the scan chain table of the integration notes from the final netlist
 make boundary-table boundary-table-check boundary-table-bad   # the boundary timing tables of the integration notes, their comparison with the database, and its failing case
@@ -194,4 +185,4 @@ make model-check   # run the reference demodulator on the cases
 python3 checks/views_arcs.py build/views line_a   # the main arcs of the Liberty views, as tabled in the integration notes
 ```
 
-`build/` holds all results. It can be a link to a cache folder.
+`build/` holds all results. It can be a link to a cache folder. The ECO scripts of releases 1.1 and 1.2 stay in `eco/`, outside the build, and run at commit 52cd4a6.

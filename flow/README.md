@@ -1,6 +1,6 @@
 # DFTX physical design flow
 
-DFTX is built as one flat level in IHP SG13G2, with eight two-port SRAMs (RM_IHPSG13_2P_512x16_c2_bm_bist) for the symbol FIFOs. ORFS synthesizes the RTL, and our own OpenROAD stages take the netlist through floorplan, scan flop replacement, power grid, placement, clock trees, routing and a repair round on the routed database to the GDS. Every stage reads the previous database in `build/flow` and writes its own.
+DFTX is built as one flat level in IHP SG13G2, with eight two-port SRAMs (RM_IHPSG13_2P_512x16_c2_bm_bist) for the symbol FIFOs. ORFS synthesizes the RTL, and our own OpenROAD stages take the netlist through floorplan, scan flop replacement, power grid, placement, clock trees, routing, two repair rounds on the routed database and the spare cells to the GDS. Every stage reads the previous database in `build/flow` and writes its own.
 
 | Stage | Script | Database |
 |---|---|---|
@@ -14,6 +14,7 @@ DFTX is built as one flat level in IHP SG13G2, with eight two-port SRAMs (RM_IHP
 | SRAM antenna diodes, global route, repair, antennas | `flow/global_route.tcl` | `5_1_grt.odb` |
 | Detailed route (8 threads), antennas, fill | `flow/route.tcl` | `5_2_route.odb` |
 | Two repair rounds on extracted wires, rerouting of the touched nets | `flow/eco.tcl`, `flow/eco_route.tcl` | `5_3_eco.odb`, `5_4_eco.odb` |
+| Spare cells, their tie nets routed, antennas, fill | `flow/spares.tcl`, `flow/eco_route.tcl` | `5_5_spares.odb`, `spares.txt` |
 | Final database, DEF, netlist, SPEF and SDF per corner | `flow/final.tcl`, sign-off extraction, `flow/sdf.tcl` | `6_final.odb`, `6_final.v`, `6_final_slow.spef`, `6_final_fast.spef`, `6_final_typ.spef`, `6_final_slow.sdf`, `6_final_fast.sdf` |
 | GDS (KLayout, ORFS `def2stream.py`) | `flow/flow.mk` | `6_final.gds` |
 | Timing by mode, stages, picture | `flow/report.tcl`, `flow/image.tcl` | `reports/` |
@@ -27,7 +28,8 @@ All targets run from the project root and use 4 threads.
 ```
 make -f flow/flow.mk synth       # netlist and build/flow/synth_cells.txt
 make -f flow/flow.mk place       # through placement with repair
-make -f flow/flow.mk final       # clock trees, routing, the routed repair and the GDS
+make -f flow/flow.mk spare-cells # through the routed repair rounds, then the spare cells
+make -f flow/flow.mk final       # the final database, netlist, SPEF, SDF, GDS and final.png
 make -f flow/flow.mk report      # timing per mode, stage slack, utilization, placed.png
 make -f flow/flow.mk check       # floorplan and scan targets on the placed database
 make -f flow/flow.mk check-bad   # the same check on tests/cases/flow_wrong_pin_side.tcl, must fail
@@ -132,7 +134,20 @@ The round runs twice, the second time on the first one's result with a new extra
 
 The final database is extracted the same way, and the three SPEF files of that extraction are the hand-off parasitics, from which the SDF of each corner is written.
 
-## Functional ECO
+## Spare cells
+
+`flow/spares.tcl` adds the spare clusters of the block specification (DFTX block specification, Spare cells) to the database of the last repair round, so that no repair sizes, buffers or removes them. The clusters stand on a staggered grid over the core, with a cluster added at each logic cell beyond the grid's reach and one more at the centre of the timing loop filter's registers (`u_timing.u_filter`). The filter cluster is found by the instance name alone, so a change inside the filter does not break the stage. Every other cell is locked while the spares are legalized. Their inputs go to their cluster's tie cell, their outputs stay open, and they are set `dont_touch` after `global_connect`, which skips `dont_touch` cells. `flow/eco_route.tcl` then routes the tie nets in a session of its own, repairs antennas and places the fill again. `build/flow/spares.txt` lists each spare with its cluster, master and place, and goes into the hand-off package.
+
+| Target | Checks | Failing case |
+|---|---|---|
+| `make spares` | cluster contents, ties, open outputs, `dont_touch`, every logic cell within 110 um of a cluster, leakage of the spares | `make spares-bad`, one input of `spare_c00r00_nand2_1` moved onto a logic net and `spare_c00r00_inv_2` no longer `dont_touch` (`tests/cases/spares_disturbed.tcl`) |
+| `make antenna` | no marker of the kit's antenna deck made stricter on `6_final.gds`, where only a diode on the net itself excuses a gate (design review R5.7) | `make antenna-bad`, one inverter whose input meets 400 um of Metal1 (`tests/cases/flow_antenna_bad.py`) |
+
+## ECO scripts of releases 1.1 and 1.2
+
+Releases 1.1 and 1.2 were ECOs on the routed database of release 1.0. Their scripts, patches and configurations stay in `eco/` and `signoff/` but are outside the build. They run at commit 52cd4a6, whose Makefile includes `eco/eco.mk` and `eco/eco2.mk`. The sections below describe them as they stand there.
+
+### Functional ECO
 
 Release 1.0's RTL, constraints and flow stay as they are, so `make final` rebuilds its routed database. Release 1.1 is a functional ECO on that database, driven by `eco/eco.mk`:
 
@@ -142,7 +157,7 @@ Release 1.0's RTL, constraints and flow stay as they are, so `make final` rebuil
 - `eco/route.tcl` routes in a session of its own and repairs antennas. Two repair rounds follow (`eco/repair.tcl`): each has the sign-off extract the routed ECO, sizes the ECO's cells on that extraction with every other cell and net held, and routes what it touched; the second round writes the final database. The resizer's buffering is left out of these rounds, since it builds its trees from global routes that the rerouted nets lack (RSZ-0075, RSZ-0074). Instead, a combinational ECO gate whose output is under the round's setup margin (0.15 ns) and slower than 0.4 ns at the slow corner gets an `sg13g2_buf_4` beside it that takes all its loads, for gates that the library has in one size only (run 31). The sign-off's extraction of the final database gives the SPEF, and the flow's own scripts the SDF and GDS.
 - `make eco1-frozen-except` writes the removed and moved start cells into `signoff/dftx_eco1.frozen.toml` for the sign-off's frozen check.
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 starts from release 1.1's routed database and changes no function. `eco/eco2.mk` drives it into `build/eco2`, with the same patched RTL copied to `build/eco2/src` for its checks:
 
