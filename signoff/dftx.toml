@@ -56,6 +56,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the core tree to the line tree"
 
+[[allow]]
+what = "latch"
+names = ["u_line_clock_mux.u_latch_a", "u_line_clock_mux.u_latch_b"]
+reason = "the line clock multiplexer's gate latches, open while their reference is low, so that each side's gate changes only in its reference's low phase (DFTX block specification, Clocks and modes)"
+
 # CROSSINGS
 
 [[crossing]]
