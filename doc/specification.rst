@@ -308,7 +308,7 @@ From release 1.2 the layout holds spare cells, so that a later fix of the contro
      - 1
      - holds every input of the cluster low
 
-A grid cluster is 42.72 um of cell width (161.5 um2). The clusters stand on a staggered grid over the core, with rows 143.6 um apart and points 178.7 um apart along a row, every other row shifted by half a point. Points inside an SRAM or its halo are left out, and a cluster is added at each logic cell that is still more than 103 um from every point, the furthest first. This covers the SRAM channels and the north and south edges of the core. Every logic cell then lies within about 100 um of a cluster (the cells' placed centres are checked against 110 um).
+A grid cluster is 42.72 um of cell width (161.5 um2). The clusters stand on a staggered grid over the core, with rows 143.6 um apart and points 178.7 um apart along a row, every other row shifted by half a point. Points inside an SRAM or its halo are left out, and a cluster is added at each logic cell that is still more than 103 um from every point, the furthest first. This covers the SRAM channels and the north and south edges of the core. Every logic cell then lies within about 100 um of a cluster (the cells' placed centres are checked against 110 um). A flip-flop that finds no free site near its point, as in the SRAM channels, pulls its cluster's centre away, so once the clusters are legalized one more is added at each logic cell that lies more than 105 um from the centre of every placed cluster.
 
 One more cluster stands at the centre of the timing loop filter's registers. It is sized against the one change that is known to be coming: the timing acquisition of design review R6.1, which the reference model trial found to work when ``ki + 2`` is held to symbol 1,024 while ``kp`` steps up every 128 symbols. A module-level synthesis puts that change at about 18 more cells of the filter's settings logic and no register. Written in the clusters' gates it takes about 36, among them 11 NAND2, 8 NOR2 and 11 inverters, where the grid's clusters within 200 um of the filter hold 5, 5 and 11. The filter cluster adds 6 NAND2, 4 NOR2, 2 inverters and its tie cell.
 

@@ -92,18 +92,22 @@ proc coverage {} {
   }
   return [list $worst $worst_distance [expr {$sum / [llength $::logic]}]]
 }
+proc cluster_name {x y} {
+  set column [expr {int(($x - $::core_x) / $::pitch_x)}]
+  set row [expr {int(($y - $::core_y) / $::pitch_y)}]
+  set name [format c%02dr%02d $column $row]
+  set suffix 0
+  while {[lsearch -index 0 $::clusters $name] >= 0} {
+    set name [format c%02dr%02d%s $column $row [string index abcdefgh $suffix]]
+    incr suffix
+  }
+  return $name
+}
 while 1 {
   lassign [coverage] worst worst_distance mean_distance
   if {$worst_distance <= $reach} break
   lassign $worst x y
-  set column [expr {int(($x - $core_x) / $pitch_x)}]
-  set row [expr {int(($y - $core_y) / $pitch_y)}]
-  set name [format c%02dr%02d $column $row]
-  set suffix 0
-  while {[lsearch -index 0 $clusters $name] >= 0} {
-    set name [format c%02dr%02d%s $column $row [string index abcdefgh $suffix]]
-    incr suffix
-  }
+  set name [cluster_name $x $y]
   lappend clusters [list $name $x $y]
   puts [format "spares: cluster %s added at %.1f %.1f um, for a cell %.1f um from the grid" $name $x $y $worst_distance]
 }
@@ -139,16 +143,17 @@ dict set contents filter $filter_cells
 puts [format "spares: cluster filter at %.1f %.1f um, the centre of %d registers of the timing loop filter" \
   [expr {$sum_x / $anchors}] [expr {$sum_y / $anchors}] $anchors]
 
-# INSERTION
-set spares {}
-foreach cluster $clusters {
-  lassign $cluster name x y
+# INSERTION AND LEGALIZATION
+# Each cluster starts at its point, and legalization moves only the new spares
+# into free sites, with every other cell locked.
+proc insert_cluster {name x y cells} {
+  global block db tie_master spares
   set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${name}_tie_1]
   set tie_net [odb::dbNet_create $block spare_${name}_tie_net]
   [$tie findITerm L_LO] connect $tie_net
   set members [list $tie]
   set numbers {}
-  foreach {type master_name} [dict get $contents $name] {
+  foreach {type master_name} $cells {
     dict incr numbers $type
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "no master $master_name" }
@@ -164,18 +169,75 @@ foreach cluster $clusters {
     $inst setPlacementStatus PLACED
     lappend spares [list $name $inst $x $y]
   }
+  return $members
 }
 
-# LEGALIZATION
-# Every other cell is locked, so only the spares move into free sites.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [string match spare_* [$inst getName]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+proc legalize {new} {
+  set moving {}
+  foreach inst $new { dict set moving [$inst getName] 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moving [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set spares {}
+set new {}
+foreach cluster $clusters {
+  lassign $cluster name x y
+  lappend new {*}[insert_cluster $name $x $y [dict get $contents $name]]
+}
+legalize $new
+
+# CLUSTERS BEYOND THE PLACED CENTRES
+# The spare check measures from the centre of each cluster as placed. A flip-flop
+# that finds no free site near its point pulls that centre away, as in the SRAM
+# channels, where one landed 342 um from its point. A logic cell beyond the
+# reach of every placed centre gets a cluster of its own, the furthest first.
+set placed_reach 105.0
+proc placed_centres {} {
+  set points {}
+  foreach entry $::spares {
+    lassign $entry name inst
+    set box [$inst getBBox]
+    dict lappend points $name [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set centres {}
+  dict for {name members} $points {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $members {
+      lassign $point x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend centres [list $name [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  return $centres
+}
+set placed_added 0
+while 1 {
+  set saved $clusters
+  set clusters [placed_centres]
+  lassign [coverage] worst worst_distance
+  set clusters $saved
+  if {$worst_distance <= $placed_reach} break
+  if {[incr placed_added] > 20} { error "over 20 clusters added for the placed centres, the last for a cell $worst_distance um away" }
+  lassign $worst x y
+  set name [cluster_name $x $y]
+  lappend clusters [list $name $x $y]
+  dict set contents $name $cluster_cells
+  legalize [insert_cluster $name $x $y $cluster_cells]
+  puts [format "spares: cluster %s added at %.1f %.1f um, for a cell %.1f um from the placed clusters" \
+    $name $x $y $worst_distance]
+}
+puts [format "spares: %d clusters in all; every cell within %.1f um of a placed cluster's centre" \
+  [llength $clusters] $worst_distance]
 
 # The supplies are connected before dont_touch is set, because global_connect
 # skips dont_touch cells.

@@ -136,7 +136,7 @@ The final database is extracted the same way, and the three SPEF files of that e
 
 ## Spare cells
 
-`flow/spares.tcl` adds the spare clusters of the block specification (DFTX block specification, Spare cells) to the database of the last repair round, so that no repair sizes, buffers or removes them. The clusters stand on a staggered grid over the core, with a cluster added at each logic cell beyond the grid's reach and one more at the centre of the timing loop filter's registers (`u_timing.u_filter`). The filter cluster is found by the instance name alone, so a change inside the filter does not break the stage. Every other cell is locked while the spares are legalized. Their inputs go to their cluster's tie cell, their outputs stay open, and they are set `dont_touch` after `global_connect`, which skips `dont_touch` cells. `flow/eco_route.tcl` then routes the tie nets in a session of its own, repairs antennas and places the fill again. `build/flow/spares.txt` lists each spare with its cluster, master and place, and goes into the hand-off package.
+`flow/spares.tcl` adds the spare clusters of the block specification (DFTX block specification, Spare cells) to the database of the last repair round, so that no repair sizes, buffers or removes them. The clusters stand on a staggered grid over the core, with a cluster added at each logic cell beyond the grid's reach and one more at the centre of the timing loop filter's registers (`u_timing.u_filter`). The filter cluster is found by the instance name alone, so a change inside the filter does not break the stage. Every other cell is locked while the spares are legalized. A flip-flop that finds no free site near its point pulls its cluster's centre away (one landed 342 um from its point in the west SRAM channel), so a logic cell that is then more than 105 um from the centre of every placed cluster gets one more cluster. The spares' inputs go to their cluster's tie cell, their outputs stay open, and they are set `dont_touch` after `global_connect`, which skips `dont_touch` cells. `flow/eco_route.tcl` then routes the tie nets in a session of its own, repairs antennas and places the fill again. `build/flow/spares.txt` lists each spare with its cluster, master and place, and goes into the hand-off package.
 
 | Target | Checks | Failing case |
 |---|---|---|
