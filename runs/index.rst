@@ -394,6 +394,15 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 908,780
      - Release 1.2, spare cells and the setup margin, runs 34 to 39, 2026-12-25
+   * - ``make final`` of the new flow with spare cells, on the RTL of commit 50afc21 (the multiplexer fix alone), a trial in a build of its own (run 40)
+     - GDS and the own clock tree and clock gating checks (pass); no sign-off run
+     - 0.000
+     - 0
+     - -0.006
+     - 3 gcells
+     - not run
+     - 911,199
+     - Release 1.3 RTL, line clock multiplexer and repeated samples, 2026-12-26
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases. Its ``dftx_eco1`` rows hold run 31's ECO database, written by ``signoff run signoff/dftx_eco1.toml --record`` on the same checks (and ``--only size --record``); runs 32 and 33 passed them. Its ``dftx_eco2`` rows hold run 36's database, and runs 36, 38 and 39 passed them.
 

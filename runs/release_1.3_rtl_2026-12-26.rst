@@ -54,4 +54,19 @@ The same check on commit 0f25c38, with the select latency checks and the carrier
 
 Release 1.0's routed netlist, whose line multiplexer releases 1.1 and 1.2 keep, was run through the switchover simulation with the new sweeps of returning references (``make sim-switchover`` with that netlist and its slow SDF). The sweeps fail 123 of 138 and 84 of 91 steps of 5 ns, with a shortest high phase of 1.234 ns. The run prints no reason for each failing step, and those reasons were not read. Its payload check compares the netlist with the present RTL, so its payload errors say nothing of the netlist.
 
-Not run: the netlist simulations and every layout check on a release 1.3 database, which does not exist yet.
+Flow trial (run 40)
+-------------------
+
+To see whether the new flow and the constraints take the gate latches, ``make final`` ran in a build of its own on the RTL of commit 50afc21, the multiplexer fix alone, before the timing and carrier fixes. The flow now ends with the spare cells of the specification after the second repair round. The flow's own figures:
+
+::
+
+   after timing repair: setup WNS -0.031 ns, TNS -0.07 ns, hold WNS 0.052 ns
+   global route: 3 gcells over capacity (after timing repair)
+   routed, extracted: setup WNS 0.000 ns, TNS 0.00 ns, hold WNS -0.006 ns
+   CHECK clock_tree PASS     (core 2.147 / 0.312 ns, line 2.214 / 0.191 ns, insertion / skew)
+   CHECK clock_gating PASS
+
+The constraints' case analysis and bounds on the latches gave no error, and the own clock gating check passes on the latch-based gates. The spare-cell stage was changed after this run (a cluster for every logic cell beyond 105 um of a placed cluster's centre), so the run's spares are not those of the present flow. No sign-off ran on this database, and its hold figure is the flow's, before any ECO.
+
+Not run: the netlist simulations and every layout check on a database of the whole release 1.3 RTL, which does not exist yet.
