@@ -4,7 +4,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 ![Routed layout of run 20: cell density in grey, demodulator in the west half, SRAM cluster in the north-east, drawn by flow/image.tcl](runs/images/final_run20.png)
 
-**Release 1.3, in progress.** The source tree holds the RTL of release 1.3, which has not been laid out or signed off yet. It is release 1.2's RTL with release 1.1's patches merged into `rtl/` and the testbench, and with the fixes of design review R8.1 to R8.4 (Design review, Open items of release 1.2): a line clock multiplexer whose side clears and select changes can no longer cut a phase or open both sides, a timing loop that ignores the Gardner error of interpolants over a repeated sample, a carrier hand-over stage over symbols 513 to 1,024 (R7.1), and a settled timing loop narrowed in two steps. R8.1, R8.2 and R8.4 each have a bench test that fails on release 1.2's RTL and passes now. R8.3 has model checks that fail on release 1.2's algorithm (`make model-replay` and `make model-drawn`), but no bench test yet. Release 1.3 will be a new run of the whole flow, which now ends with the spare cells of the specification, and `make signoff` builds and signs off that one configuration. The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
+**Release 1.3, in progress.** The source tree holds the RTL of release 1.3, which has not been laid out or signed off yet. It is release 1.2's RTL with release 1.1's patches merged into `rtl/` and the testbench, and with the fixes of design review R8.1 to R8.4 (Design review, Open items of release 1.2): a line clock multiplexer whose side clears and select changes can no longer cut a phase or open both sides, a timing loop that ignores the Gardner error of interpolants over a repeated sample, a carrier hand-over stage over symbols 513 to 1,024 (R7.1), and a settled timing loop narrowed in two steps. R8.1, R8.2 and R8.4 each have a bench test that fails on release 1.2's RTL and passes now. R8.3 has model checks that fail on release 1.2's algorithm (`make model-replay` and `make model-drawn`), but no bench test yet. Release 1.3 will be a new run of the whole flow, which now ends with the spare cells of the specification, and `make signoff` builds and signs off that one configuration. The new flow was tried once, on this RTL with the multiplexer fix alone (run 40, to GDS with the flow's own figures, no sign-off). The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
 
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
