@@ -125,6 +125,7 @@ Each run is recorded in `runs/`.
 - The testbench's twelve runs take 43 s together, over the 40 s that the sign-off asks for, mostly in `stopped_references` with its two sweeps of returning references. The gate-level runs of the sign-off will take longer by the same share.
 - The switchover simulation's sweeps step the returns in 5 ns and find 1 of the bench's 43 failing steps of the second sequence. On release 1.0's routed netlist, whose line multiplexer releases 1.1 and 1.2 keep, they fail 123 of 138 and 84 of 91 steps, with a shortest high phase of 1.234 ns, at the slow corner's delays (`make sim-switchover` with that netlist and SDF). The run prints no reason for each failing step, and those reasons were not read. Its payload errors come from comparing that netlist with the present RTL.
 - `make model-low-level` (694 LSB, outside the input conditions) loses 683 of 2,808 channels on the present model against 594 on release 1.2's.
+- The reference model note's table of repeated samples in acquisition (7 channels not locked, median 466) and its figure for words every 200 symbols (locks within 527) do not match the model of release 1.2 or later, which gives 477 for the latter. They were not corrected.
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
 
 ## Documents
