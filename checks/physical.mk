@@ -52,7 +52,7 @@ check-physical-bad: $(BAD_FLOORPLANS)
 	  echo "clock gating check failed, but not on the line test mux select"; exit 1; fi; \
 	grep '^shift .* FAIL ' $(CHECK_LOGS)/clock_gating_bad.log; \
 	tail -1 $(CHECK_LOGS)/clock_gating_bad.log
-	@for case in "square_die:floorplan die aspect 1.0" "utilization_60:starting utilization 6"; do \
+	@for case in "square_die:floorplan die aspect 1.0" "utilization_60:starting utilization [0-9.]*% outside"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; log=$(CHECK_LOGS)/outline_bad_$$name.log; \
 	  if CHECK_ODB=$(FINAL_ODB) CHECK_SETTINGS=flow/settings.tcl CHECK_FLOORPLAN=build/flow/bad/$$name.odb \
 	      $(CHECK_OPENROAD) checks/outline.tcl > $$log 2>&1; then \

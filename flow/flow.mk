@@ -201,7 +201,7 @@ check-bad: $(BUILD)/3_2_place.odb $(BAD_FLOORPLANS)
 	@failed=0; \
 	for case in "flow_wrong_pin_side.tcl::FAIL.*on the .* edge" \
 	    "flow/settings.tcl:$(BUILD)/bad/square_die.odb:FAIL die .* width over height 1.0" \
-	    "flow/settings.tcl:$(BUILD)/bad/utilization_60.odb:FAIL starting utilization 6"; do \
+	    "flow/settings.tcl:$(BUILD)/bad/utilization_60.odb:FAIL starting utilization [0-9.]*% (target"; do \
 	  IFS=: read -r settings floorplan reason <<< "$$case"; \
 	  [ "$$settings" = flow/settings.tcl ] || settings=tests/cases/$$settings; \
 	  log=$(LOGS)/check_bad_$$(basename $${floorplan:-$$settings} | cut -d. -f1).log; \
