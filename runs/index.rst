@@ -394,18 +394,27 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 0
      - 908,780
      - Release 1.2, spare cells and the setup margin, runs 34 to 39, 2026-12-25
-   * - ``make final`` of the new flow with spare cells, on the RTL of commit 50afc21 (the multiplexer fix alone), a trial in a build of its own (run 40)
-     - GDS and the own clock tree and clock gating checks (pass); no sign-off run
-     - 0.000
+   * - ``make final`` of the new flow with spare cells, on the RTL of commit 50afc21 (the multiplexer fix alone, before the timing and carrier fixes), in a build of its own (run 40)
+     - final database and GDS; own spare, antenna, physical and path checks pass; sign-off not run
+     - +0.486
      - 0
-     - -0.006
-     - 3 gcells
-     - not run
-     - 911,199
+     - +0.101
+     - 0
+     - 
+     - 911,037
+     - Main flow with spare cells on the merged RTL, 2026-12-26
+   * - ``make final`` on commit 91562dd, the whole release 1.3 RTL, stopped after global routing (run 41)
+     - global route; flow figures only
+     - -0.107
+     - -0.24
+     - +0.050
+     - 0
+     - 
+     - 
      - Release 1.3 RTL, line clock multiplexer and repeated samples, 2026-12-26
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases. Its ``dftx_eco1`` rows hold run 31's ECO database, written by ``signoff run signoff/dftx_eco1.toml --record`` on the same checks (and ``--only size --record``); runs 32 and 33 passed them. Its ``dftx_eco2`` rows hold run 36's database, and runs 36, 38 and 39 passed them.
 
 RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and declared again at commit def73f2, whose RTL runs 12 to 17 use. It was reopened for design review findings R5.1 to R5.3 and is declared again at commit 9263373, whose RTL runs 19 to 21 use.
 
-Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22. The clock-to-output tables of the hand-off views are recorded under Hand-off views, clock-to-output edges, 2026-12-25, the model trial of the R6.1 acquisition schedule under Model trial of the timing acquisition of R6.1, 2026-12-25, the two settled steps of the timing loop under Settled timing loop, 2026-12-26, the hand-over stage of the carrier recovery, in the model and the RTL, under Carrier hand-over stage, 2026-12-26, and the other fixes of release 1.3's RTL under Release 1.3 RTL, line clock multiplexer and repeated samples, 2026-12-26.
+Model runs that changed the design are recorded under Reference model acquisition runs, and the testbench's path to passing under Testbench on the RTL, 2026-12-22. The clock-to-output tables of the hand-off views are recorded under Hand-off views, clock-to-output edges, 2026-12-25, the model trial of the R6.1 acquisition schedule under Model trial of the timing acquisition of R6.1, 2026-12-25, the two settled steps of the timing loop under Settled timing loop, 2026-12-26, the hand-over stage of the carrier recovery, in the model and the RTL, under Carrier hand-over stage, 2026-12-26, the other fixes of release 1.3's RTL under Release 1.3 RTL, line clock multiplexer and repeated samples, 2026-12-26, and run 40 under Main flow with spare cells on the merged RTL, 2026-12-26.

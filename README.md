@@ -4,7 +4,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 
 ![Routed layout of run 20: cell density in grey, demodulator in the west half, SRAM cluster in the north-east, drawn by flow/image.tcl](runs/images/final_run20.png)
 
-**Release 1.3, in progress.** The source tree holds the RTL of release 1.3, which has not been laid out or signed off yet. It is release 1.2's RTL with release 1.1's patches merged into `rtl/` and the testbench, and with the fixes of design review R8.1 to R8.4 (Design review, Open items of release 1.2): a line clock multiplexer whose side clears and select changes can no longer cut a phase or open both sides, a timing loop that ignores the Gardner error of interpolants over a repeated sample, a carrier hand-over stage over symbols 513 to 1,024 (R7.1), and a settled timing loop narrowed in two steps. R8.1, R8.2 and R8.4 each have a bench test that fails on release 1.2's RTL and passes now. R8.3 has model checks that fail on release 1.2's algorithm (`make model-replay` and `make model-drawn`), but no bench test yet. Release 1.3 will be a new run of the whole flow, which now ends with the spare cells of the specification, and `make signoff` builds and signs off that one configuration. The new flow was tried once, on this RTL with the multiplexer fix alone (run 40, to GDS with the flow's own figures, no sign-off). The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
+**Release 1.3, in progress.** The source tree holds the RTL of release 1.3, which has not been laid out or signed off yet. It is release 1.2's RTL with release 1.1's patches merged into `rtl/` and the testbench, and with the fixes of design review R8.1 to R8.4 (Design review, Open items of release 1.2): a line clock multiplexer whose side clears and select changes can no longer cut a phase or open both sides, a timing loop that ignores the Gardner error of interpolants over a repeated sample, a carrier hand-over stage over symbols 513 to 1,024 (R7.1), and a settled timing loop narrowed in two steps. R8.1, R8.2 and R8.4 each have a bench test that fails on release 1.2's RTL and passes now. R8.3 has model checks that fail on release 1.2's algorithm (`make model-replay` and `make model-drawn`), but no bench test yet. Release 1.3 will be a new run of the whole flow, which now ends with the spare cells of the specification, and `make signoff` builds and signs off that one configuration. The new flow ran once to GDS on this RTL with the multiplexer fix alone (run 40: worst flip-flop setup +0.486 ns, hold +0.101 ns, own spare, antenna, physical and path checks passing, no sign-off), and once to global routing on the whole RTL (run 41: setup -0.107 ns before detailed routing, no overflow). The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
 
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
@@ -124,6 +124,7 @@ Each run is recorded in `runs/`.
 - Release 1.3's RTL has not been laid out. Its changes add about 25 flops to the timing ring, two latches and about a dozen flops to the line multiplexer and its control, and a few gates to the carrier ring. Module-level synthesis puts the worst new path, into the timing loop filter's T6 shift registers, at 5.34 ns unplaced at the slow corner, against 4.13 ns before. Placed timing of the whole change has not been seen.
 - The testbench's twelve runs take 43 s together, over the 40 s that the sign-off asks for, mostly in `stopped_references` with its two sweeps of returning references. The gate-level runs of the sign-off will take longer by the same share.
 - The switchover simulation's sweeps step the returns in 5 ns and find 1 of the bench's 43 failing steps of the second sequence. On release 1.0's routed netlist, whose line multiplexer releases 1.1 and 1.2 keep, they fail 123 of 138 and 84 of 91 steps, with a shortest high phase of 1.234 ns, at the slow corner's delays (`make sim-switchover` with that netlist and SDF). The run prints no reason for each failing step, and those reasons were not read. Its payload errors come from comparing that netlist with the present RTL.
+- The specification's Spare cells section still gives release 1.2's totals (99 clusters, 1,091 cells). Run 40's flow placed 100 clusters and 1,102 cells. `make paths` now reports the gate latches' borrowing path (0.000 ns) as the worst setup slack, which hides the worst flip-flop path. The sign-off's record check will fail on a new layout until `runs/signoff.csv` is written again with `--record`. The gate latches' hold margin is about 0.11 ns at the fast corner (run 40).
 - `make model-low-level` (694 LSB, outside the input conditions) loses 683 of 2,808 channels on the present model against 594 on release 1.2's.
 - The reference model note's table of repeated samples in acquisition (7 channels not locked, median 466) and its figure for words every 200 symbols (locks within 527) do not match the model of release 1.2 or later, which gives 477 for the latter. They were not corrected.
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
@@ -161,7 +162,7 @@ Other targets:
 make bench         # signoff lock, design and bench checks
 make place report  # synthesis to placement, then timing per mode and the layout picture
 make final         # clock trees, routing, the two repair rounds on the routed database, the spare cells, final netlist, parasitics and GDS
-make signoff       # the flow to GDS, then signoff run on signoff/dftx.toml beside the own checks in lanes (those below from check-physical to views-bad)
+make signoff       # the flow to GDS, then signoff run on signoff/dftx.toml beside the own checks in lanes (physical, paths, bench, antenna, spares, netlist simulations and views, each with its failing case)
 make spares spares-bad   # the spare cells against their plan (contents, ties, open outputs, dont_touch, reach, leakage), and the check's failing case
 make antenna antenna-bad   # the stricter antenna reading of design review R5.7 on the GDS, and on a constructed antenna, which must fail
 make model-timing-phase model-repeats model-low-level   # model sweeps of timing start phases and of design review R5.1d and R5.1e
