@@ -403,7 +403,7 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 
      - 911,037
      - Main flow with spare cells on the merged RTL, 2026-12-26
-   * - ``make final`` on commit 91562dd, the whole release 1.3 RTL, stopped after global routing (run 41)
+   * - ``make final`` on commit a6ba988, the whole release 1.3 RTL, stopped after global routing (run 41)
      - global route; flow figures only
      - -0.107
      - -0.24

@@ -62,7 +62,7 @@ Flow trial (run 40)
 Run 41, the whole release 1.3 RTL
 ---------------------------------
 
-``make final`` was started on commit 91562dd, with all four fixes, in the working build. It had reached global routing when the work stopped, with these figures of the flow (flow constraints, estimated wires):
+``make final`` was started on commit a6ba988, with all four fixes, in the working build. It had reached global routing when the work stopped, with these figures of the flow (flow constraints, estimated wires):
 
 ::
 
