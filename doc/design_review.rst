@@ -392,7 +392,7 @@ Simulations of release 1.2's RTL at ``DSP_WIDTH`` 10 and 14 broke four rules of 
      - A channel within the lock conditions locks late or never (R7.1). At symbol 512 the steering can leave theta 5 to 7 degrees off or the blind gain 5 to 7% off, and the two decision-directed loops then hold each other at a false zero. Over 40,000 channels drawn within the conditions the model of release 1.2 loses 10, seven of them this way.
      - high
      - Hand-over stage over symbols 513 to 1,024 (DFTX interface, Carrier recovery; R7.1)
-     - ``make model-replay`` (the seven draws at widths 10 and 14; fails with the stage off) and ``make model-drawn``. No bench test replays the draws yet
+     - ``handover_draw`` in the ``acquisition`` run (the seven draws and one more on the bus; 7 errors on release 1.2, channels 0 and 2 to 5 not aligned, none now), ``make model-replay`` (the seven draws at widths 10 and 14; fails with the stage off) and ``make model-drawn``
    * - R8.4
      - A locked 256-QAM channel decides a symbol wrongly during a timing excursion. The settled timing loop at ``kp`` 3 and ``ki`` 10 passes enough Gardner self-noise to move the timing by up to 0.044 symbol, about one wrong decision in 2 million symbols at 1,130 LSB and 4.0 to 6.0 Msym/s.
      - high

@@ -457,6 +457,23 @@ On release 1.2's RTL (commit 9917087), whose settled timing loop keeps ``kp`` 3 
 
 On the present RTL the test passes. In a trial with a pause of 3,000 cycles the channels were judged to symbols 3,208 to 3,212 of about 3,230.
 
+Hand-over draw. The ``handover_draw`` test drives the case of that name from reset in line mode A and judges every channel as ``weak_draw`` does. Channels 0 to 6 are the reference model's drawn channels (reference model note, Drawn channels) with seeds 2442, 4492, 9915, 15369, 18720, 31851 and 37020, with their data and noise. These are the draws of 40,000 at ``DSP_WIDTH`` 10 that the algorithm without the hand-over stage locks after symbol 1,500 or never, because acquisition leaves ``theta`` or the gain a few percent off at symbol 512 and the decision-directed loops then hold a false zero (DFTX interface, Carrier recovery). Channel 7 is a channel of the same form at 7.15 Msym/s (``INCREMENT`` 0xFEAA), 927 LSB, 38 degrees, -45 Hz, -14 ppm and timing phase 0.344, drawn for the case's length. The case is 42,000 core cycles long, as long as the drawn samples of channel 1 reach, so the three channels at 3/5 of the full sample rate end near symbol 1,500, and for them the test judges the alignment and the decisions up to there. ``INCREMENT`` and ``RECIPROCAL`` take each channel's first two samples. In the reference model at ``DSP_WIDTH`` 12 every channel locks by symbol 605 (``tests/cases/handover_draw.txt``).
+
+On release 1.2's RTL (commit 9917087) with the present bench, ``+test=handover_draw`` ends with these lines:
+
+::
+
+   [264261.980 ns] ERROR channel 3 not aligned 1533 symbols after its reset or restart
+   [326009.180 ns] ERROR channel 5 not aligned 1533 symbols after its reset or restart
+   [367288.369 ns] ERROR channel 0 is not locked at the end of the run
+   [367288.369 ns] ERROR channel 2 is not locked at the end of the run
+   [367288.369 ns] ERROR channel 3 is not locked at the end of the run
+   [367288.369 ns] ERROR channel 4 is not locked at the end of the run
+   [367288.369 ns] ERROR channel 5 is not locked at the end of the run
+   BENCH FAIL: 7 errors
+
+Channels 3, 4 and 5 align early there and lose the alignment, and channel 6 aligns at symbol 1,425. On the present RTL every channel aligns by symbol 604 and the test passes in 42,237 core cycles (1.2 s alone).
+
 Words in a locked channel's slot. From lock on, the interface note (section Carrier recovery) requires every decision to be correct except for the symbols whose six-sample history holds a repeated sample, that is a configuration word or dropped word in the channel's slot within its last six samples. ``slot_words`` judges exactly that. A symbol interpolant formed at channel step ``n`` lies at ``n - 3 + t`` with ``t`` from 0 to 1, and its history holds the samples of steps ``n - 5`` to ``n``. A repeat at step ``m`` therefore reaches the interpolants that lie from ``m - 3`` to ``m + 3``, six samples. On generated channels the bench knows where the centre of each sent symbol falls in the channel's steps, and it excuses a wrong symbol only when that centre lies in such a span, widened by 0.05 symbol on each side for the timing error, which the ports do not show. In the reference model, replayed on the test's bus words with the Gardner errors over repeated samples left out (see below), every locked channel's symbol interpolants stay within 0.03 symbol of their median place, and within 0.053 symbol with those errors taken. Every other wrong symbol after the acquisition window fails, and its ERROR line gives the symbols from the latest repeat before it.
 
 The channels are generated 256-QAM at the edges of the input conditions, at 40 dB SNR, each at the rate of its own ``INCREMENT`` and 99 ppm off it. ``INCREMENT`` goes in each channel's first slot after the release and ``RECIPROCAL`` in its second, so every channel steps with its own rate from its second sample on.
@@ -552,12 +569,12 @@ The sign-off allows twelve runs at most. Release 1.0 lists twelve, and the ECO's
 
 - ``stopped_references`` runs ``stopped_ref``, ``line_reset``, ``ref_return`` and ``pending_return``. All four stop the line references, while selected, across a reset and as a switch meets their return.
 - ``rates`` runs ``increment`` and then ``mixed``. Both judge the rate registers, ``INCREMENT`` on idle channels and ``INCREMENT`` with ``RECIPROCAL`` on running ones.
-- ``acquisition`` runs ``reset_early``, ``restart``, ``weak_draw`` and ``settled_draw``. The first three are the failing cases of the open acquisition items of release 1.0, and ``settled_draw`` is that of the settled timing loop of release 1.2. Each fails on its release's RTL and must pass on the fixed one.
+- ``acquisition`` runs ``reset_early``, ``restart``, ``weak_draw``, ``settled_draw`` and ``handover_draw``. The first three are the failing cases of the open acquisition items of release 1.0, and ``settled_draw`` and ``handover_draw`` are those of the settled timing loop and the carrier hand-over of release 1.2. Each fails on its release's RTL and must pass on the fixed one.
 - ``configuration`` runs ``config`` and then ``slot_words``. Both put configuration words into the slots of running channels. ``make bench-seeds`` still runs ``config`` alone.
 
 Each test starts with its own reset and from the bench state that the start of a run gives. Before a later test the checker state of every channel, pending packets and slot overlays, overflow permissions, the realignment and frame counts and the generated stimulus are cleared, and the bus stays idle until the new case is placed. The random sequence starts again from the seed. The end checks of a run (every channel aligned with 256 symbols checked after its window, at least one frame checked) close each test before the next one starts. Only the test-mode check comes once, after the last test. Every ERROR line of a combined run names its test, and the run ends with a line per test that gives its error count, so the run fails when any of its tests fails.
 
-The first test of a run gets exactly the stimulus of a run of its own, so ``reset_early`` at seed 3 and ``increment`` at seed 1 run as before. A later test draws the same random sequence, but a run of its own takes the clock start phases out of it after the first draw, so its values differ. ``restart``, ``weak_draw``, ``settled_draw`` and ``mixed`` draw none. Every test can still be run on its own by its name, which is how the failing cases are traced.
+The first test of a run gets exactly the stimulus of a run of its own, so ``reset_early`` at seed 3 and ``increment`` at seed 1 run as before. A later test draws the same random sequence, but a run of its own takes the clock start phases out of it after the first draw, so its values differ. ``restart``, ``weak_draw``, ``settled_draw``, ``handover_draw`` and ``mixed`` draw none. Every test can still be run on its own by its name, which is how the failing cases are traced.
 
 We ran the list on the RTL of commit 9917087, built with Verilator as the ECO's case targets build it (one thread, with ``--output-split 20000``), one run at a time on a shared machine. The times are Verilator's wall times, the median of three passes:
 
@@ -740,6 +757,10 @@ The tests:
      - Settled-draw case in line mode A, eight 256-QAM channels at 5.80 Msym/s and 1,130 LSB from draws of the model's acquisition sweep, no packets added, then 1,000 idle core cycles
      - Every channel locked by symbol 1,500 and correct from then on, turn searched, every channel judged to within 32 symbols of its last word. Fails on release 1.2's RTL (channels 3, 4 and 5)
      - Settled timing loop at the reset gains against the Gardner self-noise of 256-QAM (interface note, Carrier recovery)
+   * - ``handover_draw``
+     - Hand-over-draw case in line mode A, seven 256-QAM channels drawn within the input conditions by the model's drawn-channel sweep and one at 7.15 Msym/s, no packets added, 42,000 core cycles
+     - Every channel locked by symbol 1,500 and correct from then on, turn searched. Fails on release 1.2's RTL (channels 0, 2, 3, 4 and 5)
+     - Carrier hand-over from the steering to the decision-directed loops (interface note, Carrier recovery; R7.1)
    * - ``slot_words``
      - Eight generated 256-QAM channels at eight rates, 920 or 1,130 LSB, 76 to 100 Hz and 99 ppm off. After acquisition a line set of 17 words in consecutive cycles, then at least 30 groups of two or three unchanged rate-register writes in each channel's slot, every 100 symbols or more, placed for the largest timing kick
      - Every decision after the window correct except those whose six-sample history holds a repeated sample, at least 100 judged symbols after every group. Fails on the release 1.1 RTL (65 wrong symbols at seed 1)

@@ -17,7 +17,8 @@ SETTLED_INCREMENT = 0xCEB4
 class ChannelSpec:
     def __init__(self, qam256, symbol_rate, mean_abs, phase_deg, offset_hz, timing_phase,
                  rate_numerator=1, rate_denominator=1, timing_gain=TIMING_GAIN_RESET,
-                 carrier_gain=CARRIER_GAIN_RESET, rate_offset_ppm=0.0, draw_seed=None, draw_symbols=SWEEP_SYMBOLS):
+                 carrier_gain=CARRIER_GAIN_RESET, rate_offset_ppm=0.0, draw_seed=None, draw_symbols=SWEEP_SYMBOLS,
+                 drawn=None):
         self.qam256 = qam256
         self.symbol_rate = symbol_rate
         self.rate_offset_ppm = rate_offset_ppm
@@ -31,6 +32,7 @@ class ChannelSpec:
         self.carrier_gain = carrier_gain
         self.draw_seed = draw_seed
         self.draw_symbols = draw_symbols
+        self.drawn = drawn
 
     @property
     def sample_rate(self):
@@ -174,8 +176,28 @@ def settled_draw(rng):
             for seed in seeds]
 
 
+def handover_draw(rng):
+    # Channels drawn within the input conditions by the drawn-channel sweep, each with its data and noise.
+    # Channels 0 to 6 are the sweep's draws that the algorithm without the hand-over stage locks after
+    # symbol 1,500 or never, because acquisition ends with theta or the gain a few percent off and the
+    # decision-directed loops then hold a false zero. Channel 7 is the sweep's draw format at 7.15 Msym/s
+    # (0xFEAA), 927 LSB, 38 degrees, -45 Hz, -14 ppm and timing phase 0.344, drawn for the case's length.
+    # The case is as long as the sweep's draw of channel 1, so the channels at 3/5 of the full sample
+    # rate end near symbol 1,500.
+    import drawn_sweep
+    rows = drawn_sweep.REPLAY + ["256,0xFEAA,1,1,38.00,-45.0,-14.0,927,0.3440,1"]
+    specs = []
+    for row in rows:
+        draw = drawn_sweep.parse_draw(row)
+        specs.append(ChannelSpec(qam256=draw.qam256, symbol_rate=draw.symbol_rate, mean_abs=draw.level,
+                                 phase_deg=draw.phase, offset_hz=draw.offset_hz, timing_phase=draw.timing_phase,
+                                 rate_numerator=draw.numerator, rate_denominator=draw.denominator,
+                                 rate_offset_ppm=draw.ppm, drawn=draw))
+    return specs
+
+
 CASES = {"workload": (workload, 11), "mixed": (mixed, 23), "loop_gains": (loop_gains, 31),
-         "weak_draw": (weak_draw, 41), "settled_draw": (settled_draw, 53)}
+         "weak_draw": (weak_draw, 41), "settled_draw": (settled_draw, 53), "handover_draw": (handover_draw, 59, 42000)}
 
 
 # WAVEFORMS
@@ -196,8 +218,10 @@ def sweep_draw(qam256, symbol_rate, sample_rate, phase_deg, offset_hz, rate_offs
     return sample_i, sample_q, codes, timing_phase
 
 
-def build(name, cycles=CYCLES, roll_off=ROLL_OFF, snr_db=SNR_DB):
-    table, seed = CASES[name]
+def build(name, cycles=None, roll_off=ROLL_OFF, snr_db=SNR_DB):
+    table, seed = CASES[name][:2]
+    if cycles is None:
+        cycles = CASES[name][2] if len(CASES[name]) > 2 else CYCLES
     rng = np.random.default_rng(seed)
     specs = table(rng)
     revolutions = (cycles + SLOTS - 1) // SLOTS
@@ -206,7 +230,18 @@ def build(name, cycles=CYCLES, roll_off=ROLL_OFF, snr_db=SNR_DB):
     for channel, spec in enumerate(specs):
         pattern = valid_pattern(revolutions, spec.rate_numerator, spec.rate_denominator)
         sample_count = int(pattern.sum())
-        if spec.draw_seed is None:
+        if spec.drawn is not None:
+            # The drawn sweep's samples, clipped at the bus limit as in the sweep
+            import drawn_sweep
+            # The sweep's own draw of 2,500 symbols is kept where it is long enough, so the data and noise
+            # are those of the sweep; a longer draw is a new draw of the same channel.
+            sample_i, sample_q, codes = drawn_sweep.samples(spec.drawn)
+            if len(sample_i) < sample_count:
+                ratio = spec.sample_rate / spec.actual_symbol_rate
+                sample_i, sample_q, codes = drawn_sweep.samples(spec.drawn, int(np.ceil(sample_count / ratio)) + SPAN)
+            sample_i = np.clip(sample_i[:sample_count], -SAMPLE_LIMIT, SAMPLE_LIMIT)
+            sample_q = np.clip(sample_q[:sample_count], -SAMPLE_LIMIT, SAMPLE_LIMIT)
+        elif spec.draw_seed is None:
             ratio = spec.sample_rate / spec.actual_symbol_rate
             symbol_count = int(np.ceil(sample_count / ratio + spec.timing_phase)) + SPAN
             points, codes = random_symbols(rng, symbol_count, spec.qam256)

@@ -128,6 +128,33 @@ For a check of the RTL on the fault itself, the seven draws above and the findin
 
 A synthesis of ``carrier_recovery`` alone at ``DSP_WIDTH`` 10 (yosys with slang, ``abc -D 8696`` on the slow library, unplaced, no wires) gives 9,232 cells and 135,256 um2 against 9,213 and 134,936 before, 2 flops more. In OpenSTA on that netlist the new path from the threshold select through the ring compare and the corner levels into the phase detector's tree at C5 has 2.28 ns of slack. The worst path of the ring stays the C4 power sum (0.82 ns here, 1.02 ns before, with the same logic, so the difference is the mapping).
 
+Bench test
+----------
+
+The scratch check above became the standing test ``handover_draw`` in the ``acquisition`` run. ``model/cases.py`` builds its case from the drawn sweep's own samples for seeds 2442 to 37020 (the draw of 2,500 symbols, cut to the case's 42,000 core cycles) and a channel at 0xFEAA, 927 LSB, 38 degrees, -45 Hz, -14 ppm, drawn for the case's length. The bench was built with Verilator (``--output-split 20000``) once on the RTL of commit 9917087 (release 1.2) and once on the present RTL, each with the present testbench and cases:
+
+::
+
+    python3 model/generate.py handover_draw
+    verilator --binary --timing --threads 1 -j 4 --output-split 20000 -O2 ... tb/kit_cells.sv <kit SRAM models>
+    obj/Vdftx_tb +test=handover_draw
+    obj/Vdftx_tb +test=acquisition +seed=3     # present RTL only
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=handover_draw``
+     - Alignment (symbol)
+   * - Release 1.2 (9917087)
+     - ``BENCH FAIL: 7 errors``: channels 3 and 5 not aligned 1,533 symbols after the reset, channels 0, 2, 3, 4 and 5 not locked at the end
+     - 1: 714, 6: 1,425, 7: 523; 3, 4 and 5 aligned at 175 to 211 and lost it
+   * - Present RTL
+     - ``BENCH PASS``, 42,237 core cycles, 1.2 s
+     - 0: 604, 1: 336, 2: 571, 3: 175, 4: 211, 5: 167, 6: 554, 7: 555
+
+``+test=acquisition +seed=3`` with all five tests passed on the present RTL in 8.3 s.
+
 Not done
 --------
 

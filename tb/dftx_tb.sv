@@ -3552,6 +3552,18 @@ module dftx_tb;
     wait_for_stream_end(8);
   endtask
 
+  // HAND-OVER DRAW
+  // Channels drawn at random within the input conditions, each with its data and noise, among them those that
+  // end acquisition with theta or the gain a few percent off, so that decision-directed loops that take every
+  // symbol hold a false zero. Every channel must align within the acquisition window and decide every symbol
+  // correctly from there to the end of its samples. The channels at 3/5 of the full sample rate end near the
+  // window's end, so for them the test is the alignment.
+  task automatic test_handover_draw();
+    for (int c = 0; c < 8; c++) turn_search[c] = 1'b1;
+    start_traffic("handover_draw", 0);
+    wait_for_stream_end(8);
+  endtask
+
   // SETTLED DRAW
   // Every channel is a 256-QAM draw at 0xCEB4 whose Gardner self-noise moves a settled timing loop at the
   // reset gains by a few percent of a symbol. Its only repeated samples are its first two words, so every
@@ -3860,6 +3872,7 @@ module dftx_tb;
       "increment":    test_increment();
       "weak_draw":    test_weak_draw();
       "settled_draw": test_settled_draw();
+      "handover_draw": test_handover_draw();
       "slot_words":   test_slot_words();
       default:        fail($sformatf("unknown test %s", name));
     endcase
@@ -3884,7 +3897,7 @@ module dftx_tb;
     case (test_name)
       "stopped_references": run_tests = '{"stopped_ref", "line_reset", "ref_return", "pending_return"};
       "rates":              run_tests = '{"increment", "mixed"};
-      "acquisition":        run_tests = '{"reset_early", "restart", "weak_draw", "settled_draw"};
+      "acquisition":        run_tests = '{"reset_early", "restart", "weak_draw", "settled_draw", "handover_draw"};
       "configuration":      run_tests = '{"config", "slot_words"};
       default:              run_tests = '{test_name};
     endcase
