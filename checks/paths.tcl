@@ -53,6 +53,26 @@ proc report_session {mode corner} {
   puts "PATHS $mode.$corner frame bus, worst $check"
   report_checks -path_delay $delay -to [get_ports {frm_* line_clk_out}] -format end -digits 3
   puts [format "PATHS %s.%s worst %s slack %.3f ns" $mode $corner $check [sta::time_sta_ui [sta::worst_slack_cmd $delay]]]
+
+  # The line clock's gate latches borrow, and a latch that borrows reads a setup slack of 0, so the worst
+  # setup path above can be a latch's. The worst path to any other endpoint is reported on its own.
+  if {$check eq "setup"} {
+    set latch_pins {}
+    foreach pin [all_registers -level_sensitive -data_pins] { lappend latch_pins [get_full_name $pin] }
+    set found 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+      set pin [get_full_name [$path_end pin]]
+      if {[lsearch -exact $latch_pins $pin] >= 0} continue
+      # The path ends of find_timing_paths are gone once report_checks has run
+      set slack [sta::time_sta_ui [$path_end slack]]
+      puts "PATHS $mode.$corner worst setup path to an edge-triggered endpoint"
+      report_checks -path_delay max -to [get_pins $pin] -fields {slew cap fanout} -digits 3
+      puts [format "PATHS %s.%s worst setup slack at edge-triggered endpoints %.3f ns (%s)" $mode $corner $slack $pin]
+      set found 1
+      break
+    }
+    if {!$found} { error "no setup path to an edge-triggered endpoint among the 200 worst" }
+  }
   puts "PATHS $mode.$corner done"
 }
 
