@@ -64,6 +64,13 @@ reason = "the line clock multiplexer's gate latches, open while their reference 
 # CROSSINGS
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_line_clock_mux.u_latch_a", "u_line_clock_mux.u_latch_b"]
+modes = ["line_a", "line_b"]
+reason = "rst_n resets the line multiplexer's two gate latches asynchronously, as it resets the side synchronizers that feed them, so that both gates close at once while rst_n is low; the latches leave reset closed and open only through their synchronizers. The bench's reset runs pulse rst_n with both references running, and its line_reset test holds rst_n across stopped references (DFTX interface, Reset, and DFTX block specification, Clocks and modes)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["line_a", "line_b"]
@@ -119,8 +126,8 @@ reason = "The line-mode select enters each side's two-flop synchronizer on the f
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_line_clock_mux.u_sync_a2", "u_line_clock_mux.u_sync_b2", "u_line_clock_mux.u_latch_a", "u_line_clock_mux.u_latch_b"]
-gated_by = ["u_mode_control.select_b", "u_mode_control.clear_a", "u_mode_control.clear_b"]
-reason = "Each side's enable and gate latch enter the other side's first stage in the cross-coupled form, so one side opens only after the other has closed in its own low phase (DFTX block specification, Clocks and modes, and Design review, DR1)"
+gated_by = ["u_mode_control.select_b", "u_mode_control.clear_a", "u_mode_control.clear_b", "u_line_clock_mux.u_sync_a2", "u_line_clock_mux.u_sync_b2", "u_line_clock_mux.u_latch_a", "u_line_clock_mux.u_latch_b"]
+reason = "Each side's enable and gate latch enter the other side's first stage in the cross-coupled form, so one side opens only after the other has closed in its own low phase. The enable and the latch of one side gate each other there: the latch takes the enable in its reference's low phase, the side's clear resets the enable and its force resets the latch two core cycles later, and rst_n resets both, so the two always move the same way and the first stage's input, the AND of their inverses, changes at most once for each change of the side (DFTX block specification, Clocks and modes, and Design review, DR1)"
 
 [[crossing]]
 scheme = "synchroniser"
