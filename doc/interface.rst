@@ -327,7 +327,7 @@ Each symbol interpolant ``y`` becomes ``z = g · y · e^(-jθ)`` on the 12-bit s
 
 - Acquisition covers the first 512 symbol interpolants after reset and after every restart of the channel. The gain follows the blind error, ``g += (2048 - |z_I| - |z_Q|)·2^-(kg_acquire+12)``, and ``f`` stays where it is.
 - Throughout acquisition the points of the outer rings steer ``θ``. A symbol steers when ``p = a_I² + a_Q²`` reaches the threshold of its part of the window, where ``a = min(|z|, 4095) >> 4`` on each axis. In the first 257 symbols the threshold is 19,600 for 256-QAM and 18,496 for 64-QAM (radii of about 2,240 and 2,176 LSB) and the step is ``θ += e·2^-3``. In the last 255 it is 21,760 and 20,736 (about 2,360 and 2,304 LSB) and the step is ``θ += e·2^-5``. The error is ``e = z_Q c_I - z_I c_Q``, taken against the corner point ``c`` of the quadrant of ``z``, ``(±1920, ±1920)`` for 256-QAM and ``(±1792, ±1792)`` for 64-QAM, with ``θ`` in units of 2^-24 turn and ``e`` in LSB², the steps rounded down. The steps do not depend on ``CARRIER_GAIN``. Other symbols leave ``θ`` as it is. ``p`` does not change when the constellation turns, so the steering pulls ``θ`` towards the nearest multiple of 90 degrees from any start phase.
-- The hand-over stage covers symbol interpolants 513 to 1,024. The gain follows the decision-directed error, ``g += ((|d_I| + |d_Q|) - (|z_I| + |z_Q|))·2^-(kg+12)``, where ``d`` is the decided point. The phase follows ``f += e·2^-ki`` and ``θ += f + e·2^-kp`` with ``e = z_Q d_I - z_I d_Q``. A symbol is doubtful when ``z_I - d_I`` or ``z_Q - d_Q`` lies outside ``-u/2`` to ``u/2 - 1`` (-64 to 63 LSB for 256-QAM and -128 to 127 LSB for 64-QAM, ``u`` as in Decisions and symbol containers). A doubtful symbol leaves the gain as it is. A symbol whose ``p`` reaches the threshold of the last 255 acquisition symbols (21,760 or 20,736) takes ``e`` against the corner point of its quadrant as in steering, with ``kp + 2`` and ``ki + 2`` (each at most 15) in place of ``kp`` and ``ki``. Any other doubtful symbol moves neither ``f`` nor ``θ``.
+- The hand-over stage covers symbol interpolants 513 to 1,024. The gain follows the decision-directed error, ``g += ((|d_I| + |d_Q|) - (|z_I| + |z_Q|))·2^-(kg+12)``, where ``d`` is the decided point. The phase follows ``f += e·2^-ki`` and ``θ += f + e·2^-kp`` with ``e = z_Q d_I - z_I d_Q``. A symbol is doubtful when ``z_I - d_I`` or ``z_Q - d_Q`` lies outside ``-u/2`` to ``u/2 - 1`` (-64 to 63 LSB for 256-QAM and -128 to 127 LSB for 64-QAM, ``u`` as in Decisions and symbol containers). A 256-QAM symbol with ``z_I`` or ``z_Q`` outside -2,048 to 2,047, that is outside the grid of decision regions, leaves the gain as it is, and so does a doubtful 64-QAM symbol. A symbol whose ``p`` reaches the threshold of the last 255 acquisition symbols (21,760 or 20,736) takes ``e`` against the corner point of its quadrant as in steering, with ``kp + 2`` and ``ki + 2`` (each at most 15) in place of ``kp`` and ``ki``. Any other doubtful symbol moves neither ``f`` nor ``θ``.
 - Tracking follows from the 1,025th symbol interpolant until the next reset or restart. The gain follows the decision-directed error on every symbol. The phase follows ``e = z_Q d_I - z_I d_Q`` on every symbol with ``f += e·2^-(ki+2)`` and ``θ += f + e·2^-(kp+1)``, where ``kp + 1`` and ``ki + 2`` are each at most 15.
 - A symbol interpolant whose six-sample history holds a repeated sample (a configuration word or a dropped word in the channel's slot within its last six samples) moves neither ``f`` nor ``θ``, in steering, in the hand-over stage or in tracking. Such symbols can lie far outside the constellation, and their phase errors would otherwise drive the frequency integrator away. The symbol is still decided and delivered, and the gain loop is updated as usual.
 - Both loops close within one revolution of the slot ring. Writing a register does not restart acquisition.

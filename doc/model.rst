@@ -226,7 +226,7 @@ The steering and the blind gain leave ``theta`` and ``g`` a little off at symbol
 
 Symbols 513 to 1,024 therefore form a hand-over stage. A symbol is doubtful there when ``z_I - d_I`` or ``z_Q - d_Q`` lies outside -64 to 63 (-128 to 127 for 64-QAM), which in the RTL is two bits of ``z + 2048`` per axis. In lock nearly every decision passes, and at the false zero the wrong ones mostly fail.
 
-- A doubtful symbol leaves the gain as it is.
+- A 256-QAM symbol with ``z_I - d_I`` or ``z_Q - d_Q`` outside -128 to 127, which is a symbol outside the grid of decision regions, leaves the gain as it is, and so does a doubtful 64-QAM symbol (``GAIN_DOUBT_256`` and ``GAIN_DOUBT_64``).
 - A symbol whose ``a_I^2 + a_Q^2`` reaches the fine ring threshold (21,760 for 256-QAM, 20,736 for 64-QAM), doubtful or not, takes its error against the corner of its quadrant, as in steering, and goes through the loop filter with ``kp + 2`` and ``ki + 2``, each limited to 15. The corner error keeps its sign up to 45 degrees, and ``f`` learns the carrier offset from it as well.
 - Any other doubtful symbol moves neither ``f`` nor ``theta``.
 

@@ -67,13 +67,13 @@ The plan first put the difference to the previous symbol into T5 as a second add
 
 The stage budget at the slow corner is the core period of 8.696 ns less 0.261 ns setup uncertainty, about 0.37 ns clock-to-output, 0.35 ns scan-flop setup and 0.6 ns of allowed skew, which leaves 7.11 ns, or 6.78 ns of logic after the 5% derate. A 12x12 multiply and an add take an estimated 5 to 6 ns there, and about 0.4 ns more at ``DSP_WIDTH`` 14. The plan must close at every width, because the width is chosen by cell count. A stage that misses is fixed in its multiplier structure, never by a ninth stage.
 
-The carrier loop and the gain loop close within one revolution in the same way. Each channel starts with 512 symbols of acquisition, in which the gain loop uses a blind error, hands over in the next 512 and then tracks with decision-directed errors. Throughout acquisition a symbol whose power ``a_I² + a_Q²`` (``a = |z| >> 4``, 8 bits) reaches the threshold moves theta by a fixed step, with its error taken against the corner point of its quadrant, and f stays at 0. The power does not change when the constellation turns, so a channel that starts anywhere on the circle is pulled to the nearest multiple of 90 degrees, and its decisions come out turned by that multiple (DFTX interface, Carrier recovery). The first 257 symbols steer from the lower threshold with the step ``e·2^-3``, the last 255 from the higher one with ``e·2^-5``. In the hand-over stage, symbols 513 to 1,024, a decision is doubtful when z lies a quarter of the level spacing or more from it on an axis, and a doubtful symbol leaves the gain alone. A symbol that passes the higher threshold still steers against its corner, now through the loop filter with ``kp + 2`` and ``ki + 2``, and any other doubtful symbol leaves theta and f alone. This keeps the decision-directed loops off their false zeros when acquisition leaves theta or the gain several degrees or percent off (Design review, R7.1). From the 1,025th symbol on, the carrier loop runs with ``kp + 1`` and ``ki + 2``, and the timing loop narrows in two steps, from the 1,025th and the 2,049th symbol (see Settled timing loop). A channel yields at most one symbol per 16 core cycles because interpolants alternate between symbol and mid-point and at most one comes per input sample.
+The carrier loop and the gain loop close within one revolution in the same way. Each channel starts with 512 symbols of acquisition, in which the gain loop uses a blind error, hands over in the next 512 and then tracks with decision-directed errors. Throughout acquisition a symbol whose power ``a_I² + a_Q²`` (``a = |z| >> 4``, 8 bits) reaches the threshold moves theta by a fixed step, with its error taken against the corner point of its quadrant, and f stays at 0. The power does not change when the constellation turns, so a channel that starts anywhere on the circle is pulled to the nearest multiple of 90 degrees, and its decisions come out turned by that multiple (DFTX interface, Carrier recovery). The first 257 symbols steer from the lower threshold with the step ``e·2^-3``, the last 255 from the higher one with ``e·2^-5``. In the hand-over stage, symbols 513 to 1,024, a decision is doubtful when z lies a quarter of the level spacing or more from it on an axis. A 256-QAM symbol outside the grid on an axis, or a doubtful 64-QAM symbol, leaves the gain alone. A symbol that passes the higher threshold still steers against its corner, now through the loop filter with ``kp + 2`` and ``ki + 2``, and any other doubtful symbol leaves theta and f alone. This keeps the decision-directed loops off their false zeros when acquisition leaves theta or the gain several degrees or percent off (Design review, R7.1). From the 1,025th symbol on, the carrier loop runs with ``kp + 1`` and ``ki + 2``, and the timing loop narrows in two steps, from the 1,025th and the 2,049th symbol (see Settled timing loop). A channel yields at most one symbol per 16 core cycles because interpolants alternate between symbol and mid-point and at most one comes per input sample.
 
 The slip and the corner steering keep lock within 1,500 symbols of a reset at every reset position of the restart sweeps in the reference model note. Without them the timing loop can rest near its unstable point for most of acquisition, and a carrier that starts 8 to 10 degrees off can stop at a false zero of the decision-directed detector. The narrower loops keep the settled 256-QAM decisions clear of the Gardner self-noise and of the decision noise, which cost single symbols with the reset gains. The timing ring keeps the one count per channel and tags each symbol on its way to the carrier ring as acquiring, fine steering or settled, so the carrier ring needs no count of its own. The cost is small, because the additions are sums and compares on values that the rings already hold:
 
 - timing ring, a 12-bit symbol count held at 2,048 and a 16-bit slip sum per stage (224 flops), two 9-bit magnitude sums, a 16-bit add and the slip compare at T6, the tag compares at the output register, and two 4-bit compares and a saturating add for the settled steps in front of the shift registers that T7 uses
 - carrier ring, the fine-steering and settled tags through C1 to C4 and the steer tag to C6 (10 flops), the carrier shifts registered in C5 with the settled step (8 flops), two 8-bit squares and a 17-bit sum at C4 with a 17-bit compare at C5, two 4-bit level muxes in front of the phase detector, a 2-bit wider shift and a 32-bit select at C6, and a second enable on the theta register at C7. The 10-bit acquisition count per stage (80 flops) is gone
-- hand-over stage, a doubt flag from two bits of z + 2048 per axis registered at C4 and a gain hold tag at C5 (2 flops), the higher threshold selected at C5 also after acquisition, a third case of the carrier shifts at C5 driven by the ring compare that is already there, an OR into the hold tag at C5 and an enable on the gain update at C6
+- hand-over stage, a doubt flag from two bits of z + 2048 per axis and a gain doubt flag from the grid's edge (256-QAM) registered at C4 and a gain hold tag at C5 (3 flops), the higher threshold selected at C5 also after acquisition, a third case of the carrier shifts at C5 driven by the ring compare that is already there, an OR into the hold tag at C5 and an enable on the gain update at C6
 
 Synthesis gives 43,535 logic cells (667,602 um2) with the steering of any start phase (run 19 in the runs folder). Before that change it gave 43,380. A synthesis of ``carrier_recovery`` alone at ``DSP_WIDTH`` 10 puts the hand-over stage at 19 cells, 2 of them flops (9,232 against 9,213, unplaced), and its new path at C5, from the threshold select through the ring compare and the corner levels into the phase detector's tree, kept 2.28 ns of slack in that netlist.
 
@@ -312,7 +312,7 @@ A grid cluster is 42.72 um of cell width (161.5 um2). The clusters stand on a st
 
 One more cluster stands at the centre of the timing loop filter's registers. It is sized against the one change that is known to be coming: the timing acquisition of design review R6.1, which the reference model trial found to work when ``ki + 2`` is held to symbol 1,024 while ``kp`` steps up every 128 symbols. A module-level synthesis puts that change at about 18 more cells of the filter's settings logic and no register. Written in the clusters' gates it takes about 36, among them 11 NAND2, 8 NOR2 and 11 inverters, where the grid's clusters within 200 um of the filter hold 5, 5 and 11. The filter cluster adds 6 NAND2, 4 NOR2, 2 inverters and its tie cell.
 
-In all there are 99 clusters with 992 spare gates and 99 tie cells, 1,091 cells and 15,916 um2. That is 2.1% of the 52,074 logic cells and 1.8% of their area.
+In release 1.3 (run 42) there are 100 clusters, 78 of the grid, 21 added before legalization and one after it, with 1,002 spare gates and 100 tie cells, 1,102 cells and 16,077 um2. That is 2.1% of the 51,727 logic cells that the layout holds before the spares. Every logic cell lies within 102.4 um of a placed cluster's centre.
 
 Every input of a spare is tied to its cluster's tie cell, including the flip-flop's clock, reset, scan input and scan enable, so the flip-flop is held in reset. Every output is open. Spares are ``dont_touch``, so that no repair sizes, buffers or removes them. They are named by cluster and type, so that a change can find them by query. For example, ``spare_c03r05_nand2_1`` is the first NAND2 of cluster ``c03r05`` (column 3, row 5 of the grid), and ``spare_filter_nor2_4`` is the fourth NOR2 of the filter cluster.
 

@@ -180,12 +180,12 @@ def handover_draw(rng):
     # Channels drawn within the input conditions by the drawn-channel sweep, each with its data and noise.
     # Channels 0 to 6 are the sweep's draws that the algorithm without the hand-over stage locks after
     # symbol 1,500 or never, because acquisition ends with theta or the gain a few percent off and the
-    # decision-directed loops then hold a false zero. Channel 7 is the sweep's draw format at 7.15 Msym/s
-    # (0xFEAA), 927 LSB, 38 degrees, -45 Hz, -14 ppm and timing phase 0.344, drawn for the case's length.
-    # The case is as long as the sweep's draw of channel 1, so the channels at 3/5 of the full sample
-    # rate end near symbol 1,500.
+    # decision-directed loops then hold a false zero. Channel 7 (seed 18692) ends acquisition with the gain
+    # 7 % high, where a hand-over stage that holds the gain on every symbol a quarter of the level
+    # spacing from its decision never locks. The case is as long as the sweep's draw of channel 1, so the
+    # channels at 3/5 of the full sample rate end near symbol 1,500.
     import drawn_sweep
-    rows = drawn_sweep.REPLAY + ["256,0xFEAA,1,1,38.00,-45.0,-14.0,927,0.3440,1"]
+    rows = drawn_sweep.REPLAY
     specs = []
     for row in rows:
         draw = drawn_sweep.parse_draw(row)

@@ -19,13 +19,18 @@ SETTLED_SYMBOLS = 1024
 NARROWER_SYMBOLS = 2048  # second step of the settled timing loop, where the count stops
 # Hand-over stage, symbols 513 to 1,024. A symbol with z outside -DOUBT_256 to DOUBT_256 - 1
 # (DOUBT_64) of its decision on an axis is doubtful. Symbols that pass the fine ring threshold
-# steer against their corner with kp + RING_KP_STEP and ki + RING_KI_STEP, other doubtful symbols
-# are skipped by the carrier loop, and doubtful symbols leave the gain as it is.
+# steer against their corner with kp + RING_KP_STEP and ki + RING_KI_STEP, and other doubtful symbols
+# are skipped by the carrier loop. A symbol with z outside -GAIN_DOUBT_256 to GAIN_DOUBT_256 - 1
+# (GAIN_DOUBT_64) of its decision on an axis leaves the gain as it is. For 256-QAM that bound is half
+# the level spacing, so only a symbol outside the grid leaves the gain; a quarter (64), as first
+# built, lets a gain set 7 % high stay there (drawn seed 18692).
 HANDOVER_STAGE = 1
 RING_KP_STEP = 2
 RING_KI_STEP = 2
 DOUBT_256 = 64
 DOUBT_64 = 128
+GAIN_DOUBT_256 = 128
+GAIN_DOUBT_64 = 128
 # Release 1.1 acquisition of the timing loop. Release 1.0 is ACQUISITION_TIMING_KP 15,
 # TIMING_HOLD_SYMBOLS 0, SLIPS_PER_ACQUISITION 6 and INTEGRATOR_HOLD_ALONE 0.
 ACQUISITION_TIMING_KP = 3     # largest timing kp while acquiring
@@ -288,13 +293,15 @@ class Channel:
         fine = self.acquisition < FINE_STEERING_SYMBOLS
         doubt = DOUBT_256 if s.qam256 else DOUBT_64
         doubtful = not (-doubt <= z_i - d_i < doubt and -doubt <= z_q - d_q < doubt)
+        gain_doubt = GAIN_DOUBT_256 if s.qam256 else GAIN_DOUBT_64
+        gain_doubtful = not (-gain_doubt <= z_i - d_i < gain_doubt and -gain_doubt <= z_q - d_q < gain_doubt)
         if acquiring:
             level_error = 2048 - abs(z_i) - abs(z_q)
             shift = s.acquire_shift
         else:
             level_error = abs(d_i) + abs(d_q) - abs(z_i) - abs(z_q)
             shift = s.gain_shift
-        if not (handover and doubtful):
+        if not (handover and gain_doubtful):
             self.gain = clamp(self.gain + shift_right(level_error << GAIN_FRACTION, shift + 12),
                               0, (4 << GAIN_FRACTION) - 1)
         if acquiring:

@@ -33,8 +33,10 @@ module carrier_recovery #(
     // of the level spacing or more from it on an axis. Theta and the gain can still be far enough
     // off there for the decisions to hold both loops at a false zero. The symbols that pass the
     // fine threshold keep steering against their corner, now through the loop filter at kp + 2
-    // and ki + 2, any other doubtful symbol leaves f and theta alone, and no doubtful symbol
-    // moves the gain.
+    // and ki + 2, and any other doubtful symbol leaves f and theta alone. A 256-QAM symbol outside
+    // the grid on an axis, or a doubtful 64-QAM symbol, leaves the gain alone. A 256-QAM gain held
+    // on every doubtful symbol would see only the inner points when it is several percent high,
+    // and those read it about right, so it would stay high.
     localparam logic [16:0] COARSE_POWER_256 = 17'd19600;
     localparam logic [16:0] COARSE_POWER_64 = 17'd18496;
     localparam logic [16:0] FINE_POWER_256 = 17'd21760;
@@ -49,9 +51,10 @@ module carrier_recovery #(
     logic [13:0] magnitude;             // C4, |zI| + |zQ|
     logic [16:0] power;                 // C4, |zI|^2 + |zQ|^2 on the top 8 bits of each
     logic       doubtful;               // C4, z a quarter of the level spacing or more from d
+    logic       gain_doubtful;          // C4, z outside the grid (256-QAM), or doubtful (64-QAM)
     logic       ring;                   // C5, outer-ring symbol
     logic       handover;               // C5, symbols 513 to 1,024
-    logic       gain_held;              // C5 register, doubtful symbol of the hand-over stage
+    logic       gain_held;              // C5 register, gain-doubtful symbol of the hand-over stage
     logic       stage_narrow [1:4];     // from symbol 1,025 on, kp + 1 and ki + 2
     logic [2:0] stage_channel [1:5];
     logic       stage_qam256;           // C4 register
@@ -94,7 +97,7 @@ module carrier_recovery #(
                 stage_narrow[stage] <= stage_narrow[stage-1];
             end
             stage_held[5] <= stage_held[4] || (handover && !ring && doubtful);
-            gain_held <= handover && doubtful;
+            gain_held <= handover && gain_doubtful;
             stage_steer[5] <= stage_acquiring[4] && ring;
             stage_steer[6] <= stage_steer[5];
             stage_qam256 <= qam256[stage_channel[3]];
@@ -194,6 +197,7 @@ module carrier_recovery #(
         .power      (power),
         .decided    (decided),
         .doubtful   (doubtful),
+        .gain_doubtful (gain_doubtful),
         .out_i      (sliced_i),
         .out_q      (sliced_q)
     );

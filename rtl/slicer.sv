@@ -10,7 +10,8 @@ module slicer (
     output logic [13:0]         magnitude,      // C4, |zI| + |zQ|
     output logic [16:0]         power,          // C4, |zI|^2 + |zQ|^2 on the top 8 bits of each
     output logic [13:0]         decided,        // C4, |dI| + |dQ|
-    output logic                doubtful,       // C4, z - d outside -u/2 to u/2 - 1 on an axis
+    output logic                doubtful,       // C4, z - d outside -u/4 to u/4 - 1 on an axis
+    output logic                gain_doubtful,  // C4, z outside the grid on an axis (256-QAM), or doubtful (64-QAM)
     output logic signed [13:0]  out_i,          // C4, the symbol passed on
     output logic signed [13:0]  out_q
 );
@@ -29,10 +30,16 @@ module slicer (
 
     // The decided level sits in the middle of its region, so z - d is the offset in the region
     // less half a region. Outside the grid z lies at least half a region from d.
+    function automatic logic outside_grid(input logic signed [13:0] value);
+        logic signed [14:0] offset;
+        offset = value + 15'sd2048;
+        return offset < 0 || offset >= 4096;
+    endfunction
+
     function automatic logic outside_middle(input logic signed [13:0] value, input logic dense);
         logic signed [14:0] offset;
         offset = value + 15'sd2048;
-        if (offset < 0 || offset >= 4096) begin
+        if (outside_grid(value)) begin
             return 1'b1;
         end
         return dense ? offset[7] == offset[6] : offset[8] == offset[7];
@@ -77,6 +84,7 @@ module slicer (
             power <= '0;
             decided <= '0;
             doubtful <= 1'b0;
+            gain_doubtful <= 1'b0;
             out_i <= '0;
             out_q <= '0;
         end else begin
@@ -86,6 +94,8 @@ module slicer (
             power <= 17'(operand_i * operand_i) + 17'(operand_q * operand_q);
             decided <= {2'b0, decided_sum, 7'b0};
             doubtful <= outside_middle(in_i, qam256) || outside_middle(in_q, qam256);
+            gain_doubtful <= qam256 ? outside_grid(in_i) || outside_grid(in_q)
+                                    : outside_middle(in_i, 1'b0) || outside_middle(in_q, 1'b0);
             out_i <= in_i;
             out_q <= in_q;
         end
