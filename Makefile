@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/dftx.toml
 include flow/flow.mk
 
 .PHONY: all bench mutants early ci cases cases-check model-check model-repeats model-low-level model-timing-phase \
-  model-settled model-drawn model-replay lint signoff
+  model-settled model-drawn model-replay model-pullin lint signoff
 
 all: place report
 
@@ -56,6 +56,10 @@ model-settled:
 # Single channels drawn at random within the input conditions, 49 minutes with 3 processes
 model-drawn:
 	$(PYTHON) model/drawn_sweep.py --out build/model/drawn --count 40000 --processes 4
+
+# theta and the gain set off at symbol 513 of 40 drawn 256-QAM channels, 35 cells; exits 1 when any is lost
+model-pullin:
+	$(PYTHON) model/pullin_sweep.py --out build/model/pullin --processes 4
 
 # The drawn channels that release 1.2 lost after the hand-over to tracking
 model-replay:

@@ -301,7 +301,7 @@ After release 1.0, each open item that can lose a channel in normal operation go
    * - R7.1
      - ``test=reset_early +seed=3`` loses channel 1 after its third reset. Fed the same bus words, the model hands over to tracking in the same state (theta 4 degrees beyond the carrier, the gain 3.5 % high) and loses the channel the same way, so the acquisition scheme is at fault and not the RTL. The failure hangs on one placement of the reset (3 of 50 nearby placements fail).
      - medium
-     - Hand-over stage over symbols 513 to 1,024 (DFTX interface, Carrier recovery). A symbol whose ``z`` lies a quarter of the level spacing or more from its decision on an axis is doubtful and leaves the gain alone. The symbols that pass the fine ring threshold keep steering against their corner through the loop filter at ``kp + 2`` and ``ki + 2``, and any other doubtful symbol moves neither ``f`` nor ``theta``. The traces of the lost channels show ``theta`` 4 to 7 degrees or the blind gain 4 to 7 % off at symbol 512, and both decision-directed loops then holding each other at a false zero (reference model note, Hand-over stage). Of 40,000 channels drawn within the input conditions release 1.2 loses 7 that way, 5 of them among the first 30,000, where the change loses none (``make model-drawn``, ``DSP_WIDTH`` 10). The RTL with the change passes the twelve bench runs and locks the lost channels on the bus where release 1.2 loses one of them (Carrier hand-over stage, 2026-12-26). ``make model-replay`` runs those 7 at ``DSP_WIDTH`` 10 and 14, and fails on release 1.2 (``--set HANDOVER_STAGE=0``). Closed
+     - Hand-over stage over symbols 513 to 1,024 (DFTX interface, Carrier recovery). A symbol whose ``z`` lies a quarter of the level spacing or more from its decision on an axis is doubtful. A 256-QAM symbol outside the grid, or a doubtful 64-QAM symbol, leaves the gain alone. The symbols that pass the fine ring threshold keep steering against their corner through the loop filter at ``kp + 2`` and ``ki + 2``, and any other doubtful symbol moves neither ``f`` nor ``theta``. The traces of the lost channels show ``theta`` 4 to 7 degrees or the blind gain 4 to 7 % off at symbol 512, and both decision-directed loops then holding each other at a false zero (reference model note, Hand-over stage). Of 40,000 channels drawn within the input conditions release 1.2 loses 7 that way, 5 of them among the first 30,000, where the change loses none (``make model-drawn``, ``DSP_WIDTH`` 10). The RTL with the change passes the twelve bench runs and locks the lost channels on the bus where release 1.2 loses one of them (Carrier hand-over stage, 2026-12-26). ``make model-replay`` runs those 7 at ``DSP_WIDTH`` 10 and 14, and fails on release 1.2 (``--set HANDOVER_STAGE=0``). Closed
      - ``make model-drawn``, ``make model-replay``, the ``reset_early`` part of ``acquisition +seed=3`` (DFTX testbench) and the model's bus-record replay (reference model note, Reset at seed 3)
    * - R7.2
      - The weak draw of the acquisition sweep (256-QAM, 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB) locks at 0 of 18 start phases. The timing integrator winds up during the pull-in and the slips, and ``w`` ends acquisition about 700 ppm off, so the timing runs off in early tracking.
@@ -391,8 +391,8 @@ Simulations of release 1.2's RTL at ``DSP_WIDTH`` 10 and 14 broke four rules of 
    * - R8.3
      - A channel within the lock conditions locks late or never (R7.1). At symbol 512 the steering can leave theta 5 to 7 degrees off or the blind gain 5 to 7% off, and the two decision-directed loops then hold each other at a false zero. Over 40,000 channels drawn within the conditions the model of release 1.2 loses 10, seven of them this way.
      - high
-     - Hand-over stage over symbols 513 to 1,024 (DFTX interface, Carrier recovery; R7.1)
-     - ``handover_draw`` in the ``acquisition`` run (the seven draws and one more on the bus; 7 errors on release 1.2, channels 0 and 2 to 5 not aligned, none now), ``make model-replay`` (the seven draws at widths 10 and 14; fails with the stage off) and ``make model-drawn``
+     - Hand-over stage over symbols 513 to 1,024 (DFTX interface, Carrier recovery; R7.1). The stage first held the gain on every doubtful symbol, which lost drawn seed 18,692 (gain 7 % high at symbol 513) on the model with the settled timing loop; the 256-QAM gain is now held only outside the grid, and 40,000 drawn channels at ``DSP_WIDTH`` 10 all lock
+     - ``handover_draw`` in the ``acquisition`` run (the eight draws on the bus: 7 errors on release 1.2, channels 0 and 2 to 5 not aligned; 2 errors with the gain held on every doubtful symbol, channel 7 not aligned; none now), ``make model-replay`` (the eight draws at widths 10 and 14; fails with the stage off and with the first form of the stage), ``make model-drawn`` and ``make model-pullin``
    * - R8.4
      - A locked 256-QAM channel decides a symbol wrongly during a timing excursion. The settled timing loop at ``kp`` 3 and ``ki`` 10 passes enough Gardner self-noise to move the timing by up to 0.044 symbol, about one wrong decision in 2 million symbols at 1,130 LSB and 4.0 to 6.0 Msym/s.
      - high

@@ -332,7 +332,7 @@ Each symbol interpolant ``y`` becomes ``z = g · y · e^(-jθ)`` on the 12-bit s
 - A symbol interpolant whose six-sample history holds a repeated sample (a configuration word or a dropped word in the channel's slot within its last six samples) moves neither ``f`` nor ``θ``, in steering, in the hand-over stage or in tracking. Such symbols can lie far outside the constellation, and their phase errors would otherwise drive the frequency integrator away. The symbol is still decided and delivered, and the gain loop is updated as usual.
 - Both loops close within one revolution of the slot ring. Writing a register does not restart acquisition.
 
-At the reset values of ``TIMING_GAIN`` and ``CARRIER_GAIN``, a channel is locked 1,500 symbols after reset or restart at the latest. Written gains carry no lock bound. Most channels lock within 600 symbols. Over 30,000 channels drawn at random within the conditions of this section, the reference model with the hand-over stage and the settled timing loop of release 1.2 locked all but two, the latest at symbol 1,119, and those two decided one and four symbols wrong after symbol 1,500 at timing excursions of the kind that the settled timing loop's two steps remove (reference model note, Drawn channels, and DFTX block specification, Settled timing loop). The model's sweeps over start phases and restart positions were run before the hand-over stage came in. Timing start phases are covered by neither, and at a written timing ``kp`` of 5 or more some starts lock late (reference model note, Timing start phases, and Design review, R6.1). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the symbols whose six-sample history holds a repeated sample (a configuration word or dropped word in the channel's slot).
+At the reset values of ``TIMING_GAIN`` and ``CARRIER_GAIN``, a channel is locked 1,500 symbols after reset or restart at the latest. Written gains carry no lock bound. Most channels lock within 600 symbols. Over 40,000 channels drawn at random within the conditions of this section (``DSP_WIDTH`` 10), and 10,000 at ``DSP_WIDTH`` 14, the reference model of release 1.3 locked every channel, the latest at symbol 1,207, and decided every symbol after symbol 1,500 correctly (reference model note, Drawn channels). A draw is a single channel, and 40,000 draws do not show a rarer failure. The model's sweeps over start phases and restart positions were run before the hand-over stage came in. Timing start phases are covered by neither, and at a written timing ``kp`` of 5 or more some starts lock late (reference model note, Timing start phases, and Design review, R6.1). From then on every decision is correct for input within the conditions of this section and an SNR of 40 dB or more, except for the symbols whose six-sample history holds a repeated sample (a configuration word or dropped word in the channel's slot).
 
 ``θ`` starts from 0 at reset and at every restart. The carrier phase of a channel against the block's can be anywhere on the circle, and the steering brings ``θ`` within a few degrees of the nearest multiple of 90 degrees from it, so the decided constellation can come out turned by 0, 90, 180 or 270 degrees. The turn is fixed from lock to the next reset or restart, and can differ after it. With ``m = L/2`` and the Gray-coded level indices ``g_I`` and ``g_Q`` of the channel's own constellation, the containers are then these:
 

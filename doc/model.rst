@@ -232,12 +232,12 @@ Symbols 513 to 1,024 therefore form a hand-over stage. A symbol is doubtful ther
 
 The remaining symbols drive both loops as in tracking. From symbol 1,025 every decision counts and the carrier loop narrows to ``kp + 1`` and ``ki + 2``, as before.
 
-We first set ``theta`` and ``g`` at symbol 513 of 40 drawn 256-QAM channels (seeds from 200,001 on, ``DSP_WIDTH`` 10) and counted the channels not locked within 1,500 symbols. Each cell of the table gives the channels of 40 not locked within 1,500 symbols, release 1.2 first. Release 1.2 loses one of the 40 even when nothing is set, and 1 to 14 in most cells 4 degrees or 4 % off. The hand-over stage loses 2 of the 560 channels set to the settled gain or 4 % above it, but still 6 set 4 % below it, 49 set 7 % below it and 5 set 7 % above it, which is worse than release 1.2 in that row.
+``make model-pullin`` (``model/pullin_sweep.py``) sets ``theta`` and ``g`` at symbol 513 of 40 drawn 256-QAM channels (the drawn sweep's 256-QAM draws from seed 200,001 on, ``DSP_WIDTH`` 10) and counts the channels not locked within 1,500 symbols. Each cell of the table gives the channels of 40 not locked, for release 1.2 (``--set HANDOVER_STAGE=0``), for the first form of the stage (``--set GAIN_DOUBT_256=64``) and for release 1.3, all three on the model with the settled timing loop. Release 1.2 loses 116 of the 1,400, among them 1 to 6 in most cells 4 degrees or 4 % off. The first form of the stage loses 55, three of them with the gain set 7 % high, and release 1.3 loses 45: one at the settled gain (``theta`` set 8 degrees low) and none with the gain set 4 or 7 % high. All three lose most where the gain is set 7 % low. The gain at symbol 513 of the eight draws that the drawn sweeps lost at the hand-over lay between 6.6 % low and 7.4 % high, and how often acquisition leaves a gain 7 % low was not counted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Gain, ``theta`` set off by (degrees)
+   * - Gain, ``theta`` set off (degrees)
      - -12
      - -8
      - -4
@@ -245,50 +245,50 @@ We first set ``theta`` and ``g`` at symbol 513 of 40 drawn 256-QAM channels (see
      - +4
      - +8
      - +12
-   * - 0.93, release 1.2 and hand-over stage
-     - 14, 4
-     - 10, 11
-     - 12, 7
-     - 5, 3
-     - 5, 8
-     - 10, 9
-     - 10, 7
+   * - 0.93
+     - 13, 4, 3
+     - 11, 11, 5
+     - 13, 9, 5
+     - 5, 3, 2
+     - 5, 6, 6
+     - 10, 7, 9
+     - 9, 5, 2
    * - 0.96
-     - 3, 0
-     - 5, 1
-     - 3, 1
-     - 1, 0
-     - 2, 2
-     - 4, 1
-     - 5, 1
+     - 4, 0, 1
+     - 6, 1, 4
+     - 3, 2, 3
+     - 1, 0, 1
+     - 2, 1, 1
+     - 4, 0, 0
+     - 5, 1, 2
    * - 1.00
-     - 4, 1
-     - 4, 1
-     - 3, 0
-     - 1, 0
-     - 0, 0
-     - 0, 0
-     - 2, 0
+     - 6, 1, 0
+     - 4, 1, 1
+     - 3, 0, 0
+     - 1, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 2, 0, 0
    * - 1.04
-     - 1, 0
-     - 2, 0
-     - 2, 0
-     - 0, 0
-     - 0, 0
-     - 0, 0
-     - 0, 0
+     - 2, 0, 0
+     - 3, 0, 0
+     - 2, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
    * - 1.07
-     - 0, 1
-     - 1, 1
-     - 0, 0
-     - 0, 0
-     - 0, 0
-     - 0, 1
-     - 0, 2
+     - 0, 1, 0
+     - 2, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 1, 0
+     - 0, 1, 0
 
-In all 109 of the 1,400 channels are lost in release 1.2 and 62 with the hand-over stage.
+The table was first made with a script that was not committed, on the model without the settled timing loop, and gave 109 for release 1.2 and 62 for the first form of the stage.
 
-The blind gain through the stage, which locked every cell of this table, lost drawn channels that release 1.2 locks, all near the highest symbol rate for their sample rate: 14,095 (4.1 Msym/s at 8.625 Msps) with the fine ring threshold, whose blind gain ran 7 % high while its timing wandered, and 2,853, 3,264 and 3,526 with the coarse one, where the (15, 9) ring passes and its corner errors swung ``f`` by up to 120 millidegrees a symbol. The decision-directed gain with the doubtful symbols held locks all of them and every channel that release 1.2 lost, so we took it and its weaker corner of the table.
+The blind gain through the stage, which locked every cell of this table, lost drawn channels that release 1.2 locks, all near the highest symbol rate for their sample rate: 14,095 (4.1 Msym/s at 8.625 Msps) with the fine ring threshold, whose blind gain ran 7 % high while its timing wandered, and 2,853, 3,264 and 3,526 with the coarse one, where the (15, 9) ring passes and its corner errors swung ``f`` by up to 120 millidegrees a symbol. The decision-directed gain with the doubtful symbols held locks all of them and every channel that release 1.2 lost, so we took it. Release 1.3 holds the 256-QAM gain only for symbols outside the grid, after the first form lost seed 18,692 (see Drawn channels).
 
 Half-symbol slip
 ~~~~~~~~~~~~~~~~
@@ -1121,34 +1121,39 @@ The acquisition sweeps hold the symbol rate, level and offsets to a few grid val
 - a carrier phase of 0 to 360 degrees, an offset within +/-100 Hz, a symbol-rate offset within +/-100 ppm, a level of 920 to 1,130 LSB and a timing phase of 0 to 1 symbol
 - 40 dB SNR, the reset gains, 2,500 symbols and ``DSP_WIDTH`` 10
 
-A channel passes when every decision from symbol 1,500 on is correct, judged as ``reference.py`` does. The run took 49 minutes with 3 processes. The run list also gives ``theta`` against the carrier at the first symbol after acquisition and the decision distance over symbols 513 to 768, which show a false lock long before the lock test does. Each failing draw is printed as a line that ``--draw`` runs again, and ``make model-replay`` runs the list of draws that release 1.2 lost after the hand-over at ``DSP_WIDTH`` 10 and 14. It exits with 1 when one of them is not locked by symbol 1,500.
+A channel passes when every decision from symbol 1,500 on is correct, judged as ``reference.py`` does. The run took 49 minutes with 3 processes, and 11 minutes with 12. The run list also gives ``theta`` against the carrier at the first symbol after acquisition and the decision distance over symbols 513 to 768, which show a false lock long before the lock test does. Each failing draw is printed as a line that ``--draw`` runs again, and ``make model-replay`` runs the list of draws that release 1.2 lost after the hand-over, and the one that the first form of the hand-over stage lost (seed 18,692), at ``DSP_WIDTH`` 10 and 14. It exits with 1 when one of them is not locked by symbol 1,500.
 
 .. list-table::
    :header-rows: 1
 
    * - Result, ``DSP_WIDTH`` 10
      - Release 1.2
-     - Hand-over stage
+     - Hand-over stage, gain held on every doubtful symbol
+     - Release 1.3: gain held only outside the grid, settled timing loop
    * - Not locked, seeds 1 to 30,000 (22,456 of them 256-QAM)
      - 7, of which 5 after the hand-over
-     - 2
-   * - Median, 99.9th percentile and latest lock (symbols)
+     - 2 (without the settled timing loop)
+     - 0
+   * - Not locked, seeds 1 to 40,000
+     - 10, of which 7 after the hand-over
+     - 1 with the settled timing loop (seed 18,692)
+     - 0
+   * - Median, 99.9th percentile and latest lock (symbols), seeds 1 to 40,000
      - 274, 619, 1,456
-     - 275, 659, 1,119
-   * - Decision distance over symbols 513 to 768 above 60 LSB rms
-     - 34 channels
-     - 119 channels
-   * - Not locked, seeds 30,001 to 40,000
-     - 3, of which 2 after the hand-over
-     - not run
-   * - ``make model-replay``, 7 draws at ``DSP_WIDTH`` 10 and 14
+     - 275, 665, 1,207 (with the settled timing loop)
+     - 275, 612, 1,207
+   * - ``make model-replay``, ``DSP_WIDTH`` 10 and 14
      - 10 of 14 not locked, exit 1
-     - 14 of 14, latest lock 618, exit 0
+     - 14 of 14, latest lock 618, exit 0 (seven draws); seed 18,692 not locked at either width
+     - 16 of 16 (eight draws), latest lock 1,181, exit 0
    * - Seeds 1 to 4,000 at ``DSP_WIDTH`` 14
      - all locked, latest 1,206
      - all locked, latest 1,206
+     - seeds 1 to 10,000 all locked, latest 1,073
 
 ``theta`` at the first symbol after acquisition is the same in both (1.31 degrees rms, 122 channels beyond 4 degrees), since acquisition did not change. The two channels still lost (seeds 7,927 and 8,697, 256-QAM at 4.0 and 4.8 Msym/s and 14.375 Msps) lock early and decide one and four symbols wrong after symbol 1,500, each at a timing excursion of 0.032 to 0.038 symbol against 0.009 to 0.015 rms from symbol 1,025 on. Release 1.2 loses them the same way, and so does seed 38,267 among seeds 30,001 to 40,000. The stage shows in the decisions of symbols 513 to 768, which the outer-ring steering and the skipped symbols leave noisier in some channels, but not in the lock. The finding's three channels, run with their own parameters and 150 data seeds each at ``DSP_WIDTH`` 10 and 14, all lock in release 1.2 (latest 937), so their data must differ from these draws.
+
+With the settled timing loop the first form of the stage, which held the gain on every doubtful symbol, lost one other channel of the 40,000, seed 18,692 (256-QAM, ``INCREMENT`` 0xA90F at 14.375 Msps, 1,062 LSB, -99 ppm), which release 1.2 locks. Acquisition leaves its gain 7.4 % high with ``theta`` 1.6 degrees off. Then most points beyond the fourth level lie a quarter of the spacing or more from their decision, about 80 % of the stage's symbols are doubtful, and the inner points that remain read the gain about right, because only those whose noise pulls them back inside the bound are used. The gain stays 7 % high through the stage, ``theta`` wanders 5 degrees either way, and the channel never locks at widths 10 and 14. Release 1.3 therefore holds the 256-QAM gain only for a symbol outside the grid. Its stage bound for the carrier is unchanged. A bound of three eighths of the spacing for both loops, or of half of it for both, locks seed 18,692 but loses one other draw each (27,098 and 21,544) in the 40,000.
 
 Repeated samples in acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

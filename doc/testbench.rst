@@ -457,9 +457,9 @@ On release 1.2's RTL (commit 9917087), whose settled timing loop keeps ``kp`` 3 
 
 On the present RTL the test passes. In a trial with a pause of 3,000 cycles the channels were judged to symbols 3,208 to 3,212 of about 3,230.
 
-Hand-over draw. The ``handover_draw`` test drives the case of that name from reset in line mode A and judges every channel as ``weak_draw`` does. Channels 0 to 6 are the reference model's drawn channels (reference model note, Drawn channels) with seeds 2442, 4492, 9915, 15369, 18720, 31851 and 37020, with their data and noise. These are the draws of 40,000 at ``DSP_WIDTH`` 10 that the algorithm without the hand-over stage locks after symbol 1,500 or never, because acquisition leaves ``theta`` or the gain a few percent off at symbol 512 and the decision-directed loops then hold a false zero (DFTX interface, Carrier recovery). Channel 7 is a channel of the same form at 7.15 Msym/s (``INCREMENT`` 0xFEAA), 927 LSB, 38 degrees, -45 Hz, -14 ppm and timing phase 0.344, drawn for the case's length. The case is 42,000 core cycles long, as long as the drawn samples of channel 1 reach, so the three channels at 3/5 of the full sample rate end near symbol 1,500, and for them the test judges the alignment and the decisions up to there. ``INCREMENT`` and ``RECIPROCAL`` take each channel's first two samples. In the reference model at ``DSP_WIDTH`` 12 every channel locks by symbol 605 (``tests/cases/handover_draw.txt``).
+Hand-over draw. The ``handover_draw`` test drives the case of that name from reset in line mode A and judges every channel as ``weak_draw`` does. Its channels are the reference model's drawn channels (reference model note, Drawn channels) with their data and noise. Channels 0 to 6 are seeds 2442, 4492, 9915, 15369, 18720, 31851 and 37020, the draws of 40,000 at ``DSP_WIDTH`` 10 that the algorithm without the hand-over stage locks after symbol 1,500 or never, because acquisition leaves ``theta`` or the gain a few percent off at symbol 512 and the decision-directed loops then hold a false zero (DFTX interface, Carrier recovery). Channel 7 is seed 18692, which acquisition leaves with the gain 7 % high, and which the first form of the stage, holding the gain on every symbol a quarter of the level spacing from its decision, never locks. The case is 42,000 core cycles long, as long as the drawn samples of channel 1 reach, so the three channels at 3/5 of the full sample rate end near symbol 1,500, and for them the test judges the alignment and the decisions up to there. ``INCREMENT`` and ``RECIPROCAL`` take each channel's first two samples. In the reference model at ``DSP_WIDTH`` 12 every channel locks by symbol 1,078 (``tests/cases/handover_draw.txt``).
 
-On release 1.2's RTL (commit 9917087) with the present bench, ``+test=handover_draw`` ends with these lines:
+With the present bench, ``+test=handover_draw`` ends on release 1.2's RTL (commit 9917087) with these lines:
 
 ::
 
@@ -472,7 +472,15 @@ On release 1.2's RTL (commit 9917087) with the present bench, ``+test=handover_d
    [367288.369 ns] ERROR channel 5 is not locked at the end of the run
    BENCH FAIL: 7 errors
 
-Channels 3, 4 and 5 align early there and lose the alignment, and channel 6 aligns at symbol 1,425. On the present RTL every channel aligns by symbol 604 and the test passes in 42,237 core cycles (1.2 s alone).
+Channels 3, 4 and 5 align early there and lose the alignment, and channel 6 aligns at symbol 1,425. On the RTL with the first form of the stage (commit fddd495) it ends with:
+
+::
+
+   [332869.980 ns] ERROR channel 7 not aligned 1533 symbols after its reset or restart
+   [367288.369 ns] ERROR channel 7 is not locked at the end of the run
+   BENCH FAIL: 2 errors
+
+On the present RTL every channel aligns, channel 0 last at symbol 1,072, and the test passes in 42,237 core cycles (1.8 s alone).
 
 Words in a locked channel's slot. From lock on, the interface note (section Carrier recovery) requires every decision to be correct except for the symbols whose six-sample history holds a repeated sample, that is a configuration word or dropped word in the channel's slot within its last six samples. ``slot_words`` judges exactly that. A symbol interpolant formed at channel step ``n`` lies at ``n - 3 + t`` with ``t`` from 0 to 1, and its history holds the samples of steps ``n - 5`` to ``n``. A repeat at step ``m`` therefore reaches the interpolants that lie from ``m - 3`` to ``m + 3``, six samples. On generated channels the bench knows where the centre of each sent symbol falls in the channel's steps, and it excuses a wrong symbol only when that centre lies in such a span, widened by 0.05 symbol on each side for the timing error, which the ports do not show. In the reference model, replayed on the test's bus words with the Gardner errors over repeated samples left out (see below), every locked channel's symbol interpolants stay within 0.03 symbol of their median place, and within 0.053 symbol with those errors taken. Every other wrong symbol after the acquisition window fails, and its ERROR line gives the symbols from the latest repeat before it.
 
@@ -758,8 +766,8 @@ The tests:
      - Every channel locked by symbol 1,500 and correct from then on, turn searched, every channel judged to within 32 symbols of its last word. Fails on release 1.2's RTL (channels 3, 4 and 5)
      - Settled timing loop at the reset gains against the Gardner self-noise of 256-QAM (interface note, Carrier recovery)
    * - ``handover_draw``
-     - Hand-over-draw case in line mode A, seven 256-QAM channels drawn within the input conditions by the model's drawn-channel sweep and one at 7.15 Msym/s, no packets added, 42,000 core cycles
-     - Every channel locked by symbol 1,500 and correct from then on, turn searched. Fails on release 1.2's RTL (channels 0, 2, 3, 4 and 5)
+     - Hand-over-draw case in line mode A, eight 256-QAM channels drawn within the input conditions by the model's drawn-channel sweep, no packets added, 42,000 core cycles
+     - Every channel locked by symbol 1,500 and correct from then on, turn searched. Fails on release 1.2's RTL (channels 0, 2, 3, 4 and 5) and on the first form of the hand-over stage (channel 7)
      - Carrier hand-over from the steering to the decision-directed loops (interface note, Carrier recovery; R7.1)
    * - ``slot_words``
      - Eight generated 256-QAM channels at eight rates, 920 or 1,130 LSB, 76 to 100 Hz and 99 ppm off. After acquisition a line set of 17 words in consecutive cycles, then at least 30 groups of two or three unchanged rate-register writes in each channel's slot, every 100 symbols or more, placed for the largest timing kick

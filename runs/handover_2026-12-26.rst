@@ -131,7 +131,7 @@ A synthesis of ``carrier_recovery`` alone at ``DSP_WIDTH`` 10 (yosys with slang,
 Bench test
 ----------
 
-The scratch check above became the standing test ``handover_draw`` in the ``acquisition`` run. ``model/cases.py`` builds its case from the drawn sweep's own samples for seeds 2442 to 37020 (the draw of 2,500 symbols, cut to the case's 42,000 core cycles) and a channel at 0xFEAA, 927 LSB, 38 degrees, -45 Hz, -14 ppm, drawn for the case's length. The bench was built with Verilator (``--output-split 20000``) once on the RTL of commit 9917087 (release 1.2) and once on the present RTL, each with the present testbench and cases:
+The scratch check above became the standing test ``handover_draw`` in the ``acquisition`` run. ``model/cases.py`` builds its case from the drawn sweep's own samples for seeds 2442 to 37020 (the draw of 2,500 symbols, cut to the case's 42,000 core cycles) and, in its first form, a channel at 0xFEAA, 927 LSB, 38 degrees, -45 Hz, -14 ppm, drawn for the case's length (replaced by seed 18692 below). The results in this section are those of the first form. The bench was built with Verilator (``--output-split 20000``) once on the RTL of commit 9917087 (release 1.2) and once on the present RTL, each with the present testbench and cases:
 
 ::
 
@@ -154,6 +154,62 @@ The scratch check above became the standing test ``handover_draw`` in the ``acqu
      - 0: 604, 1: 336, 2: 571, 3: 175, 4: 211, 5: 167, 6: 554, 7: 555
 
 ``+test=acquisition +seed=3`` with all five tests passed on the present RTL in 8.3 s.
+
+Gain held only outside the grid
+-------------------------------
+
+``make model-drawn`` on the model with all four fixes of release 1.3 (commit fddd495) lost one channel of the 40,000 at ``DSP_WIDTH`` 10, a draw that release 1.2 locks:
+
+::
+
+    seed 18692: 256-QAM INCREMENT 0xA90F (4.747 Msym/s at 14.375 Msps), 1062 LSB, 42.57 deg, +20.7 Hz, -99.0 ppm,
+    timing phase 0.6708, DSP_WIDTH 10: never, theta +1.6 deg at symbol 513, decision distance 120 LSB rms over 513 to 768
+
+With ``--set HANDOVER_STAGE=0`` it locks at widths 10, 12 and 14 (at symbol 510 at width 10), and with the stage it does not lock at 10 and 14 (1,901 at 12). The trace shows the gain 7.4 % above its settled value at symbol 513 (2.105 against 1.96) and ``theta`` 1.6 degrees off. Through the stage 70 to 94 % of the symbols in each block of 100 are doubtful, and the mean gain error of the others is -26 to +10 LSB, so the gain stays between 2.09 and 2.11 up to symbol 1,024 while ``theta`` wanders from +5.5 to -5.6 degrees. A point of a gain 7 % high lies about 0.07 times its level off, so every point beyond the fourth level is doubtful, and of the inner points only those whose noise pulls them back within the bound are used, which leaves the mean error near 0.
+
+Trials, each on the eight draws at widths 10 and 14 and then on 40,000 drawn channels at width 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (``--set``)
+     - Eight draws, widths 10 and 14
+     - 40,000 drawn, width 10
+     - Pull-in table, lost of 1,400
+   * - First form of the stage (``GAIN_DOUBT_256=64``, as in fddd495)
+     - 18692 lost at both widths
+     - 1 lost (18692)
+     - 55
+   * - Doubt bound 96 for both loops (``DOUBT_256=96``)
+     - all locked
+     - 1 lost (27098)
+     - 106
+   * - Doubt bound 128 for both loops (``DOUBT_256=128``)
+     - all locked
+     - 1 lost (21544, ``theta`` 6.2 degrees off at 513)
+     - 51
+   * - Gain held only outside the grid (``GAIN_DOUBT_256=128``), carrier bound 64
+     - all locked, latest 1,181
+     - 0 lost, median 275, latest 1,207 (644 s with 12 processes)
+     - 45
+   * - Release 1.2 (``HANDOVER_STAGE=0``)
+     -
+     - 10 lost (before the settled timing loop)
+     - 116
+
+The last trial went into the model and the RTL (commit b00a6e9): the slicer registers a second flag at C4, set for a 256-QAM symbol outside the grid on an axis and equal to the doubt flag for 64-QAM, and the carrier ring's gain hold takes it. The carrier's doubt flag is unchanged. On that model:
+
+::
+
+    python3 model/drawn_sweep.py --out build/model/drawn_gain128 --count 40000 --processes 12    # 0 of 40,000 lost
+    python3 model/drawn_sweep.py --out build/model/drawn_gain128_w14 --count 10000 --dsp-width 14 --processes 10   # 0 of 10,000, latest 1,073
+    make model-replay          # 16 of 16, latest 1,181; with --set GAIN_DOUBT_256=64 seed 18692 fails at 10 and 14
+    make model-check           # 24 channels, 0 failed
+    make model-settled         # 0 of 8 replays with a wrong settled decision
+    python3 model/pullin_sweep.py --out ... --processes 4     # 45 of 1,400 (make model-pullin)
+    make cases                 # model columns of handover_draw, loop_gains, mixed, settled_draw and weak_draw
+
+``handover_draw`` now carries seed 18692 as channel 7 in place of a channel at 0xFEAA that no RTL lost. With the present bench and cases, on release 1.2's RTL it fails as above (7 errors, channel 7 aligns), on the RTL of fddd495 it fails on channel 7 alone (not aligned 1,533 symbols after the reset, 2 errors), and on the RTL of b00a6e9 it passes, with channel 0 aligned last at symbol 1,072 (604 on fddd495). The twelve bench runs pass on b00a6e9, built with Verilator as above.
 
 Not done
 --------
