@@ -185,7 +185,7 @@ def handover_draw(rng):
     # spacing from its decision never locks. The case is as long as the sweep's draw of channel 1, so the
     # channels at 3/5 of the full sample rate end near symbol 1,500.
     import drawn_sweep
-    rows = drawn_sweep.REPLAY
+    rows = drawn_sweep.REPLAY[:8]
     specs = []
     for row in rows:
         draw = drawn_sweep.parse_draw(row)

@@ -22,7 +22,9 @@ DEMODULATOR = None
 # Draws of the sweep that release 1.2 locked after symbol 1,500 or never, through a false lock
 # after the hand-over to tracking (seeds 1 to 40,000 at DSP_WIDTH 10), and the draw that a hand-over
 # stage whose doubt bound is a quarter of the 256-QAM level spacing loses (seed 18692, the gain 7 %
-# high at symbol 513). Fields: constellation,
+# high at symbol 513). The last, seed 46224 (theta 4.9 degrees off at symbol 513), is lost by release
+# 1.3's stage and locked by release 1.2 and by the first form of the stage: it is an open miss, and
+# make model-replay fails on it. Fields: constellation,
 # INCREMENT, sample rate as a fraction of 14.375 Msps, carrier phase (degrees), offset (Hz),
 # symbol rate offset (ppm), level (LSB), timing phase (symbol), seed of the data and noise.
 REPLAY = [
@@ -34,6 +36,7 @@ REPLAY = [
     "256,0xF497,16,23,293.34,-55.5,+45.9,924,0.9156,31851",
     "256,0xBC42,1,1,64.94,-49.9,+20.1,1063,0.7494,37020",
     "256,0xA90F,1,1,42.57,+20.7,-99.0,1062,0.6708,18692",
+    "256,0xFB5F,1,1,252.37,+91.2,+29.5,955,0.3617,46224",
 ]
 
 
