@@ -211,6 +211,18 @@ The last trial went into the model and the RTL (commit b00a6e9): the slicer regi
 
 ``handover_draw`` now carries seed 18692 as channel 7 in place of a channel at 0xFEAA that no RTL lost. With the present bench and cases, on release 1.2's RTL it fails as above (7 errors, channel 7 aligns), on the RTL of fddd495 it fails on channel 7 alone (not aligned 1,533 symbols after the reset, 2 errors), and on the RTL of b00a6e9 it passes, with channel 0 aligned last at symbol 1,072 (604 on fddd495). The twelve bench runs pass on b00a6e9, built with Verilator as above.
 
+Seeds 40,001 to 80,000
+----------------------
+
+::
+
+    python3 model/drawn_sweep.py --out build/model/drawn_1.3_40k_80k --first 40001 --count 40000 --processes 10
+    python3 model/drawn_sweep.py --out build/model/drawn_form64_40k_80k --first 40001 --count 40000 --processes 6 --set GAIN_DOUBT_256=64
+
+Release 1.3's model lost one channel, seed 46224 (256-QAM, ``INCREMENT`` 0xFB5F at 14.375 Msps, 955 LSB, 252.37 degrees, +91.2 Hz, +29.5 ppm), with ``theta`` 4.9 degrees off at symbol 513: never locked at widths 10 and 12, locked at 14. Median lock 276, latest 1,152 for the others. The first form of the stage (``GAIN_DOUBT_256=64``) locked all 40,000 (latest 1,152), and so do release 1.2 (``HANDOVER_STAGE=0``) and the first form on seed 46224 at widths 10, 12 and 14. Over seeds 1 to 80,000 each form of the stage therefore loses one channel. A trial that let a doubtful symbol move the gain when its offsets on the two axes point the same way from the origin (``theta`` turns them opposite ways) still lost seed 46224 at one width and was not taken further.
+
+Seed 46224 is in ``make model-replay``'s list, which now fails on it at ``DSP_WIDTH`` 10. In a scratch copy of ``handover_draw`` with it as channel 7 (channels 0 to 6 the list's seeds 4492 to 18692), the RTL of b00a6e9 locked it at symbol 217 on the bus and the test passed, so no bench test carries it.
+
 Not done
 --------
 

@@ -108,23 +108,20 @@ Each run is recorded in `runs/`.
 
 ## Open items
 
-- Release 1.2's worst setup path is a reset recovery path, +0.49 ns at the slow corner, into `u_timing.u_filter.nominal_t7[5]`, a register that the functional ECO added. Its reset runs through fourteen buffers, six of them `sg13g2_buf_1` fanout buffers of the functional ECO that moved with the re-placed registers (runs/, Release 1.2, run 34).
 - `write_timing_model` writes tables for clock-to-output edges that no path reaches and fills them from values that it never set. This stands in `signoff/pending` as a row of the own views check whose reason starts with 'tool:'. The views build drops those tables, and `make views-edges` checks every remaining table against flat timing.
 - The spare clusters are sized for the R6.1 timing acquisition change from a module-level synthesis estimate of about 18 cells. The change itself was not written as a patch netlist or tried on the spares. In the west SRAM channel the legalizer put the flip-flops of five clusters 64 to 166 um from their cluster's centre, where free sites are short.
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
 - Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2). A model trial of a changed acquisition schedule, `ki + 2` held to symbol 1,024 while `kp` steps up every 128 symbols, loses 5 of the sweep's 9,216 channels against 249, none of them new. The form first proposed, `ki + 2` only to symbol 512, added new losses. The five channels still lost are 0.08 to 0.10 symbol off at symbol 384 and reach symbol 1,025 with the integrator wound up the other way, so the loop at a `kp` of 6 or 7 rings past symbol 1,500. With `kp` held at 4 to symbol 1,024 the model locks all 9,216, but loses one other draw of R6.1 (seed 28, start phase 4) by a carrier loss that was not traced. The review's 40 draws of R6.1 could not be produced by a committed script (the trial used seeds 1 to 40 at start phase 15 instead), and the RTL is not changed (runs/, Model trial of R6.1).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
-- Releases 1.0 to 1.2 lose about one channel in 6,000 drawn within the input conditions at the hand-over from acquisition to tracking, and the `reset_early` case of release 1.0 passes on later RTL only because the data at the hand-over changed. The source RTL mends it with a hand-over stage (Design review, R7.1 and R8.3). The model's sweep of 30,000 drawn channels was run with the hand-over stage but before the settled timing loop, and lost two channels to timing excursions that the settled loop is for. It was not repeated on the merged model, and no bench test replays the failing draws yet.
+- Releases 1.0 to 1.2 lose about one channel in 6,000 drawn within the input conditions at the hand-over from acquisition to tracking (Design review, R7.1 and R8.3). Release 1.3's hand-over stage locks all of seeds 1 to 40,000 of the reference model's drawn channels at `DSP_WIDTH` 10 and all of seeds 1 to 10,000 at 14, but loses seed 46,224 of seeds 40,001 to 80,000 (256-QAM, 7.06 Msym/s, `theta` 4.9 degrees off at symbol 513), which release 1.2 and the stage's first form lock. That form lost seed 18,692 of the first 40,000 and none of the second. `make model-replay` fails on seed 46,224 at `DSP_WIDTH` 10, and the interface's lock bound of 1,500 symbols is therefore not met by about one drawn channel in 80,000 in the model (reference model note, Drawn channels). No bench test carries seed 46,224: on the bus, in a scratch copy of `handover_draw` with it as channel 7, the RTL locks it at symbol 217, since its first symbols step at the reset `INCREMENT` there and its timing starts elsewhere (runs/, Carrier hand-over stage).
 - A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The release sign-off of release 1.2 (run 38) did not run the kit's extra DRC rules (`note: the kit's extra rules were not run: this is a release of over 10,000 cells`). They ran and passed in run 36 on the same files, and in run 39 on a GDS that differs from them only in its date fields.
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
 - The hand-off packages of releases 1.0 and 1.1 first handed over (runs 20 and 33) carry `line_clk_out` tables for edges that no path reaches (the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc), which `write_timing_model` fills with values it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. Their clock-to-output tables also keep the constraints' 20 fF output load, which a chip's timer counts again, so they are pessimistic by up to 0.11 ns on the frame bus, 25 ps on `scan_out` and 12 ps on `line_clk_out` at the slow corner. `make views` now keeps only the tables of edges that the flat analysis reaches, writes the tables with the outputs unloaded, and checks every clock-to-output table against the flat analysis at the port's own capacitance (DFTX integration notes, Liberty timing views). Packages of both releases with these views were collected from run 39 at commit 52cd4a6, with the same layouts. A chip that took the first packages must take their views again (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
-- Release 1.3's RTL has not been laid out. Its changes add about 25 flops to the timing ring, two latches and about a dozen flops to the line multiplexer and its control, and a few gates to the carrier ring. Module-level synthesis puts the worst new path, into the timing loop filter's T6 shift registers, at 5.34 ns unplaced at the slow corner, against 4.13 ns before. Placed timing of the whole change has not been seen.
 - The testbench's twelve runs take 43 s together, over the 40 s that the sign-off asks for, mostly in `stopped_references` with its two sweeps of returning references. The gate-level runs of the sign-off will take longer by the same share.
 - The switchover simulation's sweeps step the returns in 5 ns and find 1 of the bench's 43 failing steps of the second sequence. On release 1.0's routed netlist, whose line multiplexer releases 1.1 and 1.2 keep, they fail 123 of 138 and 84 of 91 steps, with a shortest high phase of 1.234 ns, at the slow corner's delays (`make sim-switchover` with that netlist and SDF). The run prints no reason for each failing step, and those reasons were not read. Its payload errors come from comparing that netlist with the present RTL.
-- The specification's Spare cells section still gives release 1.2's totals (99 clusters, 1,091 cells). Run 40's flow placed 100 clusters and 1,102 cells. `make paths` now reports the gate latches' borrowing path (0.000 ns) as the worst setup slack, which hides the worst flip-flop path. The sign-off's record check will fail on a new layout until `runs/signoff.csv` is written again with `--record`. The gate latches' hold margin is about 0.11 ns at the fast corner (run 40).
 - `make model-low-level` (694 LSB, outside the input conditions) loses 683 of 2,808 channels on the present model against 594 on release 1.2's.
 - The reference model note's table of repeated samples in acquisition (7 channels not locked, median 466) and its figure for words every 200 symbols (locks within 527) do not match the model of release 1.2 or later, which gives 477 for the latter. They were not corrected.
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
