@@ -434,7 +434,7 @@ On release 1.2's layout (``make eco2-view-changes`` in run 39, views of both rel
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.3 holds 100 clusters of spare cells (1,102 cells) for fixes in the metal layers alone (DFTX block specification, Spare cells). Each cluster of the grid holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, two ``sg13g2_inv_1`` and the ``sg13g2_tielo`` that holds their inputs. The ``filter`` cluster beside the timing loop filter, at about (875, 368) um, holds six NAND2, four NOR2 and two inverters. ``spares.txt`` in the package (``build/flow/spares.txt``) lists every spare with its cluster, name, master and placed centre in um. Every logic cell is within 110 um of a cluster's placed centre.
+Release 1.3 holds 100 clusters of spare cells (1,102 cells) for fixes in the metal layers alone (DFTX block specification, Spare cells). Each cluster of the grid holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, two ``sg13g2_inv_1`` and the ``sg13g2_tielo`` that holds their inputs. The ``filter`` cluster beside the timing loop filter, at about (880, 365) um, holds six NAND2, four NOR2 and two inverters. ``spares.txt`` in the package (``build/flow/spares.txt``) lists every spare with its cluster, name, master and placed centre in um. Every logic cell is within 110 um of a cluster's placed centre.
 
 A metal-only change is written as a patch netlist, which is one Verilog module of kit cells whose nets carry the database's names:
 
