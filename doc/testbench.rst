@@ -956,6 +956,8 @@ On the RTL with steering from the first symbol of acquisition, the present bench
 
 With the switch timing checks (see Switch timing) the mutant check catches 27 of 30 in the general draw and 18 of 20 in the control draw. ``quiet_a`` cycling through 1 fails ``mode_b``, the hold counter without reset fails ``stopped_references`` and the hold that restarts every 16 cycles fails ``reset +seed=1``. The five survivors are those in the table.
 
+On release 1.3's RTL (commit b00a6e9, run 44), with the gain of the hand-over stage held only outside the grid and ``handover_draw`` added, the mutant check catches 27 of 30 in the general draw and 17 of 20 in the control draw. The sixth survivor, the timing ring's slip block end inverted, was caught on the RTL of commit fddd495, whose stage held the gain on every doubtful symbol; which run caught it there was not read. No test for it has been written, so it is listed as not caught rather than as equivalent.
+
 .. list-table::
    :header-rows: 1
 
@@ -969,5 +971,7 @@ With the switch timing checks (see Switch timing) the mutant check catches 27 of
      - The count holds only while it is 16 or more, and setting bit 2 keeps it there. Only the test for a count below 16 reads it, so the mutant is equivalent. The sign-off's proof does not settle it in its time.
    * - One stage of the timing ring's loaded flag without reset
      - Stages 2 to 7 take the stage before them, which reset holds low, and the synchronized core reset stays low for at least one core edge after any ``rst_n`` pulse. Such a stage is therefore low when reset ends, and the mutant is equivalent. Since the fix of R5.3 the first stage holds its own value, so it must be reset. In a copy of the RTL without the reset of every stage, ``reset +seed=1`` failed (channels 2 and 3 not locked after the third reset). The sign-off's mutant gave the same locks as the unchanged RTL in that run, so it is taken to be one of stages 2 to 7, which the report does not name.
+   * - Timing ring's slip block end inverted
+     - Not equivalent. A channel may then slip on the first symbol of the slip window whose running sum is positive, rather than at the end of a block of 64, and the timing loop then pulls in from there. Every channel of the twelve runs still locks within 1,500 symbols, and no check of the bench reads when or whether a channel slipped.
    * - Settings capture inverted for the pending mode
      - It differs only when a second set reaches the line side in the two or three line cycles between its data and its request, just before a frame start. The bench cannot place a write that precisely from the ports.

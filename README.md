@@ -1,10 +1,31 @@
 # DFTX: 8-channel QAM demodulator and fiber framer
 
-DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s each) from a time-multiplexed sample bus and frames the decided symbols for the optical serializer of a cable headend's digital-forward chip. It is one flat block in IHP SG13G2 with a 115 MHz core, about 43,500 logic cells and eight two-port 512x16 SRAMs, and one layout serves line mode A (78.125 MHz line clock), line mode B (61.44 MHz) and scan shift.
+DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s each) from a time-multiplexed sample bus and frames the decided symbols for the optical serializer of a cable headend's digital-forward chip. It is one flat block in IHP SG13G2 with a 115 MHz core, about 44,100 logic cells and eight two-port 512x16 SRAMs, and one layout serves line mode A (78.125 MHz line clock), line mode B (61.44 MHz) and scan shift.
 
-![Routed layout of run 20: cell density in grey, demodulator in the west half, SRAM cluster in the north-east, drawn by flow/image.tcl](runs/images/final_run20.png)
+**Release 1.3.** This is release 1.3 of the DFTX block, at commit RELEASE_COMMIT: a new run of the whole flow from the RTL, not an ECO. Its RTL is release 1.2's with release 1.1's patches merged into `rtl/` and the testbench, and with the mends of design review R8.1 to R8.4 (Design review, Open items of release 1.2):
 
-**Release 1.3, in progress.** The source tree holds the RTL of release 1.3, which has not been laid out or signed off yet. It is release 1.2's RTL with release 1.1's patches merged into `rtl/` and the testbench, and with the fixes of design review R8.1 to R8.4 (Design review, Open items of release 1.2): a line clock multiplexer whose side clears and select changes can no longer cut a phase or open both sides, a timing loop that ignores the Gardner error of interpolants over a repeated sample, a carrier hand-over stage over symbols 513 to 1,024 (R7.1), and a settled timing loop narrowed in two steps. R8.1, R8.2 and R8.4 each have a bench test that fails on release 1.2's RTL and passes now. R8.3 has model checks that fail on release 1.2's algorithm (`make model-replay` and `make model-drawn`), but no bench test yet. Release 1.3 will be a new run of the whole flow, which now ends with the spare cells of the specification, and `make signoff` builds and signs off that one configuration. The new flow ran once to GDS on this RTL with the multiplexer fix alone (run 40: worst flip-flop setup +0.486 ns, hold +0.101 ns, own spare, antenna, physical and path checks passing, no sign-off), and once to global routing on the whole RTL (run 41: setup -0.107 ns before detailed routing, no overflow). The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
+- R8.1: each side of the line clock multiplexer reaches its clock gate through a latch that is open in that reference's low phase, so a side clear can no longer cut a phase, and a new `LINE_MODE` reaches the multiplexer only once the previous switch has finished. Bench tests `ref_return` and `pending_return` (run `stopped_references`).
+- R8.2: the timing loop takes the Gardner error as 0 for a symbol whose own, mid-point or previous interpolant was formed over a repeated sample. Bench test `slot_words` (run `configuration`).
+- R8.3 and R7.1: a carrier hand-over stage over symbols 513 to 1,024, in which the outer ring keeps steering against its corner, doubtful decisions leave `f` and `theta` alone, and a 256-QAM symbol outside the grid leaves the gain alone. Bench test `handover_draw` (run `acquisition`).
+- R8.4: the settled timing loop narrows in two steps, from symbols 1,025 and 2,049. Bench test `settled_draw` (run `acquisition`).
+
+Each bench test fails on release 1.2's RTL (commit 9917087) and passes on release 1.3's. The flow now ends with the spare cells of the specification, after the two repair rounds on the routed database. RUN45_SENTENCE Run 44 built the same flow inputs in the working build (`make final` at commit b00a6e9) and gave every check but drc, lvs and faults passing in `signoff run signoff/dftx.toml --record`, which wrote `runs/signoff.csv`. RELEASE_SENTENCE The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
+
+![Routed layout of run 44, release 1.3: cell density in grey, SRAMs in green, spare cells in blue, drawn by flow/image.tcl](runs/images/final_run44.png)
+
+Release 1.3 against release 1.2 (run 44 the working build with `signoff run --record`, run 45 the clean clone's `make signoff`; release 1.2 from runs 36 to 39):
+
+| Target | Limit | Release 1.2 (runs 36 to 39) | Release 1.3 (runs 44 and 45) |
+|---|---|---|---|
+| Setup, worst | 0, goal +0.15 ns | +0.492 ns (a reset recovery path) | 0.000 ns in the sign-off, which is the gate latches' borrowing in every mode; worst path to a flip-flop or SRAM +0.593 ns (`make paths`, line_a and line_b, slow corner) |
+| Hold, worst | 0, goal +0.05 ns | +0.098 ns | +0.097 ns (sign-off) |
+| Logic cells, synthesis | about 32,000 planned, 64,000 ceiling | 43,535 | 44,122 (`DSP_WIDTH` 10) |
+| Cell area, wire length | (reported) | 908,780 um2, 2,119.2 mm | 912,021 um2, 2,071.7 mm |
+| Power | (reported) | 79.64 mW | 79.88 mW |
+| Spares | about 1 to 2% of the logic cells, within about 100 um | 99 clusters, 1,091 cells | 100 clusters, 1,102 cells, 2.1% of the logic cells, every logic cell within 101.5 um of a cluster |
+| Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30, 14 of 20 | 12 runs; 100%, 99.18%; 27 of 30, 16 of 20 | 12 runs with the four new tests, 30.0 s of runs; 100%, 98.48%; 27 of 30, 17 of 20 |
+| Samples per core cycle, symbols per 1,000 core cycles | 1.0, 495 | 1.0000, 497.44 | 1.0000, 497.44 |
+RUN45_ROWS
 
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
@@ -69,11 +90,11 @@ Release 1.2 against release 1.1 (run 39 the clean clone's `make signoff` at comm
 | Hand-off package | every file as its manifest gives it | 23 files, 513.7 MB | 24 files with `view_changes.rst` and `spares.txt`, 516.4 MB, checks pass (`make eco2-handoff`, run 39) |
 | Metal-only change trial | frozen `base_layers`, equiv, routing, antenna, DRC, LVS | | passes: 0 cells added, moved or removed, 4 nets routed again; frozen, equiv, routing, antenna, DRC (extra rules included), LVS and slack pass (run 37) |
 
-RTL freeze of releases 1.0 to 1.2 stands at commit 9263373, whose RTL runs 19 to 21 use, with release 1.1's patches on top. The RTL of release 1.3 is not frozen. Its changes each have a failing bench test on release 1.2's RTL (Design review, Open items of release 1.2).
+RTL freeze of releases 1.0 to 1.2 stands at commit 9263373, whose RTL runs 19 to 21 use, with release 1.1's patches on top. The RTL of release 1.3 is frozen at commit b00a6e9, whose RTL runs 44 and 45 use. Its changes each have a failing bench test on release 1.2's RTL (Design review, Open items of release 1.2).
 
-## Targets and measured results
+## Targets and measured results of release 1.0
 
-Routed figures come from run 20 in `runs/`, `make signoff` from a clean clone at commit bdc92d4 (RTL of 9263373), on the sign-off's extracted parasitics (maximum RC at the slow corner, minimum RC at the fast one).
+Release 1.3's figures are in its table above and in `runs/`. The table below is release 1.0's. Routed figures come from run 20 in `runs/`, `make signoff` from a clean clone at commit bdc92d4 (RTL of 9263373), on the sign-off's extracted parasitics (maximum RC at the slow corner, minimum RC at the fast one).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -110,7 +131,7 @@ Each run is recorded in `runs/`.
 
 - `write_timing_model` writes tables for clock-to-output edges that no path reaches and fills them from values that it never set. This stands in `signoff/pending` as a row of the own views check whose reason starts with 'tool:'. The views build drops those tables, and `make views-edges` checks every remaining table against flat timing.
 - The spare clusters are sized for the R6.1 timing acquisition change from a module-level synthesis estimate of about 18 cells. The change itself was not written as a patch netlist or tried on the spares. In the west SRAM channel the legalizer put the flip-flops of five clusters 64 to 166 um from their cluster's centre, where free sites are short.
-- Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Four of the control draw survive (DFTX testbench, Mutants not caught).
+- Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Three of the control draw survive in release 1.3 (run 44): 104 and 105, as in release 1.2 (DFTX testbench, Mutants not caught), and 91, the timing ring's slip block end inverted, which the bench caught on the RTL before the gain hold moved to the grid's edge (commit fddd495) and no longer catches. With it inverted a channel can slip on the first symbol whose running sum is positive instead of at the end of a block of 64, and every channel of the twelve runs still locks within 1,500 symbols. No better test for it has been written yet.
 - Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2). A model trial of a changed acquisition schedule, `ki + 2` held to symbol 1,024 while `kp` steps up every 128 symbols, loses 5 of the sweep's 9,216 channels against 249, none of them new. The form first proposed, `ki + 2` only to symbol 512, added new losses. The five channels still lost are 0.08 to 0.10 symbol off at symbol 384 and reach symbol 1,025 with the integrator wound up the other way, so the loop at a `kp` of 6 or 7 rings past symbol 1,500. With `kp` held at 4 to symbol 1,024 the model locks all 9,216, but loses one other draw of R6.1 (seed 28, start phase 4) by a carrier loss that was not traced. The review's 40 draws of R6.1 could not be produced by a committed script (the trial used seeds 1 to 40 at start phase 15 instead), and the RTL is not changed (runs/, Model trial of R6.1).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
 - Releases 1.0 to 1.2 lose about one channel in 6,000 drawn within the input conditions at the hand-over from acquisition to tracking (Design review, R7.1 and R8.3). Release 1.3's hand-over stage locks all of seeds 1 to 40,000 of the reference model's drawn channels at `DSP_WIDTH` 10 and all of seeds 1 to 10,000 at 14, but loses seed 46,224 of seeds 40,001 to 80,000 (256-QAM, 7.06 Msym/s, `theta` 4.9 degrees off at symbol 513), which release 1.2 and the stage's first form lock. That form lost seed 18,692 of the first 40,000 and none of the second. `make model-replay` fails on seed 46,224 at `DSP_WIDTH` 10, and the interface's lock bound of 1,500 symbols is therefore not met by about one drawn channel in 80,000 in the model (reference model note, Drawn channels). No bench test carries seed 46,224: on the bus, in a scratch copy of `handover_draw` with it as channel 7, the RTL locks it at symbol 217, since its first symbols step at the reset `INCREMENT` there and its timing starts elsewhere (runs/, Carrier hand-over stage).
@@ -120,9 +141,9 @@ Each run is recorded in `runs/`.
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
 - The hand-off packages of releases 1.0 and 1.1 first handed over (runs 20 and 33) carry `line_clk_out` tables for edges that no path reaches (the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc), which `write_timing_model` fills with values it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. Their clock-to-output tables also keep the constraints' 20 fF output load, which a chip's timer counts again, so they are pessimistic by up to 0.11 ns on the frame bus, 25 ps on `scan_out` and 12 ps on `line_clk_out` at the slow corner. `make views` now keeps only the tables of edges that the flat analysis reaches, writes the tables with the outputs unloaded, and checks every clock-to-output table against the flat analysis at the port's own capacitance (DFTX integration notes, Liberty timing views). Packages of both releases with these views were collected from run 39 at commit 52cd4a6, with the same layouts. A chip that took the first packages must take their views again (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
-- The testbench's twelve runs take 43 s together, over the 40 s that the sign-off asks for, mostly in `stopped_references` with its two sweeps of returning references. The gate-level runs of the sign-off will take longer by the same share.
+- The testbench's twelve runs took 30.0 s in the sign-off's bench check of run 44, within its 40 s, with `handover_draw` added to `acquisition`. On a machine under load they took 40 to 53 s before (DFTX testbench, Run times).
 - The switchover simulation's sweeps step the returns in 5 ns and find 1 of the bench's 43 failing steps of the second sequence. On release 1.0's routed netlist, whose line multiplexer releases 1.1 and 1.2 keep, they fail 123 of 138 and 84 of 91 steps, with a shortest high phase of 1.234 ns, at the slow corner's delays (`make sim-switchover` with that netlist and SDF). The run prints no reason for each failing step, and those reasons were not read. Its payload errors come from comparing that netlist with the present RTL.
-- `make model-low-level` (694 LSB, outside the input conditions) loses 683 of 2,808 channels on the present model against 594 on release 1.2's.
+- `make model-low-level` (694 LSB, outside the input conditions) loses 388 of 2,808 channels on release 1.3's model, against 594 on release 1.2's and 683 with the first form of the hand-over stage (the sweep's own command with 3 processes).
 - The reference model note's table of repeated samples in acquisition (7 channels not locked, median 466) and its figure for words every 200 symbols (locks within 527) do not match the model of release 1.2 or later, which gives 477 for the latter. They were not corrected.
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
 
