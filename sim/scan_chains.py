@@ -47,6 +47,28 @@ def next_elements(net, cells, loads):
     return found
 
 
+def data_from_scan_flop(net, cells):
+    """Whether net is driven by a scan flop's Q, through buffers, delay cells and inverters."""
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        for pin in ('Q', 'X', 'Y'):
+            if pin in pins:
+                drivers[pins[pin]] = (name, master, pin)
+    for _ in range(16):
+        if net not in drivers:
+            return False
+        name, master, pin = drivers[net]
+        if master.startswith('sg13g2_sdf') and pin == 'Q':
+            return True
+        if PASS_CELLS.match(master):
+            net = cells[name][1].get('A')
+        elif INVERTERS.match(master):
+            net = cells[name][1].get('A')
+        else:
+            return False
+    return False
+
+
 def trace(chain, cells, loads, order=None):
     net = f'scan_in[{chain}]'
     flops = 0
@@ -108,6 +130,13 @@ def main():
     # Every scan flop and lockup latch must sit on exactly one chain
     on_chains = [name for order in orders for name in order]
     stitched = {name for name, (master, _) in cells.items() if re.match(r'sg13g2_(sdf|dllrq)', master)}
+    # A latch whose data does not come from a scan flop is functional, not a lockup latch: the line
+    # clock multiplexer's gate latches take their side's enable from a plain flop
+    functional = {name for name in stitched if cells[name][0].startswith('sg13g2_dllrq')
+                  and not data_from_scan_flop(cells[name][1].get('D'), cells)}
+    stitched -= functional
+    if functional:
+        print(f'{len(functional)} latches whose data comes from no scan flop left out: {", ".join(sorted(functional))}')
     # A scan flop whose clock and scan enable come from a tie cell (a spare) is on no chain
     tied = {pins['L_LO'] for master, pins in cells.values() if master == 'sg13g2_tielo' and 'L_LO' in pins}
     spares = {name for name in stitched if cells[name][1].get('CLK') in tied and cells[name][1].get('SCE') in tied}
