@@ -90,7 +90,7 @@ The die is 2,343.600 x 1,171.800 um, with the origin at its south-west corner. E
    "``frm_start``", "output", "south", "Metal2", "2,264.160", "0.300"
    "``frm_strobe``", "output", "south", "Metal2", "2,293.440", "0.300"
    "``rst_n``", "input", "north", "Metal2", "600.000", "1,171.500"
-   "``core_clk``", "input", "north", "Metal2", "891.840", "1,171.500"
+   "``core_clk``", "input", "north", "Metal2", "899.520", "1,171.500"
    "``scan_clk``", "input", "west", "Metal3", "0.150", "126.420"
    "``scan_en``", "input", "west", "Metal3", "0.150", "177.240"
    "``test_mode``", "input", "west", "Metal3", "0.150", "228.480"
@@ -154,14 +154,14 @@ Every register on the core and line clock trees is a scan flop on one of eight c
 .. csv-table::
    :header: "Chain", "Input", "Output", "Flops", "Lockup latches", "Latch after flop"
 
-   "0", "``scan_in[0]``", "``scan_out[0]``", "779", "1", "664"
-   "1", "``scan_in[1]``", "``scan_out[1]``", "777", "1", "663"
-   "2", "``scan_in[2]``", "``scan_out[2]``", "778", "1", "664"
-   "3", "``scan_in[3]``", "``scan_out[3]``", "777", "1", "663"
-   "4", "``scan_in[4]``", "``scan_out[4]``", "779", "1", "664"
-   "5", "``scan_in[5]``", "``scan_out[5]``", "777", "1", "663"
-   "6", "``scan_in[6]``", "``scan_out[6]``", "778", "1", "664"
-   "7", "``scan_in[7]``", "``scan_out[7]``", "777", "1", "663"
+   "0", "``scan_in[0]``", "``scan_out[0]``", "788", "1", "673"
+   "1", "``scan_in[1]``", "``scan_out[1]``", "786", "1", "672"
+   "2", "``scan_in[2]``", "``scan_out[2]``", "787", "1", "673"
+   "3", "``scan_in[3]``", "``scan_out[3]``", "786", "1", "672"
+   "4", "``scan_in[4]``", "``scan_out[4]``", "788", "1", "673"
+   "5", "``scan_in[5]``", "``scan_out[5]``", "787", "1", "672"
+   "6", "``scan_in[6]``", "``scan_out[6]``", "786", "1", "673"
+   "7", "``scan_in[7]``", "``scan_out[7]``", "786", "1", "672"
 
 .. scan table end
 
@@ -250,7 +250,7 @@ Each of the nine views is written in an OpenROAD session of its own, in which on
 - The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are up to about 0.2 ns more optimistic than the flat analysis (see below).
 - The shift views hold only the scan arcs and the line clock mux's synchronizers on ``line_ref_a`` and ``line_ref_b``. The sample bus is a false path and the frame bus is held low in shift, so they have no arcs there, and ``core_clk`` has none because ``scan_clk`` replaces it.
 
-The main arcs of release 1.2's ``line_a`` views from run 39 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and at the port's own capacitance plus a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 10 ps.
+The main arcs of release 1.3's ``line_a`` views from run 45 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and at the port's own capacitance plus a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -260,27 +260,27 @@ The main arcs of release 1.2's ``line_a`` views from run 39 are listed below, as
      - typ
      - fast
    * - ``smp_*`` setup to ``core_clk``, worst
-     - 0.956
-     - 0.543
-     - 0.326
+     - 1.051
+     - 0.608
+     - 0.367
    * - ``smp_*`` hold to ``core_clk``, worst
-     - -0.159
-     - -0.056
-     - -0.021
+     - -0.247
+     - -0.110
+     - -0.058
    * - ``line_ref_a`` to ``frm_*``, earliest / latest
-     - 6.646 / 7.476
-     - 4.128 / 4.656
-     - 2.755 / 3.105
+     - 6.633 / 7.333
+     - 4.128 / 4.593
+     - 2.750 / 3.080
    * - ``line_ref_a`` to ``line_clk_out``, rising
-     - 2.008
-     - 1.247
-     - 0.837
+     - 1.992
+     - 1.241
+     - 0.834
    * - ``core_clk`` insertion, min / max
-     - 1.731 / 2.126
-     - 1.117 / 1.400
-     - 0.758 / 0.977
+     - 1.686 / 2.067
+     - 1.085 / 1.369
+     - 0.736 / 0.953
 
-From the slow view, the sample bus has 8.696 - 3.9 - 0.956 - 0.261 = 3.579 ns of setup slack, where the flat analysis with derates of release 1.0's layout gives 3.371 ns (see Boundary timing below). From the fast view its hold slack is 0.5 + 0.021 - 0.05 = 0.471 ns, against 0.382 ns flat. The views are therefore about 0.1 to 0.2 ns optimistic on the sample bus, because they carry no derate. With 1 fF at the pins, the frame bus leaves them at most 7.476 - 2.008 = 5.47 ns after the forwarded clock edge, within the 7.30 ns that the specification allows, and the flat analysis of release 1.2 gives it 1.364 ns of setup slack in ``line_a`` at the constraints' 20 fF.
+From the slow view, the sample bus has 8.696 - 3.9 - 1.051 - 0.261 = 3.484 ns of setup slack, where the flat analysis with derates of release 1.3's layout gives 3.273 ns (see Boundary timing below). From the fast view its hold slack is 0.5 + 0.058 - 0.05 = 0.508 ns, against 0.420 ns flat. The views are therefore about 0.1 to 0.2 ns optimistic on the sample bus, because they carry no derate. With 1 fF at the pins, the frame bus leaves them at most 7.333 - 1.992 = 5.34 ns after the forwarded clock edge, within the 7.30 ns that the specification allows, and the flat analysis of release 1.3 gives it 1.473 ns of setup slack in ``line_a`` at the constraints' 20 fF.
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -301,57 +301,57 @@ The script writes nothing and fails when a session fails, when a register clock 
 .. csv-table:: Clock latency from the clock pins (ns)
    :header: "Mode", "Pin", "Clock", "Sinks", "slow min", "slow max", "fast min", "fast max"
 
-   "line_a", "``core_clk``", "``core_clk``", "5316", "1.665", "2.168", "0.729", "0.992"
-   "line_a", "``line_ref_a``", "``line_ref_a``", "5", "0.399", "0.497", "0.171", "0.213"
-   "line_a", "``line_ref_a``", "``line_clock``", "922", "1.681", "2.127", "0.732", "0.913"
-   "line_a", "``line_ref_a``", "``line_clk_out``", "output port", "1.974", "2.192", "0.820", "0.910"
-   "line_a", "``line_ref_b``", "``line_ref_b``", "5", "0.404", "0.494", "0.172", "0.212"
-   "line_b", "``core_clk``", "``core_clk``", "5316", "1.665", "2.168", "0.729", "0.992"
-   "line_b", "``line_ref_a``", "``line_ref_a``", "5", "0.399", "0.497", "0.171", "0.213"
-   "line_b", "``line_ref_b``", "``line_ref_b``", "5", "0.404", "0.494", "0.172", "0.212"
-   "line_b", "``line_ref_b``", "``line_clock``", "922", "1.672", "2.117", "0.731", "0.911"
-   "line_b", "``line_ref_b``", "``line_clk_out``", "output port", "1.966", "2.183", "0.819", "0.908"
-   "shift", "``line_ref_a``", "``line_ref_a``", "5", "0.399", "0.497", "0.171", "0.213"
-   "shift", "``line_ref_b``", "``line_ref_b``", "5", "0.404", "0.494", "0.172", "0.212"
-   "shift", "``scan_clk``", "``scan_clk``", "6238", "1.723", "2.545", "0.740", "1.119"
-   "shift", "``scan_clk``", "``line_clk_out``", "output port", "2.016", "2.238", "0.827", "0.918"
+   "line_a", "``core_clk``", "``core_clk``", "5388", "1.623", "2.124", "0.709", "0.971"
+   "line_a", "``line_ref_a``", "``line_ref_a``", "5", "0.405", "0.503", "0.173", "0.215"
+   "line_a", "``line_ref_a``", "``line_clock``", "922", "1.696", "2.184", "0.738", "0.938"
+   "line_a", "``line_ref_a``", "``line_clk_out``", "output port", "1.964", "2.178", "0.819", "0.909"
+   "line_a", "``line_ref_b``", "``line_ref_b``", "5", "0.414", "0.506", "0.176", "0.216"
+   "line_b", "``core_clk``", "``core_clk``", "5388", "1.623", "2.124", "0.709", "0.971"
+   "line_b", "``line_ref_a``", "``line_ref_a``", "5", "0.405", "0.503", "0.173", "0.215"
+   "line_b", "``line_ref_b``", "``line_ref_b``", "5", "0.414", "0.506", "0.176", "0.216"
+   "line_b", "``line_ref_b``", "``line_clock``", "922", "1.708", "2.196", "0.741", "0.941"
+   "line_b", "``line_ref_b``", "``line_clk_out``", "output port", "1.976", "2.191", "0.821", "0.912"
+   "shift", "``line_ref_a``", "``line_ref_a``", "5", "0.405", "0.503", "0.173", "0.215"
+   "shift", "``line_ref_b``", "``line_ref_b``", "5", "0.414", "0.506", "0.176", "0.216"
+   "shift", "``scan_clk``", "``scan_clk``", "6310", "1.720", "2.510", "0.736", "1.110"
+   "shift", "``scan_clk``", "``line_clk_out``", "output port", "1.988", "2.203", "0.817", "0.906"
 
 .. csv-table:: Port budgets and slacks (ns)
    :header: "Mode", "Ports", "Budget, max / min", "Setup slack, slow", "Hold slack, fast"
 
-   "line_a", "``core_clk``", "clock, 8.696 period", "0.631", "0.101"
-   "line_a", "``line_ref_a``", "clock, 12.800 period", "0.693", "0.107"
-   "line_a", "``line_ref_b``", "clock, 16.276 period", "8.039", "0.106"
+   "line_a", "``core_clk``", "clock, 8.696 period", "0.593", "0.098"
+   "line_a", "``line_ref_a``", "clock, 12.800 period", "0.000", "0.097"
+   "line_a", "``line_ref_b``", "clock, 16.276 period", "8.049", "0.103"
    "line_a", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
-   "line_a", "``smp_*``", "3.900 / 0.500 on core_clk", "3.371", "0.382"
-   "line_a", "``rst_n``", "max delay 8.696 to 16.276", "7.785", "not timed: false path"
+   "line_a", "``smp_*``", "3.900 / 0.500 on core_clk", "3.273", "0.420"
+   "line_a", "``rst_n``", "max delay 8.696 to 16.276", "7.801", "not timed: false path"
    "line_a", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "line_a", "``scan_en``", "none", "not timed: constant", "not timed: constant"
    "line_a", "``scan_in*``", "0.000 on core_clk", "not timed: false path", "not timed: false path"
-   "line_a", "``frm_*``", "5.120 / -0.400 on line_clk_out", "1.374", "1.341"
+   "line_a", "``frm_*``", "5.120 / -0.400 on line_clk_out", "1.473", "1.341"
    "line_a", "``scan_out*``", "none", "not timed: constant", "not timed: constant"
-   "line_b", "``core_clk``", "clock, 8.696 period", "0.631", "0.101"
-   "line_b", "``line_ref_a``", "clock, 12.800 period", "8.028", "0.110"
-   "line_b", "``line_ref_b``", "clock, 16.276 period", "3.354", "0.106"
+   "line_b", "``core_clk``", "clock, 8.696 period", "0.593", "0.098"
+   "line_b", "``line_ref_a``", "clock, 12.800 period", "8.074", "0.182"
+   "line_b", "``line_ref_b``", "clock, 16.276 period", "0.000", "0.097"
    "line_b", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
-   "line_b", "``smp_*``", "3.900 / 0.500 on core_clk", "3.371", "0.382"
-   "line_b", "``rst_n``", "max delay 8.696 to 16.276", "7.785", "not timed: false path"
+   "line_b", "``smp_*``", "3.900 / 0.500 on core_clk", "3.273", "0.420"
+   "line_b", "``rst_n``", "max delay 8.696 to 16.276", "7.801", "not timed: false path"
    "line_b", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "line_b", "``scan_en``", "none", "not timed: constant", "not timed: constant"
    "line_b", "``scan_in*``", "0.000 on core_clk", "not timed: false path", "not timed: false path"
-   "line_b", "``frm_*``", "6.511 / -0.400 on line_clk_out", "3.354", "1.341"
+   "line_b", "``frm_*``", "6.511 / -0.400 on line_clk_out", "3.453", "1.341"
    "line_b", "``scan_out*``", "none", "not timed: constant", "not timed: constant"
    "shift", "``core_clk``", "clock, 8.696 period", "not timed: no register", "not timed: no register"
-   "shift", "``line_ref_a``", "clock, 12.800 period", "5.506", "0.110"
-   "shift", "``line_ref_b``", "clock, 16.276 period", "7.164", "0.106"
-   "shift", "``scan_clk``", "clock, 40.000 period", "11.983", "0.101"
+   "shift", "``line_ref_a``", "clock, 12.800 period", "0.000", "0.106"
+   "shift", "``line_ref_b``", "clock, 16.276 period", "0.000", "0.103"
+   "shift", "``scan_clk``", "clock, 40.000 period", "11.660", "0.097"
    "shift", "``smp_*``", "0.000 on scan_clk", "not timed: false path", "not timed: false path"
    "shift", "``rst_n``", "none", "not timed: constant", "not timed: constant"
    "shift", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "shift", "``scan_en``", "none", "not timed: constant", "not timed: constant"
-   "shift", "``scan_in*``", "10.000 / 0.000 on scan_clk", "25.961", "0.248"
+   "shift", "``scan_in*``", "10.000 / 0.000 on scan_clk", "25.802", "0.197"
    "shift", "``frm_*``", "none", "not timed: constant", "not timed: constant"
-   "shift", "``scan_out*``", "10.000 / 0.000 on scan_clk", "24.732", "1.229"
+   "shift", "``scan_out*``", "10.000 / 0.000 on scan_clk", "24.738", "1.209"
 
 .. boundary table end
 
@@ -463,8 +463,8 @@ Known limits and open items
 The following affect the chip. The project's full list of open items is kept with the block's run records.
 
 - After each reset or restart a channel's decided constellation can be turned by 90, 180 or 270 degrees (see Reset).
-- In the reference model, 22 of 20,304 swept channels did not lock within the 1,500 symbols that the requirements allow. Eighteen of them are one draw (256-QAM at 4.0 Msym/s, +100 Hz, -100 ppm, 920 LSB).
-- A new ``INCREMENT`` reaches a running channel only from its next symbol, not from its next slot as the interface note states, so the change may take effect up to one symbol period later than written there.
+- In release 1.3's reference model, one of 80,000 channels drawn within the input conditions (``DSP_WIDTH`` 10) did not lock within the 1,500 symbols that the requirements allow: a 256-QAM channel at 7.06 Msym/s whose carrier phase acquisition left 4.9 degrees off. On the sample bus the RTL locked the same draw (DFTX reference model, Drawn channels).
+- A new ``INCREMENT`` reaches a running channel only from its next symbol interpolant, as the interface note states, which can be up to one symbol period after its slot.
 - The block has no fill (see Supplies).
 - The kit's antenna deck passes on the GDS. A stricter reading of it, in which a diode excuses only the net it sits on, marks three nets of run 20's layout: the core clock tree leaf that reaches the write clock pin (A_CLK) of SRAM 0, at a ratio of 249.2 against 200 on the SRAM's gates near (1,453, 973) um, and two logic nets at 200.6 and 200.7. The flow puts antenna diodes on the SRAMs' signal pins but not on their clock pins. In release 1.1's layout (run 31) none is marked: the two logic nets have diodes beside the marked pins, and the third marker, which a trace of its gates through the SRAM's layout puts on SRAM 0's ``A_ADDR[1]`` and not on its write clock, is cleared by a buffer beside that pin that now drives it alone.
-- The core clock's insertion is up to 2.17 ns at the slow corner (Boundary timing). The chip's tree must balance ``core_clk`` against the channelizer's registers with those latencies.
+- The core clock's insertion is up to 2.12 ns at the slow corner in release 1.3 (Boundary timing). The chip's tree must balance ``core_clk`` against the channelizer's registers with those latencies.

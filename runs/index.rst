@@ -412,6 +412,51 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 
      - 
      - Release 1.3 RTL, line clock multiplexer and repeated samples, 2026-12-26
+   * - ``make final`` on the release 1.3 RTL with the first form of the hand-over stage (commit fddd495), from run 41's global route, and ``signoff run --record`` without drc, lvs and faults (run 42)
+     - final database; crossings failed on the gate latches, every other check passed; superseded
+     - +0.636 (flip-flops; 0.000 the latches' borrowing)
+     - 0
+     - +0.099
+     - 0
+     - 
+     - 910,442
+     - Release 1.3, the new layout, 2026-12-26
+   * - ``make signoff`` in a clean clone of run 42's RTL (run 43)
+     - stopped in detailed routing; no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3, the new layout, 2026-12-26
+   * - ``make final`` on commit b00a6e9, release 1.3's RTL, from synthesis, and ``signoff run --record`` without drc, lvs and faults (run 44)
+     - final database; every check run passed; ``runs/signoff.csv`` written
+     - +0.593 (flip-flops; 0.000 the latches' borrowing)
+     - 0
+     - +0.097
+     - 0
+     - 
+     - 912,021
+     - Release 1.3, the new layout, 2026-12-26
+   * - ``make signoff`` in a clean clone of commit 3da13de with an empty build folder (run 45)
+     - RUN45_INDEX
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3, the new layout, 2026-12-26
+   * - ``signoff run --release -j 3`` on run 44's database (run 46)
+     - RUN46_INDEX
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3, the new layout, 2026-12-26
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases. Its ``dftx_eco1`` rows hold run 31's ECO database, written by ``signoff run signoff/dftx_eco1.toml --record`` on the same checks (and ``--only size --record``); runs 32 and 33 passed them. Its ``dftx_eco2`` rows hold run 36's database, and runs 36, 38 and 39 passed them.
 

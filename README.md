@@ -130,6 +130,7 @@ Each run is recorded in `runs/`.
 ## Open items
 
 - `write_timing_model` writes tables for clock-to-output edges that no path reaches and fills them from values that it never set. This stands in `signoff/pending` as a row of the own views check whose reason starts with 'tool:'. The views build drops those tables, and `make views-edges` checks every remaining table against flat timing.
+- `make views-edges` fails on release 1.3's views (run 45), on 12 tables: `line_clk_out` after a falling `line_ref_a` or `line_ref_b`, `cell_rise` and `cell_fall`, in line_a and line_b at all three corners. The gate latches, open while their reference is low, give a path from the reference's falling edge through the latch and the gate's other input to `line_clk_out`. Flat timing reads it 0.13 to 0.38 ns later than the view, 2.768 ns against 2.385 ns for the fall in line_b at the slow corner. A rise after a falling reference cannot happen, since the gate's clock input is low then, and the fall follows the gate's clock input. Neither value was traced to a path, and the views keep these tables. `make views-bad` fails as well, because its planted fault is no longer the only failure. The `views` lane of `make signoff` therefore fails, and no 'tool:' row was written for it, since the cause is not known to be the tool's.
 - The spare clusters are sized for the R6.1 timing acquisition change from a module-level synthesis estimate of about 18 cells. The change itself was not written as a patch netlist or tried on the spares. In the west SRAM channel the legalizer put the flip-flops of five clusters 64 to 166 um from their cluster's centre, where free sites are short.
 - Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Three of the control draw survive in release 1.3 (run 44): 104 and 105, as in release 1.2 (DFTX testbench, Mutants not caught), and 91, the timing ring's slip block end inverted, which the bench caught on the RTL before the gain hold moved to the grid's edge (commit fddd495) and no longer catches. With it inverted a channel can slip on the first symbol whose running sum is positive instead of at the end of a block of 64, and every channel of the twelve runs still locks within 1,500 symbols. No better test for it has been written yet.
 - Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2). A model trial of a changed acquisition schedule, `ki + 2` held to symbol 1,024 while `kp` steps up every 128 symbols, loses 5 of the sweep's 9,216 channels against 249, none of them new. The form first proposed, `ki + 2` only to symbol 512, added new losses. The five channels still lost are 0.08 to 0.10 symbol off at symbol 384 and reach symbol 1,025 with the integrator wound up the other way, so the loop at a `kp` of 6 or 7 rings past symbol 1,500. With `kp` held at 4 to symbol 1,024 the model locks all 9,216, but loses one other draw of R6.1 (seed 28, start phase 4) by a carrier loss that was not traced. The review's 40 draws of R6.1 could not be produced by a committed script (the trial used seeds 1 to 40 at start phase 15 instead), and the RTL is not changed (runs/, Model trial of R6.1).
