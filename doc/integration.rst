@@ -431,6 +431,16 @@ On release 1.2's layout (``make eco2-view-changes`` in run 39, views of both rel
 - Constraints: the three SDC files are unchanged.
 - Timing: 70 table values moved by 10 ps or more and 917 by 1 to 10 ps, of 1,890 tables. The largest is ``rst_n``'s setup against ``line_ref_a``, from 1.448 to 1.836 ns at the slow corner. It is the release of the line clock mux's reset synchronizer, through ``fanout16628``, a buffer of the functional ECO that drives the line clock mux's reset synchronizers and the ECO's mux ``eco1_0``. The re-placement moved both, and the buffer's output net grew from 0.143 to 0.205 pF. The arc keeps more than 10 ns against its bound of one ``line_ref_a`` period (runs, Release 1.2, The rst_n setup change of the views). Frame bus and ``scan_out`` arcs move by under 20 ps, and scan input setup falls by up to 75 ps (``scan_in[5]``).
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout from the RTL, with the mends of design review R8.1 to R8.4, and it is declared from run 45. Its package is collected by ``make handoff RUN=NAME`` as in Release 1.0 above, with ``spares.txt``. Against release 1.2:
+
+- Ports: the same 89 pins with the same names and directions. ``core_clk``'s pin lies 7.68 um further east on the north edge (899.520 um), because the flow places it over the core clock's sinks. The other pins are where the pin table gives them, which was checked against run 44's database (``make pin-table``); they were not compared with release 1.2's abstract.
+- Constraints: in ``line_a`` and ``line_b`` the closed side's gate latch output is held by case analysis, and the latches' resets are bounded as the flops' resets are. The port budgets are unchanged.
+- Timing: every table is new. No change list against release 1.2 was made, because release 1.2's views were not built again. The scan chains hold 786 to 788 flops (Test).
+- The line clock multiplexer's new gate latches open while their reference is low. They add a path from a falling reference edge to ``line_clk_out``, which the views and the flat analysis read differently (see Liberty timing views). The rising-edge arcs, which the frame bus is timed against, agree.
+
 Spare cells
 ~~~~~~~~~~~
 
