@@ -186,7 +186,8 @@ make spares spares-bad   # the spare cells against their plan (contents, ties, o
 make antenna antenna-bad   # the stricter antenna reading of design review R5.7 on the GDS, and on a constructed antenna, which must fail
 make model-timing-phase model-repeats model-low-level   # model sweeps of timing start phases and of design review R5.1d and R5.1e
 make model-settled   # replays of settled 256-QAM channels, every decision from symbol 1,501 on
-make model-drawn model-replay   # single channels drawn within the input conditions, and replays of the draws that release 1.2 lost at the hand-over
+make model-drawn model-replay   # single channels drawn within the input conditions, and replays of the draws lost at the hand-over (fails on seed 46224, an open miss)
+make model-pullin  # theta and the gain set off at symbol 513 of 40 drawn 256-QAM channels
 make bench-record  # the testbench with the bus record bound in, for replaying a run in the reference model
 make check-physical check-physical-bad   # clock tree, clock gating and outline checks, and their failing cases (with the supply stage on unshifted rail straps)
 make sims sim-bad  # scan shift, four-state reset and switchover (slow and fast SDF) simulations on the final netlist, and their failing cases
