@@ -25,7 +25,18 @@ Release 1.3 against release 1.2 (run 44 the working build with `signoff run --re
 | Spares | about 1 to 2% of the logic cells, within about 100 um | 99 clusters, 1,091 cells | 100 clusters, 1,102 cells, 2.1% of the logic cells, every logic cell within 101.5 um of a cluster |
 | Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30, 14 of 20 | 12 runs; 100%, 99.18%; 27 of 30, 16 of 20 | 12 runs with the four new tests, 30.0 s of runs; 100%, 98.48%; 27 of 30, 17 of 20 |
 | Samples per core cycle, symbols per 1,000 core cycles | 1.0, 495 | 1.0000, 497.44 | 1.0000, 497.44 |
-RUN45_ROWS
+| Clock insertion / skew, core | 2.7 / 0.6 ns | 2.169 / 0.314 ns (release 1.1) | 2.124 / 0.323 ns (own clock tree check, run 45) |
+| Clock insertion / skew, line | 2.7 / 0.6 ns | 2.192 / 0.324 ns (release 1.1) | 2.184 / 0.302 ns (line_a), 2.196 / 0.302 ns (line_b) |
+| Clock gating at the multiplexer cells, outline | positive in every mode; 2:1 die, 52% | pass | pass; die 2,343.60 x 1,171.80 um, 52.1% at the floorplan, 60.7% routed |
+| Static IR drop | 3% per rail | (release 1.0: 0.187%) | 0.207% (sign-off, run 44) |
+| DRC and LVS | no marker | pass, with the kit's extra rules | DRC_CELL |
+| Antennas, kit deck made stricter | no marker | none | one net marked at a ratio of 200.35 against 200 (two gates at about (218, 535) um, no diode), by the project's reading, which fails on any marker (`make antenna`, run 45); the kit's deck and the sign-off's antenna check pass |
+| Scan shift, reset | pass | pass | reset passes (run 45). The scan chain trace of run 45 failed on the two gate latches (`not on a chain`), a fault of the trace script, mended in commit e9626a7; with it, on run 44's identical netlist, the 8 chains of 786 to 788 flops shift and `sim-bad`'s broken chain 3 fails as it must |
+| Switchover on the routed netlist | no phase under 6.0 ns, no frame corrupted | 6.310 / 6.290 ns, 37 frames | SWITCHOVER_CELL |
+| Seeded bench runs | every run | 24 of 24 | 24 of 24 (`make bench-seeds`, run 45) |
+| Spares check | every logic cell within 110 um, ties, open outputs, dont_touch | passes | passes, 0.196 uW of leakage, 1.4% of the leakage at the typical corner (`make spares` and `spares-bad` on run 44's database) |
+| Views and hand-off package | ports, arcs and pin antenna data agree; every table as flat timing | passes | the views check passes (ports, arcs, antenna data); `make views-edges` fails on 12 tables of `line_clk_out` after a falling line reference (see Open items); hand-off package HANDOFF_CELL |
+| Mutants, faults | each fault caught | 27 of 30, 16 of 20; 7 of 7 at the release | 27 of 30, 17 of 20; FAULTS_CELL |
 
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
@@ -139,6 +150,7 @@ Each run is recorded in `runs/`.
 - A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The release sign-off of release 1.2 (run 38) did not run the kit's extra DRC rules (`note: the kit's extra rules were not run: this is a release of over 10,000 cells`). They ran and passed in run 36 on the same files, and in run 39 on a GDS that differs from them only in its date fields.
+- The project's stricter antenna reading (`make antenna`) marks one net of release 1.3's GDS (run 45): two gates at about (218, 535) um, cumulative ratio 200.35 against 200 from Metal1 to Metal3, no diode. The kit's antenna deck and the sign-off's antenna check pass. The net was not named, and no diode was added, because that is a layout change.
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
 - The hand-off packages of releases 1.0 and 1.1 first handed over (runs 20 and 33) carry `line_clk_out` tables for edges that no path reaches (the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc), which `write_timing_model` fills with values it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. Their clock-to-output tables also keep the constraints' 20 fF output load, which a chip's timer counts again, so they are pessimistic by up to 0.11 ns on the frame bus, 25 ps on `scan_out` and 12 ps on `line_clk_out` at the slow corner. `make views` now keeps only the tables of edges that the flat analysis reaches, writes the tables with the outputs unloaded, and checks every clock-to-output table against the flat analysis at the port's own capacitance (DFTX integration notes, Liberty timing views). Packages of both releases with these views were collected from run 39 at commit 52cd4a6, with the same layouts. A chip that took the first packages must take their views again (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
