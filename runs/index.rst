@@ -440,7 +440,7 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 912,021
      - Release 1.3, the new layout, 2026-12-26
    * - ``make signoff`` in a clean clone of commit 3da13de with an empty build folder (run 45)
-     - final database byte for byte as run 44; sign-off 27 checks passed, drc with the extra rules, faults and record unfinished at this record; own checks: antenna, views, sims and sim-bad fail
+     - final database byte for byte as run 44; SIGNOFF PASS dftx: 31 passed, with the kit's extra rules; own checks antenna, views, views-bad, sims and sim-bad fail
      - 
      - 
      - 

@@ -20,7 +20,7 @@ Release 1.3 is a new run of the whole flow from the RTL, with the spare cells as
      - to GDS; every check run passed; ``runs/signoff.csv`` written
    * - 45
      - ``make signoff`` in a clean clone of commit 3da13de with an empty build folder (the same flow inputs and RTL as run 44; ``runs/signoff.csv`` of run 44 pulled in before its sign-off started)
-     - the same final database, netlist and DEF as run 44 (md5); sign-off and own checks as below
+     - the same final database, netlist and DEF as run 44 (md5); ``SIGNOFF PASS dftx: 31 passed``; own checks antenna, views, views-bad, sims and sim-bad fail
    * - 46
      - ``signoff run signoff/dftx.toml --release -j 3`` on run 44's database
      - every check but faults and record passed, drc without the kit's extra rules; faults still running at the time of this record
@@ -77,7 +77,7 @@ Run 45, the clean clone
 
 ``git clone`` of the working repository at commit 3da13de into a new folder, ``build`` linked to a new, empty folder, and ``make signoff``, from 09:08. ``runs/signoff.csv`` with run 44's figures (commit c5915de) was pulled into the clone while its flow ran, before its sign-off started. Synthesis, the netlist after routing, the final database, the final netlist and the DEF equal run 44's byte for byte (md5); the SPEF files differ.
 
-Sign-off, at the time of this record: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings (17 of 17), placement, macros, grid, routing, antenna, power, ir, lvs (10 of 10), corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions passed, frozen and rebuilt not applicable. drc with the kit's extra rules had run for over 80 minutes (one deck, ``extra4``), and faults and record had not reported.
+Sign-off: ``SIGNOFF PASS dftx: 31 passed; not applicable: frozen, rebuilt, levels``. drc passed 3 of 3 with the kit's extra rules in 5,924 s, lvs 10 of 10, crossings 17 of 17, faults 4 of 4, and record 20 of 20 against run 44's figures.
 
 Own checks (lanes of ``make signoff``):
 

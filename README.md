@@ -2,14 +2,14 @@
 
 DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s each) from a time-multiplexed sample bus and frames the decided symbols for the optical serializer of a cable headend's digital-forward chip. It is one flat block in IHP SG13G2 with a 115 MHz core, about 44,100 logic cells and eight two-port 512x16 SRAMs, and one layout serves line mode A (78.125 MHz line clock), line mode B (61.44 MHz) and scan shift.
 
-**Release 1.3.** This is release 1.3 of the DFTX block, built at commit c5915de from the RTL frozen at b00a6e9: a new run of the whole flow from the RTL, not an ECO. It is not fully signed off: see the last sentences of this paragraph. Its RTL is release 1.2's with release 1.1's patches merged into `rtl/` and the testbench, and with the mends of design review R8.1 to R8.4 (Design review, Open items of release 1.2):
+**Release 1.3.** This is release 1.3 of the DFTX block, built at commit c5915de from the RTL frozen at b00a6e9: a new run of the whole flow from the RTL, not an ECO. The sign-off command gave `SIGNOFF PASS dftx: 31 passed` on it, with the kit's extra DRC rules (run 45), but five of the project's own checks fail on it (see below and Open items). Its RTL is release 1.2's with release 1.1's patches merged into `rtl/` and the testbench, and with the mends of design review R8.1 to R8.4 (Design review, Open items of release 1.2):
 
 - R8.1: each side of the line clock multiplexer reaches its clock gate through a latch that is open in that reference's low phase, so a side clear can no longer cut a phase, and a new `LINE_MODE` reaches the multiplexer only once the previous switch has finished. Bench tests `ref_return` and `pending_return` (run `stopped_references`).
 - R8.2: the timing loop takes the Gardner error as 0 for a symbol whose own, mid-point or previous interpolant was formed over a repeated sample. Bench test `slot_words` (run `configuration`).
 - R8.3 and R7.1: a carrier hand-over stage over symbols 513 to 1,024, in which the outer ring keeps steering against its corner, doubtful decisions leave `f` and `theta` alone, and a 256-QAM symbol outside the grid leaves the gain alone. Bench test `handover_draw` (run `acquisition`).
 - R8.4: the settled timing loop narrows in two steps, from symbols 1,025 and 2,049. Bench test `settled_draw` (run `acquisition`).
 
-Each bench test fails on release 1.2's RTL (commit 9917087) and passes on release 1.3's. The flow now ends with the spare cells of the specification, after the two repair rounds on the routed database. Run 45, `make signoff` in a clean clone of commit c5915de with an empty build folder, rebuilt the layout byte for byte as run 44 had it (final database, netlist and DEF). When this was written its sign-off had passed 27 checks (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions) with frozen and rebuilt not applicable, and was still running drc with the kit's extra rules, faults and record, so no verdict is given here. Run 44 built the same flow inputs in the working build (`make final` at commit b00a6e9) and gave every check but drc, lvs and faults passing in `signoff run signoff/dftx.toml --record`, which wrote `runs/signoff.csv`. `signoff run signoff/dftx.toml --release` on run 44's database (run 46) passed drc without the kit's extra rules (`this is a release of over 10,000 cells`), lvs and every other check, and was still planting its faults when this was written. Of the own checks of run 45, check-physical, paths, bench-bad, bench-seeds, reset and spares (on run 44's identical database) pass, and antenna, views, views-bad, sims and sim-bad fail, as the table and the open items below give. The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
+Each bench test fails on release 1.2's RTL (commit 9917087) and passes on release 1.3's. The flow now ends with the spare cells of the specification, after the two repair rounds on the routed database. Run 45, `make signoff` in a clean clone of commit c5915de with an empty build folder, rebuilt the layout byte for byte as run 44 had it (final database, netlist and DEF). Its sign-off gave `SIGNOFF PASS dftx: 31 passed; not applicable: frozen, rebuilt, levels`, with the kit's extra DRC rules, four faults planted and caught, and the record check against run 44's figures. Run 44 built the same flow inputs in the working build (`make final` at commit b00a6e9) and gave every check but drc, lvs and faults passing in `signoff run signoff/dftx.toml --record`, which wrote `runs/signoff.csv`. `signoff run signoff/dftx.toml --release` on run 44's database (run 46) passed drc without the kit's extra rules (`this is a release of over 10,000 cells`), lvs and every other check, and was still planting its faults when this was written. Of the own checks of run 45, check-physical, paths, bench-bad, bench-seeds, reset and spares (on run 44's identical database) pass, and antenna, views, views-bad, sims and sim-bad fail, as the table and the open items below give. The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
 
 ![Routed layout of run 44, release 1.3: cell density in grey, SRAMs in green, spare cells in blue, drawn by flow/image.tcl](runs/images/final_run44.png)
 
@@ -29,14 +29,14 @@ Release 1.3 against release 1.2 (run 44 the working build with `signoff run --re
 | Clock insertion / skew, line | 2.7 / 0.6 ns | 2.192 / 0.324 ns (release 1.1) | 2.184 / 0.302 ns (line_a), 2.196 / 0.302 ns (line_b) |
 | Clock gating at the multiplexer cells, outline | positive in every mode; 2:1 die, 52% | pass | pass; die 2,343.60 x 1,171.80 um, 52.1% at the floorplan, 60.7% routed |
 | Static IR drop | 3% per rail | (release 1.0: 0.187%) | 0.207% (sign-off, run 44) |
-| DRC and LVS | no marker | pass, with the kit's extra rules | LVS passes (run 45); DRC passes without the kit's extra rules (run 46); the extra rules had not finished in run 45 when this was written |
+| DRC and LVS | no marker | pass, with the kit's extra rules | pass, with the kit's extra rules (sign-off, run 45) |
 | Antennas, kit deck made stricter | no marker | none | one net marked at a ratio of 200.35 against 200 (two gates at about (218, 535) um, no diode), by the project's reading, which fails on any marker (`make antenna`, run 45); the kit's deck and the sign-off's antenna check pass |
 | Scan shift, reset | pass | pass | reset passes (run 45). The scan chain trace of run 45 failed on the two gate latches (`not on a chain`), a fault of the trace script, mended in commit e9626a7; with it, on run 44's identical netlist, the 8 chains of 786 to 788 flops shift and `sim-bad`'s broken chain 3 fails as it must |
 | Switchover on the routed netlist | no phase under 6.0 ns, no frame corrupted | 6.310 / 6.290 ns, 37 frames | fails: the 8 switches pass (37 frames, none corrupted; shortest phase 6.280 ns slow, 6.350 ns fast), but the sweeps of returning references fail 114 of 138 and 84 of 91 steps (slow SDF) and 73 and 54 (fast) with no phase under 6.0 ns (see Open items) |
 | Seeded bench runs | every run | 24 of 24 | 24 of 24 (`make bench-seeds`, run 45) |
 | Spares check | every logic cell within 110 um, ties, open outputs, dont_touch | passes | passes, 0.196 uW of leakage, 1.4% of the leakage at the typical corner (`make spares` and `spares-bad` on run 44's database) |
 | Views and hand-off package | ports, arcs and pin antenna data agree; every table as flat timing | passes | the views check passes (ports, arcs, antenna data); `make views-edges` fails on 12 tables of `line_clk_out` after a falling line reference (see Open items); hand-off package collected from run 44's results by `make handoff RUN=run44`, 23 files with `spares.txt`, 513.9 MB, its checks pass (the views check, the manifest and the pin table) |
-| Mutants, faults | each fault caught | 27 of 30, 16 of 20; 7 of 7 at the release | 27 of 30, 17 of 20; faults of run 45 and run 46 not finished when this was written |
+| Mutants, faults | each fault caught | 27 of 30, 16 of 20; 7 of 7 at the release | 27 of 30, 17 of 20; 4 of 4 faults (run 45); the release run's faults had not finished at this record (run 46) |
 
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
