@@ -9,7 +9,7 @@ DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s
 - R8.3 and R7.1: a carrier hand-over stage over symbols 513 to 1,024, in which the outer ring keeps steering against its corner, doubtful decisions leave `f` and `theta` alone, and a 256-QAM symbol outside the grid leaves the gain alone. Bench test `handover_draw` (run `acquisition`).
 - R8.4: the settled timing loop narrows in two steps, from symbols 1,025 and 2,049. Bench test `settled_draw` (run `acquisition`).
 
-Each bench test fails on release 1.2's RTL (commit 9917087) and passes on release 1.3's. The flow now ends with the spare cells of the specification, after the two repair rounds on the routed database. Run 45, `make signoff` in a clean clone of commit c5915de with an empty build folder, rebuilt the layout byte for byte as run 44 had it (final database, netlist and DEF). Its sign-off gave `SIGNOFF PASS dftx: 31 passed; not applicable: frozen, rebuilt, levels`, with the kit's extra DRC rules, four faults planted and caught, and the record check against run 44's figures. Run 44 built the same flow inputs in the working build (`make final` at commit b00a6e9) and gave every check but drc, lvs and faults passing in `signoff run signoff/dftx.toml --record`, which wrote `runs/signoff.csv`. `signoff run signoff/dftx.toml --release` on run 44's database (run 46) passed drc without the kit's extra rules (`this is a release of over 10,000 cells`), lvs and every other check, and was still planting its faults when this was written. Of the own checks of run 45, check-physical, paths, bench-bad, bench-seeds, reset and spares (on run 44's identical database) pass, and antenna, views, views-bad, sims and sim-bad fail, as the table and the open items below give. The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
+Each bench test fails on release 1.2's RTL (commit 9917087) and passes on release 1.3's. The flow now ends with the spare cells of the specification, after the two repair rounds on the routed database. Run 45, `make signoff` in a clean clone of commit c5915de with an empty build folder, rebuilt the layout byte for byte as run 44 had it (final database, netlist and DEF). Its sign-off gave `SIGNOFF PASS dftx: 31 passed; not applicable: frozen, rebuilt, levels`, with the kit's extra DRC rules, four faults planted and caught, and the record check against run 44's figures. Run 44 built the same flow inputs in the working build (`make final` at commit b00a6e9) and gave every check but drc, lvs and faults passing in `signoff run signoff/dftx.toml --record`, which wrote `runs/signoff.csv`. `signoff run signoff/dftx.toml --release` on run 44's database (run 46) passed drc without the kit's extra rules (`this is a release of over 10,000 cells`), lvs and every other check, and was still planting its faults when this was written. Of the own checks of run 45, check-physical, check-physical-bad, paths, bench-bad, bench-seeds, reset and spares (on run 44's identical database) pass, and antenna, views, views-bad, sims and sim-bad fail, as the table and the open items below give, so run 45's `make signoff` ended with `make signoff: failed: antenna sim-bad sims views views-bad`. The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
 
 ![Routed layout of run 44, release 1.3: cell density in grey, SRAMs in green, spare cells in blue, drawn by flow/image.tcl](runs/images/final_run44.png)
 
