@@ -7,6 +7,13 @@ CARRIER_GAIN_RESET = 0x6383
 ACQUISITION_SYMBOLS = 512
 SLIP_SYMBOLS = 384
 SLIP_BLOCK = 64
+# A block slips only when its mid-points exceed its symbols by more than 2^-SLIP_MARGIN_SHIFT of the
+# sum of both, which random 256-QAM data does not reach while the strobes sit within about 0.2 symbol
+# of the symbols. 0 is the test without a margin of release 1.3 and earlier.
+SLIP_MARGIN_SHIFT = 5
+# From symbol TIMING_HOLD_SYMBOLS + 1 on, a write of INCREMENT moves s by the opposite amount, so that
+# w does not change at the write. 0 is release 1.3 and earlier, where w took the new INCREMENT.
+TRIM_KEEPS_RATE = 1
 STEERING_OPERAND_SHIFT = 4
 COARSE_STEERING_POWER_256 = 19600
 COARSE_STEERING_POWER_64 = 18496
@@ -132,6 +139,7 @@ class Channel:
         self.accumulator = 0
         self.integrator = 0
         self.rate = self.settings.increment
+        self.increment_base = self.settings.increment
         self.symbol_next = True
         self.previous = (0, 0)
         self.middle = (0, 0)
@@ -226,6 +234,12 @@ class Channel:
         # INCREMENT + s and s stays.
         if held or self.middle_held or self.previous_held:
             timing_error = 0
+
+        # A trim of INCREMENT once the integrator runs: s takes the opposite of the change, so w,
+        # INCREMENT + s and the timing stay as they were, and only the limits follow the new value.
+        if TRIM_KEEPS_RATE and self.count > TIMING_HOLD_SYMBOLS:
+            self.integrator -= (s.increment - self.increment_base) << INTEGRATOR_FRACTION
+        self.increment_base = s.increment
 
         # narrower timing and carrier loops from symbol 1,025 on, and a narrower timing loop from 2,049
         settled = self.count >= SETTLED_SYMBOLS
@@ -388,8 +402,11 @@ class Channel:
         self.slipped = False
         if self.count >= SLIP_SYMBOLS:
             return False
-        self.slip_sum += (abs(self.operand(self.middle[0])) + abs(self.operand(self.middle[1]))
-                          - abs(self.operand(y[0])) - abs(self.operand(y[1])))
+        middle = abs(self.operand(self.middle[0])) + abs(self.operand(self.middle[1]))
+        symbol = abs(self.operand(y[0])) + abs(self.operand(y[1]))
+        self.slip_sum += middle - symbol
+        if SLIP_MARGIN_SHIFT:
+            self.slip_sum -= (middle + symbol + (1 << (SLIP_MARGIN_SHIFT - 1))) >> SLIP_MARGIN_SHIFT
         if self.count % SLIP_BLOCK == SLIP_BLOCK - 1:
             if self.slip_sum > 0 and self.slips < SLIPS_PER_ACQUISITION:
                 self.symbol_next = True

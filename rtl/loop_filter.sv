@@ -11,6 +11,11 @@ module loop_filter (
   input  logic [1:0]         narrow,              // T5, settled step, 1 from symbol 1,025, 2 from 2,049
   input  logic               integrate,           // T6, integrator past the slip window
   input  logic signed [25:0] integrator,          // T6, LSB 2^-24
+  input  logic signed [25:0] integrator_early,    // T5, the same channel's integrator one stage earlier
+  input  logic [15:0]        base,                // T5, INCREMENT that integrator_early is relative to
+  input  logic               trim,                // T5, integrator running
+  output logic signed [25:0] integrator_trimmed,  // integrator_early for T6, relative to the current INCREMENT
+  output logic [15:0]        base_next,           // INCREMENT that integrator_trimmed is relative to
   input  logic [16:0]        step_held,           // T6, LSB 2^-16
   input  logic [8*16-1:0]    increment,
   input  logic [8*4-1:0]     timing_kp,
@@ -39,6 +44,18 @@ module loop_filter (
   logic [4:0]  integral_narrow;
 
   assign nominal = increment[channel * 16 +: 16];
+
+  // T6 TRIM
+  // Once the integrator runs, w = INCREMENT + p + s keeps its value when
+  // INCREMENT is written: s takes the opposite of the change in the pass
+  // where the new value is first picked, so only the limits of p and of s
+  // follow the new INCREMENT. Before that s is 0 and w takes the new value.
+  // INCREMENT + s stays within 0 to 1.0, so the result fits.
+  logic signed [16:0] trim_change;
+
+  assign trim_change = $signed({1'b0, nominal}) - $signed({1'b0, base});
+  assign integrator_trimmed = trim ? integrator_early - (26'(trim_change) <<< 8) : integrator_early;
+  assign base_next = nominal;
   assign proportional_gain = timing_kp[channel * 4 +: 4];
   assign integral_gain = timing_ki[channel * 4 +: 4];
   assign proportional_floor = ACQUISITION_KP + {2'b00, narrow};

@@ -41,7 +41,7 @@ module timing_recovery #(
   // stored Gardner operand taken from an interpolant over such a history.
   // Count holds the symbols since the restart, up to 2048, and the sum
   // belongs to the half-symbol slip, which also marks a channel that has
-  // slipped.
+  // slipped. Base is the INCREMENT that the integrator is relative to.
   localparam logic [2:0] HISTORY = 3'd6;
 
   logic [2:0]                    ring_slot [1:8];
@@ -58,7 +58,8 @@ module timing_recovery #(
   logic                          ring_previous_held [1:8];
   logic                          ring_midpoint_held [1:8];
   logic [11:0]                   ring_count [1:8];
-  logic signed [15:0]            ring_slip_sum [1:8];
+  logic signed [16:0]            ring_slip_sum [1:8];
+  logic [15:0]                   ring_base [1:8];
   logic signed [25:0]            ring_integrator [1:6];
   logic [16:0]                   ring_step [1:6];
 
@@ -125,6 +126,7 @@ module timing_recovery #(
       ring_midpoint_held[1] <= 1'b0;
       ring_count[1] <= '0;
       ring_slip_sum[1] <= '0;
+      ring_base[1] <= '0;
       ring_integrator[1] <= '0;
       ring_step[1] <= '0;
     end else begin
@@ -141,6 +143,7 @@ module timing_recovery #(
       ring_midpoint_held[1] <= !restart && ring_midpoint_held[8];
       ring_count[1] <= restart ? '0 : ring_count[8];
       ring_slip_sum[1] <= restart ? '0 : ring_slip_sum[8];
+      ring_base[1] <= ring_base[8];
       ring_integrator[1] <= restart ? '0 : integrator_next;
       if (advance) begin
         ring_stale[1] <= stale_next;
@@ -223,11 +226,13 @@ module timing_recovery #(
   // point, where the symbol strobes fall between symbols and the mid-points
   // are the larger interpolants. Over the first 384 symbols after a restart,
   // each block of 64 symbols sums |mid-point| - |symbol| on the Gardner
-  // operands. A positive sum clears the parity, so the next mid-point
+  // operands, less a margin of (|mid-point| + |symbol|) / 32 rounded, so
+  // that random data cannot slip strobes that sit within about 0.2 symbol
+  // of the symbols. A positive sum clears the parity, so the next mid-point
   // strobe is taken as a symbol. Only the first such block slips.
-  // A slip parks the sum at -32768 and stops it, which serves as the
-  // channel's slipped flag. A live sum holds at most 63 symbols of at most
-  // 256 each, so its bits 15 and 14 are always equal.
+  // A slip parks the sum at -65536 and stops it, which serves as the
+  // channel's slipped flag. A live sum holds at most 63 symbols of -264 to
+  // +248 each, so its bits 16 and 15 are always equal.
   localparam logic [11:0] SLIP_SYMBOLS = 12'd384;
 
   function automatic logic [8:0] magnitude(input logic signed [1:0][7:0] value);
@@ -241,21 +246,34 @@ module timing_recovery #(
   logic               slipped;
   logic               slip_active;
   logic               slip_block_end;
-  logic signed [15:0] slip_sum_next;
+  logic [8:0]         magnitude_midpoint;
+  logic [8:0]         magnitude_symbol;
+  logic [9:0]         magnitude_total;
+  logic [4:0]         slip_margin;
+  logic signed [16:0] slip_sum_next;
   logic               slip_positive;
   logic               slip;
 
-  assign slipped = ring_slip_sum[5][15] && !ring_slip_sum[5][14];
+  assign slipped = ring_slip_sum[5][16] && !ring_slip_sum[5][15];
   assign slip_active = ring_symbol[5] && ring_count[5] < SLIP_SYMBOLS && !slipped;
   assign slip_block_end = ring_count[5][5:0] == 6'd63;
-  assign slip_sum_next = ring_slip_sum[5] + 16'(magnitude(ring_midpoint[5])) - 16'(magnitude(operand));
+  assign magnitude_midpoint = magnitude(ring_midpoint[5]);
+  assign magnitude_symbol = magnitude(operand);
+  assign magnitude_total = {1'b0, magnitude_midpoint} + {1'b0, magnitude_symbol} + 10'd16;
+  assign slip_margin = 5'(magnitude_total >> 5);
+  assign slip_sum_next = ring_slip_sum[5] + 17'(magnitude_midpoint) - 17'(magnitude_symbol) - 17'(slip_margin);
   assign slip_positive = slip_sum_next > 0;
   assign slip = slip_active && slip_block_end && slip_positive;
 
-  // T7 AND T8 LOOP FILTER
+  // T6 TO T8 LOOP FILTER
   // The integrator is held over the slip window. Its test reads the count in
   // T6, which already includes the symbol in flight, so the 385th symbol is
-  // the first to integrate.
+  // the first to integrate. From then on a changed INCREMENT moves the
+  // integrator by the opposite amount in T6 of the channel's next pass. That
+  // test reads the count before the symbol in flight, like the model.
+  logic signed [25:0] integrator_trimmed;
+  logic [15:0]        base_next;
+
   loop_filter u_filter (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -268,6 +286,11 @@ module timing_recovery #(
     .narrow            (ring_count[5][11:10]),
     .integrate         (ring_count[6] > SLIP_SYMBOLS),
     .integrator        (ring_integrator[6]),
+    .integrator_early  (ring_integrator[5]),
+    .base              (ring_base[5]),
+    .trim              (ring_count[5] > SLIP_SYMBOLS),
+    .integrator_trimmed(integrator_trimmed),
+    .base_next         (base_next),
     .step_held         (ring_step[6]),
     .increment         (increment),
     .timing_kp         (timing_kp),
@@ -295,6 +318,7 @@ module timing_recovery #(
         ring_midpoint_held[k] <= 1'b0;
         ring_count[k] <= '0;
         ring_slip_sum[k] <= '0;
+        ring_base[k] <= '0;
       end
       for (int k = 2; k <= 5; k++) begin
         ring_restart[k] <= 1'b0;
@@ -332,9 +356,19 @@ module timing_recovery #(
         ring_previous_held[k] <= ring_previous_held[k-1];
         ring_midpoint_held[k] <= ring_midpoint_held[k-1];
       end
-      for (int k = 2; k <= 6; k++) begin
+      for (int k = 2; k <= 5; k++) begin
         ring_integrator[k] <= ring_integrator[k-1];
+      end
+      for (int k = 2; k <= 6; k++) begin
         ring_step[k] <= ring_step[k-1];
+      end
+      ring_integrator[6] <= integrator_trimmed;
+      for (int k = 2; k <= 5; k++) begin
+        ring_base[k] <= ring_base[k-1];
+      end
+      ring_base[6] <= base_next;
+      for (int k = 7; k <= 8; k++) begin
+        ring_base[k] <= ring_base[k-1];
       end
       ring_previous[6] <= previous_next;
       ring_midpoint[6] <= midpoint_next;
@@ -344,7 +378,7 @@ module timing_recovery #(
         ring_count[6] <= ring_count[5] + 12'd1;
       end
       if (slip_active) begin
-        ring_slip_sum[6] <= slip_block_end ? {slip_positive, 15'd0} : slip_sum_next;
+        ring_slip_sum[6] <= slip_block_end ? {slip_positive, 16'd0} : slip_sum_next;
       end
       if (slip) begin
         ring_parity[6] <= 1'b0;
