@@ -51,6 +51,19 @@ foreach clock {line_clock line_clk_out} {
   if {[llength [get_clocks -quiet $clock]]} { delete_clock [get_clocks $clock] }
 }
 
+# SELECTED SIDE
+# The selected side's gate latch is held open, as in steady operation. Its enable
+# only changes while the reference is low, when the gate's output is low as well,
+# so nothing that enters the gate beside the reference moves the line clock. Left
+# free, a falling reference reaches line_clk_out and the line tree through the
+# latch, and the two timers take different false paths there. find_timing_paths
+# takes the enable from D to Q, which write_timing_model does not search, so the
+# view took the latch's opening instead (2.768 against 2.385 ns for the fall in
+# line_b at the slow corner, where the reference itself gives 1.903 ns).
+if {$mode in {line_a line_b}} {
+  set_case_analysis 1 [get_pins u_line_clock_mux.u_latch_[string index $mode end]/Q]
+}
+
 # CLOCK TO OUTPUT EDGES
 # write_timing_model gives each clock-to-output arc a table for both output edges,
 # also for an edge that no path reaches, and fills that table from a value it never
