@@ -244,7 +244,7 @@ Each of the nine views is written in an OpenROAD session of its own, in which on
 
 - The constraints drive every input with ``sg13g2_buf_4``. Left in, its delay would be counted in every arc of the view and again by the chip's own driver. At the slow corner it is 0.03 ns on ``core_clk``, 0.09 ns on ``line_ref_a`` and 0.01 ns on a sample input. The views are written without the driving cell, and each input is given the slew that the buffer gives it in the flat analysis of the same corner.
 - The line registers are clocked by ``line_clock``, a generated clock on the line clock mux, and ``line_clk_out`` is a generated clock on its port. ``write_timing_model`` relates clock-to-output arcs to the port of the launching clock only, so both generated clocks are removed before the view is written. The frame bus and ``line_clk_out`` are then timed from ``line_ref_a`` in ``line_a``, from ``line_ref_b`` in ``line_b`` and from ``scan_clk`` in ``shift``. The frame bus is checked at the serializer against ``line_clk_out``, whose arc gives the forwarded clock's delay from the same reference.
-- ``write_timing_model`` gives every clock-to-output arc a table for both output edges, and fills the table of an edge that no path reaches with a value it never set. ``line_clk_out`` never falls after a rising reference edge, and in ``shift`` it never rises after a falling ``scan_clk`` edge, so those tables took a new value in each build (in release 1.0's shift views the typical one lay above the slow one). Each session lists the edges that the flat analysis reaches at each output, and only their tables are kept. The ``rising_edge`` arc of ``line_clk_out`` therefore has a rise table only, and in ``shift`` its ``falling_edge`` arc a fall table only.
+- ``write_timing_model`` gives every clock-to-output arc a table for both output edges, and fills the table of an edge that no path reaches with a value it never set. ``line_clk_out`` never falls after a rising reference edge, and in ``shift`` it never rises after a falling ``scan_clk`` edge, so those tables took a new value in each build (in release 1.0's shift views the typical one lay above the slow one). Each session lists the edges that the flat analysis reaches at each output, and only their tables are kept. The ``rising_edge`` arc of ``line_clk_out`` therefore has a rise table only, and its ``falling_edge`` arc a fall table only, in ``shift`` and, with the selected side's gate latch held open, in the line modes.
 - Each clock-to-output table is indexed by the whole load on the block's output driver, and the port's ``capacitance`` is the block's own net on it (up to 0.066 pF on the frame bus at the slow corner). A timer adds that capacitance to the chip's load on the net, as OpenSTA does, and reads the table there. The views are written with the outputs unloaded, so each table holds the block's own delay once and the chip's load is counted once, by the chip. ``make views`` fails when a table read at the port's capacitance lies more than 10 ps from the flat delay with no load on the port. Before commit 52cd4a6 the views kept the constraints' 20 fF in every table and a chip counted it again, up to 0.11 ns on the frame bus at the slow corner, as in the packages of releases 1.0 and 1.1 first handed over (runs, Hand-off views, clock-to-output edges, Output load and the frame bus tables).
 - The supply terminals are power and ground pins, and every view carries its corner's operating conditions.
 - The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are up to about 0.2 ns more optimistic than the flat analysis (see below).
@@ -439,7 +439,7 @@ Release 1.3 is a new layout from the RTL, with the mends of design review R8.1 t
 - Ports: the same 89 pins with the same names and directions. ``core_clk``'s pin lies 7.68 um further east on the north edge (899.520 um), because the flow places it over the core clock's sinks. The other pins are where the pin table gives them, which was checked against run 44's database (``make pin-table``); they were not compared with release 1.2's abstract.
 - Constraints: in ``line_a`` and ``line_b`` the closed side's gate latch output is held by case analysis, and the latches' resets are bounded as the flops' resets are. The port budgets are unchanged.
 - Timing: every table is new. No change list against release 1.2 was made, because release 1.2's views were not built again. The scan chains hold 786 to 788 flops (Test).
-- The line clock multiplexer's new gate latches open while their reference is low. They add a path from a falling reference edge to ``line_clk_out``, which the views and the flat analysis read differently (see Liberty timing views). The rising-edge arcs, which the frame bus is timed against, agree.
+- The line clock multiplexer's new gate latches open while their reference is low. Left free in a timing session, they give a false path from a falling reference edge through the latch to ``line_clk_out`` and the line tree. The line modes' view sessions hold the selected side's latch open, as in steady operation, so the ``falling_edge`` arc of ``line_clk_out`` has a fall table only, timed from the reference itself, and the reference's ``max_clock_tree_path`` is the latency that the flat analysis gives. Views built before this change carry those tables and that latency up to 0.48 ns late, so take the line views of the current package. The rising-edge arcs, which the frame bus is timed against, are unchanged.
 
 Spare cells
 ~~~~~~~~~~~

@@ -218,9 +218,11 @@ At either point ``INCREMENT`` is read with every write taken up to four cycles a
 We keep ``INCREMENT`` at the symbol rate of the loop, and do not use it from the next slot, for these reasons:
 
 - The two strobes of a symbol are stepped with the same ``w``, so the mid-point lies halfway between the symbol strobes, as the Gardner error assumes. The proportional term is limited by the room ``0x10000 - INCREMENT`` of the ``INCREMENT`` it is added to, so ``INCREMENT + p`` stays within 1.0. Forming ``w`` at every slot would put that sum and its limit in front of the accumulator, in the stage that closes the loop within one revolution.
-- On a running channel the new value comes at most one symbol of the channel's time later. For a trim of 100 ppm that moves the timing by less than 10^-3 of a symbol. A large rate change moves it by a fraction of a symbol, which the timing loop must pull in anyway, because the samples do not change rate at the word that writes the register.
+- On a running channel the new value comes at most one symbol of the channel's time later. Before ``s`` integrates, a trim of 100 ppm therefore moves the timing by less than 10^-3 of a symbol, and a large rate change moves it by a fraction of a symbol, which the timing loop must pull in anyway, because the samples do not change rate at the word that writes the register.
 - ``INCREMENT`` and ``RECIPROCAL`` are written by two words, so with either rule some strobes are stepped with one value and placed by ``a·r`` with the other. With both words in the channel's own slots they lie in the slots from the second word up to the channel's first symbol interpolant at or after the first word, and each interpolant is placed wrong by at most about the relative change of the rate, as a fraction of a sample. For ``w`` above one half a symbol interpolant comes at most three samples after the first word, so every one of these strobes has a repeated sample in its six-sample history. Their decisions are excused, and neither the timing loop nor ``f`` and ``θ`` take anything from them (see Timing recovery and Carrier recovery).
 - A channel that is idle after reset and gets its ``INCREMENT`` after its first slot steps its first symbol with the earlier value, 0xFEAA after reset. This changes only its starting timing phase, which is arbitrary in any case, and acquisition covers it. A channel that must step with its own value from its first word needs ``INCREMENT`` written no later than four cycles after that first slot, for example by the first words after reset.
+
+From the 385th symbol interpolant after reset or restart on, while ``s`` integrates, a new ``INCREMENT`` does not change ``w``. In the channel's first slot that reads the new value, ``s`` is moved by the opposite of the change, so ``INCREMENT + s`` and ``w`` keep their values. A trim of a locked channel therefore leaves its timing where it is, and only the limits of ``p`` and of ``s`` follow the new value. The timing loop follows the rate of the samples, as it does without a trim. Before the 385th symbol ``s`` is 0, and ``w`` takes the new value at the next symbol interpolant as given above.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -311,9 +313,9 @@ Timing recovery
 
   Every constant has at most three nonzero signed digits, so the coefficients take adds and shifts only. The DC gain is 252/256, which the gain loop absorbs.
 - Strobes alternate between symbol interpolants and mid-point interpolants. On each symbol interpolant ``y_k`` the Gardner error is ``e = Re{ y_mid · conj(y_k - y_(k-1)) }``, computed from operands rounded to 8 bits. It is positive when the interpolants are late.
-- The loop filter is proportional and integral: ``w = INCREMENT + p + s``, where ``p = e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` and ``s`` accumulates ``e·2^-ki``, both in units of 2^-16 of ``w`` (``s`` carries eight more fractional bits). ``w`` is clamped to 0 to 1.0. ``s`` keeps its old value only when ``INCREMENT + s`` with the new ``s`` lies outside 0 to 1.0, so a clamp that the proportional term causes does not hold ``s``. ``w`` is formed at each symbol interpolant and holds between them (see Configuration words for when ``INCREMENT`` enters it). The symmetric limit keeps the clamp from cutting off one side of the detector noise near the top symbol rate, which would bias the timing late.
+- The loop filter is proportional and integral: ``w = INCREMENT + p + s``, where ``p = e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` and ``s`` accumulates ``e·2^-ki``, both in units of 2^-16 of ``w`` (``s`` carries eight more fractional bits). ``w`` is clamped to 0 to 1.0. ``s`` keeps its old value only when ``INCREMENT + s`` with the new ``s`` lies outside 0 to 1.0, so a clamp that the proportional term causes does not hold ``s``. From the 385th symbol on, a write of ``INCREMENT`` moves ``s`` by the opposite of the change (see Configuration words). ``w`` is formed at each symbol interpolant and holds between them (see Configuration words for when ``INCREMENT`` enters it). The symmetric limit keeps the clamp from cutting off one side of the detector noise near the top symbol rate, which would bias the timing late.
 - An interpolant is formed over a repeated sample when its six-sample history holds a configuration word or a dropped word in the channel's slot. When any of ``y_k``, ``y_mid`` and ``y_(k-1)`` was formed over a repeated sample, ``e`` is taken as 0. ``w`` is then ``INCREMENT + s``, and ``s`` keeps its value. Such an error carries no timing information, and the settled loop would need tens of symbols to remove the few hundredths of a symbol that it can move the timing.
-- Over the first 384 symbol interpolants after reset or restart, the channel checks whether its symbol strobes sit between the symbols. Each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol interpolant ``y`` and the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. Only the first block whose sum is above 0 slips, and later blocks of the same acquisition do not. This takes the loop off its unstable point, where it can otherwise rest for most of acquisition.
+- Over the first 384 symbol interpolants after reset or restart, the channel checks whether its symbol strobes sit between the symbols. Each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q| - M`` over the 8-bit Gardner operands of the symbol interpolant ``y`` and the mid-point ``m`` before it, with the margin ``M = (|m_I| + |m_Q| + |y_I| + |y_Q| + 16) >> 5``. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. The margin of about 1/32 of the magnitudes keeps a block of random data from slipping strobes that lie within about 0.2 symbol of the symbols, where the slip would leave them near the unstable point just before ``s`` starts to integrate. Only the first block whose sum is above 0 slips, and later blocks of the same acquisition do not. This takes the loop off its unstable point, where it can otherwise rest for most of acquisition.
 - Acquisition of the timing loop. Over the first 384 symbol interpolants after reset or restart, ``s`` stays at 0. Over the first 512, the proportional shift is ``min(kp, 3)``, and the written ``kp`` is used from the 513th on. ``TIMING_GAIN`` is read at every symbol, as at every other point.
 - A settled channel runs a narrower loop. From the 1,025th symbol interpolant after reset or restart the proportional shift is ``max(kp, 4)`` and the integral shift ``ki + 1``. From the 2,049th a ``kp`` below 5 is raised to 5, and the integral shift is then ``ki + 2``. Each shift is at most 15. At the reset gains this gives shifts of 4 and 10, then 5 and 11, and a loop written with ``kp`` 5 or more runs at ``kp`` and ``ki + 1``.
 - The whole loop closes within one revolution of the slot ring (8 core cycles), so the error of one symbol is applied before the channel's next sample.

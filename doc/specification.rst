@@ -57,7 +57,7 @@ The timing loop runs from the phase accumulator through the interpolator, the de
    * - T3 to T5
      - Three Horner steps, one multiply and one add each, for I and Q, with the two lower coefficients formed alongside. T5 rounds the interpolant and its 8-bit Gardner operand, and multiplies the mid-point by the previous symbol's operand
    * - T6
-     - Gardner error: the mid-point times the new operand, less the stored product from T5, and whether the filter takes it. It is not taken when the new interpolant, the stored mid-point or the stored previous operand was formed over a repeated sample, which the ring marks with a flag beside each stored operand. The count of symbols since the restart. In the first 384 symbols, the half-symbol slip sum of mid-point less symbol operand magnitudes and, at the end of each block of 64 symbols, the parity clear
+     - Gardner error: the mid-point times the new operand, less the stored product from T5, and whether the filter takes it. It is not taken when the new interpolant, the stored mid-point or the stored previous operand was formed over a repeated sample, which the ring marks with a flag beside each stored operand. The count of symbols since the restart. In the first 384 symbols, the half-symbol slip sum of mid-point less symbol operand magnitudes less a margin of 1/32 of both and, at the end of each block of 64 symbols, the parity clear. From the 385th symbol, the integrator moved by the opposite of a change of ``INCREMENT``
    * - T7
      - Proportional and integral terms, both zero for an error that is not taken
    * - T8
@@ -71,13 +71,13 @@ The carrier loop and the gain loop close within one revolution in the same way. 
 
 The slip and the corner steering keep lock within 1,500 symbols of a reset at every reset position of the restart sweeps in the reference model note. Without them the timing loop can rest near its unstable point for most of acquisition, and a carrier that starts 8 to 10 degrees off can stop at a false zero of the decision-directed detector. The narrower loops keep the settled 256-QAM decisions clear of the Gardner self-noise and of the decision noise, which cost single symbols with the reset gains. The timing ring keeps the one count per channel and tags each symbol on its way to the carrier ring as acquiring, fine steering or settled, so the carrier ring needs no count of its own. The cost is small, because the additions are sums and compares on values that the rings already hold:
 
-- timing ring, a 12-bit symbol count held at 2,048 and a 16-bit slip sum per stage (224 flops), two 9-bit magnitude sums, a 16-bit add and the slip compare at T6, the tag compares at the output register, and two 4-bit compares and a saturating add for the settled steps in front of the shift registers that T7 uses
+- timing ring, a 12-bit symbol count held at 2,048 and a 17-bit slip sum per stage (232 flops), two 9-bit magnitude sums, the 5-bit margin, a 17-bit add and the slip compare at T6, the tag compares at the output register, and two 4-bit compares and a saturating add for the settled steps in front of the shift registers that T7 uses
 - carrier ring, the fine-steering and settled tags through C1 to C4 and the steer tag to C6 (10 flops), the carrier shifts registered in C5 with the settled step (8 flops), two 8-bit squares and a 17-bit sum at C4 with a 17-bit compare at C5, two 4-bit level muxes in front of the phase detector, a 2-bit wider shift and a 32-bit select at C6, and a second enable on the theta register at C7. The 10-bit acquisition count per stage (80 flops) is gone
 - hand-over stage, a doubt flag from two bits of z + 2048 per axis and a gain doubt flag from the grid's edge (256-QAM) registered at C4 and a gain hold tag at C5 (3 flops), the higher threshold selected at C5 also after acquisition, a third case of the carrier shifts at C5 driven by the ring compare that is already there, an OR into the hold tag at C5 and an enable on the gain update at C6
 
 Synthesis gives 43,535 logic cells (667,602 um2) with the steering of any start phase (run 19 in the runs folder). Before that change it gave 43,380. A synthesis of ``carrier_recovery`` alone at ``DSP_WIDTH`` 10 puts the hand-over stage at 19 cells, 2 of them flops (9,232 against 9,213, unplaced), and its new path at C5, from the threshold select through the ring compare and the corner levels into the phase detector's tree, kept 2.28 ns of slack in that netlist.
 
-The flags of the stored Gardner operands add 17 flops, 16 in the timing ring and the registered use of the error at T6, and a few gates but no adder. A module-level synthesis of ``timing_recovery`` at ``DSP_WIDTH`` 10 puts them at about 780 um2. The full synthesis above does not include them yet.
+The trim of ``INCREMENT`` keeps, per stage of the timing ring, the 16-bit ``INCREMENT`` that ``s`` is relative to (128 flops), and takes a 17-bit difference and an 18-bit subtract on the integrator at T6. The flags of the stored Gardner operands add 17 flops, 16 in the timing ring and the registered use of the error at T6, and a few gates but no adder. A module-level synthesis of ``timing_recovery`` at ``DSP_WIDTH`` 10 puts them at about 780 um2. The full synthesis above does not include them yet.
 
 Settled timing loop
 ~~~~~~~~~~~~~~~~~~~
