@@ -26,7 +26,7 @@ The file starts one edge after the first edge that takes words after ``rst_n`` r
 - present zero samples before the case data, in every slot or in chosen slots only,
 - give four channels the same random samples in their own slots from the first word taken after a reset (see First step after reset below).
 
-The ``phases`` run needs more than the 64,000 cycles of a case file, so the bench makes its own stimulus there, in every slot. Each channel carries random 256-QAM or 64-QAM points at 7.15 Msym/s and 14.375 Msps, shaped as in the reference model's cases: a raised-cosine pulse (roll-off 0.5, here truncated at 12 symbols each side) summed at the sample instants, the level given as the mean ``|I| + |Q|`` of the points at the symbol centres, the channel's own carrier phase and offset, and complex noise 40 dB below the signal. A generated sample beyond the 12-bit range fails the run. One channel repeats a fixed sample instead (see Derotator probe below). ``slot_words`` uses the same generator with every channel at the symbol rate of its own ``INCREMENT``, moved by a rate offset (see Words in a locked channel's slot below).
+The ``phases`` run needs more than the 64,000 cycles of a case file, so the bench makes its own stimulus there, in every slot. Each channel carries random 256-QAM or 64-QAM points at 7.15 Msym/s and 14.375 Msps, shaped as in the reference model's cases: a raised-cosine pulse (roll-off 0.5, here truncated at 12 symbols each side) summed at the sample instants, the level given as the mean ``|I| + |Q|`` of the points at the symbol centres, the channel's own carrier phase and offset, and complex noise 40 dB below the signal. A generated sample beyond the 12-bit range fails the run. One channel repeats a fixed sample instead (see Derotator probe below). ``slot_words`` and ``trims`` use the same generator with every channel at the symbol rate of its own ``INCREMENT``, moved by a rate offset (see Words in a locked channel's slot and Trims of a locked channel below).
 
 Checks
 ------
@@ -568,6 +568,209 @@ We checked the rule and the test outside the repository in three ways:
 - The bus words of the failing run, replayed in the reference model at ``DSP_WIDTH`` 10, give the RTL's decision at 60 of its 65 wrong symbols. Outside the spans the model decides like the RTL on all judged symbols but 9, four of which it decides wrongly where the RTL is right.
 - The same replay with the model's Gardner error set to 0 for every symbol whose own, mid-point or previous interpolant was formed over a repeated sample differs from the RTL at exactly the 65 failing symbols and nowhere else outside the spans, and its largest distance of ``z`` from the decided level is 96 LSB on one axis. At seeds 2 to 5 the number of differences equals the RTL's number of wrong symbols on every channel that the model and the RTL lock alike (three do not), except one channel with one more, on the symbol just after a span. At seed 5 the largest distance is 127 LSB, 40 symbols after a group, so the margin after the mend is thin.
 
+Late slip. The ``late_slip`` test drives the case of that name from reset in line mode A and judges every channel as ``weak_draw`` does: aligned by symbol 1,500 and every decision correct from there, with the turn searched. All eight channels are 256-QAM at the reset registers (``INCREMENT`` 0xFEAA, ``RECIPROCAL`` 0x80AC, the reset gains) with a sample in every slot (14.375 Msps). Each is a channel in the format of the drawn-channel sweep with its data and noise, and the case is 40,000 core cycles long. The first 16 words after the release are configuration words. Each channel's first two slots carry packets that rewrite ``INCREMENT`` and ``RECIPROCAL`` of the next channel with their reset values, so every channel starts with two repeated samples and no register changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Level (LSB)
+     - Start phase (degrees)
+     - Offset (Hz)
+     - Rate (ppm)
+     - Timing phase (symbol)
+     - Seed
+     - Model lock, no slip margin
+     - Model lock, slip block end inverted
+   * - 0
+     - 992
+     - 158.04
+     - +19.2
+     - -73.8
+     - 0.0105
+     - 248
+     - 147
+     - never
+   * - 1
+     - 920
+     - 326.50
+     - -24.6
+     - -97.1
+     - 0.2800
+     - 3990
+     - 1,679 (slip at 256)
+     - 471
+   * - 2
+     - 933
+     - 197.37
+     - -74.9
+     - -8.7
+     - 0.9898
+     - 65
+     - 201
+     - never
+   * - 3
+     - 933
+     - 143.61
+     - +57.8
+     - +92.6
+     - 0.7673
+     - 209339
+     - 1,755 (slip at 256)
+     - 535
+   * - 4
+     - 977
+     - 269.72
+     - +53.0
+     - +77.1
+     - 0.9783
+     - 203
+     - 296
+     - never
+   * - 5
+     - 947
+     - 53.66
+     - -52.0
+     - -80.1
+     - 0.3215
+     - 220619
+     - 2,381 (slip at 192)
+     - 381
+   * - 6
+     - 1122
+     - 287.90
+     - +83.5
+     - -92.2
+     - 0.9787
+     - 331
+     - 431
+     - never
+   * - 7
+     - 923
+     - 145.76
+     - -23.7
+     - -83.3
+     - 0.2137
+     - 259361
+     - 1,856 (slip at 320)
+     - 437
+
+The model locks are at ``DSP_WIDTH`` 10, in decisions. A block of the half-symbol slip (interface note, Timing recovery) slips only when its sum of ``|m| - |y|`` exceeds a margin of 1/32 of the block's operand magnitudes. Without the margin, a block of random 256-QAM symbols can end just above zero while the strobes lie about a tenth of a symbol from the symbols. Such a late slip leaves the strobes near the unstable point when the integrator is released at symbol 385, and the timing then rings for a thousand symbols and more. Channels 1, 3, 5 and 7 are channels where this happens (``SLIP_MARGIN_SHIFT`` 0 in the model). Seed 3990 was found by a search over seeds at its own parameters. The other three are the only channels locked after symbol 1,500 among 60,000 drawn at 0xFEAA with the parameters where a late slip is most likely: 920 to 960 LSB, a rate offset of 80 to 100 ppm, and a start 0.20 to 0.36 symbol after a centre for a negative offset or as far before one for a positive offset. A search of about 25,000 channels drawn over the whole input range at 0xFEAA found none. The late slip depends on the data and the noise, so at ``DSP_WIDTH`` 12 the model without the margin locks only channels 3 and 7 late.
+
+Channels 0, 2, 4 and 6 start within 0.03 symbol of a symbol centre. They are there for a slip test that runs at every symbol instead of at the end of each 64-symbol block (the timing ring's slip block end inverted). Such a test slips at the first symbol whose own ``|m| - |y|`` exceeds the margin, which on these channels comes at symbol 4 to 7. The strobes, which already lay on the symbols, then sit at the unstable point, and with its one slip spent the loop stays near it. In the model with that fault none of the four locks within the case at ``DSP_WIDTH`` 10, and at 12 only channel 2 does, 29 decisions before the end. With the fault, 71 of 400 channels drawn at 0xFEAA with starts within 0.08 symbol of a centre locked after symbol 1,500, and these four are among the ten that did not lock within 2,500 symbols. A first form of the case gave channels 0, 2, 4 and 6 rates of their own (6.0 to 6.9 Msym/s), with ``INCREMENT`` written in the cycle after their first slot, and the model with the fault locked none of them either. The mutant RTL locked all four within their windows. The interface note lets a write up to four cycles after the first slot step that slot, where the model steps it with 0xFEAA, so the present case keeps every register at its reset value. Whether that first step was the whole difference was not traced.
+
+The model with the present slip locks every channel of the case by symbol 471 at ``DSP_WIDTH`` 10 and 12 (``tests/cases/late_slip.txt``), and none of them slips.
+
+On release 1.3's RTL (commit b00a6e9) ``+test=late_slip`` fails on channels 1, 3, 5 and 7 and nowhere else, with 73 errors. Channels 1 and 7 lose their first alignments and align again at symbols 1,214 and 1,449, channel 3 aligns only at symbol 1,376, and the three then decide 4, 36 and 30 symbols wrongly after the window. Channel 5 aligns only at symbol 2,359. The first lines are these:
+
+::
+
+   [219666.780 ns] ERROR channel 5 not aligned 1533 symbols after its reset or restart
+   [223097.180 ns] ERROR channel 3 symbol 1556: delivered e3, expected e1
+   [226527.580 ns] ERROR channel 1 symbol 1562: delivered 7f, expected 5f
+   [229957.980 ns] ERROR channel 7 symbol 1612: delivered 37, expected 17
+   [336300.380 ns] ERROR channel 5 found its alignment at symbol 2359, after its acquisition ended at 1516
+   [350139.857 ns] ERROR channel 5 has only 89 symbols checked after its acquisition
+   BENCH FAIL: 73 errors
+
+A copy of the present RTL outside the repository with the slip block end inverted fails on channels 0, 2 and 4 with 49 errors. Channel 0 aligns at symbol 1,288 and decides 4 symbols wrongly after its window, channel 2 aligns only at symbol 2,013, and channel 4 aligns at symbol 1,464 and loses the alignment again. Channel 6 aligns at symbol 1,205 and passes. The first lines are these:
+
+::
+
+   [219666.780 ns] ERROR channel 2 not aligned 1533 symbols after its reset or restart
+   [219666.780 ns] ERROR channel 4 symbol 1523: delivered 9e, expected 8e
+   [226527.580 ns] ERROR channel 4 lost its alignment, searching again
+   [229957.980 ns] ERROR channel 0 symbol 1590: delivered 4a, expected 4b
+   [288274.780 ns] ERROR channel 2 found its alignment at symbol 2013, after its acquisition ended at 1516
+   BENCH FAIL: 49 errors
+
+The model and the RTL thus differ in how long these channels stay near the unstable point, and a fault of this kind is judged only where the RTL happens to stay there past the window. On the present RTL every channel aligns by symbol 420 and the test passes in 40,265 core cycles (0.9 to 1.6 s alone).
+
+Trims of a locked channel. The interface note (section Carrier recovery) asks for a symbol rate within 100 ppm of the rate that ``INCREMENT`` gives, requires every decision from lock on to be correct except over a repeated sample, and does not restart acquisition at a register write. A locked channel must therefore decide through any trim of ``INCREMENT`` that stays within those 100 ppm. The ``trims`` test generates eight 256-QAM channels as ``slot_words`` does, at the reset gains. ``INCREMENT`` goes in each channel's first slot and ``RECIPROCAL`` in its second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - ``INCREMENT`` (Msym/s)
+     - Level (LSB)
+     - Start phase (degrees)
+     - Offset (Hz)
+     - Rate (ppm)
+     - Trims between
+   * - 0
+     - 0xFEAA (7.15)
+     - 920
+     - 47.9
+     - +69.8
+     - 0
+     - 0xFEA4 and 0xFEB0
+   * - 1
+     - 0xF000 (6.74)
+     - 1130
+     - 121
+     - -100
+     - -50
+     - 0xEFF7 and 0xF003
+   * - 2
+     - 0xE783 (6.50)
+     - 920
+     - 208
+     - +40
+     - +40
+     - 0xE780 and 0xE78B
+   * - 3
+     - 0xDB3F (6.16)
+     - 1010
+     - 302
+     - -65
+     - -80
+     - 0xDB35 and 0xDB40
+   * - 4
+     - 0xFEAA (7.15)
+     - 1130
+     - 12
+     - +100
+     - -60
+     - 0xFEA0 and 0xFEAC
+   * - 5
+     - 0xD555 (5.99)
+     - 960
+     - 166
+     - -20
+     - -30
+     - 0xD54E and 0xD558
+   * - 6
+     - 0xF555 (6.89)
+     - 920
+     - 255
+     - +85
+     - +90
+     - 0xF555 and 0xF560
+   * - 7
+     - 0xE000 (6.29)
+     - 1080
+     - 341
+     - -90
+     - -95
+     - 0xDFF5 and 0xE000
+
+From its sent symbol 1,600 on, each channel gets four trims 500 symbols apart. They set ``INCREMENT`` alternately to the lowest and the highest value whose rate lies within 99 ppm of the sent rate, 85 to 99 ppm off it, so every trim after the first is a step of 175 to 196 ppm. Channel 6's first trim writes its value unchanged. Each trim is the ``INCREMENT`` packet and the ``RECIPROCAL`` packet (2^31 / ``INCREMENT``, rounded) in the next two slots that carry words, whichever channels those slots belong to, after a wait of 9 to 23 cycles drawn from the seed. The symbols over those repeats are excused by the rule of ``slot_words``. Every other decision after the window must be correct, and every channel must be judged to 300 symbols after its last trim. The generated stream is 68,000 core cycles long, about 3,540 symbols on channel 5, and the test ends once every channel is judged that far.
+
+A loop that takes the new ``INCREMENT`` into ``w`` while ``s`` still holds the correction for the old one turns the trim into a step of rate error, which only the integrator removes, over hundreds of symbols. Meanwhile the strobes drift by about the step times the symbols elapsed. The spacing of 500 symbols comes from the reference model with the old rule (``TRIM_KEEPS_RATE`` 0) at 0xFEAA, 920 LSB and the sent rate of 0xFEAA, with the same alternating trims from symbol 1,600. It decided symbols wrongly after the trims in 8 of 8 draws with trims 500, 600 or 800 symbols apart, in 5 of 6 at 400 and in none at 250 or 300, where the alternation averages the drift out. For the channels of the table, three draws each and without repeated samples, its last wrong decision came after symbol 3,000 in 23 of the 24 with the old rule, and with the present rule none decided wrongly after lock.
+
+On release 1.3's RTL ``+test=trims`` fails on all eight channels with 303 errors, 14 to 102 wrong symbols a channel, up to 709 symbols after the latest repeat before them. The first lines are these:
+
+::
+
+   [363736.404 ns] ERROR channel 7 symbol 2252: delivered 69, expected 29, 151.9 symbols after the repeated sample at step 4800
+   [367166.804 ns] ERROR channel 7 symbol 2261: delivered 4e, expected 5e, 160.9 symbols after the repeated sample at step 4800
+   [370597.204 ns] ERROR channel 7 symbol 2296: delivered c2, expected c3, 195.9 symbols after the repeated sample at step 4800
+   channel 0: INCREMENT feaa trimmed 4 times between fea4 and feb0, 6 wrong symbols excused, 47 not (11.4 to 708.6 symbols after a repeated sample)
+   BENCH FAIL: 303 errors
+
+In the ``rates`` run it fails with 263 errors, because the waits are drawn from another point of the sequence. On the present RTL it passes with 5 to 9 excused symbols a channel and ends after 66,300 core cycles (1.2 s alone).
+
 Runs
 ----
 
@@ -576,8 +779,8 @@ A run that needs settled channels first waits until every channel has 32 correct
 The sign-off allows twelve runs at most. Release 1.0 lists twelve, and the ECO's four tests, the two tests of returning references and ``slot_words`` would make nineteen, so four runs execute several tests one after another:
 
 - ``stopped_references`` runs ``stopped_ref``, ``line_reset``, ``ref_return`` and ``pending_return``. All four stop the line references, while selected, across a reset and as a switch meets their return.
-- ``rates`` runs ``increment`` and then ``mixed``. Both judge the rate registers, ``INCREMENT`` on idle channels and ``INCREMENT`` with ``RECIPROCAL`` on running ones.
-- ``acquisition`` runs ``reset_early``, ``restart``, ``weak_draw``, ``settled_draw`` and ``handover_draw``. The first three are the failing cases of the open acquisition items of release 1.0, and ``settled_draw`` and ``handover_draw`` are those of the settled timing loop and the carrier hand-over of release 1.2. Each fails on its release's RTL and must pass on the fixed one.
+- ``rates`` runs ``increment``, ``mixed`` and ``trims``. All three judge the rate registers, ``INCREMENT`` on idle channels, ``INCREMENT`` with ``RECIPROCAL`` on running ones and trims of both on locked ones.
+- ``acquisition`` runs ``reset_early``, ``restart``, ``weak_draw``, ``settled_draw``, ``handover_draw`` and ``late_slip``. The first three are the failing cases of the open acquisition items of release 1.0, ``settled_draw`` and ``handover_draw`` are those of the settled timing loop and the carrier hand-over of release 1.2, and ``late_slip`` is that of the half-symbol slip of release 1.3. Each fails on its release's RTL and must pass on the fixed one.
 - ``configuration`` runs ``config`` and then ``slot_words``. Both put configuration words into the slots of running channels. ``make bench-seeds`` still runs ``config`` alone.
 
 Each test starts with its own reset and from the bench state that the start of a run gives. Before a later test the checker state of every channel, pending packets and slot overlays, overflow permissions, the realignment and frame counts and the generated stimulus are cleared, and the bus stays idle until the new case is placed. The random sequence starts again from the seed. The end checks of a run (every channel aligned with 256 symbols checked after its window, at least one frame checked) close each test before the next one starts. Only the test-mode check comes once, after the last test. Every ERROR line of a combined run names its test, and the run ends with a line per test that gives its error count, so the run fails when any of its tests fails.
@@ -682,6 +885,8 @@ With ``slot_words`` added, we ran the twelve runs five times on the RTL of commi
 
 With ``settled_draw`` added, ``acquisition`` takes 214,276 core cycles, 64,796 more than before, and the twelve runs take 1,743,495, about 4 % more. We ran the twelve twice on the present RTL, built as above, on a machine with a load of 12 to 14. All passed, and the passes took 50.1 and 53.2 s in all, with ``acquisition`` at 7.2 and 8.9 s and ``stopped_references`` at 13.9 and 13.4 s. ``settled_draw`` alone took about 2.4 s. The sign-off's bench check passed all twelve runs twice and both times noted 48 s of runs, over its 40 s, with ``acquisition`` at 6.0 s in the second. The twelve runs were not timed on a quieter machine, so we do not know whether they still fit in 40 s there.
 
+With ``late_slip`` and ``trims`` added, ``acquisition`` takes 296,447 core cycles and ``rates`` 161,449, 40,035 and 65,979 more than before. We ran the twelve runs once on the present RTL, built as above with two compile jobs, one run at a time on a machine with a load of about 20. All passed, in 41.3 s in all, with ``acquisition`` at 7.7 s, ``rates`` at 3.5 s and ``stopped_references`` at 9.9 s. The sign-off's bench check was not run with the new tests.
+
 The sign-off requires every run to pass with no mutant on, so its bench check fails on the release 1.0 RTL and on the RTL of commit 9917087, and its coverage and mutant checks can be judged only on the fixed RTL. ``reset`` and ``config`` still pass at seeds 1 to 12 (see Seeded runs).
 
 The tests:
@@ -769,10 +974,18 @@ The tests:
      - Hand-over-draw case in line mode A, eight 256-QAM channels drawn within the input conditions by the model's drawn-channel sweep, no packets added, 42,000 core cycles
      - Every channel locked by symbol 1,500 and correct from then on, turn searched. Fails on release 1.2's RTL (channels 0, 2, 3, 4 and 5) and on the first form of the hand-over stage (channel 7)
      - Carrier hand-over from the steering to the decision-directed loops (interface note, Carrier recovery; R7.1)
+   * - ``late_slip``
+     - Late-slip case in line mode A, eight 256-QAM channels at the reset registers and 14.375 Msps, whose first two words rewrite the next channel's rate registers with the same values, 40,000 core cycles
+     - Every channel locked by symbol 1,500 and correct from then on, turn searched. Fails on release 1.3's RTL (channels 1, 3, 5 and 7) and with the slip block end inverted (channels 0, 2 and 4)
+     - Half-symbol slip margin, one slip at a block end only (interface note, Timing recovery and Carrier recovery)
    * - ``slot_words``
      - Eight generated 256-QAM channels at eight rates, 920 or 1,130 LSB, 76 to 100 Hz and 99 ppm off. After acquisition a line set of 17 words in consecutive cycles, then at least 30 groups of two or three unchanged rate-register writes in each channel's slot, every 100 symbols or more, placed for the largest timing kick
      - Every decision after the window correct except those whose six-sample history holds a repeated sample, at least 100 judged symbols after every group. Fails on the release 1.1 RTL (65 wrong symbols at seed 1)
      - Decisions next to configuration words (interface note, Carrier recovery), timing loop moved by interpolants over repeated samples
+   * - ``trims``
+     - Eight generated 256-QAM channels at seven rates, 920 to 1,130 LSB, 0 to 95 ppm off. From symbol 1,600 four trims of each channel's ``INCREMENT`` and ``RECIPROCAL`` 500 symbols apart, alternately to the lowest and highest values within 99 ppm of the sent rate, in the next slots that carry words
+     - Every decision after the window correct except those whose six-sample history holds a repeated sample, 300 judged symbols after every channel's last trim. Fails on release 1.3's RTL (all channels)
+     - Trims of a locked channel within the 100 ppm of the input conditions (interface note, Carrier recovery and Configuration words)
 
 Seeded runs
 -----------
@@ -956,7 +1169,7 @@ On the RTL with steering from the first symbol of acquisition, the present bench
 
 With the switch timing checks (see Switch timing) the mutant check catches 27 of 30 in the general draw and 18 of 20 in the control draw. ``quiet_a`` cycling through 1 fails ``mode_b``, the hold counter without reset fails ``stopped_references`` and the hold that restarts every 16 cycles fails ``reset +seed=1``. The five survivors are those in the table.
 
-On release 1.3's RTL (commit b00a6e9, run 44), with the gain of the hand-over stage held only outside the grid and ``handover_draw`` added, the mutant check catches 27 of 30 in the general draw and 17 of 20 in the control draw. The sixth survivor, the timing ring's slip block end inverted, was caught on the RTL of commit fddd495, whose stage held the gain on every doubtful symbol; which run caught it there was not read. No test for it has been written, so it is listed as not caught rather than as equivalent.
+On release 1.3's RTL (commit b00a6e9, run 44), with the gain of the hand-over stage held only outside the grid and ``handover_draw`` added, the mutant check catches 27 of 30 in the general draw and 17 of 20 in the control draw. The sixth survivor was the timing ring's slip block end inverted, which ``late_slip`` now catches (see Late slip). A copy of the present RTL outside the repository with that change fails ``acquisition +seed=3`` in ``late_slip`` alone, with 49 errors on channels 0, 2 and 4. The sign-off's mutant check has not been run with ``late_slip`` and ``trims``.
 
 .. list-table::
    :header-rows: 1
@@ -971,7 +1184,5 @@ On release 1.3's RTL (commit b00a6e9, run 44), with the gain of the hand-over st
      - The count holds only while it is 16 or more, and setting bit 2 keeps it there. Only the test for a count below 16 reads it, so the mutant is equivalent. The sign-off's proof does not settle it in its time.
    * - One stage of the timing ring's loaded flag without reset
      - Stages 2 to 7 take the stage before them, which reset holds low, and the synchronized core reset stays low for at least one core edge after any ``rst_n`` pulse. Such a stage is therefore low when reset ends, and the mutant is equivalent. Since the fix of R5.3 the first stage holds its own value, so it must be reset. In a copy of the RTL without the reset of every stage, ``reset +seed=1`` failed (channels 2 and 3 not locked after the third reset). The sign-off's mutant gave the same locks as the unchanged RTL in that run, so it is taken to be one of stages 2 to 7, which the report does not name.
-   * - Timing ring's slip block end inverted
-     - Not equivalent. A channel may then slip on the first symbol of the slip window whose running sum is positive, rather than at the end of a block of 64, and the timing loop then pulls in from there. Every channel of the twelve runs still locks within 1,500 symbols, and no check of the bench reads when or whether a channel slipped.
    * - Settings capture inverted for the pending mode
      - It differs only when a second set reaches the line side in the two or three line cycles between its data and its request, just before a frame start. The bench cannot place a write that precisely from the ports.

@@ -18,7 +18,7 @@ class ChannelSpec:
     def __init__(self, qam256, symbol_rate, mean_abs, phase_deg, offset_hz, timing_phase,
                  rate_numerator=1, rate_denominator=1, timing_gain=TIMING_GAIN_RESET,
                  carrier_gain=CARRIER_GAIN_RESET, rate_offset_ppm=0.0, draw_seed=None, draw_symbols=SWEEP_SYMBOLS,
-                 drawn=None):
+                 drawn=None, words=()):
         self.qam256 = qam256
         self.symbol_rate = symbol_rate
         self.rate_offset_ppm = rate_offset_ppm
@@ -33,6 +33,7 @@ class ChannelSpec:
         self.draw_seed = draw_seed
         self.draw_symbols = draw_symbols
         self.drawn = drawn
+        self.words = words
 
     @property
     def sample_rate(self):
@@ -196,8 +197,39 @@ def handover_draw(rng):
     return specs
 
 
+def late_slip(rng):
+    # Every channel keeps the reset registers, and its first two words rewrite INCREMENT and RECIPROCAL of the next
+    # channel with their reset values. Channels 1, 3, 5 and 7 are channels at 920 to 947 LSB whose half-symbol slip,
+    # tested without a margin, comes at symbol 192 to 320 with the strobes already near the symbols, so that the
+    # model at DSP_WIDTH 10 then locks them after symbol 1,500. Channel 1 is seed 3990. Channels 0, 2, 4 and 6
+    # start within 0.03 symbol of a symbol centre. A slip tested at every symbol instead of at the end of a block
+    # fires within their first ten symbols and leaves their strobes at the loop's unstable point, where the model
+    # does not lock them.
+    import drawn_sweep
+    rows = [
+        "256,0xFEAA,1,1,158.04,+19.2,-73.8,992,0.0105,248",
+        "256,0xFEAA,1,1,326.50,-24.6,-97.1,920,0.2800,3990",
+        "256,0xFEAA,1,1,197.37,-74.9,-8.7,933,0.9898,65",
+        "256,0xFEAA,1,1,143.61,+57.8,+92.6,933,0.7673,209339",
+        "256,0xFEAA,1,1,269.72,+53.0,+77.1,977,0.9783,203",
+        "256,0xFEAA,1,1,53.66,-52.0,-80.1,947,0.3215,220619",
+        "256,0xFEAA,1,1,287.90,+83.5,-92.2,1122,0.9787,331",
+        "256,0xFEAA,1,1,145.76,-23.7,-83.3,923,0.2137,259361",
+    ]
+    specs = []
+    for channel, row in enumerate(rows):
+        draw = drawn_sweep.parse_draw(row)
+        target = (channel + 1) % SLOTS
+        specs.append(ChannelSpec(qam256=draw.qam256, symbol_rate=draw.symbol_rate, mean_abs=draw.level,
+                                 phase_deg=draw.phase, offset_hz=draw.offset_hz, timing_phase=draw.timing_phase,
+                                 rate_offset_ppm=draw.ppm, drawn=draw,
+                                 words=(config_word(target, 0, INCREMENT_RESET), config_word(target, 6, RECIPROCAL_RESET))))
+    return specs
+
+
 CASES = {"workload": (workload, 11), "mixed": (mixed, 23), "loop_gains": (loop_gains, 31),
-         "weak_draw": (weak_draw, 41), "settled_draw": (settled_draw, 53), "handover_draw": (handover_draw, 59, 42000)}
+         "weak_draw": (weak_draw, 41), "settled_draw": (settled_draw, 53), "handover_draw": (handover_draw, 59, 42000),
+         "late_slip": (late_slip, 61, 40000)}
 
 
 # WAVEFORMS
@@ -263,7 +295,7 @@ def build(name, cycles=None, roll_off=ROLL_OFF, snr_db=SNR_DB):
         channels.append({
             "spec": spec,
             "pattern": pattern,
-            "config": spec.config(channel),
+            "config": list(spec.words) + spec.config(channel),
             "i": sample_i,
             "q": sample_q,
             "codes": codes,

@@ -50,9 +50,14 @@ def describe(case, results, timing_gain, carrier_gain):
             f"{spec.offset_hz:<+10.1f} {spec.mean_abs:<6} {entry['peak']:<5} {len(entry['codes']):<8} "
             f"{result['decisions']:<10} {offset:<7} {result['errors']:<7} {lock:<5} {margin:<7} {settled}")
     configured = [(c, entry["config"]) for c, entry in enumerate(case["channels"]) if entry["config"]]
+    carried = any((word >> 20) & 0xF != c for c, words in configured for word in words)
     if configured:
         lines.append("")
-        lines.append("Configuration words sit in the first valid slots of the channel they program:")
+        if carried:
+            lines.append("Configuration words sit in the first valid slots of the channel named, each for the channel")
+            lines.append("in its bits 23:20:")
+        else:
+            lines.append("Configuration words sit in the first valid slots of the channel they program:")
         for c, words in configured:
             lines.append(f"  ch{c}: " + ", ".join(f"0x{word:06X}" for word in words))
         if any((word >> 16) & 0xF in (1, 2) for _, words in configured for word in words):

@@ -3564,6 +3564,17 @@ module dftx_tb;
     wait_for_stream_end(8);
   endtask
 
+  // LATE SLIP
+  // Every channel keeps the reset registers, and its first two words rewrite the next channel's rate registers
+  // with the same values. A slip test without a margin slips channels 1, 3, 5 and 7 late in the window with the
+  // strobes already near the symbols. Channels 0, 2, 4 and 6 start near a symbol centre, so a slip taken before
+  // the end of a block leaves them at the unstable point.
+  task automatic test_late_slip();
+    for (int c = 0; c < 8; c++) turn_search[c] = 1'b1;
+    start_traffic("late_slip", 0);
+    wait_for_stream_end(8);
+  endtask
+
   // SETTLED DRAW
   // Every channel is a 256-QAM draw at 0xCEB4 whose Gardner self-noise moves a settled timing loop at the
   // reset gains by a few percent of a symbol. Its only repeated samples are its first two words, so every
@@ -3779,6 +3790,98 @@ module dftx_tb;
     end
   endtask
 
+  // INCREMENT TRIMS OF LOCKED CHANNELS
+  // Each trim sets INCREMENT alternately to the lowest and the highest value whose rate lies within
+  // TRIM_PPM of the sent rate, so every step is nearly 200 ppm while the registers stay within the
+  // conditions. A loop that takes the step as a rate error drifts most when the steps come a few hundred
+  // symbols apart, and faster alternation averages the drift out.
+  localparam int  TRIM_CYCLES = 68000;
+  localparam int  TRIM_FIRST = 1600;     // symbol of each channel's first trim
+  localparam int  TRIM_SPACING = 500;
+  localparam int  TRIM_COUNT = 4;
+  localparam int  TRIM_JUDGED = 300;     // symbols judged after a channel's last trim
+  localparam real TRIM_PPM = 99.0;
+
+  task automatic test_trims();
+    int  increment_value [8] = '{'hFEAA, 'hF000, 'hE783, 'hDB3F, 'hFEAA, 'hD555, 'hF555, 'hE000};
+    real level [8] = '{920.0, 1130.0, 920.0, 1010.0, 1130.0, 960.0, 920.0, 1080.0};
+    real phase [8] = '{47.9, 121.0, 208.0, 302.0, 12.0, 166.0, 255.0, 341.0};
+    real offset [8] = '{69.8, -100.0, 40.0, -65.0, 100.0, -20.0, 85.0, -90.0};
+    real ppm [8] = '{0.0, -50.0, 40.0, -80.0, -60.0, -30.0, 90.0, -95.0};
+    int  low [8];
+    int  high [8];
+    int  trims [8];
+    int  next_trim [8];
+    bit  placing;
+    bit  ready;
+
+    build_pulse_table();
+    for (int c = 0; c < 8; c++) begin
+      real sent = real'(increment_value[c]) * (1.0 + ppm[c] * 1.0e-6);
+      setup_generated(c, 1'b1, level[c], phase[c], offset[c], random_fraction());
+      set_generated_rate(c, increment_value[c], ppm[c]);
+      turn_search[c] = 1'b1;
+      low[c] = int'($ceil(sent * (1.0 - TRIM_PPM * 1.0e-6)));
+      high[c] = int'($floor(sent * (1.0 + TRIM_PPM * 1.0e-6)));
+      trims[c] = 0;
+      next_trim[c] = TRIM_FIRST;
+    end
+    stream_generated = 1'b1;
+    first_slot = 0;
+    sample_count = TRIM_CYCLES;
+    rst_n = 1'b0;
+    wait_cycles(12);
+    @(core_step);
+    stream_base = core_edges + 3;
+    run_limit_cycles = stream_base + longint'(sample_count) + 500;
+
+    // INCREMENT in each channel's first slot, RECIPROCAL in its second
+    for (int c = 0; c < 8; c++) begin
+      overlay_packet[stream_base + c] = packet(c, 0, increment_value[c]);
+      overlay_packet[stream_base + 8 + c] = packet(c, 6, reciprocal_of(increment_value[c]));
+    end
+    overlay_next = stream_base + 16;
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    exact_repeats = 1'b1;
+
+    // Trims in the next two slots that carry words, whichever channels own them. The random wait spreads the
+    // words over the slots.
+    do begin
+      wait_cycles(random_range(9, 23));
+      placing = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        if (trims[c] < TRIM_COUNT && symbol_at_step(c, (core_edges - stream_base) / 8 + 1) >= next_trim[c]) begin
+          int value = (trims[c] % 2 == 0) ? low[c] : high[c];
+          void'(schedule_packet(-1, packet(c, 0, value)));
+          void'(schedule_packet(-1, packet(c, 6, reciprocal_of(value))));
+          trims[c]++;
+          next_trim[c] += TRIM_SPACING;
+        end
+        if (trims[c] < TRIM_COUNT) placing = 1'b1;
+      end
+    end while (placing && !stream_exhausted());
+
+    // Every channel judged to TRIM_JUDGED symbols after its last trim
+    do begin
+      wait_cycles(100);
+      ready = 1'b1;
+      for (int c = 0; c < 8; c++)
+        if (!stream_locked[c] || stream_position[c] < next_trim[c] - TRIM_SPACING + TRIM_JUDGED) ready = 1'b0;
+    end while (!ready && !stream_exhausted());
+    for (int c = 0; c < 8; c++) begin
+      if (trims[c] < TRIM_COUNT)
+        fail($sformatf("channel %0d got %0d trims, expected %0d", c, trims[c], TRIM_COUNT));
+      else if (!stream_locked[c] || stream_position[c] < next_trim[c] - TRIM_SPACING + TRIM_JUDGED)
+        fail($sformatf("channel %0d judged only to symbol %0d, expected %0d after its last trim", c, stream_position[c],
+                       next_trim[c] - TRIM_SPACING + TRIM_JUDGED));
+      $display("channel %0d: INCREMENT %h trimmed %0d times between %h and %h, %0d wrong symbols excused, %0d not%s",
+               c, 16'(increment_value[c]), trims[c], 16'(low[c]), 16'(high[c]), disturbed[c], unexplained[c],
+               (late_first[c] < 0.0) ? "" : $sformatf(" (%0.1f to %0.1f symbols after a repeated sample)",
+                                                      late_first[c], late_last[c]));
+    end
+  endtask
+
   // TEST STATE
   // Each test of a combined run starts from this state, as the first test of a run does, and draws its random
   // values from the seed again.
@@ -3873,7 +3976,9 @@ module dftx_tb;
       "weak_draw":    test_weak_draw();
       "settled_draw": test_settled_draw();
       "handover_draw": test_handover_draw();
+      "late_slip":    test_late_slip();
       "slot_words":   test_slot_words();
+      "trims":        test_trims();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3896,8 +4001,9 @@ module dftx_tb;
     // Runs of several tests
     case (test_name)
       "stopped_references": run_tests = '{"stopped_ref", "line_reset", "ref_return", "pending_return"};
-      "rates":              run_tests = '{"increment", "mixed"};
-      "acquisition":        run_tests = '{"reset_early", "restart", "weak_draw", "settled_draw", "handover_draw"};
+      "rates":              run_tests = '{"increment", "mixed", "trims"};
+      "acquisition":        run_tests = '{"reset_early", "restart", "weak_draw", "settled_draw", "handover_draw",
+                                                "late_slip"};
       "configuration":      run_tests = '{"config", "slot_words"};
       default:              run_tests = '{test_name};
     endcase
