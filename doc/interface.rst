@@ -465,7 +465,7 @@ With ``N_c`` below the symbols that a channel makes per frame and ``T_c > N_c``,
 Line clock and mode switch
 --------------------------
 
-The line clock is reference A or B, chosen by ``LINE_MODE``, through a glitch-free multiplexer, and is forwarded on ``line_clk_out``. A change of ``LINE_MODE`` under traffic closes the old side on a falling edge of its own reference, one to two of its cycles after the select changes, and opens the new side only after that, so the line clock stays low for 1.5 to 2.5 cycles of the new reference. No high or low phase is then shorter than half a period of the reference that drives it, less the tree's duty-cycle distortion, and never shorter than 6.0 ns.
+The line clock is reference A or B, chosen by ``LINE_MODE``, through a glitch-free multiplexer, and is forwarded on ``line_clk_out``. A change of ``LINE_MODE`` under traffic closes the old side on a falling edge of its own reference, one to two of its cycles after the select changes, and opens the new side only after that, so the line clock stays low for 1.5 to 2.5 cycles of the new reference, counted in reference edges. In the layout the old side's closing delay after its reference's falling edge (about 1.2 ns at the slow corner) can lengthen that low phase by up to that delay beyond 2.5 cycles. No high or low phase is then shorter than half a period of the reference that drives it, less the tree's duty-cycle distortion, and never shorter than 6.0 ns.
 
 - The select that reaches the multiplexer holds each value for at least 16 core cycles (139 ns), and changes only once the switch in progress has finished, either with the new side open and the old one closed or with the new reference stopped and its side cleared. A newer ``LINE_MODE`` waits, and the newest value is then applied. A second change can therefore never reach the multiplexer while the first is still in progress. A ``LINE_MODE`` write taken when the select has held for 16 core cycles and no switch is in progress moves the select at the third rising edge of ``core_clk`` after the one that takes it, and the old side then closes within two cycles of its reference.
 - The block watches both references from the core clock. A reference with no rising edge for 16 core cycles counts as stopped. While a stopped reference is not selected, or is selected while a newer ``LINE_MODE`` waits to leave it, its side of the multiplexer is held closed, so the line clock can switch away from a reference that has stopped. A reference held closed this way that returns while it still counts as stopped completes the phase in progress, and its side then closes in its next low phase.

@@ -1093,14 +1093,50 @@ The failing case ``tests/cases/netsim_fifo_word_skipped.py`` adds library cells 
 
 Returning references on the netlist. Once the frames are judged, the run steps the two sequences of ``ref_return`` and ``pending_return`` (see Returning references) on the netlist, with the same windows, stops, settled state and 600 ns bound. The slow run above took about 0.17 s of Icarus time per core cycle, so the return moves in steps of 5 ns (``+sweep_step_ns``), and the stop level alternates from step to step. That gives 69 steps of A stopped and 69 of B stopped in the first sequence and 91 steps in the second, about 11,000 core cycles in all. ``+sweeps=0`` leaves the sweeps out. The frames before them, and so the record and the payload check, are unchanged.
 
-With SDF the line clock lags its reference, by up to 2.2 ns on release 1.2's layout (DFTX integration notes, Boundary timing), so a pulse at ``line_clk_out`` is put down to a reference when it rises and falls within 4 ns after that reference does. The sweeps judge:
+With SDF the line clock lags its reference. On release 1.3's layout ``line_clk_out`` rises 2.08 to 2.10 ns and falls 1.96 to 1.98 ns after the selected reference at the slow corner, and 0.85 and 0.81 ns after it at the fast corner. A pulse at ``line_clk_out`` follows a reference when it rises within 4 ns after a rise of that reference and falls within 4 ns after the next fall, with no other rise of the reference between. When the two references rise within the lag of each other, a pulse can follow both, and it is then put down to the reference whose rise and fall delays agree, because the two half periods differ by 1.738 ns. The sweeps judge the rules of the interface note (section Line clock and mode switch):
 
-- every high and low phase at ``line_clk_out`` and at the framer clock pin against 6.0 ns, as in the frames before,
-- every pulse that is no whole pulse of a reference, which must start with a rising edge of one and last 16 core cycles, as a reference stopped high that is cut off once it counts as stopped,
-- at a change of reference, a low phase of at least a period of the new reference, less 1 ns for the tree,
+- every high and low phase at ``line_clk_out`` and at the framer clock pin against 6.0 ns, as in the frames before, and a step also fails on such a phase at ``line_clk_out``,
+- every pulse that follows no reference, which must start with a rise of a reference that is still high when the pulse ends and must last 16 core cycles, as a reference stopped high whose side is closed once it counts as stopped,
+- at a change of reference, a low phase of at least 1.5 periods of the new reference,
 - changes of reference no more often than the packets change ``LINE_MODE``, and three regular periods of the selected reference within 600 ns.
 
-On the RTL of commit 9917087, the RTL run, built with Verilator as ``run_netsim.py`` builds it and run with the default plusargs, writes the same record as before and fails the sweeps in 7 of 138 steps of the first sequence, with returns from +10 to +30 ns and high phases down to 0.370 ns at both probes, and in 1 of 91 of the second (return +145 ns, B stopped high, a high phase of 4.506 ns). The sweeps took 11,150 core cycles there. They have not run on a routed netlist. At the rate of the slow run above they add about 1,900 s to each corner, within the 7,200 s limit of ``make sim-switchover``. On the synthesized netlist of the same RTL, without delays, a short form of the run (``+switches=1 +sweep_step_ns=40``, 2,794 s in Icarus) fails the first sequence at the return +20 ns with a pulse of 1.984 ns at both probes, as the RTL run with the same plusargs does.
+The note bounds the low phase at a change by 2.5 periods of the new reference only for a switch under traffic. Every step meets a reference that the block may still count as stopped (see the windows under Returning references), so the sweeps do not judge that bound. The note also gives half a period less the tree's duty-cycle distortion as a floor for each phase, but no figure for the distortion, so only the 6.0 ns is judged.
+
+The first version of the sweeps put a pulse down to the reference that rose last within the 4 ns, and at a change it asked for one period of the new reference less 1 ns. Neither is a rule of the note. On release 1.3's routed netlist it failed most steps, while no phase was under 6.0 ns and no pulse was cut. Each failure came from a pulse given to the wrong reference, because the other reference had risen in the 2.1 ns between the selected reference's rise and the line clock's. The present sweeps differ only in how a pulse is put down and in stricter rules, and they pass the same stimulus. In the short form of the slow run below, A rose at 29,986.419 ns, B at 29,987.407 ns and ``line_clk_out`` at 29,988.499 ns, and the line clock fell 1.960 ns after A did. The pulse went to B, which fell 0.766 ns after the line clock, and it failed as a pulse of 6.280 ns that is no whole pulse of either reference. ``reference A follows reference B after a low phase of 8.258 ns`` is the same fault on a pulse of B, so the low phase was B's own. The first version failed on the RTL too, where the two references can rise at the same instant, in 26 of 2,722 and 2 of 1,801 steps with ``+switches=1 +sweep_step_ns=0.25``. The present sweeps pass there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on release 1.3's routed netlist
+     - Failed steps, switch away / switch back
+     - Shortest high / low phase in the sweeps
+     - Simulated in
+   * - First version, slow SDF
+     - 114 of 138 / 84 of 91
+     - 6.280 / 6.520 ns
+     - 5,020 s
+   * - First version, fast SDF
+     - 73 of 138 / 54 of 91
+     - 6.360 / 6.440 ns
+     - 5,026 s
+   * - Slow SDF
+     - 0 of 138 / 0 of 91
+     - 6.280 / 6.520 ns
+     - 4,785 s
+   * - Fast SDF
+     - 0 of 138 / 0 of 91
+     - 6.360 / 6.440 ns
+     - 4,229 s
+
+Both present runs end with ``CHECK switchover PASS``. Before the sweeps each gives 37 good frames (8 spanning a switch, none corrupted) and 750 to 783 symbols compared per channel, and the shortest phase at either probe is 6.280 ns with slow SDF and 6.350 ns with fast SDF. A short form of each run (``+switches=1 +sweep_step_ns=20``, about 1,080 s) passes all 36 and 24 steps. In edge dumps of the short forms, the shortest low phase at a change of reference was 1.56 periods of the new reference at the slow corner (25.376 ns to B) and 1.53 at the fast corner (19.588 ns to A).
+
+The sweeps fail on these bad inputs:
+
+- The RTL of commit 9917087, built with Verilator as ``run_netsim.py`` builds it and run with the default plusargs, fails 7 of 138 steps of the first sequence, with returns from +10 to +30 ns and high phases down to 0.370 ns at both probes, and 1 of 91 of the second (return +145 ns, B stopped high, a high phase of 4.506 ns). The first version failed the same steps. On the synthesized netlist of the same RTL, without delays, a short form of the first version (``+switches=1 +sweep_step_ns=40``, 2,794 s in Icarus) failed at the return +20 ns with a pulse of 1.984 ns at both probes.
+- ``tests/cases/netsim_switchover_fast_ref_b.args`` of ``make sim-bad`` fails 138 of 138 and 37 of 91 steps with slow SDF, with phases of 4.880 ns (2,506 s).
+- Release 1.3's netlist with the ``GATE_N`` pins of both gate latches tied low, so that the latches stay open as in the multiplexer before them (a scratch edit, not kept as a case), fails 6 of 138 steps in a short form with 5 ns steps (``+switches=1``), with returns from -5 to +25 ns and high phases down to 0.450 ns.
+
+A switch under traffic can stay low longer than the 2.5 periods of the note. In the short form of the slow run, A came back 100 ns before the packet that selects B, and the block closed side A on a falling edge of A, as in a switch under traffic. A fell at 32,203.912 ns and ``gate_a`` followed 1.100 ns later, through the second synchronizer stage and the gate latch. B fell at 32,204.682 ns, between the two, so the first stage of side B still saw side A open and side B opened one period of B later. The line clock stayed low for 41.600 ns, 0.910 ns more than 2.5 periods of B (40.690 ns). The fast short form gave 32.046 ns for a change to A, 0.046 ns over, with B back 120 ns before its packet. The 2.5 periods count reference edges only, so on the routed netlist a switch in which the new reference falls just after the edge on which the old side closes, within the closing delay of the old side (1.10 to 1.16 ns slow, 0.47 ns fast), overshoots them by up to about that delay. Neither these sweeps nor the eight switches before them judge the bound.
 
 Limits of the run:
 
@@ -1137,9 +1173,9 @@ Limits
 - ``phases`` does not see steering that pulls toward no corner. With every steering point steered toward the corner of the first quadrant (``tests/cases/fault_first_quadrant_corner.patch``), the four quadrants' pulls cancel on average, yet every channel of ``phases`` still locked, at symbols 487 to 903 against 0 to 417 on the RTL, within the 1,500-symbol rule. The ``workload`` run catches the fault (channel 0 not aligned 1,533 symbols after its reset), and the sign-off plants it with that run as the catch.
 - ``restart`` restarts the channels at one position of the case. In the reference model channels 3 and 5 fail at 125 and 127 of 200 restart positions and relock wherever they start within 0.1 symbol of a symbol centre (DFTX reference model, Restart at a timing kp of 5), so the same RTL can pass the run with the restart moved.
 - The interface note gives the latency of the select only for a write taken with no switch in progress, so ``ref_return`` and ``pending_return`` take the 9 cycles within which any write is seen. Their windows and the 600 ns bound rest on that figure, and a select path some cycles slower moves the returns that meet a switch towards the end of the windows.
-- In the sweeps a change of reference is judged against one period of the new reference. The 1.5 to 2.5 periods of the note are judged only on a settled line and after a reset (see Switch timing).
+- In the bench's sweeps a change of reference is judged against one period of the new reference, and in the netlist sweeps against 1.5 periods. The upper bound of 2.5 periods is judged only on a settled line and after a reset, by the bench (see Switch timing).
 - Switch timing is judged only for changes on a settled line and for the first change after a reset. A switch that meets a stopped or returning reference, or a change that waits for the one before it, is judged only by the phase checks and the 2.5 us window of the period check.
-- The sweeps put a pulse down to a reference by its edges, which holds only without delays. They judge the RTL and netlists without delays, and the netlist sweep in ``sim/switchover_tb.sv`` allows 4 ns.
+- The bench's sweeps put a pulse down to the reference that was high all through it, which holds only without delays, so they judge the RTL and netlists without delays. The netlist sweeps match both edges of a pulse within 4 ns (see Switchover on the routed netlist).
 - Every return in the sweeps comes 21 or 22 core cycles after the reference's last rising edge, so a return close to the 16-cycle threshold itself is not stepped.
 - The sweeps run on an idle bus, so a runt that upsets a FIFO read pointer or the framer is seen in the phases and the frame format, not in the payload.
 - The corner steering is not needed for the carrier phases of ``loop_gains``. With it removed, the reference model still locks channels 5 and 7 (within 829 symbols) and, at ``DSP_WIDTH`` 10, channel 3, because the decision-directed loop pulls in from 12 to 15 degrees in most draws. The case shows the pull-in range, not the need for the steering.

@@ -613,12 +613,22 @@ module switchover_tb;
   // RETURNING REFERENCES
   // Once the frames are judged, the return of a stopped reference is stepped against the edge that takes a
   // LINE_MODE packet, in the two sequences of the bench's ref_return and pending_return tests but with a
-  // coarser step and the stop level alternating from step to step. A pulse at line_clk_out is put down to a
-  // reference when it rises and falls within EDGE_REACH after that reference does. A pulse that is no whole
-  // pulse of a reference must start with one and last 16 core cycles, as a reference stopped high that is cut
-  // off when it counts as stopped. At a change of reference the line clock must stay low for a period of the
-  // new one, less 1 ns for the tree, and each step must end with three regular pulses of the selected
-  // reference within SWEEP_BOUND of its last packet and return.
+  // coarser step and the stop level alternating from step to step. The rules are those of the DFTX
+  // interface note, section Line clock and mode switch:
+  // - every high and low phase lasts at least MIN_PHASE,
+  // - a pulse is a whole pulse of one reference, or the high phase of a reference stopped high that its
+  //   side cuts once the reference counts as stopped, so it starts with that reference and lasts 16 core cycles,
+  // - at a change of reference the new side opens only after the old one has closed, so the line clock stays
+  //   low for at least 1.5 periods of the new reference,
+  // - the reference changes no more often than LINE_MODE does, and each step ends with three regular pulses
+  //   of the selected reference within SWEEP_BOUND of its last packet and return.
+  // The note bounds the low phase at a change by 2.5 periods only for a switch under traffic. Every step here
+  // meets a reference that the block may still count as stopped, so that bound is not judged.
+  //
+  // A pulse follows a reference when it rises within EDGE_REACH after the reference rises and falls within
+  // EDGE_REACH after it falls. The reference that rose last is not always the source, because the other one
+  // can rise within the tree delay (about 2.1 ns at the slow corner). Where a pulse follows both, the one
+  // whose rise and fall delays agree is taken, since the two half periods differ by 1.7 ns.
   localparam real EDGE_REACH = 4.0;
   localparam real RETURN_FIRST = -140.0;
   localparam real RETURN_LAST = 200.0;
@@ -630,18 +640,17 @@ module switchover_tb;
   localparam int  SWEEP_RUNNING_CYCLES = 17;
   localparam int  SWEEP_PULSES = 3;
   localparam real SWEEP_BOUND = 600.0;
-  localparam real CHANGE_SLACK = 1.0;
+  localparam real CHANGE_LEAST = 1.5;         // periods of the new reference
 
   real     sweep_step = 5.0;
   string   sweep_name = "";
   real     sweep_offset = 0.0;
   int      sweep_target = 0;
   int      sweep_source = -1;
-  int      sweep_candidate = -1;
   realtime sweep_rise_at = -1.0;
   realtime sweep_fall_at = -1.0;
   realtime sweep_last_rise = -1.0;
-  realtime candidate_rise = -1.0;
+  realtime start_rise [2];                 // each reference's rise within EDGE_REACH before the pulse, or -1
   int      sweep_run = 0;
   int      sweep_changes = 0;
   int      step_faults = 0;
@@ -678,31 +687,47 @@ module switchover_tb;
     realtime now = $realtime;
     if (line_clk_out === 1'b1) begin
       sweep_rise_at = now;
-      sweep_candidate = -1;
-      for (int r = 0; r < 2; r++)
-        if (ref_rise[r] <= now && ref_rise[r] >= now - EDGE_REACH &&
-            (sweep_candidate < 0 || ref_rise[r] > ref_rise[sweep_candidate])) sweep_candidate = r;
-      if (sweep_candidate >= 0) candidate_rise = ref_rise[sweep_candidate];
+      foreach (start_rise[r]) start_rise[r] = (ref_rise[r] <= now && ref_rise[r] >= now - EDGE_REACH) ? ref_rise[r] : -1.0;
       if (sweep_fall_at >= 0.0 && now - sweep_fall_at < sweep_low) sweep_low = now - sweep_fall_at;
     end else if (line_clk_out === 1'b0 && sweep_rise_at >= 0.0) begin
       sweep_pulse(sweep_rise_at, now);
     end
   endfunction
 
+  // A reference still high at the end of the pulse can only be one stopped high
   function automatic void sweep_pulse(realtime first, realtime last);
-    int  which = sweep_candidate;
+    int  which = -1;
     real high = last - first;
-    bit  whole = which >= 0 && ref_rise[which] == candidate_rise && ref_fall[which] >= candidate_rise &&
-                 ref_fall[which] <= last && ref_fall[which] >= last - EDGE_REACH;
+    real low = first - sweep_fall_at;
+    bit  whole = 1'b0;
+    bit  started, ended;
+    real skew;
+    real best = 0.0;
+
+    for (int r = 0; r < 2; r++) begin
+      started = start_rise[r] >= 0.0 && ref_rise[r] == start_rise[r];
+      ended = started && ref_fall[r] >= start_rise[r] && ref_fall[r] >= last - EDGE_REACH;
+      skew = (first - start_rise[r]) - (last - ref_fall[r]);
+      if (skew < 0.0) skew = -skew;
+      if (ended && (!whole || skew < best)) begin
+        which = r;
+        whole = 1'b1;
+        best = skew;
+      end else if (started && !ended && ref_fall[r] < start_rise[r] && !whole) begin
+        which = r;
+      end
+    end
 
     if (high < sweep_high) sweep_high = high;
+    if (high < MIN_PHASE) sweep_fault($sformatf("high phase of %0.3f ns from %0.3f ns", high, first));
+    if (sweep_fall_at >= 0.0 && low < MIN_PHASE) sweep_fault($sformatf("low phase of %0.3f ns before %0.3f ns", low, first));
     if (!whole && (which < 0 || high < 16.0 * CORE_PERIOD))
       sweep_fault($sformatf("pulse of %0.3f ns from %0.3f ns that is no whole pulse of either reference", high, first));
     if (which >= 0 && sweep_source >= 0 && which != sweep_source) begin
       sweep_changes++;
-      if (first - sweep_fall_at < ref_period(which) - CHANGE_SLACK)
-        sweep_fault($sformatf("reference %s follows reference %s after a low phase of %0.3f ns", ref_name(which),
-                              ref_name(sweep_source), first - sweep_fall_at));
+      if (low < CHANGE_LEAST * ref_period(which))
+        sweep_fault($sformatf("reference %s follows reference %s after a low phase of %0.3f ns, under %0.1f of its periods",
+                              ref_name(which), ref_name(sweep_source), low, CHANGE_LEAST));
     end
     if (whole && which == sweep_target && sweep_run > 0 && first - sweep_last_rise > 0.99 * ref_period(which) &&
         first - sweep_last_rise < 1.01 * ref_period(which))
