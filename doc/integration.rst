@@ -18,98 +18,98 @@ The table is generated from the routed database by ``make pin-table`` (``checks/
 
 .. Written by make pin-table from the routed database, so edit the script rather than these lines.
 
-The die is 2,343.600 x 1,171.800 um, with the origin at its south-west corner. Each signal pin is one rectangle at the die edge, 0.30 um wide and 0.60 um high on Metal2 and Metal3, and the table gives its centre. The supply pins, which the table leaves out, are VDD with 31 shapes on TopMetal1 and VSS with 30 shapes on TopMetal1.
+The die is 2,351.160 x 1,175.580 um, with the origin at its south-west corner. Each signal pin is one rectangle at the die edge, 0.30 um wide and 0.60 um high on Metal2 and Metal3, and the table gives its centre. The supply pins, which the table leaves out, are VDD with 30 shapes on TopMetal1 and VSS with 31 shapes on TopMetal1.
 
 .. csv-table::
    :header: "Pin", "Direction", "Edge", "Layer", "x (um)", "y (um)"
 
-   "``smp_i[11]``", "input", "south", "Metal2", "149.280", "0.300"
-   "``smp_i[10]``", "input", "south", "Metal2", "180.960", "0.300"
-   "``smp_i[9]``", "input", "south", "Metal2", "212.640", "0.300"
-   "``smp_i[8]``", "input", "south", "Metal2", "243.840", "0.300"
-   "``smp_i[7]``", "input", "south", "Metal2", "275.520", "0.300"
-   "``smp_i[6]``", "input", "south", "Metal2", "307.200", "0.300"
-   "``smp_i[5]``", "input", "south", "Metal2", "338.880", "0.300"
-   "``smp_i[4]``", "input", "south", "Metal2", "370.080", "0.300"
-   "``smp_i[3]``", "input", "south", "Metal2", "401.760", "0.300"
-   "``smp_i[2]``", "input", "south", "Metal2", "433.440", "0.300"
-   "``smp_i[1]``", "input", "south", "Metal2", "464.640", "0.300"
-   "``smp_i[0]``", "input", "south", "Metal2", "496.320", "0.300"
-   "``smp_q[11]``", "input", "south", "Metal2", "528.000", "0.300"
-   "``smp_q[10]``", "input", "south", "Metal2", "559.200", "0.300"
-   "``smp_q[9]``", "input", "south", "Metal2", "590.880", "0.300"
-   "``smp_q[8]``", "input", "south", "Metal2", "622.560", "0.300"
-   "``smp_q[7]``", "input", "south", "Metal2", "653.760", "0.300"
-   "``smp_q[6]``", "input", "south", "Metal2", "685.440", "0.300"
-   "``smp_q[5]``", "input", "south", "Metal2", "717.120", "0.300"
-   "``smp_q[4]``", "input", "south", "Metal2", "748.320", "0.300"
-   "``smp_q[3]``", "input", "south", "Metal2", "780.000", "0.300"
-   "``smp_q[2]``", "input", "south", "Metal2", "811.680", "0.300"
-   "``smp_q[1]``", "input", "south", "Metal2", "842.880", "0.300"
-   "``smp_q[0]``", "input", "south", "Metal2", "874.560", "0.300"
-   "``smp_slot[2]``", "input", "south", "Metal2", "906.240", "0.300"
-   "``smp_slot[1]``", "input", "south", "Metal2", "937.920", "0.300"
-   "``smp_slot[0]``", "input", "south", "Metal2", "969.120", "0.300"
-   "``smp_valid``", "input", "south", "Metal2", "1,000.800", "0.300"
-   "``smp_cfg``", "input", "south", "Metal2", "1,032.480", "0.300"
-   "``line_ref_a``", "input", "south", "Metal2", "1,284.000", "0.300"
-   "``line_ref_b``", "input", "south", "Metal2", "1,299.360", "0.300"
-   "``line_clk_out``", "output", "south", "Metal2", "1,314.240", "0.300"
-   "``frm_data[31]``", "output", "south", "Metal2", "1,334.400", "0.300"
-   "``frm_data[30]``", "output", "south", "Metal2", "1,363.200", "0.300"
-   "``frm_data[29]``", "output", "south", "Metal2", "1,392.480", "0.300"
-   "``frm_data[28]``", "output", "south", "Metal2", "1,421.280", "0.300"
-   "``frm_data[27]``", "output", "south", "Metal2", "1,450.560", "0.300"
-   "``frm_data[26]``", "output", "south", "Metal2", "1,479.360", "0.300"
-   "``frm_data[25]``", "output", "south", "Metal2", "1,508.640", "0.300"
-   "``frm_data[24]``", "output", "south", "Metal2", "1,537.440", "0.300"
-   "``frm_data[23]``", "output", "south", "Metal2", "1,566.720", "0.300"
-   "``frm_data[22]``", "output", "south", "Metal2", "1,596.000", "0.300"
-   "``frm_data[21]``", "output", "south", "Metal2", "1,624.800", "0.300"
-   "``frm_data[20]``", "output", "south", "Metal2", "1,654.080", "0.300"
-   "``frm_data[19]``", "output", "south", "Metal2", "1,682.880", "0.300"
-   "``frm_data[18]``", "output", "south", "Metal2", "1,712.160", "0.300"
-   "``frm_data[17]``", "output", "south", "Metal2", "1,740.960", "0.300"
-   "``frm_data[16]``", "output", "south", "Metal2", "1,770.240", "0.300"
-   "``frm_data[15]``", "output", "south", "Metal2", "1,799.040", "0.300"
-   "``frm_data[14]``", "output", "south", "Metal2", "1,828.320", "0.300"
-   "``frm_data[13]``", "output", "south", "Metal2", "1,857.120", "0.300"
-   "``frm_data[12]``", "output", "south", "Metal2", "1,886.400", "0.300"
-   "``frm_data[11]``", "output", "south", "Metal2", "1,915.680", "0.300"
-   "``frm_data[10]``", "output", "south", "Metal2", "1,944.480", "0.300"
-   "``frm_data[9]``", "output", "south", "Metal2", "1,973.760", "0.300"
-   "``frm_data[8]``", "output", "south", "Metal2", "2,002.560", "0.300"
-   "``frm_data[7]``", "output", "south", "Metal2", "2,031.840", "0.300"
-   "``frm_data[6]``", "output", "south", "Metal2", "2,060.640", "0.300"
-   "``frm_data[5]``", "output", "south", "Metal2", "2,089.920", "0.300"
-   "``frm_data[4]``", "output", "south", "Metal2", "2,118.720", "0.300"
-   "``frm_data[3]``", "output", "south", "Metal2", "2,148.000", "0.300"
-   "``frm_data[2]``", "output", "south", "Metal2", "2,176.800", "0.300"
-   "``frm_data[1]``", "output", "south", "Metal2", "2,206.080", "0.300"
-   "``frm_data[0]``", "output", "south", "Metal2", "2,235.360", "0.300"
-   "``frm_start``", "output", "south", "Metal2", "2,264.160", "0.300"
-   "``frm_strobe``", "output", "south", "Metal2", "2,293.440", "0.300"
-   "``rst_n``", "input", "north", "Metal2", "600.000", "1,171.500"
-   "``core_clk``", "input", "north", "Metal2", "899.520", "1,171.500"
-   "``scan_clk``", "input", "west", "Metal3", "0.150", "126.420"
-   "``scan_en``", "input", "west", "Metal3", "0.150", "177.240"
-   "``test_mode``", "input", "west", "Metal3", "0.150", "228.480"
-   "``scan_in[7]``", "input", "west", "Metal3", "0.150", "279.300"
-   "``scan_in[6]``", "input", "west", "Metal3", "0.150", "330.540"
-   "``scan_in[5]``", "input", "west", "Metal3", "0.150", "381.780"
-   "``scan_in[4]``", "input", "west", "Metal3", "0.150", "432.600"
-   "``scan_in[3]``", "input", "west", "Metal3", "0.150", "483.840"
-   "``scan_in[2]``", "input", "west", "Metal3", "0.150", "534.660"
-   "``scan_in[1]``", "input", "west", "Metal3", "0.150", "585.900"
-   "``scan_in[0]``", "input", "west", "Metal3", "0.150", "637.140"
-   "``scan_out[7]``", "output", "west", "Metal3", "0.150", "687.960"
-   "``scan_out[6]``", "output", "west", "Metal3", "0.150", "739.200"
-   "``scan_out[5]``", "output", "west", "Metal3", "0.150", "790.020"
-   "``scan_out[4]``", "output", "west", "Metal3", "0.150", "841.260"
-   "``scan_out[3]``", "output", "west", "Metal3", "0.150", "892.500"
-   "``scan_out[2]``", "output", "west", "Metal3", "0.150", "943.320"
-   "``scan_out[1]``", "output", "west", "Metal3", "0.150", "994.560"
-   "``scan_out[0]``", "output", "west", "Metal3", "0.150", "1,045.380"
+   "``smp_i[11]``", "input", "south", "Metal2", "149.760", "0.300"
+   "``smp_i[10]``", "input", "south", "Metal2", "181.440", "0.300"
+   "``smp_i[9]``", "input", "south", "Metal2", "213.120", "0.300"
+   "``smp_i[8]``", "input", "south", "Metal2", "244.800", "0.300"
+   "``smp_i[7]``", "input", "south", "Metal2", "276.480", "0.300"
+   "``smp_i[6]``", "input", "south", "Metal2", "308.160", "0.300"
+   "``smp_i[5]``", "input", "south", "Metal2", "339.840", "0.300"
+   "``smp_i[4]``", "input", "south", "Metal2", "371.520", "0.300"
+   "``smp_i[3]``", "input", "south", "Metal2", "403.200", "0.300"
+   "``smp_i[2]``", "input", "south", "Metal2", "434.400", "0.300"
+   "``smp_i[1]``", "input", "south", "Metal2", "466.080", "0.300"
+   "``smp_i[0]``", "input", "south", "Metal2", "497.760", "0.300"
+   "``smp_q[11]``", "input", "south", "Metal2", "529.440", "0.300"
+   "``smp_q[10]``", "input", "south", "Metal2", "561.120", "0.300"
+   "``smp_q[9]``", "input", "south", "Metal2", "592.800", "0.300"
+   "``smp_q[8]``", "input", "south", "Metal2", "624.480", "0.300"
+   "``smp_q[7]``", "input", "south", "Metal2", "656.160", "0.300"
+   "``smp_q[6]``", "input", "south", "Metal2", "687.840", "0.300"
+   "``smp_q[5]``", "input", "south", "Metal2", "719.520", "0.300"
+   "``smp_q[4]``", "input", "south", "Metal2", "751.200", "0.300"
+   "``smp_q[3]``", "input", "south", "Metal2", "782.400", "0.300"
+   "``smp_q[2]``", "input", "south", "Metal2", "814.080", "0.300"
+   "``smp_q[1]``", "input", "south", "Metal2", "845.760", "0.300"
+   "``smp_q[0]``", "input", "south", "Metal2", "877.440", "0.300"
+   "``smp_slot[2]``", "input", "south", "Metal2", "909.120", "0.300"
+   "``smp_slot[1]``", "input", "south", "Metal2", "940.800", "0.300"
+   "``smp_slot[0]``", "input", "south", "Metal2", "972.480", "0.300"
+   "``smp_valid``", "input", "south", "Metal2", "1,004.160", "0.300"
+   "``smp_cfg``", "input", "south", "Metal2", "1,035.840", "0.300"
+   "``line_ref_a``", "input", "south", "Metal2", "1,291.680", "0.300"
+   "``line_ref_b``", "input", "south", "Metal2", "1,307.040", "0.300"
+   "``line_clk_out``", "output", "south", "Metal2", "1,321.920", "0.300"
+   "``frm_data[31]``", "output", "south", "Metal2", "1,342.080", "0.300"
+   "``frm_data[30]``", "output", "south", "Metal2", "1,370.880", "0.300"
+   "``frm_data[29]``", "output", "south", "Metal2", "1,400.160", "0.300"
+   "``frm_data[28]``", "output", "south", "Metal2", "1,428.960", "0.300"
+   "``frm_data[27]``", "output", "south", "Metal2", "1,458.240", "0.300"
+   "``frm_data[26]``", "output", "south", "Metal2", "1,487.040", "0.300"
+   "``frm_data[25]``", "output", "south", "Metal2", "1,516.320", "0.300"
+   "``frm_data[24]``", "output", "south", "Metal2", "1,545.120", "0.300"
+   "``frm_data[23]``", "output", "south", "Metal2", "1,574.400", "0.300"
+   "``frm_data[22]``", "output", "south", "Metal2", "1,603.680", "0.300"
+   "``frm_data[21]``", "output", "south", "Metal2", "1,632.480", "0.300"
+   "``frm_data[20]``", "output", "south", "Metal2", "1,661.760", "0.300"
+   "``frm_data[19]``", "output", "south", "Metal2", "1,690.560", "0.300"
+   "``frm_data[18]``", "output", "south", "Metal2", "1,719.840", "0.300"
+   "``frm_data[17]``", "output", "south", "Metal2", "1,748.640", "0.300"
+   "``frm_data[16]``", "output", "south", "Metal2", "1,777.920", "0.300"
+   "``frm_data[15]``", "output", "south", "Metal2", "1,806.720", "0.300"
+   "``frm_data[14]``", "output", "south", "Metal2", "1,836.000", "0.300"
+   "``frm_data[13]``", "output", "south", "Metal2", "1,864.800", "0.300"
+   "``frm_data[12]``", "output", "south", "Metal2", "1,894.080", "0.300"
+   "``frm_data[11]``", "output", "south", "Metal2", "1,923.360", "0.300"
+   "``frm_data[10]``", "output", "south", "Metal2", "1,952.160", "0.300"
+   "``frm_data[9]``", "output", "south", "Metal2", "1,981.440", "0.300"
+   "``frm_data[8]``", "output", "south", "Metal2", "2,010.240", "0.300"
+   "``frm_data[7]``", "output", "south", "Metal2", "2,039.520", "0.300"
+   "``frm_data[6]``", "output", "south", "Metal2", "2,068.320", "0.300"
+   "``frm_data[5]``", "output", "south", "Metal2", "2,097.600", "0.300"
+   "``frm_data[4]``", "output", "south", "Metal2", "2,126.400", "0.300"
+   "``frm_data[3]``", "output", "south", "Metal2", "2,155.680", "0.300"
+   "``frm_data[2]``", "output", "south", "Metal2", "2,184.480", "0.300"
+   "``frm_data[1]``", "output", "south", "Metal2", "2,213.760", "0.300"
+   "``frm_data[0]``", "output", "south", "Metal2", "2,243.040", "0.300"
+   "``frm_start``", "output", "south", "Metal2", "2,271.840", "0.300"
+   "``frm_strobe``", "output", "south", "Metal2", "2,301.120", "0.300"
+   "``rst_n``", "input", "north", "Metal2", "600.000", "1,175.280"
+   "``core_clk``", "input", "north", "Metal2", "901.440", "1,175.280"
+   "``scan_clk``", "input", "west", "Metal3", "0.150", "126.840"
+   "``scan_en``", "input", "west", "Metal3", "0.150", "177.660"
+   "``test_mode``", "input", "west", "Metal3", "0.150", "228.900"
+   "``scan_in[7]``", "input", "west", "Metal3", "0.150", "280.560"
+   "``scan_in[6]``", "input", "west", "Metal3", "0.150", "331.800"
+   "``scan_in[5]``", "input", "west", "Metal3", "0.150", "383.040"
+   "``scan_in[4]``", "input", "west", "Metal3", "0.150", "434.280"
+   "``scan_in[3]``", "input", "west", "Metal3", "0.150", "485.520"
+   "``scan_in[2]``", "input", "west", "Metal3", "0.150", "536.760"
+   "``scan_in[1]``", "input", "west", "Metal3", "0.150", "588.000"
+   "``scan_in[0]``", "input", "west", "Metal3", "0.150", "639.240"
+   "``scan_out[7]``", "output", "west", "Metal3", "0.150", "690.480"
+   "``scan_out[6]``", "output", "west", "Metal3", "0.150", "741.720"
+   "``scan_out[5]``", "output", "west", "Metal3", "0.150", "792.960"
+   "``scan_out[4]``", "output", "west", "Metal3", "0.150", "844.200"
+   "``scan_out[3]``", "output", "west", "Metal3", "0.150", "895.440"
+   "``scan_out[2]``", "output", "west", "Metal3", "0.150", "946.680"
+   "``scan_out[1]``", "output", "west", "Metal3", "0.150", "997.920"
+   "``scan_out[0]``", "output", "west", "Metal3", "0.150", "1,049.160"
 
 .. pin table end
 
@@ -154,14 +154,14 @@ Every register on the core and line clock trees is a scan flop on one of eight c
 .. csv-table::
    :header: "Chain", "Input", "Output", "Flops", "Lockup latches", "Latch after flop"
 
-   "0", "``scan_in[0]``", "``scan_out[0]``", "788", "1", "673"
-   "1", "``scan_in[1]``", "``scan_out[1]``", "786", "1", "672"
-   "2", "``scan_in[2]``", "``scan_out[2]``", "787", "1", "673"
-   "3", "``scan_in[3]``", "``scan_out[3]``", "786", "1", "672"
-   "4", "``scan_in[4]``", "``scan_out[4]``", "788", "1", "673"
-   "5", "``scan_in[5]``", "``scan_out[5]``", "787", "1", "672"
-   "6", "``scan_in[6]``", "``scan_out[6]``", "786", "1", "673"
-   "7", "``scan_in[7]``", "``scan_out[7]``", "786", "1", "672"
+   "0", "``scan_in[0]``", "``scan_out[0]``", "801", "1", "686"
+   "1", "``scan_in[1]``", "``scan_out[1]``", "799", "1", "685"
+   "2", "``scan_in[2]``", "``scan_out[2]``", "800", "1", "686"
+   "3", "``scan_in[3]``", "``scan_out[3]``", "799", "1", "685"
+   "4", "``scan_in[4]``", "``scan_out[4]``", "801", "1", "686"
+   "5", "``scan_in[5]``", "``scan_out[5]``", "799", "1", "685"
+   "6", "``scan_in[6]``", "``scan_out[6]``", "800", "1", "686"
+   "7", "``scan_in[7]``", "``scan_out[7]``", "799", "1", "685"
 
 .. scan table end
 
@@ -301,57 +301,57 @@ The script writes nothing and fails when a session fails, when a register clock 
 .. csv-table:: Clock latency from the clock pins (ns)
    :header: "Mode", "Pin", "Clock", "Sinks", "slow min", "slow max", "fast min", "fast max"
 
-   "line_a", "``core_clk``", "``core_clk``", "5388", "1.623", "2.124", "0.709", "0.971"
-   "line_a", "``line_ref_a``", "``line_ref_a``", "5", "0.405", "0.503", "0.173", "0.215"
-   "line_a", "``line_ref_a``", "``line_clock``", "922", "1.696", "2.184", "0.738", "0.938"
-   "line_a", "``line_ref_a``", "``line_clk_out``", "output port", "1.964", "2.178", "0.819", "0.909"
-   "line_a", "``line_ref_b``", "``line_ref_b``", "5", "0.414", "0.506", "0.176", "0.216"
-   "line_b", "``core_clk``", "``core_clk``", "5388", "1.623", "2.124", "0.709", "0.971"
-   "line_b", "``line_ref_a``", "``line_ref_a``", "5", "0.405", "0.503", "0.173", "0.215"
-   "line_b", "``line_ref_b``", "``line_ref_b``", "5", "0.414", "0.506", "0.176", "0.216"
-   "line_b", "``line_ref_b``", "``line_clock``", "922", "1.708", "2.196", "0.741", "0.941"
-   "line_b", "``line_ref_b``", "``line_clk_out``", "output port", "1.976", "2.191", "0.821", "0.912"
-   "shift", "``line_ref_a``", "``line_ref_a``", "5", "0.405", "0.503", "0.173", "0.215"
-   "shift", "``line_ref_b``", "``line_ref_b``", "5", "0.414", "0.506", "0.176", "0.216"
-   "shift", "``scan_clk``", "``scan_clk``", "6310", "1.720", "2.510", "0.736", "1.110"
-   "shift", "``scan_clk``", "``line_clk_out``", "output port", "1.988", "2.203", "0.817", "0.906"
+   "line_a", "``core_clk``", "``core_clk``", "5492", "1.614", "2.112", "0.707", "0.941"
+   "line_a", "``line_ref_a``", "``line_ref_a``", "5", "0.390", "0.486", "0.168", "0.210"
+   "line_a", "``line_ref_a``", "``line_clock``", "922", "1.724", "2.124", "0.758", "0.941"
+   "line_a", "``line_ref_a``", "``line_clk_out``", "output port", "1.990", "2.210", "0.835", "0.926"
+   "line_a", "``line_ref_b``", "``line_ref_b``", "5", "0.388", "0.492", "0.167", "0.212"
+   "line_b", "``core_clk``", "``core_clk``", "5492", "1.614", "2.112", "0.707", "0.941"
+   "line_b", "``line_ref_a``", "``line_ref_a``", "5", "0.390", "0.486", "0.168", "0.210"
+   "line_b", "``line_ref_b``", "``line_ref_b``", "5", "0.388", "0.492", "0.167", "0.212"
+   "line_b", "``line_ref_b``", "``line_clock``", "922", "1.695", "2.091", "0.748", "0.930"
+   "line_b", "``line_ref_b``", "``line_clk_out``", "output port", "1.961", "2.178", "0.825", "0.916"
+   "shift", "``line_ref_a``", "``line_ref_a``", "5", "0.390", "0.486", "0.168", "0.210"
+   "shift", "``line_ref_b``", "``line_ref_b``", "5", "0.388", "0.492", "0.167", "0.212"
+   "shift", "``scan_clk``", "``scan_clk``", "6414", "1.725", "2.513", "0.752", "1.091"
+   "shift", "``scan_clk``", "``line_clk_out``", "output port", "1.991", "2.210", "0.829", "0.920"
 
 .. csv-table:: Port budgets and slacks (ns)
    :header: "Mode", "Ports", "Budget, max / min", "Setup slack, slow", "Hold slack, fast"
 
-   "line_a", "``core_clk``", "clock, 8.696 period", "0.593", "0.098"
-   "line_a", "``line_ref_a``", "clock, 12.800 period", "0.000", "0.097"
-   "line_a", "``line_ref_b``", "clock, 16.276 period", "8.049", "0.103"
+   "line_a", "``core_clk``", "clock, 8.696 period", "0.511", "0.101"
+   "line_a", "``line_ref_a``", "clock, 12.800 period", "0.000", "0.100"
+   "line_a", "``line_ref_b``", "clock, 16.276 period", "8.031", "0.112"
    "line_a", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
-   "line_a", "``smp_*``", "3.900 / 0.500 on core_clk", "3.273", "0.420"
-   "line_a", "``rst_n``", "max delay 8.696 to 16.276", "7.801", "not timed: false path"
+   "line_a", "``smp_*``", "3.900 / 0.500 on core_clk", "3.361", "0.447"
+   "line_a", "``rst_n``", "max delay 8.696 to 16.276", "7.924", "not timed: false path"
    "line_a", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "line_a", "``scan_en``", "none", "not timed: constant", "not timed: constant"
    "line_a", "``scan_in*``", "0.000 on core_clk", "not timed: false path", "not timed: false path"
-   "line_a", "``frm_*``", "5.120 / -0.400 on line_clk_out", "1.473", "1.341"
+   "line_a", "``frm_*``", "5.120 / -0.400 on line_clk_out", "1.412", "1.345"
    "line_a", "``scan_out*``", "none", "not timed: constant", "not timed: constant"
-   "line_b", "``core_clk``", "clock, 8.696 period", "0.593", "0.098"
-   "line_b", "``line_ref_a``", "clock, 12.800 period", "8.074", "0.182"
-   "line_b", "``line_ref_b``", "clock, 16.276 period", "0.000", "0.097"
+   "line_b", "``core_clk``", "clock, 8.696 period", "0.511", "0.101"
+   "line_b", "``line_ref_a``", "clock, 12.800 period", "8.059", "0.100"
+   "line_b", "``line_ref_b``", "clock, 16.276 period", "0.000", "0.104"
    "line_b", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
-   "line_b", "``smp_*``", "3.900 / 0.500 on core_clk", "3.273", "0.420"
-   "line_b", "``rst_n``", "max delay 8.696 to 16.276", "7.801", "not timed: false path"
+   "line_b", "``smp_*``", "3.900 / 0.500 on core_clk", "3.361", "0.447"
+   "line_b", "``rst_n``", "max delay 8.696 to 16.276", "7.924", "not timed: false path"
    "line_b", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "line_b", "``scan_en``", "none", "not timed: constant", "not timed: constant"
    "line_b", "``scan_in*``", "0.000 on core_clk", "not timed: false path", "not timed: false path"
-   "line_b", "``frm_*``", "6.511 / -0.400 on line_clk_out", "3.453", "1.341"
+   "line_b", "``frm_*``", "6.511 / -0.400 on line_clk_out", "3.392", "1.345"
    "line_b", "``scan_out*``", "none", "not timed: constant", "not timed: constant"
    "shift", "``core_clk``", "clock, 8.696 period", "not timed: no register", "not timed: no register"
-   "shift", "``line_ref_a``", "clock, 12.800 period", "0.000", "0.106"
-   "shift", "``line_ref_b``", "clock, 16.276 period", "0.000", "0.103"
-   "shift", "``scan_clk``", "clock, 40.000 period", "11.660", "0.097"
+   "shift", "``line_ref_a``", "clock, 12.800 period", "0.000", "0.100"
+   "shift", "``line_ref_b``", "clock, 16.276 period", "0.000", "0.109"
+   "shift", "``scan_clk``", "clock, 40.000 period", "11.624", "0.101"
    "shift", "``smp_*``", "0.000 on scan_clk", "not timed: false path", "not timed: false path"
    "shift", "``rst_n``", "none", "not timed: constant", "not timed: constant"
    "shift", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "shift", "``scan_en``", "none", "not timed: constant", "not timed: constant"
-   "shift", "``scan_in*``", "10.000 / 0.000 on scan_clk", "25.802", "0.197"
+   "shift", "``scan_in*``", "10.000 / 0.000 on scan_clk", "25.921", "0.212"
    "shift", "``frm_*``", "none", "not timed: constant", "not timed: constant"
-   "shift", "``scan_out*``", "10.000 / 0.000 on scan_clk", "24.738", "1.209"
+   "shift", "``scan_out*``", "10.000 / 0.000 on scan_clk", "24.920", "1.236"
 
 .. boundary table end
 
