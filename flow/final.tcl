@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage $build_dir/5_5_spares.odb 1
+load_stage $build_dir/5_6_diodes.odb 1
 file mkdir $build_dir/reports
 
 proc report_slack {label} {

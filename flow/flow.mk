@@ -14,7 +14,7 @@ OPENROAD = /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -thread
 ROUTE_OPENROAD = /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -threads 8 -exit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 
-.PHONY: synth floorplan place cts grt route eco spare-cells final report check check-bad bad-floorplans ci-flow ci-check-bad clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco spare-cells diodes final report check check-bad bad-floorplans ci-flow ci-check-bad clean-flow FORCE
 FORCE:
 
 # Each stage depends on a hash of its inputs' content. The hash file is only
@@ -123,17 +123,29 @@ $(BUILD)/5_5_spares.odb: $(BUILD)/spares.hash $(BUILD)/5_4_eco.odb
 	ECO_OUTPUT=5_5_spares $(ROUTE_OPENROAD) flow/eco_route.tcl > $(LOGS)/5_5_spares_route.log 2>&1 \
 	  || { tail -5 $(LOGS)/5_5_spares_route.log; exit 1; }
 
+# ANTENNA DIODES
+# Diodes beside the inputs that the stricter antenna reading marks, routed in a
+# second session as a repair round is
+$(BUILD)/diodes.hash: $(BUILD)/spares.hash flow/diodes.tcl FORCE
+	$(hash)
+$(BUILD)/5_6_diodes.odb: $(BUILD)/diodes.hash $(BUILD)/5_5_spares.odb
+	$(ROUTE_OPENROAD) flow/diodes.tcl > $(LOGS)/5_6_diodes.log 2>&1 || { tail -5 $(LOGS)/5_6_diodes.log; exit 1; }
+	@grep '^diodes' $(LOGS)/5_6_diodes.log
+	ECO_OUTPUT=5_6_diodes $(ROUTE_OPENROAD) flow/eco_route.tcl > $(LOGS)/5_6_diodes_route.log 2>&1 \
+	  || { tail -5 $(LOGS)/5_6_diodes_route.log; exit 1; }
+
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_4_eco.odb
 spare-cells: $(BUILD)/5_5_spares.odb
+diodes: $(BUILD)/5_6_diodes.odb
 
 # FINAL DATABASE, NETLIST, PARASITICS, DELAYS AND GDS
 # The hand-off parasitics are the sign-off's own extraction of the final database,
 # one SPEF a corner.
-$(BUILD)/final.hash: $(BUILD)/spares.hash flow/final.tcl flow/sdf.tcl $(COMMON) FORCE
+$(BUILD)/final.hash: $(BUILD)/diodes.hash flow/final.tcl flow/sdf.tcl $(COMMON) FORCE
 	$(hash)
-$(BUILD)/6_final.odb: $(BUILD)/final.hash $(BUILD)/5_5_spares.odb
+$(BUILD)/6_final.odb: $(BUILD)/final.hash $(BUILD)/5_6_diodes.odb
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1
 	signoff run signoff/dftx.toml --only parasitics --out build/signoff/final_parasitics \
 	  > $(LOGS)/6_parasitics.log 2>&1 || { tail -5 $(LOGS)/6_parasitics.log; exit 1; }

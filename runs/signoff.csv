@@ -4,19 +4,19 @@ dftx,bench_samples_per_cycle,1
 dftx,bench_symbols_per_kcycle,497.44
 dftx,bench_window_end_ns,343206
 dftx,bench_window_start_ns,137382
-dftx,cell_area_um2,912021
-dftx,core_area_um2,2.66964e+06
-dftx,die_area_um2,2.74623e+06
+dftx,cell_area_um2,925021
+dftx,core_area_um2,2.68727e+06
+dftx,die_area_um2,2.76398e+06
 dftx,excepted_endpoints,1981
 dftx,exceptions,24
-dftx,hold_slack_ns,0.096605
+dftx,hold_slack_ns,0.100015
 dftx,max_delays_ns,77.772
 dftx,period_ns,8.696
-dftx,power_mw,79.8827
+dftx,power_mw,81.2501
 dftx,setup_slack_ns,0
-dftx,synth_cells,89750
-dftx,timed_endpoints,51342
-dftx,wire_length_um,2.07171e+06
+dftx,synth_cells,90732
+dftx,timed_endpoints,52174
+dftx,wire_length_um,2.13568e+06
 dftx_eco1,bench_cycles,40265
 dftx_eco1,bench_samples_per_cycle,1
 dftx_eco1,bench_symbols_per_kcycle,497.44
