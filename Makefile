@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/dftx.toml
 include flow/flow.mk
 
 .PHONY: all bench mutants early ci cases cases-check model-check model-repeats model-low-level model-timing-phase \
-  model-settled model-drawn model-replay model-pullin lint signoff
+  model-settled model-drawn model-replay model-pullin model-slip model-slip-replay model-trims lint signoff
 
 all: place report
 
@@ -53,7 +53,7 @@ model-timing-phase:
 model-settled:
 	$(PYTHON) model/settled_check.py --processes 4
 
-# Single channels drawn at random within the input conditions, 49 minutes with 3 processes
+# Single channels drawn at random within the input conditions, 38 minutes with 4 processes
 model-drawn:
 	$(PYTHON) model/drawn_sweep.py --out build/model/drawn --count 40000 --processes 4
 
@@ -64,6 +64,18 @@ model-pullin:
 # The drawn channels that release 1.2 lost after the hand-over to tracking
 model-replay:
 	$(PYTHON) model/drawn_sweep.py --out build/model/replay --replay --dsp-width 10 14 --processes 4
+
+# Drawn channels whose first two samples are configuration words, judged on the lock after the slip
+model-slip:
+	$(PYTHON) model/slip_sweep.py --out build/model/slip --count 20000 --processes 4
+
+# The draws that the slip test without its margin loses
+model-slip-replay:
+	$(PYTHON) model/slip_sweep.py --out build/model/slip_replay --replay --dsp-width 10 14 --processes 4
+
+# Drawn channels with INCREMENT trimmed 80 to 100 ppm off the sent rate from symbol 1,600 on
+model-trims:
+	$(PYTHON) model/trim_sweep.py --out build/model/trims --count 2000 --dsp-width 10 14 --processes 4
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 early: $(BUILD)/3_2_place.odb

@@ -222,7 +222,7 @@ We keep ``INCREMENT`` at the symbol rate of the loop, and do not use it from the
 - ``INCREMENT`` and ``RECIPROCAL`` are written by two words, so with either rule some strobes are stepped with one value and placed by ``a·r`` with the other. With both words in the channel's own slots they lie in the slots from the second word up to the channel's first symbol interpolant at or after the first word, and each interpolant is placed wrong by at most about the relative change of the rate, as a fraction of a sample. For ``w`` above one half a symbol interpolant comes at most three samples after the first word, so every one of these strobes has a repeated sample in its six-sample history. Their decisions are excused, and neither the timing loop nor ``f`` and ``θ`` take anything from them (see Timing recovery and Carrier recovery).
 - A channel that is idle after reset and gets its ``INCREMENT`` after its first slot steps its first symbol with the earlier value, 0xFEAA after reset. This changes only its starting timing phase, which is arbitrary in any case, and acquisition covers it. A channel that must step with its own value from its first word needs ``INCREMENT`` written no later than four cycles after that first slot, for example by the first words after reset.
 
-From the 385th symbol interpolant after reset or restart on, while ``s`` integrates, a new ``INCREMENT`` does not change ``w``. In the channel's first slot that reads the new value, ``s`` is moved by the opposite of the change, so ``INCREMENT + s`` and ``w`` keep their values. A trim of a locked channel therefore leaves its timing where it is, and only the limits of ``p`` and of ``s`` follow the new value. The timing loop follows the rate of the samples, as it does without a trim. Before the 385th symbol ``s`` is 0, and ``w`` takes the new value at the next symbol interpolant as given above.
+Once the channel has formed 385 symbol interpolants after reset or restart, and ``s`` integrates, a new ``INCREMENT`` does not change ``w``. In the channel's first slot that reads the new value, ``s`` is moved by the opposite of the change, so ``INCREMENT + s`` and ``w`` keep their values. A trim of a locked channel therefore leaves its timing where it is, and only the limits of ``p`` and of ``s`` follow the new value. The timing loop follows the rate of the samples, as it does without a trim. Up to then ``s`` is 0, and ``w`` takes the new value at the next symbol interpolant as given above.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ The demodulator differs from the one in the DFTX interface note in six places, w
 - a six-sample cubic Farrow interpolator with constants made of adds and shifts replaces the Catmull-Rom spline
 - the fractional position uses a new per-channel register ``RECIPROCAL``
 - each channel starts in an acquisition phase with a blind gain loop and a carrier phase that only the points on the outer rings steer, hands over to decision-directed gain and carrier loops in a stage where doubtful decisions are left out and the outer rings still steer, and then tracks
-- early in acquisition the timing loop can slip by half a symbol when the mid-point interpolants are the larger ones
+- early in acquisition the timing loop can slip by half a symbol when the mid-point interpolants are larger than the symbol interpolants by a margin
 - from the 1,025th symbol on, the timing and carrier loops run at narrower gains, and the timing loop narrows again from the 2,049th
 - the proportional term of the timing loop is limited symmetrically about ``INCREMENT``
 
@@ -288,12 +288,20 @@ The remaining symbols drive both loops as in tracking. From symbol 1,025 every d
 
 The table was first made with a script that was not committed, on the model without the settled timing loop, and gave 109 for release 1.2 and 62 for the first form of the stage.
 
+The slip margin (see Half-symbol slip) raises the count from 45 to 51. It changes acquisition in 8 of the 40 channels, whose first block no longer slips, and with ``--set SLIP_MARGIN_SHIFT=0 --set TRIM_KEEPS_RATE=0`` the run gives 45 again. In those channels 8 cells are lost that release 1.3 locks and 2 are locked that it loses. Four of the new losses have the gain set 7 % low, two 4 % low, and two are one channel at the settled gain (seed 200,023 with ``theta`` set 8 degrees low and 4 degrees high), which without the offsets locks at symbol 305. None is lost with the gain set 4 or 7 % high.
+
 The blind gain through the stage, which locked every cell of this table, lost drawn channels that release 1.2 locks, all near the highest symbol rate for their sample rate: 14,095 (4.1 Msym/s at 8.625 Msps) with the fine ring threshold, whose blind gain ran 7 % high while its timing wandered, and 2,853, 3,264 and 3,526 with the coarse one, where the (15, 9) ring passes and its corner errors swung ``f`` by up to 120 millidegrees a symbol. The decision-directed gain with the doubtful symbols held locks all of them and every channel that release 1.2 lost, so we took it. Release 1.3 holds the 256-QAM gain only for symbols outside the grid, after the first form lost seed 18,692 (see Drawn channels).
 
 Half-symbol slip
 ~~~~~~~~~~~~~~~~
 
-The Gardner loop can rest for several hundred symbols near its unstable point, with the symbol strobes between the symbols. There the mid-point interpolants are larger than the symbol interpolants, and the blind gain settles on the wrong level. Over the first 384 symbols after reset or restart, each block of 64 symbols sums ``|m_I| + |m_Q| - |y_I| - |y_Q|`` over the 8-bit Gardner operands of the symbol ``y`` and of the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. The decisions then start one symbol earlier or later in the transmitted sequence, which the alignment of the checks absorbs. Only the first such block slips. After it the timing lies within about 0.3 symbol of a centre, and with ``s`` held over the window (see Timing loop) the proportional term pulls it in without help, while a second slip would only undo that pull-in.
+The Gardner loop can rest for several hundred symbols near its unstable point, with the symbol strobes between the symbols. There the mid-point interpolants are larger than the symbol interpolants, and the blind gain settles on the wrong level. Over the first 384 symbols after reset or restart, each block of 64 symbols sums
+
+``|m_I| + |m_Q| - |y_I| - |y_Q| - round((|m_I| + |m_Q| + |y_I| + |y_Q|) / 32)``
+
+over the 8-bit Gardner operands of the symbol ``y`` and of the mid-point ``m`` before it. When a block's sum is above 0, the next mid-point strobe is taken as a symbol, which moves the symbol strobes by half a symbol. A block therefore slips only when its mid-points exceed its symbols by more than 1/32 of the sum of both, about 6 %. The decisions then start one symbol earlier or later in the transmitted sequence, which the alignment of the checks absorbs. Only the first such block slips. After it the timing lies within about 0.3 symbol of a centre, and with ``s`` held over the window (see Timing loop) the proportional term pulls it in without help, while a second slip would only undo that pull-in.
+
+The margin keeps a block whose strobes already sit near the symbols from slipping. Release 1.3 compared the plain sum with 0 (``--set SLIP_MARGIN_SHIFT=0``), and a block of random 256-QAM data could pass that test with the strobes a tenth of a symbol from the symbols. A slip that late leaves the strobes near the unstable point with too few symbols of the window left to pull in, and the integrator released at symbol 385 takes the leftover error as a rate. The first draw of the slip replay list (see Slip sweep) slips at symbol 256 with its strobes 0.10 symbol off, is still 0.36 symbol off over symbols 321 to 384 and locks at symbol 1,679. With the margin it does not slip and locks at symbol 403.
 
 Timing loop
 ~~~~~~~~~~~
@@ -301,6 +309,8 @@ Timing loop
 The Gardner detector, its 8-bit operands, the PI filter, the clamp of ``w`` to 0 to 1.0 and the integrator hold are as in the interface note. The proportional term ``e·2^-kp`` is limited to ``±(0x10000 - INCREMENT)`` before the sum. At ``INCREMENT`` 0xFEAA only 342 LSB are left above ``w``, and without the limit the clamp of ``w`` cuts off the positive half of the Gardner self-noise and leaves the timing late. With ``kp`` = 3 that bias reached 0.06 symbol at 1130 LSB, which costs most of the 256-QAM margin. ``kp`` = 4 is unbiased without the limit but acquires too slowly for 512 symbols.
 
 A configuration word or dropped word in the channel's slot repeats the newest sample, and every interpolant whose six-sample history holds that sample is flagged. The mid-point and the previous symbol keep their flags as long as they are stored for the Gardner error. When the symbol, the stored mid-point or the previous symbol is flagged, the error counts as 0, so ``w`` is ``INCREMENT + s`` and ``s`` does not change. Such an error carries no timing information. Taken as it comes, it can move the timing of a settled channel by up to 0.05 symbol, which the loop at the narrowed gains needs tens of symbols to remove, and it can cost decisions up to about 60 symbols after the words. Holding ``w`` at its last value instead keeps the last proportional term for these symbols and loses far more decisions. The gain loop still runs on them (see Repeated samples in acquisition).
+
+A write of ``INCREMENT`` that the loop takes at the 386th symbol or later, once ``s`` has started to integrate, moves ``s`` by the opposite of the change, so ``INCREMENT + s`` and ``w`` stay as they were. Only the limit of ``p`` and the hold test on ``INCREMENT + s`` follow the new value. The samples do not change rate at the write. In release 1.3 (``--set TRIM_KEEPS_RATE=0``) ``w`` took the new ``INCREMENT`` while ``s`` still held the correction for the old one, so a trim was a step of rate error that only the integrator could take out, and the settled loop needs several hundred symbols for that. Up to the 385th symbol ``s`` holds no rate yet, and a write enters ``w`` directly, which the loop pulls in with the rest of acquisition. See Trims of INCREMENT for the sweep.
 
 The timing loop acquires as follows:
 
@@ -1110,6 +1120,10 @@ Both runs exit with 1. Release 1.1 loses 249 of the 6,912 channels written with 
 
 At the reset gains every channel locks, by symbol 928, but ``s`` still ends acquisition up to 41 LSB from the rate offset (47.7 LSB against 6.6 at 7.15 Msym/s, +100 ppm, 1130 LSB, seed 2, start phase 20), about 630 ppm. Release 1.1 is far better than release 1.0 over start phases, but it does not lock every channel written with ``kp`` 5 to 7, and no change of the acquisition has been run against this grid yet.
 
+The slip margin makes this grid worse at the written gains. ``make model-timing-phase`` loses 14, 0, 67, 11, 137 and 57 channels at 0x85 to 0x87 (286 of 6,912) and none at 0x93, where the latest locks are 836 and 515 symbols. With ``--set SLIP_MARGIN_SHIFT=0 --set TRIM_KEEPS_RATE=0`` the run repeats the release 1.1 column above, with latest locks of 764 and 515 at 0x93. The margin loses 106 channels that release 1.3 locks and locks 69 that it loses. In all but one of these 175 release 1.3 slipped in the first block, where the margin slips later or not at all. The new losses start 0.25 to 0.38 symbol off. Without the slip the proportional term alone leaves them 0.02 to 0.12 symbol off at symbol 384 (median 0.069), against 0.001 to 0.064 (median 0.030) after the slip, and ``s`` takes the rest as a rate. The largest ``s`` error at symbol 512 becomes 75.6 LSB at 7.15 Msym/s and 42.4 at 4.0 with the written gains, and 48.6 and 27.9 at 0x93. The run took 10 minutes with 3 processes.
+
+A margin of 1/64 (``--set SLIP_MARGIN_SHIFT=6``) was tried on this grid and loses 238 channels at 0x85 to 0x87. It also locks both draws of the slip replay at ``DSP_WIDTH`` 10 and 14 and all 20,000 of ``make model-slip``, where no block slips with its strobes closer than 0.21 symbol to the centres and the 99.9th percentile lock is 597. It was not run on the other sweeps.
+
 Drawn channels
 ~~~~~~~~~~~~~~
 
@@ -1155,10 +1169,82 @@ A channel passes when every decision from symbol 1,500 on is correct, judged as 
 
 With the settled timing loop the first form of the stage, which held the gain on every doubtful symbol, lost one other channel of the 40,000, seed 18,692 (256-QAM, ``INCREMENT`` 0xA90F at 14.375 Msps, 1,062 LSB, -99 ppm), which release 1.2 locks. Acquisition leaves its gain 7.4 % high with ``theta`` 1.6 degrees off. Then most points beyond the fourth level lie a quarter of the spacing or more from their decision, about 80 % of the stage's symbols are doubtful, and the inner points that remain read the gain about right, because only those whose noise pulls them back inside the bound are used. The gain stays 7 % high through the stage, ``theta`` wanders 5 degrees either way, and the channel never locks at widths 10 and 14. Release 1.3 therefore holds the 256-QAM gain only for a symbol outside the grid. Its stage bound for the carrier is unchanged. A bound of three eighths of the spacing for both loops, or of half of it for both, locks seed 18,692 but loses one other draw each (27,098 and 21,544) in the 40,000.
 
+With the slip margin and the trim rule ``make model-drawn`` locks all 40,000 channels in 38 minutes with 4 processes. The median, 99.9th percentile and latest lock are 275, 628 and 1,207 symbols. The margin changes the slip of 4,672 of the draws and moves their locks by up to 422 symbols earlier and 482 later, none of them to after symbol 1,000. Those draws rerun with ``--set SLIP_MARGIN_SHIFT=0 --set TRIM_KEEPS_RATE=0``, and the others taken as they are, give 275, 612 and 1,207 as before. ``theta`` at the first symbol after acquisition is 1.31 degrees rms with 152 channels beyond 4 degrees, against 1.30 and 153 without the margin.
+
+``make model-replay`` locks all 18 runs (latest 1,181) and exits with 0. Seed 46,224, which release 1.3 loses at ``DSP_WIDTH`` 10 with ``theta`` 4.9 degrees off at symbol 513, no longer slips in its first block but at symbol 192, reaches symbol 513 with ``theta`` 3.7 degrees off and locks at symbol 681 (730 at ``DSP_WIDTH`` 14). The loss of the hand-over stage from 4.9 degrees off is not mended by this, and the draw stays in the list.
+
+Slip sweep
+~~~~~~~~~~
+
+Whether a block slips depends on the data and the noise as well as on where the strobes sit, so the slip test is checked over drawn channels with their timing phases drawn. ``make model-slip`` runs ``model/slip_sweep.py`` over 20,000 channels drawn as in Drawn channels (seeds 100,001 to 120,000, ``DSP_WIDTH`` 10). Configuration words take the place of the first two samples in the channel's slot, as after a reset whose first words configure the other channels. A channel passes when it is locked by symbol 1,500 and decides every symbol right from there, judged as ``reference.py`` does. The run list gives the symbol of the slip, if any, the mean distance of the strobes from the sent symbol centres over the block that slipped, and the same distance over symbols 321 to 384. ``--fix NAME=VALUE`` holds one field in every draw, for searches in a corner of the conditions.
+
+``make model-slip-replay`` runs the list of draws that the test without the margin loses, at ``DSP_WIDTH`` 10 and 14, and exits with 1 if one of them is not locked by symbol 1,500. The first is the channel of the finding (0xFEAA at 14.375 Msps, 920 LSB, 326.5 degrees, -24.6 Hz, -97.1 ppm, timing phase 0.28, data seed 3,990). The second, seed 107,367, came from a search with the constellation, ``INCREMENT``, sample rate, level and timing phase held at those values (``--fix qam256=1 --fix increment=0xFEAA --fix numerator=1 --fix denominator=1 --fix level=920 --fix timing_phase=0.28``), where the strobes start about 0.27 symbol late and at ``kp`` 3 are pulled in to 0.1 symbol only by the fourth block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.3 (``--set SLIP_MARGIN_SHIFT=0``)
+     - Slip with margin
+   * - ``make model-slip``, not locked of 20,000
+     - 0
+     - 0
+   * - Channels that slipped, in blocks 1, 2 and 3 or later
+     - 8,011, 31, 0
+     - 5,677, 103, 0
+   * - Slips with the strobes of the block within 0.2 symbol of the centres, closest
+     - 15, 0.12 symbol
+     - 0, 0.25 symbol
+   * - Median, 99.9th percentile and latest lock (symbols)
+     - 276, 612, 976
+     - 276, 646, 976
+   * - ``make model-slip-replay``, ``DSP_WIDTH`` 10 and 14
+     - 2 of 4 not locked (seed 3,990 at symbol 1,679, seed 107,367 never, both at ``DSP_WIDTH`` 10), exit 1
+     - 4 of 4 locked, latest 450, exit 0
+
+The margin run took 17 minutes with 4 processes. Drawn over the whole of the conditions, most channels have their strobes near the symbols by the third block, and the test without the margin loses none of the 20,000. Its wrong slips show only as the 15 blocks that slipped with the strobes within 0.2 symbol of the centres, all of them in the first two blocks. The two searches with the finding's channel held took 10,000 draws each: with every field held but the data seed (seeds 10,001 to 20,000) no channel was lost, and with the carrier phase, offset and rate offset drawn (seeds 100,001 to 110,000) seed 107,367 was lost, after a slip at symbol 192 with its strobes 0.18 symbol off.
+
+The margin also stops 2,231 of the 8,011 first-block slips, those of strobes 0.24 to 0.35 symbol off (5th to 95th percentile), which the proportional term then pulls in alone. That changes the lock symbol of many channels by a few hundred symbols either way, and so the 99.9th percentile. It also changes 8 of the 40 channels of ``make model-pullin`` (see Hand-over stage).
+
+Trims of INCREMENT
+~~~~~~~~~~~~~~~~~~
+
+A running channel's rate is trimmed by writing ``INCREMENT`` and ``RECIPROCAL``, and within the conditions the sent rate stays within 100 ppm of the written one. ``make model-trims`` runs ``model/trim_sweep.py`` over 2,000 channels drawn as in Drawn channels (seeds 300,001 to 302,000, 1,500 of them 256-QAM) at ``DSP_WIDTH`` 10 and 14, over 6,000 symbols:
+
+- the first trim at a random symbol from 1,600 to 2,400, and the next ones at random intervals of 50 to 800 symbols up to symbol 5,000, 4 to 14 trims a channel
+- ``INCREMENT`` 80 to 100 ppm above or below the sent rate, the sign drawn for each trim, and ``RECIPROCAL`` = 2^31 / ``INCREMENT`` rounded
+- the two words one to four samples apart, in either order, from a random sample of the symbol
+
+At the lowest ``INCREMENT`` (about 36,500) one step is 27 ppm, and where no value lies in the band the one nearest 100 ppm inside it is taken. The largest trim of every channel lies between 75 and 100 ppm from the sent rate. A channel passes when it is locked by symbol 1,500 and decides every symbol right from there to the end, so every decision after the trims is judged. The run list also gives the largest distance of the strobes from their mean over symbols 1,501 to the first trim, both before the first trim and after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result, 4,000 runs, 30,890 trims
+     - Release 1.3 (``--set TRIM_KEEPS_RATE=0``)
+     - Trim moves ``s``
+   * - Runs with a wrong decision after a trim, ``DSP_WIDTH`` 10 and 14
+     - 550 and 534, every one 256-QAM
+     - 0 and 0
+   * - Wrong decisions in all
+     - 27,696
+     - 0
+   * - Strobe excursion after the first trim, median and largest (symbol)
+     - 0.034, 0.072
+     - 0.009, 0.029
+   * - Runs whose strobes moved more than 0.02 symbol after the first trim
+     - 3,851
+     - 56
+   * - Run time, 4 processes
+     - 7.3 minutes
+     - 7.2 minutes
+
+Before the first trim the excursion is 0.007 symbol in the median run and 0.026 at most, which is the Gardner self-noise of the settled loop. With the trim rule the excursion after the trims is the same noise over a longer stretch. In release 1.3 a failing run decided its first symbol wrong a median of 211 symbols after the last trim before it at ``DSP_WIDTH`` 10 and 206 at 14, and 1 to 497 symbols after it in all.
+
 Repeated samples in acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A configuration word in a channel's slot repeats the newest sample. The symbols with that sample in their history do not steer ``theta``, but they still move the blind gain. With a floating-point model the case review of the carrier change found that they drag the gain down by about 1.5 %, so that corners fall under the ring thresholds (Design review, R5.1d). ``make model-repeats`` runs the acquisition sweep with a word every 64 symbols up to symbol 512 (``--config-every 64``), which puts 14 to 21 symbols over a repeated sample into every acquisition. The grid is that of Acquisition sweeps with 26 start phases round the circle (every 15 degrees, and 40 and 50), at seeds 1 to 3. The run exits with 1, because 7 channels do not lock, but the same grid without words loses 7 as well.
+A configuration word in a channel's slot repeats the newest sample. The symbols with that sample in their history do not steer ``theta``, but they still move the blind gain. With a floating-point model the case review of the carrier change found that they drag the gain down by about 1.5 %, so that corners fall under the ring thresholds (Design review, R5.1d). ``make model-repeats`` runs the acquisition sweep with a word every 64 symbols up to symbol 512 (``--config-every 64``), which puts 14 to 21 symbols over a repeated sample into every acquisition. The grid is that of Acquisition sweeps with 26 start phases round the circle (every 15 degrees, and 40 and 50), at seeds 1 to 3. The run now locks every channel and exits with 0, latest at symbol 771 with the slip margin and at 606 with ``--set SLIP_MARGIN_SHIFT=0 --set TRIM_KEEPS_RATE=0`` (10 minutes with 2 processes). The table was taken on an earlier state of the model, which lost 7 channels with words and 7 without.
 
 .. list-table::
    :header-rows: 1
@@ -1189,7 +1275,7 @@ We therefore keep the gain loop running on these symbols. A hold, as in the stee
 Input level
 ~~~~~~~~~~~
 
-The blind gain settles where the mean ``|z_I| + |z_Q|`` is 2048. With the interpolator's DC gain of 252/256 that makes ``g`` about 2,080/L at a level of L LSB (2.26 at 920 LSB, 1.84 at 1,130), and the time constant of the blind loop at ``kg_acquire`` 6 is 128·``g`` symbols. A gain of 3.0 (Design review, R5.1e) therefore needs 694 LSB. ``make model-low-level`` runs the grid of ``make model-repeats`` at that level without words and exits with 1: 683 of 2,808 channels do not lock, where release 1.2 lost 594, the settled timing loop alone 616 and the hand-over stage alone 663. Channels that lock after symbol 1,024 at this level meet the hand-over stage's end and the settled steps of the timing loop before they lock. The traces and the table below were taken before the hand-over stage.
+The blind gain settles where the mean ``|z_I| + |z_Q|`` is 2048. With the interpolator's DC gain of 252/256 that makes ``g`` about 2,080/L at a level of L LSB (2.26 at 920 LSB, 1.84 at 1,130), and the time constant of the blind loop at ``kg_acquire`` 6 is 128·``g`` symbols. A gain of 3.0 (Design review, R5.1e) therefore needs 694 LSB. ``make model-low-level`` runs the grid of ``make model-repeats`` at that level without words and exits with 1: 381 of 2,808 channels do not lock, and 388 with release 1.3's slip test and trims (``--set SLIP_MARGIN_SHIFT=0 --set TRIM_KEEPS_RATE=0``). Release 1.2 lost 594, the settled timing loop alone 616, the hand-over stage alone 663 and the first form of the stage 683. Channels that lock after symbol 1,024 at this level meet the hand-over stage's end and the settled steps of the timing loop before they lock. The traces and the table below were taken before the hand-over stage.
 
 The traces show three loops away from their design point:
 

@@ -11,8 +11,8 @@ SLIP_BLOCK = 64
 # sum of both, which random 256-QAM data does not reach while the strobes sit within about 0.2 symbol
 # of the symbols. 0 is the test without a margin of release 1.3 and earlier.
 SLIP_MARGIN_SHIFT = 5
-# From symbol TIMING_HOLD_SYMBOLS + 1 on, a write of INCREMENT moves s by the opposite amount, so that
-# w does not change at the write. 0 is release 1.3 and earlier, where w took the new INCREMENT.
+# Once TIMING_HOLD_SYMBOLS + 1 symbols have been formed, a write of INCREMENT moves s by the opposite
+# amount at the next symbol, so that w does not change. 0 is release 1.3 and earlier, where w took the new INCREMENT.
 TRIM_KEEPS_RATE = 1
 STEERING_OPERAND_SHIFT = 4
 COARSE_STEERING_POWER_256 = 19600

@@ -23,8 +23,9 @@ DEMODULATOR = None
 # after the hand-over to tracking (seeds 1 to 40,000 at DSP_WIDTH 10), and the draw that a hand-over
 # stage whose doubt bound is a quarter of the 256-QAM level spacing loses (seed 18692, the gain 7 %
 # high at symbol 513). The last, seed 46224 (theta 4.9 degrees off at symbol 513), is lost by release
-# 1.3's stage and locked by release 1.2 and by the first form of the stage: it is an open miss, and
-# make model-replay fails on it. Fields: constellation,
+# 1.3's stage and locked by release 1.2 and by the first form of the stage. With the slip margin its
+# first block no longer slips and it reaches symbol 513 with theta 3.7 degrees off, so it locks, but
+# the stage's loss from 4.9 degrees off is still an open miss. Fields: constellation,
 # INCREMENT, sample rate as a fraction of 14.375 Msps, carrier phase (degrees), offset (Hz),
 # symbol rate offset (ppm), level (LSB), timing phase (symbol), seed of the data and noise.
 REPLAY = [
