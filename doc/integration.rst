@@ -250,7 +250,7 @@ Each of the nine views is written in an OpenROAD session of its own, in which on
 - The views contain no on-chip variation derate and no clock uncertainty, because ``write_timing_model`` leaves out the constraints' 5% derates. Delay arcs are derated by the chip's own cell derate. The setup and hold values of the sample bus are not, and they are up to about 0.2 ns more optimistic than the flat analysis (see below).
 - The shift views hold only the scan arcs and the line clock mux's synchronizers on ``line_ref_a`` and ``line_ref_b``. The sample bus is a false path and the frame bus is held low in shift, so they have no arcs there, and ``core_clk`` has none because ``scan_clk`` replaces it.
 
-The main arcs of release 1.3's ``line_a`` views from run 45 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and at the port's own capacitance plus a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 10 ps.
+The main arcs of release 1.3's ``line_a`` views from run 48 are listed below, as ``checks/views_arcs.py`` prints them: delay arcs at the first input slew of their table and at the port's own capacitance plus a 1 fF load, setup and hold as the largest entry of their tables. The ``line_b`` views agree with them within 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -260,27 +260,27 @@ The main arcs of release 1.3's ``line_a`` views from run 45 are listed below, as
      - typ
      - fast
    * - ``smp_*`` setup to ``core_clk``, worst
-     - 1.051
-     - 0.608
-     - 0.367
+     - 0.983
+     - 0.583
+     - 0.362
    * - ``smp_*`` hold to ``core_clk``, worst
-     - -0.247
-     - -0.110
-     - -0.058
+     - -0.363
+     - -0.173
+     - -0.087
    * - ``line_ref_a`` to ``frm_*``, earliest / latest
-     - 6.633 / 7.333
-     - 4.128 / 4.593
-     - 2.750 / 3.080
+     - 6.669 / 7.450
+     - 4.153 / 4.645
+     - 2.776 / 3.116
    * - ``line_ref_a`` to ``line_clk_out``, rising
-     - 1.992
-     - 1.241
-     - 0.834
+     - 2.030
+     - 1.266
+     - 0.853
    * - ``core_clk`` insertion, min / max
-     - 1.686 / 2.067
-     - 1.085 / 1.369
-     - 0.736 / 0.953
+     - 1.677 / 2.081
+     - 1.079 / 1.359
+     - 0.734 / 0.933
 
-From the slow view, the sample bus has 8.696 - 3.9 - 1.051 - 0.261 = 3.484 ns of setup slack, where the flat analysis with derates of release 1.3's layout gives 3.273 ns (see Boundary timing below). From the fast view its hold slack is 0.5 + 0.058 - 0.05 = 0.508 ns, against 0.420 ns flat. The views are therefore about 0.1 to 0.2 ns optimistic on the sample bus, because they carry no derate. With 1 fF at the pins, the frame bus leaves them at most 7.333 - 1.992 = 5.34 ns after the forwarded clock edge, within the 7.30 ns that the specification allows, and the flat analysis of release 1.3 gives it 1.473 ns of setup slack in ``line_a`` at the constraints' 20 fF.
+From the slow view, the sample bus has 8.696 - 3.9 - 0.983 - 0.261 = 3.552 ns of setup slack, where the flat analysis with derates of release 1.3's layout gives 3.361 ns (see Boundary timing below). From the fast view its hold slack is 0.5 + 0.087 - 0.05 = 0.537 ns, against 0.448 ns flat. The views are therefore about 0.1 to 0.2 ns optimistic on the sample bus, because they carry no derate. With 1 fF at the pins, the frame bus leaves them at most 7.450 - 2.030 = 5.42 ns after the forwarded clock edge, within the 7.30 ns that the specification allows, and the flat analysis of release 1.3 gives it 1.412 ns of setup slack in ``line_a`` at the constraints' 20 fF.
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -323,7 +323,7 @@ The script writes nothing and fails when a session fails, when a register clock 
    "line_a", "``line_ref_a``", "clock, 12.800 period", "0.000", "0.100"
    "line_a", "``line_ref_b``", "clock, 16.276 period", "8.031", "0.112"
    "line_a", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
-   "line_a", "``smp_*``", "3.900 / 0.500 on core_clk", "3.361", "0.447"
+   "line_a", "``smp_*``", "3.900 / 0.500 on core_clk", "3.361", "0.448"
    "line_a", "``rst_n``", "max delay 8.696 to 16.276", "7.924", "not timed: false path"
    "line_a", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "line_a", "``scan_en``", "none", "not timed: constant", "not timed: constant"
@@ -334,7 +334,7 @@ The script writes nothing and fails when a session fails, when a register clock 
    "line_b", "``line_ref_a``", "clock, 12.800 period", "8.059", "0.100"
    "line_b", "``line_ref_b``", "clock, 16.276 period", "0.000", "0.104"
    "line_b", "``scan_clk``", "none", "not timed: no clock", "not timed: no clock"
-   "line_b", "``smp_*``", "3.900 / 0.500 on core_clk", "3.361", "0.447"
+   "line_b", "``smp_*``", "3.900 / 0.500 on core_clk", "3.361", "0.448"
    "line_b", "``rst_n``", "max delay 8.696 to 16.276", "7.924", "not timed: false path"
    "line_b", "``test_mode``", "none", "not timed: constant", "not timed: constant"
    "line_b", "``scan_en``", "none", "not timed: constant", "not timed: constant"
@@ -434,17 +434,17 @@ On release 1.2's layout (``make eco2-view-changes`` in run 39, views of both rel
 Release 1.3
 -----------
 
-Release 1.3 is a new layout from the RTL, with the mends of design review R8.1 to R8.4, and it is declared from run 45. Its package is collected by ``make handoff RUN=NAME`` as in Release 1.0 above, with ``spares.txt``. Against release 1.2:
+Release 1.3 is a new layout from the RTL, with the mends of design review R8.1 to R8.4 and the two mends of the timing loop (the slip margin and the trim of ``s``), and it is declared from run 48. Its package is collected by ``make handoff RUN=NAME`` as in Release 1.0 above, with ``spares.txt``. Against release 1.2:
 
-- Ports: the same 89 pins with the same names and directions. ``core_clk``'s pin lies 7.68 um further east on the north edge (899.520 um), because the flow places it over the core clock's sinks. The other pins are where the pin table gives them, which was checked against run 44's database (``make pin-table``); they were not compared with release 1.2's abstract.
+- Ports: the same 89 pins with the same names and directions. The die is 2,351.16 x 1,175.58 um, 7.56 um wider and 3.78 um taller than in the superseded first layout of release 1.3, because the floorplan is sized from the cell area, which the timing ring's new registers raise. The pins move with the die's edges. ``core_clk``'s pin lies at 901.440 um on the north edge, because the flow places it over the core clock's sinks. Every pin is where the pin table gives it, which was written from run 48's database (``make pin-table``); the pins were not compared with release 1.2's abstract.
 - Constraints: in ``line_a`` and ``line_b`` the closed side's gate latch output is held by case analysis, and the latches' resets are bounded as the flops' resets are. The port budgets are unchanged.
-- Timing: every table is new. No change list against release 1.2 was made, because release 1.2's views were not built again. The scan chains hold 786 to 788 flops (Test).
+- Timing: every table is new. No change list against release 1.2 was made, because release 1.2's views were not built again. The scan chains hold 799 to 801 flops (Test).
 - The line clock multiplexer's new gate latches open while their reference is low. Left free in a timing session, they give a false path from a falling reference edge through the latch to ``line_clk_out`` and the line tree. The line modes' view sessions hold the selected side's latch open, as in steady operation, so the ``falling_edge`` arc of ``line_clk_out`` has a fall table only, timed from the reference itself, and the reference's ``max_clock_tree_path`` is the latency that the flat analysis gives. Views built before this change carry those tables and that latency up to 0.48 ns late, so take the line views of the current package. The rising-edge arcs, which the frame bus is timed against, are unchanged.
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.3 holds 100 clusters of spare cells (1,102 cells) for fixes in the metal layers alone (DFTX block specification, Spare cells). Each cluster of the grid holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, two ``sg13g2_inv_1`` and the ``sg13g2_tielo`` that holds their inputs. The ``filter`` cluster beside the timing loop filter, at about (880, 365) um, holds six NAND2, four NOR2 and two inverters. ``spares.txt`` in the package (``build/flow/spares.txt``) lists every spare with its cluster, name, master and placed centre in um. Every logic cell is within 110 um of a cluster's placed centre.
+Release 1.3 holds 102 clusters of spare cells (1,124 cells) for fixes in the metal layers alone (DFTX block specification, Spare cells). Each cluster of the grid holds one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_1``, two ``sg13g2_inv_1`` and the ``sg13g2_tielo`` that holds their inputs. The ``filter`` cluster beside the timing loop filter, at about (844, 379) um, holds six NAND2, four NOR2 and two inverters. ``spares.txt`` in the package (``build/flow/spares.txt``) lists every spare with its cluster, name, master and placed centre in um. Every logic cell is within 110 um of a cluster's placed centre.
 
 A metal-only change is written as a patch netlist, which is one Verilog module of kit cells whose nets carry the database's names:
 

@@ -312,7 +312,7 @@ A grid cluster is 42.72 um of cell width (161.5 um2). The clusters stand on a st
 
 One more cluster stands at the centre of the timing loop filter's registers. It is sized against the one change that is known to be coming: the timing acquisition of design review R6.1, which the reference model trial found to work when ``ki + 2`` is held to symbol 1,024 while ``kp`` steps up every 128 symbols. A module-level synthesis puts that change at about 18 more cells of the filter's settings logic and no register. Written in the clusters' gates it takes about 36, among them 11 NAND2, 8 NOR2 and 11 inverters, where the grid's clusters within 200 um of the filter hold 5, 5 and 11. The filter cluster adds 6 NAND2, 4 NOR2, 2 inverters and its tie cell.
 
-In release 1.3 (run 44) there are 100 clusters, with 1,002 spare gates and 100 tie cells, 1,102 cells and 16,077 um2. That is 2.1% of the 52,060 logic cells that the layout holds before the spares. Every logic cell lies within 101.5 um of a placed cluster's centre, and the legalizer put one spare flip-flop (``spare_c08r05_flop_1``) 159.7 um from its cluster's point.
+In release 1.3 (run 48) there are 102 clusters, with 1,022 spare gates and 102 tie cells, 1,124 cells and 16,400 um2. That is 2.1% of the 52,817 logic cells that the layout holds before the spares. Every logic cell lies within 104.7 um of a placed cluster's centre, and the legalizer put one spare flip-flop (``spare_c08r04_flop_1``) 302.7 um from its cluster's point, where free sites are short.
 
 Every input of a spare is tied to its cluster's tie cell, including the flip-flop's clock, reset, scan input and scan enable, so the flip-flop is held in reset. Every output is open. Spares are ``dont_touch``, so that no repair sizes, buffers or removes them. They are named by cluster and type, so that a change can find them by query. For example, ``spare_c03r05_nand2_1`` is the first NAND2 of cluster ``c03r05`` (column 3, row 5 of the grid), and ``spare_filter_nor2_4`` is the fourth NOR2 of the filter cluster.
 

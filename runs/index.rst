@@ -457,8 +457,44 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 
      - 
      - Release 1.3, the new layout, 2026-12-26
+   * - ``make final`` on commit a86e750 (the slip margin and the trim of ``s``), from synthesis, and ``signoff run --record --only`` every check but drc, lvs, faults, record, frozen and rebuilt (run 47)
+     - final database; 27 checks passed; ``runs/signoff.csv`` written; the stricter antenna reading marks two nets
+     - +0.511 (flip-flops; 0.000 the latches' borrowing)
+     - 0
+     - +0.100
+     - 0
+     - 
+     - 925,020
+     - Release 1.3, the layout with the timing loop mends, 2026-12-26
+   * - the diode stage of commit 2c9158c on run 47's spares database, then ``make signoff`` in the working build (run 48)
+     - every own check passed; sign-off passed every check it had finished, drc with the extra rules, faults and record still running at this record
+     - 
+     - 
+     - 
+     - 
+     - 0 on the finished decks
+     - 
+     - Release 1.3, the layout with the timing loop mends, 2026-12-26
+   * - ``make final`` in a clean clone with an empty build folder, at commit 0fbb628 and then at 8d7ca3e (run 49)
+     - synthesized netlist, final database, netlist and DEF byte for byte as run 48
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3, the layout with the timing loop mends, 2026-12-26
+   * - ``signoff run --release -j 2`` on run 48's database (run 50)
+     - every check up to faults passed (drc without the extra rules); faults still running at this record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3, the layout with the timing loop mends, 2026-12-26
 
-``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record`` and holds the figures of run 20's final database, written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases. Its ``dftx_eco1`` rows hold run 31's ECO database, written by ``signoff run signoff/dftx_eco1.toml --record`` on the same checks (and ``--only size --record``); runs 32 and 33 passed them. Its ``dftx_eco2`` rows hold run 36's database, and runs 36, 38 and 39 passed them.
+``runs/signoff.csv`` is written by ``signoff run signoff/dftx.toml --record``. Its ``dftx`` rows hold the figures of run 47's final database, before the two diodes of run 48, and before that held run 44's and run 20's, each written by ``--record`` on every check but ``drc``, ``lvs``, ``faults`` and ``record``, against which the sign-off's record check compares later runs. Run 20 passed it. Earlier records held run 12's and run 15's databases. Its ``dftx_eco1`` rows hold run 31's ECO database, written by ``signoff run signoff/dftx_eco1.toml --record`` on the same checks (and ``--only size --record``); runs 32 and 33 passed them. Its ``dftx_eco2`` rows hold run 36's database, and runs 36, 38 and 39 passed them.
 
 RTL freeze was declared at commit a0da56f, and the RTL of every run from the placement to run 11 is that commit's. The freeze was reopened for the failing seeded bench runs, and declared again at commit def73f2, whose RTL runs 12 to 17 use. It was reopened for design review findings R5.1 to R5.3 and is declared again at commit 9263373, whose RTL runs 19 to 21 use.
 

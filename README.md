@@ -2,41 +2,43 @@
 
 DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s each) from a time-multiplexed sample bus and frames the decided symbols for the optical serializer of a cable headend's digital-forward chip. It is one flat block in IHP SG13G2 with a 115 MHz core, about 44,100 logic cells and eight two-port 512x16 SRAMs, and one layout serves line mode A (78.125 MHz line clock), line mode B (61.44 MHz) and scan shift.
 
-**Release 1.3.** This is release 1.3 of the DFTX block, built at commit c5915de from the RTL frozen at b00a6e9: a new run of the whole flow from the RTL, not an ECO. The sign-off command gave `SIGNOFF PASS dftx: 31 passed` on it, with the kit's extra DRC rules (run 45), but five of the project's own checks fail on it (see below and Open items). Its RTL is release 1.2's with release 1.1's patches merged into `rtl/` and the testbench, and with the mends of design review R8.1 to R8.4 (Design review, Open items of release 1.2):
+**Release 1.3.** This is release 1.3 of the DFTX block: a new run of the whole flow from the RTL of commit a86e750, not an ECO, built in the working build (run 47) and finished there with the antenna diode stage of commit 2c9158c (run 48). Every own check of run 48's `make signoff` passed, each bad input failing as it must, and its sign-off had passed every check it had finished, all but drc, faults and record, when this was written, with drc under the kit's extra rules still running on its last deck. Run 50, `signoff run signoff/dftx.toml --release` on the same database, had passed drc without the kit's extra rules (`this is a release of over 10,000 cells`), lvs and every other check up to its faults, which were still running. Its RTL is release 1.2's with release 1.1's patches merged into `rtl/` and the testbench, with the mends of design review R8.1 to R8.4 (Design review, Open items of release 1.2), and with two mends of the timing loop:
 
 - R8.1: each side of the line clock multiplexer reaches its clock gate through a latch that is open in that reference's low phase, so a side clear can no longer cut a phase, and a new `LINE_MODE` reaches the multiplexer only once the previous switch has finished. Bench tests `ref_return` and `pending_return` (run `stopped_references`).
 - R8.2: the timing loop takes the Gardner error as 0 for a symbol whose own, mid-point or previous interpolant was formed over a repeated sample. Bench test `slot_words` (run `configuration`).
 - R8.3 and R7.1: a carrier hand-over stage over symbols 513 to 1,024, in which the outer ring keeps steering against its corner, doubtful decisions leave `f` and `theta` alone, and a 256-QAM symbol outside the grid leaves the gain alone. Bench test `handover_draw` (run `acquisition`).
 - R8.4: the settled timing loop narrows in two steps, from symbols 1,025 and 2,049. Bench test `settled_draw` (run `acquisition`).
+- The half-symbol slip of early acquisition needs a margin of 1/32 of the block's operand magnitudes, so that a block of random data can no longer slip strobes that already lie within about 0.2 symbol of the symbols, late in the window, and leave a channel at the reset gains unlocked past symbol 1,500 (DFTX interface, Timing recovery). Bench test `late_slip` (run `acquisition`), model targets `model-slip` and `model-slip-replay`.
+- Once a channel has formed 385 symbol interpolants, a write of `INCREMENT` moves `s` by the opposite of the change, so a trim no longer moves the timing of a locked channel (DFTX interface, Configuration words). Bench test `trims` (run `rates`), model target `model-trims`.
 
-Each bench test fails on release 1.2's RTL (commit 9917087) and passes on release 1.3's. The flow now ends with the spare cells of the specification, after the two repair rounds on the routed database. Run 45, `make signoff` in a clean clone of commit c5915de with an empty build folder, rebuilt the layout byte for byte as run 44 had it (final database, netlist and DEF). Its sign-off gave `SIGNOFF PASS dftx: 31 passed; not applicable: frozen, rebuilt, levels`, with the kit's extra DRC rules, four faults planted and caught, and the record check against run 44's figures. Run 44 built the same flow inputs in the working build (`make final` at commit b00a6e9) and gave every check but drc, lvs and faults passing in `signoff run signoff/dftx.toml --record`, which wrote `runs/signoff.csv`. `signoff run signoff/dftx.toml --release` on run 44's database (run 46) passed drc without the kit's extra rules (`this is a release of over 10,000 cells`), lvs and every other check, and was still planting its faults when this was written. Of the own checks of run 45, check-physical, check-physical-bad, paths, bench-bad, bench-seeds, reset and spares (on run 44's identical database) pass, and antenna, views, views-bad, sims and sim-bad fail, as the table and the open items below give, so run 45's `make signoff` ended with `make signoff: failed: antenna sim-bad sims views views-bad`. The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
+The first four bench tests fail on release 1.2's RTL (commit 9917087), and `late_slip` and `trims` fail on release 1.3's first RTL (commit b00a6e9, 73 and 303 errors). All pass on the RTL of a86e750. The layout of runs 44 and 45, built from b00a6e9, is superseded. The flow ends with the spare cells of the specification, after the two repair rounds on the routed database, and then with a diode beside each of the two inputs that the project's stricter antenna reading marked on run 47's GDS (`flow/diodes.tcl`). The own checks' scripts changed with this layout: the line modes' view sessions hold the selected side's gate latch open, so that the views and the flat analysis time `line_clk_out`'s fall from the reference itself, and the netlist switchover sweep gives each pulse to the reference whose two edges both lead it, as the interface's rules need (runs/, Release 1.3, the layout with the timing loop mends). In a clean clone with an empty build folder, `make final` at commit 0fbb628 and then at 8d7ca3e, whose flow inputs are those of 2c9158c, rebuilt the synthesized netlist, the final database, netlist and DEF byte for byte as the working build has them after run 48 (run 49). The ECO scripts, patches and configurations of releases 1.1 and 1.2 (`eco/`, `signoff/dftx_eco1.toml`, `signoff/dftx_eco2.toml`, `signoff/dftx_metal_trial.toml`) stay in the tree outside the build and CI. They run at commit 52cd4a6, where `make signoff` rebuilds releases 1.0, 1.1 and 1.2 as described below.
 
-![Routed layout of run 44, release 1.3: cell density in grey, SRAMs in green, spare cells in blue, drawn by flow/image.tcl](runs/images/final_run44.png)
+![Routed layout of run 48, release 1.3: cell density in grey, SRAMs in green, spare cells in blue, drawn by flow/image.tcl](runs/images/final_run48.png)
 
-Release 1.3 against release 1.2 (run 44 the working build with `signoff run --record`, run 45 the clean clone's `make signoff`; release 1.2 from runs 36 to 39):
+Release 1.3 against release 1.2 (run 47 the working build with `signoff run --record`, run 48 its `make signoff` after the diode stage; release 1.2 from runs 36 to 39):
 
-| Target | Limit | Release 1.2 (runs 36 to 39) | Release 1.3 (runs 44 and 45) |
+| Target | Limit | Release 1.2 (runs 36 to 39) | Release 1.3 (runs 47 and 48) |
 |---|---|---|---|
-| Setup, worst | 0, goal +0.15 ns | +0.492 ns (a reset recovery path) | 0.000 ns in the sign-off, which is the gate latches' borrowing in every mode; worst path to a flip-flop or SRAM +0.593 ns (`make paths`, line_a and line_b, slow corner) |
-| Hold, worst | 0, goal +0.05 ns | +0.098 ns | +0.097 ns (sign-off) |
-| Logic cells, synthesis | about 32,000 planned, 64,000 ceiling | 43,535 | 44,122 (`DSP_WIDTH` 10) |
-| Cell area, wire length | (reported) | 908,780 um2, 2,119.2 mm | 912,021 um2, 2,071.7 mm |
-| Power | (reported) | 79.64 mW | 79.88 mW |
-| Spares | about 1 to 2% of the logic cells, within about 100 um | 99 clusters, 1,091 cells | 100 clusters, 1,102 cells, 2.1% of the logic cells, every logic cell within 101.5 um of a cluster |
-| Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30, 14 of 20 | 12 runs; 100%, 99.18%; 27 of 30, 16 of 20 | 12 runs with the four new tests, 30.0 s of runs; 100%, 98.48%; 27 of 30, 17 of 20 |
+| Setup, worst | 0, goal +0.15 ns | +0.492 ns (a reset recovery path) | 0.000 ns in the sign-off, which is the gate latches' borrowing in every mode; worst path to a flip-flop or SRAM +0.511 ns (`make paths`, line_a and line_b, slow corner) |
+| Hold, worst | 0, goal +0.05 ns | +0.098 ns | +0.100 ns (sign-off) |
+| Logic cells, synthesis | about 32,000 planned, 64,000 ceiling | 43,535 | 44,637 (`DSP_WIDTH` 10) |
+| Cell area, wire length | (reported) | 908,780 um2, 2,119.2 mm | 925,020 um2, 2,135.7 mm (run 47, before the two diodes) |
+| Power | (reported) | 79.64 mW | 81.25 mW (run 47) |
+| Spares | about 1 to 2% of the logic cells, within about 100 um | 99 clusters, 1,091 cells | 102 clusters, 1,124 cells, 2.1% of the logic cells, every logic cell within 104.7 um of a cluster |
+| Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30, 14 of 20 | 12 runs; 100%, 99.18%; 27 of 30, 16 of 20 | 12 runs with the six new tests, within the 40 s after which the sign-off notes slow runs in run 48, 44 and 54 s in two checks of run 47 under more load; 100%, 98.49%; 27 of 30, 18 of 20 (run 47) |
 | Samples per core cycle, symbols per 1,000 core cycles | 1.0, 495 | 1.0000, 497.44 | 1.0000, 497.44 |
-| Clock insertion / skew, core | 2.7 / 0.6 ns | 2.169 / 0.314 ns (release 1.1) | 2.124 / 0.323 ns (own clock tree check, run 45) |
-| Clock insertion / skew, line | 2.7 / 0.6 ns | 2.192 / 0.324 ns (release 1.1) | 2.184 / 0.302 ns (line_a), 2.196 / 0.302 ns (line_b) |
-| Clock gating at the multiplexer cells, outline | positive in every mode; 2:1 die, 52% | pass | pass; die 2,343.60 x 1,171.80 um, 52.1% at the floorplan, 60.7% routed |
-| Static IR drop | 3% per rail | (release 1.0: 0.187%) | 0.207% (sign-off, run 44) |
-| DRC and LVS | no marker | pass, with the kit's extra rules | pass, with the kit's extra rules (sign-off, run 45) |
-| Antennas, kit deck made stricter | no marker | none | one net marked at a ratio of 200.35 against 200 (two gates at about (218, 535) um, no diode), by the project's reading, which fails on any marker (`make antenna`, run 45); the kit's deck and the sign-off's antenna check pass |
-| Scan shift, reset | pass | pass | reset passes (run 45). The scan chain trace of run 45 failed on the two gate latches (`not on a chain`), a fault of the trace script, mended in commit e9626a7; with it, on run 44's identical netlist, the 8 chains of 786 to 788 flops shift and `sim-bad`'s broken chain 3 fails as it must |
-| Switchover on the routed netlist | no phase under 6.0 ns, no frame corrupted | 6.310 / 6.290 ns, 37 frames | fails: the 8 switches pass (37 frames, none corrupted; shortest phase 6.280 ns slow, 6.350 ns fast), but the sweeps of returning references fail 114 of 138 and 84 of 91 steps (slow SDF) and 73 and 54 (fast) with no phase under 6.0 ns (see Open items) |
-| Seeded bench runs | every run | 24 of 24 | 24 of 24 (`make bench-seeds`, run 45) |
-| Spares check | every logic cell within 110 um, ties, open outputs, dont_touch | passes | passes, 0.196 uW of leakage, 1.4% of the leakage at the typical corner (`make spares` and `spares-bad` on run 44's database) |
-| Views and hand-off package | ports, arcs and pin antenna data agree; every table as flat timing | passes | the views check passes (ports, arcs, antenna data); `make views-edges` fails on 12 tables of `line_clk_out` after a falling line reference (see Open items); hand-off package collected from run 44's results by `make handoff RUN=run44`, 23 files with `spares.txt`, 513.9 MB, its checks pass (the views check, the manifest and the pin table) |
-| Mutants, faults | each fault caught | 27 of 30, 16 of 20; 7 of 7 at the release | 27 of 30, 17 of 20; 4 of 4 faults (run 45); the release run's faults had not finished at this record (run 46) |
+| Clock insertion / skew, core | 2.7 / 0.6 ns | 2.169 / 0.314 ns (release 1.1) | 2.112 / 0.321 ns (own clock tree check, run 48) |
+| Clock insertion / skew, line | 2.7 / 0.6 ns | 2.192 / 0.324 ns (release 1.1) | 2.210 / 0.295 ns (line_a), 2.178 / 0.295 ns (line_b) |
+| Clock gating at the multiplexer cells, outline | positive in every mode; 2:1 die, 52% | pass | pass; die 2,351.16 x 1,175.58 um, 52.1% at the floorplan, 60.8% routed |
+| Static IR drop | 3% per rail | (release 1.0: 0.187%) | 0.23% on VDD, 0.18% on VSS (sign-off, run 48) |
+| DRC and LVS | no marker | pass, with the kit's extra rules | LVS passes (run 48); DRC passes without the kit's extra rules (run 50), and with them every deck but one had finished with no marker, the last still running at this record (run 48) |
+| Antennas, kit deck made stricter | no marker | none | none: `make antenna` finds no marker on run 48's GDS, after the diode stage put diodes on the two inputs that it marked on run 47's GDS (18 layers of two nets); the kit's deck and the sign-off's antenna check pass |
+| Scan shift, reset | pass | pass | pass (run 48): the 8 chains shift, reset passes, and `sim-bad`'s broken chain fails as it must |
+| Switchover on the routed netlist | no phase under 6.0 ns, no frame corrupted | 6.310 / 6.290 ns, 37 frames | pass (run 48): 37 frames, none corrupted; the sweeps of returning references pass 138 of 138 and 91 of 91 steps at the slow and the fast corner; shortest high / low phase 6.280 / 6.520 ns slow, 6.360 / 6.440 ns fast |
+| Seeded bench runs | every run | 24 of 24 | 24 of 24 (`make bench-seeds`, run 48) |
+| Spares check | every logic cell within 110 um, ties, open outputs, dont_touch | passes | passes, 0.200 uW of leakage, 1.4% of the leakage at the typical corner (`make spares` and `spares-bad`, run 48) |
+| Views and hand-off package | ports, arcs and pin antenna data agree; every table as flat timing | passes | the views check and views-edges pass (474 tables), views-bad fails on its faults (run 48); hand-off package collected from run 48's results by `make handoff RUN=run48`, 23 files with `spares.txt`, 521.7 MB, its checks pass (the views check, the manifest and the pin table) |
+| Mutants, faults | each fault caught | 27 of 30, 16 of 20; 7 of 7 at the release | 27 of 30, 18 of 20 (run 47); faults still running in runs 48 and 50 at this record |
 
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
@@ -101,7 +103,7 @@ Release 1.2 against release 1.1 (run 39 the clean clone's `make signoff` at comm
 | Hand-off package | every file as its manifest gives it | 23 files, 513.7 MB | 24 files with `view_changes.rst` and `spares.txt`, 516.4 MB, checks pass (`make eco2-handoff`, run 39) |
 | Metal-only change trial | frozen `base_layers`, equiv, routing, antenna, DRC, LVS | | passes: 0 cells added, moved or removed, 4 nets routed again; frozen, equiv, routing, antenna, DRC (extra rules included), LVS and slack pass (run 37) |
 
-RTL freeze of releases 1.0 to 1.2 stands at commit 9263373, whose RTL runs 19 to 21 use, with release 1.1's patches on top. The RTL of release 1.3 is frozen at commit b00a6e9, whose RTL runs 44 and 45 use. Its changes each have a failing bench test on release 1.2's RTL (Design review, Open items of release 1.2).
+RTL freeze of releases 1.0 to 1.2 stands at commit 9263373, whose RTL runs 19 to 21 use, with release 1.1's patches on top. The RTL of release 1.3 is frozen at commit a86e750, whose RTL runs 47 and 48 use. Each of its changes has a bench test that fails without it, on release 1.2's RTL or, for the slip margin and the trim of `s`, on release 1.3's first RTL (b00a6e9), whose layout (runs 44 and 45) is superseded.
 
 ## Targets and measured results of release 1.0
 
@@ -141,22 +143,21 @@ Each run is recorded in `runs/`.
 ## Open items
 
 - `write_timing_model` writes tables for clock-to-output edges that no path reaches and fills them from values that it never set. This stands in `signoff/pending` as a row of the own views check whose reason starts with 'tool:'. The views build drops those tables, and `make views-edges` checks every remaining table against flat timing.
-- `make views-edges` fails on release 1.3's views (run 45), on 12 tables: `line_clk_out` after a falling `line_ref_a` or `line_ref_b`, `cell_rise` and `cell_fall`, in line_a and line_b at all three corners. The gate latches, open while their reference is low, give a path from the reference's falling edge through the latch and the gate's other input to `line_clk_out`. Flat timing reads it 0.13 to 0.38 ns later than the view, 2.768 ns against 2.385 ns for the fall in line_b at the slow corner. A rise after a falling reference cannot happen, since the gate's clock input is low then, and the fall follows the gate's clock input. Neither value was traced to a path, and the views keep these tables. `make views-bad` fails as well, because its planted fault is no longer the only failure. The `views` lane of `make signoff` therefore fails, and no 'tool:' row was written for it, since the cause is not known to be the tool's.
 - The spare clusters are sized for the R6.1 timing acquisition change from a module-level synthesis estimate of about 18 cells. The change itself was not written as a patch netlist or tried on the spares. In the west SRAM channel the legalizer put the flip-flops of five clusters 64 to 166 um from their cluster's centre, where free sites are short.
-- Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Three of the control draw survive in release 1.3 (run 44): 104 and 105, as in release 1.2 (DFTX testbench, Mutants not caught), and 91, the timing ring's slip block end inverted, which the bench caught on the RTL before the gain hold moved to the grid's edge (commit fddd495) and no longer catches. With it inverted a channel can slip on the first symbol whose running sum is positive instead of at the end of a block of 64, and every channel of the twelve runs still locks within 1,500 symbols. No better test for it has been written yet.
-- Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 11 to 122 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s (release 1.0: 743 to 1,027), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2). A model trial of a changed acquisition schedule, `ki + 2` held to symbol 1,024 while `kp` steps up every 128 symbols, loses 5 of the sweep's 9,216 channels against 249, none of them new. The form first proposed, `ki + 2` only to symbol 512, added new losses. The five channels still lost are 0.08 to 0.10 symbol off at symbol 384 and reach symbol 1,025 with the integrator wound up the other way, so the loop at a `kp` of 6 or 7 rings past symbol 1,500. With `kp` held at 4 to symbol 1,024 the model locks all 9,216, but loses one other draw of R6.1 (seed 28, start phase 4) by a carrier loss that was not traced. The review's 40 draws of R6.1 could not be produced by a committed script (the trial used seeds 1 to 40 at start phase 15 instead), and the RTL is not changed (runs/, Model trial of R6.1).
+- Three mutants of the general draw survive, within the bar of four: the timing ring's loaded flag without reset and one bit of a FIFO drop-age count, equivalent by reasoning but not proved so by the sign-off, and the scan output gate, equivalent until the chains are stitched. Two of the control draw survive in release 1.3 (run 47), 104 and 105, as in release 1.2 (DFTX testbench, Mutants not caught). Mutant 91, the timing ring's slip block end inverted, which survived on release 1.3's first RTL, is caught by `late_slip`.
+- Carrier acquisition from any start phase: with the release 1.1 timing acquisition the reference model locks all 20,304 swept channels (release 1.0: 20,282). The sweep takes the timing start phase from the draw, and a sweep of timing start phases (`make model-timing-phase`) still loses 14 to 137 of 1,152 channels at a written timing `kp` of 5 to 7 at 7.15 Msym/s and up to 57 at 4.0 Msym/s, 286 in all, none at the reset gains (release 1.3's first model: 249, release 1.0: 743 to 1,027 at 7.15 Msym/s), because the integrator takes the pull-in's leftover offset as a rate when it is released at symbol 385 (Design review, R6.1 and R6.2). A model trial of a changed acquisition schedule, `ki + 2` held to symbol 1,024 while `kp` steps up every 128 symbols, loses 5 of the sweep's 9,216 channels against 249, none of them new. The form first proposed, `ki + 2` only to symbol 512, added new losses. The five channels still lost are 0.08 to 0.10 symbol off at symbol 384 and reach symbol 1,025 with the integrator wound up the other way, so the loop at a `kp` of 6 or 7 rings past symbol 1,500. With `kp` held at 4 to symbol 1,024 the model locks all 9,216, but loses one other draw of R6.1 (seed 28, start phase 4) by a carrier loss that was not traced. The review's 40 draws of R6.1 could not be produced by a committed script (the trial used seeds 1 to 40 at start phase 15 instead), and the RTL is not changed (runs/, Model trial of R6.1). The slip's margin adds 37 of those losses: starts 0.25 to 0.38 symbol off that slipped in the first block before now reach symbol 384 0.02 to 0.12 symbol off, and the integrator winds up. A model trial with a margin of 1/64 in place of 1/32 lost 238 there, locked both slip replays and lost none of `model-slip` (no slip closer than 0.21 symbol), but was run on no other sweep and is not in the RTL (runs/, Release 1.3, the layout with the timing loop mends).
 - The bench's `phases` run does not see a steering fault that pulls toward no corner (all steering toward the first quadrant's corner): its channels still lock within 1,500 symbols. The `workload` run catches it, and the sign-off plants it with that run as the catch (DFTX testbench, Limits).
-- Releases 1.0 to 1.2 lose about one channel in 6,000 drawn within the input conditions at the hand-over from acquisition to tracking (Design review, R7.1 and R8.3). Release 1.3's hand-over stage locks all of seeds 1 to 40,000 of the reference model's drawn channels at `DSP_WIDTH` 10 and all of seeds 1 to 10,000 at 14, but loses seed 46,224 of seeds 40,001 to 80,000 (256-QAM, 7.06 Msym/s, `theta` 4.9 degrees off at symbol 513), which release 1.2 and the stage's first form lock. That form lost seed 18,692 of the first 40,000 and none of the second. `make model-replay` fails on seed 46,224 at `DSP_WIDTH` 10, and the interface's lock bound of 1,500 symbols is therefore not met by about one drawn channel in 80,000 in the model (reference model note, Drawn channels). No bench test carries seed 46,224: on the bus, in a scratch copy of `handover_draw` with it as channel 7, the RTL locks it at symbol 217, since its first symbols step at the reset `INCREMENT` there and its timing starts elsewhere (runs/, Carrier hand-over stage).
-- A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note said from its next slot on. The note now gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset, so no silicon changes (DFTX interface, Configuration words). A write to a running channel is not judged (DFTX testbench, Limits).
+- Releases 1.0 to 1.2 lose about one channel in 6,000 drawn within the input conditions at the hand-over from acquisition to tracking (Design review, R7.1 and R8.3). Release 1.3's hand-over stage locks all of seeds 1 to 40,000 of the reference model's drawn channels at `DSP_WIDTH` 10 and all of seeds 1 to 10,000 at 14. Its first RTL (b00a6e9) lost seed 46,224 of seeds 40,001 to 80,000 (256-QAM, 7.06 Msym/s, `theta` 4.9 degrees off at symbol 513), which release 1.2 locks. With the slip's margin that draw slips at symbol 192 instead of 64, reaches symbol 513 with `theta` 3.7 degrees off and locks, so `make model-replay` passes, but the hand-over weakness that lost it is not mended. Seeds 40,001 to 80,000 on the mended model lose none (`python3 model/drawn_sweep.py --first 40001 --count 40000`, lock 99.9th percentile 628, latest 1,152), so no drawn channel of 80,000 at `DSP_WIDTH` 10 is now lost (reference model note, Drawn channels).
+- A new `INCREMENT` reaches a channel's step only at its next symbol interpolant, where the interface note first said from its next slot on. The note gives the RTL's behaviour and its reasons, and the bench's `increment` run judges it on idle channels after reset (DFTX interface, Configuration words). Once a channel has formed 385 symbol interpolants a write moves `s` by the opposite amount and leaves `w` as it is, which the `trims` test judges on locked channels.
 - `core_clk` moves along the north edge over the core sinks, but the tree stage puts the core test multiplexer back between its region taps, so the root wire fell from about 1.4 to about 1.1 mm and the largest core insertion did not fall (2.168 ns in run 20, set by the SRAM write clocks of the east channel).
 - The release sign-off of release 1.2 (run 38) did not run the kit's extra DRC rules (`note: the kit's extra rules were not run: this is a release of over 10,000 cells`). They ran and passed in run 36 on the same files, and in run 39 on a GDS that differs from them only in its date fields.
-- The project's stricter antenna reading (`make antenna`) marks one net of release 1.3's GDS (run 45): two gates at about (218, 535) um, cumulative ratio 200.35 against 200 from Metal1 to Metal3, no diode. The kit's antenna deck and the sign-off's antenna check pass. The net was not named, and no diode was added, because that is a layout change.
+- The project's stricter antenna reading marked two inputs of hold delay cells on run 47's GDS, which check_antennas and the kit's deck pass. `flow/diodes.tcl` names the two pins, so a later layout from changed RTL must be read again with `make antenna` and the list written anew. The stage stops when a listed pin is missing, but it cannot see a new marker.
 - The block carries no fill, so the kit's density deck, run by hand on run 16's GDS, finds Activ and Metal1 to Metal5 under their 35% minimum (DFTX integration notes, Supplies). It was not run on run 20's GDS.
 - The switchover simulation does not judge the symbols inside frames that span a switch, and no overflow happens in it, so its rule for reported drops is not exercised.
 - The hand-off packages of releases 1.0 and 1.1 first handed over (runs 20 and 33) carry `line_clk_out` tables for edges that no path reaches (the fall table of the `rising_edge` arc in every mode, and in `shift` the rise table of the `falling_edge` arc), which `write_timing_model` fills with values it never set, so the shift arc's typical value lay above its slow one in release 1.0 and moved by up to 2.3 ns between builds. Their clock-to-output tables also keep the constraints' 20 fF output load, which a chip's timer counts again, so they are pessimistic by up to 0.11 ns on the frame bus, 25 ps on `scan_out` and 12 ps on `line_clk_out` at the slow corner. `make views` now keeps only the tables of edges that the flat analysis reaches, writes the tables with the outputs unloaded, and checks every clock-to-output table against the flat analysis at the port's own capacitance (DFTX integration notes, Liberty timing views). Packages of both releases with these views were collected from run 39 at commit 52cd4a6, with the same layouts. A chip that took the first packages must take their views again (runs/, Hand-off views, clock-to-output edges, 2026-12-25).
-- The testbench's twelve runs took 30.0 s in the sign-off's bench check of run 44, within its 40 s, with `handover_draw` added to `acquisition`. On a machine under load they took 40 to 53 s before (DFTX testbench, Run times).
-- `make sim-switchover` fails on release 1.3's routed netlist (run 45). Its eight switches pass (37 frames, none corrupted, shortest phase 6.280 ns at the slow corner), and no phase of the sweeps of returning references is under 6.0 ns (shortest high 6.280 ns, low 6.520 ns, slow SDF). But 114 of 138 and 84 of 91 sweep steps fail at the slow corner and 73 and 54 at the fast one, on two of the sweep's own rules. A switch after a returning reference leaves `line_clk_out` low for 6.5 to 8.3 ns before the new reference's first pulse, where the sweep asks for about one period of the new reference. And a pulse of 6.280 ns is not matched to a whole pulse of either reference. Whether these are the design's or the sweep's faults was not traced. The bench's `ref_return` and `pending_return` tests pass on the RTL, and whether they apply the same two rules was not read. The sweeps step the returns in 5 ns, and on release 1.0's routed netlist they failed 123 of 138 and 84 of 91 steps with a shortest high phase of 1.234 ns.
-- `make model-low-level` (694 LSB, outside the input conditions) loses 388 of 2,808 channels on release 1.3's model, against 594 on release 1.2's and 683 with the first form of the hand-over stage (the sweep's own command with 3 processes).
+- The testbench's twelve runs stayed within 40 s in run 48's bench check, where the sign-off gives no note, but took 44 s and 54 s in two checks of run 47 on a more loaded machine, over the 40 s after which the sign-off notes that gatesim and mutants run slowly. `late_slip` adds 40,035 cycles to `acquisition` and `trims` 65,979 to `rates` (DFTX testbench, Run times).
+- The netlist switchover simulation judges a change of reference by the interface's floor of 1.5 periods of the new reference. The interface's 2.5 periods, which the old side's closing delay can exceed by about 1.2 ns at the slow corner (one step of a short netlist run stayed low 41.600 ns against 40.690 ns), and its floor of half a period less the tree's duty-cycle distortion are not judged on the netlist. The RTL bench's `ref_return` and `pending_return` still ask for one period of the new reference at a change.
+- `make model-low-level` (694 LSB, outside the input conditions) loses 381 of 2,808 channels on release 1.3's model, against 594 on release 1.2's. `make model-pullin`, which sets `theta` and the gain off at symbol 513, loses 51 of 1,400 against 45 without the slip's margin, among them seed 200023 at the settled gain.
 - The reference model note's table of repeated samples in acquisition (7 channels not locked, median 466) and its figure for words every 200 symbols (locks within 527) do not match the model of release 1.2 or later, which gives 477 for the latter. They were not corrected.
 - The logic cell count at the chosen width of 10 is 36% above the 32,000 first planned, because the six-sample interpolator that 256-QAM needs is larger than the planned four-sample one. The specification gives the synthesized count.
 
@@ -192,13 +193,15 @@ Other targets:
 ```
 make bench         # signoff lock, design and bench checks
 make place report  # synthesis to placement, then timing per mode and the layout picture
-make final         # clock trees, routing, the two repair rounds on the routed database, the spare cells, final netlist, parasitics and GDS
+make final         # clock trees, routing, the two repair rounds on the routed database, the spare cells, the antenna diodes, final netlist, parasitics and GDS
 make signoff       # the flow to GDS, then signoff run on signoff/dftx.toml beside the own checks in lanes (physical, paths, bench, antenna, spares, netlist simulations and views, each with its failing case)
 make spares spares-bad   # the spare cells against their plan (contents, ties, open outputs, dont_touch, reach, leakage), and the check's failing case
 make antenna antenna-bad   # the stricter antenna reading of design review R5.7 on the GDS, and on a constructed antenna, which must fail
 make model-timing-phase model-repeats model-low-level   # model sweeps of timing start phases and of design review R5.1d and R5.1e
 make model-settled   # replays of settled 256-QAM channels, every decision from symbol 1,501 on
-make model-drawn model-replay   # single channels drawn within the input conditions, and replays of the draws lost at the hand-over (fails on seed 46224, an open miss)
+make model-drawn model-replay   # single channels drawn within the input conditions, and replays of the draws lost at the hand-over
+make model-slip model-slip-replay   # drawn channels with configuration words in their first slots, judged on the lock after the half-symbol slip, and replays of the draws that the slip without its margin loses
+make model-trims   # drawn channels whose INCREMENT is trimmed 80 to 100 ppm off the sent rate after lock, every decision judged
 make model-pullin  # theta and the gain set off at symbol 513 of 40 drawn 256-QAM channels
 make bench-record  # the testbench with the bus record bound in, for replaying a run in the reference model
 make check-physical check-physical-bad   # clock tree, clock gating and outline checks, and their failing cases (with the supply stage on unshifted rail straps)
