@@ -467,12 +467,12 @@ One row per run of the flow, newest last. Slacks are at the slow corner (hold at
      - 925,020
      - Release 1.3, the layout with the timing loop mends, 2026-12-26
    * - the diode stage of commit 2c9158c on run 47's spares database, then ``make signoff`` in the working build (run 48)
-     - every own check passed; sign-off passed every check it had finished, drc with the extra rules, faults and record still running at this record
+     - SIGNOFF PASS dftx: 31 passed, with the kit's extra rules; every own check passed
      - 
      - 
      - 
      - 
-     - 0 on the finished decks
+     - 0
      - 
      - Release 1.3, the layout with the timing loop mends, 2026-12-26
    * - ``make final`` in a clean clone with an empty build folder, at commit 0fbb628 and then at 8d7ca3e (run 49)

@@ -56,7 +56,7 @@ Every flow run used the flow's thread counts of 4 and 8.
      - to GDS; 27 checks passed, ``runs/signoff.csv`` written; views and views-edges pass (474 tables); the stricter antenna reading marks two nets (below)
    * - 48
      - the diode stage (commit 2c9158c) on run 47's spares database, then ``make signoff`` in the working build
-     - every own check passed; the sign-off had passed every check it had finished when this was written (below)
+     - ``SIGNOFF PASS dftx: 31 passed``, with the kit's extra DRC rules; every own check passed (``make signoff: every step passed``)
    * - 49
      - ``make final`` in a clean clone with an empty build folder, at commit 0fbb628 and then at 8d7ca3e (the flow inputs of 2c9158c)
      - the synthesized netlist, the final database, netlist and DEF equal the working build's after run 48 (md5); the spares database before the diode stage equals run 47's
@@ -154,7 +154,7 @@ Run 48, make signoff
 
 The diode stage ran on run 47's spares database, and ``make final`` then wrote the final database, parasitics, SDF and GDS again (final setup 0.000 ns and hold 0.100 ns fast, 0.311 ns slow, by the flow's reading). ``make signoff`` found every flow stage current and ran the sign-off beside the own checks.
 
-Sign-off, as far as it had run when this was written: every check passed but drc, faults and record, which had not finished. lvs passed 10 of 10, crossings 17 of 17, ir with 0.23% on VDD and 0.18% on VSS, mutants 27 of 30 and 18 of 20, and bench 18 of 18 within 40 s of runs. Of drc under the kit's extra rules, every deck but the last (extra4, which took 5,924 s in run 45) had finished with no marker.
+Sign-off: ``SIGNOFF PASS dftx: 31 passed; not applicable: frozen, rebuilt, levels``. drc passed 3 of 3 with the kit's extra rules in 7,442 s (``note: density was not checked``), lvs 10 of 10, crossings 17 of 17, ir with 0.23% on VDD and 0.18% on VSS, mutants 27 of 30 and 18 of 20, bench 18 of 18 within 40 s of runs, faults 4 of 4, and record 20 of 20 against run 47's figures, before the diodes. ``make signoff`` ended with ``make signoff: every step passed``.
 
 Own checks (lanes of ``make signoff``):
 

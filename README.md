@@ -2,7 +2,7 @@
 
 DFTX demodulates eight broadcast QAM channels (64- or 256-QAM, up to 7.15 Msym/s each) from a time-multiplexed sample bus and frames the decided symbols for the optical serializer of a cable headend's digital-forward chip. It is one flat block in IHP SG13G2 with a 115 MHz core, about 44,100 logic cells and eight two-port 512x16 SRAMs, and one layout serves line mode A (78.125 MHz line clock), line mode B (61.44 MHz) and scan shift.
 
-**Release 1.3.** This is release 1.3 of the DFTX block: a new run of the whole flow from the RTL of commit a86e750, not an ECO, built in the working build (run 47) and finished there with the antenna diode stage of commit 2c9158c (run 48). Every own check of run 48's `make signoff` passed, each bad input failing as it must, and its sign-off had passed every check it had finished, all but drc, faults and record, when this was written, with drc under the kit's extra rules still running on its last deck. Run 50, `signoff run signoff/dftx.toml --release` on the same database, had passed drc without the kit's extra rules (`this is a release of over 10,000 cells`), lvs and every other check up to its faults, which were still running. Its RTL is release 1.2's with release 1.1's patches merged into `rtl/` and the testbench, with the mends of design review R8.1 to R8.4 (Design review, Open items of release 1.2), and with two mends of the timing loop:
+**Release 1.3.** This is release 1.3 of the DFTX block: a new run of the whole flow from the RTL of commit a86e750, not an ECO, built in the working build (run 47) and finished there with the antenna diode stage of commit 2c9158c (run 48). Run 48's `make signoff` ended with `make signoff: every step passed`: its sign-off gave `SIGNOFF PASS dftx: 31 passed; not applicable: frozen, rebuilt, levels`, with the kit's extra DRC rules, four faults planted and caught and the record check against run 47's figures, and every own check passed, each bad input failing as it must. Run 50, `signoff run signoff/dftx.toml --release` on the same database, had passed drc without the kit's extra rules (`this is a release of over 10,000 cells`), lvs and every other check up to its faults, which were still running. Its RTL is release 1.2's with release 1.1's patches merged into `rtl/` and the testbench, with the mends of design review R8.1 to R8.4 (Design review, Open items of release 1.2), and with two mends of the timing loop:
 
 - R8.1: each side of the line clock multiplexer reaches its clock gate through a latch that is open in that reference's low phase, so a side clear can no longer cut a phase, and a new `LINE_MODE` reaches the multiplexer only once the previous switch has finished. Bench tests `ref_return` and `pending_return` (run `stopped_references`).
 - R8.2: the timing loop takes the Gardner error as 0 for a symbol whose own, mid-point or previous interpolant was formed over a repeated sample. Bench test `slot_words` (run `configuration`).
@@ -31,14 +31,14 @@ Release 1.3 against release 1.2 (run 47 the working build with `signoff run --re
 | Clock insertion / skew, line | 2.7 / 0.6 ns | 2.192 / 0.324 ns (release 1.1) | 2.210 / 0.295 ns (line_a), 2.178 / 0.295 ns (line_b) |
 | Clock gating at the multiplexer cells, outline | positive in every mode; 2:1 die, 52% | pass | pass; die 2,351.16 x 1,175.58 um, 52.1% at the floorplan, 60.8% routed |
 | Static IR drop | 3% per rail | (release 1.0: 0.187%) | 0.23% on VDD, 0.18% on VSS (sign-off, run 48) |
-| DRC and LVS | no marker | pass, with the kit's extra rules | LVS passes (run 48); DRC passes without the kit's extra rules (run 50), and with them every deck but one had finished with no marker, the last still running at this record (run 48) |
+| DRC and LVS | no marker | pass, with the kit's extra rules | pass, with the kit's extra rules (sign-off, run 48) |
 | Antennas, kit deck made stricter | no marker | none | none: `make antenna` finds no marker on run 48's GDS, after the diode stage put diodes on the two inputs that it marked on run 47's GDS (18 layers of two nets); the kit's deck and the sign-off's antenna check pass |
 | Scan shift, reset | pass | pass | pass (run 48): the 8 chains shift, reset passes, and `sim-bad`'s broken chain fails as it must |
 | Switchover on the routed netlist | no phase under 6.0 ns, no frame corrupted | 6.310 / 6.290 ns, 37 frames | pass (run 48): 37 frames, none corrupted; the sweeps of returning references pass 138 of 138 and 91 of 91 steps at the slow and the fast corner; shortest high / low phase 6.280 / 6.520 ns slow, 6.360 / 6.440 ns fast |
 | Seeded bench runs | every run | 24 of 24 | 24 of 24 (`make bench-seeds`, run 48) |
 | Spares check | every logic cell within 110 um, ties, open outputs, dont_touch | passes | passes, 0.200 uW of leakage, 1.4% of the leakage at the typical corner (`make spares` and `spares-bad`, run 48) |
 | Views and hand-off package | ports, arcs and pin antenna data agree; every table as flat timing | passes | the views check and views-edges pass (474 tables), views-bad fails on its faults (run 48); hand-off package collected from run 48's results by `make handoff RUN=run48`, 23 files with `spares.txt`, 521.7 MB, its checks pass (the views check, the manifest and the pin table) |
-| Mutants, faults | each fault caught | 27 of 30, 16 of 20; 7 of 7 at the release | 27 of 30, 18 of 20 (run 47); faults still running in runs 48 and 50 at this record |
+| Mutants, faults | each fault caught | 27 of 30, 16 of 20; 7 of 7 at the release | 27 of 30, 18 of 20 (run 47); 4 of 4 faults (run 48); the release run's faults had not finished at this record (run 50) |
 
 **Release 1.0.** This is release 1.0 of the DFTX block, at commit bdc92d4. Its figures come from run 20 in `runs/`, `make signoff` from a clean clone of commit bdc92d4, which gave `SIGNOFF PASS dftx: 31 passed` (four faults planted and caught) with every own check passing, and from run 21, `signoff run signoff/dftx.toml --release` on run 20's build, which gave `SIGNOFF PASS dftx: 31 passed`, with all eight faults planted and caught. The commits after bdc92d4 change only the documents, the run records, the layout picture and this file, so a clean clone of any of them builds the same layout and gives the recorded figures (runs/, Release 1.0, runs 20 and 21). The hand-off package was collected from run 20's results by `make handoff RUN=run20` in the same clone, and its checks pass (22 files, 508.8 MB, commit 09f36a4, tree clean).
 
